@@ -1,0 +1,194 @@
+==========================================
+Ijolite-RA Repair Analyzer: Design Review
+==========================================
+
+The plan of the repair analyzer was reviewed before design work by reviewers
+who had only the requirements and the plan.
+
+Each fault found is listed below with its failing case, its severity, its fix
+and the test or run that covers it. Rows R2-1 to R2-3 come from a second
+reading of the plan. The fixes are part of the Specification, and the runs
+and cases named are those of its section 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Counts were not reliably cleared. A count word without fails was
+       neither read nor written, and a flagged block was not counted, so
+       counts of an earlier region survived. Region A leaves group 700 at 15.
+       Region B starts plane 0 with a clean block, which writes no count
+       word, and a single fail in group 700 then marks a good column. Five
+       stale groups in one repair group make a clean plane unrepairable. The
+       same happens after power-up and when the first block is flagged at
+       beat 0.
+     - Serious
+     - The first block of a region writes all four count words of each
+       beat, flagged or not. Its block-table entry is written in a free slot
+       of the second block. Marks are cleared at region start (Specification,
+       sections 4.3 and 4.4).
+     - Run ``review`` (dr1_a then dr1_b, dr1_c). Front-end unit testbench
+       from stale SRAM contents. Gate-level runs of the sign-off command from
+       random start states.
+   * - DR-2
+     - A saturating 4-bit count cannot carry a threshold of the form "15
+       means spare". Case A: groups 0 to 3 fail in blocks 20 to 39 and group
+       40 in blocks 0 to 14. Sparing groups 0 to 3 and retiring blocks 0 to
+       14 repairs the plane, but the threshold asks for five spares in repair
+       group 0 and reports the plane unrepairable. Case B: a group of word 16
+       fails in blocks 0 to 14, and each of these blocks is flagged at word
+       17. The counts keep those blocks, so a count threshold spares a column
+       that the retired blocks already cover.
+     - Serious
+     - A fail that reads its group's count as 15 belongs to at least the
+       sixteenth failing block, so the group is marked must-spare during the
+       stream. This is sound whatever is flagged later. One mark more than
+       the spares of the repair group gives MUST_FAIL, and the must-repair
+       pass applies no other threshold (Specification, section 4.4).
+     - Run ``review`` (dr2_a, dr2_b). Model tests against the exhaustive
+       solver on small geometries.
+   * - DR-3
+     - The list overflowed on common repairable planes. Five column groups
+       failing in all 128 blocks list 640 fails. The 513th arrives in block
+       102, and the plane was reported as overflow although five spares
+       repair it.
+     - Serious
+     - Fails of a marked group are not listed, so a fully failing column
+       costs at most 15 list entries. Overflow needs a 513th list word, and
+       the patterns that still overflow are listed (Specification, section
+       4.6). The earlier statement that 36 full columns overflow is
+       superseded by R2-1, and 36 full columns are now repaired.
+     - Run ``list`` (cols5, cols32, cols36). Overflow by case list513, and
+       the 540-single-word pattern in the model tests (planned).
+   * - DR-4
+     - A backtrack over several levels took more than four cycles. With d1
+       on its first branch under d2 on its second, popping d2, then d1, then
+       reading and decoding the list took five cycles. Each further exhausted
+       level added one, about 54 cycles for 51 levels.
+     - Serious
+     - Each slot carries the level that filled it, and each level an open
+       bit. A priority pick finds the deepest open level and frees all slots
+       of that level or deeper in one cycle. The stack keeps the block and
+       entry index of each decision, and the restart address reaches the SRAM
+       in the pop cycle (Specification, section 5.3).
+     - Solver unit testbench, which asserts the bound after each backtrack.
+       Run ``review`` (unwind, 16 levels in one pop).
+   * - DR-5
+     - Three lanes halved the throughput and dropped two SRAMs. With three
+       full lanes, plane 3 needed a second stream, 73,728 cycles for a
+       region, and the block had six SRAMs instead of eight. A cycle figure
+       counted for each pass hid this.
+     - Serious
+     - LANES counts solvers only. The four front ends and eight SRAMs are
+       always built, and with three solvers the fourth plane waits for the
+       first free one. The cycle figure counts a full four-plane region
+       (Specification, section 3.2).
+     - Run ``workload`` (``FIGURE region_cycles``, at most 37,000).
+       Three-solver build test.
+   * - DR-6
+     - The spine could not hold the logic. With the first outline (2,250 x
+       1,500 um), the spine had 0.61 of the 1.10 mm² of free area, and the
+       rest lay in strips 30 to 70 um wide. With everything but the count
+       units in the spine, its density was 72% after global placement and
+       about 80% after taps, clock tree and repair, above the 74% at which
+       routing on met1 to met4 fails.
+     - Serious
+     - Each plane's front end is kept in the channels of its SRAM pair by
+       placement regions. The spine stays at or under 60% after global
+       placement, and soft blockages keep the channel mouths open
+       (Specification, section 8.3).
+     - Floorplan check script, which measures the density of the spine and
+       of each channel at each placement, in CI.
+   * - DR-7
+     - Turned SRAMs could not reach the grid. Their supply pins are met4
+       strips, which run east-west when turned, parallel to met5, and their
+       met4 obstruction covers the rest of the macro. With the stock met5
+       pitch of 27.2 um, strips of opposite nets 3.4 um apart never both lie
+       under straps, so each SRAM had an unconnected supply.
+     - Serious
+     - Each SRAM has a macro grid of four met5 straps laid on its four
+       strips at both ends, and the core straps keep clear of them
+       (Specification, section 8.5).
+     - Macros and grid checks of the sign-off command. Floorplan check
+       script, which counts the vias at each end of each supply strip.
+   * - DR-8
+     - The clock budget left out the clock gates. An sdlclkp_4 takes 0.65 to
+       0.96 ns at ss. With the solver's gate below a lane gate, the solver's
+       flops were reached after about 3.7 ns, or 3.9 ns with OCV, against the
+       3.5 ns cap.
+     - Serious
+     - No clock gate is placed below another. The budget is 1.1 ns for the
+       trunk, 0.4 ns for a branch, 0.8 ns for a gate and 0.8 ns for the
+       leaves (Specification, section 9).
+     - Insertion-delay and skew script on each routed layout at both
+       corners (planned).
+   * - DR-9
+     - The compare fan-out of the solver was given as about 540 bits. With
+       22-bit entries it is about 580 bits when all spare slots are compared
+       and about 200 when only the slots of the entry's repair group are.
+     - Minor
+     - Restated. With the list word of the Specification, section 4.5
+       (7-bit relative block, 8-bit column), the solver compares 137 bits,
+       32 against the spare slots of the entry's repair group and 105 against
+       the retire slots (Specification, section 5.3).
+     - Setup slack of the sign-off command at ss.
+   * - DR-10
+     - Two figures were called utilization. The sign-off command's figure
+       counts the SRAMs (82.6% at the first outline).
+     - Minor
+     - The target is the project's own figure, standard cells over the core
+       area less the SRAMs (Specification, section 8.1). The README and CI
+       use that figure.
+     - Floorplan check script, which prints the figure.
+   * - DR-11
+     - The stacked SRAM rows left 3.8 um of core height for snapping the
+       SRAMs to the grid.
+     - Minor
+     - The channel widths are minimums after snapping, and the outline is
+       derived again at freeze (Specification, sections 8.1 and 8.2).
+     - Floorplan check script (SRAM positions and orientations). The SRAM
+       placement prints the channel widths that it obtains.
+   * - DR-12
+     - A list of exactly 512 entries was reported as overflow.
+     - Minor
+     - Overflow needs a 513th list word (Specification, section 4.6).
+     - Run ``list`` (list512, list513). Front-end unit testbench.
+   * - R2-1
+     - Four column groups in each of the nine repair groups failing in all
+       128 blocks (36 columns, exactly the 36 spares) need 36 list entries in
+       each of the first 15 blocks, 540 in all. The plane overflowed the
+       512-entry list although it can be repaired.
+     - Serious
+     - Two fails of one block and repair group share a list word
+       (Specification, section 4.5), so the pattern needs 270 words. The list
+       holds 512 words, up to 1,024 fails, and the patterns that still
+       overflow are listed (Specification, section 4.6).
+     - Run ``list`` (cols36). Model tests.
+   * - R2-2
+     - An asynchronous reset of one domain alone could change the held data
+       of a crossing while the other domain captured it. For example,
+       ``presetn`` asserted just before clk captures the configuration made a
+       region of 100 blocks start as 36 blocks.
+     - Serious
+     - No data register of a crossing has a reset. Holding registers are
+       loaded only when no transfer is open. The minimum reset length covers
+       an open transfer (Specification, sections 2.3 and 7).
+     - Run ``rst_both``, with the reset swept over every cycle of a
+       configuration transfer. Runs ``rst_apb`` and ``rst_core``.
+   * - R2-3
+     - Branch order and node counting were undefined, so one plane could be
+       repaired or aborted. One group failing in ten blocks with a node limit
+       of 5 is repaired with one spare in one node when the first branch
+       spares, and aborted when it retires.
+     - Serious
+     - The first branch spares the column and the second retires the block.
+       Every branch taken counts one node, forced ones included. The solver
+       aborts when another node would exceed the limit (Specification,
+       section 5.2).
+     - Run ``nodes`` (case3, nodes_k, nodes_k1). Model tests.

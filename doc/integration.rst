@@ -1,0 +1,145 @@
+=================================================
+Ijolite-RA Repair Analyzer: Integration Notes
+=================================================
+
+.. sectnum::
+
+Block
+=====
+
+The repair analyzer (``repair_analyzer``) is a hard block in sky130hd with
+eight SRAM macros, delivered as a 3:2 rectangle. Its first outline is a
+2,280 x 1,520 um die around a 2,250 x 1,490 um core, and the outline is fixed
+at base RTL freeze. It has two asynchronous clock domains, a fail stream from
+the fail-capture neighbour at its south edge, and a result stream and an APB
+slave at its north edge. The ports and registers are specified in the
+Interface document.
+
+Clocks and resets
+=================
+
+The clocks and resets are connected as in the table below.
+
+============  ==================================  ===========  ============  ===================
+Port          Source                              Functional   Shift         Pin
+============  ==================================  ===========  ============  ===================
+``clk``       ASIC clock spine                    12.0 ns      40.0 ns       northeast corner
+``pclk``      APB clock, asynchronous to clk      20.0 ns      40.0 ns       north
+``rst_n``     Core reset, low active              async        held off      northeast corner
+``presetn``   APB reset, low active               async        held off      north
+============  ==================================  ===========  ============  ===================
+
+Both resets are asserted asynchronously and released through synchronizers
+inside the block. Each must be held low for at least 160 ns, with both clocks
+running. Either reset can be asserted alone, and the outcome is given in the
+Interface document, section 6. The order in which the two are released is
+free.
+
+The insertion delay of ``clk`` inside the block is at most 3.5 ns, with a
+skew of at most 0.6 ns. The port budgets count from the mean clock arrival at
+the block's port registers. The chip must therefore align the clock of the
+fail-capture neighbour, and of the logic behind the result stream, with that
+arrival. ``pclk`` drives only a small tree at the north end.
+
+Pins
+====
+
+The pins are grouped by interface on the edges below. The LEF view gives each
+pin's layer and position, and the ECC-tolerance revision keeps them
+unchanged.
+
+=====================================  ======================================================
+Interface                              Edge
+=====================================  ======================================================
+Fail stream (``fail_*``)               South, centred on the spine
+Result stream (``res_*``)              North, over the spine
+APB, ``pclk``, ``presetn``             North, beside the result stream
+``clk``, ``rst_n``                     Northeast corner, where the ASIC's clock spine passes
+Scan and test                          West, at the channel between the SRAM rows
+=====================================  ======================================================
+
+Power
+=====
+
+The supply nets are VDD and VSS. The block's grid has met4 straps running
+north-south and met5 straps running east-west, and its supply pins are the
+met5 strap ends on the east and west edges. The chip's ring or grid must meet
+them on both edges. The block's static IR drop is at most 3% on each rail,
+measured from the strap ends with each SRAM taken at 6 mW. The drop of the
+chip's grid up to the strap ends adds to it and must be budgeted at chip
+level.
+
+Signals use met1 to met4 and the grid uses met4 and met5. Chip-level signals
+must therefore not be routed over the block.
+
+Port timing
+===========
+
+The outside share of each path, counted from the mean clock arrival at the
+port registers, is given below. Each input and output is registered at the
+port, and minimum delays are 0, so the chip needs no extra hold margin on
+these paths once the clocks are aligned. The block is timed with each
+input driven by an sky130_fd_sc_hd__buf_4 and each output loaded with 15 fF.
+
+==================================  ==========  =================
+Interface                           Mode        Outside share
+==================================  ==========  =================
+Fail stream, in and out             func        4.8 ns of 12.0 ns
+Result stream, in and out           func        6.0 ns of 12.0 ns
+APB, in and out                     func        9.0 ns of 20.0 ns
+Every port                          shift       10.0 ns of 40.0 ns
+==================================  ==========  =================
+
+Scan and test
+=============
+
+The block has full scan in eight chains, from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 6 are in the clk domain and chain 7 in the pclk
+domain, and each shifts on the clock of its domain at 40.0 ns (25 MHz). In
+shift mode ``scan_en`` and ``test_mode`` are both 1. ``test_mode`` holds both
+internal resets inactive and enables the clock gates, so the chip's test
+controller does not need to control ``rst_n`` or ``presetn`` while shifting.
+In functional operation both must be 0. The chain lengths are reported with
+the hand-off.
+
+Chip requirements
+=================
+
+The chip must provide the following:
+
+* ``clk`` at the northeast corner, with the fail-capture neighbour's clock
+  aligned to the block's mean register arrival (at most 3.5 ns after the
+  pin),
+* ``pclk`` at 50 MHz,
+* resets held low for at least 160 ns with both clocks running,
+* ``scan_en`` and ``test_mode`` at 0 in functional operation,
+* supply on the met5 strap ends of both the east and west edges,
+* an APB master that accepts PREADY and PSLVERR.
+
+Hand-off views
+==============
+
+Each revision is handed over with the views listed below, together with its
+timing reports, its placed cell count and its utilization. Figures that rest
+on the typical-only Liberty view of the SRAMs are estimates.
+
+==================  ==============================================================
+View                Content
+==================  ==============================================================
+GDS                 Layout of the block, SRAMs included
+LEF                 Abstract with pins, obstructions and supply pins
+Liberty             Timing model at the slow corner (ss_100C_1v60) and at the
+                    fast corner (ff_n40C_1v95)
+Netlist             Final netlist with scan
+SPEF                Parasitics of the final layout, at maximum and minimum RC
+SDC                 Constraints of the functional and the shift modes
+==================  ==============================================================
+
+Revisions
+=========
+
+The base revision and the ECC-tolerance revision share one outline, one pin
+placement and one pin order, so the chip can take either without change. The
+ECC-tolerance revision adds an allowance of failing groups for each codeword
+span, programmed in the ECC register, which reads 0 in the base. That
+revision is not yet implemented.

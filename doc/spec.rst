@@ -1,0 +1,1004 @@
+==========================================
+Ijolite-RA Repair Analyzer: Specification
+==========================================
+
+.. sectnum::
+
+Overview
+========
+
+Function
+--------
+
+The repair analyzer (``repair_analyzer``) is one flat block of the
+fail-processing ASIC of a NAND flash tester, built in sky130hd for 83.3 MHz.
+It receives the fail data of the four planes of a die as a block-by-block
+stream, with the planes interleaved in strict rotation, and returns one repair
+map for each plane before the next die is loaded. A map spares column groups,
+up to four in each of nine repair groups, and retires up to 15 blocks. A plane
+that cannot be repaired within these budgets, or whose search exceeds a
+programmed node limit, is reported as such.
+
+The block contains about 37,000 cells and eight 512x32 SRAMs. Its ports,
+registers and result words are specified in the Interface document. This
+document describes how the block is built and how it is implemented.
+
+Data flow
+---------
+
+The input stage checks the order of the fail stream and passes each beat to
+the front end of its plane. A front end contains four units in the order of
+the data flow:
+
+* The compressor counts the failing groups of each repair group in the
+  current block, and flags a block that must be retired.
+* The count unit keeps a 4-bit failing-block count for each column group in
+  the count SRAM, marks the groups that must be spared, and keeps the block
+  table.
+* The list writer writes the remaining sparse fails to the list SRAM.
+* The must-repair pass collects the marked groups and the flagged blocks once
+  the plane's stream has ended.
+
+A branch-and-bound solver then covers the plane's list with spares and
+retired blocks. The result unit streams the four maps in plane order. An APB
+register file in the pclk domain holds the region, the budgets, the
+node limit and the status, and two handshake crossings connect it to the
+core.
+
+Sizes and numbering
+-------------------
+
+A page has 2,304 column groups, numbered 0 to 2303, and is sent as 72 words of
+32 fail flags. Word *w* (0 to 71) carries groups 32\ *w* to 32\ *w* + 31, and
+bit *k* of the word is group 32\ *w* + *k*. A repair group (RG) is 256
+consecutive column groups, or eight consecutive words. RG *r* (0 to 8) holds
+groups 256\ *r* to 256\ *r* + 255 in words 8\ *r* to 8\ *r* + 7. The column of a
+group in its RG is the group number modulo 256, an 8-bit value.
+
+A plane has 1,024 blocks, and block numbers wrap modulo 1024. A region is
+BLOCK_COUNT consecutive blocks (1 to 128) of each plane, starting at block
+BLOCK_FIRST (0 to 1023). Internally, a block is identified by its
+relative number *rel* = (block - BLOCK_FIRST) mod 1024, a 7-bit value from 0 to
+BLOCK_COUNT - 1. A full region is 128 x 72 x 4 = 36,864 beats.
+
+Note that a 1 KB codeword span of the NAND device covers four aligned words
+(128 groups), so a span never straddles a repair group. Spans matter only to
+the ECC-tolerance revision (section 12).
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+The block has two clocks, which are asynchronous to each other. The following
+table gives their periods in each mode.
+
+=========  ==========================  ===================  ==========
+Clock      Drives                      Functional mode      Shift mode
+=========  ==========================  ===================  ==========
+``clk``    all units but the           12.0 ns (83.3 MHz)   40.0 ns
+           register file
+``pclk``   register file, pclk side    20.0 ns (50 MHz)     40.0 ns
+           of the crossings
+=========  ==========================  ===================  ==========
+
+Every clock has a setup uncertainty of 0.36 ns and a hold uncertainty of
+0.05 ns, in both modes and at both corners. The slow corner is
+ss_100C_1v60 and the fast corner ff_n40C_1v95. Timing is signed off with 5%
+on-chip variation, and with 10% on the SRAMs because their only Liberty view
+is typical. Figures that rest on that view are estimates.
+
+Each front end and each solver has one clock gate, an
+sky130_fd_sc_hd__sdlclkp cell behind the ``clock_gate`` wrapper. No clock gate
+is placed below another.
+
+Modes
+-----
+
+The block has two modes, ``func`` and ``shift``, each with its own
+constraints. In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift``,
+both are 1 and the block has full scan in eight chains. Chains 0 to 6 hold the
+clk domain and chain 7 the pclk domain, so no chain crosses a clock domain.
+Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]`` and shifts on the clock
+of its domain at 40.0 ns (25 MHz). ``test_mode`` drives the reset bypass and
+the test enable (SCE) of the clock gates, so the gated clocks run while
+shifting.
+
+The scan chains are inserted after the floorplan. In the RTL, ``scan_out`` is
+tied low and ``scan_in`` and ``scan_en`` are unused.
+
+Resets
+------
+
+``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Each is
+asserted asynchronously and released through a two-flop reset synchronizer
+(``reset_sync``) of its own domain, so the domain leaves reset on the second
+rising edge of its clock after the input rises. In ``test_mode`` the
+synchronized resets are held inactive, since the internal reset is the
+synchronizer output ORed with ``test_mode``.
+
+Each reset must stay low for at least 160 ns with both clocks running. That
+is eight pclk periods or 13.3 clk periods. The length is set by the two
+crossings (section 7). When one side of a crossing is reset, its request or
+acknowledge falls at once, and the other side must see the change through
+its two-flop synchronizer and close the open transfer before the reset side
+leaves reset. This takes up to three cycles of the slower clock to see the
+change and one more to answer, about 80 ns in pclk. The 160 ns minimum covers
+twice that.
+
+Reset of one domain
+-------------------
+
+A reset of the clk domain alone abandons the region in progress. The front
+ends, the solvers and the result unit return to idle, and ``fail_ready`` and
+``res_valid`` fall at once. The register file keeps its values. The
+configuration crossing drops its acknowledge, so BUSY falls, and the status
+crossing delivers the reset state of the core with its next snapshot. A
+START that is written while the core is in reset stays pending in the
+configuration crossing and is taken when the core leaves reset.
+
+A reset of the pclk domain alone returns the register file to its reset
+values and holds PREADY at 0. The core goes on with the configuration that it
+captured at START, and its results stream out. Once the pclk domain leaves
+reset, the acknowledge of the configuration crossing is seen again, so BUSY
+reads 1 until the region ends.
+
+No data register of a crossing has a reset. An asynchronous reset of one side
+therefore cannot change data that the other side is capturing, and the other
+side captures either the complete old value or nothing. The port-level
+behaviour of each reset case is given in the Interface document, section 6.
+
+Units
+=====
+
+Unit list
+---------
+
+Each plane has a front end made of the units below, listed in the order of
+its data flow. The cell figures are estimates of logic cells after synthesis.
+
+=========================  ====================  ======  =========================================
+Unit                       Module                Cells   Function
+=========================  ====================  ======  =========================================
+Compressor                 ``lane_compressor``      600  Counts the failing groups of each RG in
+                                                         the current block and flags a block
+                                                         that must be retired
+Count unit                 ``lane_count``         1,300  Keeps the saturating counts and the block
+                                                         table in the count SRAM, and marks
+                                                         must-spare groups
+List writer                ``lane_list``            800  Writes the listed fails to the list SRAM,
+                                                         two to a word
+Must-repair pass           ``lane_must_repair``     600  Collects marks and flagged blocks and
+                                                         sets the verdict before solving
+Lane control               ``plane_lane``           400  Sequences stream, must-repair pass,
+                                                         solve and result hand-off
+=========================  ====================  ======  =========================================
+
+The solvers and the shared units complete the block, as the next table shows.
+
+=========================  ====================  ======  =========================================
+Unit                       Module                Cells   Function
+=========================  ====================  ======  =========================================
+Solver                     ``lane_solver``        4,500  Branch and bound over one plane's list,
+                                                         one entry a cycle (one for each solver)
+Input stage                ``fail_input``           400  Skid buffer, rotation and order checks,
+                                                         dispatch to the front ends
+Result unit                ``result_unit``          800  Streams the repair maps in plane order
+Register file              ``apb_regs``           1,500  Configuration, control and status in the
+                                                         pclk domain
+Crossings                  ``cfg_sync``,            700  Configuration to the clk domain,
+                           ``status_sync``               status to the pclk domain
+=========================  ====================  ======  =========================================
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``sram_512x32``, ``clock_gate`` and ``sync_2ff``, and each reset synchronizer
+is a ``reset_sync``. Instance names are ``g_lane[p].u_lane`` for the front
+ends (holding ``u_compressor``, ``u_count``, ``u_list``, ``u_must_repair``,
+``u_clock_gate``, ``u_count_sram`` and ``u_list_sram``), ``g_solver[s].u_solver``
+for the solvers, and ``u_input``, ``u_result``, ``u_regs``, ``u_cfg_sync``,
+``u_status_sync``, ``u_clk_reset_sync`` and ``u_pclk_reset_sync``.
+
+Number of solvers
+-----------------
+
+The parameter LANES sets the number of solvers to 4 (the default) or 3. The
+four front ends and their eight SRAMs are always built, so the stream rate
+does not depend on LANES. With four solvers, solver *p* serves plane *p*.
+With three, solver *s* (0 to 2) serves plane *s*, and plane 3 waits with its
+list, marks and block table held. The first solver whose own plane's map has
+been sent then takes plane 3 and reads its list SRAM. Maps are still sent in
+plane order. With four solvers the estimates add up to
+4 x 3,700 + 4 x 4,500 + 3,400 = 36,200 cells, and with three to 31,700. LANES
+is set to the value that comes nearest 37,000 cells at the first synthesis.
+
+Internal interfaces
+-------------------
+
+All internal interfaces are in the clk domain. The configuration bundle is
+captured at the start of a region and stays valid for the whole region. It
+holds ``block_first[9:0]``, ``block_count_m1[6:0]``,
+``spare_budget[26:0]`` (RG *r* in bits [3\ *r* + 2:3\ *r*]),
+``retire_budget[3:0]`` and ``node_limit[23:0]``.
+
+The input stage drives the front ends with the signals in the table below.
+
+=======================  ==============================================================
+Signal                   Meaning
+=======================  ==============================================================
+``beat_valid``           One-cycle pulse to the front end of the beat's plane
+``beat_flags[31:0]``     Fail flags of the beat
+``beat_word[6:0]``       Word number
+``beat_rel[6:0]``        Relative block
+``region_start``         Pulse to all front ends, with the configuration valid
+``stream_end``           Pulse after the region's last beat has been accepted and
+                         delivered
+``stream_error``         Level from the first stream error to the next region start
+=======================  ==============================================================
+
+A front end hands its plane to a solver as a job, with ``job_valid`` and
+``job_ready``. The job carries ``job_verdict[3:0]`` (NONE to request a
+search, or else the final verdict), ``job_entries[10:0]`` (listed entries,
+0 to 1,024), the must-repair slots ``job_spare_valid[35:0]`` and
+``job_spare_col[287:0]`` (slot 4\ *r* + *k*, eight bits each),
+``job_ret_valid[14:0]`` and ``job_ret_rel[104:0]`` (seven bits each), and the
+list word and entry counts for the status.
+
+The solver reads the list SRAM of its plane through the front end, with
+``list_rd_en`` and ``list_rd_addr[8:0]``. The data return as
+``list_rd_data[31:0]`` from the capture register at the SRAM pins. An address
+sent in cycle *n* is clocked by the SRAM at the next edge, its data arrive
+after the falling edge and are captured at the edge after that, so they can
+be used in cycle *n* + 2.
+
+The solver presents its result with ``res_done`` (verdict final and slots
+held), ``res_verdict[3:0]`` and ``res_nodes[23:0]``. The result unit reads the
+slots through ``res_slot_index[5:0]`` (0 to 35 for spare slot 4\ *r* + *k*, 36
+to 50 for retire slot *j*), which returns ``res_slot_valid`` and
+``res_slot_value[11:0]`` (the group 256\ *r* + column for a spare, the relative
+block in bits [6:0] for a retire). The result unit pulses ``res_release`` once
+the map has been sent, and the solver returns to idle.
+
+Memories and counting rules
+===========================
+
+SRAMs
+-----
+
+Each plane has two sky130_sram_2kbyte_1rw1r_32x512_8 macros, a count SRAM and
+a list SRAM. Port 0 reads and writes and port 1 only reads. Both ports give
+read data after the falling edge of the clock, so the path from the data
+outputs to the capture register has half a cycle, and that register is placed
+at the macro's pins. The use of the ports is given below.
+
+=====  ================================================  ====================  ==========================
+SRAM   Port 0                                            Port 1                Content
+=====  ================================================  ====================  ==========================
+Count  Count write-back, block-table writes,             Count reads           288 count words,
+       must-repair reads                                                       128 block-table words
+List   List writes during the stream, solver reads       Unused, inputs        512 list words
+       after it                                          inactive
+=====  ================================================  ====================  ==========================
+
+The count SRAM is laid out as follows.
+
+===========  =============================================================
+Words        Content
+===========  =============================================================
+0 to 287     Count word *c* holds the 4-bit counts of groups 8\ *c* to 8\ *c* + 7,
+             group 8\ *c* + *j* in bits [4\ *j* + 3:4\ *j*]
+288 to 415   Block table: word 288 + *rel* holds the entry of block *rel*, bit 0
+             set when the block is flagged and the other bits 0
+416 to 511   Unused
+===========  =============================================================
+
+Beat word *w* touches count words 4\ *w* to 4\ *w* + 3. Count word
+4\ *w* + *q* holds the groups of flag bits [8\ *q* + 7:8\ *q*].
+
+Compressor
+----------
+
+A front end receives at most one beat every four cycles. For each beat of
+word *w* in block *rel*, the compressor works on RG *r* = *w* / 8. It keeps
+the number of failing groups already counted in this RG of this block,
+cleared when *w* mod 8 is 0, and the flag of the block, cleared when *w* is 0.
+A beat is handled by these rules:
+
+* If the block is already flagged, the beat is neither counted nor listed.
+* If the counted fails of the RG plus the fails of this beat exceed
+  SPARE_BUDGET[*r*], the block is flagged from this beat on, and the beat is
+  neither counted nor listed.
+* Otherwise the beat is counted, and its fails are added to those of the RG.
+
+A flagged block has more fails in one RG than that RG has spares, so it must
+be retired. Because the budgets are at most 4, a counted beat has at most
+four failing groups.
+
+Count unit and write slots
+--------------------------
+
+Each beat owns four read slots and four write slots of the count SRAM. The
+first block of the region (*rel* = 0) writes all four count words of every
+beat, with a count of 1 for each failing group of a counted beat and 0
+elsewhere, so a flagged beat writes zeros. No count is read in that block, so
+no group can be marked there. The counts of a region therefore do not depend
+on the SRAM contents that an earlier region or the power-up left.
+
+In every later block, each count word of a counted beat that holds at least
+one failing group is read on port 1. Each failing group's count *c* is
+replaced by min(*c* + 1, 15), and the word is written back on port 0. Words
+without a failing group, and the words of a flagged beat, are neither read
+nor written.
+
+The block-table entry of a block is written in a free port-0 write slot after
+the block's last beat. The first block fills all write slots, so its entry
+is written during the second block. The entry of the last block is written
+after the stream, and the must-repair pass does not start before it has been
+written.
+
+Must-spare marks
+----------------
+
+A count saturates at 15. A failing group of a counted beat whose count is
+read as 15 is marked must-spare. Such a fail belongs to at least the sixteenth
+block in which the group fails, and at most 15 blocks can be retired, so at
+least one of these fails can only be covered by sparing the group. The rule
+is sound whatever is flagged later, because each counted fail is a real
+fail of a distinct block, and because the first-block rule keeps stale counts
+out. The must-repair pass applies no other count threshold.
+
+Marks are held in registers, up to four for each RG, each an 8-bit column
+with a valid bit. A new mark takes the lowest free slot of its RG. Marks are
+made in stream order, and in increasing group order within a beat. A group
+that is already marked is not marked again. If the RG already holds
+SPARE_BUDGET[*r*] marks, a further mark is not stored and sets the plane's
+MUST_FAIL flag, which stays set for the rest of the region. Marks and
+MUST_FAIL are cleared at the start of each region.
+
+List
+----
+
+The list writer lists the failing groups of counted beats that are not
+marked after the marking of the beat. A fail that marks its group is not
+listed, and neither is any later fail of a marked group. A fully failing
+column therefore costs at most 15 listed fails.
+
+Listed fails are packed two to a list word in stream order (beat order, then
+increasing group within a beat). A fail is paired with the fail held before
+it when both have the same relative block and RG, and the word
+{A = held fail, B = this fail} is written. Otherwise the fail is held as A. A
+held single fail is written with B not valid once the beat that ends its RG
+(*w* mod 8 = 7) has been processed, whether or not that beat was counted. A
+word therefore does not mix two RGs or two blocks. The list word has the
+following format, with entry A valid in each written word.
+
+=========  ==================================
+Bits       Field
+=========  ==================================
+[6:0]      Relative block
+[10:7]     RG
+[18:11]    Column A
+[26:19]    Column B
+[27]       B valid
+[31:28]    0
+=========  ==================================
+
+List word *m* holds entry 2\ *m* (A) and, when B is valid, entry 2\ *m* + 1
+(B). A word with B not valid leaves position 2\ *m* + 1 empty.
+
+List capacity
+-------------
+
+The list SRAM holds 512 words, or up to 1,024 fails. When a 513th word would
+be written, the plane's LIST_OVERFLOW flag is set for the rest of the region
+and nothing more is written. A list of exactly 512 words is not an overflow.
+The status of each plane gives the words written (0 to 512) and the entries
+listed (0 to 1,024).
+
+Pairing halves the cost of fails that share a block and RG. For example, four
+column groups failing in all 128 blocks in each of the nine RGs (36 columns,
+the full 36 spares) list 36 fails in each of the first 15 blocks. These 540
+fails pack into 270 words, and the plane is repaired.
+
+A repairable plane lists at most 15 fails of each spared column and at most
+four fails in each RG of each retired block, so it can need up to
+540 + 270 = 810 words. Such planes overflow when their fails are spread so
+that few of them share a block and RG. The known patterns are:
+
+* 36 columns, each failing in 15 different blocks, with no two fails in one
+  block and RG. This gives 540 single words.
+* Fewer such columns together with retired blocks, whenever the single
+  fails and the pairs of each block and RG add up to more than 512 words.
+
+A plane that is not repairable can overflow with any number of scattered
+fails, and then reports LIST_OVERFLOW instead of NO_REPAIR.
+
+Must-repair pass and verdict
+----------------------------
+
+The must-repair pass runs after the plane's last beat and its last list
+word. It reads the block table for *rel* = 0 to BLOCK_COUNT - 1 through port 0
+of the count SRAM. Each flagged block must be retired, and the flagged blocks
+fill retire slots 0, 1, 2 and on in increasing *rel* order. If there are more
+of them than RETIRE_BUDGET, MUST_FAIL is set. The marks fill the spare slots
+of their RG (slot *k* of RG *r* is mark slot *k* of RG *r*). Both kinds of
+must-repair slots are given level 0.
+
+The verdict before solving is the first of the following that applies:
+STREAM_ERROR when the region had a stream error, MUST_FAIL when an RG had
+more marks than spares or more blocks were flagged than can be retired,
+LIST_OVERFLOW, and otherwise a search by the solver.
+
+The solver
+==========
+
+State
+-----
+
+The solver holds the slots and the decision stack in registers, as listed in
+the next table.
+
+=====================  =======  ==========================================================
+State                  Size     Fields
+=====================  =======  ==========================================================
+Spare slots            9 x 4    Valid, column [7:0], level [5:0]
+Retire slots           15       Valid, relative block [6:0], level [5:0]
+Decision stack         51       Relative block [6:0], entry index [9:0], open bit
+Depth *d*              1        0 to 51
+Node count             1        24 bits
+Entry position *i*     1        0 to 1,024
+=====================  =======  ==========================================================
+
+Search
+------
+
+The search starts with the must-repair slots loaded at level 0, with *d*, the
+node count and *i* all 0. W is the number of list words, so the list ends at
+position 2W. The solver examines one entry a cycle, as follows.
+
+::
+
+    if i = 2W: verdict REPAIRED, stop
+    if position i is empty: i = i + 1, next
+    (rel, r, col) = entry i
+    if col is in a valid spare slot of RG r, or rel in a valid retire slot:
+        i = i + 1, next                                   (covered)
+    spare_free  = valid spare slots of RG r < SPARE_BUDGET[r]
+    retire_free = valid retire slots < RETIRE_BUDGET
+    if spare_free or retire_free:                         (branch)
+        if nodes = NODE_LIMIT: verdict ABORTED, stop
+        nodes = nodes + 1, d = d + 1
+        if spare_free:
+            (col, level d) into the lowest free spare slot of RG r
+            stack[d] = (rel, i, open = retire_free)
+        else:
+            (rel, level d) into the lowest free retire slot
+            stack[d] = (rel, i, open = 0)
+        i = i + 1
+    else:                                                 (dead end)
+        L = the deepest level from 1 to d whose open bit is set
+        if there is none: verdict NO_REPAIR, stop
+        if nodes = NODE_LIMIT: verdict ABORTED, stop
+        free every spare and retire slot of level L or deeper
+        nodes = nodes + 1, d = L, stack[L].open = 0
+        (stack[L].rel, level L) into the lowest free retire slot
+        i = stack[L].index + 1
+
+The first branch of a decision spares the column and the second retires the
+block. Every branch taken counts one node, a forced one included (a spare
+when no retire slot is free, a retire when no spare is free, and the second
+branch taken at a backtrack). The solver aborts when one more node would
+exceed NODE_LIMIT, so a limit of *K* allows exactly *K* branches and a limit
+of 0 aborts at the first branch. Level 0 is never freed. An empty position
+is skipped and is not an entry.
+
+Timing and backtrack
+--------------------
+
+The solver examines one registered entry in each cycle while entries stream
+from the list SRAM, which is read ahead of the search. The entry is compared
+with the four spare slots of its RG (32 compare bits) and with the 15 retire
+slots (105 compare bits), and the decision and the slot update land in the
+same cycle. This loop is the critical path of the block and cannot be
+pipelined. The RG of the next entry is decoded one cycle early, and the entry
+register is duplicated so that each copy drives a share of the comparators.
+
+Each slot carries the level that filled it, and each level an open bit. At
+a dead end, a priority pick finds the deepest open level. In that one cycle
+(the pop cycle) the solver frees all slots of that level or deeper, takes the
+retire branch and sends the restart address to the list SRAM. Counting the
+pop cycle as cycle 1, the next entry is examined in cycle 4 at the latest,
+however many levels unwind.
+
+Stack size
+----------
+
+Each level fills exactly one slot, a spare or a retire, and no more than the
+36 spare slots and 15 retire slots can be filled. The stack therefore needs
+36 + 15 = 51 levels. A level stores the relative block and the entry index of
+its decision, because the second branch needs only the block, and the restart
+address follows from the index.
+
+Result map
+==========
+
+The result unit sends the maps of planes 0, 1, 2 and 3 in this order, each
+as soon as its plane has a final verdict and the map of the plane before it
+has been sent. A map is a header, a node word, one spare word for each valid
+spare slot and one retire word for each valid retire slot. Spare and retire
+words are sent only for REPAIRED. Spare words follow slot order (RG 0 slots 0
+to 3, then RG 1 and so on), and retire words follow slot order 0 to 14, both
+for valid slots only. The counts in the header include the must-repair slots
+and the searched ones.
+
+The node word carries the solver's count for REPAIRED, NO_REPAIR and
+ABORTED, and 0 for MUST_FAIL, LIST_OVERFLOW and STREAM_ERROR. A retire word
+carries the block number (BLOCK_FIRST + *rel*) mod 1024, and a spare word the
+group number 256\ *r* + column. The word formats and the verdict codes are
+given in the Interface document, section 3.
+
+The result unit reads the slots through the solver's slot read port while
+the solver holds them. After the last word of a map has been accepted, it
+releases the solver, which returns to idle. The region ends when the map of
+plane 3 has been accepted, and only then can the next region start.
+
+Clock-domain crossings
+======================
+
+Each synchronizer is a ``sync_2ff`` instance. The table below lists the
+crossings and the asynchronous inputs.
+
+==========================  =============  ===================================================
+Crossing                    Direction      Scheme
+==========================  =============  ===================================================
+``cfg_sync``                pclk to clk    Four-phase request and acknowledge, data held in
+                                           a pclk-side register without reset
+``status_sync``             clk to pclk    Four-phase request and acknowledge, running
+                                           continuously, data held in a clk-side register
+                                           without reset
+BUSY                        clk to pclk    Acknowledge of ``cfg_sync`` through ``sync_2ff``
+``rst_n``, ``presetn``      asynchronous   ``reset_sync`` of the domain
+==========================  =============  ===================================================
+
+In ``cfg_sync``, the holding register is loaded by an accepted START, and only
+when no transfer is open. The request is set in the same cycle. The clk side
+sees the request through its synchronizer. When its acknowledge is 0, it
+copies the holding register into the configuration bundle, starts the region
+and raises the acknowledge. It keeps the acknowledge at 1 until the region has
+ended, the final status snapshot has been delivered (a status transfer loaded
+after the end has completed) and the request is 0. The pclk side drops the
+request when it sees the acknowledge. BUSY is the request ORed with the
+synchronized acknowledge.
+
+In ``status_sync``, the clk-side holding register is loaded only when no
+transfer is open, that is with the request at 0 and the synchronized
+acknowledge at 0. It holds one snapshot of the core state (DONE, STREAM_ERR,
+ERR_KIND, four verdicts, four node counts and four list status words, 203
+bits). The pclk side captures it into the status registers when it sees the
+request with its acknowledge at 0. The status registers reset with
+``presetn``. A snapshot is renewed within about 12 pclk cycles.
+
+The data paths of both crossings and the reset inputs are bounded in the
+constraints to 12.0 ns without clock latency, one clk period, and their hold
+checks are not applied. The data are stable for at least two cycles of the
+capturing clock before they are captured, so the bound leaves margin.
+
+Floorplan
+=========
+
+Outline and utilization
+-----------------------
+
+The outline is a 3:2 rectangle, wider than tall, fixed at base RTL freeze so
+that the final drop starts at 46% utilization. Utilization is the project's
+own figure, the standard-cell area (taps included, fill excluded) after
+global placement of the scan-inserted netlist, divided by the core area less
+the SRAM footprints. The sign-off command's utilization counts the SRAMs too
+and is not this target.
+
+The first estimate of the outline is derived as follows:
+
+* One SRAM covers 416.54 x 683.1 um, or 284,540 um². The eight SRAMs cover
+  2.28 mm².
+* The drop is estimated at about 510,000 um² of cells. At 46% they need
+  1.11 mm² of free area, so the core needs about 3.39 mm².
+* The two SRAM rows need a core height of 30 + 683.1 + 60 + 683.1 + 30 =
+  1,486.2 um (section 8.2), rounded up to 1,490 um. The remaining 3.8 um is
+  left for snapping the SRAMs to the placement grid.
+* A core of 2,250 x 1,490 um has 3.35 mm² and 1.076 mm² of free area, which
+  holds 495,000 um² of cells at 46% and 452,000 um² at the base's 42%.
+* A core margin of 15 um on each side gives a die of 2,280 x 1,520 um, which
+  is 3:2.
+
+The outline is derived again at freeze from the placed area of the drop. The
+core height stays at least 1,490 um, and if the outline at freeze were
+shorter, the SRAM groups would be rearranged before the outline is locked.
+
+SRAM groups and channels
+------------------------
+
+The SRAMs stand in two groups of four, at the west and east edges. Each group
+is two columns by two rows, and each SRAM is turned by 90 degrees, so it is
+416.5 um wide and 683.1 um tall. The two SRAMs of a plane are the pair at its
+height in the group on its side: plane 0 southwest, plane 1 southeast, plane
+2 northwest and plane 3 northeast.
+
+The list SRAM is the inner one of a pair, with its port-0 data pins facing
+the spine, because the solver reads it in each cycle with half a cycle of read
+time. The count SRAM is the outer one. Its port-0 data pins face the channel
+between the columns, and its port-1 data pins face the channel along the core
+edge. Each SRAM is oriented so that its port-0 control pins face the channel
+between the rows. The channel widths below are minimums after snapping.
+
+================================  =========  ==========================================
+Channel                           Width      Holds
+================================  =========  ==========================================
+Edge channel                      40 um      Count SRAM port-1 data, count unit logic
+Between the columns               80 um      Count SRAM port-0 data, front-end logic
+Between the rows                  60 um      Port-0 control pins, front-end logic,
+                                             scan pins
+North and south margins           30 um      Clock trunk (north), port-1 control pins
+Spine                             340 um     Solvers and shared units
+================================  =========  ==========================================
+
+A group is 40 + 416.54 + 80 + 416.54 = 953.1 um wide, so the spine is
+2,250 - 2 x 953.1 = 343.8 um wide, about 340 um after snapping.
+
+Placement regions and density
+-----------------------------
+
+The free area is split between the spine and the channels, and each has a
+density budget. The spine covers 344 x 1,490 um, or 0.512 mm², and the
+channels of both groups cover 0.564 mm². The spine stays at or under 60% after
+global placement. Taps, the clock tree and timing repair add about eight
+points after global placement, so the spine ends near 68%, under the 74% at
+which routing on met1 to met4 fails. At 60% the spine holds at most
+307,000 um², so at least 188,000 um² of the drop's 495,000 um² (38%) must be
+placed in the channels, at about 33% density.
+
+By the cell estimates of section 3, the front ends are 14,800 of 36,200
+cells (41%), and the compressor, count unit and list writer alone are 10,800
+(30%). Each plane's whole front end is therefore kept in the channels of its
+SRAM pair by a placement region. The solvers, the input stage, the result
+unit, the register file and the crossings are kept in the spine. Soft
+blockages at the channel mouths keep the router's entries open.
+
+Data flows from south to north. The input stage sits at the south end of the
+spine, next to the fail-stream pins, and the result unit and the register
+file at the north end, next to their pins.
+
+Pins
+----
+
+The pins are placed by interface as follows.
+
+=====================  ======================================================
+Interface              Edge
+=====================  ======================================================
+Fail stream            South, centred on the spine
+Result stream          North, over the spine
+APB                    North, beside the result stream
+``pclk``, ``presetn``  North, beside the APB
+``clk``, ``rst_n``     Northeast corner
+Scan and test          West, at the channel between the SRAM rows
+=====================  ======================================================
+
+Power grid
+----------
+
+The grid has met4 straps running north-south and met5 straps running
+east-west, with followpins on met1. Signals use met1 to met4. The supply nets
+are VDD and VSS, and the SRAM supply pins ``vccd1`` and ``vssd1`` are
+connected to them. The supply pins of the block are the met5 strap ends on
+the east and west edges, where the chip's ring meets them, and sign-off feeds
+the grid there.
+
+A turned SRAM has its supply pins on four met4 strips that run east-west near
+its north and south ends, parallel to met5, and its met4 obstruction covers
+the rest of the macro. A regular met5 pitch misses these strips. Each SRAM
+therefore has a macro grid of four met5 straps laid on its four strips, at
+both ends, and the core straps keep clear of them. The static IR drop is at
+most 3% on each rail, with each SRAM taken at 6 mW.
+
+Clock tree
+==========
+
+``clk`` enters at the northeast corner, because the ASIC's clock spine passes
+there. The farthest sinks are in the southwest group, about 3.7 mm away by
+Manhattan distance. A designed trunk runs from the pin west along the north
+margin to the top of the spine (about 1.1 mm) and down its middle (about
+1.5 mm), on met4 and met3 with double width and spacing. Balanced branches
+leave the trunk for each plane's channels, each solver and the clock pins of
+each SRAM, the longest reaching about 1.1 mm west or east.
+
+The insertion delay at ss is budgeted as follows, against the specification's
+cap of 3.5 ns.
+
+==============  ==========
+Part            Delay
+==============  ==========
+Trunk           1.1 ns
+Branch          0.4 ns
+Clock gate      0.8 ns
+Leaves          0.8 ns
+Total           3.1 ns
+==============  ==========
+
+The 0.4 ns left under the cap covers the 5% on-chip variation (0.16 ns) and
+the spread of the gate delay. An sdlclkp_4 takes 0.65 to 0.96 ns at ss,
+depending on its load, so each gate drives a subtree that keeps it near
+0.8 ns. A gate below another gate would add a second gate delay, which is why
+no clock gate is placed below another. Ungated sinks are delayed to match the
+gated ones, so the skew stays under 0.6 ns.
+
+``pclk`` drives only the register file and the pclk side of the crossings at
+the north end, and has a small separate tree.
+
+Port budgets
+============
+
+The outside share of each port path is set by interface, and every input and
+output is registered at the port. Minimum delays are 0. Each port is driven
+by an sky130_fd_sc_hd__buf_4 and loaded with 15 fF. The budgets count from
+the mean clock arrival at the registers. The inside share given below is the
+period less the outside share and the 0.36 ns setup uncertainty.
+
+=============  =========================================  ========  ========  =========
+Interface      Ports                                      Period    Outside   Inside
+=============  =========================================  ========  ========  =========
+Fail stream    ``fail_*``, in and out                     12.0 ns   4.8 ns    6.84 ns
+Result stream  ``res_*``, in and out                      12.0 ns   6.0 ns    5.64 ns
+APB            ``psel``, ``penable``, ``pwrite``,         20.0 ns   9.0 ns    10.64 ns
+               ``paddr``, ``pwdata``, ``prdata``,
+               ``pready``, ``pslverr``
+Shift mode     every port                                 40.0 ns   10.0 ns   29.64 ns
+=============  =========================================  ========  ========  =========
+
+The fail-capture neighbour abuts the south edge, so the fail stream has the
+smallest outside share. No logic is placed between a fail or result port and
+its register. The APB inside share leaves room for a small amount of decode
+logic.
+
+Targets
+=======
+
+The targets of the requirements are listed below with the check that
+measures each.
+
+==================================  ============================================  ===============================
+Target                              Value                                         Measured by
+==================================  ============================================  ===============================
+Core clock                          83.3 MHz (12.0 ns) at ss, 1.60 V, 100 C       Sign-off slack
+Uncertainty                         Setup 0.36 ns, hold 0.05 ns, at ss and ff     Sign-off constraints check
+APB clock                           50 MHz, asynchronous to the core              Sign-off slack and crossings
+Scan shift clock                    25 MHz                                        Sign-off slack in ``shift``
+Modes                               Functional and scan shift, full scan,         Scan shift simulation,
+                                    clock gating                                  floorplan check script
+Fail stream input delay             4.8 ns                                        Sign-off clocks and slack
+Result stream output delay          6.0 ns                                        Sign-off clocks and slack
+APB input and output delay          9.0 ns                                        Sign-off clocks and slack
+Outline                             3:2, fixed at base RTL freeze so that the     Floorplan check script
+                                    drop starts at 46% utilization
+Pins                                Fail stream south, result stream and APB      Floorplan check script
+                                    north, scan west, clock northeast corner
+Layers                              Signals met1 to met4, grid met4 and met5      Floorplan check script,
+                                                                                  sign-off routing
+Static IR drop                      3% per rail, each SRAM at 6 mW                Sign-off IR check
+Core clock insertion delay          3.5 ns maximum                                Insertion-delay script
+Core clock skew                     0.6 ns                                        Insertion-delay script
+Throughput                          A four-plane region of 128 blocks in at       Testbench run ``workload``
+                                    most 37,000 cycles, one beat a cycle
+Size                                About 37,000 cells, eight 512x32 SRAMs        Sign-off size check
+Revisions                           Base and drop in one outline, same pins       Sign-off frozen check
+==================================  ============================================  ===============================
+
+Revisions
+=========
+
+Two revisions are delivered in the same outline and with the same pin
+placement. The base revision ships for current device families.
+
+The drop adds ECC-aware tolerance. Within each 1 KB codeword span of a
+block, failing groups are dropped from counting and listing as long as their
+number stays at or under a programmed allowance of 0 to 7, which the memory
+controller's ECC absorbs. The compressor needs all four words of a span
+before it decides, so the drop adds a four-beat delay line to each front end.
+It adds about 8% more logic, and utilization rises from about 42% in the base
+to 46%. The allowance is programmed in the ECC register, which the base
+ignores.
+
+The base RTL and scripts stay unchanged at freeze. The drop is a patch series
+that the build applies to a copy of the sources. It is implemented with the
+base floorplan, pins and outline, and signed off as the variant ``rev=drop``
+of the same configuration, with a frozen table for pins, pin order and
+outline. Its patch is written and placed before base freeze, because its
+placed area sets the outline. The drop is not yet implemented.
+
+Verification plan
+=================
+
+Reference model
+---------------
+
+A bit-exact reference model in Python implements sections 4 to 6 of this
+document and the register contents of the Interface document. From the
+register values and the fail records of a case it gives the marks, the
+flagged blocks, the list words, the verdicts, the node counts, the slots and
+the result words. Cycle timing is not modelled. An exhaustive solver decides
+by enumeration whether a small geometry can be repaired within its budgets.
+The model's tests check that the search agrees with the exhaustive solver on
+at least 300 random small cases, that each REPAIRED map covers all fails
+within the budgets, the directed cases of the design review, the node-limit
+rule, and that the case generator repeats its files byte for byte.
+
+Case files
+----------
+
+The case generator of the model writes one file for each case in
+tests/cases, named after the case, in ``$readmemh`` format with one 32-bit
+hexadecimal word a line and no addresses. Lines starting with ``//`` are
+comments. The words are laid out as below.
+
+================  ================================================================
+Word              Content
+================  ================================================================
+0                 Magic number 0x1CA5E001
+1                 REGION value
+2                 SPARES value as written (fields may exceed 4)
+3                 RETIRES value
+4                 NODE_LIMIT value
+5                 F, the number of fail records
+6                 R, the number of expected result words
+7                 ECC allowance (0 in the base)
+8                 Expected VERDICT
+9 to 12           Expected NODES_P0 to NODES_P3
+13 to 16          Expected LIST_P0 to LIST_P3 (0xFFFFFFFF when not checked)
+17                Expected STATUS, with BUSY 0, DONE 1, and STREAM_ERR and
+                  ERR_KIND 0 unless the case has a stream error
+18 to 23          0
+24 to 24 + F - 1  Fail records: [31:30] plane, [22:16] relative block, [11:0]
+                  group, sorted in stream order (relative block, word =
+                  group / 32, plane, group)
+Then 2R words     Expected result words as pairs: [0] of the first is
+                  ``res_last``, the second is ``res_data``
+================  ================================================================
+
+The testbench builds the stream from the records. Beat *n* (0 to
+BLOCK_COUNT x 288 - 1) carries plane *n* mod 4, block
+(BLOCK_FIRST + *n* / 288) mod 1024 and word (*n* / 4) mod 72, with the flags of
+the matching records. The generator may add cases, and the testbench uses at
+least those in the next table.
+
+==================  ====================================================================
+Case                Content and expected result
+==================  ====================================================================
+workload            128 blocks, realistic fails on all planes (full and partial bad
+                    columns, a few bad blocks, sparse single fails), default
+                    budgets, all planes REPAIRED, at least one after backtracking
+small_a, small_b,   4 to 16 blocks, mixed verdicts
+small_c
+dr1_a, dr1_b        Run back to back with 20 blocks. A: group 700 of plane 0 fails in
+                    all 20 blocks. B: clean but for one fail of group 700 at *rel* 5,
+                    which must be listed and spared by search (1 node), with no
+                    mark from stale counts
+dr1_c               Block 0 flagged at beat 0 (five fails in word 0), column fails
+                    in later blocks, whose counts must not depend on earlier SRAM
+                    contents
+dr2_a               Groups 0 to 3 fail in blocks 20 to 39 and group 40 in blocks
+                    0 to 14 (40 blocks): REPAIRED, spares 0 to 3 from marks,
+                    blocks 0 to 14 retired
+dr2_b               A group of word 16 fails in blocks 0 to 14, each flagged at
+                    word 17 (five fails): REPAIRED with 15 retires and no spare
+cols5, cols32,      5, 32 and 36 full bad columns (all 128 blocks), at most four in
+cols36              an RG: REPAIRED, cols36 with four in each RG (270 list words)
+list512, list513    512 and 513 single-fail list words (no pairs): list512 is
+                    solved (REPAIRED or a stated verdict), list513 gives
+                    LIST_OVERFLOW
+nodes_k, nodes_k1   The same fails with NODE_LIMIT = *K* (the nodes needed,
+                    at least 20, with backtracking): REPAIRED, and *K* - 1: ABORTED
+unwind              SPARE_BUDGET of RG 0 = 1, RETIRE_BUDGET 15, all fails in RG 0:
+                    column c1 in block 0, column c2 in blocks 1 to 15 (too few to
+                    mark it) and a third column in block 16. The search spares c1,
+                    retires blocks 1 to 15 as forced branches, meets a dead end at
+                    block 16 and unwinds all 16 levels in one pop: REPAIRED,
+                    19 nodes
+budget0             All budgets 0 and one fail: MUST_FAIL
+budgetmax           SPARES written 0x3FFFFFFF (stored as 4 each), RETIRES 15,
+                    NODE_LIMIT 0xFFFFFF, a plane that needs all 36 spares and 15
+                    retires
+case3               One group fails in ten blocks, NODE_LIMIT 5: REPAIRED with one
+                    spare and 1 node
+rand_0 to rand_7    Random small cases (2 to 24 blocks), random budgets and verdicts
+err_rotation,       The records of small_a, with the stream broken by a rotation or
+err_order           an order error: all planes STREAM_ERROR with 0 nodes, header
+                    and node word only, STREAM_ERR set and ERR_KIND 0 or 1
+==================  ====================================================================
+
+Testbench
+---------
+
+The self-checking top-level testbench is written from this document and the
+Interface document, independently of the RTL. It instantiates the block once, with the default LANES, and observes only its
+ports. The period of ``clk`` is given at run time (12.0 ns), and ``pclk``
+runs at 20 ns with an odd phase offset. Each result word is checked against
+the case (data and ``res_last``), and so are all status registers.
+Assertions check the port rules of the Interface document: ``res_data`` and
+``res_last`` stable while a word waits, no ``res_valid`` and no
+``fail_ready`` in reset, no ``fail_ready`` while idle, and the PREADY and
+PSLVERR rules. Each run ends with ``BENCH PASS`` only if all checks passed,
+and a watchdog fails a run that hangs. The runs are listed below.
+
+===============  ====================================  ==============================================
+Run              Cases                                 Checks
+===============  ====================================  ==============================================
+``workload``     workload                              One region at full rate, prints
+                                                       ``FIGURE region_cycles N`` (cycles from the
+                                                       first to the last accepted beat), N at most
+                                                       37,000, activity for power
+``stalls``       small cases, one medium case          Random gaps in ``fail_valid`` and random
+                                                       back-pressure on ``res_ready`` leave the
+                                                       results unchanged
+``rst_core``     small cases                           ``rst_n`` alone at 160 ns during the stream
+                                                       and during the results, an access in the
+                                                       first cycle after it, then a full region
+``rst_apb``      small cases                           ``presetn`` alone during the stream and the
+                                                       search, the region completing with its
+                                                       configuration, an APB access in the first
+                                                       cycle after it
+``rst_both``     small cases                           Both resets at 160 ns from a random state,
+                                                       and swept over every clk cycle of a
+                                                       configuration transfer, then a region
+``stream_err``   err_rotation, err_order               Break at a random beat, full beat count
+                                                       accepted, verdicts and STATUS
+``budgets``      budget0, budgetmax                    Budget limits and SPARES clamping
+``nodes``        nodes_k, nodes_k1, case3              Node limit met exactly and exceeded
+``list``         list512, list513, cols5, cols32,      List capacity, marking and pairing
+                 cols36
+``review``       dr1_a then dr1_b, dr1_c, dr2_a,       Cases of the design review
+                 dr2_b, unwind
+``regs``         small cases                           Reset values, every register, SPARES clamping,
+                                                       PSLVERR cases, ECC in the base, configuration
+                                                       writes during a region, status reads while
+                                                       the status changes
+``random``       rand_0 to rand_7                      Back to back, with a seed
+===============  ====================================  ==============================================
+
+Unit and build tests
+--------------------
+
+The solver has a unit testbench, with a list memory that imitates the SRAM
+and its capture latency. It checks the verdict, the node count and the slots
+against the search of section 5 on random and directed jobs, and asserts
+after each backtrack that the next entry is examined within four cycles of
+the pop cycle. The front end has a unit testbench, which checks the list
+words, the counts, the overflow, the marks, the must-retire slots and the
+verdict priority against the rules of section 4, starting from stale SRAM
+contents. A separate test builds the block with three solvers and runs the
+workload and small_a cases, checking the same results and the plane order.
+
+Netlists and sign-off
+---------------------
+
+The sign-off command runs the testbench on the RTL and on the synthesized
+and final netlists, from three random start states and from all ones. It
+measures line, branch and toggle coverage, and the share of planted mutants
+that the testbench catches. It proves the final netlist equal to the
+synthesized one and to the RTL, checks the crossings, the timing in both
+modes at both corners, the layout, the power grid, the IR drop, DRC and LVS.
+
+Scripts of the project cover the rest. A scan shift simulation shifts a
+pattern through each of the eight chains. A short four-state simulation
+starts from unknown values and checks that no control output (``fail_ready``,
+``res_valid``, ``res_last``, ``pready``, ``pslverr``) is unknown after reset.
+The floorplan check script measures utilization, the density of the spine
+and of each channel, the pin sides, the SRAM positions and orientations, the
+vias at both ends of each SRAM supply strip, the routing layers and the scan
+chains. The insertion-delay script (planned) measures the insertion delay
+and skew of ``clk`` on each routed layout at both corners.
+
+Continuous integration runs the lock, design and bench checks with mutants
+(and coverage from RTL freeze on), and the flow through global placement
+with its checks for unconstrained endpoints, unmatched constraints, illegal
+macros and unconnected supplies. It then proves that netlist equal to the
+RTL, makes an early sign-off run on the placed design, and runs the floorplan
+check script.
