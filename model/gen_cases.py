@@ -1,0 +1,559 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py : test case files for the testbench
+# ============================================================================
+
+import argparse
+import random
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+from repair_model import (
+    ABORTED, ERR_ORDER, ERR_ROTATION, GROUPS, GROUPS_PER_RG, MUST_FAIL, NO_REPAIR,
+    NODE_LIMIT_RESET, PLANES, REPAIRED, RETIRES_RESET, RG_COUNT, SPARES_RESET,
+    VERDICT_NAMES, Config, RepairAnalyzer, make_region, make_spares, run_plane, run_region,
+    stream_order_key,
+)
+
+MAGIC        = 0x1CA5E001
+HEADER_WORDS = 24
+NOT_CHECKED  = 0xFFFFFFFF
+
+DEFAULT_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+# Search cap while picking seeds; a candidate that needs more is dropped.
+SEARCH_NODE_CAP = 20000
+
+
+@dataclass
+class Case:
+    name:         str
+    description:  str
+    config:       Config
+    fails:        list
+    stream_error: str = None
+    result:       object = None
+
+
+def plane_fails(plane, fails):
+    return [(plane, rel, group) for rel, group in fails]
+
+
+def capped(config, cap=SEARCH_NODE_CAP):
+    return Config(config.region_reg, config.spares_reg, config.retires_reg,
+                  min(config.node_limit, cap))
+
+
+def solver_cycles(plane):
+    return plane.examined + 4 * plane.backtracks
+
+
+# ----------------------------------------------------------------------------
+# Fail patterns
+# ----------------------------------------------------------------------------
+def column(group, rels):
+    return [(rel, group) for rel in rels]
+
+
+def full_columns(rng, count, block_count, per_rg_limit=4):
+    per_rg = [0] * RG_COUNT
+    order = list(range(RG_COUNT))
+    groups = []
+    while len(groups) < count:
+        rng.shuffle(order)
+        for rg in order:
+            if len(groups) == count:
+                break
+            if per_rg[rg] == per_rg_limit:
+                continue
+            group = GROUPS_PER_RG * rg + rng.randrange(GROUPS_PER_RG)
+            if group in groups:
+                continue
+            groups.append(group)
+            per_rg[rg] += 1
+    fails = []
+    for group in sorted(groups):
+        fails += column(group, range(block_count))
+    return fails
+
+
+def random_small_plane(rng, block_count, rg_choices):
+    fails = set()
+    for _ in range(rng.randint(0, 4)):
+        group = GROUPS_PER_RG * rng.choice(rg_choices) + rng.randrange(24)
+        start = rng.randrange(block_count)
+        length = rng.randint(1, block_count)
+        for rel in range(start, min(block_count, start + length)):
+            if rng.random() < 0.85:
+                fails.add((rel, group))
+    for _ in range(rng.randint(0, 2)):
+        rel = rng.randrange(block_count)
+        rg = rng.choice(rg_choices)
+        for _ in range(rng.randint(2, 7)):
+            fails.add((rel, GROUPS_PER_RG * rg + rng.randrange(40)))
+    for _ in range(rng.randint(0, 12)):
+        rg = rng.choice(rg_choices)
+        fails.add((rng.randrange(block_count), GROUPS_PER_RG * rg + rng.randrange(24)))
+    return sorted(fails)
+
+
+def workload_plane(rng, block_count):
+    """A repairable plane: fails only in a chosen set of columns and blocks."""
+    quota = [rng.randint(1, 3) for _ in range(RG_COUNT)]
+    columns = []
+    for rg in range(RG_COUNT):
+        for column_index in rng.sample(range(GROUPS_PER_RG), quota[rg]):
+            columns.append(GROUPS_PER_RG * rg + column_index)
+    rng.shuffle(columns)
+
+    rels = list(range(block_count))
+    rng.shuffle(rels)
+    bad_blocks = sorted(rels[:rng.randint(2, 3)])
+    weak_blocks = sorted(rels[3:3 + rng.randint(2, 5)])
+
+    fails = set()
+
+    # full bad columns
+    full = columns[:rng.randint(2, 3)]
+    for group in full:
+        for rel in range(block_count):
+            if rng.random() < 0.97:
+                fails.add((rel, group))
+
+    # partial columns
+    partial = columns[len(full):len(full) + rng.randint(4, 7)]
+    for group in partial:
+        length = rng.randint(3, 14)
+        start = rng.randrange(block_count - length + 1)
+        for rel in range(start, start + length):
+            fails.add((rel, group))
+
+    # bad blocks
+    for rel in bad_blocks:
+        burst = rng.randrange(GROUPS - 64)
+        for group in range(burst, burst + rng.randint(8, 64)):
+            fails.add((rel, group))
+        for _ in range(rng.randint(20, 80)):
+            fails.add((rel, rng.randrange(GROUPS)))
+
+    # weak blocks
+    for rel in weak_blocks:
+        for _ in range(rng.randint(2, 6)):
+            fails.add((rel, rng.randrange(GROUPS)))
+
+    # sparse single fails
+    retired = bad_blocks + weak_blocks
+    for _ in range(rng.randint(200, 300)):
+        if rng.random() < 0.7:
+            fails.add((rng.randrange(block_count), rng.choice(columns)))
+        else:
+            fails.add((rng.choice(retired), rng.randrange(GROUPS)))
+    return sorted(fails)
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+def workload_case():
+    config = Config(region_reg=make_region(960, 128))
+    fails = []
+    for plane in range(PLANES):
+        for attempt in range(1000):
+            rng = random.Random(f"workload-{plane}-{attempt}")
+            candidate = workload_plane(rng, 128)
+            result = run_plane(capped(config, 3000), candidate)
+            if result.verdict != REPAIRED or solver_cycles(result) > 150000:
+                continue
+            if plane == 0 and result.backtracks == 0:
+                continue
+            fails += plane_fails(plane, candidate)
+            break
+        else:
+            raise RuntimeError(f"no workload plane {plane} found")
+    return Case("workload", "full region, realistic fails on every plane", config, fails)
+
+
+def mixed_case(name, block_first, block_count, spares, retires, node_limit, targets,
+               backtrack_planes=()):
+    config = Config(make_region(block_first, block_count), make_spares(spares), retires, node_limit)
+    fails = []
+    verdicts = []
+    for plane, target in enumerate(targets):
+        if isinstance(target, list):
+            fails += plane_fails(plane, target)
+            verdicts.append(run_plane(config, target).verdict)
+            continue
+        verdicts.append(target)
+        for attempt in range(20000):
+            rng = random.Random(f"{name}-{plane}-{attempt}")
+            rg_choices = rng.sample(range(RG_COUNT), rng.randint(1, 3))
+            candidate = random_small_plane(rng, block_count, rg_choices)
+            result = run_plane(capped(config), candidate)
+            if result.verdict != target or solver_cycles(result) > 20000:
+                continue
+            if target == REPAIRED and not result.nodes:
+                continue
+            if plane in backtrack_planes and not result.backtracks:
+                continue
+            fails += plane_fails(plane, candidate)
+            break
+        else:
+            raise RuntimeError(f"{name}: no plane {plane} with verdict {VERDICT_NAMES[target]}")
+    names = ", ".join(VERDICT_NAMES[verdict] for verdict in verdicts)
+    return Case(name, f"small mixed case ({names})", config, fails)
+
+
+def dr1_cases():
+    config = Config(region_reg=make_region(0, 20))
+    case_a = Case("dr1_a", "group 700 fails in all 20 blocks of plane 0", config,
+                  plane_fails(0, column(700, range(20))))
+    case_b = Case("dr1_b", "clean region after dr1_a but one fail in group 700 at rel 5",
+                  config, [(0, 5, 700)])
+
+    flagged_first = [(0, group) for group in range(5)]
+    later = column(100, range(1, 17)) + column(200, range(1, 16))
+    case_c = Case("dr1_c", "block 0 flagged at beat 0, later column fails",
+                  config, plane_fails(0, flagged_first + later))
+    return [case_a, case_b, case_c]
+
+
+def dr2_cases():
+    fails_a = [(rel, group) for rel in range(20, 40) for group in range(4)]
+    fails_a += column(40, range(15))
+    case_a = Case("dr2_a", "groups 0..3 in blocks 20..39, group 40 in blocks 0..14",
+                  Config(region_reg=make_region(0, 40)), plane_fails(0, fails_a))
+
+    group = 16 * 32 + 5
+    fails_b = column(group, range(15))
+    fails_b += [(rel, 17 * 32 + bit) for rel in range(15) for bit in range(5)]
+    case_b = Case("dr2_b", "blocks 0..14 counted at word 16, flagged at word 17",
+                  Config(region_reg=make_region(0, 20)), plane_fails(0, fails_b))
+    return [case_a, case_b]
+
+
+def column_cases():
+    cases = []
+    for count in (5, 32, 36):
+        fails = []
+        for plane in range(PLANES):
+            rng = random.Random(f"cols{count}-{plane}")
+            fails += plane_fails(plane, full_columns(rng, count, 128))
+        cases.append(Case(f"cols{count}", f"{count} full bad columns on every plane",
+                          Config(), fails))
+    return cases
+
+
+def list_cases():
+    # One listed fail per (block, RG): RG 0..7 hold four columns of 15 blocks
+    # and RG 8 four columns of 8 blocks, 512 words in all.
+    fails = []
+    for rg in range(RG_COUNT):
+        length = 15 if rg < 8 else 8
+        for k in range(4):
+            group = GROUPS_PER_RG * rg + 64 * k + 7
+            fails += column(group, [(15 * k + j + 7 * rg) % 128 for j in range(length)])
+    extra = (GROUPS_PER_RG * 8 + 64 * 3 + 7, (15 * 3 + 8 + 7 * 8) % 128)
+    case_512 = Case("list512", "512 single-fail list words on plane 0", Config(),
+                    plane_fails(0, fails))
+    case_513 = Case("list513", "513 single-fail list words on plane 0", Config(),
+                    plane_fails(0, fails + [(extra[1], extra[0])]))
+    return [case_512, case_513]
+
+
+def nodes_cases():
+    spares = [2, 1, 2, 1, 2, 1, 2, 1, 2]
+    config = Config(make_region(40, 16), make_spares(spares), 5, NODE_LIMIT_RESET)
+    found = []
+    for attempt in range(100000):
+        rng = random.Random(f"nodes-{attempt}")
+        rg_choices = rng.sample(range(RG_COUNT), rng.randint(1, 3))
+        candidate = random_small_plane(rng, 16, rg_choices)
+        result = run_plane(capped(config, 2000), candidate)
+        if result.verdict != REPAIRED or result.backtracks < 2:
+            continue
+        if not found and result.nodes >= 20:
+            found.append((candidate, result.nodes))
+        elif found and 5 <= result.nodes < found[0][1]:
+            found.append((candidate, result.nodes))
+            break
+    else:
+        raise RuntimeError("no node-limit case found")
+
+    (hard, nodes_k), (easy, _) = found
+    fails = plane_fails(0, hard) + plane_fails(1, easy) + plane_fails(2, hard)
+    limit_k = Config(config.region_reg, config.spares_reg, config.retires_reg, nodes_k)
+    limit_k1 = Config(config.region_reg, config.spares_reg, config.retires_reg, nodes_k - 1)
+    return [
+        Case("nodes_k", f"node limit {nodes_k}, exactly the nodes plane 0 needs", limit_k, fails),
+        Case("nodes_k1", f"node limit {nodes_k - 1}, one node short for plane 0", limit_k1, fails),
+    ]
+
+
+def unwind_case():
+    # Column c2 fails in 15 blocks only, so that it is listed and never marked.
+    c1, c2, c3 = 10, 20, 30
+    plane0 = [(0, c1)] + column(c2, range(1, 16)) + [(17, c3)]
+    plane1 = [(0, c1)] + column(c2, range(1, 18))
+    config = Config(make_region(0, 20), make_spares([1] + [4] * 8), 15, NODE_LIMIT_RESET)
+    return Case("unwind", "15 forced retires, then a dead end that unwinds them in one pop",
+                config, plane_fails(0, plane0) + plane_fails(1, plane1))
+
+
+def budget_cases():
+    budget0 = Case("budget0", "every budget 0, one fail on plane 0",
+                   Config(make_region(0, 4), 0, 0, 0), [(0, 2, 1234)])
+
+    # plane 0: 36 columns and 15 blocks found by search, depth 51
+    plane0 = []
+    for rg in range(RG_COUNT):
+        for k in range(4):
+            group = GROUPS_PER_RG * rg + 16 * k + 5
+            start = (rg + 2 * k) % 24
+            plane0 += column(group, range(start, start + 5))
+    for index in range(15):
+        rg = index % RG_COUNT
+        plane0.append((30 + index, GROUPS_PER_RG * rg + 200))
+
+    # plane 1: 36 marked columns and 15 flagged blocks, no search
+    plane1 = []
+    for rg in range(RG_COUNT):
+        for k in range(4):
+            plane1 += column(GROUPS_PER_RG * rg + 16 * k + 5, range(48))
+    for index in range(15):
+        plane1.append((20 + index, GROUPS_PER_RG * (index % RG_COUNT) + 100))
+
+    # plane 2: nine marked columns, 27 searched; five flagged blocks, ten searched
+    plane2 = []
+    for rg in range(RG_COUNT):
+        plane2 += column(GROUPS_PER_RG * rg + 3, range(48))
+        for k in range(1, 4):
+            start = (3 * rg + k) % 20
+            plane2 += column(GROUPS_PER_RG * rg + 40 * k, range(start, start + 4))
+    for index in range(5):
+        rel = 22 + index
+        plane2 += [(rel, GROUPS_PER_RG * 4 + 128 + bit) for bit in range(6)]
+    for index in range(10):
+        plane2.append((30 + index, GROUPS_PER_RG * ((2 * index) % RG_COUNT) + 250))
+
+    config = Config(make_region(1000, 48), 0x3FFFFFFF, 15, NODE_LIMIT_RESET)
+    budgetmax = Case("budgetmax", "SPARES written 0x3FFFFFFF, every spare and retire used",
+                     config, plane_fails(0, plane0) + plane_fails(1, plane1)
+                     + plane_fails(2, plane2))
+    return [budget0, budgetmax]
+
+
+def mark_overflow_case():
+    # Three columns of RG 3 reach 16 failing blocks with two spares: the third
+    # mark finds the RG full. No block has more than two fails in RG 3.
+    first, second, third = (GROUPS_PER_RG * 3 + column for column in (17, 90, 200))
+    plane0 = column(first, range(16)) + column(second, [*range(8), *range(16, 24)])
+    plane0 += column(third, range(8, 24))
+    plane1 = column(first, range(16)) + column(second, [*range(8), *range(16, 24)])
+    config = Config(make_region(500, 24), make_spares([4, 4, 4, 2, 4, 4, 4, 4, 4]), 15,
+                    NODE_LIMIT_RESET)
+    return Case("mark_overflow", "a third must-spare mark in an RG with two spares",
+                config, plane_fails(0, plane0) + plane_fails(1, plane1))
+
+
+def case3():
+    return Case("case3", "one group fails in ten blocks, node limit 5",
+                Config(make_region(0, 10), SPARES_RESET, RETIRES_RESET, 5),
+                plane_fails(0, column(1000, range(10))))
+
+
+def random_cases():
+    cases = []
+    for index in range(8):
+        for attempt in range(10000):
+            rng = random.Random(f"rand-{index}-{attempt}")
+            block_count = rng.randint(2, 24)
+            spares = [rng.randint(0, 7) for _ in range(RG_COUNT)]
+            retires = rng.randint(0, 15)
+            node_limit = rng.choice([rng.randint(0, 40), NODE_LIMIT_RESET])
+            config = Config(make_region(rng.randrange(1024), block_count), make_spares(spares),
+                            retires, node_limit)
+            fails = []
+            for plane in range(PLANES):
+                rg_choices = rng.sample(range(RG_COUNT), rng.randint(1, 3))
+                fails += plane_fails(plane, random_small_plane(rng, block_count, rg_choices))
+            result = run_region(capped(config), fails)
+            verdicts = {plane.verdict for plane in result.planes}
+            if any(plane.verdict == ABORTED and plane.nodes == SEARCH_NODE_CAP
+                   for plane in result.planes):
+                continue
+            if len(verdicts) < 2 or max(solver_cycles(plane) for plane in result.planes) > 20000:
+                continue
+            cases.append(Case(f"rand_{index}", f"random small case, seed rand-{index}-{attempt}",
+                              config, fails))
+            break
+        else:
+            raise RuntimeError(f"no random case {index} found")
+    return cases
+
+
+def error_cases(small_a):
+    note = "LIST_Pp words of 0xffffffff are not checked"
+    return [
+        Case("err_rotation", f"fails of small_a, rotation error in the stream; {note}",
+             small_a.config, small_a.fails, ERR_ROTATION),
+        Case("err_order", f"fails of small_a, order error in the stream; {note}",
+             small_a.config, small_a.fails, ERR_ORDER),
+    ]
+
+
+def build_cases():
+    small_a = mixed_case("small_a", 1020, 8, [2] * RG_COUNT, 2, NODE_LIMIT_RESET,
+                         [REPAIRED, MUST_FAIL, NO_REPAIR, REPAIRED])
+    small_b = mixed_case("small_b", 100, 12, [1, 2, 3, 4, 1, 2, 3, 4, 2], 3, 6,
+                         [ABORTED, REPAIRED, MUST_FAIL, NO_REPAIR])
+    flagged_over_budget = column(2 * GROUPS_PER_RG + 9, range(16))
+    flagged_over_budget += column(2 * GROUPS_PER_RG + 77, range(16))
+    small_c = mixed_case("small_c", 0, 16, [4, 4, 1, 3, 2, 2, 1, 1, 4], 4, 12,
+                         [REPAIRED, REPAIRED, ABORTED, flagged_over_budget],
+                         backtrack_planes=(1,))
+
+    cases = [workload_case(), small_a, small_b, small_c]
+    cases += dr1_cases()
+    cases += dr2_cases()
+    cases += column_cases()
+    cases += list_cases()
+    cases += nodes_cases()
+    cases += [unwind_case()]
+    cases += budget_cases()
+    cases += [case3(), mark_overflow_case()]
+    cases += random_cases()
+    cases += error_cases(small_a)
+    return cases
+
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+def run_cases(cases):
+    # One analyzer for the whole list, so stale SRAM contents carry over as
+    # they do when the testbench runs the cases back to back.
+    analyzer = RepairAnalyzer()
+    for case in cases:
+        case.result = analyzer.run_region(case.config, case.fails, case.stream_error)
+
+
+def fail_record(plane, rel, group):
+    return plane << 30 | rel << 16 | group
+
+
+def case_words(case):
+    result = case.result
+    config = case.config
+    records = [fail_record(*record) for record in sorted(set(case.fails), key=stream_order_key)]
+    results = result.result_words
+    header = [
+        MAGIC,
+        config.region_reg,
+        config.spares_reg,
+        config.retires_reg,
+        config.node_limit_reg,
+        len(records),
+        len(results),
+        0,
+        result.verdict_register,
+        *result.nodes_registers,
+        *[NOT_CHECKED if value is None else value for value in result.list_registers],
+        result.status_register,
+    ]
+    header += [0] * (HEADER_WORDS - len(header))
+    expected = []
+    for data, last in results:
+        expected += [last, data]
+    return header, records, expected
+
+
+def case_text(case):
+    header, records, expected = case_words(case)
+    lines = [
+        "// generated by model/gen_cases.py, do not edit",
+        f"// {case.name}: {case.description}",
+        "// header",
+        *[f"{word:08x}" for word in header],
+        "// fail records",
+        *[f"{word:08x}" for word in records],
+        "// expected results, res_last then res_data",
+        *[f"{word:08x}" for word in expected],
+    ]
+    return "\n".join(lines) + "\n"
+
+
+def summary_fields(case):
+    planes = case.result.planes
+    verdicts = " ".join(f"{VERDICT_NAMES[plane.verdict]:<13}" for plane in planes)
+    nodes = "/".join(str(plane.nodes) for plane in planes)
+    if case.stream_error is None:
+        words = "/".join(str(plane.list_word_count) for plane in planes)
+    else:
+        words = "-"
+    return case.config.block_count, verdicts.rstrip(), nodes, words
+
+
+def summary_line(case):
+    block_count, verdicts, nodes, words = summary_fields(case)
+    return f"{case.name:<13} {block_count:>3}  {verdicts:<59} nodes {nodes:<22} list {words}"
+
+
+def readme_text(cases):
+    rows = [(case.name, str(block_count), verdicts, nodes, words)
+            for case in cases
+            for block_count, verdicts, nodes, words in [summary_fields(case)]]
+    titles = ("Case", "Blocks", "Verdicts, planes 0 to 3", "Nodes", "List words")
+    widths = [max(len(title), *(len(row[index]) for row in rows))
+              for index, title in enumerate(titles)]
+    rule = "  ".join("=" * width for width in widths)
+
+    def row_text(row):
+        return "  ".join(f"{text:<{width}}" for text, width in zip(row, widths)).rstrip()
+
+    lines = [
+        "Test cases",
+        "==========",
+        "",
+        "The case files in this folder are written by model/gen_cases.py from the reference",
+        "model and read by the testbench. Each file holds the register values of one region,",
+        "its fail records in stream order and the result words that the analyzer must send.",
+        "The files are not edited by hand: the generator is changed and run again.",
+        "",
+        "1. Cases",
+        "--------",
+        "",
+        "The expected outcome of each case is given below per plane. The list words of the",
+        "two stream-error cases depend on where the testbench breaks the stream and are not",
+        "checked.",
+        "",
+        rule,
+        row_text(titles),
+        rule,
+        *[row_text(row) for row in rows],
+        rule,
+        "",
+    ]
+    return "\n".join(lines)
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=Path, default=DEFAULT_DIR)
+    parser.add_argument("--quiet", action="store_true")
+    args = parser.parse_args(argv)
+
+    cases = build_cases()
+    run_cases(cases)
+
+    args.out.mkdir(parents=True, exist_ok=True)
+    for case in cases:
+        (args.out / f"{case.name}.mem").write_text(case_text(case))
+        if not args.quiet:
+            print(summary_line(case))
+    (args.out / "README.rst").write_text(readme_text(cases))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
