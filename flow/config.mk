@@ -1,0 +1,75 @@
+# ============================================================================
+# config.mk : layout settings of the block
+# ============================================================================
+
+# The top-level Makefile passes BLOCK_NETLIST, SRAM_LIB_RUNTIME, NUM_CORES,
+# PDK_ROOT and the router's own variables on the command line.
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+FLOORPLAN   := $(PROJECT_DIR)/flow/floorplan
+SRAM        := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+CELL_LIBS   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export DESIGN_NAME          = repair_analyzer
+export DESIGN_NICKNAME      = repair_analyzer
+export PLATFORM             = sky130hd
+export SYNTH_NETLIST_FILES  = $(BLOCK_NETLIST)
+export SDC_FILE             = $(PROJECT_DIR)/constraints/flow.sdc
+export SYNTH_HIERARCHICAL   = 0
+
+# ----------------------------------------------------------------------------
+# Corners and macros
+# ----------------------------------------------------------------------------
+# The SRAM has a typical view only, which both corners take. Its run-time copy
+# lacks the 0.04 ns slew limit on address and mask pins that no cell meets.
+export CORNERS              = slow fast
+export SLOW_LIB_FILES       = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB_RUNTIME)
+export FAST_LIB_FILES       = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB_RUNTIME)
+export ADDITIONAL_LIBS      = $(SRAM_LIB_RUNTIME)
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM).gds
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# A 3:2 die. The core is 549 rows, the least that holds two rows of turned
+# SRAMs with their channels, by 4,898 sites, inside a margin of five rows and
+# thirty sites.
+export DIE_AREA             = 0 0 2280.72 1520.48
+export CORE_AREA            = 13.80 13.60 2266.92 1506.88
+
+export MIN_ROUTING_LAYER    = met1
+export MAX_ROUTING_LAYER    = met4
+
+export MACRO_PLACEMENT_TCL  = $(FLOORPLAN)/macros.tcl
+export FOOTPRINT_TCL        = $(FLOORPLAN)/pins.tcl
+export PDN_TCL              = $(FLOORPLAN)/pdn.tcl
+export POST_MACRO_PLACE_TCL = $(FLOORPLAN)/regions.tcl
+
+# Scan flops replace the plain ones before placement
+export POST_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/scan_swap.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export OR_SEED                = 1
+
+# Chains are stitched by location once the cells have places
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+export TNS_END_PERCENT        = 100
+
+# Hold is repaired once the tree is built, with this much in hand at the fast
+# corner for what extraction adds.
+export HOLD_SLACK_MARGIN      = 0.15
+
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/repair_limits.tcl

@@ -1,0 +1,48 @@
+# ============================================================================
+# scan_swap.tcl : plain flops replaced by their scan twins
+# ============================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+    utl::error FLW 901 "scan_en has no net"
+}
+
+# Swap each flop for its twin, under the same name and nets. The scan data
+# input stays open until the chains are stitched after placement.
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sky130_fd_sc_hd__(dfrtp|dfstp|dfxtp)_([124])$} $master -> kind size]} {
+        continue
+    }
+    set name [$inst getName]
+    set twin [$db findMaster sky130_fd_sc_hd__s${kind}_$size]
+    set scan [odb::dbInst_create $block $twin "$name.scan_twin"]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            [$scan findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+    }
+    [$scan findITerm SCE] connect $scan_enable
+    odb::dbInst_destroy $inst
+    $scan rename $name
+    incr swapped
+}
+
+# Full scan: no other storage cell may remain
+set left {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sky130_fd_sc_hd__(df|edf|dl[rx]|sedf)} $master]} {
+        lappend left "[$inst getName] ($master)"
+    }
+}
+if {[llength $left]} {
+    utl::error FLW 902 "flops without a scan twin: [lrange $left 0 9]"
+}
+
+utl::info FLW 903 "scan swap: $swapped flops replaced by scan flops"
