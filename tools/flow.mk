@@ -1,0 +1,35 @@
+# ============================================================================
+# flow.mk : tools of the flow and their options
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+SYNTH_EXE      := gatesyn
+PNR_EXE        := /usr/local/bin/laypnr
+EQUIV_EXE      := eqcheck
+ORFS_YOSYS_EXE := /opt/orfs/tools/install/yosys/bin/yosys
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The script reads its settings from SYNTH_* variables of the environment.
+# The constraints source the sign-off helper for port budgets.
+SYNTH_CMD       = $(SYNTH_EXE) tools/synth.tcl
+SYNTH_SDC_DIR   = /opt/signoff
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# The stock flow runs on the router's executable. Its synthesis step only
+# copies the netlist of SYNTH_NETLIST_FILES, with the stock reader.
+ORFS_TOOL_VARS  = OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=$(ORFS_YOSYS_EXE)
+
+# A session of the router on a saved database
+PNR_CMD         = $(PNR_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+EQUIV_CMD       = env SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) tools/equiv.sh
+EQUIV_BUDGET_S  = 3600
