@@ -1,0 +1,756 @@
+# ============================================================================
+# check_floorplan.py : placed layout against the floorplan targets
+# ============================================================================
+
+import argparse
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+GEOMETRY = os.path.join(HERE, "..", "flow", "floorplan", "geometry.tcl")
+CONFIG = os.path.join(HERE, "..", "flow", "config.mk")
+
+APB_PORTS = ("psel", "penable", "pwrite", "paddr", "pwdata", "prdata", "pready", "pslverr")
+TEST_PORTS = ("scan_en", "test_mode", "scan_in", "scan_out")
+TURNED = ("R90", "R270", "MXR90", "MYR90")
+SUPPLY_NETS = ("VDD", "VSS")
+
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+class Report:
+    def __init__(self):
+        self.failed = []
+
+    def figure(self, name, text):
+        print(f"      {name:<28} {text}")
+
+    def judge(self, name, ok, text):
+        print(f"{'PASS' if ok else 'FAIL'}  {name:<28} {text}")
+        if not ok:
+            self.failed.append(name)
+        return ok
+
+    def section(self, title):
+        print()
+        print(f"--- {title}")
+
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+def read_geometry(path):
+    """Floorplan settings: the 'variable NAME VALUE' lines of geometry.tcl."""
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*variable\s+(\w+)\s+(\S.*?)\s*$", line)
+            if match:
+                value = match.group(2)
+                if value.startswith("{") and value.endswith("}"):
+                    value = value[1:-1]
+                settings[match.group(1)] = value
+    needed = ("sram_master", "sram_pattern", "edge_channel", "column_channel",
+              "row_channel", "margin", "halo", "top_grid", "top_offset")
+    missing = [name for name in needed if name not in settings]
+    if missing:
+        raise RuntimeError(f"{path} does not set {', '.join(missing)}")
+    return settings
+
+
+def read_make(path):
+    """Simple assignments of a make file, the last one of each name winning."""
+    values = {}
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("#", 1)[0]
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*(\?=|:=|=)\s*(.*?)\s*$", line)
+            if not match:
+                continue
+            name, kind, value = match.groups()
+            if kind == "?=" and name in values:
+                continue
+            values[name] = value
+    return values
+
+
+# ----------------------------------------------------------------------------
+# Geometry helpers (database units)
+# ----------------------------------------------------------------------------
+def rect(box):
+    return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def overlap(a, b):
+    dx = min(a[2], b[2]) - max(a[0], b[0])
+    dy = min(a[3], b[3]) - max(a[1], b[1])
+    if dx <= 0 or dy <= 0:
+        return 0
+    return dx * dy
+
+
+def grow(box, margin):
+    return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+
+
+def area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
+def side_of(inner, outer):
+    """Side of box outer that the centre of box inner points to."""
+    cx = (inner[0] + inner[2]) / 2 - (outer[0] + outer[2]) / 2
+    cy = (inner[1] + inner[3]) / 2 - (outer[1] + outer[3]) / 2
+    if abs(cx) > abs(cy):
+        return "east" if cx > 0 else "west"
+    return "north" if cy > 0 else "south"
+
+
+def pins_box(inst, pattern):
+    boxes = [rect(iterm.getBBox()) for iterm in inst.getITerms()
+             if re.match(pattern, iterm.getMTerm().getName())]
+    if not boxes:
+        raise RuntimeError(f"{inst.getName()} has no pin matching {pattern}")
+    return (min(b[0] for b in boxes), min(b[1] for b in boxes),
+            max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+def load(args):
+    tech = Tech()
+    for lef in args.lef:
+        tech.readLef(lef)
+    for lib in args.lib:
+        tech.readLiberty(lib)
+    design = Design(tech)
+    if args.odb:
+        design.readDb(args.odb)
+    else:
+        design.readDef(args.def_file)
+    block = design.getBlock()
+    if block is None:
+        raise RuntimeError("no block in the layout")
+    # The database lives as long as its design and technology objects
+    return tech, design, block
+
+
+class Floorplan:
+    """SRAM groups and regions measured from the placed SRAMs."""
+
+    def __init__(self, block, settings):
+        self.block = block
+        self.dbu = block.getDbUnitsPerMicron()
+        self.core = rect(block.getCoreArea())
+        self.die = rect(block.getDieArea())
+        pattern = re.compile(settings["sram_pattern"])
+        self.srams = []
+        for inst in block.getInsts():
+            if inst.getMaster().getName() != settings["sram_master"]:
+                continue
+            match = pattern.search(inst.getName())
+            if not match:
+                raise RuntimeError(f"SRAM {inst.getName()} names no plane and role")
+            self.srams.append((inst, int(match.group(1)), match.group(2)))
+        mid_x = (self.core[0] + self.core[2]) / 2
+        mid_y = (self.core[1] + self.core[3]) / 2
+        self.boxes = {inst.getName(): rect(inst.getBBox()) for inst, _, _ in self.srams}
+        west = [rect(inst.getBBox()) for inst, _, _ in self.srams
+                if (rect(inst.getBBox())[0] + rect(inst.getBBox())[2]) / 2 < mid_x]
+        east = [rect(inst.getBBox()) for inst, _, _ in self.srams
+                if (rect(inst.getBBox())[0] + rect(inst.getBBox())[2]) / 2 >= mid_x]
+        south = [b for b in west + east if (b[1] + b[3]) / 2 < mid_y]
+        north = [b for b in west + east if (b[1] + b[3]) / 2 >= mid_y]
+        if not (west and east and south and north):
+            raise RuntimeError("the SRAMs do not stand in west and east groups of two rows")
+        self.spine = (max(b[2] for b in west), self.core[1], min(b[0] for b in east), self.core[3])
+        self.row_mid = (max(b[3] for b in south) + min(b[1] for b in north)) // 2
+        self.west, self.east, self.south, self.north = west, east, south, north
+
+    def um(self, value):
+        return value / self.dbu
+
+    def um2(self, value):
+        return value / self.dbu / self.dbu
+
+    def quadrant(self, plane):
+        x0, y0, x1, y1 = self.core
+        low, high = (x0, self.spine[0]) if plane % 2 == 0 else (self.spine[2], x1)
+        bottom, top = (y0, self.row_mid) if plane < 2 else (self.row_mid, y1)
+        return (low, bottom, high, top)
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+def check_utilization(report, fp, cells, args):
+    report.section("Utilization")
+    core_area = area(fp.core)
+    sram_area = sum(overlap(box, fp.core) for box in fp.boxes.values())
+    cell_area = sum(area(box) for box, _ in cells)
+    taps = sum(area(box) for box, kind in cells if kind == "tap")
+    free = core_area - sram_area
+    util = 100.0 * cell_area / free
+    report.figure("core", f"{fp.um2(core_area):,.0f} um2 "
+                  f"({fp.um(fp.core[2] - fp.core[0]):.2f} x {fp.um(fp.core[3] - fp.core[1]):.2f} um)")
+    report.figure("SRAM footprints", f"{fp.um2(sram_area):,.0f} um2 in {len(fp.boxes)} SRAMs")
+    report.figure("standard cells", f"{fp.um2(cell_area):,.0f} um2 in {len(cells)} cells, "
+                  f"taps {fp.um2(taps):,.0f} um2, fill excluded")
+    report.judge("utilization", args.util_min <= util <= args.util_max,
+                 f"{util:.2f}% of {fp.um2(free):,.0f} um2 "
+                 f"(bounds {args.util_min:.1f}% to {args.util_max:.1f}%)")
+
+
+def region_density(fp, cells, region, halo):
+    taken = sum(overlap(grow(box, halo), region) for box in fp.boxes.values())
+    free = area(region) - taken
+    used = sum(overlap(box, region) for box, _ in cells)
+    return used, free
+
+
+def channel_boxes(fp, plane):
+    """Edge, column, row and margin channels of one plane."""
+    x0, y0, x1, y1 = fp.quadrant(plane)
+    pair = [fp.boxes[inst.getName()] for inst, p, _ in fp.srams if p == plane]
+    left = min(box[0] for box in pair)
+    right = max(box[2] for box in pair)
+    bottom = min(box[1] for box in pair)
+    top = max(box[3] for box in pair)
+    inner = sorted(pair)
+    if plane % 2 == 0:
+        edge = (x0, bottom, left, top)
+    else:
+        edge = (right, bottom, x1, top)
+    column = (inner[0][2], bottom, inner[1][0], top)
+    if plane < 2:
+        rows, margin = (x0, top, x1, y1), (x0, y0, x1, bottom)
+    else:
+        rows, margin = (x0, y0, x1, bottom), (x0, top, x1, y1)
+    return {"edge": edge, "column": column, "between rows": rows, "margin": margin}
+
+
+def check_density(report, fp, cells, halo, args):
+    report.section("Density after placement")
+    used, free = region_density(fp, cells, fp.spine, halo)
+    report.judge("spine", free > 0 and 100.0 * used / free <= args.spine_max,
+                 f"{100.0 * used / free:.1f}% ({fp.um2(used):,.0f} of {fp.um2(free):,.0f} um2, "
+                 f"{fp.um(fp.spine[2] - fp.spine[0]):.2f} um wide, limit {args.spine_max:.0f}%)")
+    for plane in range(4):
+        used, free = region_density(fp, cells, fp.quadrant(plane), halo)
+        pieces = []
+        for name, box in channel_boxes(fp, plane).items():
+            part_used, part_free = region_density(fp, cells, box, halo)
+            if part_free > 0:
+                pieces.append(f"{name} {100.0 * part_used / part_free:.0f}%")
+        report.figure(f"channels of plane {plane}",
+                      f"{100.0 * used / free:.1f}% ({fp.um2(used):,.0f} of {fp.um2(free):,.0f} um2; "
+                      + ", ".join(pieces) + ")")
+
+
+def check_keepouts(report, fp, cells, halo):
+    report.section("Keep-outs")
+    for inst, plane, role in sorted(fp.srams, key=lambda s: (s[1], s[2])):
+        box = fp.boxes[inst.getName()]
+        keep = grow(box, halo)
+        inside = sum(1 for cell, _ in cells if overlap(cell, keep) > 0)
+        offsets = inst.getHalo()
+        if offsets is None:
+            widths = "no halo"
+            halo_ok = False
+        else:
+            values = (offsets.xMin(), offsets.yMin(), offsets.xMax(), offsets.yMax())
+            widths = "halo " + " ".join(f"{fp.um(v):.2f}" for v in values) + " um"
+            halo_ok = min(values) >= halo
+        report.judge(f"plane {plane} {role} keep-out", inside == 0 and halo_ok,
+                     f"{inside} cells within {fp.um(halo):.2f} um, {widths}")
+
+
+def port_side(fp, box):
+    x0, y0, x1, y1 = fp.die
+    distances = {"west": box[0] - x0, "east": x1 - box[2], "south": box[1] - y0, "north": y1 - box[3]}
+    side = min(distances, key=distances.get)
+    return side if distances[side] <= 0 else None
+
+
+def check_pins(report, fp, args):
+    report.section("Pins")
+    corner = args.corner * fp.dbu
+    row_low = max(b[3] for b in fp.west if (b[1] + b[3]) / 2 < fp.row_mid)
+    row_high = min(b[1] for b in fp.west if (b[1] + b[3]) / 2 >= fp.row_mid)
+    groups = {}
+    problems = []
+    for bterm in fp.block.getBTerms():
+        name = bterm.getName()
+        net = bterm.getNet()
+        if net is not None and net.isSpecial():
+            continue
+        boxes = [(rect(box), box.getTechLayer().getName()) for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        if not boxes:
+            problems.append(f"{name} unplaced")
+            continue
+        box, layer = boxes[0]
+        side = port_side(fp, box)
+        base = re.sub(r"\[\d+\]$", "", name)
+        cx, cy = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        if base.startswith("fail_"):
+            group, ok = "fail stream", side == "south" and fp.spine[0] <= cx <= fp.spine[2]
+            want = "south, over the spine"
+        elif base.startswith("res_"):
+            group, ok = "result stream", side == "north" and fp.spine[0] <= cx <= fp.spine[2]
+            want = "north, over the spine"
+        elif base in APB_PORTS:
+            group, ok, want = "APB", side == "north", "north"
+        elif base in ("pclk", "presetn"):
+            group, ok, want = "APB clock and reset", side == "north", "north"
+        elif base in ("clk", "rst_n"):
+            near = (side == "north" and fp.die[2] - cx <= corner) or \
+                   (side == "east" and fp.die[3] - cy <= corner)
+            group, ok, want = "core clock and reset", near, f"within {args.corner:.0f} um of the northeast corner"
+        elif base in TEST_PORTS:
+            group, ok = "test", side == "west" and row_low <= cy <= row_high
+            want = "west, between the SRAM rows"
+        else:
+            group, ok, want = "unknown", False, "a known port"
+        if layer not in ("met2", "met3"):
+            problems.append(f"{name} on {layer}")
+        if not ok:
+            problems.append(f"{name} on {side} at ({fp.um(cx):.2f}, {fp.um(cy):.2f}), wants {want}")
+        groups.setdefault(group, []).append((name, side, cx, cy))
+
+    for group, ports in sorted(groups.items()):
+        sides = sorted(set(str(side) for _, side, _, _ in ports))
+        along = [cx if side in ("north", "south") else cy for _, side, cx, cy in ports]
+        report.figure(group, f"{len(ports)} ports on {'/'.join(sides)}, "
+                      f"{fp.um(min(along)):.2f} to {fp.um(max(along)):.2f} um along the edge")
+
+    # Bits of each bus in order along the edge
+    buses = {}
+    for group, ports in groups.items():
+        for name, side, cx, cy in ports:
+            match = re.match(r"(.*)\[(\d+)\]$", name)
+            if match:
+                position = cx if side in ("north", "south") else cy
+                buses.setdefault(match.group(1), []).append((int(match.group(2)), position))
+    disordered = []
+    for bus, bits in buses.items():
+        positions = [position for _, position in sorted(bits)]
+        steps = [b - a for a, b in zip(positions, positions[1:])]
+        if not (all(step > 0 for step in steps) or all(step < 0 for step in steps)):
+            disordered.append(bus)
+    report.judge("bus order", not disordered,
+                 f"{len(buses)} buses, " + (f"out of order: {', '.join(sorted(disordered))}"
+                                            if disordered else "each in bit order"))
+    report.judge("pin sides", not problems,
+                 "every port on its side" if not problems else f"{len(problems)} misplaced")
+    for problem in problems:
+        print(f"        {problem}")
+
+    # Supply pins
+    for net_name in SUPPLY_NETS:
+        net = fp.block.findNet(net_name)
+        edges = set()
+        wrong = 0
+        count = 0
+        if net is not None:
+            for bterm in net.getBTerms():
+                for bpin in bterm.getBPins():
+                    for box in bpin.getBoxes():
+                        count += 1
+                        box_rect = rect(box)
+                        layer = box.getTechLayer().getName()
+                        touches = [edge for edge, hit in (("west", box_rect[0] <= fp.die[0]),
+                                                          ("east", box_rect[2] >= fp.die[2])) if hit]
+                        if layer != "met5" or not touches or box_rect[1] <= fp.die[1] or box_rect[3] >= fp.die[3]:
+                            wrong += 1
+                        edges.update(touches)
+        report.judge(f"supply pins {net_name}", count > 0 and wrong == 0 and edges == {"west", "east"},
+                     f"{count} shapes, {wrong} off met5 or away from the east and west edges, "
+                     f"edges: {'/'.join(sorted(edges)) or 'none'}")
+
+
+def check_srams(report, fp, settings):
+    report.section("SRAMs")
+    site = fp.block.getRows()[0].getSite()
+    site_w, row_h = site.getWidth(), site.getHeight()
+    grid = fp.block.getDataBase().getTech().getManufacturingGrid() or 1
+    report.judge("SRAM count", len(fp.srams) == 8, f"{len(fp.srams)} of {settings['sram_master']}")
+    seen = set()
+    for inst, plane, role in sorted(fp.srams, key=lambda s: (s[1], s[2])):
+        box = rect(inst.getBBox())
+        side = "west" if plane % 2 == 0 else "east"
+        row = "south" if plane < 2 else "north"
+        spine_side = "east" if side == "west" else "west"
+        toward_rows = "north" if row == "south" else "south"
+        others = [rect(other.getBBox()) for other, p, r in fp.srams if p == plane and r != role]
+        group_ok = (box in fp.west if side == "west" else box in fp.east) and \
+                   (box in fp.south if row == "south" else box in fp.north)
+        inner = bool(others) and ((box[0] > others[0][0]) == (side == "west"))
+        role_ok = inner if role == "list" else (bool(others) and not inner)
+        data = side_of(pins_box(inst, r"^dout0"), box)
+        control = side_of(pins_box(inst, r"^(csb0|web0|clk0)$"), box)
+        orient = inst.getOrient()
+        on_grid = (box[0] - fp.core[0]) % site_w == 0 and (box[1] - fp.core[1]) % row_h == 0 \
+            and box[0] % grid == 0 and box[1] % grid == 0
+        top = fp.um(box[3]) % float(settings["top_grid"])
+        ok = group_ok and role_ok and orient in TURNED and data == spine_side \
+            and control == toward_rows and on_grid and inst.isFixed() and (plane, role) not in seen
+        seen.add((plane, role))
+        report.judge(f"plane {plane} {role}", ok,
+                     f"{row}{side} {'inner' if inner else 'outer'}, {orient}, data {data}, "
+                     f"control {control}, at ({fp.um(box[0]):.2f}, {fp.um(box[1]):.2f}), "
+                     f"{'on' if on_grid else 'off'} the placement grid, "
+                     f"{'fixed' if inst.isFixed() else 'movable'}, top {top:.2f} um over the "
+                     f"{settings['top_grid']} um grid")
+
+
+def check_channels(report, fp, settings):
+    report.section("Channels")
+    x0, y0, x1, y1 = fp.core
+    widths = []
+    for name, group in (("west", fp.west), ("east", fp.east)):
+        columns = sorted(set((b[0], b[2]) for b in group))
+        rows = sorted(set((b[1], b[3]) for b in group))
+        outer = columns[0] if name == "west" else columns[-1]
+        edge = outer[0] - x0 if name == "west" else x1 - outer[1]
+        widths.append((f"{name} edge", edge, float(settings["edge_channel"])))
+        widths.append((f"{name} column", columns[-1][0] - columns[0][1], float(settings["column_channel"])))
+        widths.append((f"{name} between rows", rows[-1][0] - rows[0][1], float(settings["row_channel"])))
+        widths.append((f"{name} south margin", rows[0][0] - y0, float(settings["margin"])))
+        widths.append((f"{name} north margin", y1 - rows[-1][1], float(settings["margin"])))
+    for name, width, minimum in widths:
+        report.judge(f"channel {name}", fp.um(width) >= minimum - 1e-6,
+                     f"{fp.um(width):.2f} um (minimum {minimum:.2f})")
+    report.figure("spine", f"{fp.um(fp.spine[2] - fp.spine[0]):.2f} um")
+
+
+def via_layers(sbox):
+    via = sbox.getTechVia() or sbox.getBlockVia()
+    if via is None:
+        return None
+    return via.getBottomLayer().getName(), via.getTopLayer().getName()
+
+
+def check_supply(report, fp):
+    report.section("SRAM supply strips")
+    vias = {net: [] for net in SUPPLY_NETS}
+    for net_name in SUPPLY_NETS:
+        net = fp.block.findNet(net_name)
+        if net is None:
+            continue
+        for swire in net.getSWires():
+            for sbox in swire.getWires():
+                if sbox.isVia() and via_layers(sbox) == ("met4", "met5"):
+                    vias[net_name].append(rect(sbox))
+    for inst, plane, role in sorted(fp.srams, key=lambda s: (s[1], s[2])):
+        strips = 0
+        reached = 0
+        missing = []
+        for iterm in inst.getITerms():
+            mterm = iterm.getMTerm()
+            if mterm.getSigType() not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            net_name = net.getName() if net else "none"
+            for mpin in mterm.getMPins():
+                for geometry in mpin.getGeometry():
+                    if geometry.getTechLayer() is None or geometry.getTechLayer().getName() != "met4":
+                        continue
+                    strip = placed(inst, geometry)
+                    strips += 1
+                    long_x = strip[2] - strip[0] >= strip[3] - strip[1]
+                    length = (strip[2] - strip[0]) if long_x else (strip[3] - strip[1])
+                    quarter = length // 4
+                    if long_x:
+                        ends = [(strip[0], strip[1], strip[0] + quarter, strip[3]),
+                                (strip[2] - quarter, strip[1], strip[2], strip[3])]
+                    else:
+                        ends = [(strip[0], strip[1], strip[2], strip[1] + quarter),
+                                (strip[0], strip[3] - quarter, strip[2], strip[3])]
+                    hits = [sum(1 for via in vias.get(net_name, []) if overlap(via, end) > 0) for end in ends]
+                    if all(hits):
+                        reached += 1
+                    else:
+                        direction = "east-west" if long_x else "north-south"
+                        missing.append(f"{mterm.getName()} {direction} strip at "
+                                       f"({fp.um(strip[0]):.2f}, {fp.um(strip[1]):.2f})")
+        report.judge(f"plane {plane} {role} supply", strips > 0 and reached == strips,
+                     f"{reached} of {strips} met4 strips reached by vias near both ends")
+        for line in missing:
+            print(f"        {line}")
+
+
+def placed(inst, geometry):
+    """Master rectangle moved to where the instance puts it."""
+    master = inst.getMaster()
+    width, height = master.getWidth(), master.getHeight()
+    orient = inst.getOrient()
+    maps = {
+        "R0": lambda x, y: (x, y), "R90": lambda x, y: (-y, x),
+        "R180": lambda x, y: (-x, -y), "R270": lambda x, y: (y, -x),
+        "MY": lambda x, y: (-x, y), "MX": lambda x, y: (x, -y),
+        "MYR90": lambda x, y: (-y, -x), "MXR90": lambda x, y: (y, x),
+    }
+    move = maps[orient]
+    corners = [move(geometry.xMin(), geometry.yMin()), move(geometry.xMax(), geometry.yMax())]
+    outline = [move(0, 0), move(width, height)]
+    box = rect(inst.getBBox())
+    shift_x = box[0] - min(p[0] for p in outline)
+    shift_y = box[1] - min(p[1] for p in outline)
+    return (min(p[0] for p in corners) + shift_x, min(p[1] for p in corners) + shift_y,
+            max(p[0] for p in corners) + shift_x, max(p[1] for p in corners) + shift_y)
+
+
+def check_layers(report, fp, args):
+    report.section("Layers")
+    settings = {}
+    sources = []
+    platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "sky130hd", "config.mk")
+    for path in (platform, args.config):
+        if os.path.exists(path):
+            settings.update(read_make(path))
+            sources.append(path)
+        elif path == args.config:
+            raise RuntimeError(f"flow settings {path} not found")
+    low = settings.get("MIN_ROUTING_LAYER", "unset")
+    high = settings.get("MAX_ROUTING_LAYER", "unset")
+    report.judge("signal layers", (low, high) == ("met1", "met4"),
+                 f"{low} to {high} (from {', '.join(sources)})")
+
+    shapes = {}
+    for net_name in SUPPLY_NETS:
+        net = fp.block.findNet(net_name)
+        if net is None:
+            continue
+        for swire in net.getSWires():
+            for sbox in swire.getWires():
+                if sbox.isVia():
+                    continue
+                key = (sbox.getWireShapeType(), sbox.getTechLayer().getName())
+                shapes[key] = shapes.get(key, 0) + 1
+    report.figure("supply shapes", ", ".join(f"{kind.lower()} {layer} {count}"
+                                             for (kind, layer), count in sorted(shapes.items())))
+    straps = {layer for (kind, layer) in shapes if kind in ("STRIPE", "RING", "NONE")}
+    rails = {layer for (kind, layer) in shapes if kind == "FOLLOWPIN"}
+    # Via stacks from the rails to met4 carry small patches on met2 and met3
+    patches = {layer for (kind, layer) in shapes if kind == "DRCFILL"}
+    others = {kind for (kind, layer) in shapes} - {"STRIPE", "RING", "NONE", "FOLLOWPIN", "DRCFILL"}
+    report.judge("grid layers", straps == {"met4", "met5"} and rails <= {"met1"}
+                 and patches <= {"met2", "met3"} and not others,
+                 f"straps on {', '.join(sorted(straps)) or 'none'}, "
+                 f"rails on {', '.join(sorted(rails)) or 'none'}")
+
+    routed = {}
+    for net in fp.block.getNets():
+        if net.isSpecial():
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        step = decoder.next()
+        while step != odb.dbWireDecoder.END_DECODE:
+            if step in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                        odb.dbWireDecoder.VWIRE):
+                layer = decoder.getLayer().getName()
+                routed[layer] = routed.get(layer, 0) + 1
+            step = decoder.next()
+    outside = [layer for layer in routed if layer not in ("met1", "met2", "met3", "met4")]
+    report.judge("signal wires", not outside,
+                 "wire paths on " + ", ".join(f"{layer} {count}" for layer, count in sorted(routed.items()))
+                 if routed else "none routed yet")
+
+
+def trace_scan(report, fp, args):
+    report.section("Scan chains")
+    if args.scan == "no":
+        report.figure("scan", "not judged: the layout is given as one before scan insertion")
+        return
+
+    def sinks(net):
+        return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+
+    def is_scan_flop(master):
+        names = {mterm.getName() for mterm in master.getMTerms()}
+        return "SCD" in names and "SCE" in names
+
+    def output_net(inst, names):
+        for iterm in inst.getITerms():
+            if iterm.getMTerm().getName() in names and iterm.getNet() is not None:
+                return iterm.getNet()
+        return None
+
+    def follow(net):
+        """Scan cells and scan output ports that a net reaches through buffers."""
+        found = []
+        queue = [(net, 0)]
+        visited = {net.getName()}
+        while queue:
+            current, depth = queue.pop(0)
+            for bterm in current.getBTerms():
+                if bterm.getName().startswith("scan_out["):
+                    found.append(("port", bterm.getName()))
+            for iterm in sinks(current):
+                inst = iterm.getInst()
+                pin = iterm.getMTerm().getName()
+                master = inst.getMaster()
+                out = None
+                if is_scan_flop(master):
+                    if pin == "SCD":
+                        found.append(("flop", inst))
+                    continue
+                if re.search(r"__dlx", master.getName()) and pin == "D":
+                    out = output_net(inst, ("Q",))
+                elif len([m for m in master.getMTerms() if m.getIoType() == "INPUT"
+                          and m.getSigType() == "SIGNAL"]) == 1:
+                    out = output_net(inst, ("X", "Y"))
+                if out is not None and depth < 16 and out.getName() not in visited:
+                    visited.add(out.getName())
+                    queue.append((out, depth + 1))
+        return found
+
+    def enable_ok(inst, scan_en):
+        net = inst.findITerm("SCE").getNet()
+        for _ in range(64):
+            if net is None:
+                return False
+            if any(bterm.getName() == "scan_en" for bterm in net.getBTerms()):
+                return True
+            driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+            if driver is None:
+                return False
+            source = driver.getInst()
+            inputs = [iterm for iterm in source.getITerms() if iterm.isInputSignal()]
+            if len(inputs) != 1:
+                return False
+            net = inputs[0].getNet()
+        return False
+
+    chains = []
+    problems = []
+    on_chain = set()
+    for index in range(8):
+        port = fp.block.findBTerm(f"scan_in[{index}]")
+        if port is None or port.getNet() is None:
+            problems.append(f"scan_in[{index}] has no net")
+            continue
+        net = port.getNet()
+        length = 0
+        bad_enable = 0
+        end = None
+        while True:
+            found = follow(net)
+            if len(found) != 1:
+                problems.append(f"chain {index} reaches {len(found)} scan inputs after {length} flops")
+                break
+            kind, item = found[0]
+            if kind == "port":
+                end = item
+                break
+            if item.getName() in on_chain:
+                problems.append(f"chain {index} meets {item.getName()} a second time")
+                break
+            on_chain.add(item.getName())
+            length += 1
+            if not enable_ok(item, "scan_en"):
+                bad_enable += 1
+            net = output_net(item, ("Q", "Q_N"))
+            if net is None:
+                problems.append(f"chain {index} ends at {item.getName()} with no output")
+                break
+        if bad_enable:
+            problems.append(f"chain {index}: {bad_enable} flops with SCE not on scan_en")
+        if end is not None:
+            chains.append((index, length, end))
+            report.figure(f"chain {index}", f"scan_in[{index}] -> {length} flops -> {end}")
+
+    scan_flops = sum(1 for inst in fp.block.getInsts() if is_scan_flop(inst.getMaster()))
+    report.figure("scan flops", f"{scan_flops} in the layout, {len(on_chain)} on chains")
+    ends = {end for _, _, end in chains}
+    report.judge("scan chains", len(chains) == 8 and len(ends) == 8 and not problems
+                 and all(length > 0 for _, length, _ in chains),
+                 f"{len(chains)} of 8 traced from scan_in to scan_out")
+    for problem in problems:
+        print(f"        {problem}")
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def main():
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "sky130hd")
+    sram_lef = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref",
+                            "sky130_sram_macros", "lef", "sky130_sram_2kbyte_1rw1r_32x512_8.lef")
+    parser = argparse.ArgumentParser(description="Check a placed layout against the floorplan.")
+    layout = parser.add_mutually_exclusive_group(required=True)
+    layout.add_argument("--def", dest="def_file", help="placed DEF")
+    layout.add_argument("--odb", help="placed OpenROAD database")
+    parser.add_argument("--lef", action="append", default=[],
+                        help="LEF files (default: the platform's and the SRAM's)")
+    parser.add_argument("--lib", action="append", default=[], help="Liberty files (optional)")
+    parser.add_argument("--config", default=CONFIG, help="flow settings (config.mk)")
+    parser.add_argument("--geometry", default=GEOMETRY, help="floorplan settings (geometry.tcl)")
+    parser.add_argument("--util-max", type=float, required=True, help="highest utilization, percent")
+    parser.add_argument("--util-min", type=float, default=0.0, help="lowest utilization, percent")
+    parser.add_argument("--spine-max", type=float, default=60.0, help="highest spine density, percent")
+    parser.add_argument("--corner", type=float, default=100.0,
+                        help="greatest distance of clk and rst_n from the northeast corner, um")
+    parser.add_argument("--scan", choices=("yes", "no"), required=True,
+                        help="whether the layout must hold the eight scan chains")
+    args = parser.parse_args()
+    if not args.lef:
+        args.lef = [os.path.join(platform, "lef", "sky130_fd_sc_hd.tlef"),
+                    os.path.join(platform, "lef", "sky130_fd_sc_hd_merged.lef"), sram_lef]
+
+    report = Report()
+    try:
+        settings = read_geometry(args.geometry)
+        tech, design, block = load(args)
+        fp = Floorplan(block, settings)
+        halo = round(float(settings["halo"]) * fp.dbu)
+
+        cells = []
+        unplaced = 0
+        for inst in block.getInsts():
+            master = inst.getMaster()
+            kind = master.getType()
+            if master.isBlock() or not kind.startswith("CORE") or kind == "CORE_SPACER" \
+                    or "decap" in master.getName():
+                continue
+            if not inst.isPlaced():
+                unplaced += 1
+                continue
+            cells.append((rect(inst.getBBox()), "tap" if kind == "CORE_WELLTAP" else "cell"))
+        print(f"Layout  {args.def_file or args.odb}")
+        print(f"Design  {block.getName()}, {len(cells)} placed cells, {len(fp.srams)} SRAMs")
+        report.judge("placed", unplaced == 0 and len(cells) > 0,
+                     f"{len(cells)} standard cells placed, {unplaced} unplaced")
+
+        check_utilization(report, fp, cells, args)
+        check_density(report, fp, cells, halo, args)
+        check_keepouts(report, fp, cells, halo)
+        check_srams(report, fp, settings)
+        check_channels(report, fp, settings)
+        check_pins(report, fp, args)
+        check_supply(report, fp)
+        check_layers(report, fp, args)
+        trace_scan(report, fp, args)
+    except Exception as error:
+        print(f"FAIL  check could not run: {type(error).__name__}: {error}")
+        sys.exit(2)
+
+    print()
+    if report.failed:
+        print(f"check_floorplan: {len(report.failed)} failed: {', '.join(report.failed)}")
+        sys.exit(1)
+    print("check_floorplan: all passed")
+    sys.exit(0)
+
+
+main()
