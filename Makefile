@@ -7,6 +7,7 @@ BUILD     ?= build
 NUM_CORES ?= 8
 PDK_ROOT  ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
+OPENROAD  ?= openroad
 
 include tools/flow.mk
 
@@ -15,7 +16,8 @@ RTL       ?= $(sort $(wildcard rtl/*.sv))
 B         := $(abspath $(BUILD))/$(REV)
 STAMPS    := $(B)/stamps
 
-.PHONY: all synth counts floorplan place def report check equiv early ci-flow clean FORCE
+.PHONY: all synth counts floorplan place def report check equiv early check-floorplan image \
+        doc-image ci ci-function ci-model ci-solver ci-frontend ci-top ci-xcheck ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -176,6 +178,85 @@ equiv: $(PLACE_V)
 
 early: $(PLACE_DEF)
 	signoff run signoff/$(TOP).toml -D rev=$(REV) --early $(PLACE_DEF) --out $(B)/early
+
+# Placed layout against the floorplan, scan and utilization targets. The
+# bound is the base's share of the drop's 46%, as the outline record derives.
+UTIL_MAX        := 42.6
+FLOORPLAN_CHECK := $(PLACE_DIR)/check_floorplan.txt
+
+check-floorplan: $(PLACE_DEF)
+	@status=0; \
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --def $(PLACE_DEF) \
+	    --util-max $(UTIL_MAX) --scan yes > $(FLOORPLAN_CHECK) 2>&1 || status=$$?; \
+	grep -v -E '^\[(INFO|WARNING) ' $(FLOORPLAN_CHECK); \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+# Cells drawn smaller than a pixel vanish from the picture, so it is drawn at
+# twice the width and scaled down. Sixty-four colours and no time stamp keep
+# the file small and the same from run to run.
+IMAGE       := $(PLACE_DIR)/placed.png
+IMAGE_WIDTH := 800
+DOC_IMAGE   := doc/images/placed.png
+
+$(IMAGE): $(PLACE_DEF) scripts/placed_image.tcl
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LEF=$(SRAM_DIR)/lef/$(SRAM).lef \
+	    DEF=$(PLACE_DEF) WIDTH=$$(( 2 * $(IMAGE_WIDTH) )) IMAGE=$@.full.png \
+	    $(OPENROAD) -no_splash -exit scripts/placed_image.tcl > $(PLACE_DIR)/image.log 2>&1
+	magick $@.full.png -resize $(IMAGE_WIDTH)x -colors 64 -strip $@.tmp.png
+	test "$$(magick identify -format %w $@.tmp.png)" = $(IMAGE_WIDTH)
+	rm $@.full.png
+	mv $@.tmp.png $@
+
+image: $(IMAGE)
+
+doc-image: $(IMAGE)
+	mkdir -p $(dir $(DOC_IMAGE))
+	cp $(IMAGE) $(DOC_IMAGE)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Every step runs even after one fails, and ci fails if any did.
+CI_DIR   := $(abspath $(BUILD))/ci
+TEST_DIR := $(abspath $(BUILD))/tests
+CI_STEPS := ci-function ci-model ci-solver ci-frontend ci-top ci-xcheck ci-flow \
+            check-floorplan image
+
+ci:
+	@passed=0; failed=0; begin=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); result=pass; \
+	    else \
+	        failed=$$((failed + 1)); result=FAIL; \
+	    fi; \
+	    echo "ci $$step: $$result ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	echo "ci time: $$(( $$(date +%s) - begin )) s"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(CI_DIR)/signoff-function
+
+ci-model:
+	python3 -m pytest -q tests/model
+
+ci-solver:
+	env SOLVER_BUILD=$(TEST_DIR)/solver tests/solver/run.sh
+
+ci-frontend:
+	env FRONTEND_BUILD=$(TEST_DIR)/frontend tests/frontend/run.sh
+
+ci-top:
+	env BUILD_DIR=$(TEST_DIR)/top tests/top/run.sh
+
+ci-xcheck:
+	env XCHECK_BUILD=$(TEST_DIR)/xcheck tools/xcheck.sh
 
 # The flow through placement, as CI runs it
 ci-flow:

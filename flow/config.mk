@@ -35,11 +35,12 @@ export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM).gds
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# A 3:2 die. The core is 549 rows, the least that holds two rows of turned
-# SRAMs with their channels, by 4,898 sites, inside a margin of five rows and
-# thirty sites.
-export DIE_AREA             = 0 0 2280.72 1520.48
-export CORE_AREA            = 13.80 13.60 2266.92 1506.88
+# A 3:2 die of 586 rows, sized from the placed base so that the drop starts at
+# 46%, as the run record of the outline derives it. The core keeps margins of
+# thirty sites and five rows, but starts a row higher so that the south SRAM
+# tops meet the 6.9 um grid rule.
+export DIE_AREA             = 0 0 2390.88 1593.92
+export CORE_AREA            = 13.80 16.32 2376.82 1580.32
 
 export MIN_ROUTING_LAYER    = met1
 export MAX_ROUTING_LAYER    = met4
@@ -63,6 +64,11 @@ export OR_SEED                = 1
 # Chains are stitched by location once the cells have places
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
+# The fences are rebuilt without the SRAMs and taps before every legalization,
+# because the detailed placer tries to place each member of a group, fixed or
+# not, and moved cells up to 1,026 um when they stayed in.
+export PRE_DETAIL_PLACE_TCL   = $(FLOORPLAN)/regions.tcl
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
@@ -72,4 +78,5 @@ export TNS_END_PERCENT        = 100
 # corner for what extraction adds.
 export HOLD_SLACK_MARGIN      = 0.15
 
+export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(FLOORPLAN)/regions.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/repair_limits.tcl

@@ -17,8 +17,10 @@ source [file join [file dirname [info script]] geometry.tcl]
 # and would otherwise spread the plane over the SRAMs. Sourced again before
 # each detailed placement, the file rebuilds the groups without them, since
 # the detailed placer tries to place every member of a group, fixed or not.
-# A cell without a plane that already stands in a fence then joins it: clock
-# and repair buffers, and the few cells that the global placer left there.
+# Every placed cell then joins the fence that it stands in, or none. Repair
+# puts its buffers where the wire needs them, often in the channels of
+# another plane, and groups taken from the cones had the detailed placer
+# carry such buffers up to 757 um into their own fence.
 
 namespace eval floorplan {
 
@@ -246,10 +248,10 @@ for {set plane 0} {$plane < 4} {incr plane} {
 # Cells left over the SRAMs
 # ----------------------------------------------------------------------------
 # The global placer can leave a few cells over an SRAM, farther from any row
-# of their own area than the detailed placer searches. One such cell in a
-# fence makes it drop the placement of the whole group, so each cell whose
-# centre lies over an SRAM or its halo is first moved to the nearest side of
-# that keep-out that lies in its own area: its fence, or the spine.
+# than the detailed placer searches. One such cell in a fence makes it drop
+# the placement of the whole group, so each cell whose centre lies over an
+# SRAM or its halo is first moved to the nearest side of that keep-out, and
+# joins the area there.
 set ahead 0
 foreach inst [$block getInsts] {
     if {![$inst isFixed] && ![$inst isPlaced]} {
@@ -258,6 +260,7 @@ foreach inst [$block getInsts] {
     }
 }
 
+lassign [floorplan::core_box] core_x0 core_y0 core_x1 core_y1
 set moved 0
 if {!$ahead} {
     set keep [floorplan::to_dbu $floorplan::halo]
@@ -267,7 +270,6 @@ if {!$ahead} {
         lappend keepouts [list [expr {[$box xMin] - $keep}] [expr {[$box yMin] - $keep}] \
                                [expr {[$box xMax] + $keep}] [expr {[$box yMax] + $keep}]]
     }
-    lassign [floorplan::core_box] core_x0 core_y0 core_x1 core_y1
 
     foreach inst [$block getInsts] {
         if {[$inst isFixed] || ![$inst isPlaced]} {
@@ -283,22 +285,11 @@ if {!$ahead} {
             if {$cx < $kx0 || $cx >= $kx1 || $cy < $ky0 || $cy >= $ky1} {
                 continue
             }
-            set own any
-            if {[dict exists $tags [$inst getName]]} {
-                set own [dict get $tags [$inst getName]]
-                if {$own ni {0 1 2 3}} {
-                    set own ""
-                }
-            }
             set best ""
             foreach {x y} [list [expr {$kx0 - $width}] [$box yMin] $kx1 [$box yMin] \
                                 [$box xMin] [expr {$ky0 - $height}] [$box xMin] $ky1] {
                 if {$x < $core_x0 || $y < $core_y0 ||
                     $x + $width > $core_x1 || $y + $height > $core_y1} {
-                    continue
-                }
-                set area [floorplan::fence_at $fences [expr {$x + $width / 2}] [expr {$y + $height / 2}]]
-                if {$own ne "any" && $area ne $own} {
                     continue
                 }
                 set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
@@ -319,18 +310,29 @@ if {!$ahead} {
 # Members
 # ----------------------------------------------------------------------------
 set adopted 0
+set strays  0
 foreach inst [$block getInsts] {
+    # A cell at the core edge can reach past it, so its centre is taken inside
     set box [$inst getBBox]
-    set at [floorplan::fence_at $fences \
-        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set cx  [expr {min(max(([$box xMin] + [$box xMax]) / 2, $core_x0), $core_x1 - 1)}]
+    set cy  [expr {min(max(([$box yMin] + [$box yMax]) / 2, $core_y0), $core_y1 - 1)}]
+    set at  [floorplan::fence_at $fences $cx $cy]
     set name [$inst getName]
+    set cone ""
+    if {[dict exists $tags $name] && [dict get $tags $name] in {0 1 2 3}} {
+        set cone [dict get $tags $name]
+    }
     if {[$inst isFixed]} {
         set plane [expr {$ahead && [$inst isPlaced] ? $at : ""}]
-    } elseif {[dict exists $tags $name] && [dict get $tags $name] in {0 1 2 3}} {
-        set plane [dict get $tags $name]
-    } elseif {[$inst isPlaced] && $at ne ""} {
+    } elseif {$ahead} {
+        set plane $cone
+    } elseif {[$inst isPlaced]} {
         set plane $at
-        incr adopted
+        if {$cone ne "" && $cone ne $at} {
+            incr strays
+        } elseif {$cone eq "" && $at ne ""} {
+            incr adopted
+        }
     } else {
         continue
     }
@@ -366,7 +368,8 @@ for {set plane 0} {$plane < 4} {incr plane} {
     puts [format "Fence  plane%d  %6d cells  %9.0f um2 in %9.0f um2 beside the SRAMs  %5.1f%%" \
         $plane $cells [expr {$area / $square}] [expr {$free / $square}] [expr {100.0 * $area / $free}]]
 }
-puts "Fence  $moved cells moved off the SRAMs, $adopted joined the fence they stand in"
+puts "Fence  $moved cells moved off the SRAMs, $adopted joined the fence they stand in,\
+    $strays stand outside the fence of their cone"
 
 # ----------------------------------------------------------------------------
 # Soft blockages at the channel mouths
