@@ -17,7 +17,7 @@ B         := $(abspath $(BUILD))/$(REV)
 STAMPS    := $(B)/stamps
 
 .PHONY: all synth counts floorplan place def report check equiv early check-floorplan image \
-        doc-image ci ci-function ci-model ci-solver ci-frontend ci-top ci-xcheck ci-flow clean FORCE
+        doc-image ci ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -222,7 +222,7 @@ doc-image: $(IMAGE)
 # Every step runs even after one fails, and ci fails if any did.
 CI_DIR   := $(abspath $(BUILD))/ci
 TEST_DIR := $(abspath $(BUILD))/tests
-CI_STEPS := ci-function ci-model ci-solver ci-frontend ci-top ci-xcheck ci-flow \
+CI_STEPS := ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-flow \
             check-floorplan image
 
 ci:
@@ -241,7 +241,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(CI_DIR)/signoff-function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j 8 --out $(CI_DIR)/signoff-function
 
 ci-model:
 	python3 -m pytest -q tests/model
@@ -254,6 +254,10 @@ ci-frontend:
 
 ci-top:
 	env BUILD_DIR=$(TEST_DIR)/top tests/top/run.sh
+
+ci-lanes:
+	env LANES3_BUILD=$(TEST_DIR)/lanes3 tests/lanes3/run.sh
+	env LANES4_BUILD=$(TEST_DIR)/lanes4 tests/lanes4/run.sh
 
 ci-xcheck:
 	env XCHECK_BUILD=$(TEST_DIR)/xcheck tools/xcheck.sh
