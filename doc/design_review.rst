@@ -2,13 +2,14 @@
 Ijolite-RA Repair Analyzer: Design Review
 ==========================================
 
-The plan of the repair analyzer was reviewed before design work by reviewers
-who had only the requirements and the plan.
+The plan of the repair analyzer was reviewed before design work, with only
+the requirements and the plan as input.
 
 Each fault found is listed below with its failing case, its severity, its fix
-and the test or run that covers it. Rows R2-1 to R2-3 come from a second
-reading of the plan. The fixes are part of the Specification, and the runs
-and cases named are those of its section 13.
+and what covers it in the present state of the design. Rows R2-1 to R2-3 come
+from a second reading of the plan. The fixes are part of the Specification,
+and the runs and cases named are those of its section 13. What nothing covers
+yet is marked "not covered yet".
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +34,10 @@ and cases named are those of its section 13.
        beat, flagged or not. Its block-table entry is written in a free slot
        of the second block. Marks are cleared at region start (Specification,
        sections 4.3 and 4.4).
-     - Run ``review`` (dr1_a then dr1_b, dr1_c). Front-end unit testbench
-       from stale SRAM contents. Gate-level runs of the sign-off command from
-       random start states.
+     - Run ``review`` (dr1_a then dr1_b, dr1_c, and dr1_c on plane 3).
+       Front-end unit testbench from stale SRAM contents. Model tests, with
+       random SRAM contents among them. The gate-level runs of the sign-off
+       command from random start states are not covered yet.
    * - DR-2
      - A saturating 4-bit count cannot carry a threshold of the form "15
        means spare". Case A: groups 0 to 3 fail in blocks 20 to 39 and group
@@ -51,8 +53,9 @@ and cases named are those of its section 13.
        stream. This is sound whatever is flagged later. One mark more than
        the spares of the repair group gives MUST_FAIL, and the must-repair
        pass applies no other threshold (Specification, section 4.4).
-     - Run ``review`` (dr2_a, dr2_b). Model tests against the exhaustive
-       solver on small geometries.
+     - Run ``review`` (dr2_a, and dr2_b on every plane). Run ``budgets``
+       (mark_overflow). Model tests of both cases and of a mark over the
+       budget, and 400 random small cases against the exhaustive solver.
    * - DR-3
      - The list overflowed on common repairable planes. Five column groups
        failing in all 128 blocks list 640 fails. The 513th arrives in block
@@ -64,8 +67,9 @@ and cases named are those of its section 13.
        the patterns that still overflow are listed (Specification, section
        4.6). The earlier statement that 36 full columns overflow is
        superseded by R2-1, and 36 full columns are now repaired.
-     - Run ``list`` (cols5, cols32, cols36). Overflow by case list513, and
-       the 540-single-word pattern in the model tests (planned).
+     - Run ``list`` (cols5, cols32, cols36, list512, list513). Model tests of
+       5, 32 and 36 full columns and of 512 and 513 single-fail words. The
+       540-single-word pattern is not covered yet.
    * - DR-4
      - A backtrack over several levels took more than four cycles. With d1
        on its first branch under d2 on its second, popping d2, then d1, then
@@ -74,11 +78,13 @@ and cases named are those of its section 13.
      - Serious
      - Each slot carries the level that filled it, and each level an open
        bit. A priority pick finds the deepest open level and frees all slots
-       of that level or deeper in one cycle. The stack keeps the block and
-       entry index of each decision, and the restart address reaches the SRAM
-       in the pop cycle (Specification, section 5.3).
-     - Solver unit testbench, which asserts the bound after each backtrack.
-       Run ``review`` (unwind, 16 levels in one pop).
+       of that level or deeper in one cycle. The stack keeps the block of
+       each decision and the index of the entry after it, and the restart
+       address reaches the SRAM in the pop cycle (Specification, sections
+       5.3 and 5.4).
+     - An assertion in the solver and the solver unit testbench check the
+       bound after each backtrack. Run ``review`` (unwind, 16 levels in one
+       pop and 19 nodes, on every plane). Model test of the unwind case.
    * - DR-5
      - Three lanes halved the throughput and dropped two SRAMs. With three
        full lanes, plane 3 needed a second stream, 73,728 cycles for a
@@ -86,11 +92,12 @@ and cases named are those of its section 13.
        counted for each pass hid this.
      - Serious
      - LANES counts solvers only. The four front ends and eight SRAMs are
-       always built, and with three solvers the fourth plane waits for the
-       first free one. The cycle figure counts a full four-plane region
-       (Specification, section 3.2).
-     - Run ``workload`` (``FIGURE region_cycles``, at most 37,000).
-       Three-solver build test.
+       always built, and with three solvers plane 3 waits for solver 0. The
+       cycle figure counts a full four-plane region. LANES = 3 is now the
+       default (Specification, section 3.2).
+     - The testbench (three solvers), whose run ``workload`` gives
+       ``FIGURE region_cycles 36864`` (commit ``1b1f1b4``). tests/lanes4
+       (four solvers) and tests/lanes3.
    * - DR-6
      - The spine could not hold the logic. With the first outline (2,250 x
        1,500 um), the spine had 0.61 of the 1.10 mm² of free area, and the
@@ -99,12 +106,15 @@ and cases named are those of its section 13.
        about 80% after taps, clock tree and repair, above the 74% at which
        routing on met1 to met4 fails.
      - Serious
-     - Each plane's front end is kept in the channels of its SRAM pair by
-       placement regions. The spine stays at or under 60% after global
-       placement, and soft blockages keep the channel mouths open
-       (Specification, section 8.3).
-     - Floorplan check script, which measures the density of the spine and
-       of each channel at each placement, in CI.
+     - Each plane's whole front end is fenced into the channels of its SRAM
+       pair, except the list SRAM's capture registers at the spine side.
+       After global placement each cell joins the fence that it stands in.
+       The outline is derived from the placed area, and the spine is limited
+       to 60% at placement. Soft blockages keep the channel mouths open
+       (Specification, sections 8.1 and 8.3).
+     - The floorplan check at every placement, in CI. Spine 53.4% at
+       placement and 52.4% at global placement, channels 34.5 to 37.2% (run
+       ``outline3``).
    * - DR-7
      - Turned SRAMs could not reach the grid. Their supply pins are met4
        strips, which run east-west when turned, parallel to met5, and their
@@ -112,11 +122,15 @@ and cases named are those of its section 13.
        pitch of 27.2 um, strips of opposite nets 3.4 um apart never both lie
        under straps, so each SRAM had an unconnected supply.
      - Serious
-     - Each SRAM has a macro grid of four met5 straps laid on its four
-       strips at both ends, and the core straps keep clear of them
-       (Specification, section 8.5).
-     - Macros and grid checks of the sign-off command. Floorplan check
-       script, which counts the vias at each end of each supply strip.
+     - Each pair of SRAM supply strips gets a pair of met5 straps laid on
+       it. They belong to the core grid, because the grid generator deletes
+       macro-grid straps that touch only the SRAM's own pins, and they run
+       the full width of the block to the edge pins. The regular met5 straps
+       are cut clear of them (Specification, section 8.5).
+     - Floorplan check script, which counts the vias at both ends of every
+       strip and found 4 of 4 strips reached on every SRAM (run
+       ``outline3``). The grid checks of the sign-off command and the IR drop
+       are not covered yet.
    * - DR-8
      - The clock budget left out the clock gates. An sdlclkp_4 takes 0.65 to
        0.96 ns at ss. With the solver's gate below a lane gate, the solver's
@@ -126,8 +140,8 @@ and cases named are those of its section 13.
      - No clock gate is placed below another. The budget is 1.1 ns for the
        trunk, 0.4 ns for a branch, 0.8 ns for a gate and 0.8 ns for the
        leaves (Specification, section 9).
-     - Insertion-delay and skew script on each routed layout at both
-       corners (planned).
+     - Not covered yet. The insertion-delay and skew script is planned with
+       the clock tree, which has not been built.
    * - DR-9
      - The compare fan-out of the solver was given as about 540 bits. With
        22-bit entries it is about 580 bits when all spare slots are compared
@@ -137,28 +151,36 @@ and cases named are those of its section 13.
        (7-bit relative block, 8-bit column), the solver compares 137 bits,
        32 against the spare slots of the entry's repair group and 105 against
        the retire slots (Specification, section 5.3).
-     - Setup slack of the sign-off command at ss.
+     - Setup slack of the sign-off command at ss, not covered yet. At
+       placement the worst func path lies in the compressor, with +1.973 ns
+       (run ``outline3``).
    * - DR-10
      - Two figures were called utilization. The sign-off command's figure
        counts the SRAMs (82.6% at the first outline).
      - Minor
      - The target is the project's own figure, standard cells over the core
-       area less the SRAMs (Specification, section 8.1). The README and CI
-       use that figure.
-     - Floorplan check script, which prints the figure.
+       area less the SRAMs (Specification, section 8.1). CI and the run
+       records use that figure.
+     - Floorplan check script, which prints the figure (42.27% in run
+       ``outline3``).
    * - DR-11
      - The stacked SRAM rows left 3.8 um of core height for snapping the
        SRAMs to the grid.
      - Minor
      - The channel widths are minimums after snapping, and the outline is
-       derived again at freeze (Specification, sections 8.1 and 8.2).
-     - Floorplan check script (SRAM positions and orientations). The SRAM
+       derived from the placed area and again at freeze. Its core is
+       1,564.00 um high against the 1,486.2 um that the rows need, and the
+       rows slide to meet the SRAM top-edge rule (Specification, sections
+       8.1 and 8.2).
+     - Floorplan check script (SRAM positions, orientations and top edges,
+       0.66 and 1.20 um above the grid in run ``outline3``). The SRAM
        placement prints the channel widths that it obtains.
    * - DR-12
      - A list of exactly 512 entries was reported as overflow.
      - Minor
      - Overflow needs a 513th list word (Specification, section 4.6).
-     - Run ``list`` (list512, list513). Front-end unit testbench.
+     - Run ``list`` (list512, list513). Front-end unit testbench. Model
+       tests.
    * - R2-1
      - Four column groups in each of the nine repair groups failing in all
        128 blocks (36 columns, exactly the 36 spares) need 36 list entries in
@@ -169,7 +191,7 @@ and cases named are those of its section 13.
        (Specification, section 4.5), so the pattern needs 270 words. The list
        holds 512 words, up to 1,024 fails, and the patterns that still
        overflow are listed (Specification, section 4.6).
-     - Run ``list`` (cols36). Model tests.
+     - Run ``list`` (cols36, 270 list words). Model tests.
    * - R2-2
      - An asynchronous reset of one domain alone could change the held data
        of a crossing while the other domain captured it. For example,
@@ -191,4 +213,5 @@ and cases named are those of its section 13.
        Every branch taken counts one node, forced ones included. The solver
        aborts when another node would exceed the limit (Specification,
        section 5.2).
-     - Run ``nodes`` (case3, nodes_k, nodes_k1). Model tests.
+     - Run ``nodes`` (case3, nodes_k, nodes_k1). Model tests of the search
+       order, the node count and the limits *K*, *K* - 1 and 0.

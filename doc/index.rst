@@ -7,10 +7,11 @@ fail-processing ASIC of a NAND flash tester, in sky130hd at 83.3 MHz. Its
 documents are the following:
 
 * Ijolite-RA Repair Analyzer: Specification, which describes the design, its
-  floorplan, its clocking and its verification plan.
+  measured size, its floorplan as placed, its clocking and its verification
+  plan.
 * Ijolite-RA Repair Analyzer: Interface, which gives every port, transfer and
   register, fully enough to verify the block from it.
 * Ijolite-RA Repair Analyzer: Design Review, which lists the faults found in
-  the plan, their fixes and the tests that cover them.
+  the plan, their fixes and what covers them so far.
 * Ijolite-RA Repair Analyzer: Integration Notes, which give what the chip
   must connect and provide, and the hand-off views.

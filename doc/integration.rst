@@ -8,12 +8,28 @@ Block
 =====
 
 The repair analyzer (``repair_analyzer``) is a hard block in sky130hd with
-eight SRAM macros, delivered as a 3:2 rectangle. Its first outline is a
-2,280 x 1,520 um die around a 2,250 x 1,490 um core, and the outline is fixed
-at base RTL freeze. It has two asynchronous clock domains, a fail stream from
-the fail-capture neighbour at its south edge, and a result stream and an APB
-slave at its north edge. The ports and registers are specified in the
-Interface document.
+eight SRAM macros, delivered as a 3:2 rectangle. It has two asynchronous
+clock domains, a fail stream from the fail-capture neighbour at its south
+edge, and a result stream and an APB slave at its north edge. The ports and
+registers are specified in the Interface document.
+
+The outline is derived from the placed area of the block. The table below
+gives the outline of run ``outline3``.
+
+==============================  ==============================================
+Item                            Value
+==============================  ==============================================
+Die                             2,390.88 x 1,593.92 um (3,810,871 um²),
+                                586 rows of 2.72 um
+Core                            (13.80, 16.32) to (2376.82, 1580.32) um,
+                                2,363.02 x 1,564.00 um
+Utilization                     42.27% in the base, about 45.65% estimated for
+                                the ECC-tolerance revision
+==============================  ==============================================
+
+The outline is derived once more at base RTL freeze from the placed area of
+the ECC-tolerance revision, and it is fixed from then on. Until then a change
+by a few rows, at a 3:2 ratio, is possible.
 
 Clocks and resets
 =================
@@ -36,37 +52,45 @@ Interface document, section 6. The order in which the two are released is
 free.
 
 The insertion delay of ``clk`` inside the block is at most 3.5 ns, with a
-skew of at most 0.6 ns. The port budgets count from the mean clock arrival at
-the block's port registers. The chip must therefore align the clock of the
+skew of at most 0.6 ns. The clock tree has not been built yet, so neither
+figure has been measured. The port budgets count from the mean clock arrival
+at the block's port registers. The chip must therefore align the clock of the
 fail-capture neighbour, and of the logic behind the result stream, with that
 arrival. ``pclk`` drives only a small tree at the north end.
 
 Pins
 ====
 
-The pins are grouped by interface on the edges below. The LEF view gives each
-pin's layer and position, and the ECC-tolerance revision keeps them
-unchanged.
+The pins are grouped by interface on the edges below, each bus in bit order
+with the lowest bit at the west or south end. The LEF view gives each pin's
+exact position. The ECC-tolerance revision keeps the outline, the pins and
+the pin order unchanged.
 
-=====================================  ======================================================
-Interface                              Edge
-=====================================  ======================================================
-Fail stream (``fail_*``)               South, centred on the spine
-Result stream (``res_*``)              North, over the spine
-APB, ``pclk``, ``presetn``             North, beside the result stream
-``clk``, ``rst_n``                     Northeast corner, where the ASIC's clock spine passes
-Scan and test                          West, at the channel between the SRAM rows
-=====================================  ======================================================
+=====================================  ============================================  ================
+Interface                              Edge                                          Layer, pitch
+=====================================  ============================================  ================
+Fail stream (``fail_*``)               South, centred on the spine                   met2, 1.84 um
+Result stream (``res_*``)              North, centred on the spine                   met2, 1.84 um
+APB, ``pclk``, ``presetn``             North, west of the result stream              met2, 1.84 um
+``clk``, ``rst_n``                     North, at the northeast corner, where the     met2
+                                       ASIC's clock spine passes
+Scan and test                          West, at the channel between the SRAM rows    met3, 2.72 um
+VDD, VSS                               East and west, the met5 strap ends            met5
+=====================================  ============================================  ================
 
 Power
 =====
 
 The supply nets are VDD and VSS. The block's grid has met4 straps running
 north-south and met5 straps running east-west, and its supply pins are the
-met5 strap ends on the east and west edges. The chip's ring or grid must meet
-them on both edges. The block's static IR drop is at most 3% on each rail,
-measured from the strap ends with each SRAM taken at 6 mW. The drop of the
-chip's grid up to the strap ends adds to it and must be budgeted at chip
+met5 strap ends on the east and west edges. They are the regular straps,
+1.60 um wide at a pitch of 27.20 um, and the pairs of straps laid on the SRAM
+supply strips, which cross the block at the heights of the SRAM ends.
+The chip's ring or grid must meet them on both edges.
+
+The block's static IR drop must be at most 3% on each rail, measured from the
+strap ends with each SRAM taken at 6 mW. It has not been run yet. The drop of
+the chip's grid up to the strap ends adds to it and must be budgeted at chip
 level.
 
 Signals use met1 to met4 and the grid uses met4 and met5. Chip-level signals
@@ -89,6 +113,24 @@ Result stream, in and out           func        6.0 ns of 12.0 ns
 APB, in and out                     func        9.0 ns of 20.0 ns
 Every port                          shift       10.0 ns of 40.0 ns
 ==================================  ==========  =================
+
+Throughput and latency
+======================
+
+The block accepts one fail beat in each cycle, so a region of 128 blocks
+takes 36,864 cycles at the fail stream (run ``workload`` of the testbench,
+commit ``1b1f1b4``). The maps leave in plane order, each once its plane has a
+final verdict and the map before it has been accepted. The block reads the 51
+slots of a REPAIRED plane twice, once to count them and once to send them, so
+such a map takes about 110 cycles with ``res_ready`` held at 1. A map of any
+other verdict is two words. With the default of three solvers, plane 3 is
+searched only once the map of plane 0 has been accepted, so holding
+``res_ready`` low also delays the verdict of plane 3. The next region can
+start only when all four maps have been accepted.
+
+After ``presetn`` rises, an APB access is extended until the fourth rising
+edge of ``pclk`` (Interface document, section 4.1). Later accesses have no
+wait states.
 
 Scan and test
 =============
@@ -114,7 +156,8 @@ The chip must provide the following:
 * resets held low for at least 160 ns with both clocks running,
 * ``scan_en`` and ``test_mode`` at 0 in functional operation,
 * supply on the met5 strap ends of both the east and west edges,
-* an APB master that accepts PREADY and PSLVERR.
+* an APB master that accepts PREADY and PSLVERR, including the wait states
+  after ``presetn`` is released.
 
 Hand-off views
 ==============
@@ -142,4 +185,4 @@ The base revision and the ECC-tolerance revision share one outline, one pin
 placement and one pin order, so the chip can take either without change. The
 ECC-tolerance revision adds an allowance of failing groups for each codeword
 span, programmed in the ECC register, which reads 0 in the base. That
-revision is not yet implemented.
+revision exists as RTL but has not been placed yet.

@@ -196,14 +196,18 @@ The register file is an APB3 slave with PREADY and PSLVERR, in the pclk
 domain. ``paddr[11:2]`` selects a 32-bit register, and ``paddr[1:0]`` are
 ignored.
 
-.. access timing
+The setup phase is registered. The address is decoded, and the read data
+and PSLVERR are taken, at the end of the setup phase, so PRDATA, PREADY and
+PSLVERR come from flops. PREADY is 1 in the access phase and 0 at other
+times, so transfers have no wait states, and a read returns its data in the
+access phase. A write takes effect at the end of the access phase.
 
-After reset, transfers complete without wait states. PREADY is 1 in the
-first cycle of the access phase, and a read returns its data in that cycle.
-
-While the pclk domain is in reset, PREADY is 0, and it stays 0 until the
-second rising edge of ``pclk`` after ``presetn`` is released. An access that
-is started in that time is extended until PREADY rises.
+PREADY is 0 while ``presetn`` is low and through the release of the reset
+synchronizer. A master that samples PREADY at the rising edges of ``pclk``
+sees 0 at the first three edges after ``presetn`` rises, counting from the
+first edge that meets the synchronizer's recovery time. An access that is
+pending at the third edge is taken at that edge, sees PREADY at 1 after it
+and completes at the fourth edge. Later accesses have no wait states.
 
 Errors
 ------
@@ -316,9 +320,9 @@ APB reset alone
 ---------------
 
 When ``presetn`` is asserted alone, all registers return to their reset
-values, and PREADY is 0 until the second ``pclk`` edge after release. A region
-in progress continues with the configuration that it was started with, and
-its maps are sent. Once PREADY is 1 again, BUSY reads 1 until the region
+values, and PREADY stays 0 until after the third ``pclk`` edge after release
+(section 4.1). A region in progress continues with the configuration that it
+was started with, and its maps are sent. Once PREADY is 1 again, BUSY reads 1 until the region
 ends, and the status is updated by the following snapshots.
 
 A START whose configuration transfer is still open when ``presetn`` is
@@ -362,8 +366,8 @@ Beat offered while idle or in reset        Not accepted, because ``fail_ready`` 
 Beat offered after the last beat           Not accepted, because ``fail_ready`` is 0.
 Beat offered in the first cycle after      Not accepted, because the core is idle.
 ``rst_n`` is released
-APB access in the first cycle after        Extended with PREADY at 0 until the second ``pclk`` edge after
-``presetn`` is released                    release, then completed.
+APB access in the first cycle after        Extended with PREADY at 0 until the third ``pclk`` edge after
+``presetn`` is released                    release, then completed at the fourth edge.
 START while the core is in reset           Accepted. The region starts when the core leaves reset.
 ``rst_n`` alone during a region            Region abandoned, registers kept, BUSY falls (section 6.2).
 ``presetn`` alone during a region          Registers reset, region completed with its configuration

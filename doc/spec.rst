@@ -19,9 +19,10 @@ up to four in each of nine repair groups, and retires up to 15 blocks. A plane
 that cannot be repaired within these budgets, or whose search exceeds a
 programmed node limit, is reported as such.
 
-The block contains about 37,000 cells and eight 512x32 SRAMs. Its ports,
-registers and result words are specified in the Interface document. This
-document describes how the block is built and how it is implemented.
+The block contains about 41,000 logic cells with its default of three
+solvers, and eight 512x32 SRAMs. Its ports, registers and result words are
+specified in the Interface document. This document describes how the block is
+built and how it is implemented.
 
 Data flow
 ---------
@@ -40,10 +41,10 @@ the data flow:
   the plane's stream has ended.
 
 A branch-and-bound solver then covers the plane's list with spares and
-retired blocks. The result unit streams the four maps in plane order. An APB
-register file in the pclk domain holds the region, the budgets, the
-node limit and the status, and two handshake crossings connect it to the
-core.
+retired blocks. Three solvers serve the four planes by default (section 3.2).
+The result unit streams the four maps in plane order. An APB register file in
+the pclk domain holds the region, the budgets, the node limit and the status,
+and two handshake crossings connect it to the core.
 
 Sizes and numbering
 -------------------
@@ -113,10 +114,17 @@ Resets
 
 ``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Each is
 asserted asynchronously and released through a two-flop reset synchronizer
-(``reset_sync``) of its own domain, so the domain leaves reset on the second
-rising edge of its clock after the input rises. In ``test_mode`` the
+(``reset_sync``) of its own domain. The synchronizer output rises at the
+second rising edge of its clock after the input rises, so the flops of the
+domain leave their reset state at the third edge. In ``test_mode`` the
 synchronized resets are held inactive, since the internal reset is the
 synchronizer output ORed with ``test_mode``.
+
+The release of the clk-domain reset is a watched path. One synchronizer
+(``u_clk_reset_sync``) drives the reset of every clk-domain flop that has
+one, all over the die, through a chain of 36 repeater stages at placement.
+Its recovery slack was +2.9 ns at placement (run ``outline3``), and it is
+checked again after the clock tree and after routing.
 
 Each reset must stay low for at least 160 ns with both clocks running. That
 is eight pclk periods or 13.3 clk periods. The length is set by the two
@@ -156,61 +164,102 @@ Unit list
 ---------
 
 Each plane has a front end made of the units below, listed in the order of
-its data flow. The cell figures are estimates of logic cells after synthesis.
+its data flow. The table gives the logic cells of one instance, as planned and
+as measured at the first synthesis with three solvers (commit ``7f672b1``).
+Buffers and ties are not counted.
 
-=========================  ====================  ======  =========================================
-Unit                       Module                Cells   Function
-=========================  ====================  ======  =========================================
-Compressor                 ``lane_compressor``      600  Counts the failing groups of each RG in
-                                                         the current block and flags a block
-                                                         that must be retired
-Count unit                 ``lane_count``         1,300  Keeps the saturating counts and the block
-                                                         table in the count SRAM, and marks
-                                                         must-spare groups
-List writer                ``lane_list``            800  Writes the listed fails to the list SRAM,
-                                                         two to a word
-Must-repair pass           ``lane_must_repair``     600  Collects marks and flagged blocks and
-                                                         sets the verdict before solving
-Lane control               ``plane_lane``           400  Sequences stream, must-repair pass,
-                                                         solve and result hand-off
-=========================  ====================  ======  =========================================
+=========================  ====================  ======  ========  =========================================
+Unit                       Module                Plan    Measured  Function
+=========================  ====================  ======  ========  =========================================
+Compressor                 ``lane_compressor``      600       333  Counts the failing groups of each RG in
+                                                                   the current block and flags a block
+                                                                   that must be retired
+Count unit                 ``lane_count``         1,300     1,934  Keeps the saturating counts and the block
+                                                                   table in the count SRAM, and marks
+                                                                   must-spare groups
+List writer                ``lane_list``            800       184  Writes the listed fails to the list SRAM,
+                                                                   two to a word
+Must-repair pass           ``lane_must_repair``     600       425  Collects marks and flagged blocks and
+                                                                   sets the verdict before solving
+Lane control               ``plane_lane``           400       198  Sequences stream, must-repair pass,
+                                                                   solve and result hand-off
+SRAM wrappers (two)        ``sram_512x32``                    135  Capture registers at the SRAM data pins
+Front end                                         3,700     3,209
+=========================  ====================  ======  ========  =========================================
 
 The solvers and the shared units complete the block, as the next table shows.
+The solver dispatch was not in the plan, and the small parts at the end of the
+table were not counted in it.
 
-=========================  ====================  ======  =========================================
-Unit                       Module                Cells   Function
-=========================  ====================  ======  =========================================
-Solver                     ``lane_solver``        4,500  Branch and bound over one plane's list,
-                                                         one entry a cycle (one for each solver)
-Input stage                ``fail_input``           400  Skid buffer, rotation and order checks,
-                                                         dispatch to the front ends
-Result unit                ``result_unit``          800  Streams the repair maps in plane order
-Register file              ``apb_regs``           1,500  Configuration, control and status in the
-                                                         pclk domain
-Crossings                  ``cfg_sync``,            700  Configuration to the clk domain,
-                           ``status_sync``               status to the pclk domain
-=========================  ====================  ======  =========================================
+=========================  ====================  ======  ========  =========================================
+Unit                       Module                Plan    Measured  Function
+=========================  ====================  ======  ========  =========================================
+Solver                     ``lane_solver``        4,500     8,194  Branch and bound over one plane's list,
+                                                                   one entry a cycle
+Solver dispatch            ``solver_dispatch``                526  Hands plane 3 to solver 0 when there
+                                                                   are three solvers
+Input stage                ``fail_input``           400       300  Skid buffer, rotation and order checks,
+                                                                   dispatch to the front ends
+Result unit                ``result_unit``          800       811  Streams the repair maps in plane order
+Register file              ``apb_regs``           1,500       503  Configuration, control and status in the
+                                                                   pclk domain
+Crossings                  ``cfg_sync``,            700     1,152  Configuration to the clk domain,
+                           ``status_sync``                         status to the pclk domain
+Synchronizers, clock       ``sync_2ff``,                      104  Wrappers and the top-level glue
+gates, top level           ``reset_sync``,
+                           ``clock_gate``,
+                           ``repair_analyzer``
+=========================  ====================  ======  ========  =========================================
+
+With three solvers the four front ends take 12,834 logic cells, the solvers
+24,583 and the shared units 3,396, or 40,813 in all.
+
+A solver is made of four modules, whose flops and logic cells are given
+below for one instance (commit ``7f672b1``).
+
+=========================  ========================  ======  ===========
+Part                       Module                    Flops   Logic cells
+=========================  ========================  ======  ===========
+Slots                      ``lane_solver_slots``        754        4,191
+Decision stack             ``lane_solver_stack``        930        3,063
+List prefetch              ``lane_solver_prefetch``     157          640
+Control                    ``lane_solver``               40          300
+Solver                                                1,881        8,194
+=========================  ========================  ======  ===========
 
 SRAMs, clock gates and synchronizers are used only through the wrappers
 ``sram_512x32``, ``clock_gate`` and ``sync_2ff``, and each reset synchronizer
 is a ``reset_sync``. Instance names are ``g_lane[p].u_lane`` for the front
 ends (holding ``u_compressor``, ``u_count``, ``u_list``, ``u_must_repair``,
 ``u_clock_gate``, ``u_count_sram`` and ``u_list_sram``), ``g_solver[s].u_solver``
-for the solvers, and ``u_input``, ``u_result``, ``u_regs``, ``u_cfg_sync``,
-``u_status_sync``, ``u_clk_reset_sync`` and ``u_pclk_reset_sync``.
+for the solvers (holding ``u_slots``, ``u_stack``, ``u_prefetch`` and
+``u_clock_gate``), and ``u_dispatch``, ``u_input``, ``u_result``, ``u_regs``,
+``u_cfg_sync``, ``u_status_sync``, ``u_clk_reset_sync`` and
+``u_pclk_reset_sync``.
 
 Number of solvers
 -----------------
 
-The parameter LANES sets the number of solvers to 4 (the default) or 3. The
+The parameter LANES sets the number of solvers to 3 (the default) or 4. The
 four front ends and their eight SRAMs are always built, so the stream rate
 does not depend on LANES. With four solvers, solver *p* serves plane *p*.
 With three, solver *s* (0 to 2) serves plane *s*, and plane 3 waits with its
-list, marks and block table held. The first solver whose own plane's map has
-been sent then takes plane 3 and reads its list SRAM. Maps are still sent in
-plane order. With four solvers the estimates add up to
-4 x 3,700 + 4 x 4,500 + 3,400 = 36,200 cells, and with three to 31,700. LANES
-is set to the value that comes nearest 37,000 cells at the first synthesis.
+list, marks and block table held. Maps are sent in plane order, so solver 0
+is always the first whose own map has been sent. Once the last word of the
+map of plane 0 has been accepted, the solver dispatch hands plane 3 to
+solver 0, together with the read port of the plane 3 list SRAM.
+
+The first synthesis counted 48,505 logic cells with four solvers (RTL of
+commit ``3fdd7d3``) and 40,813 with three (commit ``7f672b1``), buffers and
+ties aside, against the 37,000 of the plan. A solver maps to about 8,200
+cells where the plan had 4,500. Most of its 1,881 flops are in the 51 stack
+levels and in the 51 slots, each slot with the 6-bit level that filled it.
+Synthesis maps every register to a flop that has a scan twin (``dfrtp``,
+``dfstp`` or ``dfxtp``), and none of these has an enable, so every register
+that loads on a condition gets a load multiplexer. Three solvers come nearest
+the plan, and LANES = 3 is therefore the default. The planned size is
+corrected to about 41,000 logic cells with three solvers. LANES = 4 remains
+supported and has its own test (section 13.4).
 
 Internal interfaces
 -------------------
@@ -238,11 +287,11 @@ Signal                   Meaning
 
 A front end hands its plane to a solver as a job, with ``job_valid`` and
 ``job_ready``. The job carries ``job_verdict[3:0]`` (NONE to request a
-search, or else the final verdict), ``job_entries[10:0]`` (listed entries,
-0 to 1,024), the must-repair slots ``job_spare_valid[35:0]`` and
-``job_spare_col[287:0]`` (slot 4\ *r* + *k*, eight bits each),
-``job_ret_valid[14:0]`` and ``job_ret_rel[104:0]`` (seven bits each), and the
-list word and entry counts for the status.
+search, or else the final verdict), ``job_words[9:0]`` (the list's word
+count W, 0 to 512, which ends the solver's walk), the must-repair slots
+``job_spare_valid[35:0]`` and ``job_spare_col[287:0]`` (slot 4\ *r* + *k*,
+eight bits each), and ``job_ret_valid[14:0]`` and ``job_ret_rel[104:0]``
+(seven bits each). The list word and entry counts also go to the status.
 
 The solver reads the list SRAM of its plane through the front end, with
 ``list_rd_en`` and ``list_rd_addr[8:0]``. The data return as
@@ -443,18 +492,19 @@ State                  Size     Fields
 =====================  =======  ==========================================================
 Spare slots            9 x 4    Valid, column [7:0], level [5:0]
 Retire slots           15       Valid, relative block [6:0], level [5:0]
-Decision stack         51       Relative block [6:0], entry index [9:0], open bit
+Decision stack         51       Relative block [6:0], next entry index [9:0], open bit
 Depth *d*              1        0 to 51
 Node count             1        24 bits
-Entry position *i*     1        0 to 1,024
+Entry position *i*     1        0 to 2W
 =====================  =======  ==========================================================
 
 Search
 ------
 
 The search starts with the must-repair slots loaded at level 0, with *d*, the
-node count and *i* all 0. W is the number of list words, so the list ends at
-position 2W. The solver examines one entry a cycle, as follows.
+node count and *i* all 0. W is the list's word count, which the job carries,
+and the walk covers the entry positions 0 to 2W - 1. The solver examines one
+entry a cycle, as follows.
 
 ::
 
@@ -470,10 +520,10 @@ position 2W. The solver examines one entry a cycle, as follows.
         nodes = nodes + 1, d = d + 1
         if spare_free:
             (col, level d) into the lowest free spare slot of RG r
-            stack[d] = (rel, i, open = retire_free)
+            stack[d] = (rel, next = i + 1, open = retire_free)
         else:
             (rel, level d) into the lowest free retire slot
-            stack[d] = (rel, i, open = 0)
+            stack[d] = (rel, next = i + 1, open = 0)
         i = i + 1
     else:                                                 (dead end)
         L = the deepest level from 1 to d whose open bit is set
@@ -482,7 +532,7 @@ position 2W. The solver examines one entry a cycle, as follows.
         free every spare and retire slot of level L or deeper
         nodes = nodes + 1, d = L, stack[L].open = 0
         (stack[L].rel, level L) into the lowest free retire slot
-        i = stack[L].index + 1
+        i = stack[L].next
 
 The first branch of a decision spares the column and the second retires the
 block. Every branch taken counts one node, a forced one included (a spare
@@ -490,7 +540,8 @@ when no retire slot is free, a retire when no spare is free, and the second
 branch taken at a backtrack). The solver aborts when one more node would
 exceed NODE_LIMIT, so a limit of *K* allows exactly *K* branches and a limit
 of 0 aborts at the first branch. Level 0 is never freed. An empty position
-is skipped and is not an entry.
+(B not valid) is not an entry. The walk steps over it from the A of its word
+to the A of the next word, without spending a cycle on it.
 
 Timing and backtrack
 --------------------
@@ -499,25 +550,31 @@ The solver examines one registered entry in each cycle while entries stream
 from the list SRAM, which is read ahead of the search. The entry is compared
 with the four spare slots of its RG (32 compare bits) and with the 15 retire
 slots (105 compare bits), and the decision and the slot update land in the
-same cycle. This loop is the critical path of the block and cannot be
-pipelined. The RG of the next entry is decoded one cycle early, and the entry
-register is duplicated so that each copy drives a share of the comparators.
+same cycle. This loop cannot be pipelined. The RG of the next entry is
+decoded one cycle early, and the entry register is duplicated so that each
+copy drives a share of the comparators. At placement the worst func path lies
+in the compressor's adders instead, with +1.973 ns of setup slack (run
+``outline3``).
 
 Each slot carries the level that filled it, and each level an open bit. At
 a dead end, a priority pick finds the deepest open level. In that one cycle
 (the pop cycle) the solver frees all slots of that level or deeper, takes the
 retire branch and sends the restart address to the list SRAM. Counting the
 pop cycle as cycle 1, the next entry is examined in cycle 4 at the latest,
-however many levels unwind.
+however many levels unwind. An assertion in the solver checks this bound after
+every backtrack.
 
 Stack size
 ----------
 
 Each level fills exactly one slot, a spare or a retire, and no more than the
 36 spare slots and 15 retire slots can be filled. The stack therefore needs
-36 + 15 = 51 levels. A level stores the relative block and the entry index of
-its decision, because the second branch needs only the block, and the restart
-address follows from the index.
+36 + 15 = 51 levels. A level stores {relative block, index of the entry after
+the decision, open bit}. The second branch needs only the block, and the
+stored index is the restart position itself, so that no adder lies behind
+the restart address. The index of the entry after the last position of a
+full list wraps to 0, which is harmless because a decision on the last entry
+ends the search and is never backtracked to.
 
 Result map
 ==========
@@ -538,9 +595,13 @@ group number 256\ *r* + column. The word formats and the verdict codes are
 given in the Interface document, section 3.
 
 The result unit reads the slots through the solver's slot read port while
-the solver holds them. After the last word of a map has been accepted, it
-releases the solver, which returns to idle. The region ends when the map of
-plane 3 has been accepted, and only then can the next region start.
+the solver holds them. For a REPAIRED plane it reads all 51 slots twice, once
+to count them for the header and once to send them, so such a map takes about
+110 cycles with ``res_ready`` held at 1. A map of any other verdict is two
+words. After the last word of a map has been accepted, the result unit
+releases the solver, which returns to idle, and turns to the next plane. The
+region ends when the map of plane 3 has been accepted, and only then can the
+next region start.
 
 Clock-domain crossings
 ======================
@@ -578,10 +639,12 @@ bits). The pclk side captures it into the status registers when it sees the
 request with its acknowledge at 0. The status registers reset with
 ``presetn``. A snapshot is renewed within about 12 pclk cycles.
 
-The data paths of both crossings and the reset inputs are bounded in the
-constraints to 12.0 ns without clock latency, one clk period, and their hold
-checks are not applied. The data are stable for at least two cycles of the
-capturing clock before they are captured, so the bound leaves margin.
+The paths of both crossings are bounded in the constraints to 12.0 ns
+without clock latency, one clk period, and their hold checks are not applied.
+The data are stable for at least two cycles of the capturing clock before
+they are captured, so the bound leaves margin. The reset inputs are bounded
+to one period of their own clock, 12.0 ns from ``rst_n`` and 20.0 ns from
+``presetn``, also without hold checks.
 
 Floorplan
 =========
@@ -589,79 +652,134 @@ Floorplan
 Outline and utilization
 -----------------------
 
-The outline is a 3:2 rectangle, wider than tall, fixed at base RTL freeze so
-that the final drop starts at 46% utilization. Utilization is the project's
-own figure, the standard-cell area (taps included, fill excluded) after
-global placement of the scan-inserted netlist, divided by the core area less
-the SRAM footprints. The sign-off command's utilization counts the SRAMs too
-and is not this target.
+The outline is a 3:2 rectangle, wider than tall, in which the drop starts at
+46% utilization. Utilization is the project's own figure, the standard-cell
+area (taps included, fill excluded) of the placed scan-inserted design,
+divided by the core area less the SRAM footprints. The sign-off command's
+utilization counts the SRAMs too and is not this target.
 
-The first estimate of the outline is derived as follows:
+The outline is derived from the placed area of the base (run ``outline3``) as
+follows:
 
-* One SRAM covers 416.54 x 683.1 um, or 284,540 um². The eight SRAMs cover
-  2.28 mm².
-* The drop is estimated at about 510,000 um² of cells. At 46% they need
-  1.11 mm² of free area, so the core needs about 3.39 mm².
-* The two SRAM rows need a core height of 30 + 683.1 + 60 + 683.1 + 30 =
-  1,486.2 um (section 8.2), rounded up to 1,490 um. The remaining 3.8 um is
-  left for snapping the SRAMs to the placement grid.
-* A core of 2,250 x 1,490 um has 3.35 mm² and 1.076 mm² of free area, which
-  holds 495,000 um² of cells at 46% and 452,000 um² at the base's 42%.
-* A core margin of 15 um on each side gives a die of 2,280 x 1,520 um, which
-  is 3:2.
+* The eight turned SRAMs cover 8 x 416.54 x 683.1 um = 2,276,308 um².
+* The base placed 600,042 um² of cells. Until the drop's own placed area is
+  known it is taken as 8% larger, 648,045 um². At 46% it needs
+  1,408,794 um² of free area, so the core needs 3,685,102 um².
+* The core keeps margins of 30 sites (13.80 um) east and west and five rows
+  (13.60 um) north, and six rows (16.32 um) south, so that the south SRAM
+  row meets the top-edge rule of section 8.2. With a die height *H* and a
+  width of 1.5 *H*, rounded to whole rows and sites, 585 rows give
+  3,682,872 um² of core, which is short, and 586 rows give 3,695,763 um².
+* The die is therefore 586 rows, 2,390.88 x 1,593.92 um (3,810,871 um²), and
+  the core is 13.80 16.32 2376.82 1580.32, or 5,137 sites by 575 rows
+  (2,363.02 x 1,564.00 um).
 
-The outline is derived again at freeze from the placed area of the drop. The
-core height stays at least 1,490 um, and if the outline at freeze were
-shorter, the SRAM groups would be rearranged before the outline is locked.
+The table below gives the resulting figures of run ``outline3``.
+
+==============================  ==========================================
+Figure                          Value
+==============================  ==========================================
+Core area                       3,695,763 um²
+Free area (core less SRAMs)     1,419,455 um²
+Base utilization                42.27% (600,042 um²)
+Drop utilization, estimated     45.65% (1.08 x 600,042 um²)
+Base bound in CI                42.6% (46% / 1.08)
+==============================  ==========================================
+
+A whole row changes the drop's utilization by about 0.4 points, so the
+outline is rounded up and the drop starts just under 46%. Cell area also
+depends on the outline through timing repair, so the derivation is repeated
+until the row count settles. It settled at 586 rows, and the first outline
+(2,280.72 x 1,520.48 um, sized from cell estimates) is no longer used. At
+base freeze the outline is derived again from the drop's placed area, with
+``scripts/outline.py --base-area AREA --growth 1``. The core height stays at
+least what the two SRAM rows need (section 8.2).
 
 SRAM groups and channels
 ------------------------
 
 The SRAMs stand in two groups of four, at the west and east edges. Each group
 is two columns by two rows, and each SRAM is turned by 90 degrees, so it is
-416.5 um wide and 683.1 um tall. The two SRAMs of a plane are the pair at its
-height in the group on its side: plane 0 southwest, plane 1 southeast, plane
-2 northwest and plane 3 northeast.
+416.54 um wide and 683.1 um tall. The two SRAMs of a plane are the pair at
+its height in the group on its side: plane 0 southwest, plane 1 southeast,
+plane 2 northwest and plane 3 northeast.
 
 The list SRAM is the inner one of a pair, with its port-0 data pins facing
 the spine, because the solver reads it in each cycle with half a cycle of read
 time. The count SRAM is the outer one. Its port-0 data pins face the channel
 between the columns, and its port-1 data pins face the channel along the core
 edge. Each SRAM is oriented so that its port-0 control pins face the channel
-between the rows. The channel widths below are minimums after snapping.
+between the rows, and each has a keep-out halo of 5 um.
 
-================================  =========  ==========================================
-Channel                           Width      Holds
-================================  =========  ==========================================
-Edge channel                      40 um      Count SRAM port-1 data, count unit logic
-Between the columns               80 um      Count SRAM port-0 data, front-end logic
-Between the rows                  60 um      Port-0 control pins, front-end logic,
-                                             scan pins
-North and south margins           30 um      Clock trunk (north), port-1 control pins
-Spine                             340 um     Solvers and shared units
-================================  =========  ==========================================
+The channel widths are minimums, and the SRAM positions are snapped to the
+site and row grid from the core edges inwards. The rows are then slid so that
+the top edge of every SRAM lies 0.8 um above a line of a 6.9 um grid, within
+0.7 um, which is the offset at which the SRAM pins route. In run
+``outline3`` the tops lie 0.66 um (south row) and 1.20 um (north row) above
+the grid. The table below gives the minimum of each channel and its width in
+the outline of section 8.1.
 
-A group is 40 + 416.54 + 80 + 416.54 = 953.1 um wide, so the spine is
-2,250 - 2 x 953.1 = 343.8 um wide, about 340 um after snapping.
+================================  ========  =====================  ==========================================
+Channel                           Minimum   Width                  Holds
+================================  ========  =====================  ==========================================
+Edge channel                      40 um     40.02 um west,         Count SRAM port-1 data, count unit logic
+                                            40.24 um east
+Between the columns               80 um     80.26 um               Count SRAM port-0 data, front-end logic
+Between the rows                  60 um     124.74 um              Port-0 control pins, front-end logic,
+                                                                   scan pins
+South margin                      30 um     32.64 um               Port-1 control pins
+North margin                      30 um     40.42 um               Clock trunk, port-1 control pins
+Spine                                       456.08 um              Solvers and shared units
+================================  ========  =====================  ==========================================
+
+The west group spans 40.02 + 416.54 + 80.26 + 416.54 = 953.36 um and the east
+group 953.58 um, so the spine takes the remaining 456.08 um of the
+2,363.02 um core. In height, 32.64 + 683.1 + 124.74 + 683.1 + 40.42 =
+1,564.00 um. The two rows need only 1,486.2 um at the minimum widths, and the
+rest goes to the channel between the rows, which holds the front ends.
 
 Placement regions and density
 -----------------------------
 
-The free area is split between the spine and the channels, and each has a
-density budget. The spine covers 344 x 1,490 um, or 0.512 mm², and the
-channels of both groups cover 0.564 mm². The spine stays at or under 60% after
-global placement. Taps, the clock tree and timing repair add about eight
-points after global placement, so the spine ends near 68%, under the 74% at
-which routing on met1 to met4 fails. At 60% the spine holds at most
-307,000 um², so at least 188,000 um² of the drop's 495,000 um² (38%) must be
-placed in the channels, at about 33% density.
+Each plane's whole front end (compressor, count unit, list writer,
+must-repair pass and lane control) is kept in the channels of its SRAM pair
+by an exclusive fence, except the list SRAM's capture registers, which stand
+at its data pins on the spine side. The fence of a plane is the rectangle
+from the core edge to the spine side of its list SRAM, and from the core edge
+to the row boundary nearest the middle of the channel between the rows.
+Nothing else may enter a fence, so the solvers, the solver dispatch, the
+input stage, the result unit, the register file and the crossings are placed
+in the spine. Soft blockages 20 um deep keep the mouths of the channels open
+for the router.
 
-By the cell estimates of section 3, the front ends are 14,800 of 36,200
-cells (41%), and the compressor, count unit and list writer alone are 10,800
-(30%). Each plane's whole front end is therefore kept in the channels of its
-SRAM pair by a placement region. The solvers, the input stage, the result
-unit, the register file and the crossings are kept in the spine. Soft
-blockages at the channel mouths keep the router's entries open.
+Ahead of global placement a cell joins a fence by its instance name, or by
+the plane of the logic cone that it feeds. After global placement every
+placed cell joins the fence that it stands in, or none, and the fences are
+rebuilt in that way before every legalization. Repair puts a buffer where
+the wire needs it, often in another plane's channel or in the spine, and
+buffers that joined the fence of their cone were carried across an SRAM by
+the detailed placer (run ``outline2``). A cell left over an SRAM keep-out is
+first moved to the nearest side of it.
+
+The spine density is limited to 60% at placement. The clock tree and the
+repair after it are expected to add several points, and the spine must stay
+under the 74% at which routing on met1 to met4 fails. The densities of run
+``outline3`` are given below.
+
+=======================  ==============  ============  ===============================
+Area                     Free            Cells         Density
+=======================  ==============  ============  ===============================
+Spine                    699,447 um²     373,386 um²   53.4% (52.4% at global
+                                                       placement)
+Channels of plane 0      154,015 um²      57,322 um²   37.2%
+Channels of plane 1      154,186 um²      56,760 um²   36.8%
+Channels of plane 2      161,432 um²      55,730 um²   34.5%
+Channels of plane 3      161,605 um²      56,844 um²   35.2%
+Core less SRAMs          1,419,455 um²   600,042 um²   42.27%
+=======================  ==============  ============  ===============================
+
+The drop adds its logic to the front ends, which stand in the fences, so the
+spine is expected to stay near its present density in the drop.
 
 Data flows from south to north. The input stage sits at the south end of the
 spine, next to the fail-stream pins, and the result unit and the register
@@ -670,46 +788,60 @@ file at the north end, next to their pins.
 Pins
 ----
 
-The pins are placed by interface as follows.
+The pins are placed by interface as in the table below. The bits of a bus
+are in order, lowest bit first, from west to east or from south to north.
 
-=====================  ======================================================
-Interface              Edge
-=====================  ======================================================
-Fail stream            South, centred on the spine
-Result stream          North, over the spine
-APB                    North, beside the result stream
-``pclk``, ``presetn``  North, beside the APB
-``clk``, ``rst_n``     Northeast corner
-Scan and test          West, at the channel between the SRAM rows
-=====================  ======================================================
+=====================================  ===========================================  ================
+Interface                              Edge                                         Layer, pitch
+=====================================  ===========================================  ================
+Fail stream                            South, centred on the spine                  met2, 1.84 um
+Result stream                          North, centred on the spine                  met2, 1.84 um
+APB with ``pclk`` and ``presetn``      North, 9.2 um west of the result stream      met2, 1.84 um
+``clk``, ``rst_n``                     North, at the east end, 20 um inside the     met2, 1.84 um
+                                       core's east edge
+Scan and test                          West, centred on the channel between the     met3, 2.72 um
+                                       SRAM rows
+VDD, VSS                               East and west, the met5 strap ends           met5
+=====================================  ===========================================  ================
 
 Power grid
 ----------
 
-The grid has met4 straps running north-south and met5 straps running
-east-west, with followpins on met1. Signals use met1 to met4. The supply nets
+The grid has met4 straps running north-south (1.60 um wide at a pitch of
+27.14 um) and met5 straps running east-west (1.60 um wide at a pitch of
+27.20 um), with followpins on met1. Signals use met1 to met4. The supply nets
 are VDD and VSS, and the SRAM supply pins ``vccd1`` and ``vssd1`` are
-connected to them. The supply pins of the block are the met5 strap ends on
-the east and west edges, where the chip's ring meets them, and sign-off feeds
-the grid there.
+connected to them. The met5 straps run to the east and west edges, where
+their ends are the supply pins of the block, and sign-off feeds the grid
+there.
 
-A turned SRAM has its supply pins on four met4 strips that run east-west near
-its north and south ends, parallel to met5, and its met4 obstruction covers
-the rest of the macro. A regular met5 pitch misses these strips. Each SRAM
-therefore has a macro grid of four met5 straps laid on its four strips, at
-both ends, and the core straps keep clear of them. The static IR drop is at
-most 3% on each rail, with each SRAM taken at 6 mW.
+A turned SRAM has its supply pins on four met4 strips that run east-west,
+parallel to met5, a pair near each end with one strip of each net 3.4 um
+apart. Its met4 obstruction covers the rest of the macro, and a regular met5
+pitch misses the strips. Each pair of strips therefore gets a pair of met5
+straps of 1.60 um laid on it, centred on the strips. These straps belong to
+the core grid, because the grid generator deletes macro-grid straps that
+touch nothing but the SRAM's own pins. They run the full width of the block
+and end in the east and west edge pins, and the SRAMs of one row share their
+heights. The regular met5 straps are cut clear of them and pass over the
+SRAMs, which have no met5 obstruction, while met4 keeps out of each SRAM and
+its halo. The floorplan check counts the vias at both ends of every strip,
+and found 4 of 4 strips reached on every SRAM (run ``outline3``).
+
+The static IR drop must be at most 3% on each rail, with each SRAM taken at
+6 mW. It has not been run yet.
 
 Clock tree
 ==========
 
 ``clk`` enters at the northeast corner, because the ASIC's clock spine passes
-there. The farthest sinks are in the southwest group, about 3.7 mm away by
+there. The farthest sinks are in the southwest group, about 3.9 mm away by
 Manhattan distance. A designed trunk runs from the pin west along the north
-margin to the top of the spine (about 1.1 mm) and down its middle (about
-1.5 mm), on met4 and met3 with double width and spacing. Balanced branches
+margin to the top of the spine (about 1.2 mm) and down its middle (about
+1.6 mm), on met4 and met3 with double width and spacing. Balanced branches
 leave the trunk for each plane's channels, each solver and the clock pins of
-each SRAM, the longest reaching about 1.1 mm west or east.
+each SRAM, the longest reaching about 1.2 mm west or east. The tree has not
+been built yet, so the figures of this section are the plan.
 
 The insertion delay at ss is budgeted as follows, against the specification's
 cap of 3.5 ns.
@@ -763,34 +895,46 @@ Targets
 =======
 
 The targets of the requirements are listed below with the check that
-measures each.
+measures each and the result so far. Routing, the clock tree and sign-off
+have not been run, so the timing results are placement figures with ideal
+clocks at ss_100C_1v60.
 
-==================================  ============================================  ===============================
-Target                              Value                                         Measured by
-==================================  ============================================  ===============================
-Core clock                          83.3 MHz (12.0 ns) at ss, 1.60 V, 100 C       Sign-off slack
-Uncertainty                         Setup 0.36 ns, hold 0.05 ns, at ss and ff     Sign-off constraints check
-APB clock                           50 MHz, asynchronous to the core              Sign-off slack and crossings
-Scan shift clock                    25 MHz                                        Sign-off slack in ``shift``
-Modes                               Functional and scan shift, full scan,         Scan shift simulation,
-                                    clock gating                                  floorplan check script
-Fail stream input delay             4.8 ns                                        Sign-off clocks and slack
-Result stream output delay          6.0 ns                                        Sign-off clocks and slack
-APB input and output delay          9.0 ns                                        Sign-off clocks and slack
-Outline                             3:2, fixed at base RTL freeze so that the     Floorplan check script
-                                    drop starts at 46% utilization
-Pins                                Fail stream south, result stream and APB      Floorplan check script
-                                    north, scan west, clock northeast corner
-Layers                              Signals met1 to met4, grid met4 and met5      Floorplan check script,
-                                                                                  sign-off routing
-Static IR drop                      3% per rail, each SRAM at 6 mW                Sign-off IR check
-Core clock insertion delay          3.5 ns maximum                                Insertion-delay script
-Core clock skew                     0.6 ns                                        Insertion-delay script
-Throughput                          A four-plane region of 128 blocks in at       Testbench run ``workload``
-                                    most 37,000 cycles, one beat a cycle
-Size                                About 37,000 cells, eight 512x32 SRAMs        Sign-off size check
-Revisions                           Base and drop in one outline, same pins       Sign-off frozen check
-==================================  ============================================  ===============================
+==========================  ==================================  =========================  =================================
+Target                      Value                               Measured by                Result so far
+==========================  ==================================  =========================  =================================
+Core clock                  83.3 MHz (12.0 ns) at ss, 1.60 V,   Sign-off slack             +1.973 ns setup slack at
+                            100 C                                                          placement (run ``outline3``)
+Uncertainty                 Setup 0.36 ns, hold 0.05 ns, at     Sign-off constraints       In the constraints of both
+                            ss and ff                           check                      modes
+APB clock                   50 MHz, asynchronous to the core    Sign-off slack and         Met at placement (run
+                                                                crossings                  ``outline3``)
+Scan shift clock            25 MHz                              Sign-off slack in          +17.160 ns setup slack at
+                                                                ``shift``                  placement (run ``outline3``)
+Modes                       Functional and scan shift, full     Scan shift simulation,     8 of 8 chains traced (run
+                            scan, clock gating                  floorplan check script     ``outline3``), no shift
+                                                                                           simulation yet
+Fail stream input delay     4.8 ns                              Sign-off clocks and slack  Met at placement
+Result stream output delay  6.0 ns                              Sign-off clocks and slack  Met at placement
+APB input and output delay  9.0 ns                              Sign-off clocks and slack  Met at placement
+Outline                     3:2, fixed at base RTL freeze so    Floorplan check script     2,390.88 x 1,593.92 um, drop
+                            that the drop starts at 46%                                    estimated at 45.65% (run
+                            utilization                                                    ``outline3``)
+Pins                        Fail stream south, result stream    Floorplan check script     All on their sides (run
+                            and APB north, scan west, clock                                ``outline3``)
+                            northeast corner
+Layers                      Signals met1 to met4, grid met4     Floorplan check script,    As required at placement (run
+                            and met5                            sign-off routing           ``outline3``)
+Static IR drop              3% per rail, each SRAM at 6 mW      Sign-off IR check          Not run yet
+Core clock insertion delay  3.5 ns maximum                      Insertion-delay script     Not built yet
+Core clock skew             0.6 ns                              Insertion-delay script     Not built yet
+Throughput                  A four-plane region of 128 blocks   Testbench run              36,864 cycles (commit
+                            in at most 37,000 cycles, one beat  ``workload``               ``1b1f1b4``)
+                            a cycle
+Size                        About 37,000 cells, eight 512x32    Sign-off size check        40,813 logic cells with three
+                            SRAMs                                                          solvers (commit ``7f672b1``)
+Revisions                   Base and drop in one outline, same  Sign-off frozen check      Drop not yet placed
+                            pins
+==========================  ==================================  =========================  =================================
 
 Revisions
 =========
@@ -803,16 +947,17 @@ block, failing groups are dropped from counting and listing as long as their
 number stays at or under a programmed allowance of 0 to 7, which the memory
 controller's ECC absorbs. The compressor needs all four words of a span
 before it decides, so the drop adds a four-beat delay line to each front end.
-It adds about 8% more logic, and utilization rises from about 42% in the base
-to 46%. The allowance is programmed in the ECC register, which the base
-ignores.
+It is estimated at 8% more cell area, which takes utilization from 42.27% in
+the base to about 45.65% (section 8.1). The allowance is programmed in the
+ECC register, which the base ignores.
 
 The base RTL and scripts stay unchanged at freeze. The drop is a patch series
 that the build applies to a copy of the sources. It is implemented with the
 base floorplan, pins and outline, and signed off as the variant ``rev=drop``
 of the same configuration, with a frozen table for pins, pin order and
 outline. Its patch is written and placed before base freeze, because its
-placed area sets the outline. The drop is not yet implemented.
+placed area sets the outline. The patch series exists and is applied with
+``eco/drop/apply.sh``, but the drop has not been placed yet.
 
 Verification plan
 =================
@@ -826,10 +971,12 @@ register values and the fail records of a case it gives the marks, the
 flagged blocks, the list words, the verdicts, the node counts, the slots and
 the result words. Cycle timing is not modelled. An exhaustive solver decides
 by enumeration whether a small geometry can be repaired within its budgets.
-The model's tests check that the search agrees with the exhaustive solver on
-at least 300 random small cases, that each REPAIRED map covers all fails
-within the budgets, the directed cases of the design review, the node-limit
-rule, and that the case generator repeats its files byte for byte.
+The model has 30 tests, run with pytest. They check that the search agrees
+with the exhaustive solver on 400 random small cases, that each REPAIRED map
+covers all fails within the budgets, the directed cases of the design review,
+the search order and node count, the node-limit rule, the list word format,
+the result words and the status, and that the case generator repeats its
+files byte for byte and that they match the model.
 
 Case files
 ----------
@@ -866,16 +1013,16 @@ Then 2R words     Expected result words as pairs: [0] of the first is
 The testbench builds the stream from the records. Beat *n* (0 to
 BLOCK_COUNT x 288 - 1) carries plane *n* mod 4, block
 (BLOCK_FIRST + *n* / 288) mod 1024 and word (*n* / 4) mod 72, with the flags of
-the matching records. The generator may add cases, and the testbench uses at
-least those in the next table.
+the matching records. The generator writes the cases in the next table,
+which the testbench uses.
 
 ==================  ====================================================================
 Case                Content and expected result
 ==================  ====================================================================
 workload            128 blocks, realistic fails on all planes (full and partial bad
                     columns, a few bad blocks, sparse single fails), default
-                    budgets, all planes REPAIRED, at least one after backtracking
-small_a, small_b,   4 to 16 blocks, mixed verdicts
+                    budgets, all planes REPAIRED, plane 0 after backtracking
+small_a, small_b,   8, 12 and 16 blocks, mixed verdicts
 small_c
 dr1_a, dr1_b        Run back to back with 20 blocks. A: group 700 of plane 0 fails in
                     all 20 blocks. B: clean but for one fail of group 700 at *rel* 5,
@@ -892,22 +1039,25 @@ dr2_b               A group of word 16 fails in blocks 0 to 14, each flagged at
 cols5, cols32,      5, 32 and 36 full bad columns (all 128 blocks), at most four in
 cols36              an RG: REPAIRED, cols36 with four in each RG (270 list words)
 list512, list513    512 and 513 single-fail list words (no pairs): list512 is
-                    solved (REPAIRED or a stated verdict), list513 gives
-                    LIST_OVERFLOW
-nodes_k, nodes_k1   The same fails with NODE_LIMIT = *K* (the nodes needed,
-                    at least 20, with backtracking): REPAIRED, and *K* - 1: ABORTED
-unwind              SPARE_BUDGET of RG 0 = 1, RETIRE_BUDGET 15, all fails in RG 0:
-                    column c1 in block 0, column c2 in blocks 1 to 15 (too few to
-                    mark it) and a third column in block 16. The search spares c1,
-                    retires blocks 1 to 15 as forced branches, meets a dead end at
-                    block 16 and unwinds all 16 levels in one pop: REPAIRED,
-                    19 nodes
+                    REPAIRED, list513 gives LIST_OVERFLOW
+nodes_k, nodes_k1   The same fails with NODE_LIMIT = *K* (the nodes needed, here
+                    20, with backtracking): REPAIRED, and *K* - 1: ABORTED
+unwind              SPARE_BUDGET of RG 0 = 1, RETIRE_BUDGET 15, all fails in RG 0
+                    (20 blocks): column c1 in block 0, column c2 in blocks 1 to 15
+                    (too few to mark it) and column c3 in block 17. The search
+                    spares c1, retires blocks 1 to 15 as forced branches, meets a
+                    dead end at block 17 and unwinds all 16 levels in one pop:
+                    REPAIRED, 19 nodes
 budget0             All budgets 0 and one fail: MUST_FAIL
 budgetmax           SPARES written 0x3FFFFFFF (stored as 4 each), RETIRES 15,
-                    NODE_LIMIT 0xFFFFFF, a plane that needs all 36 spares and 15
-                    retires
+                    NODE_LIMIT 0xFFFFFF, 48 blocks. Plane 0 needs all 36 spares and
+                    15 retires from the search (51 nodes), and plane 1 all of them
+                    from marks and flagged blocks
 case3               One group fails in ten blocks, NODE_LIMIT 5: REPAIRED with one
                     spare and 1 node
+mark_overflow       SPARE_BUDGET of RG 3 = 2 (24 blocks). On plane 0 three columns
+                    of RG 3 reach 16 failing blocks, and the third mark gives
+                    MUST_FAIL. Plane 1 has two such columns and is REPAIRED
 rand_0 to rand_7    Random small cases (2 to 24 blocks), random budgets and verdicts
 err_rotation,       The records of small_a, with the stream broken by a rotation or
 err_order           an order error: all planes STREAM_ERROR with 0 nodes, header
@@ -918,15 +1068,18 @@ Testbench
 ---------
 
 The self-checking top-level testbench is written from this document and the
-Interface document, independently of the RTL. It instantiates the block once, with the default LANES, and observes only its
-ports. The period of ``clk`` is given at run time (12.0 ns), and ``pclk``
-runs at 20 ns with an odd phase offset. Each result word is checked against
-the case (data and ``res_last``), and so are all status registers.
-Assertions check the port rules of the Interface document: ``res_data`` and
-``res_last`` stable while a word waits, no ``res_valid`` and no
-``fail_ready`` in reset, no ``fail_ready`` while idle, and the PREADY and
-PSLVERR rules. Each run ends with ``BENCH PASS`` only if all checks passed,
-and a watchdog fails a run that hangs. The runs are listed below.
+Interface document, independently of the RTL. It instantiates the block once,
+with the default of three solvers, and observes only its ports. The period
+of ``clk`` is given at run time (12.0 ns), and ``pclk`` runs at 20 ns with an
+odd phase offset. Each result word is checked against the case (data and
+``res_last``), and so are all status registers. Assertions check the port
+rules of the Interface document: ``res_data`` and ``res_last`` stable while a
+word waits, no ``res_valid`` and no ``fail_ready`` in reset, no
+``fail_ready`` while idle, and the PREADY and PSLVERR rules. Some cases are
+also run rotated, with plane *p* of the file sent as plane (*p* + *k*) mod 4,
+so that their hard planes also fall on plane 3, which shares solver 0. Each run ends with ``BENCH PASS`` only if all
+checks passed, and a watchdog fails a run that hangs. The twelve runs are
+listed below, and all of them pass at commit ``1b1f1b4``.
 
 ===============  ====================================  ==============================================
 Run              Cases                                 Checks
@@ -934,7 +1087,8 @@ Run              Cases                                 Checks
 ``workload``     workload                              One region at full rate, prints
                                                        ``FIGURE region_cycles N`` (cycles from the
                                                        first to the last accepted beat), N at most
-                                                       37,000, activity for power
+                                                       37,000 (36,864 at commit ``1b1f1b4``),
+                                                       activity for power
 ``stalls``       small cases, one medium case          Random gaps in ``fail_valid`` and random
                                                        back-pressure on ``res_ready`` leave the
                                                        results unchanged
@@ -950,31 +1104,43 @@ Run              Cases                                 Checks
                                                        configuration transfer, then a region
 ``stream_err``   err_rotation, err_order               Break at a random beat, full beat count
                                                        accepted, verdicts and STATUS
-``budgets``      budget0, budgetmax                    Budget limits and SPARES clamping
-``nodes``        nodes_k, nodes_k1, case3              Node limit met exactly and exceeded
+``budgets``      budget0, budgetmax, mark_overflow,    Budget limits, SPARES clamping and a mark
+                 two of them rotated                   over the spare budget
+``nodes``        nodes_k, nodes_k1, case3, each also   Node limit met exactly and exceeded
+                 rotated
 ``list``         list512, list513, cols5, cols32,      List capacity, marking and pairing
                  cols36
-``review``       dr1_a then dr1_b, dr1_c, dr2_a,       Cases of the design review
-                 dr2_b, unwind
+``review``       dr1_a then dr1_b, dr1_c, dr2_a,       Cases of the design review, unwind and dr2_b
+                 dr2_b, unwind, rotated runs           on every plane
+``random``       rand_0 to rand_7, rotated             Back to back, with random traffic and a seed
 ``regs``         small cases                           Reset values, every register, SPARES clamping,
                                                        PSLVERR cases, ECC in the base, configuration
                                                        writes during a region, status reads while
                                                        the status changes
-``random``       rand_0 to rand_7                      Back to back, with a seed
 ===============  ====================================  ==============================================
 
 Unit and build tests
 --------------------
 
 The solver has a unit testbench, with a list memory that imitates the SRAM
-and its capture latency. It checks the verdict, the node count and the slots
-against the search of section 5 on random and directed jobs, and asserts
-after each backtrack that the next entry is examined within four cycles of
-the pop cycle. The front end has a unit testbench, which checks the list
+and its capture latency. It checks the verdict, the node count, the
+backtracks and the slots against a model of the search of section 5 on
+directed jobs and 3,000 random ones. It checks after each backtrack that the
+next entry is examined within four cycles of the pop cycle, and so does an
+assertion in the solver itself. The top-level testbench cannot see this bound
+at the ports. The front end has a unit testbench, which checks the list
 words, the counts, the overflow, the marks, the must-retire slots and the
-verdict priority against the rules of section 4, starting from stale SRAM
-contents. A separate test builds the block with three solvers and runs the
-workload and small_a cases, checking the same results and the plane order.
+verdict priority against the rules of section 4 on directed and random
+regions, starting from stale SRAM contents.
+
+Both solver counts are built and run. The testbench of section 13.3 covers
+three solvers. tests/lanes3 and tests/lanes4 build the block with three and
+with four solvers and run small_a, dr2_a, workload and small_b, checking the
+results and the plane order. A smoke test of the top level runs with each
+solver count and checks that plane 3 waits for solver 0 when there are three.
+tests/xcheck starts the block from unknown values in the simulator's
+four-state mode and checks that no control output (``fail_ready``,
+``res_valid``, ``res_last``, ``pready``, ``pslverr``) is unknown after reset.
 
 Netlists and sign-off
 ---------------------
@@ -985,20 +1151,26 @@ measures line, branch and toggle coverage, and the share of planted mutants
 that the testbench catches. It proves the final netlist equal to the
 synthesized one and to the RTL, checks the crossings, the timing in both
 modes at both corners, the layout, the power grid, the IR drop, DRC and LVS.
+So far its checks of the design and the bench and its mutants check have
+been run on the RTL. The mutants check passes (161 s), and its six surviving
+mutants are being answered with new cases. The netlist runs, coverage and
+the layout checks wait for a routed layout.
 
-Scripts of the project cover the rest. A scan shift simulation shifts a
-pattern through each of the eight chains. A short four-state simulation
-starts from unknown values and checks that no control output (``fail_ready``,
-``res_valid``, ``res_last``, ``pready``, ``pslverr``) is unknown after reset.
-The floorplan check script measures utilization, the density of the spine
-and of each channel, the pin sides, the SRAM positions and orientations, the
-vias at both ends of each SRAM supply strip, the routing layers and the scan
-chains. The insertion-delay script (planned) measures the insertion delay
-and skew of ``clk`` on each routed layout at both corners.
+Scripts of the project cover the rest. A scan shift simulation (planned)
+shifts a pattern through each of the eight chains. The floorplan check
+script measures utilization, the density of the spine and of each channel,
+the SRAM keep-outs, the pin sides and bus order, the supply pins, the SRAM
+positions and orientations, the channel widths, the vias at both ends of
+each SRAM supply strip, the routing and grid layers, and the scan chains.
+All its items passed at run ``outline3``. The insertion-delay script, planned
+with the clock tree, will measure the insertion delay and skew of ``clk`` on
+each routed layout at both corners.
 
-Continuous integration runs the lock, design and bench checks with mutants
-(and coverage from RTL freeze on), and the flow through global placement
-with its checks for unconstrained endpoints, unmatched constraints, illegal
-macros and unconnected supplies. It then proves that netlist equal to the
-RTL, makes an early sign-off run on the placed design, and runs the floorplan
-check script.
+Continuous integration runs the sign-off command's lock, design, bench and
+mutants checks, the model tests, the unit testbenches of the solver and the
+front end, the smoke test, tests/lanes3, tests/lanes4 and tests/xcheck. It
+then runs the flow through placement with its checks for unconstrained
+endpoints, unmatched constraints, illegal macros and unconnected supplies,
+proves the placed netlist equal to the RTL, makes an early sign-off run on
+the placed design, and runs the floorplan check script. Coverage joins it
+from RTL freeze on.

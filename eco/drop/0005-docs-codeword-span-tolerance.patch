@@ -8,19 +8,19 @@ configuration. The integration notes give the later verdicts.
 diff -uN a/doc/integration.rst b/doc/integration.rst
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -141,5 +141,6 @@
+@@ -184,5 +184,6 @@
  The base revision and the ECC-tolerance revision share one outline, one pin
  placement and one pin order, so the chip can take either without change. The
  ECC-tolerance revision adds an allowance of failing groups for each codeword
 -span, programmed in the ECC register, which reads 0 in the base. That
--revision is not yet implemented.
+-revision exists as RTL but has not been placed yet.
 +span, programmed in the ECC register, which reads 0 in the base. With the
 +allowance at 0 its maps and status equal the base's. Counted from the last
 +beat of a region, its maps are sent 16 to 17 cycles later than the base's.
 diff -uN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -216,8 +216,8 @@
+@@ -220,8 +220,8 @@
  * a write to a read-only register (ID, STATUS, VERDICT, NODES_Pp, LIST_Pp),
  * a write of 1 to CTRL.START while STATUS.BUSY is 1.
  
@@ -31,7 +31,7 @@ diff -uN a/doc/interface.rst b/doc/interface.rst
  
  Registers
  =========
-@@ -238,7 +238,7 @@
+@@ -242,7 +242,7 @@
                                                      *r* = 0 to 8 (4 each)
  0x010          RETIRES       RW        0x0000000F   [3:0] RETIRE_BUDGET (15)
  0x014          NODE_LIMIT    RW        0x00FFFFFF   [23:0] NODE_LIMIT
@@ -40,7 +40,7 @@ diff -uN a/doc/interface.rst b/doc/interface.rst
  0x020          STATUS        RO        0x00000000   [0] BUSY, [1] DONE, [2] STREAM_ERR, [3] ERR_KIND
  0x024          VERDICT       RO        0x00000000   [4\ *p* + 3:4\ *p*] verdict of plane *p*
  0x030 + 4p     NODES_Pp      RO        0x00000000   [23:0] node count of plane *p*
-@@ -258,15 +258,16 @@
+@@ -262,15 +262,16 @@
  may take, 0 to 2\ :sup:`24` - 1. A limit of *K* allows exactly *K* branches,
  and a limit of 0 makes any plane that needs a branch ABORTED.
  
@@ -64,7 +64,7 @@ diff -uN a/doc/interface.rst b/doc/interface.rst
 diff -uN a/doc/spec.rst b/doc/spec.rst
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -39,6 +39,9 @@
+@@ -40,6 +40,9 @@
  * The must-repair pass collects the marked groups and the flagged blocks once
    the plane's stream has ended.
  
@@ -72,9 +72,9 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
 +leaves out the fails that the memory controller's ECC absorbs (section 12.1).
 +
  A branch-and-bound solver then covers the plane's list with spares and
- retired blocks. The result unit streams the four maps in plane order. An APB
- register file in the pclk domain holds the region, the budgets, the
-@@ -63,7 +66,7 @@
+ retired blocks. Three solvers serve the four planes by default (section 3.2).
+ The result unit streams the four maps in plane order. An APB register file in
+@@ -64,7 +67,7 @@
  
  Note that a 1 KB codeword span of the NAND device covers four aligned words
  (128 groups), so a span never straddles a repair group. Spans matter only to
@@ -83,30 +83,33 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  
  Clocks, resets and modes
  ========================
-@@ -161,6 +164,8 @@
- =========================  ====================  ======  =========================================
- Unit                       Module                Cells   Function
- =========================  ====================  ======  =========================================
-+Span filter (drop only)    ``lane_ecc_filter``      600  Delays the beats by one codeword span and
-+                                                         clears the spans within the allowance
- Compressor                 ``lane_compressor``      600  Counts the failing groups of each RG in
-                                                          the current block and flags a block
-                                                          that must be retired
-@@ -195,9 +200,10 @@
+@@ -171,6 +174,8 @@
+ =========================  ====================  ======  ========  =========================================
+ Unit                       Module                Plan    Measured  Function
+ =========================  ====================  ======  ========  =========================================
++Span filter (drop only)    ``lane_ecc_filter``      600            Delays the beats by one codeword span and
++                                                                   clears the spans within the allowance
+ Compressor                 ``lane_compressor``      600       333  Counts the failing groups of each RG in
+                                                                    the current block and flags a block
+                                                                    that must be retired
+@@ -231,11 +236,11 @@
  ``sram_512x32``, ``clock_gate`` and ``sync_2ff``, and each reset synchronizer
  is a ``reset_sync``. Instance names are ``g_lane[p].u_lane`` for the front
  ends (holding ``u_compressor``, ``u_count``, ``u_list``, ``u_must_repair``,
 -``u_clock_gate``, ``u_count_sram`` and ``u_list_sram``), ``g_solver[s].u_solver``
--for the solvers, and ``u_input``, ``u_result``, ``u_regs``, ``u_cfg_sync``,
--``u_status_sync``, ``u_clk_reset_sync`` and ``u_pclk_reset_sync``.
+-for the solvers (holding ``u_slots``, ``u_stack``, ``u_prefetch`` and
+-``u_clock_gate``), and ``u_dispatch``, ``u_input``, ``u_result``, ``u_regs``,
+-``u_cfg_sync``, ``u_status_sync``, ``u_clk_reset_sync`` and
+-``u_pclk_reset_sync``.
 +``u_clock_gate``, ``u_count_sram`` and ``u_list_sram``, and ``u_ecc_filter``
-+in the drop), ``g_solver[s].u_solver`` for the solvers, and ``u_input``,
-+``u_result``, ``u_regs``, ``u_cfg_sync``, ``u_status_sync``,
++in the drop), ``g_solver[s].u_solver`` for the solvers (holding ``u_slots``,
++``u_stack``, ``u_prefetch`` and ``u_clock_gate``), and ``u_dispatch``,
++``u_input``, ``u_result``, ``u_regs``, ``u_cfg_sync``, ``u_status_sync``,
 +``u_clk_reset_sync`` and ``u_pclk_reset_sync``.
  
  Number of solvers
  -----------------
-@@ -219,7 +225,8 @@
+@@ -268,7 +273,8 @@
  captured at the start of a region and stays valid for the whole region. It
  holds ``block_first[9:0]``, ``block_count_m1[6:0]``,
  ``spare_budget[26:0]`` (RG *r* in bits [3\ *r* + 2:3\ *r*]),
@@ -116,26 +119,25 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  
  The input stage drives the front ends with the signals in the table below.
  
-@@ -803,16 +810,78 @@
- number stays at or under a programmed allowance of 0 to 7, which the memory
+@@ -948,16 +954,77 @@
  controller's ECC absorbs. The compressor needs all four words of a span
  before it decides, so the drop adds a four-beat delay line to each front end.
--It adds about 8% more logic, and utilization rises from about 42% in the base
--to 46%. The allowance is programmed in the ECC register, which the base
--ignores.
-+It was planned at about 8% more logic, with utilization rising from about
-+42% in the base to 46%. In a trial synthesis mapped to the ss library, the
-+four delay lines add about 32,000 um² of cells, or 7% of the base's cell
-+area with three solvers. The allowance is programmed in the ECC register,
-+which the base ignores.
+ It is estimated at 8% more cell area, which takes utilization from 42.27% in
+-the base to about 45.65% (section 8.1). The allowance is programmed in the
+-ECC register, which the base ignores.
++the base to about 45.65% (section 8.1). In a trial synthesis mapped to the ss
++library, the four delay lines add about 32,000 um² of cells, or 7% of the
++base's cell area with three solvers. The allowance is programmed in the ECC
++register, which the base ignores.
  
  The base RTL and scripts stay unchanged at freeze. The drop is a patch series
  that the build applies to a copy of the sources. It is implemented with the
  base floorplan, pins and outline, and signed off as the variant ``rev=drop``
  of the same configuration, with a frozen table for pins, pin order and
  outline. Its patch is written and placed before base freeze, because its
--placed area sets the outline. The drop is not yet implemented.
-+placed area sets the outline.
+-placed area sets the outline. The patch series exists and is applied with
+-``eco/drop/apply.sh``, but the drop has not been placed yet.
++placed area sets the outline. The drop has not been placed yet.
 +
 +Codeword-span rule
 +------------------
@@ -199,9 +201,9 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  
  Verification plan
  =================
-@@ -831,6 +900,12 @@
- within the budgets, the directed cases of the design review, the node-limit
- rule, and that the case generator repeats its files byte for byte.
+@@ -978,6 +1045,12 @@
+ the result words and the status, and that the case generator repeats its
+ files byte for byte and that they match the model.
  
 +In the drop, the model applies the span rule of section 12.1 ahead of the
 +front ends. Its tests check the rule at and above each allowance, the span,
@@ -212,7 +214,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Case files
  ----------
  
-@@ -912,6 +987,13 @@
+@@ -1062,6 +1135,13 @@
  err_rotation,       The records of small_a, with the stream broken by a rotation or
  err_order           an order error: all planes STREAM_ERROR with 0 nodes, header
                      and node word only, STREAM_ERR set and ERR_KIND 0 or 1
@@ -226,22 +228,23 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  ==================  ====================================================================
  
  Testbench
-@@ -950,14 +1032,16 @@
-                                                        configuration transfer, then a region
+@@ -1105,7 +1185,9 @@
  ``stream_err``   err_rotation, err_order               Break at a random beat, full beat count
                                                         accepted, verdicts and STATUS
--``budgets``      budget0, budgetmax                    Budget limits and SPARES clamping
-+``budgets``      budget0, budgetmax, ecc_a0,           Budget limits and SPARES clamping, the ECC
-+                 ecc_a7, ecc_spans                     allowance at full rate and with stalls, ECC
-+                                                       written during a region
- ``nodes``        nodes_k, nodes_k1, case3              Node limit met exactly and exceeded
+ ``budgets``      budget0, budgetmax, mark_overflow,    Budget limits, SPARES clamping and a mark
+-                 two of them rotated                   over the spare budget
++                 two of them rotated, ecc_a0,          over the spare budget, the ECC allowance at
++                 ecc_a7, ecc_spans                     full rate and with stalls, ECC written
++                                                       during a region
+ ``nodes``        nodes_k, nodes_k1, case3, each also   Node limit met exactly and exceeded
+                  rotated
  ``list``         list512, list513, cols5, cols32,      List capacity, marking and pairing
-                  cols36
- ``review``       dr1_a then dr1_b, dr1_c, dr2_a,       Cases of the design review
-                  dr2_b, unwind
+@@ -1114,7 +1196,7 @@
+                  dr2_b, unwind, rotated runs           on every plane
+ ``random``       rand_0 to rand_7, rotated             Back to back, with random traffic and a seed
  ``regs``         small cases                           Reset values, every register, SPARES clamping,
 -                                                       PSLVERR cases, ECC in the base, configuration
 +                                                       PSLVERR cases, the ECC field, configuration
                                                         writes during a region, status reads while
                                                         the status changes
- ``random``       rand_0 to rand_7                      Back to back, with a seed
+ ===============  ====================================  ==============================================
