@@ -362,6 +362,92 @@ def case3():
                 plane_fails(0, column(1000, range(10))))
 
 
+def burst(rel, first_group, count):
+    return [(rel, group) for group in range(first_group, first_group + count)]
+
+
+def retire9_case():
+    # RG 5 has two spares, so three fails there flag a block. Planes 0 and 3
+    # need one retire more than is left after their flagged blocks, plane 1
+    # uses exactly the budget and plane 2 has one flagged block too many.
+    flag_group = GROUPS_PER_RG * 5 + 40
+    col_a, col_b, col_c = 17, 90, 201
+
+    def flagged(rels):
+        return [fail for rel in rels for fail in burst(rel, flag_group, 3)]
+
+    plane0 = flagged([0, 1, 2, 4, 5, 7, 8, 9, 11])
+    plane0 += [(13, col_a), (14, col_b), (15, col_c)]
+    plane1 = flagged([0, 2, 3, 4, 6, 7, 8, 9, 10, 11]) + column(col_a, [12, 13])
+    plane2 = flagged(range(11)) + [(12, col_a)]
+    plane3 = flagged([1, 2, 3, 5, 6, 8, 9, 10, 12, 13]) + [(14, col_a), (16, col_b)]
+    config = Config(make_region(600, 20), make_spares([1] + [2] * 8), 10, NODE_LIMIT_RESET)
+    return Case("retire9", "9 to 11 flagged blocks against a retire budget of 10", config,
+                plane_fails(0, plane0) + plane_fails(1, plane1) + plane_fails(2, plane2)
+                + plane_fails(3, plane3))
+
+
+def deep_unwind_case():
+    # RG 0 and RG 1 have one spare each. Plane 1 spares column p at level 1
+    # and retires 14 blocks of column q, so column c is spared at level 16.
+    # The dead end at block 17 unwinds to level 16 and then to level 1, and
+    # both pops must free the spare of level 16. Plane 2 swaps the RGs.
+    p, q, c, d, e = 5, 6, 60, 61, 62
+
+    def pattern(first_rg, second_rg):
+        first = GROUPS_PER_RG * first_rg
+        second = GROUPS_PER_RG * second_rg
+        fails = [(0, first + p)] + column(first + q, range(1, 15))
+        fails += [(15, second + c), (16, second + d), (17, second + e)]
+        return fails
+
+    config = Config(make_region(64, 20), make_spares([1, 1] + [4] * 7), 15, NODE_LIMIT_RESET)
+    return Case("deep_unwind", "spares placed at level 16 and freed by two pops", config,
+                plane_fails(1, pattern(1, 0)) + plane_fails(2, pattern(0, 1)))
+
+
+def plane3_table_case():
+    # Flagged and clean blocks alternate in irregular runs on planes 0 and 3,
+    # with the region wrapping past block 1023. RG 6 has one spare, so its
+    # fails in clean blocks add retires from the search behind the flagged
+    # ones.
+    flag_group = GROUPS_PER_RG * 2 + 100
+    flagged3 = [1, 3, 4, 8, 13, 14, 20]
+    plane3 = [fail for rel in flagged3 for fail in burst(rel, flag_group, 5)]
+    plane3 += column(GROUPS_PER_RG * 6 + 33, [2, 5, 9, 15])
+    plane3 += [(6, GROUPS_PER_RG * 6 + 34), (10, GROUPS_PER_RG * 6 + 35), (10, 7)]
+    plane3 += column(700, range(24))
+    flagged0 = [0, 2, 6, 7, 11, 19, 23]
+    plane0 = [fail for rel in flagged0 for fail in burst(rel, flag_group, 5)]
+    plane0 += [(3, GROUPS_PER_RG * 6 + 33), (5, GROUPS_PER_RG * 6 + 34), (12, 7)]
+    config = Config(make_region(1010, 24), make_spares([4] * 6 + [1, 4, 4]), 12,
+                    NODE_LIMIT_RESET)
+    return Case("plane3_table", "flagged and clean blocks interleaved on planes 0 and 3",
+                config, plane_fails(0, plane0) + plane_fails(3, plane3))
+
+
+def nodes64_case():
+    # NODE_LIMIT 100 (0x64): plane 0 aborts at the limit, planes 1 and 3 are
+    # repaired after 64 to 99 nodes, and plane 2 is not repaired after
+    # exactly 64.
+    spares = [2, 1, 2, 1, 2, 1, 2, 1, 2]
+    config = Config(make_region(300, 16), make_spares(spares), 5, 100)
+    wanted = [(ABORTED, 100, 100), (REPAIRED, 64, 99), (NO_REPAIR, 64, 64), (REPAIRED, 64, 99)]
+    fails = []
+    for plane, (verdict, low, high) in enumerate(wanted):
+        for attempt in range(20000):
+            rng = random.Random(f"nodes64-{plane}-{attempt}")
+            rg_choices = rng.sample(range(RG_COUNT), rng.randint(1, 3))
+            candidate = random_small_plane(rng, 16, rg_choices)
+            result = run_plane(config, candidate)
+            if result.verdict == verdict and low <= result.nodes <= high:
+                fails += plane_fails(plane, candidate)
+                break
+        else:
+            raise RuntimeError(f"nodes64: no plane {plane} found")
+    return Case("nodes64", "node counts of 64 to 100 with a node limit of 100", config, fails)
+
+
 def random_cases():
     cases = []
     for index in range(8):
@@ -423,6 +509,7 @@ def build_cases():
     cases += budget_cases()
     cases += [case3(), mark_overflow_case()]
     cases += random_cases()
+    cases += [retire9_case(), deep_unwind_case(), plane3_table_case(), nodes64_case()]
     cases += error_cases(small_a)
     return cases
 

@@ -429,16 +429,31 @@ module repair_analyzer_tb;
             return;
         end
 
-        // Solve time bound: between two nodes the solver examines each
-        // entry at most once, at one entry a cycle.
+        // Solve time bound
         budget = 0;
         for (int p = 0; p < 4; p++) begin
-            longint entries;
-            entries = (case_list[p] == NOT_CHECKED) ? 0 : longint'(case_list[p][26:16]);
-            budget += (longint'(case_nodes[p][23:0]) + 2) * (entries + 8);
+            budget += solve_cycles(p);
         end
         progress_limit = budget + 16 * block_count + 4000;
     endtask
+
+    // Result words of the maps ahead of a plane
+    function automatic int map_words_before(input int plane);
+        int count;
+        count = 0;
+        while (count < case_results && expected_plane[count] < plane) begin
+            count++;
+        end
+        return count;
+    endfunction
+
+    // Between two nodes the solver examines each entry at most once, at one
+    // entry a cycle
+    function automatic longint solve_cycles(input int plane);
+        longint entries;
+        entries = (case_list[plane] == NOT_CHECKED) ? 0 : longint'(case_list[plane][26:16]);
+        return (longint'(case_nodes[plane][23:0]) + 2) * (entries + 8);
+    endfunction
 
     // ========================================================================
     // APB master
@@ -1289,6 +1304,26 @@ module repair_analyzer_tb;
         test_mode = 1'b0;
         finish_region();
 
+        // Test mode through a whole region. Plane 3 is solved while the map
+        // of plane 1 is held back, so its solver waits with its result while
+        // every clock gate is open.
+        load_case("nodes64");
+        configure_case();
+        set_traffic(0, 1, 100, 1);
+        @(negedge clk);
+        test_mode = 1'b1;
+        start_region();
+        while (results_accepted < map_words_before(1) && results_open && !finished) begin
+            @(negedge clk);
+        end
+        ready_hold_low = 1'b1;
+        wait_clk(int'(solve_cycles(3)) + 200);
+        @(negedge clk);
+        ready_hold_low = 1'b0;
+        finish_region();
+        @(negedge clk);
+        test_mode = 1'b0;
+
         // Undisturbed region
         set_traffic(0, 1, 100, 1);
         run_case("small_c");
@@ -1457,6 +1492,8 @@ module repair_analyzer_tb;
         run_case("budget0");
         run_case("budgetmax");
         run_case("mark_overflow");
+        run_case("retire9");
+        run_rotated("retire9", 1);
         run_rotated("budgetmax", 1);
         run_rotated("budget0", 3);
     endtask
@@ -1469,6 +1506,8 @@ module repair_analyzer_tb;
         run_rotated("nodes_k1", 1);
         run_rotated("nodes_k", 1);
         run_rotated("case3", 2);
+        run_case("nodes64");
+        run_rotated("nodes64", 3);
     endtask
 
     task automatic test_list();
@@ -1488,11 +1527,15 @@ module repair_analyzer_tb;
         run_case("dr2_a");
         run_case("dr2_b");
         run_case("unwind");
+        run_case("deep_unwind");
+        run_case("plane3_table");
         for (int rotation = 1; rotation < 4; rotation++) begin
             run_rotated("unwind", rotation);
             run_rotated("dr2_b", rotation);
+            run_rotated("deep_unwind", rotation);
         end
         run_rotated("dr1_c", 3);
+        run_rotated("plane3_table", 1);
     endtask
 
     task automatic test_random();

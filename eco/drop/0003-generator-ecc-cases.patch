@@ -29,7 +29,7 @@ diff -uN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def solver_cycles(plane):
-@@ -402,6 +402,115 @@
+@@ -488,6 +488,115 @@
      ]
  
  
@@ -145,16 +145,16 @@ diff -uN a/model/gen_cases.py b/model/gen_cases.py
  def build_cases():
      small_a = mixed_case("small_a", 1020, 8, [2] * RG_COUNT, 2, NODE_LIMIT_RESET,
                           [REPAIRED, MUST_FAIL, NO_REPAIR, REPAIRED])
-@@ -424,6 +533,8 @@
-     cases += [case3(), mark_overflow_case()]
+@@ -511,6 +620,8 @@
      cases += random_cases()
+     cases += [retire9_case(), deep_unwind_case(), plane3_table_case(), nodes64_case()]
      cases += error_cases(small_a)
 +    cases += ecc_allowance_cases()
 +    cases += [ecc_spans_case()]
      return cases
  
  
-@@ -455,7 +566,7 @@
+@@ -542,7 +653,7 @@
          config.node_limit_reg,
          len(records),
          len(results),
@@ -166,16 +166,16 @@ diff -uN a/model/gen_cases.py b/model/gen_cases.py
 diff -uN a/tests/model/test_model.py b/tests/model/test_model.py
 --- a/tests/model/test_model.py
 +++ b/tests/model/test_model.py
-@@ -391,7 +391,7 @@
-     "workload", "small_a", "small_b", "small_c", "dr1_a", "dr1_b", "dr1_c", "dr2_a", "dr2_b",
+@@ -392,7 +392,7 @@
      "cols5", "cols32", "cols36", "list512", "list513", "nodes_k", "nodes_k1", "unwind",
      "budget0", "budgetmax", "case3", *[f"rand_{index}" for index in range(8)],
+     "retire9", "deep_unwind", "plane3_table", "nodes64",
 -    "err_rotation", "err_order",
 +    "err_rotation", "err_order", "ecc_a0", "ecc_a7", "ecc_spans",
  ]
  
  
-@@ -419,11 +419,11 @@
+@@ -420,11 +420,11 @@
      for path in sorted(CASES_DIR.glob("*.mem")):
          header, fails, results = read_case(path)
          assert header[0] == gen_cases.MAGIC, path.name
@@ -189,7 +189,7 @@ diff -uN a/tests/model/test_model.py b/tests/model/test_model.py
          status = header[17]
          stream_error = None
          if status & 0x4:
-@@ -441,7 +441,7 @@
+@@ -442,7 +442,7 @@
  def test_case_outcomes():
      def planes(name):
          header, fails, _ = read_case(CASES_DIR / f"{name}.mem")

@@ -21,7 +21,7 @@ diff -uN a/tb/repair_analyzer_tb.sv b/tb/repair_analyzer_tb.sv
      // Configuration of another case, read without disturbing the one running
      logic [31:0] header_words [CASE_WORDS];
  
-@@ -801,6 +805,7 @@
+@@ -816,6 +820,7 @@
          reg_expect(ADDR_SPARES, spares_stored(case_spares), "SPARES read back");
          reg_expect(ADDR_RETIRES, retires_stored(case_retires), "RETIRES read back");
          reg_expect(ADDR_NODE_LIMIT, node_limit_stored(case_node_limit), "NODE_LIMIT read back");
@@ -29,7 +29,7 @@ diff -uN a/tb/repair_analyzer_tb.sv b/tb/repair_analyzer_tb.sv
      endtask
  
      task automatic do_wait_not_busy();
-@@ -972,6 +977,7 @@
+@@ -987,6 +992,7 @@
          reg_expect(ADDR_SPARES, spares_stored(case_spares), "SPARES kept over rst_n");
          reg_expect(ADDR_RETIRES, retires_stored(case_retires), "RETIRES kept over rst_n");
          reg_expect(ADDR_NODE_LIMIT, node_limit_stored(case_node_limit), "NODE_LIMIT kept over rst_n");
@@ -37,7 +37,7 @@ diff -uN a/tb/repair_analyzer_tb.sv b/tb/repair_analyzer_tb.sv
      endtask
  
      // Status registers return to their reset values after the next snapshot
-@@ -1456,6 +1462,19 @@
+@@ -1491,6 +1497,19 @@
          set_traffic(0, 1, 100, 1);
          run_case("budget0");
          run_case("budgetmax");
@@ -55,9 +55,9 @@ diff -uN a/tb/repair_analyzer_tb.sv b/tb/repair_analyzer_tb.sv
 +        finish_region();
 +
          run_case("mark_overflow");
-         run_rotated("budgetmax", 1);
-         run_rotated("budget0", 3);
-@@ -1611,7 +1630,11 @@
+         run_case("retire9");
+         run_rotated("retire9", 1);
+@@ -1654,7 +1673,11 @@
          reg_write(ADDR_NODE_LIMIT, 32'h00A5_A5A5);
          reg_expect(ADDR_NODE_LIMIT, 32'h00A5_A5A5, "NODE_LIMIT pattern");
          reg_write(ADDR_ECC, 32'hFFFF_FFFF);
@@ -70,7 +70,7 @@ diff -uN a/tb/repair_analyzer_tb.sv b/tb/repair_analyzer_tb.sv
          reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
          reg_expect(ADDR_CTRL, 32'h0, "CTRL reads 0");
          reg_expect(ADDR_STATUS, 32'h0, "STATUS after a CTRL write without START");
-@@ -1636,6 +1659,7 @@
+@@ -1679,6 +1702,7 @@
          reg_expect(ADDR_SPARES, 32'h0124_9249, "SPARES after bad writes");
          reg_expect(ADDR_RETIRES, 32'h0000_000A, "RETIRES after bad writes");
          reg_expect(ADDR_NODE_LIMIT, 32'h00A5_A5A5, "NODE_LIMIT after bad writes");

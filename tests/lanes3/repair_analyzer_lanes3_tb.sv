@@ -327,6 +327,8 @@ module repair_analyzer_lanes3_tb;
         run_case("dr2_a");
         run_case("workload");
         run_case("small_b");
+        run_case("retire9");
+        run_case("nodes64");
 
         if (error_count == 0) begin
             $display("LANES3 PASS");

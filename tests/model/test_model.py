@@ -391,6 +391,7 @@ REQUIRED_CASES = [
     "workload", "small_a", "small_b", "small_c", "dr1_a", "dr1_b", "dr1_c", "dr2_a", "dr2_b",
     "cols5", "cols32", "cols36", "list512", "list513", "nodes_k", "nodes_k1", "unwind",
     "budget0", "budgetmax", "case3", *[f"rand_{index}" for index in range(8)],
+    "retire9", "deep_unwind", "plane3_table", "nodes64",
     "err_rotation", "err_order",
 ]
 
@@ -458,6 +459,30 @@ def test_case_outcomes():
     assert all(len(budgetmax[p].retires_used) == 15 for p in range(3))
     assert planes("unwind")[0].backtracks == 1
     assert planes("cols36")[0].list_word_count == 270
+
+    # retire budget 10 against 9, 10, 11 and 10 flagged blocks
+    retire9 = planes("retire9")
+    assert [len(plane.flagged) for plane in retire9] == [9, 10, 11, 10]
+    assert [plane.verdict for plane in retire9] == [NO_REPAIR, REPAIRED, MUST_FAIL, NO_REPAIR]
+    assert len(retire9[1].retires_used) == 10
+
+    # a spare of level 16 freed by a pop to level 16 and by one to level 1
+    deep = planes("deep_unwind")
+    for plane in deep[1:3]:
+        assert (plane.verdict, plane.backtracks, plane.max_depth) == (REPAIRED, 2, 17)
+
+    # retires from the block table first, then from the search
+    table = planes("plane3_table")[3]
+    assert table.verdict == REPAIRED
+    assert table.retires_used[:len(table.flagged)] == table.flagged
+    assert len(table.retires_used) > len(table.flagged)
+    assert any(later - earlier > 1 for earlier, later in zip(table.flagged, table.flagged[1:]))
+
+    # node counts with bit 6 set, plane 0 stopped at the limit of 100
+    nodes64 = planes("nodes64")
+    assert [plane.verdict for plane in nodes64] == [ABORTED, REPAIRED, NO_REPAIR, REPAIRED]
+    assert nodes64[0].nodes == 100
+    assert all(64 <= plane.nodes <= 100 for plane in nodes64)
 
 
 def test_generator_is_reproducible(tmp_path):
