@@ -1059,10 +1059,39 @@ mark_overflow       SPARE_BUDGET of RG 3 = 2 (24 blocks). On plane 0 three colum
                     of RG 3 reach 16 failing blocks, and the third mark gives
                     MUST_FAIL. Plane 1 has two such columns and is REPAIRED
 rand_0 to rand_7    Random small cases (2 to 24 blocks), random budgets and verdicts
-err_rotation,       The records of small_a, with the stream broken by a rotation or
-err_order           an order error: all planes STREAM_ERROR with 0 nodes, header
-                    and node word only, STREAM_ERR set and ERR_KIND 0 or 1
+retire9             RETIRE_BUDGET 10 against 9, 10, 11 and 10 flagged blocks (20
+                    blocks). Planes 0 and 3 need one retire more than is left and
+                    give NO_REPAIR, plane 1 is REPAIRED with all ten retires and
+                    plane 2 gives MUST_FAIL
+deep_unwind         SPARE_BUDGET of RG 0 and RG 1 = 1 (20 blocks). On planes 1 and
+                    2 a column spared at level 16 must be freed by a pop to level
+                    16 and again by a pop to level 1: REPAIRED, 24 nodes
+plane3_table        Flagged and clean blocks interleaved on planes 0 and 3 (24
+                    blocks, wrapping past block 1023), with more retires from the
+                    search behind the flagged blocks: REPAIRED
+nodes64             NODE_LIMIT 100 (16 blocks): plane 0 ABORTED at 100 nodes,
+                    planes 1 and 3 REPAIRED after 75 and 70 nodes, plane 2
+                    NO_REPAIR after 64
+pop_levels          52 blocks. Planes 0 and 1 have 14 flagged blocks and 36 open
+                    spares, one a block. Plane 2 has RG 8 filled by four marks, 14
+                    forced retires and 32 open spares. Every pop leaves the retire
+                    budget full, so the search unwinds one level at a time, from
+                    level 36 down to 1 on planes 0 and 1 (707 nodes) and from 46
+                    down to 15 on plane 2 (575 nodes): NO_REPAIR. The restart
+                    index of level 33 on plane 1 is 65. Plane 3 is a retire_levels
+                    plane with 12 flagged blocks
+retire_levels       *F* = 0, 3, 6 and 9 flagged blocks on planes 0 to 3 (20
+                    blocks). Four spares fill RG 0, so the later fails of RG 0 are
+                    retired from slot *F* on, at levels 5 and up. A single pop to
+                    level 4 must free all of them: REPAIRED
 ==================  ====================================================================
+
+No case pops at levels 47 to 50. A spare there is open only with 14 retires
+of the search below it. Forced retires need an RG filled by marks, which
+leaves at most 32 spares to the search, so those retires would have to come
+from pops over many open levels, at a node count that doubles with each of
+them. Level 51 is never open, because a spare at that depth finds the retire
+budget used up.
 
 Testbench
 ---------
@@ -1092,9 +1121,15 @@ Run              Cases                                 Checks
 ``stalls``       small cases, one medium case          Random gaps in ``fail_valid`` and random
                                                        back-pressure on ``res_ready`` leave the
                                                        results unchanged
-``rst_core``     small cases                           ``rst_n`` alone at 160 ns during the stream
+``rst_core``     small cases, nodes64                  ``rst_n`` alone at 160 ns during the stream
                                                        and during the results, an access in the
-                                                       first cycle after it, then a full region
+                                                       first cycle after it, then a full region.
+                                                       ``rst_n`` in each of the four cycles after
+                                                       a failing beat of plane 1, then a full
+                                                       region. A reset pulse in test mode leaves
+                                                       the region running, and nodes64 runs whole
+                                                       in test mode with plane 3 waiting on solver 0
+                                                       while every clock gate is open
 ``rst_apb``      small cases                           ``presetn`` alone during the stream and the
                                                        search, the region completing with its
                                                        configuration, an APB access in the first
@@ -1104,14 +1139,17 @@ Run              Cases                                 Checks
                                                        configuration transfer, then a region
 ``stream_err``   err_rotation, err_order               Break at a random beat, full beat count
                                                        accepted, verdicts and STATUS
-``budgets``      budget0, budgetmax, mark_overflow,    Budget limits, SPARES clamping and a mark
-                 two of them rotated                   over the spare budget
-``nodes``        nodes_k, nodes_k1, case3, each also   Node limit met exactly and exceeded
-                 rotated
+``budgets``      budget0, budgetmax, mark_overflow,    Budget limits, SPARES clamping, a mark
+                 retire9, retire_levels, rotated       over the spare budget, retire slots freed
+                                                       by a pop on every solver
+``nodes``        nodes_k, nodes_k1, case3, nodes64,    Node limit met exactly and exceeded, node
+                 each also rotated                     counts of 64 to 100
 ``list``         list512, list513, cols5, cols32,      List capacity, marking and pairing
                  cols36
-``review``       dr1_a then dr1_b, dr1_c, dr2_a,       Cases of the design review, unwind and dr2_b
-                 dr2_b, unwind, rotated runs           on every plane
+``review``       dr1_a then dr1_b, dr1_c, dr2_a,       Cases of the design review, unwind,
+                 dr2_b, unwind, deep_unwind,           deep_unwind, dr2_b and pop_levels on every
+                 plane3_table, pop_levels, rotated     plane, plane 3's block table
+                 runs
 ``random``       rand_0 to rand_7, rotated             Back to back, with random traffic and a seed
 ``regs``         small cases                           Reset values, every register, SPARES clamping,
                                                        PSLVERR cases, ECC in the base, configuration
@@ -1152,9 +1190,42 @@ that the testbench catches. It proves the final netlist equal to the
 synthesized one and to the RTL, checks the crossings, the timing in both
 modes at both corners, the layout, the power grid, the IR drop, DRC and LVS.
 So far its checks of the design and the bench and its mutants check have
-been run on the RTL. The mutants check passes (161 s), and its six surviving
-mutants are being answered with new cases. The netlist runs, coverage and
-the layout checks wait for a routed layout.
+been run on the RTL. The mutants check passes on the default draw (30 of 30
+mutants over all modules and 18 of 20 in control logic caught, 181 s) and on
+a second draw made for review with seed 2 (28 of 30 and 19 of 20, 222 s).
+The netlist runs, coverage and the layout checks wait for a routed layout.
+
+Surviving mutants
+-----------------
+
+A surviving mutant is answered with a better test, and the RTL is never
+changed to remove one. The mutants that still survive are listed in the next
+table, with the reason that no test catches them.
+
+=======  ====  ==============================  ==========================================
+Draw     No.   Place and change                Reason
+=======  ====  ==============================  ==========================================
+Default  100   ``apb_regs``, ``~penable`` in   The capture also fires in the access
+               the capture term stuck at 1     phase. PREADY, PRDATA and PSLVERR change
+                                               only in the cycle after a transfer has
+                                               completed, where an APB master does not
+                                               sample them
+Default  105   Must-repair pass of plane 3,    The extra write reaches only the retire
+               ``read_flag`` stuck at 1 in     slot at ``retire_count``, which is not
+               the slot write                  valid and is written again before it
+                                               becomes valid
+Seed 2   16    Clock gate of front end 1,      No effect at the ports. The gate's clock
+               test enable inverted            runs all the time in ``func``, and in test
+                                               mode it follows its enable as usual
+Seed 2   17    Core reset synchronizer, first  A START written during the core reset
+               stage stuck at 1                begins one cycle sooner. No document
+                                               states that latency
+Seed 2   108   Solver 0, bit 18 of the node    Needs more than 262,144 nodes on plane 0
+               count stuck at 0                or 3, about 0.8 million solver cycles at
+                                               three cycles a node. The case would cost
+                                               about 5 s on the RTL alone and many times
+                                               that on the netlists, so it is not added
+=======  ====  ==============================  ==========================================
 
 Scripts of the project cover the rest. A scan shift simulation (planned)
 shifts a pattern through each of the eight chains. The floorplan check

@@ -448,6 +448,65 @@ def nodes64_case():
     return Case("nodes64", "node counts of 64 to 100 with a node limit of 100", config, fails)
 
 
+def flag_burst(rel):
+    # five fails in one word of RG 8, over its budget of four
+    return burst(rel, GROUPS_PER_RG * 8 + 200, 5)
+
+
+def staircase_plane(flagged_blocks, first_rel, spares, trap_rg, trap_rel):
+    # Open spares, one a block, then two fails of the trap RG in later blocks.
+    # Every pop leaves the retire budget full, so the spares after the popped
+    # level come back as forced branches, the trap ends them again and the
+    # search unwinds one level at a time.
+    fails = [fail for rel in flagged_blocks for fail in flag_burst(rel)]
+    for index, rg in enumerate(spares):
+        fails.append((first_rel + index, GROUPS_PER_RG * rg + 10 + index))
+    fails += [(trap_rel, GROUPS_PER_RG * trap_rg + 150), (trap_rel + 1, GROUPS_PER_RG * trap_rg + 155)]
+    return fails
+
+
+def retire_slot_plane(flagged):
+    # Four spares fill RG 0, so the later fails of RG 0 are retired from slot
+    # flagged on, at levels 5 and up. The dead end at the retire budget pops
+    # to level 4, which must free them all. The retire of level 4 then lets
+    # column 40 take the free spare, and the plane is repaired.
+    fails = [fail for rel in range(flagged) for fail in flag_burst(rel)]
+    rel = flagged
+    fails += [(rel + index, 20 + index) for index in range(4)]
+    rel += 4
+    fails += [(rel + index, 40 + index % 2) for index in range(15 - flagged)]
+    fails.append((rel + 15 - flagged, 40))
+    return fails
+
+
+def pop_levels_case():
+    # Planes 0 and 1: 14 flagged blocks and 36 open spares, popped at levels
+    # 36 down to 1. Plane 2: RG 8 full from four marked columns, 14 forced
+    # retires and 32 open spares, popped at levels 46 down to 15. Plane 3 as
+    # retire_levels with 12 flagged blocks.
+    spares36 = [index % RG_COUNT for index in range(36)]
+    plane0 = staircase_plane(range(14), 14, spares36, 0, 50)
+    plane2 = []
+    for rel in range(32):
+        first = 1 if rel < 16 else 3
+        plane2 += [(rel, GROUPS_PER_RG * 8 + first), (rel, GROUPS_PER_RG * 8 + first + 1)]
+    plane2 += [(rel, GROUPS_PER_RG * 8 + 30 + rel) for rel in range(14)]
+    plane2 += staircase_plane([], 14, [index % 8 for index in range(32)], 8, 46)
+    config = Config(make_region(200, 52), SPARES_RESET, 15, NODE_LIMIT_RESET)
+    return Case("pop_levels", "pops at every level from 46 down to 1, one at a time", config,
+                plane_fails(0, plane0) + plane_fails(1, plane0) + plane_fails(2, plane2)
+                + plane_fails(3, retire_slot_plane(12)))
+
+
+def retire_levels_case():
+    fails = []
+    for plane, flagged in enumerate((0, 3, 6, 9)):
+        fails += plane_fails(plane, retire_slot_plane(flagged))
+    config = Config(make_region(900, 20), SPARES_RESET, 15, NODE_LIMIT_RESET)
+    return Case("retire_levels", "retire slots 0 to 11 freed from levels 5 to 7 by one pop",
+                config, fails)
+
+
 def random_cases():
     cases = []
     for index in range(8):
@@ -511,6 +570,7 @@ def build_cases():
     cases += random_cases()
     cases += [retire9_case(), deep_unwind_case(), plane3_table_case(), nodes64_case()]
     cases += error_cases(small_a)
+    cases += [pop_levels_case(), retire_levels_case()]
     return cases
 
 

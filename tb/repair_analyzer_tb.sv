@@ -919,6 +919,16 @@ module repair_analyzer_tb;
         end
     endtask
 
+    // First beat of a plane that carries a fail, -1 if there is none
+    function automatic int failing_beat(input int plane);
+        for (int n = plane; n < total_beats; n += 4) begin
+            if (beat_flags[n] != '0) begin
+                return n;
+            end
+        end
+        return -1;
+    endfunction
+
     task automatic wait_clk(input int cycles);
         repeat (cycles) @(posedge clk);
     endtask
@@ -1284,6 +1294,27 @@ module repair_analyzer_tb;
         join
         finish_region();
 
+        // rst_n in each of the cycles after a failing beat of plane 1 was
+        // taken, while that beat is still in the lane's input register. The
+        // next region must not see it.
+        for (int offset = 0; offset < 4; offset++) begin
+            int beat;
+            load_case("small_c");
+            beat = failing_beat(1);
+            if (beat < 0) begin
+                fatal("small_c has no fail on plane 1");
+            end
+            configure_case();
+            set_traffic(0, 1, 100, 1);
+            start_region();
+            wait_beats(beat + 1);
+            repeat (offset) @(negedge clk);
+            #(core_offset());
+            core_reset(RESET_NS);
+            wait_clk(4);
+            run_case("small_c");
+        end
+
         // Test mode holds the synchronized resets inactive, so a reset pulse
         // leaves the region and the registers as they were
         load_case("small_a");
@@ -1496,6 +1527,9 @@ module repair_analyzer_tb;
         run_rotated("retire9", 1);
         run_rotated("budgetmax", 1);
         run_rotated("budget0", 3);
+        for (int rotation = 0; rotation < 4; rotation++) begin
+            run_rotated("retire_levels", rotation);
+        end
     endtask
 
     task automatic test_nodes();
@@ -1536,6 +1570,9 @@ module repair_analyzer_tb;
         end
         run_rotated("dr1_c", 3);
         run_rotated("plane3_table", 1);
+        for (int rotation = 0; rotation < 4; rotation++) begin
+            run_rotated("pop_levels", rotation);
+        end
     endtask
 
     task automatic test_random();

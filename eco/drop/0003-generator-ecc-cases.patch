@@ -29,7 +29,7 @@ diff -uN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def solver_cycles(plane):
-@@ -488,6 +488,115 @@
+@@ -547,6 +547,115 @@
      ]
  
  
@@ -145,16 +145,16 @@ diff -uN a/model/gen_cases.py b/model/gen_cases.py
  def build_cases():
      small_a = mixed_case("small_a", 1020, 8, [2] * RG_COUNT, 2, NODE_LIMIT_RESET,
                           [REPAIRED, MUST_FAIL, NO_REPAIR, REPAIRED])
-@@ -511,6 +620,8 @@
-     cases += random_cases()
+@@ -571,6 +680,8 @@
      cases += [retire9_case(), deep_unwind_case(), plane3_table_case(), nodes64_case()]
      cases += error_cases(small_a)
+     cases += [pop_levels_case(), retire_levels_case()]
 +    cases += ecc_allowance_cases()
 +    cases += [ecc_spans_case()]
      return cases
  
  
-@@ -542,7 +653,7 @@
+@@ -602,7 +713,7 @@
          config.node_limit_reg,
          len(records),
          len(results),
@@ -169,7 +169,7 @@ diff -uN a/tests/model/test_model.py b/tests/model/test_model.py
 @@ -392,7 +392,7 @@
      "cols5", "cols32", "cols36", "list512", "list513", "nodes_k", "nodes_k1", "unwind",
      "budget0", "budgetmax", "case3", *[f"rand_{index}" for index in range(8)],
-     "retire9", "deep_unwind", "plane3_table", "nodes64",
+     "retire9", "deep_unwind", "plane3_table", "nodes64", "pop_levels", "retire_levels",
 -    "err_rotation", "err_order",
 +    "err_rotation", "err_order", "ecc_a0", "ecc_a7", "ecc_spans",
  ]

@@ -29,7 +29,7 @@ diff -uN a/tb/repair_analyzer_tb.sv b/tb/repair_analyzer_tb.sv
      endtask
  
      task automatic do_wait_not_busy();
-@@ -987,6 +992,7 @@
+@@ -997,6 +1002,7 @@
          reg_expect(ADDR_SPARES, spares_stored(case_spares), "SPARES kept over rst_n");
          reg_expect(ADDR_RETIRES, retires_stored(case_retires), "RETIRES kept over rst_n");
          reg_expect(ADDR_NODE_LIMIT, node_limit_stored(case_node_limit), "NODE_LIMIT kept over rst_n");
@@ -37,7 +37,7 @@ diff -uN a/tb/repair_analyzer_tb.sv b/tb/repair_analyzer_tb.sv
      endtask
  
      // Status registers return to their reset values after the next snapshot
-@@ -1491,6 +1497,19 @@
+@@ -1522,6 +1528,19 @@
          set_traffic(0, 1, 100, 1);
          run_case("budget0");
          run_case("budgetmax");
@@ -57,7 +57,7 @@ diff -uN a/tb/repair_analyzer_tb.sv b/tb/repair_analyzer_tb.sv
          run_case("mark_overflow");
          run_case("retire9");
          run_rotated("retire9", 1);
-@@ -1654,7 +1673,11 @@
+@@ -1691,7 +1710,11 @@
          reg_write(ADDR_NODE_LIMIT, 32'h00A5_A5A5);
          reg_expect(ADDR_NODE_LIMIT, 32'h00A5_A5A5, "NODE_LIMIT pattern");
          reg_write(ADDR_ECC, 32'hFFFF_FFFF);
@@ -70,7 +70,7 @@ diff -uN a/tb/repair_analyzer_tb.sv b/tb/repair_analyzer_tb.sv
          reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
          reg_expect(ADDR_CTRL, 32'h0, "CTRL reads 0");
          reg_expect(ADDR_STATUS, 32'h0, "STATUS after a CTRL write without START");
-@@ -1679,6 +1702,7 @@
+@@ -1716,6 +1739,7 @@
          reg_expect(ADDR_SPARES, 32'h0124_9249, "SPARES after bad writes");
          reg_expect(ADDR_RETIRES, 32'h0000_000A, "RETIRES after bad writes");
          reg_expect(ADDR_NODE_LIMIT, 32'h00A5_A5A5, "NODE_LIMIT after bad writes");

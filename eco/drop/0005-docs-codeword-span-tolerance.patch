@@ -214,10 +214,10 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Case files
  ----------
  
-@@ -1062,6 +1135,13 @@
- err_rotation,       The records of small_a, with the stream broken by a rotation or
- err_order           an order error: all planes STREAM_ERROR with 0 nodes, header
-                     and node word only, STREAM_ERR set and ERR_KIND 0 or 1
+@@ -1084,6 +1157,13 @@
+                     blocks). Four spares fill RG 0, so the later fails of RG 0 are
+                     retired from slot *F* on, at levels 5 and up. A single pop to
+                     level 4 must free all of them: REPAIRED
 +ecc_a0, ecc_a7      The same fails with allowances 0 and 7 (32 blocks): bad columns,
 +                    spans of 2 to 12 fails and single fails. At 0, plane 1
 +                    has 18 flagged blocks and is MUST_FAIL. At 7 all planes are
@@ -227,20 +227,22 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
 +                    side of every span and RG boundary
  ==================  ====================================================================
  
- Testbench
-@@ -1105,7 +1185,9 @@
+ No case pops at levels 47 to 50. A spare there is open only with 14 retires
+@@ -1140,8 +1220,10 @@
  ``stream_err``   err_rotation, err_order               Break at a random beat, full beat count
                                                         accepted, verdicts and STATUS
- ``budgets``      budget0, budgetmax, mark_overflow,    Budget limits, SPARES clamping and a mark
--                 two of them rotated                   over the spare budget
-+                 two of them rotated, ecc_a0,          over the spare budget, the ECC allowance at
-+                 ecc_a7, ecc_spans                     full rate and with stalls, ECC written
+ ``budgets``      budget0, budgetmax, mark_overflow,    Budget limits, SPARES clamping, a mark
+-                 retire9, retire_levels, rotated       over the spare budget, retire slots freed
+-                                                       by a pop on every solver
++                 retire9, retire_levels, rotated,      over the spare budget, retire slots freed
++                 ecc_a0, ecc_a7, ecc_spans             by a pop on every solver, the ECC allowance
++                                                       at full rate and with stalls, ECC written
 +                                                       during a region
- ``nodes``        nodes_k, nodes_k1, case3, each also   Node limit met exactly and exceeded
-                  rotated
+ ``nodes``        nodes_k, nodes_k1, case3, nodes64,    Node limit met exactly and exceeded, node
+                  each also rotated                     counts of 64 to 100
  ``list``         list512, list513, cols5, cols32,      List capacity, marking and pairing
-@@ -1114,7 +1196,7 @@
-                  dr2_b, unwind, rotated runs           on every plane
+@@ -1152,7 +1234,7 @@
+                  runs
  ``random``       rand_0 to rand_7, rotated             Back to back, with random traffic and a seed
  ``regs``         small cases                           Reset values, every register, SPARES clamping,
 -                                                       PSLVERR cases, ECC in the base, configuration

@@ -391,7 +391,7 @@ REQUIRED_CASES = [
     "workload", "small_a", "small_b", "small_c", "dr1_a", "dr1_b", "dr1_c", "dr2_a", "dr2_b",
     "cols5", "cols32", "cols36", "list512", "list513", "nodes_k", "nodes_k1", "unwind",
     "budget0", "budgetmax", "case3", *[f"rand_{index}" for index in range(8)],
-    "retire9", "deep_unwind", "plane3_table", "nodes64",
+    "retire9", "deep_unwind", "plane3_table", "nodes64", "pop_levels", "retire_levels",
     "err_rotation", "err_order",
 ]
 
@@ -483,6 +483,17 @@ def test_case_outcomes():
     assert [plane.verdict for plane in nodes64] == [ABORTED, REPAIRED, NO_REPAIR, REPAIRED]
     assert nodes64[0].nodes == 100
     assert all(64 <= plane.nodes <= 100 for plane in nodes64)
+
+    # one pop a level, from level 36 on planes 0 and 1 and from 46 on plane 2
+    levels = planes("pop_levels")
+    assert [(plane.verdict, plane.backtracks, plane.max_depth) for plane in levels[:3]] == [
+        (NO_REPAIR, 36, 37), (NO_REPAIR, 36, 37), (NO_REPAIR, 32, 47)]
+    assert len(levels[0].flagged) == 14 and len(levels[2].marks[8]) == 4
+
+    # retires at levels 5 and up, freed by a single pop to level 4
+    for plane, flagged in zip(planes("retire_levels") + levels[3:], (0, 3, 6, 9, 12)):
+        assert (plane.verdict, plane.backtracks, len(plane.flagged)) == (REPAIRED, 1, flagged)
+        assert len(plane.retires_used) == flagged + 1 + (15 - flagged) // 2
 
 
 def test_generator_is_reproducible(tmp_path):
