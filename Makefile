@@ -1,23 +1,30 @@
 # ============================================================================
-# Makefile : synthesis, floorplan and placement of the block
+# Makefile : synthesis, layout, views and sign-off of the block
 # ============================================================================
 
 REV       ?= base
 BUILD     ?= build
 NUM_CORES ?= 8
 PDK_ROOT  ?= /opt/pdk
+
+# 1 places the lanes' job registers in the spine (flow/floorplan/regions.tcl)
+SPINE_JOBS ?= 0
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD  ?= openroad
 
 include tools/flow.mk
 
 TOP       := repair_analyzer
-RTL       ?= $(sort $(wildcard rtl/*.sv))
 B         := $(abspath $(BUILD))/$(REV)
 STAMPS    := $(B)/stamps
 
-.PHONY: all synth counts floorplan place def report check equiv early check-floorplan image \
-        doc-image ci ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-flow clean FORCE
+# The drop's RTL is a patched copy that the run itself makes, so the list is
+# only ever expanded in recipes.
+RTL_DIR   := $(if $(filter drop,$(REV)),$(B)/src/rtl,rtl)
+RTL       ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
+
+.PHONY: all synth counts floorplan place cts route views signoff def report check equiv early \
+        check-floorplan image doc-image ci ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -40,6 +47,18 @@ $(SRAM_LIB): $(SRAM_LIB_SOURCE)
 	mkdir -p $(dir $@)
 	sed -e '/max_transition *: *0\.04 *;/d' $< > $@.tmp
 	test $$(( $$(grep -c max_transition $<) - $$(grep -c max_transition $@.tmp) )) -eq 3
+	mv $@.tmp $@
+
+# The SRAM LEF gives no antenna values, so nets into it can break the rule in
+# the GDS while the router's check passes. The run-time copy gives each input
+# pin a gate area for the router to repair against.
+SRAM_LEF_SOURCE := $(SRAM_DIR)/lef/$(SRAM).lef
+SRAM_LEF        := $(B)/lef/$(SRAM).lef
+
+$(SRAM_LEF): $(SRAM_LEF_SOURCE)
+	mkdir -p $(dir $@)
+	sed -e '/^ *DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@.tmp
+	test $$(grep -c 'ANTENNAGATEAREA 0.06' $@.tmp) -eq $$(grep -c 'DIRECTION INPUT' $<)
 	mv $@.tmp $@
 
 # ----------------------------------------------------------------------------
@@ -67,7 +86,25 @@ SYNTH_ENV = DESIGN_NAME=$(TOP) \
             SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
             SYNTH_THREADS=$(NUM_CORES)
 
-$(STAMPS)/synth.sha: FORCE
+# Drop sources
+ifeq ($(REV),drop)
+SOURCE_DIR    := $(B)/src
+SOURCE_LOG    := $(SOURCE_DIR)/apply.log
+SOURCE_INPUTS := $(sort $(wildcard eco/drop/*) design.json \
+                   $(shell find rtl model tests tb doc constraints signoff -type f \
+                       -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*'))
+
+$(STAMPS)/source.sha: FORCE
+	@scripts/stamp.sh $@ $(SOURCE_INPUTS)
+
+$(SOURCE_LOG): $(STAMPS)/source.sha
+	rm -rf $(SOURCE_DIR)
+	mkdir -p $(SOURCE_DIR)
+	eco/drop/apply.sh $(SOURCE_DIR) > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+endif
+
+$(STAMPS)/synth.sha: FORCE $(SOURCE_LOG)
 	@scripts/stamp.sh $@ -s "$(SYNTH_CMD) $(SYNTH_DONT_USE)" \
 	    $(RTL) $(SYNTH_SDC) tools/synth.tcl tools/flow.mk $(SRAM_LIB_SOURCE)
 
@@ -101,7 +138,9 @@ RESULTS  := $(ORFS_DIR)/results/sky130hd/$(TOP)/base
 ORFS      = $(MAKE) --no-print-directory -C $(ORFS_DIR) -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_DIR) \
             FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) NUM_CORES=$(NUM_CORES) \
-            BLOCK_NETLIST=$(NETLIST) SRAM_LIB_RUNTIME=$(SRAM_LIB) $(ORFS_TOOL_VARS) \
+            BLOCK_NETLIST=$(NETLIST) SRAM_LIB_RUNTIME=$(SRAM_LIB) SRAM_LEF_RUNTIME=$(SRAM_LEF) \
+            SPINE_JOBS=$(SPINE_JOBS) \
+            $(ORFS_TOOL_VARS) \
             -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_DIR    := $(B)/floorplan
@@ -109,8 +148,8 @@ FLOORPLAN_DB     := $(FLOORPLAN_DIR)/$(TOP).odb
 FLOORPLAN_INPUTS := flow/config.mk tools/flow.mk constraints/flow.sdc flow/scan_swap.tcl \
                     $(sort $(wildcard flow/floorplan/*.tcl))
 
-$(STAMPS)/floorplan.sha: FORCE $(NETLIST) $(SRAM_LIB)
-	@scripts/stamp.sh $@ -s "$(NUM_CORES)" $(NETLIST) $(SRAM_LIB) $(FLOORPLAN_INPUTS)
+$(STAMPS)/floorplan.sha: FORCE $(NETLIST) $(SRAM_LIB) $(SRAM_LEF)
+	@scripts/stamp.sh $@ -s "$(NUM_CORES) $(SPINE_JOBS)" $(NETLIST) $(SRAM_LIB) $(SRAM_LEF) $(FLOORPLAN_INPUTS)
 
 $(FLOORPLAN_DB): $(STAMPS)/floorplan.sha
 	rm -rf $(ORFS_DIR)
@@ -137,6 +176,50 @@ $(PLACE_DB): $(STAMPS)/place.sha
 	cp $(RESULTS)/3_6_place_repair_timing.odb $@
 
 place: $(PLACE_DB)
+
+CTS_DIR    := $(B)/cts
+CTS_DB     := $(CTS_DIR)/$(TOP).odb
+CTS_INPUTS := flow/config.mk tools/flow.mk constraints/flow.sdc flow/tie_padding.tcl \
+              flow/cts_prepare.tcl flow/cts_repair.tcl
+
+$(STAMPS)/cts.sha: FORCE $(PLACE_DB)
+	@scripts/stamp.sh $@ $(STAMPS)/place.sha $(CTS_INPUTS)
+
+$(CTS_DB): $(STAMPS)/cts.sha
+	mkdir -p $(CTS_DIR)
+	rm -f $(RESULTS)/4_* $(ORFS_DIR)/logs/sky130hd/$(TOP)/base/4_*
+	$(ORFS) do-cts
+	cp $(ORFS_DIR)/logs/sky130hd/$(TOP)/base/4_1_cts.log $(CTS_DIR)/cts.log
+	cp $(RESULTS)/4_cts.sdc $(CTS_DIR)/$(TOP).sdc
+	cp $(RESULTS)/4_cts.odb $@
+
+cts: $(CTS_DB)
+
+# Global and detailed routing, fill, the final report and the GDS. Pin shapes
+# are copied to the drawing datatype, which the kit's DRC deck reads as metal.
+ROUTE_DIR    := $(B)/route
+ROUTE_DB     := $(ROUTE_DIR)/$(TOP).odb
+ROUTE_DEF    := $(ROUTE_DIR)/$(TOP).def
+ROUTE_GDS    := $(ROUTE_DIR)/$(TOP).gds
+ROUTE_INPUTS := flow/config.mk tools/flow.mk flow/tie_padding.tcl flow/route_prepare.tcl \
+                flow/route_antennas.tcl scripts/gds_pins.py
+
+$(STAMPS)/route.sha: FORCE $(CTS_DB)
+	@scripts/stamp.sh $@ $(STAMPS)/cts.sha $(ROUTE_INPUTS)
+
+$(ROUTE_DB): $(STAMPS)/route.sha
+	mkdir -p $(ROUTE_DIR)
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(ORFS_DIR)/logs/sky130hd/$(TOP)/base/[56]_*
+	$(ORFS) do-route do-finish do-gds
+	python3 scripts/gds_pins.py $(RESULTS)/6_final.gds $(ROUTE_DIR)/$(TOP).tmp.gds
+	mv $(ROUTE_DIR)/$(TOP).tmp.gds $(ROUTE_GDS)
+	cp $(RESULTS)/6_final.def $(ROUTE_DEF)
+	cp $(RESULTS)/6_final.v $(ROUTE_DIR)/$(TOP).v
+	cp $(RESULTS)/6_final.sdc $(ROUTE_DIR)/$(TOP).sdc
+	cp $(ORFS_DIR)/reports/sky130hd/$(TOP)/base/5_route_drc.rpt $(ROUTE_DIR)/
+	cp $(RESULTS)/6_final.odb $@
+
+route: $(ROUTE_DB)
 
 # Views of the placed design for checks and sign-off's early run
 PLACE_DEF := $(PLACE_DIR)/$(TOP).def
@@ -191,6 +274,78 @@ check-floorplan: $(PLACE_DEF)
 	grep -v -E '^\[(INFO|WARNING) ' $(FLOORPLAN_CHECK); \
 	exit $$status
 
+# Clock insertion delay and skew of a built tree against the block's targets.
+# CHECK_CLOCK_DB can name the CTS database. The routed layout takes the flow's
+# extracted SPEF, any other layout estimated parasitics.
+CHECK_CLOCK_DB      ?= $(ROUTE_DB)
+CHECK_CLOCK_SPEF    ?= $(if $(filter $(ROUTE_DB),$(CHECK_CLOCK_DB)),$(wildcard $(RESULTS)/6_final.spef))
+CHECK_CLOCK_CORNERS ?= ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
+CHECK_CLOCK_MODES   ?= func shift
+CHECK_CLOCK_CAPS    ?= clk 3.5 0.6
+CHECK_CLOCK_LOG     ?= $(B)/check_clock.txt
+
+.PHONY: check-clock
+check-clock: $(CHECK_CLOCK_DB) $(SRAM_LIB) $(SRAM_LEF)
+	@status=0; \
+	env CLOCK_LAYOUT=$(CHECK_CLOCK_DB) CLOCK_SPEF="$(CHECK_CLOCK_SPEF)" CLOCK_SRAM_LIB=$(SRAM_LIB) \
+	    CLOCK_LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)" \
+	    CLOCK_CELL_LIB_DIR=$(CELL_DIR)/lib CLOCK_RC_TCL=$(PLATFORM_DIR)/setRC.tcl CLOCK_SDC_DIR=constraints \
+	    CLOCK_CORNERS="$(CHECK_CLOCK_CORNERS)" CLOCK_MODES="$(CHECK_CLOCK_MODES)" CLOCK_CAPS="$(CHECK_CLOCK_CAPS)" \
+	    $(PNR_CMD) scripts/check_clock_tree.tcl > $(CHECK_CLOCK_LOG) 2>&1 || status=$$?; \
+	grep -v -E '^(\[(INFO|WARNING|ERROR EST-0005)|read |generated-by)' $(CHECK_CLOCK_LOG); \
+	exit $$status
+
+# Hand-off views of the routed block. Each corner's timing view is written in
+# a session of its own, because with several corners loaded the fast view
+# takes the slow clock-to-output. The driving cells of the constraints are
+# left out, or they would count into every arc of the view.
+VIEWS_DIR     := $(B)/views
+VIEW_CORNERS  := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+RCX_DIR       := $(PDK_ROOT)/sky130A/libs.tech/openlane
+
+views: $(ROUTE_DB) scripts/write_handoff.tcl
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	cp $(ROUTE_GDS) $(ROUTE_DIR)/$(TOP).v constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
+	sed -e '/set_driving_cell/d' constraints/func.sdc > $(VIEWS_DIR)/model.sdc
+	for pair in $(VIEW_CORNERS); do \
+	    corner=$${pair%%:*}; rules=$${pair##*:}; \
+	    env DATABASE=$(ROUTE_DB) SDC=$(VIEWS_DIR)/model.sdc DESIGN=$(TOP) CORNER=$$corner \
+	        LIBS="$(CELL_DIR)/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
+	        RCX_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$$rules.calibre \
+	        SPEF_OUT=$(VIEWS_DIR)/$(TOP)_$$corner.spef LIB_OUT=$(VIEWS_DIR)/$(TOP)_$$corner.lib \
+	        $$(test $$corner = tt_025C_1v80 && echo LEF_OUT=$(VIEWS_DIR)/$(TOP).lef) \
+	        $(PNR_CMD) scripts/write_handoff.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 || exit 1; \
+	done
+	rm $(VIEWS_DIR)/model.sdc
+	ls $(VIEWS_DIR)
+
+# Shift through every scan chain of a layout netlist. SCAN_NETLIST can name
+# the routed netlist, whose chains are the ones stitched at placement.
+SCAN_NETLIST ?= $(PLACE_V)
+SCAN_CHAINS  ?= $(PLACE_DIR)/scan_chains.txt
+SCAN_THREADS ?= 4
+SCAN_DIR     := $(B)/scan_shift
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_NETLIST)
+	env CELL_MODELS=$(CELL_DIR)/verilog SCAN_THREADS=$(SCAN_THREADS) \
+	    tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole run on the routed layout of this revision. Its report goes to the
+# build folder, and only one whole run may go at a time.
+SIGNOFF_DIR := $(B)/signoff
+
+signoff: $(ROUTE_DB) $(SRAM_LEF)
+	@status=0; \
+	signoff run signoff/$(TOP).toml -D rev=$(REV) -D build=$(abspath $(BUILD)) \
+	    -j $(NUM_CORES) --out $(SIGNOFF_DIR) || status=$$?; \
+	$(MAKE) --no-print-directory check-clock || status=1; \
+	exit $$status
+
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
@@ -241,7 +396,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j 8 --out $(CI_DIR)/signoff-function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/signoff-function
 
 ci-model:
 	python3 -m pytest -q tests/model

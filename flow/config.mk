@@ -2,8 +2,9 @@
 # config.mk : layout settings of the block
 # ============================================================================
 
-# The top-level Makefile passes BLOCK_NETLIST, SRAM_LIB_RUNTIME, NUM_CORES,
-# PDK_ROOT and the router's own variables on the command line.
+# The top-level Makefile passes BLOCK_NETLIST, SRAM_LIB_RUNTIME,
+# SRAM_LEF_RUNTIME, NUM_CORES, PDK_ROOT and the router's own variables on the
+# command line.
 PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
 FLOORPLAN   := $(PROJECT_DIR)/flow/floorplan
 SRAM        := sky130_sram_2kbyte_1rw1r_32x512_8
@@ -24,12 +25,13 @@ export SYNTH_HIERARCHICAL   = 0
 # Corners and macros
 # ----------------------------------------------------------------------------
 # The SRAM has a typical view only, which both corners take. Its run-time copy
-# lacks the 0.04 ns slew limit on address and mask pins that no cell meets.
+# lacks the 0.04 ns slew limit on address and mask pins that no cell meets, and
+# its run-time LEF gives the input pins an antenna gate area.
 export CORNERS              = slow fast
 export SLOW_LIB_FILES       = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB_RUNTIME)
 export FAST_LIB_FILES       = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB_RUNTIME)
 export ADDITIONAL_LIBS      = $(SRAM_LIB_RUNTIME)
-export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_LEFS      = $(SRAM_LEF_RUNTIME)
 export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM).gds
 
 # ----------------------------------------------------------------------------
@@ -80,3 +82,29 @@ export HOLD_SLACK_MARGIN      = 0.15
 
 export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(FLOORPLAN)/regions.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/repair_limits.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Placement is final once the tree starts, so the fences are taken down first.
+# The tree's buffers and later repair cells then legalize where they stand.
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_prepare.tcl
+
+# Port budgets count from the mean arrival of the built tree, so the
+# constraints are read again before timing is repaired.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_repair.tcl
+export BLOCK_SDC              = $(PROJECT_DIR)/constraints/flow.sdc
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/route_antennas.tcl
+
+# Antennas are repaired with a margin after global routing, and again after
+# detailed routing by the stock loop.
+export SKIP_ANTENNA_REPAIR    = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+export SKIP_REPORT_METRICS    = 1

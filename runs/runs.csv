@@ -6,3 +6,12 @@ outline2b,2382.72 x 1588.48,fences by place after global placement,place,1.408,0
 outline2c,2382.72 x 1588.48,nearest side of SRAM keep-outs and core edge,place,2.127,0.000,0.351,17.187,n/a,n/a,599172,42.99,54.6,fence-membership
 outline3,2390.88 x 1593.92,586 rows from the outline2c area,place,1.973,0.000,0.444,17.160,n/a,n/a,600042,42.27,53.4,place-new-outline
 ci,2390.88 x 1593.92,make ci from an empty build folder (169 s),place,1.973,0.000,0.444,17.160,n/a,n/a,600042,42.27,53.4,place-new-outline
+drop1,2390.88 x 1593.92,drop revision in the committed outline,place,0.719,0.000,0.369,17.580,n/a,n/a,636437,44.84,53.9,drop-place
+base-drop1,2390.88 x 1593.92,base beside drop1 in the same build folder,place,1.973,0.000,0.444,17.160,n/a,n/a,600042,42.27,53.4,drop-place
+drop2,2382.72 x 1588.48,584 rows from the drop1 area (trial outline),place,1.095,0.000,0.351,17.175,n/a,n/a,633377,45.45,54.8,drop-place
+base-drop2,2382.72 x 1588.48,base beside drop2,place,2.127,0.000,0.351,17.187,n/a,n/a,599172,42.99,54.6,drop-place
+drop3,2378.64 x 1585.76,583 rows from the drop2 area (trial outline),place,1.224,0.000,0.455,17.150,n/a,n/a,628002,45.48,55.3,drop-place
+base-drop3,2378.64 x 1585.76,base beside drop3,place,1.071,0.000,0.444,16.720,n/a,n/a,582286,42.17,54.4,drop-place
+route0,2390.88 x 1593.92,committed fences through the clock tree and global routing,grt,n/a,n/a,n/a,n/a,32% of die,n/a,600042,42.27,53.4,first-signoff
+route1,2390.88 x 1593.92,SPINE_JOBS=1 routed and signed off (structure electrical record failed),route,0.853,0.000,0.098,16.643,0,0,557219,39.50,64.0,first-signoff
+route2,2390.88 x 1593.92,repair at global routing and after the tree; supply fed at strap ends,route,0.688,0.000,0.119,16.404,0,0,560493,39.50,64.0,first-signoff

@@ -24,8 +24,15 @@ source [file join [file dirname [info script]] geometry.tcl]
 
 namespace eval floorplan {
 
-    # Parts of a lane that belong in the spine
+    # Parts of a lane that belong in the spine. With SPINE_JOBS set, the job
+    # registers that the solvers read (the count unit's marks and the
+    # must-repair unit) join them, because from the fences their 444 bits a
+    # lane need about twice the tracks that cross the spine's edges beside
+    # the list SRAMs.
     variable spine_parts {u_list_sram}
+    if {[info exists ::env(SPINE_JOBS)] && $::env(SPINE_JOBS)} {
+        lappend spine_parts mark_column mark_valid u_must_repair
+    }
 
     # Depth of the soft blockages into each channel mouth (um)
     variable mouth_depth 20.0

@@ -1,0 +1,8 @@
+# ============================================================================
+# route_antennas.tcl : antenna repair with margin after global routing
+# ============================================================================
+
+# The margin keeps nets clear of the limit after detailed routing moves them
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

@@ -1,0 +1,308 @@
+# ============================================================================
+# check_clock_tree.tcl : clock insertion delay and skew against caps
+# ============================================================================
+
+# Settings come from the environment. Exit 1 is a cap exceeded, exit 2 a
+# check that could not run. The tool exits 1 on a Tcl error, so the script
+# runs itself inside a catch to turn a crash into exit 2.
+if {![info exists ::clock_check_running]} {
+    set ::clock_check_running 1
+    if {[catch {source [info script]} message]} {
+        puts "ERROR: $message"
+        exit 2
+    }
+    exit 0
+}
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set layout    [setting CLOCK_LAYOUT ""]
+set lefs      [setting CLOCK_LEFS ""]
+set cell_dir  [setting CLOCK_CELL_LIB_DIR /opt/pdk/sky130A/libs.ref/sky130_fd_sc_hd/lib]
+set macro_lib [setting CLOCK_SRAM_LIB ""]
+set sdc_dir   [setting CLOCK_SDC_DIR constraints]
+set spef      [setting CLOCK_SPEF ""]
+set rc_script [setting CLOCK_RC_TCL ""]
+set corners   [setting CLOCK_CORNERS "ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80"]
+set modes     [setting CLOCK_MODES "func shift"]
+set clocks    [setting CLOCK_NAMES "clk pclk"]
+set caps      [setting CLOCK_CAPS "clk 3.5 0.6"]
+set derate    [setting CLOCK_DERATE nominal]
+set threads   [setting CLOCK_THREADS 4]
+
+# A net that drives more than this many clock pins has not been through the
+# tree builder, whose clusters stay near thirty.
+set sinks_per_net_max [setting CLOCK_SINKS_PER_NET_MAX 100]
+
+proc give_up {message} {
+    puts "ERROR: $message"
+    exit 2
+}
+
+# ----------------------------------------------------------------------------
+# Modes and corners
+# ----------------------------------------------------------------------------
+# Each pair of mode and corner runs in a session of its own, because a mode
+# is a whole SDC and the pin properties give one corner at a time.
+if {[llength $modes] * [llength $corners] > 1} {
+    set worst 0
+    foreach mode $modes {
+        foreach corner $corners {
+            set ::env(CLOCK_MODES)   $mode
+            set ::env(CLOCK_CORNERS) $corner
+            set status 0
+            if {[catch {exec [info nameofexecutable] -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr} message options]} {
+                set code [dict get $options -errorcode]
+                if {[lindex $code 0] eq "CHILDSTATUS"} {
+                    set status [lindex $code 2]
+                } else {
+                    puts "ERROR: $mode $corner did not run: $message"
+                    set status 2
+                }
+            }
+            if {$status ni {0 1}} {
+                set worst 2
+            } elseif {$status == 1 && $worst == 0} {
+                set worst 1
+            }
+        }
+    }
+    puts ""
+    puts "clock tree [lindex {pass FAIL ERROR} $worst]: modes $modes, corners $corners"
+    exit $worst
+}
+set mode   $modes
+set corner $corners
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+set sdc [file join $sdc_dir $mode.sdc]
+
+# A SPEF path can hold {corner}, for the views' extraction of each corner
+set spef [string map [list "{corner}" $corner] $spef]
+
+foreach file [list $layout $macro_lib $sdc {*}$lefs {*}$spef {*}$rc_script] {
+    if {$file eq "" || ![file readable $file]} {
+        give_up "cannot read '$file' (set CLOCK_LAYOUT, CLOCK_SRAM_LIB and the other CLOCK_* paths)"
+    }
+}
+set cap_table {}
+foreach {clock latency_max skew_max} $caps {
+    if {![string is double -strict $latency_max] || ![string is double -strict $skew_max]} {
+        give_up "CLOCK_CAPS takes triples of clock, latency and skew in ns, not '$caps'"
+    }
+    dict set cap_table $clock [list $latency_max $skew_max]
+}
+if {$derate ni {nominal sdc}} {
+    give_up "CLOCK_DERATE is nominal or sdc, not '$derate'"
+}
+
+if {[info commands set_thread_count] ne ""} {
+    set_thread_count $threads
+}
+
+# ----------------------------------------------------------------------------
+# Libraries and layout
+# ----------------------------------------------------------------------------
+set cell_lib [file join $cell_dir sky130_fd_sc_hd__$corner.lib]
+if {![file readable $cell_lib]} {
+    give_up "no Liberty for corner $corner ($cell_lib)"
+}
+read_liberty $cell_lib
+read_liberty $macro_lib
+
+switch -glob -- $layout {
+    *.odb {
+        read_db $layout
+    }
+    *.def {
+        foreach lef $lefs {
+            read_lef $lef
+        }
+        read_def $layout
+    }
+    *.v {
+        read_verilog $layout
+        link_design [setting CLOCK_TOP repair_analyzer]
+    }
+    default {
+        give_up "layout '$layout' is neither .odb, .def nor .v"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The port budgets of the SDC count from the built tree
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# The caps bound the tree itself, so the SDC's derates are taken out unless
+# asked for. With them the late arrival of each pin is measured.
+if {$derate eq "nominal"} {
+    unset_timing_derate
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+if {$spef ne ""} {
+    read_spef $spef
+    set parasitics "SPEF $spef"
+} elseif {[info commands estimate_parasitics] eq ""} {
+    give_up "no SPEF given, and this tool cannot estimate parasitics"
+} else {
+    if {$rc_script ne ""} {
+        source $rc_script
+    }
+    # A layout read from disk has no global routes in the session, and the
+    # first try then fails with an error message before falling back.
+    if {![catch {estimate_parasitics -global_routing}]} {
+        set parasitics "estimated from global routing"
+    } else {
+        estimate_parasitics -placement
+        set parasitics "estimated from placement"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Sinks
+# ----------------------------------------------------------------------------
+# Register and SRAM clock pins. Clock gates are part of the tree, not sinks.
+proc clock_sinks {clock} {
+    set sinks {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        set cell [get_cells -of_objects $pin]
+        set gate 0
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            if {[get_property $output is_clock]} {
+                set gate 1
+            }
+        }
+        if {!$gate} {
+            lappend sinks $pin
+        }
+    }
+    return $sinks
+}
+
+proc summary {values} {
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]
+}
+
+proc ns {value} {
+    format %.3f $value
+}
+
+# ----------------------------------------------------------------------------
+# Tree present
+# ----------------------------------------------------------------------------
+set sinks {}
+foreach clock $clocks {
+    if {![llength [get_clocks -quiet $clock]]} {
+        give_up "clock $clock is not defined by $sdc"
+    }
+    dict set sinks $clock [clock_sinks $clock]
+    if {![llength [dict get $sinks $clock]]} {
+        give_up "clock $clock reaches no register or SRAM"
+    }
+    set per_net {}
+    foreach pin [dict get $sinks $clock] {
+        dict incr per_net [get_full_name [get_nets -of_objects $pin]]
+    }
+    set widest [lrange [lsort -integer -decreasing -stride 2 -index 1 $per_net] 0 1]
+    if {[lindex $widest 1] > $sinks_per_net_max} {
+        give_up "no clock tree: net [lindex $widest 0] of $clock drives [lindex $widest 1] clock pins"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Measurement
+# ----------------------------------------------------------------------------
+puts "layout      $layout"
+puts "mode        $mode ($sdc)"
+puts "parasitics  $parasitics"
+puts "derates     [expr {$derate eq "nominal" ? "none (nominal tree)" : "as the SDC sets, late arrival"}]"
+
+set failures {}
+foreach clock $clocks {
+    set latencies {}
+    set macro_latencies {}
+    set slews {}
+    foreach pin [dict get $sinks $clock] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            give_up "no arrival of $clock at [get_full_name $pin] ($corner)"
+        }
+        lappend latencies [list $arrival $pin]
+        if {[get_property [get_cells -of_objects $pin] is_memory]} {
+            lappend macro_latencies $arrival
+        }
+        lappend slews [expr {max([get_property $pin slew_max_rise],
+                                 [get_property $pin slew_max_fall])}]
+    }
+    set latencies [lsort -real -index 0 $latencies]
+    lassign [summary [lmap item $latencies {lindex $item 0}]] low mean high
+    set spread [expr {$high - $low}]
+
+    # Launch and capture pairs, from the skew report
+    set pair_skew {}
+    foreach check {setup hold} {
+        with_output_to_variable text {report_clock_skew -$check -clocks $clock -digits 4}
+        if {![regexp {([-\d.]+) source latency.*?([-\d.]+) target latency (\S+).*?([-\d.]+) CRPR} $text -> source target capture crpr]} {
+            give_up "cannot read report_clock_skew -$check for $clock ($corner)"
+        }
+        dict set pair_skew $check [list [expr {$source + $target + $crpr}] $capture]
+    }
+
+    puts ""
+    puts "== $mode $corner $clock"
+    puts [format "  %-26s %d (%d SRAM)" sinks [llength $latencies] [llength $macro_latencies]]
+    puts [format "  %-26s %s / %s / %s ns" "insertion min/mean/max" [ns $low] [ns $mean] [ns $high]]
+    puts [format "  %-26s %s" "  earliest" [get_full_name [lindex $latencies 0 1]]]
+    puts [format "  %-26s %s" "  latest" [get_full_name [lindex $latencies end 1]]]
+    if {[llength $macro_latencies]} {
+        puts [format "  %-26s %s / %s / %s ns" "SRAM min/mean/max" {*}[lmap value [summary $macro_latencies] {ns $value}]]
+    }
+    puts [format "  %-26s %s ns" "skew over all sinks" [ns $spread]]
+    foreach check {setup hold} {
+        lassign [dict get $pair_skew $check] skew capture
+        puts [format "  %-26s %s ns at %s" "worst $check pair skew" [ns $skew] $capture]
+    }
+    puts [format "  %-26s %s ns" "clock pin slew max" [ns [tcl::mathfunc::max {*}$slews]]]
+
+    if {[dict exists $cap_table $clock]} {
+        lassign [dict get $cap_table $clock] latency_max skew_max
+        if {$high > $latency_max} {
+            lappend failures "FAIL $mode $corner $clock insertion delay [ns $high] ns > $latency_max ns"
+        }
+        if {$spread > $skew_max} {
+            lappend failures "FAIL $mode $corner $clock skew [ns $spread] ns > $skew_max ns"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+puts ""
+foreach failure $failures {
+    puts $failure
+}
+if {[llength $failures]} {
+    puts "$mode $corner: FAIL"
+    exit 1
+}
+puts "$mode $corner: pass"
+exit 0
