@@ -339,11 +339,16 @@ scan-shift: $(SCAN_NETLIST)
 # build folder, and only one whole run may go at a time.
 SIGNOFF_DIR := $(B)/signoff
 
+# The sign-off command, then the project's own checks on the same layout
 signoff: $(ROUTE_DB) $(SRAM_LEF)
 	@status=0; \
 	signoff run signoff/$(TOP).toml -D rev=$(REV) -D build=$(abspath $(BUILD)) \
 	    -j $(NUM_CORES) --out $(SIGNOFF_DIR) || status=$$?; \
 	$(MAKE) --no-print-directory check-clock || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ROUTE_DIR)/$(TOP).v || status=1; \
+	$(MAKE) --no-print-directory ci-xcheck || status=1; \
+	echo "signoff and own checks: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
