@@ -285,13 +285,33 @@ Signal                   Meaning
 ``stream_error``         Level from the first stream error to the next region start
 =======================  ==============================================================
 
-A front end hands its plane to a solver as a job, with ``job_valid`` and
-``job_ready``. The job carries ``job_verdict[3:0]`` (NONE to request a
-search, or else the final verdict), ``job_words[9:0]`` (the list's word
-count W, 0 to 512, which ends the solver's walk), the must-repair slots
-``job_spare_valid[35:0]`` and ``job_spare_col[287:0]`` (slot 4\ *r* + *k*,
-eight bits each), and ``job_ret_valid[14:0]`` and ``job_ret_rel[104:0]``
-(seven bits each). The list word and entry counts also go to the status.
+A front end hands its plane to a solver as a job, with the signals in the
+table below. The list word and entry counts also go to the status.
+
+=========================  ==========  =====================================================
+Signal                     Driven by   Meaning
+=========================  ==========  =====================================================
+``job_valid``              Front end   Job offered, held until it is taken
+``job_ready``              Solver      Solver idle, and the job is taken when both are 1
+``job_verdict[3:0]``       Front end   NONE to request a search, or else the final verdict
+``job_words[9:0]``         Front end   The list's word count W, 0 to 512, which ends the
+                                       solver's walk
+``job_slot_index[5:0]``    Solver      Must-repair slot to read, 0 to 35 for spare slot
+                                       4\ *r* + *k*, 36 to 50 for retire slot *j*
+``job_slot_valid``         Front end   Valid bit of the slot
+``job_slot_value[7:0]``    Front end   Column of a spare slot, or the relative block in
+                                       bits [6:0] of a retire slot
+=========================  ==========  =====================================================
+
+The slot read port is a multiplexer in the front end over its mark and retire
+registers, without a register on the way. These registers hold the slots from
+the job offer until the next region start, and indices 51 to 63 read an empty
+slot. A solver that takes a job with the verdict NONE reads the 51 slots in
+index order, one a cycle, in the 51 cycles after the hand-off, and loads each
+with its valid bit at level 0. Its search starts in the next cycle. A job with
+any other verdict leaves every slot empty, and its result is ready in the
+cycle after the hand-off. The port keeps the wires between a front end and
+the solvers to 15, where the must-repair slots in parallel would need 444.
 
 The solver reads the list SRAM of its plane through the front end, with
 ``list_rd_en`` and ``list_rd_addr[8:0]``. The data return as
@@ -1084,6 +1104,10 @@ retire_levels       *F* = 0, 3, 6 and 9 flagged blocks on planes 0 to 3 (20
                     blocks). Four spares fill RG 0, so the later fails of RG 0 are
                     retired from slot *F* on, at levels 5 and up. A single pop to
                     level 4 must free all of them: REPAIRED
+mark_levels         36 blocks, the same on all planes. Marks fill ways 0 to 2 of
+                    every RG, the search spares way 3 of RG 0 to 8 at levels 1 to 9,
+                    and 9 retires leave one fail short. Every pop must keep the
+                    marks and the spares of lower levels: NO_REPAIR, 17,197 nodes
 ==================  ====================================================================
 
 No case pops at levels 47 to 50. A spare there is open only with 14 retires
@@ -1148,8 +1172,8 @@ Run              Cases                                 Checks
                  cols36
 ``review``       dr1_a then dr1_b, dr1_c, dr2_a,       Cases of the design review, unwind,
                  dr2_b, unwind, deep_unwind,           deep_unwind, dr2_b and pop_levels on every
-                 plane3_table, pop_levels, rotated     plane, plane 3's block table
-                 runs
+                 plane3_table, pop_levels, rotated     plane, plane 3's block table, slot levels
+                 runs, mark_levels                     kept through pops
 ``random``       rand_0 to rand_7, rotated             Back to back, with random traffic and a seed
 ``regs``         small cases                           Reset values, every register, SPARES clamping,
                                                        PSLVERR cases, ECC in the base, configuration
@@ -1166,16 +1190,22 @@ backtracks and the slots against a model of the search of section 5 on
 directed jobs and 3,000 random ones. It checks after each backtrack that the
 next entry is examined within four cycles of the pop cycle, and so does an
 assertion in the solver itself. The top-level testbench cannot see this bound
-at the ports. The front end has a unit testbench, which checks the list
-words, the counts, the overflow, the marks, the must-retire slots and the
-verdict priority against the rules of section 4 on directed and random
-regions, starting from stale SRAM contents.
+at the ports. The testbench stands in for the front end's slot read port. It
+holds the job's slots only during the 51 load cycles, with random values in
+the slots that are not valid, and returns random data at any other time. It
+also checks that the solver reads index *k* in load cycle *k*. The front end
+has a unit testbench, which checks the list words, the counts, the overflow,
+the marks, the must-retire slots and the verdict priority against the rules
+of section 4 on directed and random regions, starting from stale SRAM
+contents. It reads the slots through the slot read port when the job is
+offered, and again after the hand-off with the lane clock stopped.
 
 Both solver counts are built and run. The testbench of section 13.3 covers
 three solvers. tests/lanes3 and tests/lanes4 build the block with three and
 with four solvers and run small_a, dr2_a, workload and small_b, checking the
 results and the plane order. A smoke test of the top level runs with each
-solver count and checks that plane 3 waits for solver 0 when there are three.
+solver count and checks that plane 3 waits for solver 0 when there are three,
+and that no solved plane is done within 52 cycles of its hand-off.
 tests/xcheck starts the block from unknown values in the simulator's
 four-state mode and checks that no control output (``fail_ready``,
 ``res_valid``, ``res_last``, ``pready``, ``pslverr``) is unknown after reset.
@@ -1210,7 +1240,7 @@ Default  100   ``apb_regs``, ``~penable`` in   The capture also fires in the acc
                                                only in the cycle after a transfer has
                                                completed, where an APB master does not
                                                sample them
-Default  105   Must-repair pass of plane 3,    The extra write reaches only the retire
+Default  106   Must-repair pass of plane 3,    The extra write reaches only the retire
                ``read_flag`` stuck at 1 in     slot at ``retire_count``, which is not
                the slot write                  valid and is written again before it
                                                becomes valid
@@ -1220,7 +1250,7 @@ Seed 2   16    Clock gate of front end 1,      No effect at the ports. The gate'
 Seed 2   17    Core reset synchronizer, first  A START written during the core reset
                stage stuck at 1                begins one cycle sooner. No document
                                                states that latency
-Seed 2   108   Solver 0, bit 18 of the node    Needs more than 262,144 nodes on plane 0
+Seed 2   109   Solver 0, bit 18 of the node    Needs more than 262,144 nodes on plane 0
                count stuck at 0                or 3, about 0.8 million solver cycles at
                                                three cycles a node. The case would cost
                                                about 5 s on the RTL alone and many times

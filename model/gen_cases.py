@@ -507,6 +507,25 @@ def retire_levels_case():
                 config, fails)
 
 
+def mark_levels_case():
+    # Marks fill ways 0 to 2 of every RG, and the search spares way 3 of RG 0
+    # to 8 at levels 1 to 9. A second fail in each RG is retired, and a third
+    # in RG 0 then finds neither room nor budget, one cover short. A spare
+    # slot freed by a pop although its level is lower than the popped one
+    # gives the cover that is missing, so the plane must end as NO_REPAIR.
+    # All four planes carry the pattern, so every solver runs it.
+    fails = []
+    for rg in range(RG_COUNT):
+        for way in range(3):
+            fails += column(GROUPS_PER_RG * rg + 1 + way, range(17))
+    fails += [(17 + rg, GROUPS_PER_RG * rg + 50) for rg in range(RG_COUNT)]
+    fails += [(26 + rg, GROUPS_PER_RG * rg + 60) for rg in range(RG_COUNT)]
+    fails += [(35, 70)]
+    config = Config(make_region(300, 36), SPARES_RESET, 9, NODE_LIMIT_RESET)
+    return Case("mark_levels", "27 marks and 9 spares kept through pops of deeper levels", config,
+                [fail for plane in range(PLANES) for fail in plane_fails(plane, fails)])
+
+
 def random_cases():
     cases = []
     for index in range(8):
@@ -571,6 +590,7 @@ def build_cases():
     cases += [retire9_case(), deep_unwind_case(), plane3_table_case(), nodes64_case()]
     cases += error_cases(small_a)
     cases += [pop_levels_case(), retire_levels_case()]
+    cases += [mark_levels_case()]
     return cases
 
 

@@ -17,10 +17,9 @@ module lane_solver (
     output logic         job_ready,
     input  logic [3:0]   job_verdict,
     input  logic [9:0]   job_words,
-    input  logic [35:0]  job_spare_valid,
-    input  logic [287:0] job_spare_col,
-    input  logic [14:0]  job_ret_valid,
-    input  logic [104:0] job_ret_rel,
+    output logic [5:0]   job_slot_index,
+    input  logic         job_slot_valid,
+    input  logic [7:0]   job_slot_value,
 
     // List SRAM read port
     output logic         list_rd_en,
@@ -40,9 +39,11 @@ module lane_solver (
     localparam logic [3:0] VERDICT_REPAIRED  = 4'd1;
     localparam logic [3:0] VERDICT_NO_REPAIR = 4'd3;
     localparam logic [3:0] VERDICT_ABORTED   = 4'd4;
+    localparam logic [5:0] LAST_SLOT         = 6'd50;
 
     typedef enum logic [1:0] {
         IDLE,
+        LOAD,
         SEARCH,
         DONE
     } state_t;
@@ -55,15 +56,17 @@ module lane_solver (
 
     logic gated_clk;
     logic clock_enable;
+    logic loading;
     logic searching;
     logic accept;
     logic release_done;
 
+    assign loading      = (state == LOAD);
     assign searching    = (state == SEARCH);
     assign job_ready    = (state == IDLE);
     assign accept       = job_valid & job_ready;
     assign release_done = res_release & (state == DONE);
-    assign clock_enable = searching | accept | release_done;
+    assign clock_enable = loading | searching | accept | release_done;
 
     clock_gate u_clock_gate (
         .clk         (clk),
@@ -102,7 +105,7 @@ module lane_solver (
     logic [9:0]  job_words_held;
 
     assign needs_search = (job_verdict == 4'd0);
-    assign start        = accept;
+    assign start        = loading & (job_slot_index == LAST_SLOT);
 
     lane_solver_prefetch u_prefetch (
         .clk                    (gated_clk),
@@ -148,11 +151,11 @@ module lane_solver (
         .rst_n                  (rst_n),
         .spare_budget           (spare_budget),
         .retire_budget          (retire_budget),
-        .load                   (start),
-        .load_spare_valid       (job_spare_valid & {36{needs_search}}),
-        .load_spare_col         (job_spare_col),
-        .load_retire_valid      (job_ret_valid & {15{needs_search}}),
-        .load_retire_rel        (job_ret_rel),
+        .clear                  (accept),
+        .load                   (loading),
+        .load_index             (job_slot_index),
+        .load_valid             (job_slot_valid),
+        .load_value             (job_slot_value),
         .entry_group_write      (entry_group_write),
         .entry_group_select     (entry_group_select),
         .entry_col_compare      (entry_col_compare),
@@ -205,6 +208,17 @@ module lane_solver (
         end
     end
 
+    // Slot load, one slot a cycle from the lane's read port
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            job_slot_index <= '0;
+        end else if (accept) begin
+            job_slot_index <= '0;
+        end else if (loading) begin
+            job_slot_index <= job_slot_index + 6'd1;
+        end
+    end
+
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             state       <= IDLE;
@@ -214,9 +228,14 @@ module lane_solver (
             case (state)
                 IDLE: begin
                     if (accept) begin
-                        state       <= needs_search ? SEARCH : DONE;
+                        state       <= needs_search ? LOAD : DONE;
                         res_verdict <= job_verdict;
                         res_nodes   <= '0;
+                    end
+                end
+                LOAD: begin
+                    if (start) begin
+                        state <= SEARCH;
                     end
                 end
                 SEARCH: begin

@@ -11,11 +11,11 @@ module lane_solver_slots (
     input  logic [3:0]   retire_budget,
 
     // Must-repair load
+    input  logic         clear,
     input  logic         load,
-    input  logic [35:0]  load_spare_valid,
-    input  logic [287:0] load_spare_col,
-    input  logic [14:0]  load_retire_valid,
-    input  logic [104:0] load_retire_rel,
+    input  logic [5:0]   load_index,
+    input  logic         load_valid,
+    input  logic [7:0]   load_value,
 
     // Examined entry
     input  logic [8:0]   entry_group_write,
@@ -78,6 +78,22 @@ module lane_solver_slots (
 
     assign spare_room = |(group_room & entry_group_write);
 
+    // ------------------------------------------------------------------------
+    // Load decode
+    // ------------------------------------------------------------------------
+
+    logic [SPARES-1:0]  spare_load;
+    logic [RETIRES-1:0] retire_load;
+
+    always_comb begin
+        for (int slot = 0; slot < SPARES; slot++) begin
+            spare_load[slot] = load & (load_index == 6'(slot));
+        end
+        for (int slot = 0; slot < RETIRES; slot++) begin
+            retire_load[slot] = load & (load_index == 6'(SPARES + slot));
+        end
+    end
+
     // A backtrack refills the lowest retire slot that is free once the
     // slots of the unwound levels are released.
     logic [SPARES-1:0]  spare_unwound;
@@ -85,7 +101,6 @@ module lane_solver_slots (
     logic [RETIRES-1:0] retire_kept;
     logic [RETIRES-1:0] retire_pick;
     logic [RETIRES-1:0] retire_refill;
-    logic [3:0]         load_count;
     logic [3:0]         kept_count;
 
     always_comb begin
@@ -96,10 +111,8 @@ module lane_solver_slots (
             retire_unwound[slot] = retire_level[slot] >= open_level;
         end
         retire_kept = retire_valid & ~retire_unwound;
-        load_count  = '0;
         kept_count  = '0;
         for (int slot = 0; slot < RETIRES; slot++) begin
-            load_count = load_count + {3'd0, load_retire_valid[slot]};
             kept_count = kept_count + {3'd0, retire_kept[slot]};
         end
         for (int slot = 0; slot < RETIRES; slot++) begin
@@ -157,8 +170,10 @@ module lane_solver_slots (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             spare_valid <= '0;
+        end else if (clear) begin
+            spare_valid <= '0;
         end else if (load) begin
-            spare_valid <= load_spare_valid;
+            spare_valid <= spare_valid | (spare_load & {SPARES{load_valid}});
         end else if (take_spare) begin
             spare_valid <= spare_valid | spare_write;
         end else if (backtrack) begin
@@ -173,8 +188,8 @@ module lane_solver_slots (
 
     always_ff @(posedge clk) begin
         for (int slot = 0; slot < SPARES; slot++) begin
-            if (load | spare_write[slot]) begin
-                spare_col[slot]   <= load ? load_spare_col[8*slot +: 8] : entry_col;
+            if (spare_load[slot] | spare_write[slot]) begin
+                spare_col[slot]   <= load ? load_value : entry_col;
                 spare_level[slot] <= spare_level_data;
             end
         end
@@ -193,8 +208,10 @@ module lane_solver_slots (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             retire_valid <= '0;
+        end else if (clear) begin
+            retire_valid <= '0;
         end else if (load) begin
-            retire_valid <= load_retire_valid;
+            retire_valid <= retire_valid | (retire_load & {RETIRES{load_valid}});
         end else if (take_retire) begin
             retire_valid <= retire_valid | retire_pick;
         end else if (backtrack) begin
@@ -209,8 +226,10 @@ module lane_solver_slots (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             retire_count <= '0;
+        end else if (clear) begin
+            retire_count <= '0;
         end else if (load) begin
-            retire_count <= load_count;
+            retire_count <= retire_count + {3'd0, load_valid & (|retire_load)};
         end else if (take_retire) begin
             retire_count <= retire_count + 4'd1;
         end else if (backtrack) begin
@@ -228,8 +247,8 @@ module lane_solver_slots (
 
     always_ff @(posedge clk) begin
         for (int slot = 0; slot < RETIRES; slot++) begin
-            if (load | retire_write[slot] | retire_back[slot]) begin
-                retire_rel[slot]   <= load ? load_retire_rel[7*slot +: 7] : retire_rel_data;
+            if (retire_load[slot] | retire_write[slot] | retire_back[slot]) begin
+                retire_rel[slot]   <= load ? load_value[6:0] : retire_rel_data;
                 retire_level[slot] <= retire_level_data;
             end
         end

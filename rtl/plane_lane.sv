@@ -26,10 +26,9 @@ module plane_lane (
     input  logic         job_ready,
     output logic [3:0]   job_verdict,
     output logic [10:0]  job_entries,
-    output logic [35:0]  job_spare_valid,
-    output logic [287:0] job_spare_col,
-    output logic [14:0]  job_ret_valid,
-    output logic [104:0] job_ret_rel,
+    input  logic [5:0]   job_slot_index,
+    output logic         job_slot_valid,
+    output logic [7:0]   job_slot_value,
 
     // List read port of the solver
     input  logic         list_rd_en,
@@ -139,21 +138,23 @@ module plane_lane (
         .busy          (compressor_busy)
     );
 
-    logic        count_read_en;
-    logic [8:0]  count_read_addr;
-    logic [31:0] count_read_data;
-    logic        count_write_en;
-    logic [8:0]  count_write_addr;
-    logic [31:0] count_write_data;
-    logic        slot_valid;
-    logic        slot_listed;
-    logic        slot_last;
-    logic        slot_group_end;
-    logic [7:0]  slot_column;
-    logic [3:0]  slot_repair_group;
-    logic [6:0]  slot_rel;
-    logic        mark_fail;
-    logic        count_busy;
+    logic         count_read_en;
+    logic [8:0]   count_read_addr;
+    logic [31:0]  count_read_data;
+    logic         count_write_en;
+    logic [8:0]   count_write_addr;
+    logic [31:0]  count_write_data;
+    logic         slot_valid;
+    logic         slot_listed;
+    logic         slot_last;
+    logic         slot_group_end;
+    logic [7:0]   slot_column;
+    logic [3:0]   slot_repair_group;
+    logic [6:0]   slot_rel;
+    logic [35:0]  mark_valid;
+    logic [287:0] mark_column;
+    logic         mark_fail;
+    logic         count_busy;
 
     lane_count u_count (
         .clk               (lane_clk),
@@ -180,8 +181,8 @@ module plane_lane (
         .slot_column       (slot_column),
         .slot_repair_group (slot_repair_group),
         .slot_rel          (slot_rel),
-        .mark_valid        (job_spare_valid),
-        .mark_column       (job_spare_col),
+        .mark_valid        (mark_valid),
+        .mark_column       (mark_column),
         .mark_fail         (mark_fail),
         .busy              (count_busy)
     );
@@ -213,12 +214,14 @@ module plane_lane (
 
     assign job_entries = list_entries;
 
-    logic        repair_start;
-    logic        repair_read_en;
-    logic [8:0]  repair_read_addr;
-    logic [31:0] count_p0_rdata;
-    logic        retire_fail;
-    logic        repair_done;
+    logic         repair_start;
+    logic         repair_read_en;
+    logic [8:0]   repair_read_addr;
+    logic [31:0]  count_p0_rdata;
+    logic [14:0]  retire_valid;
+    logic [104:0] retire_rel;
+    logic         retire_fail;
+    logic         repair_done;
 
     lane_must_repair u_must_repair (
         .clk            (lane_clk),
@@ -230,11 +233,38 @@ module plane_lane (
         .read_en        (repair_read_en),
         .read_addr      (repair_read_addr),
         .read_flag      (count_p0_rdata[0]),
-        .retire_valid   (job_ret_valid),
-        .retire_rel     (job_ret_rel),
+        .retire_valid   (retire_valid),
+        .retire_rel     (retire_rel),
         .retire_fail    (retire_fail),
         .done           (repair_done)
     );
+
+    // ------------------------------------------------------------------------
+    // Slot read port
+    // ------------------------------------------------------------------------
+
+    // The solver reads the must-repair slots one a cycle after it takes the
+    // job. The multiplexer stays in the lane so that only the index and the
+    // slot cross to the spine. Indices above 50 read an empty slot.
+    logic [5:0]        retire_index;
+    logic [15:0]       retire_valid_padded;
+    logic [15:0][6:0]  retire_rel_padded;
+
+    assign retire_index        = job_slot_index - 6'd36;
+    assign retire_valid_padded = {1'b0, retire_valid};
+    assign retire_rel_padded   = {7'd0, retire_rel};
+
+    always_comb begin
+        job_slot_valid = 1'b0;
+        job_slot_value = '0;
+        if (job_slot_index < 6'd36) begin
+            job_slot_valid = mark_valid[job_slot_index];
+            job_slot_value = mark_column[8*job_slot_index +: 8];
+        end else if (job_slot_index < 6'd51) begin
+            job_slot_valid = retire_valid_padded[retire_index[3:0]];
+            job_slot_value = {1'b0, retire_rel_padded[retire_index[3:0]]};
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Lane control

@@ -77,29 +77,27 @@ module repair_analyzer #(
     logic        error_kind;
 
     // Lane jobs and list ports
-    logic [3:0]    lane_job_valid;
-    logic [3:0]    lane_job_ready;
-    logic [15:0]   lane_job_verdict;
-    logic [143:0]  lane_job_spare_valid;
-    logic [1151:0] lane_job_spare_col;
-    logic [59:0]   lane_job_ret_valid;
-    logic [419:0]  lane_job_ret_rel;
-    logic [3:0]    lane_list_rd_en;
-    logic [35:0]   lane_list_rd_addr;
-    logic [127:0]  lane_list_rd_data;
-    logic [39:0]   lane_list_words;
-    logic [43:0]   lane_list_entries;
-    logic [3:0]    lane_list_overflow;
+    logic [3:0]   lane_job_valid;
+    logic [3:0]   lane_job_ready;
+    logic [15:0]  lane_job_verdict;
+    logic [23:0]  lane_job_slot_index;
+    logic [3:0]   lane_job_slot_valid;
+    logic [31:0]  lane_job_slot_value;
+    logic [3:0]   lane_list_rd_en;
+    logic [35:0]  lane_list_rd_addr;
+    logic [127:0] lane_list_rd_data;
+    logic [39:0]  lane_list_words;
+    logic [43:0]  lane_list_entries;
+    logic [3:0]   lane_list_overflow;
 
     // Solver jobs, list ports and results
     logic [LANES-1:0]     solver_job_valid;
     logic [LANES-1:0]     solver_job_ready;
     logic [LANES*4-1:0]   solver_job_verdict;
     logic [LANES*10-1:0]  solver_job_words;
-    logic [LANES*36-1:0]  solver_job_spare_valid;
-    logic [LANES*288-1:0] solver_job_spare_col;
-    logic [LANES*15-1:0]  solver_job_ret_valid;
-    logic [LANES*105-1:0] solver_job_ret_rel;
+    logic [LANES*6-1:0]   solver_job_slot_index;
+    logic [LANES-1:0]     solver_job_slot_valid;
+    logic [LANES*8-1:0]   solver_job_slot_value;
     logic [LANES-1:0]     solver_list_rd_en;
     logic [LANES*9-1:0]   solver_list_rd_addr;
     logic [LANES*32-1:0]  solver_list_rd_data;
@@ -271,10 +269,9 @@ module repair_analyzer #(
             .job_ready       (lane_job_ready[p]),
             .job_verdict     (lane_job_verdict[4*p +: 4]),
             .job_entries     (),
-            .job_spare_valid (lane_job_spare_valid[36*p +: 36]),
-            .job_spare_col   (lane_job_spare_col[288*p +: 288]),
-            .job_ret_valid   (lane_job_ret_valid[15*p +: 15]),
-            .job_ret_rel     (lane_job_ret_rel[105*p +: 105]),
+            .job_slot_index  (lane_job_slot_index[6*p +: 6]),
+            .job_slot_valid  (lane_job_slot_valid[p]),
+            .job_slot_value  (lane_job_slot_value[8*p +: 8]),
             .list_rd_en      (lane_list_rd_en[p]),
             .list_rd_addr    (lane_list_rd_addr[9*p +: 9]),
             .list_rd_data    (lane_list_rd_data[32*p +: 32]),
@@ -298,10 +295,9 @@ module repair_analyzer #(
         .lane_job_ready         (lane_job_ready),
         .lane_job_verdict       (lane_job_verdict),
         .lane_job_words         (lane_list_words),
-        .lane_job_spare_valid   (lane_job_spare_valid),
-        .lane_job_spare_col     (lane_job_spare_col),
-        .lane_job_ret_valid     (lane_job_ret_valid),
-        .lane_job_ret_rel       (lane_job_ret_rel),
+        .lane_job_slot_index    (lane_job_slot_index),
+        .lane_job_slot_valid    (lane_job_slot_valid),
+        .lane_job_slot_value    (lane_job_slot_value),
         .lane_list_rd_en        (lane_list_rd_en),
         .lane_list_rd_addr      (lane_list_rd_addr),
         .lane_list_rd_data      (lane_list_rd_data),
@@ -309,10 +305,9 @@ module repair_analyzer #(
         .solver_job_ready       (solver_job_ready),
         .solver_job_verdict     (solver_job_verdict),
         .solver_job_words       (solver_job_words),
-        .solver_job_spare_valid (solver_job_spare_valid),
-        .solver_job_spare_col   (solver_job_spare_col),
-        .solver_job_ret_valid   (solver_job_ret_valid),
-        .solver_job_ret_rel     (solver_job_ret_rel),
+        .solver_job_slot_index  (solver_job_slot_index),
+        .solver_job_slot_valid  (solver_job_slot_valid),
+        .solver_job_slot_value  (solver_job_slot_value),
         .solver_list_rd_en      (solver_list_rd_en),
         .solver_list_rd_addr    (solver_list_rd_addr),
         .solver_list_rd_data    (solver_list_rd_data),
@@ -342,10 +337,9 @@ module repair_analyzer #(
             .job_ready       (solver_job_ready[s]),
             .job_verdict     (solver_job_verdict[4*s +: 4]),
             .job_words       (solver_job_words[10*s +: 10]),
-            .job_spare_valid (solver_job_spare_valid[36*s +: 36]),
-            .job_spare_col   (solver_job_spare_col[288*s +: 288]),
-            .job_ret_valid   (solver_job_ret_valid[15*s +: 15]),
-            .job_ret_rel     (solver_job_ret_rel[105*s +: 105]),
+            .job_slot_index  (solver_job_slot_index[6*s +: 6]),
+            .job_slot_valid  (solver_job_slot_valid[s]),
+            .job_slot_value  (solver_job_slot_value[8*s +: 8]),
             .list_rd_en      (solver_list_rd_en[s]),
             .list_rd_addr    (solver_list_rd_addr[9*s +: 9]),
             .list_rd_data    (solver_list_rd_data[32*s +: 32]),

@@ -14,10 +14,9 @@ module solver_dispatch #(
     output logic [3:0]         lane_job_ready,
     input  logic [15:0]        lane_job_verdict,
     input  logic [39:0]        lane_job_words,
-    input  logic [143:0]       lane_job_spare_valid,
-    input  logic [1151:0]      lane_job_spare_col,
-    input  logic [59:0]        lane_job_ret_valid,
-    input  logic [419:0]       lane_job_ret_rel,
+    output logic [23:0]        lane_job_slot_index,
+    input  logic [3:0]         lane_job_slot_valid,
+    input  logic [31:0]        lane_job_slot_value,
 
     // Lane list ports
     output logic [3:0]         lane_list_rd_en,
@@ -29,10 +28,9 @@ module solver_dispatch #(
     input  logic [LANES-1:0]     solver_job_ready,
     output logic [LANES*4-1:0]   solver_job_verdict,
     output logic [LANES*10-1:0]  solver_job_words,
-    output logic [LANES*36-1:0]  solver_job_spare_valid,
-    output logic [LANES*288-1:0] solver_job_spare_col,
-    output logic [LANES*15-1:0]  solver_job_ret_valid,
-    output logic [LANES*105-1:0] solver_job_ret_rel,
+    input  logic [LANES*6-1:0]   solver_job_slot_index,
+    output logic [LANES-1:0]     solver_job_slot_valid,
+    output logic [LANES*8-1:0]   solver_job_slot_value,
 
     // Solver list ports
     input  logic [LANES-1:0]     solver_list_rd_en,
@@ -62,14 +60,13 @@ module solver_dispatch #(
         // One solver per plane
         // --------------------------------------------------------------------
 
-        assign solver_job_valid       = lane_job_valid;
-        assign lane_job_ready         = solver_job_ready;
-        assign solver_job_verdict     = lane_job_verdict;
-        assign solver_job_words       = lane_job_words;
-        assign solver_job_spare_valid = lane_job_spare_valid;
-        assign solver_job_spare_col   = lane_job_spare_col;
-        assign solver_job_ret_valid   = lane_job_ret_valid;
-        assign solver_job_ret_rel     = lane_job_ret_rel;
+        assign solver_job_valid      = lane_job_valid;
+        assign lane_job_ready        = solver_job_ready;
+        assign solver_job_verdict    = lane_job_verdict;
+        assign solver_job_words      = lane_job_words;
+        assign lane_job_slot_index   = solver_job_slot_index;
+        assign solver_job_slot_valid = lane_job_slot_valid;
+        assign solver_job_slot_value = lane_job_slot_value;
 
         assign lane_list_rd_en     = solver_list_rd_en;
         assign lane_list_rd_addr   = solver_list_rd_addr;
@@ -104,25 +101,26 @@ module solver_dispatch #(
         end
 
         // Jobs
-        assign solver_job_valid[0]       = plane3_active ? lane_job_valid[3] : lane_job_valid[0];
-        assign solver_job_verdict[3:0]   = plane3_active ? lane_job_verdict[15:12] : lane_job_verdict[3:0];
-        assign solver_job_words[9:0]     = plane3_active ? lane_job_words[39:30] : lane_job_words[9:0];
-        assign solver_job_spare_valid[35:0] = plane3_active ? lane_job_spare_valid[143:108] : lane_job_spare_valid[35:0];
-        assign solver_job_spare_col[287:0]  = plane3_active ? lane_job_spare_col[1151:864] : lane_job_spare_col[287:0];
-        assign solver_job_ret_valid[14:0]   = plane3_active ? lane_job_ret_valid[59:45] : lane_job_ret_valid[14:0];
-        assign solver_job_ret_rel[104:0]    = plane3_active ? lane_job_ret_rel[419:315] : lane_job_ret_rel[104:0];
+        assign solver_job_valid[0]     = plane3_active ? lane_job_valid[3] : lane_job_valid[0];
+        assign solver_job_verdict[3:0] = plane3_active ? lane_job_verdict[15:12] : lane_job_verdict[3:0];
+        assign solver_job_words[9:0]   = plane3_active ? lane_job_words[39:30] : lane_job_words[9:0];
 
-        assign solver_job_valid[2:1]       = lane_job_valid[2:1];
-        assign solver_job_verdict[11:4]    = lane_job_verdict[11:4];
-        assign solver_job_words[29:10]     = lane_job_words[29:10];
-        assign solver_job_spare_valid[107:36] = lane_job_spare_valid[107:36];
-        assign solver_job_spare_col[863:288]  = lane_job_spare_col[863:288];
-        assign solver_job_ret_valid[44:15]    = lane_job_ret_valid[44:15];
-        assign solver_job_ret_rel[314:105]    = lane_job_ret_rel[314:105];
+        assign solver_job_valid[2:1]    = lane_job_valid[2:1];
+        assign solver_job_verdict[11:4] = lane_job_verdict[11:4];
+        assign solver_job_words[29:10]  = lane_job_words[29:10];
 
         assign lane_job_ready[0]   = solver_job_ready[0] & ~plane3_active;
         assign lane_job_ready[2:1] = solver_job_ready[2:1];
         assign lane_job_ready[3]   = solver_job_ready[0] & plane3_active;
+
+        // Slot read ports
+        assign lane_job_slot_index[17:0]  = solver_job_slot_index;
+        assign lane_job_slot_index[23:18] = solver_job_slot_index[5:0];
+
+        assign solver_job_slot_valid[0]    = plane3_active ? lane_job_slot_valid[3] : lane_job_slot_valid[0];
+        assign solver_job_slot_value[7:0]  = plane3_active ? lane_job_slot_value[31:24] : lane_job_slot_value[7:0];
+        assign solver_job_slot_valid[2:1]  = lane_job_slot_valid[2:1];
+        assign solver_job_slot_value[23:8] = lane_job_slot_value[23:8];
 
         // List ports
         assign lane_list_rd_en[0]      = solver_list_rd_en[0] & ~plane3_active;

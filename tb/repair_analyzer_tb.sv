@@ -1573,6 +1573,7 @@ module repair_analyzer_tb;
         for (int rotation = 0; rotation < 4; rotation++) begin
             run_rotated("pop_levels", rotation);
         end
+        run_case("mark_levels");
     endtask
 
     task automatic test_random();

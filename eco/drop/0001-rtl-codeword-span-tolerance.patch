@@ -310,7 +310,7 @@ diff -uN a/rtl/plane_lane.sv b/rtl/plane_lane.sv
  
      // Beats from the input stage
      input  logic         region_start,
-@@ -109,6 +110,36 @@
+@@ -108,6 +109,36 @@
      end
  
      // ------------------------------------------------------------------------
@@ -347,7 +347,7 @@ diff -uN a/rtl/plane_lane.sv b/rtl/plane_lane.sv
      // Compressor, count unit, list writer, must-repair pass
      // ------------------------------------------------------------------------
  
-@@ -125,10 +156,10 @@
+@@ -124,10 +155,10 @@
          .clk           (lane_clk),
          .rst_n         (rst_n),
          .spare_budget  (spare_budget),
@@ -362,7 +362,7 @@ diff -uN a/rtl/plane_lane.sv b/rtl/plane_lane.sv
          .counted_valid (counted_valid),
          .counted_flags (counted_flags),
          .counted_word  (counted_word),
-@@ -246,7 +277,7 @@
+@@ -276,7 +307,7 @@
      logic        drained;
      logic [3:0]  verdict;
  
@@ -371,7 +371,7 @@ diff -uN a/rtl/plane_lane.sv b/rtl/plane_lane.sv
      assign drained       = end_seen & ~pipeline_busy;
  
      always_comb begin
-@@ -287,7 +318,7 @@
+@@ -317,7 +348,7 @@
              end else begin
                  case (state)
                      STATE_STREAM: begin
@@ -399,7 +399,7 @@ diff -uN a/rtl/repair_analyzer.sv b/rtl/repair_analyzer.sv
      logic        region_start;
      logic        region_end;
      logic        region_done;
-@@ -169,6 +171,7 @@
+@@ -167,6 +169,7 @@
          .spare_budget        (reg_spare_budget),
          .retire_budget       (reg_retire_budget),
          .node_limit          (reg_node_limit),
@@ -407,7 +407,7 @@ diff -uN a/rtl/repair_analyzer.sv b/rtl/repair_analyzer.sv
          .start               (start),
          .busy                (busy),
          .status_done         (status_register[0]),
-@@ -188,6 +191,7 @@
+@@ -186,6 +189,7 @@
          .reg_spare_budget   (reg_spare_budget),
          .reg_retire_budget  (reg_retire_budget),
          .reg_node_limit     (reg_node_limit),
@@ -415,7 +415,7 @@ diff -uN a/rtl/repair_analyzer.sv b/rtl/repair_analyzer.sv
          .busy               (busy),
          .clk                (clk),
          .rst_n              (clk_rst_n),
-@@ -200,7 +204,8 @@
+@@ -198,7 +202,8 @@
          .block_count_m1     (block_count_m1),
          .spare_budget       (spare_budget),
          .retire_budget      (retire_budget),
@@ -425,7 +425,7 @@ diff -uN a/rtl/repair_analyzer.sv b/rtl/repair_analyzer.sv
      );
  
      // Status snapshot
-@@ -260,6 +265,7 @@
+@@ -258,6 +263,7 @@
              .block_count_m1  (block_count_m1),
              .spare_budget    (spare_budget),
              .retire_budget   (retire_budget),

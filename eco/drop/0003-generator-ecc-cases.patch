@@ -29,7 +29,7 @@ diff -uN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def solver_cycles(plane):
-@@ -547,6 +547,115 @@
+@@ -566,6 +566,115 @@
      ]
  
  
@@ -145,16 +145,16 @@ diff -uN a/model/gen_cases.py b/model/gen_cases.py
  def build_cases():
      small_a = mixed_case("small_a", 1020, 8, [2] * RG_COUNT, 2, NODE_LIMIT_RESET,
                           [REPAIRED, MUST_FAIL, NO_REPAIR, REPAIRED])
-@@ -571,6 +680,8 @@
-     cases += [retire9_case(), deep_unwind_case(), plane3_table_case(), nodes64_case()]
+@@ -591,6 +700,8 @@
      cases += error_cases(small_a)
      cases += [pop_levels_case(), retire_levels_case()]
+     cases += [mark_levels_case()]
 +    cases += ecc_allowance_cases()
 +    cases += [ecc_spans_case()]
      return cases
  
  
-@@ -602,7 +713,7 @@
+@@ -622,7 +733,7 @@
          config.node_limit_reg,
          len(records),
          len(results),

@@ -57,7 +57,7 @@ diff -uN a/tb/repair_analyzer_tb.sv b/tb/repair_analyzer_tb.sv
          run_case("mark_overflow");
          run_case("retire9");
          run_rotated("retire9", 1);
-@@ -1691,7 +1710,11 @@
+@@ -1692,7 +1711,11 @@
          reg_write(ADDR_NODE_LIMIT, 32'h00A5_A5A5);
          reg_expect(ADDR_NODE_LIMIT, 32'h00A5_A5A5, "NODE_LIMIT pattern");
          reg_write(ADDR_ECC, 32'hFFFF_FFFF);
@@ -70,7 +70,7 @@ diff -uN a/tb/repair_analyzer_tb.sv b/tb/repair_analyzer_tb.sv
          reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
          reg_expect(ADDR_CTRL, 32'h0, "CTRL reads 0");
          reg_expect(ADDR_STATUS, 32'h0, "STATUS after a CTRL write without START");
-@@ -1716,6 +1739,7 @@
+@@ -1717,6 +1740,7 @@
          reg_expect(ADDR_SPARES, 32'h0124_9249, "SPARES after bad writes");
          reg_expect(ADDR_RETIRES, 32'h0000_000A, "RETIRES after bad writes");
          reg_expect(ADDR_NODE_LIMIT, 32'h00A5_A5A5, "NODE_LIMIT after bad writes");
@@ -81,7 +81,7 @@ diff -uN a/tb/repair_analyzer_tb.sv b/tb/repair_analyzer_tb.sv
 diff -uN a/tests/frontend/plane_lane_tb.sv b/tests/frontend/plane_lane_tb.sv
 --- a/tests/frontend/plane_lane_tb.sv
 +++ b/tests/frontend/plane_lane_tb.sv
-@@ -52,6 +52,7 @@
+@@ -51,6 +51,7 @@
          .block_count_m1  (block_count_m1),
          .spare_budget    (spare_budget),
          .retire_budget   (retire_budget),

@@ -34,10 +34,9 @@ module plane_lane_tb;
     logic         job_ready = 1'b0;
     logic [3:0]   job_verdict;
     logic [10:0]  job_entries;
-    logic [35:0]  job_spare_valid;
-    logic [287:0] job_spare_col;
-    logic [14:0]  job_ret_valid;
-    logic [104:0] job_ret_rel;
+    logic [5:0]   job_slot_index = '0;
+    logic         job_slot_valid;
+    logic [7:0]   job_slot_value;
     logic         list_rd_en = 1'b0;
     logic [8:0]   list_rd_addr = '0;
     logic [31:0]  list_rd_data;
@@ -63,10 +62,9 @@ module plane_lane_tb;
         .job_ready       (job_ready),
         .job_verdict     (job_verdict),
         .job_entries     (job_entries),
-        .job_spare_valid (job_spare_valid),
-        .job_spare_col   (job_spare_col),
-        .job_ret_valid   (job_ret_valid),
-        .job_ret_rel     (job_ret_rel),
+        .job_slot_index  (job_slot_index),
+        .job_slot_valid  (job_slot_valid),
+        .job_slot_value  (job_slot_value),
         .list_rd_en      (list_rd_en),
         .list_rd_addr    (list_rd_addr),
         .list_rd_data    (list_rd_data),
@@ -111,6 +109,24 @@ module plane_lane_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Slot read port
+    // ------------------------------------------------------------------------
+
+    // Every index of the port is read, one a cycle as the solver does
+    logic [63:0]      read_valid;
+    logic [63:0][7:0] read_value;
+
+    task automatic read_slots();
+        for (int index = 0; index < 64; index++) begin
+            job_slot_index = 6'(index);
+            @(negedge clk);
+            read_valid[index] = job_slot_valid;
+            read_value[index] = job_slot_value;
+        end
+        job_slot_index = 6'($urandom());
+    endtask
+
+    // ------------------------------------------------------------------------
     // Stimulus and expected results
     // ------------------------------------------------------------------------
 
@@ -145,12 +161,14 @@ module plane_lane_tb;
         int want_words;
         int want_verdict;
         int wait_cycles;
-        logic [35:0] want_spare_valid;
-        logic [14:0] want_ret_valid;
-        logic [31:0] want_word;
-        logic [3:0]  held_verdict;
-        logic [10:0] held_entries;
-        int          edges_before;
+        logic [35:0]      want_spare_valid;
+        logic [14:0]      want_ret_valid;
+        logic [63:0]      offered_valid;
+        logic [63:0][7:0] offered_value;
+        logic [31:0]      want_word;
+        logic [3:0]       held_verdict;
+        logic [10:0]      held_entries;
+        int               edges_before;
 
         check(stim[stim_at] == STIM_MAGIC, "stimulus header", stim[stim_at], STIM_MAGIC);
         blocks      = stim[stim_at + 1] + 1;
@@ -213,20 +231,24 @@ module plane_lane_tb;
         check(list_overflow == expected[expect_at + 4][0], "list overflow", list_overflow, expected[expect_at + 4]);
         check((u_lane.mark_fail | u_lane.retire_fail) == expected[expect_at + 5][0], "MUST_FAIL",
               u_lane.mark_fail | u_lane.retire_fail, expected[expect_at + 5]);
-        check(job_spare_valid == want_spare_valid, "spare slots valid", job_spare_valid, want_spare_valid);
+        read_slots();
+        check(read_valid[35:0] == want_spare_valid, "spare slots valid", read_valid[35:0], want_spare_valid);
         for (int s = 0; s < 36; s++) begin
             if (want_spare_valid[s]) begin
-                check(job_spare_col[8*s +: 8] == expected[expect_at + 8 + s][7:0], $sformatf("spare slot %0d", s),
-                      job_spare_col[8*s +: 8], expected[expect_at + 8 + s]);
+                check(read_value[s] == expected[expect_at + 8 + s][7:0], $sformatf("spare slot %0d", s),
+                      read_value[s], expected[expect_at + 8 + s]);
             end
         end
-        check(job_ret_valid == want_ret_valid, "retire slots valid", job_ret_valid, want_ret_valid);
+        check(read_valid[50:36] == want_ret_valid, "retire slots valid", read_valid[50:36], want_ret_valid);
         for (int j = 0; j < 15; j++) begin
             if (want_ret_valid[j]) begin
-                check(job_ret_rel[7*j +: 7] == expected[expect_at + 45 + j][6:0], $sformatf("retire slot %0d", j),
-                      job_ret_rel[7*j +: 7], expected[expect_at + 45 + j]);
+                check(read_value[36 + j] == {1'b0, expected[expect_at + 45 + j][6:0]}, $sformatf("retire slot %0d", j),
+                      read_value[36 + j], expected[expect_at + 45 + j]);
             end
         end
+        check(read_valid[63:51] == '0 && read_value[63:51] == '0, "slots above 50 empty", read_valid[63:51], 0);
+        offered_valid = read_valid;
+        offered_value = read_value;
 
         // List read-back through the solver port, data two cycles after the address
         for (int k = 0; k < want_words + 2; k++) begin
@@ -261,10 +283,13 @@ module plane_lane_tb;
         check(gated_edges == edges_before, "lane clock stopped", gated_edges - edges_before, 0);
         check(job_verdict == held_verdict && job_entries == held_entries, "job held after hand-off",
               job_entries, held_entries);
+        read_slots();
+        check(read_valid == offered_valid && read_value == offered_value, "slots held after hand-off",
+              read_valid, offered_valid);
 
         $display("region %2d: verdict %0d  words %3d  entries %4d  overflow %0d  marks %2d  retire %2d  %0d cycles",
                  region_index, job_verdict, list_words, list_entries, list_overflow,
-                 $countones(job_spare_valid), $countones(job_ret_valid), wait_cycles);
+                 $countones(read_valid[35:0]), $countones(read_valid[50:36]), wait_cycles);
     endtask
 
     // ------------------------------------------------------------------------

@@ -26,10 +26,9 @@ module lane_solver_tb;
     logic         job_ready;
     logic [3:0]   job_verdict;
     logic [9:0]   job_words;
-    logic [35:0]  job_spare_valid;
-    logic [287:0] job_spare_col;
-    logic [14:0]  job_ret_valid;
-    logic [104:0] job_ret_rel;
+    logic [5:0]   job_slot_index;
+    logic         job_slot_valid;
+    logic [7:0]   job_slot_value;
     logic         list_rd_en;
     logic [8:0]   list_rd_addr;
     logic [31:0]  list_rd_data;
@@ -52,10 +51,9 @@ module lane_solver_tb;
         .job_ready       (job_ready),
         .job_verdict     (job_verdict),
         .job_words       (job_words),
-        .job_spare_valid (job_spare_valid),
-        .job_spare_col   (job_spare_col),
-        .job_ret_valid   (job_ret_valid),
-        .job_ret_rel     (job_ret_rel),
+        .job_slot_index  (job_slot_index),
+        .job_slot_valid  (job_slot_valid),
+        .job_slot_value  (job_slot_value),
         .list_rd_en      (list_rd_en),
         .list_rd_addr    (list_rd_addr),
         .list_rd_data    (list_rd_data),
@@ -90,6 +88,44 @@ module lane_solver_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Slot read port of the lane
+    // ------------------------------------------------------------------------
+
+    // The lane's slots hold the job only from the cycle after the hand-off
+    // for as many cycles as there are slots. Outside that window, and for
+    // indices above the last slot, the port reads random values, so a read
+    // made early, late or out of order shows up in the result. Slots that
+    // are not valid carry a random value throughout.
+    logic [SLOTS-1:0]      slot_image_valid;
+    logic [SLOTS-1:0][7:0] slot_image_value;
+    logic                  slot_window;
+    int                    window_cycle;
+
+    always @(negedge clk or job_slot_index or slot_window) begin
+        if (slot_window && job_slot_index < 6'(SLOTS)) begin
+            job_slot_valid = slot_image_valid[job_slot_index];
+            job_slot_value = slot_image_value[job_slot_index];
+        end else begin
+            job_slot_valid = 1'($urandom);
+            job_slot_value = 8'($urandom);
+        end
+    end
+
+    // One slot a cycle, in slot order. The index is sampled at the rising
+    // edge, where the solver takes the slot.
+    int unsigned load_errors;
+
+    always @(posedge clk) begin
+        if (slot_window) begin
+            if (job_slot_index !== 6'(window_cycle)) begin
+                $display("ERROR: slot index %0d in load cycle %0d", job_slot_index, window_cycle);
+                load_errors++;
+            end
+            window_cycle++;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Search monitor
     // ------------------------------------------------------------------------
 
@@ -100,7 +136,7 @@ module lane_solver_tb;
     int unsigned monitor_errors;
 
     always @(negedge clk) begin
-        if ($isunknown({list_rd_en, job_ready, res_done, u_dut.examine, u_dut.finish, u_dut.backtrack})) begin
+        if ($isunknown({list_rd_en, job_ready, job_slot_index, res_done, u_dut.examine, u_dut.finish, u_dut.backtrack})) begin
             $display("ERROR: unknown control value");
             monitor_errors++;
         end
@@ -153,12 +189,13 @@ module lane_solver_tb;
     endtask
 
     task automatic scramble_job();
-        job_verdict     = 4'($urandom);
-        job_words       = 10'($urandom);
-        job_spare_valid = {$urandom, $urandom};
-        job_spare_col   = {9{$urandom}};
-        job_ret_valid   = 15'($urandom);
-        job_ret_rel     = {4{$urandom}};
+        job_verdict = 4'($urandom);
+        job_words   = 10'($urandom);
+        slot_window = 1'b0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            slot_image_valid[slot] = 1'($urandom);
+            slot_image_value[slot] = 8'($urandom);
+        end
     endtask
 
     task automatic run_job(input int number);
@@ -172,6 +209,7 @@ module lane_solver_tb;
         int          words;
         int          errors;
         int unsigned monitor_before;
+        int unsigned load_before;
 
         if (file_words[position] != 32'h5015_0000) begin
             $fatal(1, "job file out of step at job %0d", number);
@@ -192,13 +230,14 @@ module lane_solver_tb;
         node_limit      = file_words[position+3][23:0];
         job_verdict     = file_words[position+4][3:0];
         job_words       = 10'(words);
-        job_spare_valid = {file_words[position+7][3:0], file_words[position+6]};
         for (int slot = 0; slot < 36; slot++) begin
-            job_spare_col[8*slot +: 8] = file_words[position+8+slot][7:0];
+            slot_image_valid[slot] = (slot < 32) ? file_words[position+6][slot] : file_words[position+7][slot-32];
+            slot_image_value[slot] = slot_image_valid[slot] ? file_words[position+8+slot][7:0] : 8'($urandom);
         end
-        job_ret_valid = file_words[position+44][14:0];
         for (int slot = 0; slot < 15; slot++) begin
-            job_ret_rel[7*slot +: 7] = file_words[position+45+slot][6:0];
+            slot_image_valid[36+slot] = file_words[position+44][slot];
+            slot_image_value[36+slot] = slot_image_valid[36+slot] ? {1'($urandom), file_words[position+45+slot][6:0]}
+                                                                  : 8'($urandom);
         end
         expected_verdict    = file_words[position+60];
         expected_nodes      = file_words[position+61];
@@ -212,15 +251,23 @@ module lane_solver_tb;
         search_cycle = 0;
         errors       = 0;
         monitor_before = monitor_errors;
+        load_before    = load_errors;
 
-        // Handshake
+        // Handshake, then the slot load window of a job to be solved
         wait_cycles(start_delay);
         job_valid = 1'b1;
         while (!job_ready) begin
             @(negedge clk);
         end
         @(negedge clk);
-        job_valid = 1'b0;
+        job_valid   = 1'b0;
+        job_verdict = 4'($urandom);
+        job_words   = 10'($urandom);
+        if (file_words[position+4][3:0] == 4'd0) begin
+            window_cycle = 0;
+            slot_window  = 1'b1;
+            wait_cycles(SLOTS);
+        end
         scramble_job();
 
         while (!res_done) begin
@@ -275,6 +322,7 @@ module lane_solver_tb;
         end
 
         errors += int'(monitor_errors - monitor_before);
+        errors += int'(load_errors - load_before);
         if (errors == 0) begin
             passed++;
         end else begin
@@ -307,6 +355,7 @@ module lane_solver_tb;
         job_valid      = 1'b0;
         res_release    = 1'b0;
         res_slot_index = '0;
+        load_errors    = 0;
         spare_budget   = '0;
         retire_budget  = '0;
         node_limit     = '0;

@@ -263,11 +263,15 @@ module top_smoke_tb #(
     longint plane3_taken = -1;
     longint solver0_released = -1;
     longint job_taken[4] = '{-1, -1, -1, -1};
+    longint plane_solved[4] = '{-1, -1, -1, -1};
 
     always @(posedge clk) begin
         for (int p = 0; p < 4; p++) begin
             if (dut.lane_job_valid[p] && dut.lane_job_ready[p] && job_taken[p] < 0) begin
                 job_taken[p] = cycle;
+            end
+            if (dut.plane_done[p] && plane_solved[p] < 0) begin
+                plane_solved[p] = cycle;
             end
         end
         if (dut.lane_job_valid[3] && plane3_offered < 0) begin
@@ -351,6 +355,14 @@ module top_smoke_tb #(
         apb_check(LIST_P0 + 12'h4, 32'h0004_0004);
         apb_check(LIST_P0 + 12'h8, 32'h0000_0000);
         apb_check(LIST_P0 + 12'hC, 32'h0001_0001);
+
+        // Each solver loads the 51 must-repair slots from its lane before it
+        // searches, so no map is done within 52 cycles of the hand-off.
+        for (int p = 0; p < 4; p++) begin
+            $display("plane %0d job taken at cycle %0d, done at %0d", p, job_taken[p], plane_solved[p]);
+            expect_equal($sformatf("plane %0d slots loaded before the search", p),
+                         {31'd0, plane_solved[p] - job_taken[p] >= 52}, 32'd1);
+        end
 
         if (LANES == 3) begin
             $display("plane 3 job offered at cycle %0d, solver 0 released at %0d, job taken at %0d",
