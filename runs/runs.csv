@@ -15,3 +15,9 @@ base-drop3,2378.64 x 1585.76,base beside drop3,place,1.071,0.000,0.444,16.720,n/
 route0,2390.88 x 1593.92,committed fences through the clock tree and global routing,grt,n/a,n/a,n/a,n/a,32% of die,n/a,600042,42.27,53.4,first-signoff
 route1,2390.88 x 1593.92,SPINE_JOBS=1 routed and signed off (structure electrical record failed),route,0.853,0.000,0.098,16.643,0,0,557219,39.50,64.0,first-signoff
 route2,2390.88 x 1593.92,repair at global routing and after the tree; supply fed at strap ends,route,0.688,0.000,0.119,16.404,0,0,560493,39.50,64.0,first-signoff
+clock0,2390.88 x 1593.92,stock tree with 0.3 ns skew bound and gate copies (current netlist),cts,2.200,0.000,0.150,n/a,n/a,n/a,n/a,n/a,n/a,clock-tree
+clock0-route,2390.88 x 1593.92,clock0 routed,route,1.745,0.000,0.072,n/a,n/a,n/a,n/a,n/a,n/a,clock-tree
+clock1,2390.88 x 1593.92,leaf slew aim 0.25 ns (-max_slew),cts,2.480,0.000,0.150,n/a,n/a,n/a,n/a,n/a,n/a,clock-tree
+clock2,2390.88 x 1593.92,gates copied per group of 256 registers at the group centre,cts,2.110,0.000,0.150,n/a,n/a,n/a,n/a,n/a,n/a,clock-tree
+clock3,2390.88 x 1593.92,rule on every clock level and clkbuf_16 root,cts,2.430,0.000,0.150,n/a,n/a,n/a,n/a,n/a,n/a,clock-tree
+clock4,2390.88 x 1593.92,repair_clock_tree after the tree (judged by skew),cts,1.240,0.000,0.150,n/a,n/a,n/a,n/a,n/a,n/a,clock-tree
