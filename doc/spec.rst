@@ -304,11 +304,13 @@ Signal                     Driven by   Meaning
 =========================  ==========  =====================================================
 
 The slot read port is a multiplexer in the front end over its mark and retire
-registers, without a register on the way. These registers hold the slots from
-the job offer until the next region start, and indices 51 to 63 read an empty
-slot. A solver that takes a job with the verdict NONE reads the 51 slots in
-index order, one a cycle, in the 51 cycles after the hand-off, and loads each
-with its valid bit at level 0. Its search starts in the next cycle. A job with
+registers, followed by a register of 9 bits on the free clock. The slot of an
+index therefore reaches the solver one cycle after the index. The mark and
+retire registers hold the slots from the job offer until the next region
+start, and indices 51 to 63 read an empty slot. A solver that takes a job with
+the verdict NONE drives the indices 0 to 51 in order, one a cycle, in the 52
+cycles after the hand-off, and loads each slot with its valid bit at level 0
+in the cycle after its index. Its search starts in the next cycle. A job with
 any other verdict leaves every slot empty, and its result is ready in the
 cycle after the hand-off. The port keeps the wires between a front end and
 the solvers to 15, where the must-repair slots in parallel would need 444.
@@ -1190,15 +1192,17 @@ backtracks and the slots against a model of the search of section 5 on
 directed jobs and 3,000 random ones. It checks after each backtrack that the
 next entry is examined within four cycles of the pop cycle, and so does an
 assertion in the solver itself. The top-level testbench cannot see this bound
-at the ports. The testbench stands in for the front end's slot read port. It
-holds the job's slots only during the 51 load cycles, with random values in
-the slots that are not valid, and returns random data at any other time. It
-also checks that the solver reads index *k* in load cycle *k*. The front end
+at the ports. The testbench stands in for the front end's registered slot
+read port. It holds the job's slots only for the indices taken in the 51
+cycles after the hand-off, with random values in the slots that are not
+valid, and returns random data for an index taken at any other time. It also
+checks that the solver drives index *k* in load cycle *k*. The front end
 has a unit testbench, which checks the list words, the counts, the overflow,
 the marks, the must-retire slots and the verdict priority against the rules
 of section 4 on directed and random regions, starting from stale SRAM
 contents. It reads the slots through the slot read port when the job is
-offered, and again after the hand-off with the lane clock stopped.
+offered, and again after the hand-off with the lane clock stopped, and checks
+that each slot appears at the clock edge after its index and not before.
 
 Both solver counts are built and run. The testbench of section 13.3 covers
 three solvers. tests/lanes3 and tests/lanes4 build the block with three and

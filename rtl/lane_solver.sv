@@ -103,9 +103,13 @@ module lane_solver (
     logic        take_retire;
     logic        backtrack;
     logic [9:0]  job_words_held;
+    logic [5:0]  load_slot;
 
+    // The lane registers its slot read, so each slot arrives one cycle after
+    // its index. The first load cycle reads slot 63, which loads nothing.
     assign needs_search = (job_verdict == 4'd0);
-    assign start        = loading & (job_slot_index == LAST_SLOT);
+    assign load_slot    = job_slot_index - 6'd1;
+    assign start        = loading & (load_slot == LAST_SLOT);
 
     lane_solver_prefetch u_prefetch (
         .clk                    (gated_clk),
@@ -153,7 +157,7 @@ module lane_solver (
         .retire_budget          (retire_budget),
         .clear                  (accept),
         .load                   (loading),
-        .load_index             (job_slot_index),
+        .load_index             (load_slot),
         .load_valid             (job_slot_valid),
         .load_value             (job_slot_value),
         .entry_group_write      (entry_group_write),
@@ -208,7 +212,7 @@ module lane_solver (
         end
     end
 
-    // Slot load, one slot a cycle from the lane's read port
+    // Slot load, 52 cycles for the 51 slots of the lane's read port
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             job_slot_index <= '0;

@@ -112,13 +112,20 @@ module plane_lane_tb;
     // Slot read port
     // ------------------------------------------------------------------------
 
-    // Every index of the port is read, one a cycle as the solver does
+    // Every index of the port is read, one a cycle as the solver does. The
+    // slot of an index must appear at the next clock edge and not before.
     logic [63:0]      read_valid;
     logic [63:0][7:0] read_value;
 
     task automatic read_slots();
         for (int index = 0; index < 64; index++) begin
             job_slot_index = 6'(index);
+            #1;
+            if (index > 0) begin
+                check(job_slot_valid == read_valid[index-1] && job_slot_value == read_value[index-1],
+                      $sformatf("slot %0d held until the clock edge", index - 1),
+                      job_slot_value, read_value[index-1]);
+            end
             @(negedge clk);
             read_valid[index] = job_slot_valid;
             read_value[index] = job_slot_value;

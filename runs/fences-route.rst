@@ -1,0 +1,121 @@
+==================================
+Routing of the committed fences
+==================================
+
+.. sectnum::
+
+Fault
+=====
+
+With the narrow slot read port and ``SPINE_JOBS=0``, placement passed every
+floorplan check but global routing stopped with overflow on 35% of the die
+(run ``fences0``, the same placement as run ``jobbus1``). The router's
+report names the spine's edges::
+
+    [WARNING GRT-1285] 2671 nets must cross the edge of the area from
+      (959.1, 0.0) to (1428.3, 1593.9) um, but at these settings the router
+      counts 1111 tracks across it, so the route can't finish.
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Cause
+=====
+
+The placed DEF was read with the platform and SRAM LEFs, and every net with
+pins both in the spine (x = 967.2 to 1,423.2 um) and outside it was counted,
+grouped by the registers behind its driver. Of the 2,868 such nets, 1,515
+carry the outputs of the lanes' mark registers (``u_count.mark_column``,
+``mark_valid``) and must-repair registers (``u_must_repair.retire_rel``,
+``retire_valid``). 307 of these are driven by the registers themselves and the
+rest by buffers that repair placed beside them in the fences.
+
+The slot read multiplexer of each lane was combinational, and once the
+netlist is flattened its cells are unnamed. ``regions.tcl`` gives an unnamed
+cell the plane of the registers that its cone feeds, which for the
+multiplexer are the solver's slot registers in the spine. Of the 3,626 cells
+fed by both the lanes' slot registers and the solvers' slot index, 3,292 were
+placed in the spine, so the narrow port was narrow only on paper.
+
+Fix
+===
+
+The lane now registers its slot read, with 9 flops on the free clock
+(``rtl/plane_lane.sv``), because the lane clock stops at the hand-off. The
+multiplexer then feeds a lane register and joins the lane's fence by the
+existing rule, so ``regions.tcl`` is unchanged. The solver drives index *k* in
+load cycle *k* and loads the slot of index *k* - 1, so the load takes 52
+cycles and each solved map comes one cycle later (``rtl/lane_solver.sv``).
+Results are otherwise unchanged. The solver and front-end testbenches model
+and check the registered port.
+
+Results
+=======
+
+Both placements were measured by ``scripts/check_floorplan.py``, the fence
+report of ``regions.tcl`` and the count of section 2, and taken through the
+clock tree to global routing, as given in the table below.
+
+===================================  ==================  ==================
+Figure                               ``fences0``         ``fences1``
+===================================  ==================  ==================
+Standard cells                       69,618              68,045
+Cell area, taps included             601,268 um2         585,863 um2
+Utilization                          42.36%              41.27%
+Spine density                        54.1%               52.2%
+Fences, density beside the SRAMs     27.4 to 29.3%       24.9 to 26.2%
+Nets across the spine's edges        2,868               1,437
+Mark and retire nets among them      1,515               3
+Read multiplexer cells in the spine  3,292 of 3,626      0 of 1,453
+Die over routing capacity            35%                 8%
+Global routing                       GRT-0116            GRT-0232
+===================================  ==================  ==================
+
+The spine's edges no longer limit the route, but the east channel between
+the SRAM rows does::
+
+    [WARNING GRT-1285] 1109 nets must cross the edge of the area from
+      (1428.3, 724.5) to (2390.9, 1021.2) um, but at these settings the
+      router counts 897 tracks across it, so the route can't finish.
+    [WARNING GRT-9012] 8% of the die asks for more than detailed routing can
+      fill, up to 323% near (1918.2, 690.0) um.
+    [ERROR GRT-0232] Routing congestion too high.
+
+The first pass of global routing ended with 25,248 tracks of overflow, tightest
+at (1918.2, 1145.4) um in the east column channels beside the count SRAMs.
+Repair added 452 buffers, the incremental route left an overflow of 689, and
+the full reroute stopped. On the placed DEF 1,009 nets cross the edge of that
+area. The largest groups are given in the table below.
+
+==============================================  =====
+Registers behind the driver                     Nets
+==============================================  =====
+Solvers' ``job_slot_index``                     180
+Lanes' ``mark_column`` and ``mark_valid``       225
+None within 12 levels of logic                  83
+Count unit's ``check_repair_group``             61
+Configuration (``u_cfg_sync``)                  54
+Input stage beats (``u_input``)                 42
+Lane state and ``list_words``                   55
+Other                                           309
+==============================================  =====
+
+The index fans out from buffers in the spine to the multiplexers of planes 1
+and 3, which are split between the channel between the rows and the column
+channels, where the mark registers stand.
+
+Tests
+=====
+
+The solver and front-end unit tests, the top-level smoke tests, the twelve
+bench runs, the three- and four-solver tests and the four-state check pass on
+the registered port, as does the bench of the drop series. The sign-off
+command's lock, design, bench, coverage and mutant items pass. Survivors 100
+(``~penable`` in ``u_regs.capture``) and 106 (``read_flag`` in plane 3's
+must-repair pass) remain, both described in the specification. There is no
+new survivor.
+
+Open
+====
+
+The route, the clock check and sign-off were not run on ``fences1``. The
+index fan-out and the split of each multiplexer across the SRAM rows are the
+next causes to remove.
