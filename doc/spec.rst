@@ -303,14 +303,15 @@ Signal                     Driven by   Meaning
                                        bits [6:0] of a retire slot
 =========================  ==========  =====================================================
 
-The slot read port is a multiplexer in the front end over its mark and retire
-registers, followed by a register of 9 bits on the free clock. The slot of an
-index therefore reaches the solver one cycle after the index. The mark and
-retire registers hold the slots from the job offer until the next region
-start, and indices 51 to 63 read an empty slot. A solver that takes a job with
-the verdict NONE drives the indices 0 to 51 in order, one a cycle, in the 52
-cycles after the hand-off, and loads each slot with its valid bit at level 0
-in the cycle after its index. Its search starts in the next cycle. A job with
+The slot read port registers the index in the front end (6 bits), reads its
+mark and retire registers through a multiplexer, and registers the result
+(9 bits). Both registers run on the free clock. The slot of an index therefore
+reaches the solver two cycles after the index. The mark and retire registers
+hold the slots from the job offer until the next region start, and indices 51
+to 63 read an empty slot. A solver that takes a job with the verdict NONE
+drives the indices 0 to 52 in order, one a cycle, in the 53 cycles after the
+hand-off, and loads each slot with its valid bit at level 0 two cycles after
+its index. Its search starts in the next cycle. A job with
 any other verdict leaves every slot empty, and its result is ready in the
 cycle after the hand-off. The port keeps the wires between a front end and
 the solvers to 15, where the must-repair slots in parallel would need 444.
@@ -1202,14 +1203,15 @@ the marks, the must-retire slots and the verdict priority against the rules
 of section 4 on directed and random regions, starting from stale SRAM
 contents. It reads the slots through the slot read port when the job is
 offered, and again after the hand-off with the lane clock stopped, and checks
-that each slot appears at the clock edge after its index and not before.
+that each slot appears at the second clock edge after its index and that a
+new index leaves the port unchanged until the edge.
 
 Both solver counts are built and run. The testbench of section 13.3 covers
 three solvers. tests/lanes3 and tests/lanes4 build the block with three and
 with four solvers and run small_a, dr2_a, workload and small_b, checking the
 results and the plane order. A smoke test of the top level runs with each
 solver count and checks that plane 3 waits for solver 0 when there are three,
-and that no solved plane is done within 52 cycles of its hand-off.
+and that no solved plane is done within 53 cycles of its hand-off.
 tests/xcheck starts the block from unknown values in the simulator's
 four-state mode and checks that no control output (``fail_ready``,
 ``res_valid``, ``res_last``, ``pready``, ``pslverr``) is unknown after reset.

@@ -105,10 +105,11 @@ module lane_solver (
     logic [9:0]  job_words_held;
     logic [5:0]  load_slot;
 
-    // The lane registers its slot read, so each slot arrives one cycle after
-    // its index. The first load cycle reads slot 63, which loads nothing.
+    // The lane registers both the index and its slot read, so each slot
+    // arrives two cycles after its index. The first two load cycles take
+    // slots 62 and 63, which load nothing.
     assign needs_search = (job_verdict == 4'd0);
-    assign load_slot    = job_slot_index - 6'd1;
+    assign load_slot    = job_slot_index - 6'd2;
     assign start        = loading & (load_slot == LAST_SLOT);
 
     lane_solver_prefetch u_prefetch (
@@ -212,7 +213,7 @@ module lane_solver (
         end
     end
 
-    // Slot load, 52 cycles for the 51 slots of the lane's read port
+    // Slot load, 53 cycles for the 51 slots of the lane's read port
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             job_slot_index <= '0;

@@ -244,27 +244,37 @@ module plane_lane (
     // ------------------------------------------------------------------------
 
     // The solver reads the must-repair slots one a cycle after it takes the
-    // job. The read is registered in the lane, so that the multiplexer is
-    // placed with the lane and only the index and the slot cross to the
-    // spine. The register runs on the free clock because the lane clock
-    // stops at the hand-off. Indices above 50 read an empty slot.
+    // job. The index and the read are both registered in the lane, so that
+    // the index fans out to the multiplexer inside the fence and only the
+    // index and the slot cross to the spine. The registers run on the free
+    // clock because the lane clock stops at the hand-off. Indices above 50
+    // read an empty slot.
+    logic [5:0]        slot_index;
     logic [5:0]        retire_index;
     logic [15:0]       retire_valid_padded;
     logic [15:0][6:0]  retire_rel_padded;
     logic              slot_read_valid;
     logic [7:0]        slot_read_value;
 
-    assign retire_index        = job_slot_index - 6'd36;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_index <= '0;
+        end else begin
+            slot_index <= job_slot_index;
+        end
+    end
+
+    assign retire_index        = slot_index - 6'd36;
     assign retire_valid_padded = {1'b0, retire_valid};
     assign retire_rel_padded   = {7'd0, retire_rel};
 
     always_comb begin
         slot_read_valid = 1'b0;
         slot_read_value = '0;
-        if (job_slot_index < 6'd36) begin
-            slot_read_valid = mark_valid[job_slot_index];
-            slot_read_value = mark_column[8*job_slot_index +: 8];
-        end else if (job_slot_index < 6'd51) begin
+        if (slot_index < 6'd36) begin
+            slot_read_valid = mark_valid[slot_index];
+            slot_read_value = mark_column[8*slot_index +: 8];
+        end else if (slot_index < 6'd51) begin
             slot_read_valid = retire_valid_padded[retire_index[3:0]];
             slot_read_value = {1'b0, retire_rel_padded[retire_index[3:0]]};
         end

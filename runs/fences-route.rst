@@ -119,3 +119,57 @@ Open
 The route, the clock check and sign-off were not run on ``fences1``. The
 index fan-out and the split of each multiplexer across the SRAM rows are the
 next causes to remove.
+
+Index register in the lane
+==========================
+
+The lane now registers ``job_slot_index`` as well, with 6 flops on the free
+clock (``rtl/plane_lane.sv``). Only the index crosses from the spine, and its
+fan-out to the multiplexer starts inside the fence. The solver drives index *k*
+in load cycle *k* and loads the slot of index *k* - 2, so the load takes 53
+cycles and each solved map comes one cycle later again
+(``rtl/lane_solver.sv``). Results are otherwise unchanged. The solver,
+front-end and top-level testbenches model and check the two-cycle port.
+``regions.tcl`` is unchanged, because the multiplexer cells are already tagged
+with the plane of the slot registers they feed, and a finer assignment within
+one plane's fence cannot come from fence membership.
+
+Run ``route3`` gave the figures in the table below, measured as in section 4.
+
+==============================================  ==============  ==============
+Figure                                          ``fences1``     ``route3``
+==============================================  ==============  ==============
+Standard cells                                  68,045          67,164
+Cell area, taps included                        585,863 um2     592,155 um2
+Utilization                                     41.27%          40.15%
+Spine density                                   52.2%           51.0%
+Fences, density beside the SRAMs                24.9 to 26.2%   27.8 to 29.5%
+Nets across the spine's edges                   1,437           1,084
+Nets across the east row channel's edge         1,009           884
+Behind the slot index                           180             99
+Behind ``mark_column`` and ``mark_valid``       225             139
+Die over routing capacity                       8%              3.2%
+Global routing                                  GRT-0232        GRT-0116
+==============================================  ==============  ==============
+
+The crossings behind the index now come from the lane's own index register,
+because the multiplexers of planes 0 and 1 are still split between the channel
+between the rows (206 and 183 cells) and the channels beside the SRAMs (129
+and 172 cells). The multiplexers of planes 2 and 3 stand almost entirely beside
+their SRAMs. Global routing stopped after its first pass with 15,442 tracks of
+overflow, before repair, and names a wider area::
+
+    [WARNING GRT-9012] 3% of the die asks for more than detailed routing can
+      fill, up to 326% near (1918.2, 690.0) um.
+    [WARNING GRT-1285] 1248 nets must cross the edge of the area from
+      (462.3, 0.0) to (1828.5, 1593.9) um, but at these settings the router
+      counts 1048 tracks across it, so the route can't finish.
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+All unit tests, the twelve bench runs, the three- and four-solver tests, the
+four-state check and the bench of the drop series pass, as do the sign-off
+command's lock, design, bench, coverage and mutant items, with survivors 100
+and 106 only. Detailed routing, the clock check and sign-off were not run on
+``route3``. The south multiplexers' split across the channel between the rows
+and the tightest spot at the south-east count SRAM's corner remain.
+

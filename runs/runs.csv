@@ -23,3 +23,4 @@ clock3,2390.88 x 1593.92,rule on every clock level and clkbuf_16 root,cts,2.430,
 clock4,2390.88 x 1593.92,repair_clock_tree after the tree (judged by skew),cts,1.240,0.000,0.150,n/a,n/a,n/a,n/a,n/a,n/a,clock-tree
 fences0,2390.88 x 1593.92,narrow slot read port with a combinational multiplexer (as jobbus1),grt,n/a,n/a,n/a,n/a,35% of die,n/a,601268,42.36,54.1,fences-route
 fences1,2390.88 x 1593.92,slot read registered in the lane (9 flops on the free clock),grt,n/a,n/a,n/a,n/a,8% of die,n/a,585863,41.27,52.2,fences-route
+route3,2390.88 x 1593.92,slot index registered in the lane (6 flops on the free clock),grt,n/a,n/a,n/a,n/a,3.2% of die,n/a,592155,40.15,51.0,fences-route

@@ -362,7 +362,7 @@ diff -uN a/rtl/plane_lane.sv b/rtl/plane_lane.sv
          .counted_valid (counted_valid),
          .counted_flags (counted_flags),
          .counted_word  (counted_word),
-@@ -290,7 +321,7 @@
+@@ -300,7 +331,7 @@
      logic        drained;
      logic [3:0]  verdict;
  
@@ -371,7 +371,7 @@ diff -uN a/rtl/plane_lane.sv b/rtl/plane_lane.sv
      assign drained       = end_seen & ~pipeline_busy;
  
      always_comb begin
-@@ -331,7 +362,7 @@
+@@ -341,7 +372,7 @@
              end else begin
                  case (state)
                      STATE_STREAM: begin

@@ -119,7 +119,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  
  The input stage drives the front ends with the signals in the table below.
  
-@@ -970,16 +976,77 @@
+@@ -971,16 +977,77 @@
  controller's ECC absorbs. The compressor needs all four words of a span
  before it decides, so the drop adds a four-beat delay line to each front end.
  It is estimated at 8% more cell area, which takes utilization from 42.27% in
@@ -201,7 +201,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  
  Verification plan
  =================
-@@ -1000,6 +1067,12 @@
+@@ -1001,6 +1068,12 @@
  the result words and the status, and that the case generator repeats its
  files byte for byte and that they match the model.
  
@@ -214,7 +214,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Case files
  ----------
  
-@@ -1110,6 +1183,13 @@
+@@ -1111,6 +1184,13 @@
                      every RG, the search spares way 3 of RG 0 to 8 at levels 1 to 9,
                      and 9 retires leave one fail short. Every pop must keep the
                      marks and the spares of lower levels: NO_REPAIR, 17,197 nodes
@@ -228,7 +228,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  ==================  ====================================================================
  
  No case pops at levels 47 to 50. A spare there is open only with 14 retires
-@@ -1166,8 +1246,10 @@
+@@ -1167,8 +1247,10 @@
  ``stream_err``   err_rotation, err_order               Break at a random beat, full beat count
                                                         accepted, verdicts and STATUS
  ``budgets``      budget0, budgetmax, mark_overflow,    Budget limits, SPARES clamping, a mark
@@ -241,7 +241,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  ``nodes``        nodes_k, nodes_k1, case3, nodes64,    Node limit met exactly and exceeded, node
                   each also rotated                     counts of 64 to 100
  ``list``         list512, list513, cols5, cols32,      List capacity, marking and pairing
-@@ -1178,7 +1260,7 @@
+@@ -1179,7 +1261,7 @@
                   runs, mark_levels                     kept through pops
  ``random``       rand_0 to rand_7, rotated             Back to back, with random traffic and a seed
  ``regs``         small cases                           Reset values, every register, SPARES clamping,

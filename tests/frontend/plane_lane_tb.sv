@@ -113,22 +113,25 @@ module plane_lane_tb;
     // ------------------------------------------------------------------------
 
     // Every index of the port is read, one a cycle as the solver does. The
-    // slot of an index must appear at the next clock edge and not before.
+    // slot of an index must appear at the second clock edge after it, and a
+    // new index must not disturb the slot on the port before the edge.
     logic [63:0]      read_valid;
     logic [63:0][7:0] read_value;
 
     task automatic read_slots();
-        for (int index = 0; index < 64; index++) begin
-            job_slot_index = 6'(index);
+        for (int step = 0; step < 66; step++) begin
+            if (step >= 2) begin
+                read_valid[step-2] = job_slot_valid;
+                read_value[step-2] = job_slot_value;
+            end
+            job_slot_index = (step < 64) ? 6'(step) : 6'($urandom());
             #1;
-            if (index > 0) begin
-                check(job_slot_valid == read_valid[index-1] && job_slot_value == read_value[index-1],
-                      $sformatf("slot %0d held until the clock edge", index - 1),
-                      job_slot_value, read_value[index-1]);
+            if (step >= 2) begin
+                check(job_slot_valid == read_valid[step-2] && job_slot_value == read_value[step-2],
+                      $sformatf("slot %0d held until the clock edge", step - 2),
+                      job_slot_value, read_value[step-2]);
             end
             @(negedge clk);
-            read_valid[index] = job_slot_valid;
-            read_value[index] = job_slot_value;
         end
         job_slot_index = 6'($urandom());
     endtask

@@ -92,24 +92,29 @@ module lane_solver_tb;
     // ------------------------------------------------------------------------
 
     // The lane's slots hold the job only from the cycle after the hand-off
-    // for as many cycles as there are slots. The port is registered, so the
-    // slot of an index taken at one edge reaches the solver at the next.
-    // Outside the window, and for indices above the last slot, the port reads
-    // random values, so a read made early, late or out of order shows up in
-    // the result. Slots that are not valid carry a random value throughout.
+    // for as many cycles as there are slots. The port registers the index
+    // and then the read, so the slot of an index taken at one edge reaches
+    // the solver two edges later. Outside the window, and for indices above
+    // the last slot, the port reads random values, so a read made early,
+    // late or out of order shows up in the result. Slots that are not valid
+    // carry a random value throughout.
     logic [SLOTS-1:0]      slot_image_valid;
     logic [SLOTS-1:0][7:0] slot_image_value;
     logic                  slot_window;
     int                    window_cycle;
+    logic                  slot_stage_valid;
+    logic [7:0]            slot_stage_value;
 
     always @(posedge clk) begin
         if (slot_window && job_slot_index < 6'(SLOTS)) begin
-            job_slot_valid <= slot_image_valid[job_slot_index];
-            job_slot_value <= slot_image_value[job_slot_index];
+            slot_stage_valid <= slot_image_valid[job_slot_index];
+            slot_stage_value <= slot_image_value[job_slot_index];
         end else begin
-            job_slot_valid <= 1'($urandom);
-            job_slot_value <= 8'($urandom);
+            slot_stage_valid <= 1'($urandom);
+            slot_stage_value <= 8'($urandom);
         end
+        job_slot_valid <= slot_stage_valid;
+        job_slot_value <= slot_stage_value;
     end
 
     // One slot a cycle, in slot order. The index is sampled at the rising

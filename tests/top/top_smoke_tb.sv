@@ -357,11 +357,11 @@ module top_smoke_tb #(
         apb_check(LIST_P0 + 12'hC, 32'h0001_0001);
 
         // Each solver loads the 51 must-repair slots from its lane before it
-        // searches, so no map is done within 52 cycles of the hand-off.
+        // searches, so no map is done within 53 cycles of the hand-off.
         for (int p = 0; p < 4; p++) begin
             $display("plane %0d job taken at cycle %0d, done at %0d", p, job_taken[p], plane_solved[p]);
             expect_equal($sformatf("plane %0d slots loaded before the search", p),
-                         {31'd0, plane_solved[p] - job_taken[p] >= 52}, 32'd1);
+                         {31'd0, plane_solved[p] - job_taken[p] >= 53}, 32'd1);
         end
 
         if (LANES == 3) begin
