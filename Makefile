@@ -263,8 +263,9 @@ early: $(PLACE_DEF)
 	signoff run signoff/$(TOP).toml -D rev=$(REV) --early $(PLACE_DEF) --out $(B)/early
 
 # Placed layout against the floorplan, scan and utilization targets. The
-# bound is the base's share of the drop's 46%, as the outline record derives.
-UTIL_MAX        := 42.6
+# drop starts at 46% at most; the base's bound is that over the drop's
+# measured growth of 1.07, as the outline record derives.
+UTIL_MAX        := $(if $(filter drop,$(REV)),46.0,43.0)
 FLOORPLAN_CHECK := $(PLACE_DIR)/check_floorplan.txt
 
 check-floorplan: $(PLACE_DEF)

@@ -41,8 +41,8 @@ export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM).gds
 # 46%, as the run record of the outline derives it. The core keeps margins of
 # thirty sites and five rows, but starts a row higher so that the south SRAM
 # tops meet the 6.9 um grid rule.
-export DIE_AREA             = 0 0 2390.88 1593.92
-export CORE_AREA            = 13.80 16.32 2376.82 1580.32
+export DIE_AREA             = 0 0 2370.48 1580.32
+export CORE_AREA            = 13.80 16.32 2356.58 1566.72
 
 export MIN_ROUTING_LAYER    = met1
 export MAX_ROUTING_LAYER    = met4

@@ -98,3 +98,31 @@ from the drop's placed area, with ``--base-area`` set to it and
 is why a second pass was needed here. At global placement proper, before the
 placement repair, the base read 574,406 um2 (40.47%) at 586 rows. The
 specification and the integration notes still give the first outline.
+
+Derivation at base freeze
+=========================
+
+At base freeze the outline was derived again from the drop's own placed
+area, with the narrow job hand-off in the RTL and ``--growth 1``. The repair
+after placement adds or removes 1 to 2% of cell area from one outline to the
+next, about the area that one row holds at 46%, so the derivation does not
+settle on one row count. The outline is frozen at the smallest row count at
+which the placed drop reads at most 46%. The trials are given in the table
+below, each placed with ``make place def check-floorplan`` and the outline
+given on the command line.
+
+==============  ====================  ===============  ===========  ======
+Run             Die (um)              Drop cells       Drop util.   Spine
+==============  ====================  ===============  ===========  ======
+freeze-586      2390.88 x 1593.92     625,470 um2      44.06%       54.1%
+freeze-582      2374.56 x 1583.04     613,402 um2      44.82%       54.7%
+freeze-580      2366.40 x 1577.60     619,907 um2      46.15%       56.4%
+freeze-581      2370.48 x 1580.32     611,506 um2      45.10%       55.0%
+==============  ====================  ===============  ===========  ======
+
+At 580 rows the drop reads 46.15%, over its start figure, so the outline is
+581 rows: ``DIE_AREA 0 0 2370.48 1580.32`` (3:2, 3,746,097 um2) and
+``CORE_AREA 13.80 16.32 2356.58 1566.72``. The base reads 42.13%
+(571,319 um2, run ``freeze-581-base``) in the same outline, so the CI bound
+of the base is 43.0%, the drop's 46% over its measured growth of 1.07. The
+drop's own bound is 46%.

@@ -24,3 +24,8 @@ clock4,2390.88 x 1593.92,repair_clock_tree after the tree (judged by skew),cts,1
 fences0,2390.88 x 1593.92,narrow slot read port with a combinational multiplexer (as jobbus1),grt,n/a,n/a,n/a,n/a,35% of die,n/a,601268,42.36,54.1,fences-route
 fences1,2390.88 x 1593.92,slot read registered in the lane (9 flops on the free clock),grt,n/a,n/a,n/a,n/a,8% of die,n/a,585863,41.27,52.2,fences-route
 route3,2390.88 x 1593.92,slot index registered in the lane (6 flops on the free clock),grt,n/a,n/a,n/a,n/a,3.2% of die,n/a,592155,40.15,51.0,fences-route
+freeze-586,2390.88 x 1593.92,drop with the narrow job hand-off at the 586-row outline,place,n/a,n/a,n/a,n/a,n/a,n/a,625470,44.06,54.1,outline
+freeze-582,2374.56 x 1583.04,582 rows from the freeze-586 drop area,place,n/a,n/a,n/a,n/a,n/a,n/a,613402,44.82,54.7,outline
+freeze-580,2366.40 x 1577.60,580 rows from the freeze-582 drop area,place,n/a,n/a,n/a,n/a,n/a,n/a,619907,46.15,56.4,outline
+freeze-581,2370.48 x 1580.32,581 rows: the drop at most 46% (frozen outline),place,n/a,n/a,n/a,n/a,n/a,n/a,611506,45.10,55.0,outline
+freeze-581-base,2370.48 x 1580.32,base in the frozen outline,place,n/a,n/a,n/a,n/a,n/a,n/a,571319,42.13,54.4,outline
