@@ -29,3 +29,4 @@ freeze-582,2374.56 x 1583.04,582 rows from the freeze-586 drop area,place,n/a,n/
 freeze-580,2366.40 x 1577.60,580 rows from the freeze-582 drop area,place,n/a,n/a,n/a,n/a,n/a,n/a,619907,46.15,56.4,outline
 freeze-581,2370.48 x 1580.32,581 rows: the drop at most 46% (frozen outline),place,n/a,n/a,n/a,n/a,n/a,n/a,611506,45.10,55.0,outline
 freeze-581-base,2370.48 x 1580.32,base in the frozen outline,place,n/a,n/a,n/a,n/a,n/a,n/a,571319,42.13,54.4,outline
+frozen-581,2370.48 x 1580.32,base at the frozen outline and RTL (README picture),place,0.054,0.000,n/a,n/a,n/a,n/a,568957,41.96,53.7,outline
