@@ -37,7 +37,8 @@ yet is marked "not covered yet".
      - Run ``review`` (dr1_a then dr1_b, dr1_c, and dr1_c on plane 3).
        Front-end unit testbench from stale SRAM contents. Model tests, with
        random SRAM contents among them. The gate-level runs of the sign-off
-       command from random start states are not covered yet.
+       command from random start states passed on run ``route2`` (RTL of
+       commit ``7f672b1``), not yet on the present RTL.
    * - DR-2
      - A saturating 4-bit count cannot carry a threshold of the form "15
        means spare". Case A: groups 0 to 3 fail in blocks 20 to 39 and group
@@ -112,9 +113,11 @@ yet is marked "not covered yet".
        The outline is derived from the placed area, and the spine is limited
        to 60% at placement. Soft blockages keep the channel mouths open
        (Specification, sections 8.1 and 8.3).
-     - The floorplan check at every placement, in CI. Spine 53.4% at
-       placement and 52.4% at global placement, channels 34.5 to 37.2% (run
-       ``outline3``).
+     - The floorplan check at every placement, in CI, and the routing runs.
+       Spine 53.7% at placement in the frozen outline (commit ``8d6371b``).
+       Global routing of the committed fences does not pass yet (3.2% of the
+       die over capacity in run ``route3``). The only routed layout (run
+       ``route2``) placed the job registers in the spine, at 64.0%.
    * - DR-7
      - Turned SRAMs could not reach the grid. Their supply pins are met4
        strips, which run east-west when turned, parallel to met5, and their
@@ -129,8 +132,8 @@ yet is marked "not covered yet".
        are cut clear of them (Specification, section 8.5).
      - Floorplan check script, which counts the vias at both ends of every
        strip and found 4 of 4 strips reached on every SRAM (run
-       ``outline3``). The grid checks of the sign-off command and the IR drop
-       are not covered yet.
+       ``outline3``). The grid checks of the sign-off command passed and the
+       IR drop read 0.56% on run ``route2``, not yet in the frozen outline.
    * - DR-8
      - The clock budget left out the clock gates. An sdlclkp_4 takes 0.65 to
        0.96 ns at ss. With the solver's gate below a lane gate, the solver's
@@ -140,8 +143,10 @@ yet is marked "not covered yet".
      - No clock gate is placed below another. The budget is 1.1 ns for the
        trunk, 0.4 ns for a branch, 0.8 ns for a gate and 0.8 ns for the
        leaves (Specification, section 9).
-     - Not covered yet. The insertion-delay and skew script is planned with
-       the clock tree, which has not been built.
+     - The insertion-delay check (``make check-clock``) on each routed
+       layout. Run ``route2`` missed 3.5 ns by 0.052 ns at ss (3.552 ns, skew
+       0.359 ns). The designed trunk is not built, and the stock tree is
+       used.
    * - DR-9
      - The compare fan-out of the solver was given as about 540 bits. With
        22-bit entries it is about 580 bits when all spare slots are compared
@@ -151,9 +156,8 @@ yet is marked "not covered yet".
        (7-bit relative block, 8-bit column), the solver compares 137 bits,
        32 against the spare slots of the entry's repair group and 105 against
        the retire slots (Specification, section 5.3).
-     - Setup slack of the sign-off command at ss, not covered yet. At
-       placement the worst func path lies in the compressor, with +1.973 ns
-       (run ``outline3``).
+     - Setup slack of the sign-off command at ss, +0.688 ns on run
+       ``route2`` (RTL of commit ``7f672b1``).
    * - DR-10
      - Two figures were called utilization. The sign-off command's figure
        counts the SRAMs (82.6% at the first outline).
@@ -161,19 +165,19 @@ yet is marked "not covered yet".
      - The target is the project's own figure, standard cells over the core
        area less the SRAMs (Specification, section 8.1). CI and the run
        records use that figure.
-     - Floorplan check script, which prints the figure (42.27% in run
-       ``outline3``).
+     - Floorplan check script, which prints the figure (42.13% in run
+       ``freeze-581-base``).
    * - DR-11
      - The stacked SRAM rows left 3.8 um of core height for snapping the
        SRAMs to the grid.
      - Minor
      - The channel widths are minimums after snapping, and the outline is
        derived from the placed area and again at freeze. Its core is
-       1,564.00 um high against the 1,486.2 um that the rows need, and the
+       1,550.40 um high against the 1,486.2 um that the rows need, and the
        rows slide to meet the SRAM top-edge rule (Specification, sections
        8.1 and 8.2).
-     - Floorplan check script (SRAM positions, orientations and top edges,
-       0.66 and 1.20 um above the grid in run ``outline3``). The SRAM
+     - Floorplan check script (SRAM positions, orientations and top edges),
+       passing in the frozen outline (commit ``8d6371b``). The SRAM
        placement prints the channel widths that it obtains.
    * - DR-12
      - A list of exactly 512 entries was reported as overflow.

@@ -13,23 +13,25 @@ clock domains, a fail stream from the fail-capture neighbour at its south
 edge, and a result stream and an APB slave at its north edge. The ports and
 registers are specified in the Interface document.
 
-The outline is derived from the placed area of the block. The table below
-gives the outline of run ``outline3``.
+The outline was derived from the placed area of the ECC-tolerance revision
+and is frozen with the base RTL (commit ``8d6371b``). The table below gives
+it.
 
 ==============================  ==============================================
 Item                            Value
 ==============================  ==============================================
-Die                             2,390.88 x 1,593.92 um (3,810,871 um²),
-                                586 rows of 2.72 um
-Core                            (13.80, 16.32) to (2376.82, 1580.32) um,
-                                2,363.02 x 1,564.00 um
-Utilization                     42.27% in the base, about 45.65% estimated for
-                                the ECC-tolerance revision
+Die                             2,370.48 x 1,580.32 um (3,746,117 um²),
+                                581 rows of 2.72 um
+Core                            (13.80, 16.32) to (2356.58, 1566.72) um,
+                                2,342.78 x 1,550.40 um
+Utilization                     41.96% in the base (commit ``8d6371b``),
+                                45.10% in the ECC-tolerance revision (run
+                                ``freeze-581``)
 ==============================  ==============================================
 
-The outline is derived once more at base RTL freeze from the placed area of
-the ECC-tolerance revision, and it is fixed from then on. Until then a change
-by a few rows, at a 3:2 ratio, is possible.
+The outline no longer changes. The block's routed layout and its hand-off
+views have not yet been made in this outline, because global routing of the
+committed placement does not pass yet.
 
 Clocks and resets
 =================
@@ -52,8 +54,9 @@ Interface document, section 6. The order in which the two are released is
 free.
 
 The insertion delay of ``clk`` inside the block is at most 3.5 ns, with a
-skew of at most 0.6 ns. The clock tree has not been built yet, so neither
-figure has been measured. The port budgets count from the mean clock arrival
+skew of at most 0.6 ns. The only signed-off layout (run ``route2``, in an
+earlier outline) read 3.552 ns with 0.359 ns of skew at ss, so the insertion
+delay is still 0.052 ns over its limit. The port budgets count from the mean clock arrival
 at the block's port registers. The chip must therefore align the clock of the
 fail-capture neighbour, and of the logic behind the result stream, with that
 arrival. ``pclk`` drives only a small tree at the north end.
@@ -89,7 +92,8 @@ supply strips, which cross the block at the heights of the SRAM ends.
 The chip's ring or grid must meet them on both edges.
 
 The block's static IR drop must be at most 3% on each rail, measured from the
-strap ends with each SRAM taken at 6 mW. It has not been run yet. The drop of
+strap ends with each SRAM taken at 6 mW. It read 0.56% on run ``route2``, in
+an earlier outline. The drop of
 the chip's grid up to the strap ends adds to it and must be budgeted at chip
 level.
 
@@ -122,7 +126,9 @@ takes 36,864 cycles at the fail stream (run ``workload`` of the testbench,
 commit ``1b1f1b4``). The maps leave in plane order, each once its plane has a
 final verdict and the map before it has been accepted. The block reads the 51
 slots of a REPAIRED plane twice, once to count them and once to send them, so
-such a map takes about 110 cycles with ``res_ready`` held at 1. A map of any
+such a map takes about 110 cycles with ``res_ready`` held at 1. A plane that
+is searched first spends 53 cycles loading its must-repair slots, so its
+verdict comes at least 53 cycles after its solver takes it. A map of any
 other verdict is two words. With the default of three solvers, plane 3 is
 searched only once the map of plane 0 has been accepted, so holding
 ``res_ready`` low also delays the verdict of plane 3. The next region can
@@ -185,4 +191,4 @@ The base revision and the ECC-tolerance revision share one outline, one pin
 placement and one pin order, so the chip can take either without change. The
 ECC-tolerance revision adds an allowance of failing groups for each codeword
 span, programmed in the ECC register, which reads 0 in the base. That
-revision exists as RTL but has not been placed yet.
+revision is placed in the frozen outline (run ``freeze-581``) but not routed.

@@ -182,7 +182,8 @@ List writer                ``lane_list``            800       184  Writes the li
 Must-repair pass           ``lane_must_repair``     600       425  Collects marks and flagged blocks and
                                                                    sets the verdict before solving
 Lane control               ``plane_lane``           400       198  Sequences stream, must-repair pass,
-                                                                   solve and result hand-off
+                                                                   solve and result hand-off, and holds
+                                                                   the slot read port
 SRAM wrappers (two)        ``sram_512x32``                    135  Capture registers at the SRAM data pins
 Front end                                         3,700     3,209
 =========================  ====================  ======  ========  =========================================
@@ -212,7 +213,11 @@ gates, top level           ``reset_sync``,
 =========================  ====================  ======  ========  =========================================
 
 With three solvers the four front ends take 12,834 logic cells, the solvers
-24,583 and the shared units 3,396, or 40,813 in all.
+24,583 and the shared units 3,396, or 40,813 in all. The slot read port of
+section 3.3 (commit ``de6315e``) moved the multiplexer of the must-repair
+slots from the solver dispatch into each lane control. The dispatch fell from
+526 to 66 logic cells, each lane control gained about 380, and the block
+counted 42,032 logic cells in all.
 
 A solver is made of four modules, whose flops and logic cells are given
 below for one instance (commit ``7f672b1``).
@@ -247,7 +252,8 @@ With three, solver *s* (0 to 2) serves plane *s*, and plane 3 waits with its
 list, marks and block table held. Maps are sent in plane order, so solver 0
 is always the first whose own map has been sent. Once the last word of the
 map of plane 0 has been accepted, the solver dispatch hands plane 3 to
-solver 0, together with the read port of the plane 3 list SRAM.
+solver 0, together with the slot read port of front end 3 and the read port
+of the plane 3 list SRAM.
 
 The first synthesis counted 48,505 logic cells with four solvers (RTL of
 commit ``3fdd7d3``) and 40,813 with three (commit ``7f672b1``), buffers and
@@ -676,47 +682,61 @@ Outline and utilization
 -----------------------
 
 The outline is a 3:2 rectangle, wider than tall, in which the drop starts at
-46% utilization. Utilization is the project's own figure, the standard-cell
-area (taps included, fill excluded) of the placed scan-inserted design,
-divided by the core area less the SRAM footprints. The sign-off command's
-utilization counts the SRAMs too and is not this target.
+or under 46% utilization. Utilization is the project's own figure, the
+standard-cell area (taps included, fill excluded) of the placed scan-inserted
+design, divided by the core area less the SRAM footprints. The sign-off
+command's utilization counts the SRAMs too and is not this target.
 
-The outline is derived from the placed area of the base (run ``outline3``) as
-follows:
+The outline was fixed with the base RTL freeze (commit ``8d6371b``), from
+the placed area of the drop with the slot read port of section 3.3. It
+follows from these sizes:
 
 * The eight turned SRAMs cover 8 x 416.54 x 683.1 um = 2,276,308 um².
-* The base placed 600,042 um² of cells. Until the drop's own placed area is
-  known it is taken as 8% larger, 648,045 um². At 46% it needs
-  1,408,794 um² of free area, so the core needs 3,685,102 um².
 * The core keeps margins of 30 sites (13.80 um) east and west and five rows
   (13.60 um) north, and six rows (16.32 um) south, so that the south SRAM
-  row meets the top-edge rule of section 8.2. With a die height *H* and a
-  width of 1.5 *H*, rounded to whole rows and sites, 585 rows give
-  3,682,872 um² of core, which is short, and 586 rows give 3,695,763 um².
-* The die is therefore 586 rows, 2,390.88 x 1,593.92 um (3,810,871 um²), and
-  the core is 13.80 16.32 2376.82 1580.32, or 5,137 sites by 575 rows
-  (2,363.02 x 1,564.00 um).
+  row meets the top-edge rule of section 8.2.
+* The die is 1.5 times as wide as it is tall, rounded to whole rows and
+  sites, and the core height is at least what the two SRAM rows need
+  (section 8.2).
 
-The table below gives the resulting figures of run ``outline3``.
+The row count is derived from the drop's placed cell area at 46%, with no
+growth allowance. Placement repair changes the cell area by 1 to 2% from one
+outline to the next, about what one row holds at 46%, so the derivation moves
+by a row or two a pass and does not settle. The outline is therefore the
+smallest at which the placed drop reads at most 46%. The passes are given in
+the table below.
+
+==============  =====  ======================  ===========  ==========  ======
+Run             Rows   Die                     Drop cells   Drop util.  Spine
+==============  =====  ======================  ===========  ==========  ======
+``freeze-586``  586    2,390.88 x 1,593.92 um  625,470 um²  44.06%      54.1%
+``freeze-582``  582    2,374.56 x 1,583.04 um  613,402 um²  44.82%      54.7%
+``freeze-580``  580    2,366.40 x 1,577.60 um  619,907 um²  46.15%      56.4%
+``freeze-581``  581    2,370.48 x 1,580.32 um  611,506 um²  45.10%      55.0%
+==============  =====  ======================  ===========  ==========  ======
+
+At 580 rows the drop reads 46.15%, so the die is 581 rows, 2,370.48 x
+1,580.32 um (3,746,117 um²). The core is 13.80 16.32 2356.58 1566.72, or
+5,093 sites by 570 rows (2,342.78 x 1,550.40 um). The table below gives the
+resulting figures.
 
 ==============================  ==========================================
 Figure                          Value
 ==============================  ==========================================
-Core area                       3,695,763 um²
-Free area (core less SRAMs)     1,419,455 um²
-Base utilization                42.27% (600,042 um²)
-Drop utilization, estimated     45.65% (1.08 x 600,042 um²)
-Base bound in CI                42.6% (46% / 1.08)
+Core area                       3,632,246 um²
+Free area (core less SRAMs)     1,355,938 um²
+Drop utilization                45.10% (611,506 um², run ``freeze-581``)
+Base utilization                42.13% (571,319 um², run
+                                ``freeze-581-base``), 41.96% with the
+                                frozen RTL (commit ``8d6371b``)
+Drop bound in CI                46%
+Base bound in CI                43.0% (46% over the measured growth of 1.07)
 ==============================  ==========================================
 
-A whole row changes the drop's utilization by about 0.4 points, so the
-outline is rounded up and the drop starts just under 46%. Cell area also
-depends on the outline through timing repair, so the derivation is repeated
-until the row count settles. It settled at 586 rows, and the first outline
-(2,280.72 x 1,520.48 um, sized from cell estimates) is no longer used. At
-base freeze the outline is derived again from the drop's placed area, with
-``scripts/outline.py --base-area AREA --growth 1``. The core height stays at
-least what the two SRAM rows need (section 8.2).
+The earlier outlines are no longer used. The first (2,280.72 x 1,520.48 um)
+was sized from cell estimates, and the second (2,390.88 x 1,593.92 um,
+586 rows, run ``outline3``) from the base's placed area with 8% assumed for
+the drop. The routed runs so far (``route2`` and ``route3``) used the second.
 
 SRAM groups and channels
 ------------------------
@@ -738,9 +758,10 @@ The channel widths are minimums, and the SRAM positions are snapped to the
 site and row grid from the core edges inwards. The rows are then slid so that
 the top edge of every SRAM lies 0.8 um above a line of a 6.9 um grid, within
 0.7 um, which is the offset at which the SRAM pins route. In run
-``outline3`` the tops lie 0.66 um (south row) and 1.20 um (north row) above
-the grid. The table below gives the minimum of each channel and its width in
-the outline of section 8.1.
+``outline3`` the tops lay 0.66 um (south row) and 1.20 um (north row) above
+the grid, and the floorplan check found the rule met in the frozen outline
+(commit ``8d6371b``). The table below gives the minimum of each channel and
+its width in the outline of section 8.1.
 
 ================================  ========  =====================  ==========================================
 Channel                           Minimum   Width                  Holds
@@ -748,17 +769,17 @@ Channel                           Minimum   Width                  Holds
 Edge channel                      40 um     40.02 um west,         Count SRAM port-1 data, count unit logic
                                             40.24 um east
 Between the columns               80 um     80.26 um               Count SRAM port-0 data, front-end logic
-Between the rows                  60 um     124.74 um              Port-0 control pins, front-end logic,
+Between the rows                  60 um     111.14 um              Port-0 control pins, front-end logic,
                                                                    scan pins
 South margin                      30 um     32.64 um               Port-1 control pins
 North margin                      30 um     40.42 um               Clock trunk, port-1 control pins
-Spine                                       456.08 um              Solvers and shared units
+Spine                                       435.84 um              Solvers and shared units
 ================================  ========  =====================  ==========================================
 
 The west group spans 40.02 + 416.54 + 80.26 + 416.54 = 953.36 um and the east
-group 953.58 um, so the spine takes the remaining 456.08 um of the
-2,363.02 um core. In height, 32.64 + 683.1 + 124.74 + 683.1 + 40.42 =
-1,564.00 um. The two rows need only 1,486.2 um at the minimum widths, and the
+group 953.58 um, so the spine takes the remaining 435.84 um of the
+2,342.78 um core. In height, 32.64 + 683.1 + 111.14 + 683.1 + 40.42 =
+1,550.40 um. The two rows need only 1,486.2 um at the minimum widths, and the
 rest goes to the channel between the rows, which holds the front ends.
 
 Placement regions and density
@@ -786,23 +807,41 @@ first moved to the nearest side of it.
 
 The spine density is limited to 60% at placement. The clock tree and the
 repair after it are expected to add several points, and the spine must stay
-under the 74% at which routing on met1 to met4 fails. The densities of run
-``outline3`` are given below.
+under the 74% at which routing on met1 to met4 fails. The placements in the
+frozen outline read as in the table below. The per-plane channel densities
+of these runs were not recorded.
 
-=======================  ==============  ============  ===============================
-Area                     Free            Cells         Density
-=======================  ==============  ============  ===============================
-Spine                    699,447 um²     373,386 um²   53.4% (52.4% at global
-                                                       placement)
-Channels of plane 0      154,015 um²      57,322 um²   37.2%
-Channels of plane 1      154,186 um²      56,760 um²   36.8%
-Channels of plane 2      161,432 um²      55,730 um²   34.5%
-Channels of plane 3      161,605 um²      56,844 um²   35.2%
-Core less SRAMs          1,419,455 um²   600,042 um²   42.27%
-=======================  ==============  ============  ===============================
+=======================  ==============================  ============  ======
+Run                      Revision                        Utilization   Spine
+=======================  ==============================  ============  ======
+``freeze-581-base``      Base                            42.13%        54.4%
+Commit ``8d6371b``       Base, frozen RTL                41.96%        53.7%
+``freeze-581``           Drop                            45.10%        55.0%
+=======================  ==============================  ============  ======
 
-The drop adds its logic to the front ends, which stand in the fences, so the
-spine is expected to stay near its present density in the drop.
+The drop adds its logic to the front ends in the fences, so its spine reads
+only 0.6 points above the base's.
+
+The committed fences do not route yet. Every placement with them so far was
+stopped by global routing with congestion, in the 586-row outline, as the
+table below shows. None was detailed-routed or signed off.
+
+==============  ==============================  ==============  =============
+Run             Job hand-off                    Nets across     Die over
+                                                spine's edges   capacity
+==============  ==============================  ==============  =============
+``route0``      444-bit job bus                 2,475           32%
+``fences0``     Slot read port                  2,868           35%
+``fences1``     Slot read registered in lane    1,437           8%
+``route3``      Slot index registered too       1,084           3.2%
+==============  ==============================  ==============  =============
+
+In run ``route3`` the spine read 51.0%, and global routing stopped near the
+southeast count SRAM's corner. There the read multiplexers of planes 0 and 1
+stay split between the channel between the rows and the column channels. The
+only routed layout so far (run ``route2``, RTL of commit ``7f672b1`` with the
+wide job bus) placed the lanes' job registers in the spine, which then read
+64.0% against the 60% limit.
 
 Data flows from south to north. The input stage sits at the south end of the
 spine, next to the fail-stream pins, and the result unit and the register
@@ -852,7 +891,9 @@ its halo. The floorplan check counts the vias at both ends of every strip,
 and found 4 of 4 strips reached on every SRAM (run ``outline3``).
 
 The static IR drop must be at most 3% on each rail, with each SRAM taken at
-6 mW. It has not been run yet.
+6 mW. Sign-off read 0.56% (10.1 mV) on run ``route2``, with the grid fed at
+the strap ends in the 586-row outline. It has not been run in the frozen
+outline.
 
 Clock tree
 ==========
@@ -863,8 +904,10 @@ Manhattan distance. A designed trunk runs from the pin west along the north
 margin to the top of the spine (about 1.2 mm) and down its middle (about
 1.6 mm), on met4 and met3 with double width and spacing. Balanced branches
 leave the trunk for each plane's channels, each solver and the clock pins of
-each SRAM, the longest reaching about 1.2 mm west or east. The tree has not
-been built yet, so the figures of this section are the plan.
+each SRAM, the longest reaching about 1.2 mm west or east. This trunk is not
+built yet. The routed layouts so far use the tree builder's stock tree,
+bounded to 0.3 ns of skew, with copies of the clock gates near their
+registers.
 
 The insertion delay at ss is budgeted as follows, against the specification's
 cap of 3.5 ns.
@@ -885,6 +928,23 @@ depending on its load, so each gate drives a subtree that keeps it near
 0.8 ns. A gate below another gate would add a second gate delay, which is why
 no clock gate is placed below another. Ungated sinks are delayed to match the
 gated ones, so the skew stays under 0.6 ns.
+
+The insertion-delay check (``make check-clock``) measures the insertion
+delay and skew of ``clk`` on a routed layout at each corner. Its figures at
+ss are given below.
+
+=================  ==============================  ============  ========
+Run                Insertion, min to max           Over 3.5 ns   Skew
+=================  ==============================  ============  ========
+``route2``         3.193 to 3.552 ns               0.052 ns      0.359 ns
+``clock0-route``   2.930 to 3.332 ns               none          0.402 ns
+=================  ==============================  ============  ========
+
+Run ``route2`` is the signed-off layout, and sign-off gave a mean arrival of
+3.678 ns at ss there. Run ``clock0-route`` has the slot read port of commit
+``de6315e`` with the job registers in the spine, and was not signed off. Four tree settings aimed
+at the delay above the clock gates made it worse or left it unchanged (runs
+``clock1`` to ``clock4``).
 
 ``pclk`` drives only the register file and the pclk side of the crossings at
 the north end, and has a small separate tree.
@@ -918,45 +978,50 @@ Targets
 =======
 
 The targets of the requirements are listed below with the check that
-measures each and the result so far. Routing, the clock tree and sign-off
-have not been run, so the timing results are placement figures with ideal
-clocks at ss_100C_1v60.
+measures each and the result so far. The timing, clock, IR and layout results
+come from the only signed-off layout, run ``route2``. That run used the RTL
+of commit ``7f672b1`` with the wide job bus, the 586-row outline and the
+lanes' job registers in the spine (section 8.3). The committed fences do not
+route yet, so none of these results has been measured on the present RTL in
+the frozen outline.
 
 ==========================  ==================================  =========================  =================================
 Target                      Value                               Measured by                Result so far
 ==========================  ==================================  =========================  =================================
-Core clock                  83.3 MHz (12.0 ns) at ss, 1.60 V,   Sign-off slack             +1.973 ns setup slack at
-                            100 C                                                          placement (run ``outline3``)
+Core clock                  83.3 MHz (12.0 ns) at ss, 1.60 V,   Sign-off slack             +0.688 ns setup slack (run
+                            100 C                                                          ``route2``)
 Uncertainty                 Setup 0.36 ns, hold 0.05 ns, at     Sign-off constraints       In the constraints of both
-                            ss and ff                           check                      modes
-APB clock                   50 MHz, asynchronous to the core    Sign-off slack and         Met at placement (run
-                                                                crossings                  ``outline3``)
-Scan shift clock            25 MHz                              Sign-off slack in          +17.160 ns setup slack at
-                                                                ``shift``                  placement (run ``outline3``)
-Modes                       Functional and scan shift, full     Scan shift simulation,     8 of 8 chains traced (run
-                            scan, clock gating                  floorplan check script     ``outline3``), no shift
+                            ss and ff                           check                      modes, +0.119 ns hold slack at
+                                                                                           ff (run ``route2``)
+APB clock                   50 MHz, asynchronous to the core    Sign-off slack and         Met (run ``route2``)
+                                                                crossings
+Scan shift clock            25 MHz                              Sign-off slack in          +16.404 ns setup slack (run
+                                                                ``shift``                  ``route2``)
+Modes                       Functional and scan shift, full     Scan shift simulation,     8 of 8 chains traced (commit
+                            scan, clock gating                  floorplan check script     ``8d6371b``), no shift
                                                                                            simulation yet
-Fail stream input delay     4.8 ns                              Sign-off clocks and slack  Met at placement
-Result stream output delay  6.0 ns                              Sign-off clocks and slack  Met at placement
-APB input and output delay  9.0 ns                              Sign-off clocks and slack  Met at placement
-Outline                     3:2, fixed at base RTL freeze so    Floorplan check script     2,390.88 x 1,593.92 um, drop
-                            that the drop starts at 46%                                    estimated at 45.65% (run
-                            utilization                                                    ``outline3``)
-Pins                        Fail stream south, result stream    Floorplan check script     All on their sides (run
-                            and APB north, scan west, clock                                ``outline3``)
+Fail stream input delay     4.8 ns                              Sign-off clocks and slack  Met (run ``route2``)
+Result stream output delay  6.0 ns                              Sign-off clocks and slack  Met (run ``route2``)
+APB input and output delay  9.0 ns                              Sign-off clocks and slack  Met (run ``route2``)
+Outline                     3:2, fixed at base RTL freeze so    Floorplan check script     2,370.48 x 1,580.32 um, drop at
+                            that the drop starts at 46%                                    45.10% (run ``freeze-581``)
+                            utilization
+Pins                        Fail stream south, result stream    Floorplan check script     All on their sides (commit
+                            and APB north, scan west, clock                                ``8d6371b``)
                             northeast corner
-Layers                      Signals met1 to met4, grid met4     Floorplan check script,    As required at placement (run
-                            and met5                            sign-off routing           ``outline3``)
-Static IR drop              3% per rail, each SRAM at 6 mW      Sign-off IR check          Not run yet
-Core clock insertion delay  3.5 ns maximum                      Insertion-delay script     Not built yet
-Core clock skew             0.6 ns                              Insertion-delay script     Not built yet
+Layers                      Signals met1 to met4, grid met4     Floorplan check script,    As required (run ``route2``)
+                            and met5                            sign-off routing
+Static IR drop              3% per rail, each SRAM at 6 mW      Sign-off IR check          0.56% (run ``route2``)
+Core clock insertion delay  3.5 ns maximum                      Insertion-delay check      3.552 ns at ss, over by
+                                                                                           0.052 ns (run ``route2``)
+Core clock skew             0.6 ns                              Insertion-delay check      0.359 ns at ss (run ``route2``)
 Throughput                  A four-plane region of 128 blocks   Testbench run              36,864 cycles (commit
                             in at most 37,000 cycles, one beat  ``workload``               ``1b1f1b4``)
                             a cycle
-Size                        About 37,000 cells, eight 512x32    Sign-off size check        40,813 logic cells with three
-                            SRAMs                                                          solvers (commit ``7f672b1``)
-Revisions                   Base and drop in one outline, same  Sign-off frozen check      Drop not yet placed
-                            pins
+Size                        About 37,000 cells, eight 512x32    Sign-off size check        42,032 logic cells with three
+                            SRAMs                                                          solvers (commit ``de6315e``)
+Revisions                   Base and drop in one outline, same  Sign-off frozen check      Drop placed at 45.10% (run
+                            pins                                                           ``freeze-581``), not routed
 ==========================  ==================================  =========================  =================================
 
 Revisions
@@ -970,17 +1035,19 @@ block, failing groups are dropped from counting and listing as long as their
 number stays at or under a programmed allowance of 0 to 7, which the memory
 controller's ECC absorbs. The compressor needs all four words of a span
 before it decides, so the drop adds a four-beat delay line to each front end.
-It is estimated at 8% more cell area, which takes utilization from 42.27% in
-the base to about 45.65% (section 8.1). The allowance is programmed in the
-ECC register, which the base ignores.
+Its placed cell area is 1.07 times the base's, 45.10% utilization against
+42.13% in the frozen outline (runs ``freeze-581`` and ``freeze-581-base``,
+section 8.1). The allowance is programmed in the ECC register, which the base
+ignores.
 
-The base RTL and scripts stay unchanged at freeze. The drop is a patch series
-that the build applies to a copy of the sources. It is implemented with the
-base floorplan, pins and outline, and signed off as the variant ``rev=drop``
-of the same configuration, with a frozen table for pins, pin order and
-outline. Its patch is written and placed before base freeze, because its
-placed area sets the outline. The patch series exists and is applied with
-``eco/drop/apply.sh``, but the drop has not been placed yet.
+The base RTL is frozen from commit ``8d6371b``, and a later change to it
+needs a reason from a report, a review or a failing test. The drop is a patch
+series that the build applies to a copy of the sources. It is implemented
+with the base floorplan, pins and outline, and signed off as the variant
+``rev=drop`` of the same configuration, with a frozen table for pins, pin
+order and outline. Its patch was placed before base freeze, because its
+placed area sets the outline. The patch series is applied with
+``eco/drop/apply.sh``, and the drop has been placed but not routed.
 
 Verification plan
 =================
@@ -1225,11 +1292,14 @@ measures line, branch and toggle coverage, and the share of planted mutants
 that the testbench catches. It proves the final netlist equal to the
 synthesized one and to the RTL, checks the crossings, the timing in both
 modes at both corners, the layout, the power grid, the IR drop, DRC and LVS.
-So far its checks of the design and the bench and its mutants check have
-been run on the RTL. The mutants check passes on the default draw (30 of 30
-mutants over all modules and 18 of 20 in control logic caught, 181 s) and on
-a second draw made for review with seed 2 (28 of 30 and 19 of 20, 222 s).
-The netlist runs, coverage and the layout checks wait for a routed layout.
+The whole command passed on the routed layout of run ``route2`` (RTL of
+commit ``7f672b1``), with SIGNOFF PASS on every check. On the present RTL
+its lock, design, bench, coverage and mutants checks pass. The mutants check
+passes on the default draw (30 of 30 mutants over all modules and 18 of 20 in
+control logic caught, 181 s) and on a second draw made for review with seed 2
+(28 of 30 and 19 of 20, 222 s).
+The netlist runs and the layout checks wait for a routed layout of the
+committed fences, which do not route yet (section 8.3).
 
 Surviving mutants
 -----------------
@@ -1269,9 +1339,9 @@ script measures utilization, the density of the spine and of each channel,
 the SRAM keep-outs, the pin sides and bus order, the supply pins, the SRAM
 positions and orientations, the channel widths, the vias at both ends of
 each SRAM supply strip, the routing and grid layers, and the scan chains.
-All its items passed at run ``outline3``. The insertion-delay script, planned
-with the clock tree, will measure the insertion delay and skew of ``clk`` on
-each routed layout at both corners.
+All its items passed in the frozen outline (commit ``8d6371b``). The
+insertion-delay check (``make check-clock``) measures the insertion delay
+and skew of ``clk`` on a routed layout at each corner (section 9).
 
 Continuous integration runs the sign-off command's lock, design, bench and
 mutants checks, the model tests, the unit testbenches of the solver and the

@@ -121,7 +121,7 @@ freeze-581      2370.48 x 1580.32     611,506 um2      45.10%       55.0%
 ==============  ====================  ===============  ===========  ======
 
 At 580 rows the drop reads 46.15%, over its start figure, so the outline is
-581 rows: ``DIE_AREA 0 0 2370.48 1580.32`` (3:2, 3,746,097 um2) and
+581 rows: ``DIE_AREA 0 0 2370.48 1580.32`` (3:2, 3,746,117 um2) and
 ``CORE_AREA 13.80 16.32 2356.58 1566.72``. The base reads 42.13%
 (571,319 um2, run ``freeze-581-base``) in the same outline, so the CI bound
 of the base is 43.0%, the drop's 46% over its measured growth of 1.07. The

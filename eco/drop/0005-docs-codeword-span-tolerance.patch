@@ -8,12 +8,12 @@ configuration. The integration notes give the later verdicts.
 diff -uN a/doc/integration.rst b/doc/integration.rst
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -184,5 +184,6 @@
+@@ -190,5 +190,6 @@
  The base revision and the ECC-tolerance revision share one outline, one pin
  placement and one pin order, so the chip can take either without change. The
  ECC-tolerance revision adds an allowance of failing groups for each codeword
 -span, programmed in the ECC register, which reads 0 in the base. That
--revision exists as RTL but has not been placed yet.
+-revision is placed in the frozen outline (run ``freeze-581``) but not routed.
 +span, programmed in the ECC register, which reads 0 in the base. With the
 +allowance at 0 its maps and status equal the base's. Counted from the last
 +beat of a region, its maps are sent 16 to 17 cycles later than the base's.
@@ -92,7 +92,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Compressor                 ``lane_compressor``      600       333  Counts the failing groups of each RG in
                                                                     the current block and flags a block
                                                                     that must be retired
-@@ -231,11 +236,11 @@
+@@ -236,11 +241,11 @@
  ``sram_512x32``, ``clock_gate`` and ``sync_2ff``, and each reset synchronizer
  is a ``reset_sync``. Instance names are ``g_lane[p].u_lane`` for the front
  ends (holding ``u_compressor``, ``u_count``, ``u_list``, ``u_must_repair``,
@@ -109,7 +109,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  
  Number of solvers
  -----------------
-@@ -268,7 +273,8 @@
+@@ -274,7 +279,8 @@
  captured at the start of a region and stays valid for the whole region. It
  holds ``block_first[9:0]``, ``block_count_m1[6:0]``,
  ``spare_budget[26:0]`` (RG *r* in bits [3\ *r* + 2:3\ *r*]),
@@ -119,26 +119,21 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  
  The input stage drives the front ends with the signals in the table below.
  
-@@ -971,16 +977,77 @@
- controller's ECC absorbs. The compressor needs all four words of a span
+@@ -1037,7 +1043,9 @@
  before it decides, so the drop adds a four-beat delay line to each front end.
- It is estimated at 8% more cell area, which takes utilization from 42.27% in
--the base to about 45.65% (section 8.1). The allowance is programmed in the
--ECC register, which the base ignores.
-+the base to about 45.65% (section 8.1). In a trial synthesis mapped to the ss
-+library, the four delay lines add about 32,000 um² of cells, or 7% of the
-+base's cell area with three solvers. The allowance is programmed in the ECC
-+register, which the base ignores.
+ Its placed cell area is 1.07 times the base's, 45.10% utilization against
+ 42.13% in the frozen outline (runs ``freeze-581`` and ``freeze-581-base``,
+-section 8.1). The allowance is programmed in the ECC register, which the base
++section 8.1). In a trial synthesis mapped to the ss library, the four delay
++lines add about 32,000 um² of cells, or 7% of the base's cell area with three
++solvers. The allowance is programmed in the ECC register, which the base
+ ignores.
  
- The base RTL and scripts stay unchanged at freeze. The drop is a patch series
- that the build applies to a copy of the sources. It is implemented with the
- base floorplan, pins and outline, and signed off as the variant ``rev=drop``
- of the same configuration, with a frozen table for pins, pin order and
- outline. Its patch is written and placed before base freeze, because its
--placed area sets the outline. The patch series exists and is applied with
--``eco/drop/apply.sh``, but the drop has not been placed yet.
-+placed area sets the outline. The drop has not been placed yet.
-+
+ The base RTL is frozen from commit ``8d6371b``, and a later change to it
+@@ -1049,6 +1057,66 @@
+ placed area sets the outline. The patch series is applied with
+ ``eco/drop/apply.sh``, and the drop has been placed but not routed.
+ 
 +Codeword-span rule
 +------------------
 +
@@ -198,10 +193,11 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
 +its own, applies the series there, and runs the patched generator, which
 +writes the drop's case files. Every base case has an allowance of 0 and must
 +come out of the drop's generator unchanged.
- 
++
  Verification plan
  =================
-@@ -1001,6 +1068,12 @@
+ 
+@@ -1068,6 +1136,12 @@
  the result words and the status, and that the case generator repeats its
  files byte for byte and that they match the model.
  
@@ -214,7 +210,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Case files
  ----------
  
-@@ -1111,6 +1184,13 @@
+@@ -1178,6 +1252,13 @@
                      every RG, the search spares way 3 of RG 0 to 8 at levels 1 to 9,
                      and 9 retires leave one fail short. Every pop must keep the
                      marks and the spares of lower levels: NO_REPAIR, 17,197 nodes
@@ -228,7 +224,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  ==================  ====================================================================
  
  No case pops at levels 47 to 50. A spare there is open only with 14 retires
-@@ -1167,8 +1247,10 @@
+@@ -1234,8 +1315,10 @@
  ``stream_err``   err_rotation, err_order               Break at a random beat, full beat count
                                                         accepted, verdicts and STATUS
  ``budgets``      budget0, budgetmax, mark_overflow,    Budget limits, SPARES clamping, a mark
@@ -241,7 +237,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  ``nodes``        nodes_k, nodes_k1, case3, nodes64,    Node limit met exactly and exceeded, node
                   each also rotated                     counts of 64 to 100
  ``list``         list512, list513, cols5, cols32,      List capacity, marking and pairing
-@@ -1179,7 +1261,7 @@
+@@ -1246,7 +1329,7 @@
                   runs, mark_levels                     kept through pops
  ``random``       rand_0 to rand_7, rotated             Back to back, with random traffic and a seed
  ``regs``         small cases                           Reset values, every register, SPARES clamping,
