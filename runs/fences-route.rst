@@ -173,3 +173,55 @@ and 106 only. Detailed routing, the clock check and sign-off were not run on
 ``route3``. The south multiplexers' split across the channel between the rows
 and the tightest spot at the south-east count SRAM's corner remain.
 
+
+Routing at the frozen outline
+=============================
+
+The base was placed and routed again at the frozen outline of 581 rows (die
+2,370.48 x 1,580.32 um) with the floorplan scripts and the global-route
+layer adjustments unchanged (run ``route4``). Every floorplan check passes
+and global routing finishes. Its overflow is measured against the adjusted
+capacity only, and every crowded gcell edge still has free tracks::
+
+    [INFO GRT-9010] 8880 gcell edges exceed the adjusted capacity by 17137
+      tracks; all have free tracks.
+    [INFO GRT-9011] Tightest area (1890.6, 690.0) (1918.2, 717.6) um: 143%
+      of what detailed routing can fill; 4.2% of the die is above 100%.
+
+In run ``route3`` the same corner of the south-east count SRAM reached 326%,
+609 gcell edges had no free track left and 1,248 nets had to cross 1,048
+tracks at the edge from (462.3, 0.0) to (1828.5, 1593.9) um. No such edge is
+reported in ``route4``, and the spine's edges are crossed by 1,079 nets
+(1,084 in ``route3``). The remaining excess lies in the edge and column
+channels beside the south SRAMs and in the north margin, spread over many
+gcells, and no placement change was made for it, because detailed routing
+clears every violation in its seventh pass.
+
+Run ``route4`` gave the figures in the table below. Channel densities count
+the cells whose centres lie in each channel.
+
+==============================================  ==============  ==============
+Figure                                          ``route3``      ``route4``
+==============================================  ==============  ==============
+Rows                                            586             581
+Utilization                                     40.15%          41.96%
+Spine density (floorplan check)                 51.0%           53.7%
+Channel between the rows, west and east         n/a             31.9%, 31.3%
+Column channels beside the south SRAMs          n/a             30.1%, 31.6%
+Edge channels beside the south SRAMs            n/a             28.2%, 29.2%
+Nets across the spine's edges                   1,084           1,079
+Die above detailed-routing capacity             3.2%            4.2%
+Tightest gcell                                  326%            143%
+Global routing                                  GRT-0116        passes
+Detailed-routing violations                     n/a             0
+Placed setup slack, flow constraints            n/a             1.221 ns
+Setup and hold slack, repair at global routing  n/a             0.257, 0.150 ns
+Clock check (three corners, two modes)          n/a             passes
+==============================================  ==============  ==============
+
+Global routing carries part of the upper layers off the routing tracks once
+the tracks are short (GRT-9013), and 36.0% of the routed wire lies off the
+tracks. The detailed router's own check is clean, but the sign-off DRC has not
+been run on this layout, and a router that keeps to the tracks would see the
+overflow of the table. The split of the south multiplexers across the channel
+between the rows was not measured again.

@@ -30,3 +30,4 @@ freeze-580,2366.40 x 1577.60,580 rows from the freeze-582 drop area,place,n/a,n/
 freeze-581,2370.48 x 1580.32,581 rows: the drop at most 46% (frozen outline),place,n/a,n/a,n/a,n/a,n/a,n/a,611506,45.10,55.0,outline
 freeze-581-base,2370.48 x 1580.32,base in the frozen outline,place,n/a,n/a,n/a,n/a,n/a,n/a,571319,42.13,54.4,outline
 frozen-581,2370.48 x 1580.32,base at the frozen outline and RTL (README picture),place,0.054,0.000,n/a,n/a,n/a,n/a,568957,41.96,53.7,outline
+route4,2370.48 x 1580.32,frozen outline with the route3 floorplan scripts and layer adjustments,route,n/a,n/a,0.150,n/a,4.2% of die,0,n/a,41.96,53.7,fences-route
