@@ -23,7 +23,7 @@ STAMPS    := $(B)/stamps
 RTL_DIR   := $(if $(filter drop,$(REV)),$(B)/src/rtl,rtl)
 RTL       ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 
-.PHONY: all synth counts floorplan place cts route views signoff def report check equiv early \
+.PHONY: all synth counts floorplan place cts route eco views signoff def report check equiv early \
         check-floorplan image doc-image ci ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
@@ -208,6 +208,7 @@ $(STAMPS)/route.sha: FORCE $(CTS_DB)
 	@scripts/stamp.sh $@ $(STAMPS)/cts.sha $(ROUTE_INPUTS)
 
 $(ROUTE_DB): $(STAMPS)/route.sha
+	rm -rf $(ROUTE_DIR)/pre_eco $(ROUTE_DIR)/$(TOP).spef
 	mkdir -p $(ROUTE_DIR)
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(ORFS_DIR)/logs/sky130hd/$(TOP)/base/[56]_*
 	$(ORFS) do-route do-finish do-gds
@@ -220,6 +221,46 @@ $(ROUTE_DB): $(STAMPS)/route.sha
 	cp $(RESULTS)/6_final.odb $@
 
 route: $(ROUTE_DB)
+
+# Slew and load repair on the routed layout. The results replace the route
+# stage's views in place, so sign-off and the later targets read them, and
+# the routed views are kept in pre_eco/. A later run starts from those again.
+ECO_DIR     := $(B)/eco
+ECO_DB      := $(ECO_DIR)/$(TOP).odb
+PRE_ECO_DIR := $(ROUTE_DIR)/pre_eco
+ECO_RESULTS := $(ORFS_DIR)/results/sky130hd/$(TOP)/eco
+ECO_INPUTS  := flow/eco_electrical.tcl flow/route_prepare.tcl flow/tie_padding.tcl \
+               flow/cts_prepare.tcl flow/floorplan/regions.tcl flow/floorplan/geometry.tcl \
+               constraints/flow.sdc tools/flow.mk scripts/gds_pins.py
+
+$(STAMPS)/eco.sha: FORCE $(ROUTE_DB)
+	@scripts/stamp.sh $@ $(STAMPS)/route.sha $(ECO_INPUTS)
+
+$(ECO_DB): $(STAMPS)/eco.sha
+	if ! cmp -s $(STAMPS)/route.sha $(PRE_ECO_DIR)/route.sha; then \
+	    rm -rf $(PRE_ECO_DIR) && mkdir -p $(PRE_ECO_DIR) && \
+	    cp $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).def $(ROUTE_DIR)/$(TOP).gds \
+	       $(ROUTE_DIR)/$(TOP).v $(PRE_ECO_DIR)/ && \
+	    cp $(STAMPS)/route.sha $(PRE_ECO_DIR)/route.sha; \
+	fi
+	rm -rf $(ECO_DIR) $(ECO_RESULTS)
+	mkdir -p $(ECO_DIR) $(ECO_RESULTS)
+	env ECO_DB_IN=$(PRE_ECO_DIR)/$(TOP).odb ECO_DIR=$(ECO_DIR) DESIGN_NAME=$(TOP) \
+	    SDC=constraints/flow.sdc LIBS="$(SLOW_LIB) $(SRAM_LIB)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SPINE_JOBS=$(SPINE_JOBS) \
+	    $(PNR_CMD) flow/eco_electrical.tcl > $(ECO_DIR)/eco.log 2>&1
+	cp $(ECO_DIR)/$(TOP).def $(ECO_RESULTS)/6_final.def
+	$(ORFS) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO_DIR) \
+	    GDS_MERGED_FILE=$(ECO_DIR)/$(TOP).merged.gds do-gds-merged > $(ECO_DIR)/gds.log 2>&1
+	python3 scripts/gds_pins.py $(ECO_DIR)/$(TOP).merged.gds $(ECO_DIR)/$(TOP).gds
+	rm $(ECO_DIR)/$(TOP).merged.gds
+	cp $(ECO_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/$(TOP).v \
+	   $(ECO_DIR)/$(TOP).spef $(ROUTE_DIR)/
+	cp $(ECO_DIR)/$(TOP).odb $(ROUTE_DB).tmp
+	mv $(ROUTE_DB).tmp $(ROUTE_DB)
+	touch $(ECO_DB)
+
+eco: $(ECO_DB)
 
 # Views of the placed design for checks and sign-off's early run
 PLACE_DEF := $(PLACE_DIR)/$(TOP).def
@@ -279,7 +320,7 @@ check-floorplan: $(PLACE_DEF)
 # CHECK_CLOCK_DB can name the CTS database. The routed layout takes the flow's
 # extracted SPEF, any other layout estimated parasitics.
 CHECK_CLOCK_DB      ?= $(ROUTE_DB)
-CHECK_CLOCK_SPEF    ?= $(if $(filter $(ROUTE_DB),$(CHECK_CLOCK_DB)),$(wildcard $(RESULTS)/6_final.spef))
+CHECK_CLOCK_SPEF    ?= $(if $(filter $(ROUTE_DB),$(CHECK_CLOCK_DB)),$(firstword $(wildcard $(ROUTE_DIR)/$(TOP).spef $(RESULTS)/6_final.spef)))
 CHECK_CLOCK_CORNERS ?= ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 CHECK_CLOCK_MODES   ?= func shift
 CHECK_CLOCK_CAPS    ?= clk 3.5 0.6

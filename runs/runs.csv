@@ -30,4 +30,6 @@ freeze-580,2366.40 x 1577.60,580 rows from the freeze-582 drop area,place,n/a,n/
 freeze-581,2370.48 x 1580.32,581 rows: the drop at most 46% (frozen outline),place,n/a,n/a,n/a,n/a,n/a,n/a,611506,45.10,55.0,outline
 freeze-581-base,2370.48 x 1580.32,base in the frozen outline,place,n/a,n/a,n/a,n/a,n/a,n/a,571319,42.13,54.4,outline
 frozen-581,2370.48 x 1580.32,base at the frozen outline and RTL (README picture),place,0.054,0.000,n/a,n/a,n/a,n/a,568957,41.96,53.7,outline
-route4,2370.48 x 1580.32,frozen outline with the route3 floorplan scripts and layer adjustments,route,n/a,n/a,0.150,n/a,4.2% of die,0,n/a,41.96,53.7,fences-route
+route4,2370.48 x 1580.32,frozen outline; whole sign-off: electrical and record failed,route,0.497,0.000,0.132,n/a,0 short (4.2% over adjusted),0,577720,41.96,53.7,fences-route
+eco1,2370.48 x 1580.32,slew and load repair on the route4 layout (flow/eco_electrical.tcl),eco,0.190,0.000,n/a,n/a,n/a,0,n/a,41.96,53.7,eco-electrical
+eco2,2370.48 x 1580.32,eco1 with the PDK's max extraction rules (sign-off electrical 75 slew misses),eco,n/a,n/a,n/a,n/a,n/a,0,n/a,41.96,53.7,eco-electrical
