@@ -246,6 +246,7 @@ $(ECO_DB): $(STAMPS)/eco.sha
 	rm -rf $(ECO_DIR) $(ECO_RESULTS)
 	mkdir -p $(ECO_DIR) $(ECO_RESULTS)
 	env ECO_DB_IN=$(PRE_ECO_DIR)/$(TOP).odb ECO_DIR=$(ECO_DIR) DESIGN_NAME=$(TOP) \
+	    ECO_SPEF=$(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef PDK_ROOT=$(PDK_ROOT) \
 	    SDC=constraints/flow.sdc LIBS="$(SLOW_LIB) $(SRAM_LIB)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	    SPINE_JOBS=$(SPINE_JOBS) \
 	    $(PNR_CMD) flow/eco_electrical.tcl > $(ECO_DIR)/eco.log 2>&1

@@ -29,7 +29,15 @@ source [file join $flow_dir route_prepare.tcl]
 # ----------------------------------------------------------------------------
 # Limits before
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $rules
+# Sign-off's own parasitics, where a sign-off run has written them, so that
+# repair sees the loads that sign-off judges
+if {[info exists ::env(ECO_SPEF)] && [file exists $::env(ECO_SPEF)]} {
+    read_spef $::env(ECO_SPEF)
+    puts "ECO parasitics from $::env(ECO_SPEF)"
+} else {
+    extract_parasitics -ext_model_file $rules
+    puts "ECO parasitics extracted with $rules"
+}
 puts "ECO limits before repair"
 report_check_types -max_slew -max_capacitance -max_fanout
 
@@ -55,8 +63,10 @@ set scan_net  [[$block findBTerm {scan_in[0]}] getNet]
 set scan_cap  [[sta::find_net [$scan_net getName]] capacitance [sta::cmd_corner] max]
 set scan_max  [expr {353.4e-15 * (100 - $margin) / 100}]
 puts [format "ECO scan_in\[0\] load %.1f fF, limit %.1f fF" [expr {$scan_cap * 1e15}] [expr {$scan_max * 1e15}]]
-# The buffer goes halfway along the wire, so each half stays under the limit.
-if {$scan_cap > $scan_max} {
+# The first chain starts at the far corner, so the port's wire is long
+# whatever the estimate says. The buffer goes halfway along it, so each half
+# stays under the limit.
+if {[$block findInst eco_scan_in] eq "NULL" || [$block findInst eco_scan_in] eq ""} {
     set port_box [[$block findBTerm {scan_in[0]}] getBBox]
     set load     [[lindex [$scan_net getITerms] 0] getInst]
     set micron   [$block getDbUnitsPerMicron]

@@ -130,3 +130,33 @@ The next round buffers ``scan_in[0]`` at the port unconditionally, re-orders
 the chains so that each starts near its pin, and takes the limits from
 sign-off's own parasitics (its SPEF per corner) rather than a second
 extraction.
+
+Third round with sign-off's parasitics
+======================================
+
+Run ``eco3`` reads sign-off's own slow-corner SPEF of ``route4`` in place of
+a second extraction, and always buffers ``scan_in[0]`` halfway along its
+wire. Repair then found 128 slew and 29 load violations, resized 95 cells
+and inserted 159 buffers in 123 nets, and 359 nets were rerouted with 0
+detailed-routing violations. The sign-off checks of the result are given in
+the table below.
+
+==============================================  ==============  ==============
+Figure                                          ``route4``      ``eco3``
+==============================================  ==============  ==============
+Slew misses, func at ss                         87              30
+Load misses, func at ss                         12              8
+Slew misses, tt and ff                          26 and 0        23 and 8
+Worst slew, at ss                               2.09 ns         2.563 ns
+Worst load                                      419.1 fF        498.5 fF
+Setup slack, func at ss                         +0.497 ns       -0.542 ns
+==============================================  ==============  ==============
+
+The round cut the count of misses but made the worst ones worse, and broke
+setup on the count SRAM's port-1 read of plane 0, whose capture register
+sits far from the macro's pins; the new buffers' wires were sized from the
+global router's estimate, which reads lighter than sign-off. The ECO does
+not converge in this form and was stopped; the layout of record stays
+``route4``. Two causes lie ahead of the ECO and belong in the flow: the
+capture registers of the SRAMs are not held at the macros' pins, and the
+first scan chain starts at the far corner from its pin.
