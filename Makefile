@@ -426,7 +426,7 @@ doc-image: $(IMAGE)
 CI_DIR   := $(abspath $(BUILD))/ci
 TEST_DIR := $(abspath $(BUILD))/tests
 CI_STEPS := ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-flow \
-            check-floorplan image
+            check-floorplan scan-shift image
 
 ci:
 	@passed=0; failed=0; begin=$$(date +%s); \
