@@ -14,7 +14,10 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
-# Extraction reads long wires slower than the estimate that repair works on
-# (22 ps over the 1.0 ns slew limit at ss on the first sign-off), so repair
-# at global routing keeps a margin. The placement stages keep none.
-set ::env(SLEW_MARGIN) 10
+# Extraction reads long wires slower than the estimate that repair works on,
+# and the antenna loop after detailed routing hangs diodes and buffers on nets
+# repaired here (87 slew and 12 load misses at sign-off with a 10% margin, run
+# route4), so repair at global routing keeps wide margins. The placement
+# stages keep none.
+set ::env(SLEW_MARGIN) 50
+set ::env(CAP_MARGIN)  30
