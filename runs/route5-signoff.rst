@@ -47,7 +47,8 @@ Clock latency and skew, sign-off                3.45, 0.42 ns   3.45, 0.44 ns
 Cell area                                       577,723 um2     597,203 um2
 Static IR drop                                  0.55%           0.55%
 Power                                           119.5 mW        119.7 mW
-Router violations, DRC, LVS                     0, clean, clean 0, clean, clean
+Router violations                               0               0
+DRC and LVS                                     clean           clean
 ==============================================  ==============  ==============
 
 Not checked
