@@ -57,3 +57,18 @@ Not checked
 SRAM paths, SRAM power and the IR drop rest on the SRAM's typical-only view
 and are estimates. The density rules of the DRC deck were not run, and no
 density fill was inserted. The drop revision was not routed or signed off.
+
+Clean checkout
+==============
+
+Run ``clean-418ed45`` was ``make signoff NUM_CORES=8`` in a fresh clone of
+commit ``418ed45`` with an empty build folder. It rebuilt synthesis, the
+floorplan, placement, the tree, routing and the GDS, ran the whole sign-off
+command and then the project's own checks, in 15.5 minutes::
+
+    SIGNOFF PASS repair_analyzer-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff and own checks: pass
+
+The record check compared its figures with runs/signoff.csv from run
+``route5`` and passed, so the layout was rebuilt to within 2% of every main
+figure.

@@ -36,3 +36,4 @@ eco2,2370.48 x 1580.32,eco1 with the PDK's max extraction rules (sign-off electr
 eco3,2370.48 x 1580.32,eco2 repairing on sign-off's SPEF (30 slew misses; setup -0.542 ns),eco,-0.542,-1.240,n/a,n/a,n/a,0,n/a,41.96,53.7,eco-electrical
 route4-record,2370.48 x 1580.32,route4 sign-off again with --record: 28 passed; electrical open (pending),route,0.497,0.000,0.132,n/a,0 short,0,577723,41.96,53.7,fences-route
 route5,2370.48 x 1580.32,slew and load repair margins 50% and 30% at global routing; SIGNOFF PASS,signoff,1.136,0.000,0.133,15.287,0 short,0,597203,41.96,53.7,route5-signoff
+clean-418ed45,2370.48 x 1580.32,make signoff from a clean checkout: SIGNOFF PASS and every own check,signoff,1.136,0.000,0.133,15.287,0 short,0,597203,41.96,53.7,route5-signoff
