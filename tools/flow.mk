@@ -23,13 +23,7 @@ SYNTH_SDC_DIR   = /opt/signoff
 # ----------------------------------------------------------------------------
 # The stock flow runs on the router's executable. Its synthesis step only
 # copies the netlist of SYNTH_NETLIST_FILES, with the stock reader.
-ORFS_TOOL_VARS  = OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=$(ORFS_YOSYS_EXE) CTS_ARGS="$(CTS_ARGS)"
-
-# The tree builder trades skew for slack unless a bound is given. The bound
-# leaves room under the 0.6 ns target for routing and the other corner.
-# Copies of the clock gates, each nearer its own registers, took the insertion
-# delay at ss from 3.62-3.74 ns to 3.26-3.34 ns in the builder's own figures.
-CTS_ARGS        = -sink_clustering_enable -repair_clock_nets -max_skew 0.3 -clone_clock_gates
+ORFS_TOOL_VARS  = OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=$(ORFS_YOSYS_EXE)
 
 # A session of the router on a saved database
 PNR_CMD         = $(PNR_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
