@@ -180,7 +180,8 @@ place: $(PLACE_DB)
 CTS_DIR    := $(B)/cts
 CTS_DB     := $(CTS_DIR)/$(TOP).odb
 CTS_INPUTS := flow/config.mk tools/flow.mk constraints/flow.sdc flow/tie_padding.tcl \
-              flow/cts_prepare.tcl flow/cts_repair.tcl
+              flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_trunk.tcl \
+              flow/floorplan/geometry.tcl
 
 $(STAMPS)/cts.sha: FORCE $(PLACE_DB)
 	@scripts/stamp.sh $@ $(STAMPS)/place.sha $(CTS_INPUTS)

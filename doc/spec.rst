@@ -900,51 +900,72 @@ Clock tree
 
 ``clk`` enters at the northeast corner, because the ASIC's clock spine passes
 there. The farthest sinks are in the southwest group, about 3.9 mm away by
-Manhattan distance. A designed trunk runs from the pin west along the north
-margin to the top of the spine (about 1.2 mm) and down its middle (about
-1.6 mm), on met4 and met3 with double width and spacing. Balanced branches
-leave the trunk for each plane's channels, each solver and the clock pins of
-each SRAM, the longest reaching about 1.2 mm west or east. This trunk is not
-built yet. The routed layouts so far use the tree builder's stock tree,
-bounded to 0.3 ns of skew, with copies of the clock gates near their
-registers.
+Manhattan distance. The tree is built in three parts.
+
+Trunk
+    From a clkinv_16 at the pin, one wire runs west along the north margin to
+    the top of the spine (about 1.2 mm) and down its middle to a hub in the
+    channel between the SRAM rows (about 0.75 mm). At the hub two clkinv_16
+    drive the branches, one the west and north branches and one the east and
+    south branches. Trunk and branch wires are on met3 and met4 with double
+    width and spacing.
+
+Branches
+    One clkinv_16 halfway along each branch drives a local clkinv_8 beside
+    each clock gate and beside each tap of ungated sinks. The west and east
+    branches run along the channel between the rows and reach the four lane
+    gates, which stand at the spine's edge, the registers of their side, and
+    three SRAM taps on each side (the port 0 clock pins, which face the
+    channel between the rows, and the port 1 pins of each row, at the SRAMs'
+    outer corners). The north and south branches reach the solver gates,
+    which stand among their registers, and the ungated registers of each half
+    of the spine.
+
+Leaves
+    The tree builder builds only the 17 nets below the gates and taps, with
+    inverters alone. Each early leaf is then padded at its local driver with
+    clock delay buffers or pairs of inverters until its mean arrival at ss is
+    near the latest leaf's.
+
+Every way from the pin passes an even number of inverters, and no clock gate
+is below another. The flow's clock hook builds and balances the tree
+(``flow/clock_trunk.tcl``); the trials behind it are in the run record of
+the clock trunk.
 
 The insertion delay at ss is budgeted as follows, against the specification's
 cap of 3.5 ns.
 
-==============  ==========
-Part            Delay
-==============  ==========
-Trunk           1.1 ns
-Branch          0.4 ns
-Clock gate      0.8 ns
-Leaves          0.8 ns
-Total           3.1 ns
-==============  ==========
+==============  ==========  ===============================
+Part            Budget      Run ``trunk4`` (lane register)
+==============  ==========  ===============================
+Trunk           1.1 ns      0.9 ns, port included
+Branch          0.4 ns      0.3 ns, pads aside
+Clock gate      0.8 ns      0.4 ns
+Leaves          0.8 ns      1.15 ns
+Total           3.1 ns      3.18 ns mean
+==============  ==========  ===============================
 
-The 0.4 ns left under the cap covers the 5% on-chip variation (0.16 ns) and
-the spread of the gate delay. An sdlclkp_4 takes 0.65 to 0.96 ns at ss,
-depending on its load, so each gate drives a subtree that keeps it near
-0.8 ns. A gate below another gate would add a second gate delay, which is why
-no clock gate is placed below another. Ungated sinks are delayed to match the
-gated ones, so the skew stays under 0.6 ns.
+The delays of run ``trunk4`` are read from its derated placement estimate on
+one lane register's path, and the total from the insertion-delay check. The
+tree builder needs six levels under a lane gate, whose 989 registers spread
+over a quadrant, and the trunk's margin covers the leaves' excess. An
+sdlclkp_4 takes 0.65 to 0.96 ns at ss, depending on its load; each gate here
+drives one inverter and stays near 0.4 ns. A gate below another gate would
+add a second gate delay, which is why no clock gate is placed below another.
 
 The insertion-delay check (``make check-clock``) measures the insertion
-delay and skew of ``clk`` on a routed layout at each corner. Its figures at
-ss are given below.
+delay and skew of ``clk`` on a routed layout at each corner, with the flow's
+extracted parasitics and no derates. Its figures at ss are given below.
 
 =================  ==============================  ============  ========
-Run                Insertion, min to max           Over 3.5 ns   Skew
+Run                Insertion, min / mean / max     Over 3.5 ns   Skew
 =================  ==============================  ============  ========
-``route2``         3.193 to 3.552 ns               0.052 ns      0.359 ns
-``clock0-route``   2.930 to 3.332 ns               none          0.402 ns
+``route5``         3.097 / 3.185 / 3.463 ns        none          0.366 ns
+``trunk4``         3.021 / 3.177 / 3.376 ns        none          0.356 ns
 =================  ==============================  ============  ========
 
-Run ``route2`` is the signed-off layout, and sign-off gave a mean arrival of
-3.678 ns at ss there. Run ``clock0-route`` has the slot read port of commit
-``de6315e`` with the job registers in the spine, and was not signed off. Four tree settings aimed
-at the delay above the clock gates made it worse or left it unchanged (runs
-``clock1`` to ``clock4``).
+Run ``route5`` has the tree builder's own tree, with copies of the clock
+gates near their registers; run ``trunk4`` has the designed trunk.
 
 ``pclk`` drives only the register file and the pclk side of the crossings at
 the north end, and has a small separate tree.

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_prepare.tcl : fences removed and ties padded before the tree
+# cts_prepare.tcl : fences removed, ties padded and the trunk built
 # ============================================================================
 
 source [file join [file dirname [info script]] tie_padding.tcl]
@@ -17,3 +17,14 @@ foreach region [$block getRegions] {
     incr removed
 }
 puts "Fences  $removed removed"
+
+# ----------------------------------------------------------------------------
+# Trunk and branches
+# ----------------------------------------------------------------------------
+# The designed trunk and branches of clk are built here, and the tree builder
+# is given only the nets below them, with pclk, to build leaves on.
+source [file join [file dirname [info script]] clock_trunk.tcl]
+clock_trunk::build
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) \
+    [list -clk_nets [concat $::clock_trunk::leaf_nets pclk]]]
+puts "Tree builder arguments: $::env(CTS_ARGS)"

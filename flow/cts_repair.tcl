@@ -2,6 +2,11 @@
 # cts_repair.tcl : constraints read again and timing repaired
 # ============================================================================
 
+# The branches of the trunk that arrive early are padded, leaf by leaf
+set_propagated_clock [all_clocks]
+clock_trunk::balance
+detailed_placement
+
 # The port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC)

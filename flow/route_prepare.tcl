@@ -6,6 +6,18 @@ source [file join [file dirname [info script]] tie_padding.tcl]
 
 set_routing_layers -signal met1-met4 -clock met3-met4
 
+# The trunk's nets were held against the repairs of the tree step. Antenna
+# repair may hang diodes on them, so they are opened again; the later repairs
+# leave clock nets alone.
+set opened 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch] && [$net getSigType] eq "CLOCK"} {
+        $net setDoNotTouch 0
+        incr opened
+    }
+}
+puts "Clock nets opened for antenna repair: $opened"
+
 # The stock 0.2 on every layer left the lower layers crowded in detailed
 # routing on flat blocks with SRAMs. These are set here rather than at the
 # floorplan, because the placer reads them too and inflates the cells.

@@ -37,3 +37,7 @@ eco3,2370.48 x 1580.32,eco2 repairing on sign-off's SPEF (30 slew misses; setup 
 route4-record,2370.48 x 1580.32,route4 sign-off again with --record: 28 passed; electrical open (pending),route,0.497,0.000,0.132,n/a,0 short,0,577723,41.96,53.7,fences-route
 route5,2370.48 x 1580.32,slew and load repair margins 50% and 30% at global routing; SIGNOFF PASS,signoff,1.136,0.000,0.133,15.287,0 short,0,597203,41.96,53.7,route5-signoff
 clean-418ed45,2370.48 x 1580.32,make signoff from a clean checkout: SIGNOFF PASS and every own check,signoff,1.136,0.000,0.133,15.287,0 short,0,597203,41.96,53.7,route5-signoff
+trunk1,2370.48 x 1580.32,designed clock trunk; lane gates at the channel crossings; leaves with the tree builder's rule,global route,n/a,n/a,n/a,n/a,GRT-0232 (up to 158% near the crossings),n/a,n/a,41.96,53.7,clock-trunk
+trunk2,2370.48 x 1580.32,leaves without a non-default rule,route,n/a,n/a,n/a,n/a,0 short,0,n/a,41.96,53.7,clock-trunk
+trunk3,2370.48 x 1580.32,one trunk stage; SRAM taps of their own; lane gates at the spine's edge; delay-buffer pads,route,n/a,n/a,n/a,n/a,0 short,0,n/a,41.96,53.7,clock-trunk
+trunk4,2370.48 x 1580.32,two hub inverters; pads legalized before each measure; metal fill,signoff,1.321,0.000,0.131,15.540,0 short,0,598702,41.96,53.7,clock-trunk

@@ -1,0 +1,580 @@
+# ============================================================================
+# clock_trunk.tcl : the designed trunk and branches of clk
+# ============================================================================
+
+# clk enters at the northeast corner. The trunk runs from the pin along the
+# north margin to the top of the spine and down its middle to a hub in the
+# channel between the SRAM rows. Four branches leave the hub: west and east
+# along that channel, north and south along the spine. Each branch ends in a
+# local driver beside each clock gate and beside a tap for each group of
+# ungated sinks: the registers of each side and of each half of the spine,
+# and on each side the SRAMs' port 0 clock pins and the port 1 pins of each
+# row. Solver gates stand among their registers, lane gates at the spine's
+# edge. Trunk and branch wires get double width and spacing.
+#
+# The trunk and branches are built of single-stage inverters, an even number
+# on every way from the pin: at the slow corner a clkbuf_16 takes 0.32 ns a
+# stage against 0.2 to 0.3 ns for a clkinv_16 driving 600 um, and wire delay
+# is small beside either. The tree builder is given only the nets below the
+# gates and taps (and pclk), so it builds the leaves and nothing above them.
+#
+# build runs before the tree, after the fences are taken down, and sets
+# ::clock_trunk::leaf_nets. balance runs once the leaves are built: it pads
+# the branches that arrive early at their local drivers, with clock delay
+# buffers and pairs of inverters, until each leaf's mean arrival is near the
+# latest one's.
+
+source [file join [file dirname [info script]] floorplan geometry.tcl]
+
+namespace eval clock_trunk {
+
+    # ------------------------------------------------------------------------
+    # Settings
+    # ------------------------------------------------------------------------
+    variable clock        clk
+    variable cell         sky130_fd_sc_hd__clkinv_16
+    variable local_cell   sky130_fd_sc_hd__clkinv_8
+    # Pads that balance the branches, with a guess of each one's delay at
+    # the slow corner (ns): clock delay buffers, and a pair of inverters
+    variable pad_cells {
+        sky130_fd_sc_hd__clkdlybuf4s50_1 1.00
+        sky130_fd_sc_hd__clkdlybuf4s25_1 0.70
+        sky130_fd_sc_hd__clkdlybuf4s18_1 0.60
+        sky130_fd_sc_hd__clkinv_4        0.15
+    }
+    variable gate_pattern *sdlclkp*
+
+    # Trunk inverters after the one at the pin (odd, so that the hub is
+    # true). Wire delay is small beside a stage's own: one inverter at the hub
+    # took 0.15 ns off three along the way.
+    variable trunk_stages 1
+
+    # Branches that share an inverter at the hub
+    variable hub_pairs {{west north} {east south}}
+
+    # Lane gates stand this far north or south of the middle of the channel
+    # between the rows (um), either at the spine's edge (spine) or where it
+    # crosses the channel between the SRAM columns (crossing). From the
+    # crossing the lane trees came later, and global routing was crowded
+    # where they start.
+    variable lane_gate_offset 15.0
+    variable lane_gates_at    spine
+    variable spine_inset      30.0
+
+    # The rule of trunk and branch wires
+    variable ndr clk_trunk
+
+    variable leaf_nets {}
+    variable trunk_nets {}
+    variable made {}
+    # leaf net -> the local driver that feeds it (directly or via its gate)
+    variable local_of [dict create]
+    variable pads 0
+
+    proc block {} {
+        return [ord::get_db_block]
+    }
+
+    proc um {value} {
+        return [floorplan::um $value]
+    }
+
+    proc dbu {value} {
+        return [floorplan::to_dbu $value]
+    }
+
+    proc inst_centre {inst} {
+        set box [$inst getBBox]
+        return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                     [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+
+    proc port_centre {name} {
+        set bterm [[block] findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "clock_trunk: no port $name"
+        }
+        set box [$bterm getBBox]
+        return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                     [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+
+    # Points at the given fractions of a Manhattan path through corners
+    proc points_along {corners fractions} {
+        set segments {}
+        set length 0.0
+        for {set i 0} {$i < [llength $corners] - 1} {incr i} {
+            lassign [lindex $corners $i] ax ay
+            lassign [lindex $corners [expr {$i + 1}]] bx by
+            set l [expr {abs($bx - $ax) + abs($by - $ay)}]
+            lappend segments [list $ax $ay $bx $by $l]
+            set length [expr {$length + $l}]
+        }
+        set points {}
+        foreach fraction $fractions {
+            set target [expr {$fraction * $length}]
+            set walked 0.0
+            foreach segment $segments {
+                lassign $segment ax ay bx by l
+                if {$target <= $walked + $l || $segment eq [lindex $segments end]} {
+                    set f [expr {$l > 0 ? min(1.0, max(0.0, ($target - $walked) / $l)) : 0.0}]
+                    lappend points [list [expr {$ax + $f * ($bx - $ax)}] [expr {$ay + $f * ($by - $ay)}]]
+                    break
+                }
+                set walked [expr {$walked + $l}]
+            }
+        }
+        return $points
+    }
+
+    # A new inverter at a point, its input on in_net; returns its output net
+    proc add_inverter {name cell x y in_net} {
+        variable made
+        set block [block]
+        set master [[$block getDb] findMaster $cell]
+        if {$master eq "NULL"} {
+            error "clock_trunk: no cell $cell"
+        }
+        if {[$block findInst $name] ne "NULL"} {
+            error "clock_trunk: instance $name exists already"
+        }
+        set inst [odb::dbInst_create $block $master $name]
+        set w [$master getWidth]
+        set h [$master getHeight]
+        $inst setLocation [expr {[dbu $x] - $w / 2}] [expr {[dbu $y] - $h / 2}]
+        $inst setPlacementStatus PLACED
+        set out [odb::dbNet_create $block ${name}_out]
+        $out setSigType CLOCK
+        [$inst findITerm A] connect $in_net
+        [$inst findITerm Y] connect $out
+        lappend made $inst
+        return $out
+    }
+
+    proc move_pins {iterms net} {
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+
+    proc centroid {iterms} {
+        set sx 0.0
+        set sy 0.0
+        foreach iterm $iterms {
+            lassign [inst_centre [$iterm getInst]] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set n [llength $iterms]
+        return [list [expr {$sx / $n}] [expr {$sy / $n}]]
+    }
+
+    # ------------------------------------------------------------------------
+    # Build
+    # ------------------------------------------------------------------------
+    proc build {} {
+        variable clock
+        variable cell
+        variable local_cell
+        variable gate_pattern
+        variable trunk_stages
+        variable hub_pairs
+        variable lane_gate_offset
+        variable lane_gates_at
+        variable spine_inset
+        variable leaf_nets
+        variable trunk_nets
+        variable made
+        variable local_of
+        variable ndr
+
+        set block [block]
+        set geometry [floorplan::geometry]
+        lassign [dict get $geometry core] cx0 cy0 cx1 cy1
+        set sram_w [dict get $geometry sram_w]
+        set sram_h [dict get $geometry sram_h]
+        set spine_x0 [um [dict get $geometry spine_x0]]
+        set spine_x1 [um [dict get $geometry spine_x1]]
+        set spine_x  [expr {($spine_x0 + $spine_x1) / 2}]
+        set south_top    [um [expr {[dict get $geometry south] + $sram_h}]]
+        set north_bottom [um [dict get $geometry north]]
+        set north_top    [um [expr {[dict get $geometry north] + $sram_h}]]
+        set hub_y    [expr {($south_top + $north_bottom) / 2}]
+        set margin_y [expr {($north_top + [um $cy1]) / 2}]
+        # Middles of the channels between the SRAM columns
+        set cross(west) [um [expr {([dict get $geometry west_count] + $sram_w + [dict get $geometry west_list]) / 2}]]
+        set cross(east) [um [expr {([dict get $geometry east_list] + $sram_w + [dict get $geometry east_count]) / 2}]]
+
+        set net [$block findNet $clock]
+        if {$net eq "NULL"} {
+            error "clock_trunk: no net $clock"
+        }
+
+        # Leaves: each gate, and the ungated sinks by group, with the place
+        # of their local driver and the branch that feeds it
+        set gates {}
+        set groups [dict create]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lappend sinks $iterm
+            set inst [$iterm getInst]
+            if {[string match $gate_pattern [[$inst getMaster] getName]]} {
+                lappend gates $inst
+                continue
+            }
+            if {[[$inst getMaster] isBlock]} {
+                # SRAM clock pins: port 0 pins face the channel between the
+                # rows, port 1 pins stand at the outer corners
+                lassign [$iterm getAvgXY] - px py
+                set x [um $px]
+                set y [um $py]
+                set side [expr {$x < $spine_x ? "west" : "east"}]
+                if {[[$iterm getMTerm] getName] eq "clk0"} {
+                    set group sram0_$side
+                } else {
+                    set group sram1_${side}_[expr {$y >= $hub_y ? "north" : "south"}]
+                }
+                dict lappend groups $group $iterm
+                continue
+            }
+            lassign [inst_centre $inst] x y
+            if {$x < $spine_x0} {
+                set group west
+            } elseif {$x > $spine_x1} {
+                set group east
+            } elseif {$y >= $hub_y} {
+                set group north
+            } else {
+                set group south
+            }
+            dict lappend groups $group $iterm
+        }
+        if {[llength $gates] == 0} {
+            error "clock_trunk: $clock drives no clock gate"
+        }
+
+        set leaves {}
+        foreach gate $gates {
+            set gclk [[$gate findITerm GCLK] getNet]
+            set loads {}
+            foreach iterm [$gclk getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            lassign [centroid $loads] gx gy
+            if {$gx < $spine_x0 || $gx > $spine_x1} {
+                # A lane gate stands at the spine's edge or where its channels
+                # cross, clear of the SRAMs
+                set branch [expr {$gx < $spine_x0 ? "west" : "east"}]
+                if {$lane_gates_at eq "spine"} {
+                    set gx [expr {$branch eq "west" ? $spine_x0 - $spine_inset : $spine_x1 + $spine_inset}]
+                } else {
+                    set gx $cross($branch)
+                }
+                set gy [expr {$gy >= $hub_y ? $hub_y + $lane_gate_offset : $hub_y - $lane_gate_offset}]
+            } else {
+                set branch [expr {$gy >= $hub_y ? "north" : "south"}]
+            }
+            lappend leaves [list gate $gate $branch $gx $gy [$gclk getName]]
+        }
+        foreach group [lsort [dict keys $groups]] {
+            lassign [centroid [dict get $groups $group]] gx gy
+            set branch $group
+            if {$group in {west east}} {
+                set gx $cross($group)
+                set gy $hub_y
+            } elseif {[regexp {^sram\d_(west|east)} $group -> side]} {
+                # SRAM taps start at the crossing too; the tree builder
+                # carries the port 1 taps to the outer corners
+                set branch $side
+                set gx $cross($side)
+                set gy $hub_y
+            }
+            lappend leaves [list tap $group $branch $gx $gy ${clock}_tap_$group]
+        }
+
+        # Trunk: the port's net keeps its name and drives only the first
+        # inverter; every sink waits on a scratch net until its leaf is built
+        set parked [odb::dbNet_create $block ${clock}_parked]
+        move_pins $sinks $parked
+        lassign [port_centre $clock] px py
+        set net [add_inverter ${clock}_trunk_0 $cell $px [expr {$py - 20.0}] $net]
+        set corners [list [list $px [expr {$py - 20.0}]] [list $px $margin_y] \
+                          [list $spine_x $margin_y] [list $spine_x $hub_y]]
+        set fractions {}
+        for {set i 1} {$i <= $trunk_stages} {incr i} {
+            lappend fractions [expr {double($i) / $trunk_stages}]
+        }
+        set i 1
+        foreach point [lrange [points_along $corners $fractions] 0 end-1] {
+            lassign $point x y
+            set net [add_inverter ${clock}_trunk_$i $cell $x $y $net]
+            incr i
+        }
+        # The hub: one inverter for each pair of branches
+        set hub_nets [dict create]
+        foreach pair $hub_pairs {
+            set hub_net [add_inverter ${clock}_hub_[join $pair _] $cell $spine_x $hub_y $net]
+            foreach branch $pair {
+                dict set hub_nets $branch $hub_net
+            }
+            lappend trunk_nets [$hub_net getName]
+        }
+
+        # Branches: one inverter halfway to the mean of their leaves
+        foreach branch {west east north south} {
+            set members {}
+            foreach leaf $leaves {
+                if {[lindex $leaf 2] eq $branch} {
+                    lappend members $leaf
+                }
+            }
+            if {![llength $members]} {
+                continue
+            }
+            set sx 0.0
+            set sy 0.0
+            foreach leaf $members {
+                set sx [expr {$sx + [lindex $leaf 3]}]
+                set sy [expr {$sy + [lindex $leaf 4]}]
+            }
+            set mx [expr {$sx / [llength $members]}]
+            set my [expr {$sy / [llength $members]}]
+            if {$branch in {west east}} {
+                set corners [list [list $spine_x $hub_y] [list $mx $hub_y]]
+            } else {
+                set corners [list [list $spine_x $hub_y] [list $spine_x $my]]
+            }
+            lassign [lindex [points_along $corners {0.5}] 0] bx by
+            set branch_net [add_inverter ${clock}_branch_$branch $cell $bx $by [dict get $hub_nets $branch]]
+
+            # Local drivers, one for each leaf
+            foreach leaf $members {
+                lassign $leaf kind what - lx ly leaf_net
+                if {$kind eq "gate"} {
+                    set w [[$what getMaster] getWidth]
+                    set h [[$what getMaster] getHeight]
+                    $what setLocation [expr {[dbu $lx] - $w / 2}] [expr {[dbu $ly] - $h / 2}]
+                    set name ${clock}_local_[regsub -all {\W+} [$what getName] _]
+                    set name [string trimright $name _]
+                    set out [add_inverter $name $local_cell [expr {$lx - 8.0}] $ly $branch_net]
+                    move_pins [list [$what findITerm CLK]] $out
+                    lappend trunk_nets [$out getName]
+                } else {
+                    set out [add_inverter ${clock}_local_$what $local_cell $lx $ly $branch_net]
+                    $out rename $leaf_net
+                    move_pins [dict get $groups $what] $out
+                }
+                dict set local_of $leaf_net [lindex $made end]
+                lappend leaf_nets $leaf_net
+            }
+            lappend trunk_nets [$branch_net getName]
+        }
+        if {[llength [$parked getITerms]]} {
+            error "clock_trunk: [llength [$parked getITerms]] sinks of $clock joined no leaf"
+        }
+        odb::dbNet_destroy $parked
+        lappend trunk_nets $clock
+        foreach inst $made {
+            set out [[$inst findITerm Y] getNet]
+            if {[string match ${clock}_trunk_* [$inst getName]]} {
+                lappend trunk_nets [$out getName]
+            }
+        }
+        set trunk_nets [lsort -unique $trunk_nets]
+
+        # Double width and spacing on the trunk and branches; the repairs and
+        # the tree builder leave them as they are
+        if {[[block] findNonDefaultRule $ndr] eq "NULL"} {
+            create_ndr -name $ndr -width {met1:met4 *2} -spacing {met1:met4 *2}
+        }
+        foreach name $trunk_nets {
+            assign_ndr -ndr $ndr -net $name
+        }
+        foreach inst $made {
+            set_dont_touch [$inst getName]
+        }
+        foreach name $trunk_nets {
+            set_dont_touch [[$block findNet $name] getName]
+        }
+
+        puts [format "Clock trunk  %d inverters, %d trunk and branch nets, %d leaf nets" \
+            [llength $made] [llength $trunk_nets] [llength $leaf_nets]]
+        foreach inst $made {
+            lassign [inst_centre $inst] x y
+            puts [format "  %-44s %8.1f %8.1f  -> %s" [$inst getName] $x $y [[[$inst findITerm Y] getNet] getName]]
+        }
+        foreach gate $gates {
+            lassign [inst_centre $gate] x y
+            puts [format "  %-44s %8.1f %8.1f" [$gate getName] $x $y]
+        }
+    }
+
+    # ------------------------------------------------------------------------
+    # Balance
+    # ------------------------------------------------------------------------
+    # Clock pins of registers and SRAMs under a net, through the tree's
+    # inverters and buffers and the clock gates
+    proc sinks_under {net} {
+        set found {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set outputs {}
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend outputs $out
+                }
+            }
+            set name [$master getName]
+            if {[llength $outputs] == 1 && [regexp {__(clk)?(inv|buf)|sdlclkp} $name]} {
+                lappend found {*}[sinks_under [[lindex $outputs 0] getNet]]
+            } else {
+                lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        return $found
+    }
+
+    proc mean_arrival {leaf_net} {
+        set values {}
+        foreach name [sinks_under [[block] findNet $leaf_net]] {
+            set arrival [get_property [get_pins $name] arrival_max_rise]
+            if {![string is double -strict $arrival]} {
+                error "clock_trunk: no arrival at $name"
+            }
+            lappend values $arrival
+        }
+        if {![llength $values]} {
+            error "clock_trunk: leaf $leaf_net reaches no sink"
+        }
+        set sum 0.0
+        foreach value $values {
+            set sum [expr {$sum + $value}]
+        }
+        return [list [expr {$sum / [llength $values]}] [llength $values]]
+    }
+
+    # A pad ahead of a local driver: a clock delay buffer, or a pair of
+    # inverters for the finest step
+    proc add_pad {local pad_cell} {
+        variable pads
+        variable made
+        set a [$local findITerm A]
+        set in_net [$a getNet]
+        lassign [inst_centre $local] x y
+        incr pads
+        # The branch net is held against the repairs; it is opened for the
+        # one new connection
+        $in_net setDoNotTouch 0
+        $local setDoNotTouch 0
+        $a disconnect
+        set name [$local getName]_pad$pads
+        set master [[[block] getDb] findMaster $pad_cell]
+        if {[$master findMTerm Y] ne "NULL"} {
+            set first [add_inverter ${name}a $pad_cell [expr {$x - 6.0}] $y $in_net]
+            set last [add_inverter ${name}b $pad_cell [expr {$x - 3.0}] $y $first]
+            set nets [list $in_net $first $last]
+        } else {
+            set inst [odb::dbInst_create [block] $master $name]
+            $inst setLocation [dbu [expr {$x - 8.0}]] [dbu [expr {$y - 1.36}]]
+            $inst setPlacementStatus PLACED
+            set last [odb::dbNet_create [block] ${name}_out]
+            $last setSigType CLOCK
+            [$inst findITerm A] connect $in_net
+            [$inst findITerm X] connect $last
+            lappend made $inst
+            set nets [list $in_net $last]
+        }
+        $a connect $last
+        foreach net $nets {
+            $net setDoNotTouch 1
+        }
+        $local setDoNotTouch 1
+    }
+
+    proc balance {} {
+        variable leaf_nets
+        variable local_of
+        variable pads
+        variable made
+        variable pad_cells
+
+        # The aim is the latest mean arrival before any padding. Each round
+        # gives every branch that is early a pad: the longest one that
+        # leaves it no later than the aim plus 0.4 of the shortest pad. A
+        # pad's delay is its guess at the slow corner, measured again on the
+        # branches that get it.
+        set delays [dict create]
+        foreach {pad_cell guess} $pad_cells {
+            dict set delays $pad_cell $guess
+        }
+        set shortest [tcl::mathfunc::min {*}[dict values $delays]]
+        set aim ""
+        set last [dict create]
+        for {set round 1} {$round <= 12} {incr round} {
+            # New pads are legalized before they are measured
+            if {$round > 1} {
+                detailed_placement
+            }
+            estimate_parasitics -placement
+            set arrivals [dict create]
+            foreach leaf $leaf_nets {
+                dict set arrivals $leaf [lindex [mean_arrival $leaf] 0]
+            }
+            if {$aim eq ""} {
+                set aim [tcl::mathfunc::max {*}[dict values $arrivals]]
+            }
+            set steps [dict create]
+            dict for {leaf added} $last {
+                lassign $added before pad_cell
+                dict lappend steps $pad_cell [expr {[dict get $arrivals $leaf] - $before}]
+            }
+            dict for {pad_cell values} $steps {
+                set sum 0.0
+                foreach value $values {
+                    set sum [expr {$sum + $value}]
+                }
+                dict set delays $pad_cell [expr {max(0.05, $sum / [llength $values])}]
+            }
+            set shortest [tcl::mathfunc::min {*}[dict values $delays]]
+            puts [format "Clock balance round %d: aim %.3f ns, pads %s" $round $aim \
+                [join [lmap {c d} $delays {format "%s %.3f" [regsub {.*__} $c ""] $d}] ", "]]
+            set last [dict create]
+            foreach leaf $leaf_nets {
+                set early [expr {$aim - [dict get $arrivals $leaf]}]
+                set chosen ""
+                dict for {pad_cell delay} $delays {
+                    if {$delay <= $early + 0.4 * $shortest &&
+                        ($chosen eq "" || $delay > [dict get $delays $chosen])} {
+                        set chosen $pad_cell
+                    }
+                }
+                puts [format "  %-40s %.3f ns  early %+.3f ns  %s" $leaf \
+                    [dict get $arrivals $leaf] $early [regsub {.*__} $chosen ""]]
+                if {$chosen ne ""} {
+                    add_pad [dict get $local_of $leaf] $chosen
+                    dict set last $leaf [list [dict get $arrivals $leaf] $chosen]
+                }
+            }
+            if {[dict size $last] == 0} {
+                break
+            }
+        }
+        if {[dict size $last]} {
+            error "clock_trunk: branches still early after 12 rounds of padding"
+        }
+        foreach inst $made {
+            set_dont_touch [$inst getName]
+        }
+        puts "Clock balance: $pads pads added"
+    }
+}
