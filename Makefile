@@ -61,6 +61,18 @@ $(SRAM_LEF): $(SRAM_LEF_SOURCE)
 	test $$(grep -c 'ANTENNAGATEAREA 0.06' $@.tmp) -eq $$(grep -c 'DIRECTION INPUT' $<)
 	mv $@.tmp $@
 
+# The stock layer map of the GDS merge has no entry for fill, which then lands
+# on numbers of its own. The run-time copy puts each metal's fill on its
+# layer's fill datatype.
+FILL_LAYERS := met1:36 met2:41 met3:34 met4:51 met5:59
+KLAYOUT_LYT := $(B)/klayout/sky130hd.lyt
+
+$(KLAYOUT_LYT): $(PLATFORM_DIR)/sky130hd.lyt
+	mkdir -p $(dir $@)
+	sed -e "s|layer_map('areaid.analog|layer_map($(foreach f,$(FILL_LAYERS),'$(word 1,$(subst :, ,$f)).FILL : $(word 2,$(subst :, ,$f))/28';)'areaid.analog|" $< > $@.tmp
+	test $$(grep -o "\.FILL : [0-9]*/28" $@.tmp | wc -l) -eq $(words $(FILL_LAYERS))
+	mv $@.tmp $@
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -139,7 +151,8 @@ ORFS      = $(MAKE) --no-print-directory -C $(ORFS_DIR) -f $(FLOW_HOME)/Makefile
             DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_DIR) \
             FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) NUM_CORES=$(NUM_CORES) \
             BLOCK_NETLIST=$(NETLIST) SRAM_LIB_RUNTIME=$(SRAM_LIB) SRAM_LEF_RUNTIME=$(SRAM_LEF) \
-            SPINE_JOBS=$(SPINE_JOBS) \
+            SPINE_JOBS=$(SPINE_JOBS) KLAYOUT_TECH_FILE=$(KLAYOUT_LYT) \
+            POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl) \
             $(ORFS_TOOL_VARS) \
             -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
@@ -203,10 +216,10 @@ ROUTE_DB     := $(ROUTE_DIR)/$(TOP).odb
 ROUTE_DEF    := $(ROUTE_DIR)/$(TOP).def
 ROUTE_GDS    := $(ROUTE_DIR)/$(TOP).gds
 ROUTE_INPUTS := flow/config.mk tools/flow.mk flow/tie_padding.tcl flow/route_prepare.tcl \
-                flow/route_antennas.tcl scripts/gds_pins.py
+                flow/route_antennas.tcl tools/route_repair.tcl scripts/gds_pins.py
 
-$(STAMPS)/route.sha: FORCE $(CTS_DB)
-	@scripts/stamp.sh $@ $(STAMPS)/cts.sha $(ROUTE_INPUTS)
+$(STAMPS)/route.sha: FORCE $(CTS_DB) $(KLAYOUT_LYT)
+	@scripts/stamp.sh $@ $(STAMPS)/cts.sha $(ROUTE_INPUTS) $(KLAYOUT_LYT)
 
 $(ROUTE_DB): $(STAMPS)/route.sha
 	rm -rf $(ROUTE_DIR)/pre_eco $(ROUTE_DIR)/$(TOP).spef

@@ -120,3 +120,6 @@ export SKIP_ANTENNA_REPAIR    = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 export SKIP_REPORT_METRICS    = 1
+
+# Metal fill by the platform's density rules, once routing is done
+export USE_FILL               = 1

@@ -39,6 +39,13 @@ lef   = "$build/$rev/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 # ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# Metal fill is in the GDS, so the kit's density rules run too
+[decks]
+density = true
+
+# ----------------------------------------------------------------------------
 # Timing cases
 # ----------------------------------------------------------------------------
 [[timing.macro_pin]]
