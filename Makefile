@@ -102,7 +102,7 @@ SYNTH_ENV = DESIGN_NAME=$(TOP) \
 ifeq ($(REV),drop)
 SOURCE_DIR    := $(B)/src
 SOURCE_LOG    := $(SOURCE_DIR)/apply.log
-SOURCE_INPUTS := $(sort $(wildcard eco/drop/*) design.json \
+SOURCE_INPUTS := $(sort $(wildcard eco/drop/*) design.json runs/signoff.csv \
                    $(shell find rtl model tests tb doc constraints signoff -type f \
                        -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*'))
 
@@ -397,14 +397,26 @@ scan-shift: $(SCAN_NETLIST)
 SIGNOFF_DIR := $(B)/signoff
 
 # The sign-off command, then the project's own checks on the same layout
-signoff: $(ROUTE_DB) $(SRAM_LEF)
+# The drop signs off from its patched copy of the sources, against the base's
+# routed layout for pins, pin order and outline ([frozen]).
+SIGNOFF_ROOT := $(if $(filter drop,$(REV)),$(SOURCE_DIR),.)
+SIGNOFF_ARGS ?=
+FROZEN_START := $(abspath $(BUILD))/base/route/$(TOP).def
+
+ifeq ($(REV),drop)
+$(FROZEN_START): FORCE
+	$(MAKE) --no-print-directory REV=base route
+endif
+
+signoff: $(ROUTE_DB) $(SRAM_LEF) $(FROZEN_START)
 	@status=0; \
-	signoff run signoff/$(TOP).toml -D rev=$(REV) -D build=$(abspath $(BUILD)) \
-	    -j $(NUM_CORES) --out $(SIGNOFF_DIR) || status=$$?; \
+	cd $(SIGNOFF_ROOT) && signoff run signoff/$(TOP).toml -D rev=$(REV) -D build=$(abspath $(BUILD)) \
+	    -j $(NUM_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=$$?; \
+	cd $(CURDIR); \
 	$(MAKE) --no-print-directory check-clock || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ROUTE_DIR)/$(TOP).v || status=1; \
-	$(MAKE) --no-print-directory ci-xcheck || status=1; \
+	$(MAKE) --no-print-directory ci-xcheck RTL_DIR=$(abspath $(RTL_DIR)) || status=1; \
 	echo "signoff and own checks: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
 	exit $$status
 
@@ -477,7 +489,7 @@ ci-lanes:
 	env LANES4_BUILD=$(TEST_DIR)/lanes4 tests/lanes4/run.sh
 
 ci-xcheck:
-	env XCHECK_BUILD=$(TEST_DIR)/xcheck tools/xcheck.sh
+	env XCHECK_BUILD=$(TEST_DIR)/xcheck RTL_DIR=$(abspath $(RTL_DIR)) tools/xcheck.sh
 
 # The flow through placement, as CI runs it
 ci-flow:

@@ -24,11 +24,14 @@ No.    Patch                               Changes
                                            front-end testbench file list
 0005   docs-codeword-span-tolerance        Specification, Interface document and integration
                                            notes
+0006   signoff-frozen-outline              A [frozen] table in the sign-off configuration:
+                                           pins, pin order and outline held to the base's
+                                           routed DEF
 =====  ==================================  ==================================================
 
 The build runs ``eco/drop/apply.sh DIR`` with a folder of its own, for
 example ``build/drop/src``. The script copies rtl, model, tests, tb, doc,
-constraints, design.json and signoff into that folder, applies the patches
+constraints, design.json, signoff and runs/signoff.csv into that folder, applies the patches
 with ``patch -p1 --fuzz=0`` and stops at the first hunk that fails. It then
 runs the patched case generator in the copy, which writes the drop's case
 files, and checks that every base case comes out unchanged. The drop's case

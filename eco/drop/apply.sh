@@ -14,13 +14,14 @@ series=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$series/../.." && pwd)
 mkdir -p "$1"
 target=$(cd "$1" && pwd)
-sources=(rtl model tests tb doc constraints design.json signoff)
+sources=(rtl model tests tb doc constraints design.json signoff runs/signoff.csv)
 
 # ----------------------------------------------------------------------------
 # Base sources
 # ----------------------------------------------------------------------------
 for item in "${sources[@]}"; do
     rm -rf "${target:?}/$item"
+    mkdir -p "$(dirname "$target/$item")"
     cp -R "$root/$item" "$target/$item"
 done
 

@@ -1,0 +1,25 @@
+Drop sign-off: frozen outline and pins
+
+The drop's copy of the sign-off configuration holds its layout to the
+base's routed DEF for pins, pin order and outline.
+
+diff -uN a/signoff/repair_analyzer.toml b/signoff/repair_analyzer.toml
+--- a/signoff/repair_analyzer.toml
++++ b/signoff/repair_analyzer.toml
+@@ -39,6 +39,16 @@
+ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+ 
+ # ----------------------------------------------------------------------------
++# Frozen
++# ----------------------------------------------------------------------------
++# The drop keeps the base's outline, pins and pin order: its layout is held
++# to the base's routed DEF of the same build folder.
++[frozen]
++start  = "$build/base/route/repair_analyzer.def"
++keep   = ["pins", "pin_order", "outline"]
++reason = "the drop is delivered in the base's outline with the base's pins"
++
++# ----------------------------------------------------------------------------
+ # Decks
+ # ----------------------------------------------------------------------------
+ # Metal fill is in the GDS, so the kit's density rules run too
