@@ -23,7 +23,7 @@ STAMPS    := $(B)/stamps
 RTL_DIR   := $(if $(filter drop,$(REV)),$(B)/src/rtl,rtl)
 RTL       ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 
-.PHONY: all synth counts floorplan place cts route eco views signoff def report check equiv early \
+.PHONY: all synth counts floorplan place cts route eco views check-views signoff def report check equiv early \
         check-floorplan image doc-image ci ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
@@ -376,6 +376,24 @@ views: $(ROUTE_DB) scripts/write_handoff.tcl
 	done
 	rm $(VIEWS_DIR)/model.sdc
 	ls $(VIEWS_DIR)
+
+# The views read back by a parent that holds the block as one instance: the
+# abstract against the die, the timing view's pins against the abstract, and
+# paths through the view, one corner a session
+DIE_SIZE := $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk))
+
+.PHONY: check-views
+check-views:
+	@status=0; \
+	for pair in $(VIEW_CORNERS); do \
+	    corner=$${pair%%:*}; \
+	    env VIEWS_TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef VIEWS_LEF=$(VIEWS_DIR)/$(TOP).lef \
+	        VIEWS_LIB=$(VIEWS_DIR)/$(TOP)_$$corner.lib VIEWS_DESIGN=$(TOP) VIEWS_CORNER=$$corner \
+	        VIEWS_DIE="$(DIE_SIZE)" VIEWS_WORK=$(VIEWS_DIR)/check \
+	        $(PNR_CMD) scripts/check_views.tcl > $(VIEWS_DIR)/check_$$corner.log 2>&1 || status=1; \
+	    grep -v -E '^(\[(INFO|WARNING)|read |generated-by)' $(VIEWS_DIR)/check_$$corner.log; \
+	done; \
+	exit $$status
 
 # Shift through every scan chain of a layout netlist. SCAN_NETLIST can name
 # the routed netlist, whose chains are the ones stitched at placement.
