@@ -23,7 +23,13 @@ SYNTH_SDC_DIR   = /opt/signoff
 # ----------------------------------------------------------------------------
 # The stock flow runs on the router's executable. Its synthesis step only
 # copies the netlist of SYNTH_NETLIST_FILES, with the stock reader.
-ORFS_TOOL_VARS  = OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=$(ORFS_YOSYS_EXE)
+ORFS_TOOL_VARS  = OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=$(ORFS_YOSYS_EXE) \
+                  CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+
+# The tree builder trades skew for slack unless a bound is given. The bound
+# leaves room under the 0.6 ns target for routing and the other corner. The
+# layout's clock hook puts these options first on the builder's command.
+CTS_TOOL_ARGS   = -max_skew 0.3
 
 # A session of the router on a saved database
 PNR_CMD         = $(PNR_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
