@@ -92,15 +92,14 @@ export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_prepare.tcl
 
 # The hook builds the trunk and branches of clk itself (clock_trunk.tcl) and
 # adds the nets below them as -clk_nets, so the tree builder makes only the
-# leaves. The bound on skew leaves room under the 0.6 ns target for routing
-# and the other corner. The builder gets only inverters: a buffer is two
-# stages, and at the slow corner leaves built so came 0.1 to 0.3 ns earlier.
-# Leaves get no non-default rule: with the builder's default rule on their
-# upper levels, global routing overflowed where the lane trees start, at the
-# crossings of the channels (run trunk1).
+# leaves, after any options that the tool settings add. The builder gets only
+# inverters: a buffer is two stages, and at the slow corner leaves built so
+# came 0.1 to 0.3 ns earlier. Leaves get no non-default rule: with the
+# builder's default rule on their upper levels, global routing overflowed
+# where the lane trees start, at the crossings of the channels (run trunk1).
 CLOCK_INVERTERS = $(addprefix sky130_fd_sc_hd__,clkinv_16 clkinv_8 clkinv_4 clkinv_2 \
                     inv_16 inv_12 inv_8 inv_6 inv_4)
-export CTS_ARGS               = -max_skew 0.3 -apply_ndr none -buf_list {$(CLOCK_INVERTERS)}
+export CTS_ARGS               = -apply_ndr none -buf_list {$(CLOCK_INVERTERS)}
 
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again before timing is repaired.

@@ -25,6 +25,10 @@ puts "Fences  $removed removed"
 # is given only the nets below them, with pclk, to build leaves on.
 source [file join [file dirname [info script]] clock_trunk.tcl]
 clock_trunk::build
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) \
+set tool_args {}
+if {[info exists ::env(CTS_TOOL_ARGS)]} {
+    set tool_args $::env(CTS_TOOL_ARGS)
+}
+set ::env(CTS_ARGS) [concat $tool_args $::env(CTS_ARGS) \
     [list -clk_nets [concat $::clock_trunk::leaf_nets pclk]]]
 puts "Tree builder arguments: $::env(CTS_ARGS)"
