@@ -37,8 +37,8 @@ yet is marked "not covered yet".
      - Run ``review`` (dr1_a then dr1_b, dr1_c, and dr1_c on plane 3).
        Front-end unit testbench from stale SRAM contents. Model tests, with
        random SRAM contents among them. The gate-level runs of the sign-off
-       command from random start states passed on run ``route2`` (RTL of
-       commit ``7f672b1``), not yet on the present RTL.
+       command from random start states passed on the frozen RTL (run
+       ``clean-4cedb55``).
    * - DR-2
      - A saturating 4-bit count cannot carry a threshold of the form "15
        means spare". Case A: groups 0 to 3 fail in blocks 20 to 39 and group
@@ -115,9 +115,8 @@ yet is marked "not covered yet".
        (Specification, sections 8.1 and 8.3).
      - The floorplan check at every placement, in CI, and the routing runs.
        Spine 53.7% at placement in the frozen outline (commit ``8d6371b``).
-       Global routing of the committed fences does not pass yet (3.2% of the
-       die over capacity in run ``route3``). The only routed layout (run
-       ``route2``) placed the job registers in the spine, at 64.0%.
+       The committed fences route with the narrow slot read port (runs
+       ``route5`` and ``clean-4cedb55``, router DRC 0).
    * - DR-7
      - Turned SRAMs could not reach the grid. Their supply pins are met4
        strips, which run east-west when turned, parallel to met5, and their
@@ -133,7 +132,7 @@ yet is marked "not covered yet".
      - Floorplan check script, which counts the vias at both ends of every
        strip and found 4 of 4 strips reached on every SRAM (run
        ``outline3``). The grid checks of the sign-off command passed and the
-       IR drop read 0.56% on run ``route2``, not yet in the frozen outline.
+       IR drop read 0.55% in the frozen outline (run ``clean-4cedb55``).
    * - DR-8
      - The clock budget left out the clock gates. An sdlclkp_4 takes 0.65 to
        0.96 ns at ss. With the solver's gate below a lane gate, the solver's
@@ -144,9 +143,9 @@ yet is marked "not covered yet".
        trunk, 0.4 ns for a branch, 0.8 ns for a gate and 0.8 ns for the
        leaves (Specification, section 9).
      - The insertion-delay check (``make check-clock``) on each routed
-       layout. Run ``route2`` missed 3.5 ns by 0.052 ns at ss (3.552 ns, skew
-       0.359 ns). The designed trunk is not built, and the stock tree is
-       used.
+       layout, in ``make signoff``. The designed trunk is built (run
+       ``clean-4cedb55``: 3.377 ns at most at ss, skew 0.356 ns); no clock
+       gate is below another.
    * - DR-9
      - The compare fan-out of the solver was given as about 540 bits. With
        22-bit entries it is about 580 bits when all spare slots are compared
@@ -156,8 +155,8 @@ yet is marked "not covered yet".
        (7-bit relative block, 8-bit column), the solver compares 137 bits,
        32 against the spare slots of the entry's repair group and 105 against
        the retire slots (Specification, section 5.3).
-     - Setup slack of the sign-off command at ss, +0.688 ns on run
-       ``route2`` (RTL of commit ``7f672b1``).
+     - Setup slack of the sign-off command at ss, +1.321 ns on run
+       ``clean-4cedb55``.
    * - DR-10
      - Two figures were called utilization. The sign-off command's figure
        counts the SRAMs (82.6% at the first outline).

@@ -29,9 +29,8 @@ Utilization                     41.96% in the base (commit ``8d6371b``),
                                 ``freeze-581``)
 ==============================  ==============================================
 
-The outline no longer changes. The block's routed layout and its hand-off
-views have not yet been made in this outline, because global routing of the
-committed placement does not pass yet.
+The outline no longer changes. The base is routed and signed off in it; the
+figures of this document name their runs.
 
 Clocks and resets
 =================
@@ -54,9 +53,10 @@ Interface document, section 6. The order in which the two are released is
 free.
 
 The insertion delay of ``clk`` inside the block is at most 3.5 ns, with a
-skew of at most 0.6 ns. The only signed-off layout (run ``route2``, in an
-earlier outline) read 3.552 ns with 0.359 ns of skew at ss, so the insertion
-delay is still 0.052 ns over its limit. The port budgets count from the mean clock arrival
+skew of at most 0.6 ns. The designed trunk of run ``clean-4cedb55`` read
+3.021 to 3.377 ns (mean 3.177 ns) with 0.356 ns of skew at ss on the
+insertion-delay check, and sign-off gave a mean arrival of 3.366 ns with its
+derates. The port budgets count from the mean clock arrival
 at the block's port registers. The chip must therefore align the clock of the
 fail-capture neighbour, and of the logic behind the result stream, with that
 arrival. ``pclk`` drives only a small tree at the north end.
@@ -92,8 +92,8 @@ supply strips, which cross the block at the heights of the SRAM ends.
 The chip's ring or grid must meet them on both edges.
 
 The block's static IR drop must be at most 3% on each rail, measured from the
-strap ends with each SRAM taken at 6 mW. It read 0.56% on run ``route2``, in
-an earlier outline. The drop of
+strap ends with each SRAM taken at 6 mW. It read 0.55% (9.9 mV) on run
+``clean-4cedb55``, an estimate that rests on the SRAM's typical view. The drop of
 the chip's grid up to the strap ends adds to it and must be budgeted at chip
 level.
 
@@ -177,12 +177,22 @@ View                Content
 ==================  ==============================================================
 GDS                 Layout of the block, SRAMs included
 LEF                 Abstract with pins, obstructions and supply pins
-Liberty             Timing model at the slow corner (ss_100C_1v60) and at the
-                    fast corner (ff_n40C_1v95)
+Liberty             Timing model at the slow (ss_100C_1v60), typical
+                    (tt_025C_1v80) and fast (ff_n40C_1v95) corners, each
+                    written in a session of its own
 Netlist             Final netlist with scan
-SPEF                Parasitics of the final layout, at maximum and minimum RC
+SPEF                Parasitics of the final layout at maximum, nominal and
+                    minimum RC, one file for each corner
 SDC                 Constraints of the functional and the shift modes
 ==================  ==============================================================
+
+``make views`` writes them from the routed layout, and ``make check-views``
+reads them back in a parent design that holds the block as one instance:
+the abstract's size against the die, every pin of the abstract in the timing
+view, and paths through the view at each corner. The timing views come from
+the functional constraints without their driving cells, and their port arcs
+count from the clock arrival at the port registers, as the port budgets do;
+the clock's insertion delay is given above, not in the arcs.
 
 Revisions
 =========
@@ -191,4 +201,6 @@ The base revision and the ECC-tolerance revision share one outline, one pin
 placement and one pin order, so the chip can take either without change. The
 ECC-tolerance revision adds an allowance of failing groups for each codeword
 span, programmed in the ECC register, which reads 0 in the base. That
-revision is placed in the frozen outline (run ``freeze-581``) but not routed.
+revision is placed in the frozen outline (run ``freeze-581``); its first
+routing attempt stopped at global routing with congestion (run
+``drop-route1``), so it has no layout yet.

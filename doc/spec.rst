@@ -736,7 +736,7 @@ Base bound in CI                43.0% (46% over the measured growth of 1.07)
 The earlier outlines are no longer used. The first (2,280.72 x 1,520.48 um)
 was sized from cell estimates, and the second (2,390.88 x 1,593.92 um,
 586 rows, run ``outline3``) from the base's placed area with 8% assumed for
-the drop. The routed runs so far (``route2`` and ``route3``) used the second.
+the drop. Runs ``route2`` and ``route3`` were routed in the second.
 
 SRAM groups and channels
 ------------------------
@@ -822,9 +822,10 @@ Commit ``8d6371b``       Base, frozen RTL                41.96%        53.7%
 The drop adds its logic to the front ends in the fences, so its spine reads
 only 0.6 points above the base's.
 
-The committed fences do not route yet. Every placement with them so far was
-stopped by global routing with congestion, in the 586-row outline, as the
-table below shows. None was detailed-routed or signed off.
+The first placements with the committed fences were stopped by global
+routing with congestion, in the 586-row outline, as the table below shows.
+The narrow slot read port with its registered index then routed in the
+frozen outline (runs ``route5`` and later).
 
 ==============  ==============================  ==============  =============
 Run             Job hand-off                    Nets across     Die over
@@ -838,10 +839,11 @@ Run             Job hand-off                    Nets across     Die over
 
 In run ``route3`` the spine read 51.0%, and global routing stopped near the
 southeast count SRAM's corner. There the read multiplexers of planes 0 and 1
-stay split between the channel between the rows and the column channels. The
-only routed layout so far (run ``route2``, RTL of commit ``7f672b1`` with the
-wide job bus) placed the lanes' job registers in the spine, which then read
-64.0% against the 60% limit.
+stay split between the channel between the rows and the column channels. Run
+``route2`` (RTL of commit ``7f672b1`` with the wide job bus) placed the
+lanes' job registers in the spine, which then read 64.0% against the 60%
+limit. The narrow slot read port of the frozen RTL routes with the committed
+fences and a spine of 53.7% (runs ``route5`` and later).
 
 Data flows from south to north. The input stage sits at the south end of the
 spine, next to the fail-stream pins, and the result unit and the register
@@ -891,9 +893,8 @@ its halo. The floorplan check counts the vias at both ends of every strip,
 and found 4 of 4 strips reached on every SRAM (run ``outline3``).
 
 The static IR drop must be at most 3% on each rail, with each SRAM taken at
-6 mW. Sign-off read 0.56% (10.1 mV) on run ``route2``, with the grid fed at
-the strap ends in the 586-row outline. It has not been run in the frozen
-outline.
+6 mW. Sign-off read 0.55% (9.9 mV) on run ``clean-4cedb55``, with the grid
+fed at the strap ends of the frozen outline.
 
 Clock tree
 ==========
@@ -962,10 +963,14 @@ Run                Insertion, min / mean / max     Over 3.5 ns   Skew
 =================  ==============================  ============  ========
 ``route5``         3.097 / 3.185 / 3.463 ns        none          0.366 ns
 ``trunk4``         3.021 / 3.177 / 3.376 ns        none          0.356 ns
+``clean-4cedb55``  3.021 / 3.177 / 3.377 ns        none          0.356 ns
 =================  ==============================  ============  ========
 
 Run ``route5`` has the tree builder's own tree, with copies of the clock
-gates near their registers; run ``trunk4`` has the designed trunk.
+gates near their registers; runs ``trunk4`` and ``clean-4cedb55`` have the
+designed trunk, the latter with the repair on the detailed routes. Sign-off
+gave a mean arrival of 3.366 ns at ss on run ``clean-4cedb55``, with its
+derates.
 
 ``pclk`` drives only the register file and the pclk side of the crossings at
 the north end, and has a small separate tree.
@@ -1000,49 +1005,45 @@ Targets
 
 The targets of the requirements are listed below with the check that
 measures each and the result so far. The timing, clock, IR and layout results
-come from the only signed-off layout, run ``route2``. That run used the RTL
-of commit ``7f672b1`` with the wide job bus, the 586-row outline and the
-lanes' job registers in the spine (section 8.3). The committed fences do not
-route yet, so none of these results has been measured on the present RTL in
-the frozen outline.
+of the base come from run ``clean-4cedb55``: ``make signoff`` from a clean
+checkout of commit ``4cedb55``, with the frozen RTL and outline and the
+designed clock trunk, which gave SIGNOFF PASS.
 
 ==========================  ==================================  =========================  =================================
 Target                      Value                               Measured by                Result so far
 ==========================  ==================================  =========================  =================================
-Core clock                  83.3 MHz (12.0 ns) at ss, 1.60 V,   Sign-off slack             +0.688 ns setup slack (run
-                            100 C                                                          ``route2``)
+Core clock                  83.3 MHz (12.0 ns) at ss, 1.60 V,   Sign-off slack             +1.321 ns setup slack
+                            100 C
 Uncertainty                 Setup 0.36 ns, hold 0.05 ns, at     Sign-off constraints       In the constraints of both
-                            ss and ff                           check                      modes, +0.119 ns hold slack at
-                                                                                           ff (run ``route2``)
-APB clock                   50 MHz, asynchronous to the core    Sign-off slack and         Met (run ``route2``)
+                            ss and ff                           check                      modes, +0.131 ns hold slack at
+                                                                                           ff
+APB clock                   50 MHz, asynchronous to the core    Sign-off slack and         Met
                                                                 crossings
-Scan shift clock            25 MHz                              Sign-off slack in          +16.404 ns setup slack (run
-                                                                ``shift``                  ``route2``)
-Modes                       Functional and scan shift, full     Scan shift simulation,     8 of 8 chains traced (commit
-                            scan, clock gating                  floorplan check script     ``8d6371b``), no shift
-                                                                                           simulation yet
-Fail stream input delay     4.8 ns                              Sign-off clocks and slack  Met (run ``route2``)
-Result stream output delay  6.0 ns                              Sign-off clocks and slack  Met (run ``route2``)
-APB input and output delay  9.0 ns                              Sign-off clocks and slack  Met (run ``route2``)
+Scan shift clock            25 MHz                              Sign-off slack in          +15.540 ns setup slack
+                                                                ``shift``
+Modes                       Functional and scan shift, full     Scan shift simulation,     8 of 8 chains flush on the
+                            scan, clock gating                  floorplan check script     routed netlist
+Fail stream input delay     4.8 ns                              Sign-off clocks and slack  Met
+Result stream output delay  6.0 ns                              Sign-off clocks and slack  Met
+APB input and output delay  9.0 ns                              Sign-off clocks and slack  Met
 Outline                     3:2, fixed at base RTL freeze so    Floorplan check script     2,370.48 x 1,580.32 um, drop at
                             that the drop starts at 46%                                    45.10% (run ``freeze-581``)
                             utilization
-Pins                        Fail stream south, result stream    Floorplan check script     All on their sides (commit
-                            and APB north, scan west, clock                                ``8d6371b``)
+Pins                        Fail stream south, result stream    Floorplan check script     All on their sides
+                            and APB north, scan west, clock
                             northeast corner
-Layers                      Signals met1 to met4, grid met4     Floorplan check script,    As required (run ``route2``)
+Layers                      Signals met1 to met4, grid met4     Floorplan check script,    As required
                             and met5                            sign-off routing
-Static IR drop              3% per rail, each SRAM at 6 mW      Sign-off IR check          0.56% (run ``route2``)
-Core clock insertion delay  3.5 ns maximum                      Insertion-delay check      3.552 ns at ss, over by
-                                                                                           0.052 ns (run ``route2``)
-Core clock skew             0.6 ns                              Insertion-delay check      0.359 ns at ss (run ``route2``)
-Throughput                  A four-plane region of 128 blocks   Testbench run              36,864 cycles (commit
-                            in at most 37,000 cycles, one beat  ``workload``               ``1b1f1b4``)
+Static IR drop              3% per rail, each SRAM at 6 mW      Sign-off IR check          0.55% (9.9 mV), an estimate
+Core clock insertion delay  3.5 ns maximum                      Insertion-delay check      3.377 ns at most at ss
+Core clock skew             0.6 ns                              Insertion-delay check      0.356 ns at ss
+Throughput                  A four-plane region of 128 blocks   Testbench run              36,864 cycles
+                            in at most 37,000 cycles, one beat  ``workload``
                             a cycle
-Size                        About 37,000 cells, eight 512x32    Sign-off size check        42,032 logic cells with three
-                            SRAMs                                                          solvers (commit ``de6315e``)
-Revisions                   Base and drop in one outline, same  Sign-off frozen check      Drop placed at 45.10% (run
-                            pins                                                           ``freeze-581``), not routed
+Size                        About 37,000 cells, eight 512x32    Sign-off size check        40,920 logic cells with three
+                            SRAMs                                                          solvers
+Revisions                   Base and drop in one outline, same  Sign-off frozen check of   See the Integration Notes,
+                            pins                                the drop                   section on revisions
 ==========================  ==================================  =========================  =================================
 
 Revisions
@@ -1068,7 +1069,9 @@ with the base floorplan, pins and outline, and signed off as the variant
 ``rev=drop`` of the same configuration, with a frozen table for pins, pin
 order and outline. Its patch was placed before base freeze, because its
 placed area sets the outline. The patch series is applied with
-``eco/drop/apply.sh``, and the drop has been placed but not routed.
+``eco/drop/apply.sh``. The drop has been placed; its first routing attempt
+stopped at global routing with congestion where the south planes' column
+channels meet the channel between the rows (run ``drop-route1``).
 
 Verification plan
 =================
@@ -1313,14 +1316,12 @@ measures line, branch and toggle coverage, and the share of planted mutants
 that the testbench catches. It proves the final netlist equal to the
 synthesized one and to the RTL, checks the crossings, the timing in both
 modes at both corners, the layout, the power grid, the IR drop, DRC and LVS.
-The whole command passed on the routed layout of run ``route2`` (RTL of
-commit ``7f672b1``), with SIGNOFF PASS on every check. On the present RTL
-its lock, design, bench, coverage and mutants checks pass. The mutants check
+The whole command passed on the routed layout of run ``clean-4cedb55``
+(frozen RTL, designed clock trunk), with SIGNOFF PASS on every check, metal
+fill and the kit's density rules included. The mutants check
 passes on the default draw (30 of 30 mutants over all modules and 18 of 20 in
 control logic caught, 181 s) and on a second draw made for review with seed 2
 (28 of 30 and 19 of 20, 222 s).
-The netlist runs and the layout checks wait for a routed layout of the
-committed fences, which do not route yet (section 8.3).
 
 Surviving mutants
 -----------------

@@ -41,3 +41,8 @@ trunk1,2370.48 x 1580.32,designed clock trunk; lane gates at the channel crossin
 trunk2,2370.48 x 1580.32,leaves without a non-default rule,route,n/a,n/a,n/a,n/a,0 short,0,n/a,41.96,53.7,clock-trunk
 trunk3,2370.48 x 1580.32,one trunk stage; SRAM taps of their own; lane gates at the spine's edge; delay-buffer pads,route,n/a,n/a,n/a,n/a,0 short,0,n/a,41.96,53.7,clock-trunk
 trunk4,2370.48 x 1580.32,two hub inverters; pads legalized before each measure; metal fill,signoff,1.321,0.000,0.131,15.540,0 short,0,598702,41.96,53.7,clock-trunk
+trunk5,2370.48 x 1580.32,slew repair again after antenna repair at global routing (sign-off stopped after electrical: 62 pins over),route,n/a,n/a,n/a,n/a,0 short,0,n/a,41.96,53.7,trunk-signoff
+trunk6,2370.48 x 1580.32,antenna repair with diodes only (electrical: 19 pins over),route,n/a,n/a,n/a,n/a,0 short,0,n/a,41.96,53.7,trunk-signoff
+trunk7,2370.48 x 1580.32,repair on the detailed routes; fill on its layers; 30 checks passed (frozen table named the base itself),signoff,1.321,0.000,0.131,15.540,0 short,0,599279,41.96,53.7,trunk-signoff
+clean-4cedb55,2370.48 x 1580.32,make signoff from a clean checkout of commit 4cedb55: SIGNOFF PASS (29 passed) and every own check,signoff,1.321,0.000,0.131,15.540,0 short,0,599279,41.96,53.7,trunk-signoff
+drop-route1,2370.48 x 1580.32,drop through make REV=drop signoff in the clean checkout of 4cedb55: global routing stopped (GRT-0116),global route,n/a,n/a,n/a,n/a,GRT-0116 (up to 245% near 1794/690),n/a,n/a,n/a,n/a,drop-route

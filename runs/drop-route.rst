@@ -1,0 +1,57 @@
+=================================
+Drop: first routing attempt
+=================================
+
+.. sectnum::
+
+Run
+===
+
+Run ``drop-route1`` is ``make REV=drop signoff`` in the clean checkout of
+commit ``4cedb55`` (run ``clean-4cedb55``), after the base had signed off in
+the same build folder. The drop's sources came from the patch series (six
+patches), synthesis and placement passed, and the clock step built the
+designed trunk. Global routing then stopped, so no layout was signed off:
+
+.. code-block:: text
+
+   [WARNING GRT-9012] 5% of the die asks for more than detailed routing can fill,
+   up to 245% near (1794.0, 690.0) um.
+   [INFO GRT-9011] Tightest area (1794.0, 690.0) (1821.6, 717.6) um: 245% of what
+   detailed routing can fill; 5.3% of the die is above 100%.
+   [WARNING GRT-1285] 1142 nets must cross the edge of the area from (462.3, 0.0)
+   to (1807.8, 1580.3) um, but at these settings the router counts 980 tracks
+   across it, so the route can't finish.
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The base's own global routing in the same flow peaked at 142% near
+(1890.6, 690.0) um and finished (run ``clean-4cedb55``).
+
+Diagnosis so far
+================
+
+The tightest area lies where the east channel between the SRAM columns meets
+the channel between the rows, beside the list SRAM of plane 1. The cut at
+x = 462 um is the west count SRAMs' inner edge: nets between the edge
+channel and the rest of planes 0 and 2 can pass it only through the margins
+and the channel between the rows.
+
+The drop's new logic, the codeword-span filter of each front end, follows
+its lane into the lane's fence. Its 210 registers a lane (counted on the
+placed database) stand in the column channel and the south margin for the
+south planes (136 and 74 in plane 0, 140 and 70 in plane 1) and in the
+channel between the rows for the north planes (209 each). The filter sits on
+the fail-beat path from the input stage in the spine to the compressor, so
+in the south planes the beats now run from the spine into the column channel
+and back to the compressor through the mouths that were already the base's
+most crowded places.
+
+Not done
+========
+
+No fix has been tried. The next step is to keep each filter next to the
+compressor's input at the spine side of its fence, or in the spine, and to
+judge that at global routing; the spine's limit of 60% leaves about 40,000
+um2 for it (53.7% in the base). Until the drop routes, its sign-off variant
+(the drop's copy of the configuration with a [frozen] table for pins, pin
+order and outline) has not run on a layout.
