@@ -24,7 +24,7 @@ RTL_DIR   := $(if $(filter drop,$(REV)),$(B)/src/rtl,rtl)
 RTL       ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 
 .PHONY: all synth counts floorplan place cts route eco views check-views signoff def report check equiv early \
-        check-floorplan image doc-image ci ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-flow clean FORCE
+        check-floorplan image doc-image ci ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -469,7 +469,7 @@ doc-image: $(IMAGE)
 # Every step runs even after one fails, and ci fails if any did.
 CI_DIR   := $(abspath $(BUILD))/ci
 TEST_DIR := $(abspath $(BUILD))/tests
-CI_STEPS := ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-flow \
+CI_STEPS := ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-flow \
             check-floorplan scan-shift image
 
 ci:
@@ -508,6 +508,10 @@ ci-lanes:
 
 ci-xcheck:
 	env XCHECK_BUILD=$(TEST_DIR)/xcheck RTL_DIR=$(abspath $(RTL_DIR)) tools/xcheck.sh
+
+# The drop's patch series still applies without fuzz to the present sources
+ci-drop:
+	eco/drop/apply.sh $(TEST_DIR)/drop_src
 
 # The flow through placement, as CI runs it
 ci-flow:

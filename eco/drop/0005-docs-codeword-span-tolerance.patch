@@ -8,12 +8,14 @@ configuration. The integration notes give the later verdicts.
 diff -uN a/doc/integration.rst b/doc/integration.rst
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -190,5 +190,6 @@
+@@ -200,7 +200,6 @@
  The base revision and the ECC-tolerance revision share one outline, one pin
  placement and one pin order, so the chip can take either without change. The
  ECC-tolerance revision adds an allowance of failing groups for each codeword
 -span, programmed in the ECC register, which reads 0 in the base. That
--revision is placed in the frozen outline (run ``freeze-581``) but not routed.
+-revision is placed in the frozen outline (run ``freeze-581``); its first
+-routing attempt stopped at global routing with congestion (run
+-``drop-route1``), so it has no layout yet.
 +span, programmed in the ECC register, which reads 0 in the base. With the
 +allowance at 0 its maps and status equal the base's. Counted from the last
 +beat of a region, its maps are sent 16 to 17 cycles later than the base's.
@@ -119,7 +121,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  
  The input stage drives the front ends with the signals in the table below.
  
-@@ -1037,7 +1043,9 @@
+@@ -1059,7 +1065,9 @@
  before it decides, so the drop adds a four-beat delay line to each front end.
  Its placed cell area is 1.07 times the base's, 45.10% utilization against
  42.13% in the frozen outline (runs ``freeze-581`` and ``freeze-581-base``,
@@ -130,9 +132,9 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  ignores.
  
  The base RTL is frozen from commit ``8d6371b``, and a later change to it
-@@ -1049,6 +1057,66 @@
- placed area sets the outline. The patch series is applied with
- ``eco/drop/apply.sh``, and the drop has been placed but not routed.
+@@ -1073,6 +1081,66 @@
+ stopped at global routing with congestion where the south planes' column
+ channels meet the channel between the rows (run ``drop-route1``).
  
 +Codeword-span rule
 +------------------
@@ -197,7 +199,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Verification plan
  =================
  
-@@ -1068,6 +1136,12 @@
+@@ -1092,6 +1160,12 @@
  the result words and the status, and that the case generator repeats its
  files byte for byte and that they match the model.
  
@@ -210,7 +212,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Case files
  ----------
  
-@@ -1178,6 +1252,13 @@
+@@ -1202,6 +1276,13 @@
                      every RG, the search spares way 3 of RG 0 to 8 at levels 1 to 9,
                      and 9 retires leave one fail short. Every pop must keep the
                      marks and the spares of lower levels: NO_REPAIR, 17,197 nodes
@@ -224,7 +226,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  ==================  ====================================================================
  
  No case pops at levels 47 to 50. A spare there is open only with 14 retires
-@@ -1234,8 +1315,10 @@
+@@ -1258,8 +1339,10 @@
  ``stream_err``   err_rotation, err_order               Break at a random beat, full beat count
                                                         accepted, verdicts and STATUS
  ``budgets``      budget0, budgetmax, mark_overflow,    Budget limits, SPARES clamping, a mark
@@ -237,7 +239,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  ``nodes``        nodes_k, nodes_k1, case3, nodes64,    Node limit met exactly and exceeded, node
                   each also rotated                     counts of 64 to 100
  ``list``         list512, list513, cols5, cols32,      List capacity, marking and pairing
-@@ -1246,7 +1329,7 @@
+@@ -1270,7 +1353,7 @@
                   runs, mark_levels                     kept through pops
  ``random``       rand_0 to rand_7, rotated             Back to back, with random traffic and a seed
  ``regs``         small cases                           Reset values, every register, SPARES clamping,
