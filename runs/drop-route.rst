@@ -46,12 +46,35 @@ in the south planes the beats now run from the spine into the column channel
 and back to the compressor through the mouths that were already the base's
 most crowded places.
 
+Further runs
+============
+
+``drop-route2``
+    ``make REV=drop route`` at commit ``1193837`` stopped before synthesis:
+    the series' documentation patch no longer applied, because that commit
+    had changed two paragraphs that the patch touches. The patch was made
+    again from the present documents (commit ``59b37f3``), and CI now applies
+    the whole series (step ``ci-drop``).
+
+``drop-route3``
+    The four filters placed in the spine (their lanes' names added to the
+    spine's parts in the fence script, a trial that was not committed). All
+    but three of their 840 registers went to the spine. Global routing
+    stopped again, worse: up to 232% near (924.6, 841.8) um, at the corner
+    of plane 2's list SRAM on the spine's west edge, with 6.4% of the die
+    over capacity and 1,238 nets across the x = 462 um cut with 977 tracks.
+
 Not done
 ========
 
-No fix has been tried. The next step is to keep each filter next to the
-compressor's input at the spine side of its fence, or in the spine, and to
-judge that at global routing; the spine's limit of 60% leaves about 40,000
-um2 for it (53.7% in the base). Until the drop routes, its sign-off variant
+The drop does not route in the frozen outline with the present flow. Both
+places for the filters overloaded a channel mouth, and the cut beside the
+west count SRAMs was short of tracks in both runs. The base's global
+routing reported the same cut short (1,288 nets, 991 tracks) while the
+leaves of the clock tree had the builder's non-default rule (run ``trunk1``
+of the clock trunk's record), and no shortage there once they lost it. Remaining
+candidates, none tried: fewer tracks taken by the clock tree in the
+channels, wider soft blockages at the channel mouths for the drop, and
+keeping the south filters at the spine side of their fences. Until the drop routes, its sign-off variant
 (the drop's copy of the configuration with a [frozen] table for pins, pin
 order and outline) has not run on a layout.
