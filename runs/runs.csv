@@ -45,6 +45,7 @@ trunk5,2370.48 x 1580.32,slew repair again after antenna repair at global routin
 trunk6,2370.48 x 1580.32,antenna repair with diodes only (electrical: 19 pins over),route,n/a,n/a,n/a,n/a,0 short,0,n/a,41.96,53.7,trunk-signoff
 trunk7,2370.48 x 1580.32,repair on the detailed routes; fill on its layers; 30 checks passed (frozen table named the base itself),signoff,1.321,0.000,0.131,15.540,0 short,0,599279,41.96,53.7,trunk-signoff
 clean-4cedb55,2370.48 x 1580.32,make signoff from a clean checkout of commit 4cedb55: SIGNOFF PASS (29 passed) and every own check,signoff,1.321,0.000,0.131,15.540,0 short,0,599279,41.96,53.7,trunk-signoff
+clean-1193837,2370.48 x 1580.32,make signoff from a clean checkout of commit 1193837: same DEF as clean-4cedb55; SIGNOFF PASS (29 passed) and every own check,signoff,1.321,0.000,0.131,15.540,0 short,0,599279,41.96,53.7,trunk-signoff
 drop-route1,2370.48 x 1580.32,drop through make REV=drop signoff in the clean checkout of 4cedb55: global routing stopped (GRT-0116),global route,n/a,n/a,n/a,n/a,GRT-0116 (up to 245% near 1794/690),n/a,n/a,n/a,n/a,drop-route
 drop-route2,2370.48 x 1580.32,make REV=drop route at 1193837: the documentation patch of the series no longer applied,sources,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,drop-route
 drop-route3,2370.48 x 1580.32,drop with its four filters placed in the spine (trial; not committed),global route,n/a,n/a,n/a,n/a,GRT-0116 (up to 232% near 925/842),n/a,n/a,n/a,n/a,drop-route

@@ -139,3 +139,10 @@ ss, tt and ff in both modes (ss: 3.021 / 3.177 / 3.377 ns, skew 0.356 ns),
 the floorplan check, the scan shift of the routed netlist (8 of 8 chains
 flush) and the four-state check. ``make views check-views`` then wrote the
 views and read them back at ss, tt and ff, all passing.
+
+Run ``clean-1193837`` repeated ``make signoff`` from a clean checkout of
+commit ``1193837``, in which one option of the tree builder had moved from
+the layout's configuration to the tool settings. The builder was called with
+the same arguments, the routed DEF was identical byte for byte to that of
+``clean-4cedb55``, and the run gave SIGNOFF PASS (29 passed) with every own
+check passing, in 21.5 minutes.
