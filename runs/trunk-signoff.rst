@@ -94,11 +94,11 @@ Clean checkout
 Run ``clean-4cedb55`` is ``make signoff`` in a fresh clone of commit
 ``4cedb55``, from an empty build folder: synthesis to GDS and the whole
 command in 22.5 minutes on 8 threads. Its figures equal those of
-``trunk7``. The command's lines, as printed:
+``trunk7``. The command's lines, as printed, less the lock check's, which
+was not applicable in the clone:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    PASS  design       14 of 14 items passed, 2 s
