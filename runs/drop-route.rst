@@ -64,17 +64,29 @@ Further runs
     of plane 2's list SRAM on the spine's west edge, with 6.4% of the die
     over capacity and 1,238 nets across the x = 462 um cut with 977 tracks.
 
+``drop-route4``
+    The four filters in a region of their own (inclusive, 200 um tall,
+    across the spine at its south end, beside the input stage), the rest of
+    the fence script unchanged; a trial that was not committed. 2,247 cells
+    joined the region. Global routing improved but stopped again: up to 149%
+    near (910.8, 841.8) um, 5.0% of the die over capacity, and the cut at
+    x = 462 um short (1,207 nets, 955 tracks).
+
 Not done
 ========
 
-The drop does not route in the frozen outline with the present flow. Both
-places for the filters overloaded a channel mouth, and the cut beside the
-west count SRAMs was short of tracks in both runs. The base's global
+The drop does not route in the frozen outline with the present flow. The
+filters loose in the spine or in their fences overloaded a channel mouth;
+kept beside the input stage they overloaded it far less, and the cut beside
+the west count SRAMs stayed short of tracks in all three runs. The base's global
 routing reported the same cut short (1,288 nets, 991 tracks) while the
 leaves of the clock tree had the builder's non-default rule (run ``trunk1``
-of the clock trunk's record), and no shortage there once they lost it. Remaining
-candidates, none tried: fewer tracks taken by the clock tree in the
-channels, wider soft blockages at the channel mouths for the drop, and
-keeping the south filters at the spine side of their fences. Until the drop routes, its sign-off variant
+of the clock trunk's record), and no shortage there once they lost it. That cut is
+crossed only through the margins and the channel between the rows, by the
+nets between the count units' cells in the edge channels and the rest of
+planes 0 and 2. Remaining candidates, none tried: the filter region of
+``drop-route4`` together with keeping the count units out of the edge
+channels, fewer tracks taken by the clock tree there, and wider soft
+blockages at the channel mouths. Until the drop routes, its sign-off variant
 (the drop's copy of the configuration with a [frozen] table for pins, pin
 order and outline) has not run on a layout.

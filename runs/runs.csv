@@ -49,3 +49,4 @@ clean-1193837,2370.48 x 1580.32,make signoff from a clean checkout of commit 119
 drop-route1,2370.48 x 1580.32,drop through make REV=drop signoff in the clean checkout of 4cedb55: global routing stopped (GRT-0116),global route,n/a,n/a,n/a,n/a,GRT-0116 (up to 245% near 1794/690),n/a,n/a,n/a,n/a,drop-route
 drop-route2,2370.48 x 1580.32,make REV=drop route at 1193837: the documentation patch of the series no longer applied,sources,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,drop-route
 drop-route3,2370.48 x 1580.32,drop with its four filters placed in the spine (trial; not committed),global route,n/a,n/a,n/a,n/a,GRT-0116 (up to 232% near 925/842),n/a,n/a,n/a,n/a,drop-route
+drop-route4,2370.48 x 1580.32,drop with its filters in a region beside the input stage (trial; not committed),global route,n/a,n/a,n/a,n/a,GRT-0116 (up to 149% near 911/842),n/a,n/a,n/a,n/a,drop-route
