@@ -82,9 +82,10 @@ the west count SRAMs stayed short of tracks in all three runs. The base's global
 routing reported the same cut short (1,288 nets, 991 tracks) while the
 leaves of the clock tree had the builder's non-default rule (run ``trunk1``
 of the clock trunk's record), and no shortage there once they lost it. That cut is
-crossed only through the margins and the channel between the rows, by the
-nets between the count units' cells in the edge channels and the rest of
-planes 0 and 2. Remaining candidates, none tried: the filter region of
+crossed only through the margins and the channel between the rows. Which
+nets cross it was not counted; the count unit of plane 0, for one, had 157
+of its registers in the edge channel in ``drop-route1``, and its other cells
+are across the cut. Remaining candidates, none tried: the filter region of
 ``drop-route4`` together with keeping the count units out of the edge
 channels, fewer tracks taken by the clock tree there, and wider soft
 blockages at the channel mouths. Until the drop routes, its sign-off variant
