@@ -68,3 +68,9 @@ load_ff = 15.0
 [[goal]]
 figure = "bench_region_cycles"
 max    = 37000
+
+# Outline fixed at base freeze: 2,370.48 x 1,580.32 um, 3:2
+[[goal]]
+figure = "die_area_um2"
+min    = 3746100
+max    = 3746130
