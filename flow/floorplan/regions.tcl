@@ -1,5 +1,5 @@
 # ============================================================================
-# regions.tcl : plane fences in the channels, soft blockages at mouths
+# regions.tcl : plane fences, soft blockages at mouths, empty edge channels
 # ============================================================================
 
 source [file join [file dirname [info script]] geometry.tcl]
@@ -36,6 +36,16 @@ namespace eval floorplan {
 
     # Depth of the soft blockages into each channel mouth (um)
     variable mouth_depth 20.0
+
+    # The edge channels, between the count SRAMs and the core's east and west
+    # edges, hold no cells: a hard blockage covers each over the SRAM's rows.
+    # Logic placed there was the count unit's, and reached the rest of its
+    # lane only around the SRAM, through the margins and the channel between
+    # the rows. Measured by the cut count on the drop's global route (run
+    # drop-route1), 183 of the 468 nets across the west count SRAMs ran
+    # between count-unit cells on either side of them. Left empty, the
+    # channels carry only the wires of the SRAMs' read port that faces them.
+    variable block_edges 1
 
     # Plane of a cell by its name, or empty
     proc plane_by_name {name} {
@@ -169,15 +179,43 @@ namespace eval floorplan {
         }
     }
 
+    # Edge channel boxes that stay empty, over all planes
+    proc edge_boxes {geometry} {
+        variable block_edges
+        set boxes {}
+        if {$block_edges} {
+            for {set plane 0} {$plane < 4} {incr plane} {
+                lappend boxes [lindex [channel_boxes $geometry $plane] 0]
+            }
+        }
+        return $boxes
+    }
+
+    proc in_edge_channel {geometry x y} {
+        foreach box [edge_boxes $geometry] {
+            lassign $box bx0 by0 bx1 by1
+            if {$x >= $bx0 && $x < $bx1 && $y >= $by0 && $y < $by1} {
+                return 1
+            }
+        }
+        return 0
+    }
+
     # Soft blockages at the mouths of one plane's channels
     proc mouth_boxes {geometry plane} {
         variable mouth_depth
+        variable block_edges
         set depth [to_dbu $mouth_depth]
         lassign [channel_boxes $geometry $plane] edge_box column_box rows_box
         set boxes {}
 
-        # Both ends of the edge and column channels
-        foreach box [list $edge_box $column_box] {
+        # Both ends of the column channels, and of the edge channels where
+        # these take cells
+        set open [list $column_box]
+        if {!$block_edges} {
+            lappend open $edge_box
+        }
+        foreach box $open {
             lassign $box bx0 by0 bx1 by1
             lappend boxes [list $bx0 $by0 $bx1 [expr {$by0 + $depth}]]
             lappend boxes [list $bx0 [expr {$by1 - $depth}] $bx1 $by1]
@@ -299,6 +337,9 @@ if {!$ahead} {
                     $x + $width > $core_x1 || $y + $height > $core_y1} {
                     continue
                 }
+                if {[floorplan::in_edge_channel $geometry [expr {$x + $width / 2}] [expr {$y + $height / 2}]]} {
+                    continue
+                }
                 set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
                 if {$best eq "" || $distance < [lindex $best 0]} {
                     set best [list $distance $x $y]
@@ -363,6 +404,12 @@ for {set plane 0} {$plane < 4} {incr plane} {
             set free [expr {$free - double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
         }
     }
+    foreach box [floorplan::edge_boxes $geometry] {
+        lassign $box bx0 by0 bx1 by1
+        if {[floorplan::fence_at $fences [expr {($bx0 + $bx1) / 2}] [expr {($by0 + $by1) / 2}]] eq $plane} {
+            set free [expr {$free - double($bx1 - $bx0) * ($by1 - $by0)}]
+        }
+    }
     set cells 0
     set area 0.0
     foreach inst [$groups($plane) getInsts] {
@@ -372,7 +419,7 @@ for {set plane 0} {$plane < 4} {incr plane} {
             incr cells
         }
     }
-    puts [format "Fence  plane%d  %6d cells  %9.0f um2 in %9.0f um2 beside the SRAMs  %5.1f%%" \
+    puts [format "Fence  plane%d  %6d cells  %9.0f um2 in %9.0f um2 open beside the SRAMs  %5.1f%%" \
         $plane $cells [expr {$area / $square}] [expr {$free / $square}] [expr {100.0 * $area / $free}]]
 }
 puts "Fence  $moved cells moved off the SRAMs, $adopted joined the fence they stand in,\
@@ -398,3 +445,25 @@ for {set plane 0} {$plane < 4} {incr plane} {
     }
 }
 puts "Mouths  $mouths soft blockages added"
+
+# The rows there go too, ahead of the taps: a tap under a hard blockage
+# fails the detailed placer's check.
+set edges 0
+set rows_removed 0
+foreach box [floorplan::edge_boxes $geometry] {
+    lassign $box bx0 by0 bx1 by1
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        set cy [expr {([$rbox yMin] + [$rbox yMax]) / 2}]
+        if {[$rbox xMin] >= $bx0 && [$rbox xMax] <= $bx1 && $cy >= $by0 && $cy < $by1} {
+            odb::dbRow_destroy $row
+            incr rows_removed
+        }
+    }
+    if {[dict exists $existing $box]} {
+        continue
+    }
+    odb::dbBlockage_create $block {*}$box
+    incr edges
+}
+puts "Edges  $edges edge channels blocked, $rows_removed rows removed from them"
