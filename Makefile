@@ -222,7 +222,7 @@ $(STAMPS)/route.sha: FORCE $(CTS_DB) $(KLAYOUT_LYT)
 	@scripts/stamp.sh $@ $(STAMPS)/cts.sha $(ROUTE_INPUTS) $(KLAYOUT_LYT)
 
 $(ROUTE_DB): $(STAMPS)/route.sha
-	rm -rf $(ROUTE_DIR)/pre_eco $(ROUTE_DIR)/$(TOP).spef
+	rm -f $(ROUTE_DIR)/$(TOP).spef
 	mkdir -p $(ROUTE_DIR)
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(ORFS_DIR)/logs/sky130hd/$(TOP)/base/[56]_*
 	$(ORFS) do-route do-finish do-gds
@@ -235,47 +235,6 @@ $(ROUTE_DB): $(STAMPS)/route.sha
 	cp $(RESULTS)/6_final.odb $@
 
 route: $(ROUTE_DB)
-
-# Slew and load repair on the routed layout. The results replace the route
-# stage's views in place, so sign-off and the later targets read them, and
-# the routed views are kept in pre_eco/. A later run starts from those again.
-ECO_DIR     := $(B)/eco
-ECO_DB      := $(ECO_DIR)/$(TOP).odb
-PRE_ECO_DIR := $(ROUTE_DIR)/pre_eco
-ECO_RESULTS := $(ORFS_DIR)/results/sky130hd/$(TOP)/eco
-ECO_INPUTS  := flow/eco_electrical.tcl flow/route_prepare.tcl flow/tie_padding.tcl \
-               flow/cts_prepare.tcl flow/floorplan/regions.tcl flow/floorplan/geometry.tcl \
-               constraints/flow.sdc tools/flow.mk scripts/gds_pins.py
-
-$(STAMPS)/eco.sha: FORCE $(ROUTE_DB)
-	@scripts/stamp.sh $@ $(STAMPS)/route.sha $(ECO_INPUTS)
-
-$(ECO_DB): $(STAMPS)/eco.sha
-	if ! cmp -s $(STAMPS)/route.sha $(PRE_ECO_DIR)/route.sha; then \
-	    rm -rf $(PRE_ECO_DIR) && mkdir -p $(PRE_ECO_DIR) && \
-	    cp $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).def $(ROUTE_DIR)/$(TOP).gds \
-	       $(ROUTE_DIR)/$(TOP).v $(PRE_ECO_DIR)/ && \
-	    cp $(STAMPS)/route.sha $(PRE_ECO_DIR)/route.sha; \
-	fi
-	rm -rf $(ECO_DIR) $(ECO_RESULTS)
-	mkdir -p $(ECO_DIR) $(ECO_RESULTS)
-	env ECO_DB_IN=$(PRE_ECO_DIR)/$(TOP).odb ECO_DIR=$(ECO_DIR) DESIGN_NAME=$(TOP) \
-	    ECO_SPEF=$(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef PDK_ROOT=$(PDK_ROOT) \
-	    SDC=constraints/flow.sdc LIBS="$(SLOW_LIB) $(SRAM_LIB)" PLATFORM_DIR=$(PLATFORM_DIR) \
-	    SPINE_JOBS=$(SPINE_JOBS) \
-	    $(PNR_CMD) flow/eco_electrical.tcl > $(ECO_DIR)/eco.log 2>&1
-	cp $(ECO_DIR)/$(TOP).def $(ECO_RESULTS)/6_final.def
-	$(ORFS) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO_DIR) \
-	    GDS_MERGED_FILE=$(ECO_DIR)/$(TOP).merged.gds do-gds-merged > $(ECO_DIR)/gds.log 2>&1
-	python3 scripts/gds_pins.py $(ECO_DIR)/$(TOP).merged.gds $(ECO_DIR)/$(TOP).gds
-	rm $(ECO_DIR)/$(TOP).merged.gds
-	cp $(ECO_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/$(TOP).v \
-	   $(ECO_DIR)/$(TOP).spef $(ROUTE_DIR)/
-	cp $(ECO_DIR)/$(TOP).odb $(ROUTE_DB).tmp
-	mv $(ROUTE_DB).tmp $(ROUTE_DB)
-	touch $(ECO_DB)
-
-eco: $(ECO_DB)
 
 # Views of the placed design for checks and sign-off's early run
 PLACE_DEF := $(PLACE_DIR)/$(TOP).def
