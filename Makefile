@@ -290,6 +290,26 @@ check-floorplan: $(PLACE_DEF)
 	grep -v -E '^\[(INFO|WARNING) ' $(FLOORPLAN_CHECK); \
 	exit $$status
 
+# Nets across the SRAM columns and the channel mouths against the tracks
+# there, and the map of crowded gcells, from the global route of the last
+# route run, or from the one that stopped
+GRT_DB         = $(firstword $(wildcard $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt-failed.odb))
+GRT_REPORT     := $(ORFS_DIR)/reports/sky130hd/$(TOP)/base/congestion.rpt
+CUTS           := $(ROUTE_DIR)/cuts.txt
+CONGESTION_MAP := $(ROUTE_DIR)/congestion.png
+
+cut-count:
+	@test -n "$(GRT_DB)" || { echo "cut-count: no global route in $(RESULTS)"; exit 1; }
+	mkdir -p $(ROUTE_DIR)
+	env DB=$(GRT_DB) ROUTE_PREPARE=flow/route_prepare.tcl REPORT=$(CUTS) \
+	    $(PNR_CMD) scripts/cut_count.tcl > $(ROUTE_DIR)/cuts.log 2>&1 || { tail -20 $(ROUTE_DIR)/cuts.log; exit 1; }
+	cat $(CUTS)
+
+congestion-map: $(PLACE_DEF)
+	python3 scripts/congestion_map.py $(GRT_REPORT) $(PLACE_DEF) $(SRAM_DIR)/lef/$(SRAM).lef \
+	    $(ROUTE_DIR)/congestion.svg $(IMAGE_WIDTH)
+	magick $(ROUTE_DIR)/congestion.svg -colors 64 -strip $(CONGESTION_MAP)
+
 # Clock insertion delay and skew of a built tree against the block's targets.
 # CHECK_CLOCK_DB can name the CTS database. The routed layout takes the flow's
 # extracted SPEF, any other layout estimated parasitics.
