@@ -23,8 +23,8 @@ STAMPS    := $(B)/stamps
 RTL_DIR   := $(if $(filter drop,$(REV)),$(B)/src/rtl,rtl)
 RTL       ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 
-.PHONY: all synth counts floorplan place cts route eco views check-views signoff def report check equiv early \
-        check-floorplan image doc-image ci ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-flow clean FORCE
+.PHONY: all synth counts floorplan place cts route views check-views signoff signoff-revision def report check equiv early \
+        check-floorplan cut-count congestion-map image doc-image ci ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -405,7 +405,19 @@ $(FROZEN_START): FORCE
 	$(MAKE) --no-print-directory REV=base route
 endif
 
-signoff: $(ROUTE_DB) $(SRAM_LEF) $(FROZEN_START)
+# Left at its default, REV gives both revisions, the base first, because the
+# drop's [frozen] table reads the base's routed layout.
+SIGNOFF_REVS := $(if $(filter command line environment,$(origin REV)),$(REV),base drop)
+
+signoff:
+	@status=0; \
+	for rev in $(SIGNOFF_REVS); do \
+	    $(MAKE) --no-print-directory REV=$$rev signoff-revision || status=1; \
+	done; \
+	echo "sign-off of $(SIGNOFF_REVS): $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
+	exit $$status
+
+signoff-revision: $(ROUTE_DB) $(SRAM_LEF) $(FROZEN_START)
 	@status=0; \
 	cd $(SIGNOFF_ROOT) && signoff run signoff/$(TOP).toml -D rev=$(REV) -D build=$(abspath $(BUILD)) \
 	    -j $(NUM_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=$$?; \
