@@ -331,47 +331,150 @@ check-clock: $(CHECK_CLOCK_DB) $(SRAM_LIB) $(SRAM_LEF)
 	grep -v -E '^(\[(INFO|WARNING|ERROR EST-0005)|read |generated-by)' $(CHECK_CLOCK_LOG); \
 	exit $$status
 
-# Hand-off views of the routed block. Each corner's timing view is written in
-# a session of its own, because with several corners loaded the fast view
-# takes the slow clock-to-output. The driving cells of the constraints are
-# left out, or they would count into every arc of the view.
-VIEWS_DIR     := $(B)/views
-VIEW_CORNERS  := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
-RCX_DIR       := $(PDK_ROOT)/sky130A/libs.tech/openlane
+# Hand-off views of the routed block, one corner and mode a session, because
+# with several corners loaded the fast view takes the slow clock-to-output.
+# The driving cells of the constraints are left out of the timing views, or
+# they would count into every arc. The modes differ at the ports (case
+# analysis on scan_en, test_mode and scan_in, other budgets and periods), so
+# each mode has its own timing view. The SDC of each mode is written at the
+# slow corner, and the netlists and the abstract at the typical one. The drop
+# takes the constraints of its patched sources. VIEWS_THREADS limits the
+# sessions without a change to NUM_CORES, which the layout's stamps hold.
+VIEWS_DIR      := $(B)/views
+VIEWS_LOGS     := $(B)/views_logs
+VIEW_CORNERS   := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+VIEW_MODES     := func shift
+SDC_CORNER     := ss_100C_1v60
+NETLIST_CORNER := tt_025C_1v80
+REPORT_CORNERS := ss_100C_1v60 ff_n40C_1v95
+VIEWS_THREADS  ?= $(NUM_CORES)
+VIEWS_SDC_DIR  := $(if $(filter drop,$(REV)),$(B)/src/constraints,constraints)
+RCX_DIR        := $(PDK_ROOT)/sky130A/libs.tech/openlane
+VIEWS_SCRIPTS  := scripts/write_handoff.tcl scripts/timing_groups.tcl
 
-views: $(ROUTE_DB) scripts/write_handoff.tcl
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
-	cp $(ROUTE_GDS) $(ROUTE_DIR)/$(TOP).v constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
-	sed -e '/set_driving_cell/d' constraints/func.sdc > $(VIEWS_DIR)/model.sdc
-	for pair in $(VIEW_CORNERS); do \
-	    corner=$${pair%%:*}; rules=$${pair##*:}; \
-	    env DATABASE=$(ROUTE_DB) SDC=$(VIEWS_DIR)/model.sdc DESIGN=$(TOP) CORNER=$$corner \
-	        LIBS="$(CELL_DIR)/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
-	        RCX_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$$rules.calibre \
-	        SPEF_OUT=$(VIEWS_DIR)/$(TOP)_$$corner.spef LIB_OUT=$(VIEWS_DIR)/$(TOP)_$$corner.lib \
-	        $$(test $$corner = tt_025C_1v80 && echo LEF_OUT=$(VIEWS_DIR)/$(TOP).lef) \
-	        $(PNR_CMD) scripts/write_handoff.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 || exit 1; \
+views: $(ROUTE_DB) $(SRAM_LIB) $(VIEWS_SCRIPTS)
+	rm -rf $(VIEWS_DIR) $(VIEWS_LOGS)
+	mkdir -p $(VIEWS_DIR)/timing $(VIEWS_LOGS)
+	cp $(ROUTE_GDS) $(VIEWS_DIR)/$(TOP).gds
+	for mode in $(VIEW_MODES); do \
+	    sed -e '/set_driving_cell/d' $(VIEWS_SDC_DIR)/$$mode.sdc > $(VIEWS_LOGS)/$$mode.model.sdc; \
+	    sed -n -e '/set_driving_cell/p' $(VIEWS_SDC_DIR)/$$mode.sdc > $(VIEWS_LOGS)/$$mode.drive.sdc; \
 	done
-	rm $(VIEWS_DIR)/model.sdc
-	ls $(VIEWS_DIR)
+	@for pair in $(VIEW_CORNERS); do \
+	    corner=$${pair%%:*}; rules=$${pair##*:}; \
+	    for mode in $(VIEW_MODES); do \
+	        outputs=""; \
+	        if [ $$mode = $(firstword $(VIEW_MODES)) ]; then \
+	            outputs="$$outputs RCX_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$$rules.calibre"; \
+	        fi; \
+	        if [ $$corner:$$mode = $(NETLIST_CORNER):$(firstword $(VIEW_MODES)) ]; then \
+	            outputs="$$outputs LEF_OUT=$(VIEWS_DIR)/$(TOP).lef VERILOG_OUT=$(VIEWS_DIR)/$(TOP).v"; \
+	            outputs="$$outputs SUPPLY_VERILOG_OUT=$(VIEWS_DIR)/$(TOP).supply.v"; \
+	        fi; \
+	        if [ $$corner = $(SDC_CORNER) ]; then \
+	            outputs="$$outputs SDC_OUT=$(VIEWS_DIR)/$(TOP)_$$mode.sdc"; \
+	        fi; \
+	        if echo " $(REPORT_CORNERS) " | grep -q " $$corner "; then \
+	            outputs="$$outputs REPORT=$(VIEWS_DIR)/timing/$${corner}_$$mode.rpt"; \
+	            outputs="$$outputs SUMMARY=$(VIEWS_DIR)/timing/$${corner}_$$mode.summary"; \
+	        fi; \
+	        start=$$(date +%s); \
+	        env THREADS=$(VIEWS_THREADS) DATABASE=$(ROUTE_DB) DESIGN=$(TOP) CORNER=$$corner MODE=$$mode \
+	            LIBS="$(CELL_DIR)/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
+	            MODEL_SDC=$(VIEWS_LOGS)/$$mode.model.sdc DRIVE_SDC=$(VIEWS_LOGS)/$$mode.drive.sdc \
+	            SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef LIB_OUT=$(VIEWS_DIR)/$(TOP)_$${mode}_$$corner.lib \
+	            $$outputs $(PNR_CMD) scripts/write_handoff.tcl > $(VIEWS_LOGS)/$${corner}_$$mode.log 2>&1 \
+	            || { tail -20 $(VIEWS_LOGS)/$${corner}_$$mode.log; exit 1; }; \
+	        echo "views $$corner $$mode: $$(( $$(date +%s) - start )) s"; \
+	    done; \
+	done
+	@cat $(VIEWS_DIR)/timing/*.summary
 
-# The views read back by a parent that holds the block as one instance: the
-# abstract against the die, the timing view's pins against the abstract, and
-# paths through the view, one corner a session
-DIE_SIZE := $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk))
+# The views read back, one corner and mode a session: the abstract and the
+# timing view in a parent that holds the block as one instance, the netlist
+# with its SPEF and SDC timed again against the report summaries, the netlist
+# with supplies, and the GDS in KLayout. A missing or empty view fails, and so
+# does a check that could not run. CHECK_VIEWS_DIR can name a copy.
+CHECK_VIEWS_DIR  ?= $(VIEWS_DIR)
+CHECK_VIEWS_LOGS  = $(CHECK_VIEWS_DIR)_check
+DIE_SIZE         := $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk))
+VIEW_CORNER_NAMES = $(foreach pair,$(VIEW_CORNERS),$(firstword $(subst :, ,$(pair))))
+VIEW_FILES        = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).supply.v \
+                    $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc) \
+                    $(foreach corner,$(VIEW_CORNER_NAMES),$(TOP)_$(corner).spef \
+                        $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode)_$(corner).lib)) \
+                    $(foreach corner,$(REPORT_CORNERS),$(foreach mode,$(VIEW_MODES), \
+                        timing/$(corner)_$(mode).rpt timing/$(corner)_$(mode).summary))
+CHECK_LEFS        = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
 
-.PHONY: check-views
-check-views:
+.PHONY: check-views check-views-damaged
+check-views: $(SRAM_LIB) $(SRAM_LEF)
 	@status=0; \
-	for pair in $(VIEW_CORNERS); do \
-	    corner=$${pair%%:*}; \
-	    env VIEWS_TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef VIEWS_LEF=$(VIEWS_DIR)/$(TOP).lef \
-	        VIEWS_LIB=$(VIEWS_DIR)/$(TOP)_$$corner.lib VIEWS_DESIGN=$(TOP) VIEWS_CORNER=$$corner \
-	        VIEWS_DIE="$(DIE_SIZE)" VIEWS_WORK=$(VIEWS_DIR)/check \
-	        $(PNR_CMD) scripts/check_views.tcl > $(VIEWS_DIR)/check_$$corner.log 2>&1 || status=1; \
-	    grep -v -E '^(\[(INFO|WARNING)|read |generated-by)' $(VIEWS_DIR)/check_$$corner.log; \
+	rm -rf $(CHECK_VIEWS_LOGS); \
+	mkdir -p $(CHECK_VIEWS_LOGS); \
+	for file in $(VIEW_FILES); do \
+	    test -s $(CHECK_VIEWS_DIR)/$$file || { echo "FAULT: $$file is missing or empty"; status=1; }; \
 	done; \
+	if [ -z "$(PYTHON_EXE)" ]; then \
+	    echo "ERROR: PYTHON_EXE is not set, the GDS is not read"; status=1; \
+	else \
+	    $(PYTHON_EXE) scripts/check_gds.py $(CHECK_VIEWS_DIR)/$(TOP).gds $(TOP) --die $(DIE_SIZE) \
+	        --fill $(foreach fill,$(FILL_LAYERS),$(word 2,$(subst :, ,$(fill)))/28) || status=1; \
+	fi; \
+	for corner in $(VIEW_CORNER_NAMES); do \
+	    for mode in $(VIEW_MODES); do \
+	        log=$(CHECK_VIEWS_LOGS)/parent_$${mode}_$$corner.log; \
+	        env VIEWS_TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef VIEWS_LEF=$(CHECK_VIEWS_DIR)/$(TOP).lef \
+	            VIEWS_LIB=$(CHECK_VIEWS_DIR)/$(TOP)_$${mode}_$$corner.lib VIEWS_DESIGN=$(TOP) \
+	            VIEWS_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_DIE="$(DIE_SIZE)" VIEWS_WORK=$(CHECK_VIEWS_LOGS) \
+	            $(PNR_CMD) scripts/check_views.tcl > $$log 2>&1 || status=1; \
+	        grep -v -E '^(\[(INFO|WARNING)|read |generated-by)' $$log; \
+	        log=$(CHECK_VIEWS_LOGS)/block_$${mode}_$$corner.log; \
+	        reports=""; \
+	        if echo " $(REPORT_CORNERS) " | grep -q " $$corner "; then \
+	            reports="BLOCK_REPORT=$(CHECK_VIEWS_DIR)/timing/$${corner}_$$mode.rpt"; \
+	            reports="$$reports BLOCK_SUMMARY=$(CHECK_VIEWS_DIR)/timing/$${corner}_$$mode.summary"; \
+	            [ $$corner = $(SDC_CORNER) ] && reports="$$reports BLOCK_RETIME=1"; \
+	        fi; \
+	        env BLOCK_TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef BLOCK_LEFS="$(CHECK_LEFS)" \
+	            BLOCK_LIBS="$(CELL_DIR)/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" BLOCK_DESIGN=$(TOP) \
+	            BLOCK_CORNER=$$corner BLOCK_MODE=$$mode BLOCK_NETLIST=$(CHECK_VIEWS_DIR)/$(TOP).v BLOCK_SUPPLY=0 \
+	            BLOCK_SPEF=$(CHECK_VIEWS_DIR)/$(TOP)_$$corner.spef BLOCK_SDC=$(CHECK_VIEWS_DIR)/$(TOP)_$$mode.sdc \
+	            $$reports $(PNR_CMD) scripts/check_block_views.tcl > $$log 2>&1 || status=1; \
+	        grep -v -E '^(\[(INFO|WARNING)|read |generated-by)' $$log; \
+	    done; \
+	done; \
+	log=$(CHECK_VIEWS_LOGS)/block_supply.log; \
+	env BLOCK_TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef BLOCK_LEFS="$(CHECK_LEFS)" \
+	    BLOCK_LIBS="$(CELL_DIR)/lib/sky130_fd_sc_hd__$(NETLIST_CORNER).lib $(SRAM_LIB)" BLOCK_DESIGN=$(TOP) \
+	    BLOCK_CORNER=$(NETLIST_CORNER) BLOCK_MODE=$(firstword $(VIEW_MODES)) \
+	    BLOCK_NETLIST=$(CHECK_VIEWS_DIR)/$(TOP).supply.v BLOCK_SUPPLY=1 \
+	    $(PNR_CMD) scripts/check_block_views.tcl > $$log 2>&1 || status=1; \
+	grep -v -E '^(\[(INFO|WARNING)|read |generated-by)' $$log; \
+	echo "check-views: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
+	exit $$status
+
+# Each damage in turn on a copy of the views, which check-views must fail
+DAMAGE_DIR := $(B)/views_damaged
+DAMAGES    := liberty-truncated lef-pin-deleted spef-deleted spef-truncated gds-truncated \
+              netlist-truncated supply-pins-open sdc-truncated summary-garbled report-deleted
+
+check-views-damaged:
+	@status=0; \
+	for damage in $(DAMAGES); do \
+	    start=$$(date +%s); \
+	    rm -rf $(DAMAGE_DIR) $(DAMAGE_DIR)_check; \
+	    cp -a $(VIEWS_DIR) $(DAMAGE_DIR); \
+	    scripts/damage_views.sh $(DAMAGE_DIR) $(TOP) $$damage || { status=1; continue; }; \
+	    if $(MAKE) --no-print-directory check-views CHECK_VIEWS_DIR=$(DAMAGE_DIR) > $(DAMAGE_DIR).log 2>&1; then \
+	        result=FAIL; status=1; \
+	    else \
+	        result="caught: $$(grep -m 1 -E '^(FAULT|ERROR)' $(DAMAGE_DIR).log)"; \
+	    fi; \
+	    echo "damaged $$damage: $$result ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	rm -rf $(DAMAGE_DIR) $(DAMAGE_DIR)_check; \
+	echo "check-views-damaged: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
 	exit $$status
 
 # Shift through every scan chain of a layout netlist. SCAN_NETLIST can name

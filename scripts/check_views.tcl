@@ -1,11 +1,11 @@
 # ============================================================================
-# check_views.tcl : the hand-off views read back by a parent, one corner
+# check_views.tcl : abstract and timing view read back by a parent
 # ============================================================================
 
 # A parent design that holds the block as one instance reads the block's LEF
-# and the timing view of one corner, links, and times the ports through the
-# view. Exit 1 is a fault in the views, exit 2 a check that could not run.
-# Each corner runs in a session of its own, as the views were written.
+# and the timing view of one corner and mode, links, and times the ports
+# through the view. Exit 1 is a fault in the views, exit 2 a check that could
+# not run. Each view is read in a session of its own, as it was written.
 if {![info exists ::views_check_running]} {
     set ::views_check_running 1
     if {[catch {source [info script]} message]} {
@@ -28,6 +28,7 @@ set block_lef [setting VIEWS_LEF]
 set block_lib [setting VIEWS_LIB]
 set design    [setting VIEWS_DESIGN]
 set corner    [setting VIEWS_CORNER]
+set mode      [setting VIEWS_MODE]
 set die       [setting VIEWS_DIE]
 set work      [setting VIEWS_WORK]
 
@@ -54,7 +55,7 @@ set db [ord::get_db]
 set master [$db findMaster $design]
 if {$master eq "NULL"} {
     puts "FAULT: the LEF has no macro $design"
-    puts "views $corner: FAIL"
+    puts "views $mode $corner: FAIL"
     exit 1
 }
 set dbu [[$db getTech] getDbUnitsPerMicron]
@@ -89,7 +90,7 @@ foreach mterm [$master getMTerms] {
 # Parent
 # ----------------------------------------------------------------------------
 file mkdir $work
-set parent_file [file join $work parent_$corner.v]
+set parent_file [file join $work parent_${mode}_$corner.v]
 set out [open $parent_file w]
 puts $out "module parent ("
 puts $out "    [join [dict keys $ports] ",\n    "]"
@@ -112,13 +113,13 @@ close $out
 read_liberty $block_lib
 if {[get_lib_cells -quiet */$design] eq ""} {
     puts "FAULT: the timing view has no cell $design"
-    puts "views $corner: FAIL"
+    puts "views $mode $corner: FAIL"
     exit 1
 }
 read_verilog $parent_file
 link_design parent
 
-# Pins of the view against the abstract
+# Pins of the view against the abstract, bit by bit both ways
 set lib_pins {}
 foreach pin [get_lib_pins */$design/*] {
     lappend lib_pins [get_name $pin]
@@ -129,26 +130,25 @@ foreach mterm [$master getMTerms] {
         lappend lef_pins [$mterm getName]
     }
 }
-set lib_bits {}
-foreach name $lib_pins {
-    if {[dict exists $ports $name] && [lindex [dict get $ports $name] 1] > 0} {
-        for {set i 0} {$i < [lindex [dict get $ports $name] 1]} {incr i} {
-            lappend lib_bits "$name\[$i\]"
-        }
-    } else {
-        lappend lib_bits $name
-    }
-}
 set missing {}
 foreach name $lef_pins {
-    if {[lsearch -exact $lib_bits $name] < 0 && [lsearch -exact $lib_pins $name] < 0} {
+    if {$name ni $lib_pins} {
         lappend missing $name
     }
 }
 if {[llength $missing]} {
     fault "[llength $missing] pins of the abstract are not in the timing view: [lrange $missing 0 4]"
 }
-puts "view        [llength $lib_pins] pins and buses, [llength $lef_pins] pin bits in the abstract"
+set missing {}
+foreach name $lib_pins {
+    if {$name ni $lef_pins} {
+        lappend missing $name
+    }
+}
+if {[llength $missing]} {
+    fault "[llength $missing] pins of the timing view are not in the abstract: [lrange $missing 0 4]"
+}
+puts "view        [llength $lib_pins] pins, [llength $lef_pins] in the abstract"
 
 # ----------------------------------------------------------------------------
 # Timing through the view
@@ -170,7 +170,7 @@ foreach check {max min} {
         report_checks -path_delay $check -group_path_count 1 -digits 3
     }
     if {![regexp {(-?[\d.]+)\s+slack} $text -> slack]} {
-        fault "no $check path through the view of $corner"
+        fault "no $check path through the view of $mode $corner"
         continue
     }
     regexp {Startpoint: (\S+)} $text -> start
@@ -185,13 +185,13 @@ with_output_to_variable text {
 if {[regexp {(-?[\d.]+)\s+data arrival time} $text -> arrival]} {
     puts "res_valid   arrives $arrival ns after clk at the parent's port"
 } else {
-    fault "no path from clk to res_valid through the view of $corner"
+    fault "no path from clk to res_valid through the view of $mode $corner"
 }
 
 puts ""
 if {[llength $faults]} {
-    puts "views $corner: FAIL"
+    puts "views $mode $corner: FAIL"
     exit 1
 }
-puts "views $corner: pass"
+puts "views $mode $corner: pass"
 exit 0
