@@ -28,6 +28,7 @@ set macro_lib [setting CLOCK_SRAM_LIB ""]
 set sdc_dir   [setting CLOCK_SDC_DIR constraints]
 set spef      [setting CLOCK_SPEF ""]
 set rc_script [setting CLOCK_RC_TCL ""]
+set gate_pattern [setting CLOCK_GATE_PATTERN *dlclkp*]
 set corners   [setting CLOCK_CORNERS "ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80"]
 set modes     [setting CLOCK_MODES "func shift"]
 set clocks    [setting CLOCK_NAMES "clk pclk"]
@@ -193,6 +194,69 @@ proc clock_sinks {clock} {
     return $sinks
 }
 
+# Clock gates of a clock, and the sink pins below each through the leaf
+# inverters and buffers
+proc clock_gates {clock} {
+    set gates {}
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ $::gate_pattern"] {
+        set input  [get_pins -of_objects $cell -filter "direction == input && is_clock"]
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        if {[llength $input] != 1 || [llength $output] != 1} {
+            give_up "clock gate [get_full_name $cell] has no single clock input and output"
+        }
+        set names [lmap item [get_property $input clocks] {get_property $item name}]
+        if {$clock in $names} {
+            lappend gates [list [get_full_name $cell] $input $output]
+        }
+    }
+    return $gates
+}
+
+proc gate_sinks {gate_name output_pin sink_names} {
+    set inst ""
+    foreach candidate [[ord::get_db_block] getInsts] {
+        if {[string map {\\ ""} [$candidate getName]] eq $gate_name} {
+            set inst $candidate
+            break
+        }
+    }
+    if {$inst eq ""} {
+        give_up "clock gate $gate_name is not in the layout"
+    }
+    set term [get_property $output_pin lib_pin_name]
+    set queue [list [[$inst findITerm $term] getNet]]
+    set found {}
+    set seen {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {[dict exists $sink_names $name]} {
+                lappend found $name
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isSequential] || [$master isBlock]} {
+                continue
+            }
+            foreach other [[$iterm getInst] getITerms] {
+                if {[$other isOutputSignal]} {
+                    lappend queue [$other getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
 proc summary {values} {
     set sum 0.0
     foreach value $values {
@@ -281,6 +345,28 @@ foreach clock $clocks {
         puts [format "  %-26s %s ns at %s" "worst $check pair skew" [ns $skew] $capture]
     }
     puts [format "  %-26s %s ns" "clock pin slew max" [ns [tcl::mathfunc::max {*}$slews]]]
+
+    # Each gate's own delay and the leaves below it
+    set sink_names [dict create]
+    foreach item $latencies {
+        dict set sink_names [string map {\\ ""} [get_full_name [lindex $item 1]]] [lindex $item 0]
+    }
+    foreach gate [lsort -index 0 [clock_gates $clock]] {
+        lassign $gate cell input output
+        set at_input  [get_property $input arrival_max_rise]
+        set at_output [get_property $output arrival_max_rise]
+        if {![string is double -strict $at_input] || ![string is double -strict $at_output]} {
+            give_up "no arrival of $clock at clock gate $cell ($corner)"
+        }
+        set below [gate_sinks [string map {\\ ""} $cell] $output $sink_names]
+        if {![llength $below]} {
+            give_up "clock gate $cell drives no register ($corner)"
+        }
+        lassign [summary [lmap name $below {expr {[dict get $sink_names $name] - $at_output}}]] low mean high
+        puts [format "  gate %-40s %5d sinks  gate %s ns  leaves %s / %s / %s ns" \
+            [string map {\\ ""} $cell] [llength $below] [ns [expr {$at_output - $at_input}]] \
+            [ns $low] [ns $mean] [ns $high]]
+    }
 
     if {[dict exists $cap_table $clock]} {
         lassign [dict get $cap_table $clock] latency_max skew_max
