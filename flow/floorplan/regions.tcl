@@ -1,5 +1,5 @@
 # ============================================================================
-# regions.tcl : plane fences, soft blockages at mouths, empty edge channels
+# regions.tcl : plane fences, soft blockages at mouths and edges
 # ============================================================================
 
 source [file join [file dirname [info script]] geometry.tcl]
@@ -38,13 +38,15 @@ namespace eval floorplan {
     variable mouth_depth 20.0
 
     # The edge channels, between the count SRAMs and the core's east and west
-    # edges, hold no cells: a hard blockage covers each over the SRAM's rows.
+    # edges, take no logic: a soft blockage covers each over the SRAM's rows.
     # Logic placed there was the count unit's, and reached the rest of its
     # lane only around the SRAM, through the margins and the channel between
     # the rows. Measured by the cut count on the drop's global route (run
     # drop-route1), 183 of the 468 nets across the west count SRAMs ran
-    # between count-unit cells on either side of them. Left empty, the
-    # channels carry only the wires of the SRAMs' read port that faces them.
+    # between count-unit cells on either side of them. The blockage is soft
+    # and the rows stay, so that repair can buffer the SRAM's read data at
+    # its pins: with no rows there, those pins drove the wire round the SRAM,
+    # up to 70 fF against their 27.6 fF limit (run gate1).
     variable block_edges 1
 
     # Plane of a cell by its name, or empty
@@ -446,24 +448,13 @@ for {set plane 0} {$plane < 4} {incr plane} {
 }
 puts "Mouths  $mouths soft blockages added"
 
-# The rows there go too, ahead of the taps: a tap under a hard blockage
-# fails the detailed placer's check.
 set edges 0
-set rows_removed 0
 foreach box [floorplan::edge_boxes $geometry] {
-    lassign $box bx0 by0 bx1 by1
-    foreach row [$block getRows] {
-        set rbox [$row getBBox]
-        set cy [expr {([$rbox yMin] + [$rbox yMax]) / 2}]
-        if {[$rbox xMin] >= $bx0 && [$rbox xMax] <= $bx1 && $cy >= $by0 && $cy < $by1} {
-            odb::dbRow_destroy $row
-            incr rows_removed
-        }
-    }
     if {[dict exists $existing $box]} {
         continue
     }
-    odb::dbBlockage_create $block {*}$box
+    set blockage [odb::dbBlockage_create $block {*}$box]
+    $blockage setSoft
     incr edges
 }
-puts "Edges  $edges edge channels blocked, $rows_removed rows removed from them"
+puts "Edges  $edges soft blockages over the edge channels"
