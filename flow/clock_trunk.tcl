@@ -54,11 +54,12 @@ namespace eval clock_trunk {
 
     # Lane gates stand this far north or south of the middle of the channel
     # between the rows (um), either at the spine's edge (spine) or where it
-    # crosses the channel between the SRAM columns (crossing). From the
-    # crossing the lane trees came later, and global routing was crowded
-    # where they start.
+    # crosses the channel between the SRAM columns (crossing). With the lane
+    # logic out of the edge channels, the crossing lies amid the lane's
+    # registers: the drop's latest register came 0.33 ns earlier at ss than
+    # from the spine's edge (runs gate1 and edge2).
     variable lane_gate_offset 15.0
-    variable lane_gates_at    spine
+    variable lane_gates_at    crossing
     variable spine_inset      30.0
 
     # The rule of trunk and branch wires
