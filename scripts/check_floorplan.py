@@ -86,6 +86,27 @@ def rect(box):
     return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
 
 
+def union_area(boxes, clip):
+    boxes = [(max(b[0], clip[0]), max(b[1], clip[1]), min(b[2], clip[2]), min(b[3], clip[3]))
+             for b in boxes]
+    boxes = [b for b in boxes if b[0] < b[2] and b[1] < b[3]]
+    xs = sorted({x for b in boxes for x in (b[0], b[2])})
+    total = 0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((b[1], b[3]) for b in boxes if b[0] <= left and b[2] >= right)
+        covered = 0
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        total += covered * (right - left)
+    return total
+
+
 def overlap(a, b):
     dx = min(a[2], b[2]) - max(a[0], b[0])
     dy = min(a[3], b[3]) - max(a[1], b[1])
@@ -205,6 +226,13 @@ def check_utilization(report, fp, cells, args):
     report.judge("utilization", args.util_min <= util <= args.util_max,
                  f"{util:.2f}% of {fp.um2(free):,.0f} um2 "
                  f"(bounds {args.util_min:.1f}% to {args.util_max:.1f}%)")
+
+    # Placement blockages keep logic out of part of that area, so the density
+    # of the logic over what stays open is given beside the utilization
+    blocked = union_area([rect(blockage.getBBox()) for blockage in fp.block.getBlockages()], fp.core)
+    report.figure("open to logic", f"{100.0 * cell_area / (free - blocked):.2f}% of "
+                  f"{fp.um2(free - blocked):,.0f} um2, placement blockages "
+                  f"{fp.um2(blocked):,.0f} um2 left out")
 
 
 def region_density(fp, cells, region, halo):
