@@ -660,6 +660,12 @@ def trace_scan(report, fp, args):
             net = inputs[0].getNet()
         return False
 
+    def centre(box):
+        return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+    def distance(a, b):
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
     chains = []
     problems = []
     on_chain = set()
@@ -672,6 +678,7 @@ def trace_scan(report, fp, args):
         length = 0
         bad_enable = 0
         end = None
+        points = [centre(port.getBBox())]
         while True:
             found = follow(net)
             if len(found) != 1:
@@ -680,7 +687,9 @@ def trace_scan(report, fp, args):
             kind, item = found[0]
             if kind == "port":
                 end = item
+                points.append(centre(fp.block.findBTerm(item).getBBox()))
                 break
+            points.append(centre(item.getBBox()))
             if item.getName() in on_chain:
                 problems.append(f"chain {index} meets {item.getName()} a second time")
                 break
@@ -696,7 +705,10 @@ def trace_scan(report, fp, args):
             problems.append(f"chain {index}: {bad_enable} flops with SCE not on scan_en")
         if end is not None:
             chains.append((index, length, end))
-            report.figure(f"chain {index}", f"scan_in[{index}] -> {length} flops -> {end}")
+            stitched = sum(distance(a, b) for a, b in zip(points, points[1:]))
+            report.figure(f"chain {index}", f"scan_in[{index}] -> {length} flops -> {end}, "
+                          f"first flop {fp.um(distance(points[0], points[1])):.0f} um from the pin, "
+                          f"stitched {fp.um(stitched):,.0f} um")
 
     scan_flops = sum(1 for inst in fp.block.getInsts() if is_scan_flop(inst.getMaster()))
     report.figure("scan flops", f"{scan_flops} in the layout, {len(on_chain)} on chains")
