@@ -27,9 +27,12 @@ ORFS_TOOL_VARS  = OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=$(ORFS_YOSYS_EXE) \
                   CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 
 # The tree builder trades skew for slack unless a bound is given. The bound
-# leaves room under the 0.6 ns target for routing and the other corner. The
+# leaves room under the 0.6 ns target for routing and the other corner. It
+# also gave trees latency for the data paths' sake (one solver tree 1.65 ns
+# against its neighbours' 1.0 ns, run column2), which the 3.5 ns cap on
+# insertion delay can't spare, so it builds without looking at them. The
 # layout's clock hook puts these options first on the builder's command.
-CTS_TOOL_ARGS   = -max_skew 0.3
+CTS_TOOL_ARGS   = -max_skew 0.3 -no_timing
 
 # A session of the router on a saved database
 PNR_CMD         = $(PNR_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
