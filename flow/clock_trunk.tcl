@@ -42,6 +42,7 @@ namespace eval clock_trunk {
         sky130_fd_sc_hd__clkdlybuf4s18_1 0.60
         sky130_fd_sc_hd__clkinv_4        0.15
     }
+    variable pad_reserve 0.15
     variable gate_pattern *sdlclkp*
 
     # Trunk inverters after the one at the pin (odd, so that the hub is
@@ -49,17 +50,23 @@ namespace eval clock_trunk {
     # took 0.15 ns off three along the way.
     variable trunk_stages 1
 
-    # Branches that share an inverter at the hub
-    variable hub_pairs {{west north} {east south}}
+    # Branches by the inverter that drives them at the hub. Each has one of
+    # its own: two inverters driving two branches each took 0.56 ns at ss,
+    # and the base's latest register came 0.11 ns earlier with four (runs
+    # cluster2 and hub2).
+    variable hub_pairs {{west} {east} {north} {south}}
 
-    # Lane gates stand this far north or south of the middle of the channel
-    # between the rows (um), either at the spine's edge (spine) or where it
-    # crosses the channel between the SRAM columns (crossing). With the lane
-    # logic out of the edge channels, the crossing lies amid the lane's
-    # registers: the drop's latest register came 0.33 ns earlier at ss than
-    # from the spine's edge (runs gate1 and edge2).
+    # Lane gates stand at the spine's edge (spine) or where the column
+    # channel crosses the channel between the rows (crossing), this far north
+    # or south of its middle (um), or in the column channel at the height of
+    # their registers' centroid (column). With the lane logic out of the edge
+    # channels, the crossing took 0.33 ns off the drop's latest register at ss
+    # against the spine's edge (runs gate1 and edge2), but its leaf trees all
+    # left through the crowded mouth of the column channel. From the centroid
+    # only the branch wire does, and the leaves are shorter (runs wide1 and
+    # column1).
     variable lane_gate_offset 15.0
-    variable lane_gates_at    crossing
+    variable lane_gates_at    column
     variable spine_inset      30.0
 
     # The rule of trunk and branch wires
@@ -277,7 +284,9 @@ namespace eval clock_trunk {
                 } else {
                     set gx $cross($branch)
                 }
-                set gy [expr {$gy >= $hub_y ? $hub_y + $lane_gate_offset : $hub_y - $lane_gate_offset}]
+                if {$lane_gates_at ne "column"} {
+                    set gy [expr {$gy >= $hub_y ? $hub_y + $lane_gate_offset : $hub_y - $lane_gate_offset}]
+                }
             } else {
                 set branch [expr {$gy >= $hub_y ? "north" : "south"}]
             }
@@ -508,12 +517,16 @@ namespace eval clock_trunk {
         variable pads
         variable made
         variable pad_cells
+        variable pad_reserve
 
         # The aim is the latest mean arrival before any padding. Each round
         # gives every branch that is early a pad: the longest one that
-        # leaves it no later than the aim plus 0.4 of the shortest pad. A
-        # pad's delay is its guess at the slow corner, measured again on the
-        # branches that get it.
+        # leaves it no later than the aim, less the reserve, plus 0.4 of the
+        # shortest pad. A pad's delay is its guess at the slow corner,
+        # measured again on the branches that get it. Routed, the SRAM taps
+        # padded by a whole delay cell came up to 0.28 ns after the aim and
+        # held the latest register (run slew1), so pads stop short of it by
+        # the reserve.
         set delays [dict create]
         foreach {pad_cell guess} $pad_cells {
             dict set delays $pad_cell $guess
@@ -551,7 +564,7 @@ namespace eval clock_trunk {
                 [join [lmap {c d} $delays {format "%s %.3f" [regsub {.*__} $c ""] $d}] ", "]]
             set last [dict create]
             foreach leaf $leaf_nets {
-                set early [expr {$aim - [dict get $arrivals $leaf]}]
+                set early [expr {$aim - $pad_reserve - [dict get $arrivals $leaf]}]
                 set chosen ""
                 dict for {pad_cell delay} $delays {
                     if {$delay <= $early + 0.4 * $shortest &&

@@ -99,7 +99,9 @@ export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_prepare.tcl
 # where the lane trees start, at the crossings of the channels (run trunk1).
 CLOCK_INVERTERS = $(addprefix sky130_fd_sc_hd__,clkinv_16 clkinv_8 clkinv_4 clkinv_2 \
                     inv_16 inv_12 inv_8 inv_6 inv_4)
-export CTS_ARGS               = -apply_ndr none -buf_list {$(CLOCK_INVERTERS)}
+# Leaf clusters of up to 20 sinks: left free, the builder gave one lane tree
+# clusters of 27 to 34 sinks, 0.3 ns later than its neighbours (run notiming2).
+export CTS_ARGS               = -apply_ndr none -sink_clustering_size 20 -buf_list {$(CLOCK_INVERTERS)}
 
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again before timing is repaired.

@@ -10,9 +10,12 @@ namespace eval floorplan {
     variable sram_master    sky130_sram_2kbyte_1rw1r_32x512_8
     variable sram_pattern   {lane\W*(\d).*(count|list)_sram}
 
-    # Minimum channel widths after snapping (um)
-    variable edge_channel   40.0
-    variable column_channel 80.0
+    # Minimum channel widths after snapping (um). The edge channels take no
+    # logic, only the count SRAM's port-1 wires and their buffers, so 20 um of
+    # their first 40 went to the column channels, which hold the whole front
+    # end and whose mouths are the most crowded places of global routing.
+    variable edge_channel   20.0
+    variable column_channel 100.0
     variable row_channel    60.0
     variable margin         30.0
 
