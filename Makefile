@@ -24,7 +24,7 @@ RTL_DIR   := $(if $(filter drop,$(REV)),$(B)/src/rtl,rtl)
 RTL       ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 
 .PHONY: all synth counts floorplan place cts route views check-views signoff signoff-revision def report check equiv early \
-        check-floorplan cut-count congestion-map image doc-image ci ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-flow clean FORCE
+        check-floorplan cut-count congestion-map image doc-image doc-images ci ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -556,6 +556,25 @@ image: $(IMAGE)
 doc-image: $(IMAGE)
 	mkdir -p $(dir $(DOC_IMAGE))
 	cp $(IMAGE) $(DOC_IMAGE)
+
+# The routed layout for the README, and the placement beside the global
+# route's congestion map for the run records, each named by revision
+ROUTED_IMAGE := $(ROUTE_DIR)/routed.png
+
+$(ROUTED_IMAGE): $(ROUTE_DB) scripts/placed_image.tcl
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LEF=$(SRAM_DIR)/lef/$(SRAM).lef \
+	    DEF=$(ROUTE_DEF) WIDTH=$$(( 2 * $(IMAGE_WIDTH) )) IMAGE=$@.full.png \
+	    $(OPENROAD) -no_splash -exit scripts/placed_image.tcl > $(ROUTE_DIR)/image.log 2>&1
+	magick $@.full.png -resize $(IMAGE_WIDTH)x -colors 64 -strip $@.tmp.png
+	test "$$(magick identify -format %w $@.tmp.png)" = $(IMAGE_WIDTH)
+	rm $@.full.png
+	mv $@.tmp.png $@
+
+doc-images: $(ROUTED_IMAGE) $(IMAGE) congestion-map
+	mkdir -p doc/images
+	cp $(ROUTED_IMAGE) doc/images/routed_$(REV).png
+	magick $(IMAGE) $(CONGESTION_MAP) +append -resize $(IMAGE_WIDTH)x -colors 64 -strip \
+	    doc/images/congestion_$(REV).png
 
 # ----------------------------------------------------------------------------
 # Continuous integration
