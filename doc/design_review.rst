@@ -218,3 +218,101 @@ yet is marked "not covered yet".
        section 5.2).
      - Run ``nodes`` (case3, nodes_k, nodes_k1). Model tests of the search
        order, the node count and the limits *K*, *K* - 1 and 0.
+
+Edge channels of the count SRAMs
+================================
+
+The floorplan change that keeps logic out of the edge channels, with the
+lane gates moved to the crossings of the channels (section 8 of the
+Specification), was reviewed once more, case by case, on the trial layouts
+of the drop's routing record, by measurement on those layouts. The findings
+are listed below with what settles each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FP-1
+     - With the edge channels empty of rows, nothing could stand beside the
+       count SRAMs' port-1 data pins, which face the die edge. The read data
+       drove wires of 270 to 500 um round the SRAM, up to 70.52 fF against
+       the pins' 27.56 fF limit (122 pins over in the drop, 117 in the base),
+       and the base had 38 pins over the slew limit.
+     - Serious
+     - A soft blockage in place of the hard one, with the rows kept: logic
+       stays out, and repair buffers the read data at the pins.
+     - Runs ``soft1``, ``pad1`` and ``pad2`` (sign-off's electrical check
+       passed).
+   * - FP-2
+     - The port-1 read, which has half a cycle, became the worst setup path
+       of the design (+0.178 ns in the drop, +0.260 ns in the base at ss).
+     - Serious
+     - As FP-1. The buffered read data arrives early again.
+     - Run ``soft1``: worst setup +1.191 ns on a solver path, no SRAM read
+       among the five worst paths of clk. Runs ``pad1`` and ``pad2``: worst
+       setup +1.562 and +1.767 ns.
+   * - FP-3
+     - The port-1 address and chip select now run round the SRAM (up to
+       903 um). One antenna violation on an address net was left by the
+       repair at global routing.
+     - Minor
+     - None needed. Setup slack on these nets stays above 7.9 ns and slew
+       under the SDC's 1.0 ns. Antenna repair after detailed routing
+       cleared the violation in every trial.
+     - Sign-off antenna check.
+   * - FP-4
+     - Longer detours gave the base slew misses off the SRAM pins too: the
+       ``scan_en`` tree (a 2,309 um net) and a net to a count SRAM address
+       pin (run ``gate2``).
+     - Moderate
+     - As FP-1: with rows in the edge channels, the repair has room for
+       buffers there again.
+     - Sign-off electrical check of the base (run ``pad2``).
+   * - FP-5
+     - The utilization kept the blocked area in its denominator, so the
+       drop read 44.57% against its 46% target while its logic filled 48.0%
+       of the area left open to it.
+     - Minor
+     - The floorplan check gives the density over the area open to logic
+       beside the utilization. The target keeps the Specification's
+       measure.
+     - Floorplan check (figure "open to logic").
+   * - FP-6
+     - All lane logic now stands in the column channels (47 to 52% dense,
+       against 38 to 40% before), and the tightest gcell of global routing
+       stays at the east column channel's mouth (142 to 149%).
+     - Moderate
+     - The column channels took 20 um of each edge channel (100 um wide),
+       after the base's global routing stopped once in a clean run (run
+       record of the drop's routing). Every routed trial had no
+       detailed-route violation.
+     - Router's check and the sign-off routing check.
+   * - FP-7
+     - Lane gates at the crossings lengthen the lane trees (7.5% more wire
+       in the drop) and crowd the column channels somewhat more (overflow
+       at the mouths 1,188 to 1,293 west and 1,256 to 1,451 east). Without
+       the move, the drop's latest register came 1 ps under the 3.5 ns cap.
+     - Moderate
+     - The lane gates moved on into the column channels, at the height of
+       their registers' centroid, so only the branch wire passes the mouth.
+       The leaves under each gate are measured by the clock check.
+     - ``make check-clock`` at every corner (runs ``pad1`` and ``pad2``:
+       3.242 and 3.089 ns at ss).
+   * - FP-8
+     - Rows, taps, grid, pins and outline were checked for the change.
+       Removing the rows had taken 986 of 16,800 taps and the met1 rails there;
+       the pins, pin order and outline were unchanged.
+     - None
+     - Rows kept (FP-1), so the taps and rails return.
+     - Floorplan check. Sign-off frozen check of the drop.
+   * - FP-9
+     - Scan chains were checked for the change: the chains keep their
+       lengths, and their stitched length rose by 3%.
+     - None
+     - None needed.
+     - Scan shift of the routed netlist.

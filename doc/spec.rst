@@ -766,19 +766,23 @@ its width in the outline of section 8.1.
 ================================  ========  =====================  ==========================================
 Channel                           Minimum   Width                  Holds
 ================================  ========  =====================  ==========================================
-Edge channel                      40 um     40.02 um west,         Count SRAM port-1 data, count unit logic
-                                            40.24 um east
-Between the columns               80 um     80.26 um               Count SRAM port-0 data, front-end logic
+Edge channel                      20 um     20.24 um west,         Count SRAM port-1 data, buffers only
+                                            20.00 um east
+Between the columns               100 um    100.04 um              Count SRAM port-0 data, front-end logic
 Between the rows                  60 um     111.14 um              Port-0 control pins, front-end logic,
                                                                    scan pins
 South margin                      30 um     32.64 um               Port-1 control pins
 North margin                      30 um     40.42 um               Clock trunk, port-1 control pins
-Spine                                       435.84 um              Solvers and shared units
+Spine                                       436.30 um              Solvers and shared units
 ================================  ========  =====================  ==========================================
 
-The west group spans 40.02 + 416.54 + 80.26 + 416.54 = 953.36 um and the east
-group 953.58 um, so the spine takes the remaining 435.84 um of the
-2,342.78 um core. In height, 32.64 + 683.1 + 111.14 + 683.1 + 40.42 =
+The west group spans 20.24 + 416.54 + 100.04 + 416.54 = 953.36 um and the
+east group 953.12 um, so the spine takes the remaining 436.30 um of the
+2,342.78 um core. The edge channels had 40 um and the column channels 80 um
+until the edge channels were emptied of logic. The column channels then
+took 20 um of each edge channel, because they hold the whole front end and
+their mouths are the most crowded places of global routing (run record of
+the drop's routing). In height, 32.64 + 683.1 + 111.14 + 683.1 + 40.42 =
 1,550.40 um. The two rows need only 1,486.2 um at the minimum widths, and the
 rest goes to the channel between the rows, which holds the front ends.
 
@@ -795,6 +799,15 @@ Nothing else may enter a fence, so the solvers, the solver dispatch, the
 input stage, the result unit, the register file and the crossings are placed
 in the spine. Soft blockages 20 um deep keep the mouths of the channels open
 for the router.
+
+The edge channels take no logic. A soft blockage covers each of them over
+its SRAM's rows, so the count unit stands whole in the column channel and
+only the count SRAM's port-1 wires reach round the SRAM, through the margin
+or the channel between the rows. The rows stay, so that repair can buffer
+the port-1 read data at the pins. With the count unit's logic on both sides
+of its SRAM, 175 of the 468 nets across the west count SRAMs ran between its
+two halves, and the drop's global routing stopped in the channel between the
+rows (run record of the drop's routing).
 
 Ahead of global placement a cell joins a fence by its instance name, or by
 the plane of the logic cone that it feeds. After global placement every
@@ -906,16 +919,16 @@ Manhattan distance. The tree is built in three parts.
 Trunk
     From a clkinv_16 at the pin, one wire runs west along the north margin to
     the top of the spine (about 1.2 mm) and down its middle to a hub in the
-    channel between the SRAM rows (about 0.75 mm). At the hub two clkinv_16
-    drive the branches, one the west and north branches and one the east and
-    south branches. Trunk and branch wires are on met3 and met4 with double
-    width and spacing.
+    channel between the SRAM rows (about 0.75 mm). At the hub four clkinv_16
+    drive the branches, one each. Trunk and branch wires are on met3 and met4
+    with double width and spacing.
 
 Branches
     One clkinv_16 halfway along each branch drives a local clkinv_8 beside
     each clock gate and beside each tap of ungated sinks. The west and east
     branches run along the channel between the rows and reach the four lane
-    gates, which stand at the spine's edge, the registers of their side, and
+    gates, which stand in the column channels at the height of the centroid
+    of their registers, the registers of their side, and
     three SRAM taps on each side (the port 0 clock pins, which face the
     channel between the rows, and the port 1 pins of each row, at the SRAMs'
     outer corners). The north and south branches reach the solver gates,
@@ -924,7 +937,9 @@ Branches
 
 Leaves
     The tree builder builds only the 17 nets below the gates and taps, with
-    inverters alone. Each early leaf is then padded at its local driver with
+    inverters alone, in clusters of at most 20 sinks, and without regard to
+    the data paths, which could otherwise make one tree later than the rest
+    by design. Each early leaf is then padded at its local driver with
     clock delay buffers or pairs of inverters until its mean arrival at ss is
     near the latest leaf's.
 

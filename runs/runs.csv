@@ -50,3 +50,26 @@ drop-route1,2370.48 x 1580.32,drop through make REV=drop signoff in the clean ch
 drop-route2,2370.48 x 1580.32,make REV=drop route at 1193837: the documentation patch of the series no longer applied,sources,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,drop-route
 drop-route3,2370.48 x 1580.32,drop with its four filters placed in the spine (trial; not committed),global route,n/a,n/a,n/a,n/a,GRT-0116 (up to 232% near 925/842),n/a,n/a,n/a,n/a,drop-route
 drop-route4,2370.48 x 1580.32,drop with its filters in a region beside the input stage (trial; not committed),global route,n/a,n/a,n/a,n/a,GRT-0116 (up to 149% near 911/842),n/a,n/a,n/a,n/a,drop-route
+edge1,2370.48 x 1580.32,base with the edge channels under a hard blockage and without rows (trial),route,n/a,n/a,n/a,n/a,0 (146% at 1890.6/690; 2.8% of die over),0,n/a,n/a,n/a,drop-route
+edge2,2370.48 x 1580.32,drop with the edge channels under a hard blockage and without rows (trial),route,n/a,n/a,n/a,n/a,0 (142% at 1890.6/690; 2.3% of die over),0,604331,44.57,53.9,drop-route
+edge3,2370.48 x 1580.32,edge2 and the filters in a region beside the input stage (trial),global route,n/a,n/a,n/a,n/a,GRT-0116 (169% at 924.6/841.8),n/a,n/a,n/a,n/a,drop-route
+gate1,2370.48 x 1580.32,edge2 with the lane gates at the channel crossings (trial; slack and electrical only: electrical failed),route,0.178,0.000,0.141,n/a,0 (149% at 1890.6/690; 2.3% of die over),0,n/a,n/a,n/a,drop-route
+gate2,2370.48 x 1580.32,edge1 with the lane gates at the channel crossings (trial; slack and electrical only: electrical failed),route,0.260,0.000,0.141,n/a,0 (147% at 1890.6/690; 3.3% of die over),0,n/a,n/a,n/a,drop-route
+gate3,2370.48 x 1580.32,gate1 with a slew aim of 0.25 ns for the tree builder (trial),route,n/a,n/a,n/a,n/a,0 (143%; 2.2% of die over),0,n/a,n/a,n/a,drop-route
+fence1,2370.48 x 1580.32,drop with the port-1 capture registers fenced in the edge channels (trial; clock insertion 3.612 ns at ss),route,n/a,n/a,n/a,n/a,0 (138% at 427.8/841.8; 3.6% of die over),0,n/a,n/a,n/a,drop-route
+fence2,2370.48 x 1580.32,base with the port-1 capture registers fenced in the edge channels (trial),route,n/a,n/a,n/a,n/a,0 (135% at 427.8/841.8; 3.4% of die over),0,n/a,n/a,n/a,drop-route
+soft1,2370.48 x 1580.32,drop with a soft blockage over the edge channels and rows kept and lane gates at the crossings (trial; slack and electrical passed),route,1.191,0.000,0.131,n/a,0 (147% at 1890.6/690; 4.7% of die over),0,609168,44.93,54.5,drop-route
+clean-600528a,2370.48 x 1580.32,make signoff from a clean checkout of commit 600528a: the base's global routing stopped (GRT-0232) after the repair at global routing,global route,n/a,n/a,n/a,n/a,GRT-0232 (268% at 1794/690),n/a,n/a,n/a,n/a,drop-route
+wide1,2370.48 x 1580.32,base with edge channels of 20 um and column channels of 100 um; lane gates at the crossings (trial; clock 3.510 ns at ss),route,n/a,n/a,n/a,n/a,0 (159% at 1918.2/690; 3.7% of die over),0,n/a,n/a,n/a,drop-route
+column1,2370.48 x 1580.32,wide1 with the lane gates at their registers' centroid in the column channel (trial; clock 3.475 ns),route,n/a,n/a,n/a,n/a,0 (160%; 3.7% of die over),0,n/a,n/a,n/a,drop-route
+column2,2370.48 x 1580.32,drop as column1 (trial; clock 3.603 ns; one solver tree 1.65 ns),route,n/a,n/a,n/a,n/a,0 (136% at 427.8/690; 2.9% of die over),0,n/a,n/a,n/a,drop-route
+notiming1,2370.48 x 1580.32,column2 with the tree built without the data paths (trial; clock 3.212 ns),route,n/a,n/a,n/a,n/a,0 (134%; 2.9% of die over),0,n/a,n/a,n/a,drop-route
+notiming2,2370.48 x 1580.32,column1 with the tree built without the data paths (trial; clock 3.470 ns),route,n/a,n/a,n/a,n/a,0 (161%; 3.8% of die over),0,n/a,n/a,n/a,drop-route
+cluster1,2370.48 x 1580.32,notiming1 with leaf clusters of at most 20 sinks (trial; clock 3.284 ns),route,n/a,n/a,n/a,n/a,0 (135%; 2.9% of die over),0,n/a,n/a,n/a,drop-route
+cluster2,2370.48 x 1580.32,notiming2 with leaf clusters of at most 20 sinks (trial; clock 3.418 ns),route,n/a,n/a,n/a,n/a,0 (157%; 4.0% of die over),0,n/a,n/a,n/a,drop-route
+hub1,2370.48 x 1580.32,cluster1 with one hub inverter for each branch (trial; clock 3.274 ns; slack and electrical passed),route,0.692,0.000,0.139,n/a,0 (135%; 3.0% of die over),0,n/a,n/a,n/a,drop-route
+hub2,2370.48 x 1580.32,cluster2 with one hub inverter for each branch (trial; clock 3.309 ns; one SRAM data pin 1.088 ns against 1.0),route,1.690,0.000,0.114,n/a,0 (155%; 4.0% of die over),0,n/a,n/a,n/a,drop-route
+slew1,2370.48 x 1580.32,hub1 with the layout's slew limit at 0.9 ns and exact extraction in the routed repair (trial; clock 3.456 ns: padded SRAM taps late),route,1.247,0.000,0.103,n/a,0,0,n/a,n/a,n/a,drop-route
+slew2,2370.48 x 1580.32,hub2 with the layout's slew limit at 0.9 ns and exact extraction in the routed repair (trial; clock 3.237 ns; slack and electrical passed),route,1.307,0.000,0.142,n/a,0,0,n/a,n/a,n/a,drop-route
+pad1,2370.48 x 1580.32,slew1 with pads that stop 0.15 ns short of the latest leaf (trial; clock 3.242 ns; slack and electrical passed),route,1.562,0.000,0.129,n/a,0,0,n/a,n/a,n/a,drop-route
+pad2,2370.48 x 1580.32,slew2 with pads that stop 0.15 ns short of the latest leaf (trial; clock 3.089 ns; slack and electrical passed),route,1.767,0.000,0.140,n/a,0,0,n/a,n/a,n/a,drop-route

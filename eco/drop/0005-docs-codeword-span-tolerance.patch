@@ -3,66 +3,8 @@ Drop documents: codeword-span tolerance
 The Specification describes the span rule, the delay line of each front end,
 the drop's build and its cases and runs. The Interface document makes ECC a
 read/write register holding ALLOWANCE, copied at START with the rest of the
-configuration. The integration notes give the later verdicts.
+configuration.
 
-diff -uN a/doc/integration.rst b/doc/integration.rst
---- a/doc/integration.rst
-+++ b/doc/integration.rst
-@@ -200,7 +200,6 @@
- The base revision and the ECC-tolerance revision share one outline, one pin
- placement and one pin order, so the chip can take either without change. The
- ECC-tolerance revision adds an allowance of failing groups for each codeword
--span, programmed in the ECC register, which reads 0 in the base. That
--revision is placed in the frozen outline (run ``freeze-581``); its first
--routing attempt stopped at global routing with congestion (run
--``drop-route1``), so it has no layout yet.
-+span, programmed in the ECC register, which reads 0 in the base. With the
-+allowance at 0 its maps and status equal the base's. Counted from the last
-+beat of a region, its maps are sent 16 to 17 cycles later than the base's.
-diff -uN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst
-+++ b/doc/interface.rst
-@@ -220,8 +220,8 @@
- * a write to a read-only register (ID, STATUS, VERDICT, NODES_Pp, LIST_Pp),
- * a write of 1 to CTRL.START while STATUS.BUSY is 1.
- 
--Reads of CTRL, reads and writes of ECC in the base revision, and writes of 0
--to CTRL.START complete without error.
-+Reads of CTRL, reads and writes of ECC, and writes of 0 to CTRL.START complete
-+without error.
- 
- Registers
- =========
-@@ -242,7 +242,7 @@
-                                                     *r* = 0 to 8 (4 each)
- 0x010          RETIRES       RW        0x0000000F   [3:0] RETIRE_BUDGET (15)
- 0x014          NODE_LIMIT    RW        0x00FFFFFF   [23:0] NODE_LIMIT
--0x018          ECC           see text  0x00000000   Reads 0 in the base revision
-+0x018          ECC           RW        0x00000000   [2:0] ALLOWANCE (0)
- 0x020          STATUS        RO        0x00000000   [0] BUSY, [1] DONE, [2] STREAM_ERR, [3] ERR_KIND
- 0x024          VERDICT       RO        0x00000000   [4\ *p* + 3:4\ *p*] verdict of plane *p*
- 0x030 + 4p     NODES_Pp      RO        0x00000000   [23:0] node count of plane *p*
-@@ -262,15 +262,16 @@
- may take, 0 to 2\ :sup:`24` - 1. A limit of *K* allows exactly *K* branches,
- and a limit of 0 makes any plane that needs a branch ABORTED.
- 
--The ECC register belongs to the ECC-tolerance revision, in which it holds the
--allowance of 0 to 7 failing groups for each codeword span. In the base
--revision it reads 0 and ignores writes.
-+ECC holds ALLOWANCE, the number of failing groups (0 to 7) in one codeword
-+span that the memory controller's ECC corrects. The fails of a span with at
-+most that many failing groups are left out of the repair, by the rule of the
-+Specification, section 12.1, and an allowance of 0 leaves every fail in.
- 
- Control and status
- ------------------
- 
- A write of 1 to CTRL.START while BUSY is 0 starts a region. REGION, SPARES,
--RETIRES and NODE_LIMIT are copied for the region in the cycle of the write,
-+RETIRES, NODE_LIMIT and ECC are copied for the region in the cycle of the write,
- so a later write to them applies to the next region only.
- 
- BUSY reads 1 from the cycle after the START write until the region has ended
 diff -uN a/doc/spec.rst b/doc/spec.rst
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
@@ -121,7 +63,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  
  The input stage drives the front ends with the signals in the table below.
  
-@@ -1059,7 +1065,9 @@
+@@ -1074,7 +1080,9 @@
  before it decides, so the drop adds a four-beat delay line to each front end.
  Its placed cell area is 1.07 times the base's, 45.10% utilization against
  42.13% in the frozen outline (runs ``freeze-581`` and ``freeze-581-base``,
@@ -132,7 +74,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  ignores.
  
  The base RTL is frozen from commit ``8d6371b``, and a later change to it
-@@ -1073,6 +1081,66 @@
+@@ -1088,6 +1096,66 @@
  stopped at global routing with congestion where the south planes' column
  channels meet the channel between the rows (run ``drop-route1``).
  
@@ -199,7 +141,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Verification plan
  =================
  
-@@ -1092,6 +1160,12 @@
+@@ -1107,6 +1175,12 @@
  the result words and the status, and that the case generator repeats its
  files byte for byte and that they match the model.
  
@@ -212,7 +154,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Case files
  ----------
  
-@@ -1202,6 +1276,13 @@
+@@ -1217,6 +1291,13 @@
                      every RG, the search spares way 3 of RG 0 to 8 at levels 1 to 9,
                      and 9 retires leave one fail short. Every pop must keep the
                      marks and the spares of lower levels: NO_REPAIR, 17,197 nodes
@@ -226,7 +168,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  ==================  ====================================================================
  
  No case pops at levels 47 to 50. A spare there is open only with 14 retires
-@@ -1258,8 +1339,10 @@
+@@ -1273,8 +1354,10 @@
  ``stream_err``   err_rotation, err_order               Break at a random beat, full beat count
                                                         accepted, verdicts and STATUS
  ``budgets``      budget0, budgetmax, mark_overflow,    Budget limits, SPARES clamping, a mark
@@ -239,7 +181,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  ``nodes``        nodes_k, nodes_k1, case3, nodes64,    Node limit met exactly and exceeded, node
                   each also rotated                     counts of 64 to 100
  ``list``         list512, list513, cols5, cols32,      List capacity, marking and pairing
-@@ -1270,7 +1353,7 @@
+@@ -1285,7 +1368,7 @@
                   runs, mark_levels                     kept through pops
  ``random``       rand_0 to rand_7, rotated             Back to back, with random traffic and a seed
  ``regs``         small cases                           Reset values, every register, SPARES clamping,
@@ -248,3 +190,47 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
                                                         writes during a region, status reads while
                                                         the status changes
  ===============  ====================================  ==============================================
+diff -uN a/doc/interface.rst b/doc/interface.rst
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -220,8 +220,8 @@
+ * a write to a read-only register (ID, STATUS, VERDICT, NODES_Pp, LIST_Pp),
+ * a write of 1 to CTRL.START while STATUS.BUSY is 1.
+ 
+-Reads of CTRL, reads and writes of ECC in the base revision, and writes of 0
+-to CTRL.START complete without error.
++Reads of CTRL, reads and writes of ECC, and writes of 0 to CTRL.START complete
++without error.
+ 
+ Registers
+ =========
+@@ -242,7 +242,7 @@
+                                                     *r* = 0 to 8 (4 each)
+ 0x010          RETIRES       RW        0x0000000F   [3:0] RETIRE_BUDGET (15)
+ 0x014          NODE_LIMIT    RW        0x00FFFFFF   [23:0] NODE_LIMIT
+-0x018          ECC           see text  0x00000000   Reads 0 in the base revision
++0x018          ECC           RW        0x00000000   [2:0] ALLOWANCE (0)
+ 0x020          STATUS        RO        0x00000000   [0] BUSY, [1] DONE, [2] STREAM_ERR, [3] ERR_KIND
+ 0x024          VERDICT       RO        0x00000000   [4\ *p* + 3:4\ *p*] verdict of plane *p*
+ 0x030 + 4p     NODES_Pp      RO        0x00000000   [23:0] node count of plane *p*
+@@ -262,15 +262,16 @@
+ may take, 0 to 2\ :sup:`24` - 1. A limit of *K* allows exactly *K* branches,
+ and a limit of 0 makes any plane that needs a branch ABORTED.
+ 
+-The ECC register belongs to the ECC-tolerance revision, in which it holds the
+-allowance of 0 to 7 failing groups for each codeword span. In the base
+-revision it reads 0 and ignores writes.
++ECC holds ALLOWANCE, the number of failing groups (0 to 7) in one codeword
++span that the memory controller's ECC corrects. The fails of a span with at
++most that many failing groups are left out of the repair, by the rule of the
++Specification, section 12.1, and an allowance of 0 leaves every fail in.
+ 
+ Control and status
+ ------------------
+ 
+ A write of 1 to CTRL.START while BUSY is 0 starts a region. REGION, SPARES,
+-RETIRES and NODE_LIMIT are copied for the region in the cycle of the write,
++RETIRES, NODE_LIMIT and ECC are copied for the region in the cycle of the write,
+ so a later write to them applies to the next region only.
+ 
+ BUSY reads 1 from the cycle after the START write until the region has ended

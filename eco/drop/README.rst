@@ -22,8 +22,7 @@ No.    Patch                               Changes
                                            and ecc_spans
 0004   testbench-ecc-runs                  ECC checks and cases in the top-level testbench,
                                            front-end testbench file list
-0005   docs-codeword-span-tolerance        Specification, Interface document and integration
-                                           notes
+0005   docs-codeword-span-tolerance        Specification and Interface document
 0006   signoff-frozen-outline              A [frozen] table in the sign-off configuration:
                                            pins, pin order and outline held to the base's
                                            routed DEF
