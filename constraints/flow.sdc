@@ -30,12 +30,8 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.015 [all_inputs]
 set_load 0.015 [all_outputs]
 
-# The SRAM address and mask pins are held to this limit in place of their own
-# 0.04 ns. Sign-off holds every pin to 1.0 ns; the layout aims at 0.9 ns,
-# because metal fill, laid after the last repair, and sign-off's extraction
-# add up to 8% to the slew of long nets (1.088 ns at sign-off against
-# 1.008 ns before fill on a net to an SRAM data pin, run hub2).
-set_max_transition 0.9 [current_design]
+# The SRAM address and mask pins are held to this limit in place of their own 0.04 ns
+set_max_transition 1.0 [current_design]
 
 # ----------------------------------------------------------------------------
 # Port budgets

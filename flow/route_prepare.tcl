@@ -33,3 +33,11 @@ set_global_routing_layer_adjustment met4 0.10
 # stages keep none.
 set ::env(SLEW_MARGIN) 50
 set ::env(CAP_MARGIN)  30
+
+# Sign-off holds every pin to 1.0 ns of slew. From global routing on, the
+# layout aims at 0.9 ns, because metal fill, laid after the last repair, and
+# sign-off's extraction add up to 8% to the slew of long nets (1.088 ns at
+# sign-off against 1.008 ns before fill on a net to an SRAM data pin, run
+# hub2). Placement keeps 1.0 ns, or its repair buffers push the base over its
+# utilization bound (43.12% in run slew2).
+set_max_transition 0.9 [current_design]
