@@ -236,3 +236,10 @@ pad2       +1.767 / +0.140 ns  passed              3.089 ns  0.216 ns
 The table gives sign-off's slack and electrical checks (setup at ss, hold
 at ff) and the insertion-delay check at ss, in functional mode. ``pad1`` is
 the drop and ``pad2`` the base.
+
+The CI run of the same commit then failed the base's floorplan check: the
+placement's repair, aiming at 0.9 ns, had added buffers enough to take the
+base to 43.12% against its 43.0% bound. The 0.9 ns aim now starts at global
+routing, and placement keeps 1.0 ns: 42.12% in ``slew3``, with the clock at
+3.205 ns and sign-off's slack and electrical checks passed (setup
++1.348 ns, hold +0.140 ns).

@@ -73,3 +73,4 @@ slew1,2370.48 x 1580.32,hub1 with the layout's slew limit at 0.9 ns and exact ex
 slew2,2370.48 x 1580.32,hub2 with the layout's slew limit at 0.9 ns and exact extraction in the routed repair (trial; clock 3.237 ns; slack and electrical passed),route,1.307,0.000,0.142,n/a,0,0,n/a,n/a,n/a,drop-route
 pad1,2370.48 x 1580.32,slew1 with pads that stop 0.15 ns short of the latest leaf (trial; clock 3.242 ns; slack and electrical passed),route,1.562,0.000,0.129,n/a,0,0,n/a,n/a,n/a,drop-route
 pad2,2370.48 x 1580.32,slew2 with pads that stop 0.15 ns short of the latest leaf (trial; clock 3.089 ns; slack and electrical passed),route,1.767,0.000,0.140,n/a,0,0,n/a,n/a,n/a,drop-route
+slew3,2370.48 x 1580.32,pad2 with the 0.9 ns slew limit from global routing on and 1.0 ns at placement (trial; utilization 42.12% against 43.12% in slew2; clock 3.205 ns; slack and electrical passed),route,1.348,0.000,0.140,n/a,0 (134%; 4.0% of die over),0,n/a,42.12,n/a,drop-route
