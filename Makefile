@@ -103,7 +103,7 @@ ifeq ($(REV),drop)
 SOURCE_DIR    := $(B)/src
 SOURCE_LOG    := $(SOURCE_DIR)/apply.log
 SOURCE_INPUTS := $(sort $(wildcard eco/drop/*) design.json runs/signoff.csv \
-                   $(shell find rtl model tests tb doc constraints signoff -type f \
+                   $(shell find rtl model tests tb doc constraints flow signoff -type f \
                        -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*'))
 
 $(STAMPS)/source.sha: FORCE

@@ -26,12 +26,15 @@ No.    Patch                               Changes
 0006   signoff-frozen-outline              A [frozen] table in the sign-off configuration:
                                            pins, pin order and outline held to the base's
                                            routed DEF
+0007   signoff-ecc-crossing                The ECC allowance in the configuration crossing
+                                           of the sign-off configuration
 =====  ==================================  ==================================================
 
 The build runs ``eco/drop/apply.sh DIR`` with a folder of its own, for
 example ``build/drop/src``. The script copies rtl, model, tests, tb, doc,
-constraints, design.json, signoff and runs/signoff.csv into that folder, applies the patches
-with ``patch -p1 --fuzz=0`` and stops at the first hunk that fails. It then
+constraints, flow, design.json, signoff and runs/signoff.csv into that
+folder, applies the patches with ``patch -p1 --fuzz=0`` and stops at the
+first hunk that fails. It then
 runs the patched case generator in the copy, which writes the drop's case
 files, and checks that every base case comes out unchanged. The drop's case
 files are generated and never committed.

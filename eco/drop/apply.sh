@@ -14,7 +14,7 @@ series=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$series/../.." && pwd)
 mkdir -p "$1"
 target=$(cd "$1" && pwd)
-sources=(rtl model tests tb doc constraints design.json signoff runs/signoff.csv)
+sources=(rtl model tests tb doc constraints flow design.json signoff runs/signoff.csv)
 
 # ----------------------------------------------------------------------------
 # Base sources
