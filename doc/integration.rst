@@ -8,14 +8,21 @@ Block
 =====
 
 The repair analyzer (``repair_analyzer``) is a hard block in sky130hd with
-eight SRAM macros, delivered as a 3:2 rectangle. It has two asynchronous
-clock domains, a fail stream from the fail-capture neighbour at its south
-edge, and a result stream and an APB slave at its north edge. The ports and
-registers are specified in the Interface document.
+eight SRAM macros (sky130_sram_2kbyte_1rw1r_32x512_8), delivered as a 3:2
+rectangle. It has two asynchronous clock domains, a fail stream from the
+fail-capture neighbour at its south edge, and a result stream and an APB
+slave at its north edge. The ports and registers are specified in the
+Interface document.
 
-The outline was derived from the placed area of the ECC-tolerance revision
-and is frozen with the base RTL (commit ``8d6371b``). The table below gives
-it.
+The block is delivered in two revisions. The base revision is the frozen
+base RTL (commit ``8d6371b``). The drop revision is the final RTL drop, which
+is the base with the drop's patch series applied. It adds codeword-span
+tolerance to each front end and makes the ECC register writable (section 8).
+Both revisions have the same outline, the same pins and the same pin order,
+so the chip can take either without change. The sign-off of the drop holds
+its outline, pins and pin order to the routed layout of the base.
+
+The outline is given in the table below.
 
 ==============================  ==============================================
 Item                            Value
@@ -24,183 +31,635 @@ Die                             2,370.48 x 1,580.32 um (3,746,117 um²),
                                 581 rows of 2.72 um
 Core                            (13.80, 16.32) to (2356.58, 1566.72) um,
                                 2,342.78 x 1,550.40 um
-Utilization                     41.96% in the base (commit ``8d6371b``),
-                                45.10% in the ECC-tolerance revision (run
-                                ``freeze-581``)
+SRAM footprints                 2,276,308 um² in eight SRAMs
+Free area (core less SRAMs)     1,355,938 um²
 ==============================  ==============================================
 
-The outline no longer changes. The base is routed and signed off in it; the
-figures of this document name their runs.
+Utilization is the standard-cell area of the placed design with scan, taps
+included and fill excluded, divided by the free area. The table below gives
+the placed figures of each revision.
 
-Clocks and resets
-=================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
 
-The clocks and resets are connected as in the table below.
-
-============  ==================================  ===========  ============  ===================
-Port          Source                              Functional   Shift         Pin
-============  ==================================  ===========  ============  ===================
-``clk``       ASIC clock spine                    12.0 ns      40.0 ns       northeast corner
-``pclk``      APB clock, asynchronous to clk      20.0 ns      40.0 ns       north
-``rst_n``     Core reset, low active              async        held off      northeast corner
-``presetn``   APB reset, low active               async        held off      north
-============  ==================================  ===========  ============  ===================
-
-Both resets are asserted asynchronously and released through synchronizers
-inside the block. Each must be held low for at least 160 ns, with both clocks
-running. Either reset can be asserted alone, and the outcome is given in the
-Interface document, section 6. The order in which the two are released is
-free.
-
-The insertion delay of ``clk`` inside the block is at most 3.5 ns, with a
-skew of at most 0.6 ns. The designed trunk of run ``clean-4cedb55`` read
-3.021 to 3.377 ns (mean 3.177 ns) with 0.356 ns of skew at ss on the
-insertion-delay check, and sign-off gave a mean arrival of 3.366 ns with its
-derates. The port budgets count from the mean clock arrival
-at the block's port registers. The chip must therefore align the clock of the
-fail-capture neighbour, and of the logic behind the result stream, with that
-arrival. ``pclk`` drives only a small tree at the north end.
+   * - Revision
+     - Placed standard cells
+     - Utilization
+     - Run
+   * - Base
+     - 66,032
+     - 42.12%
+     - ``clean-e640ed0``
+   * - Drop
+     - 68,338
+     - 44.78%
+     - ``clean-e640ed0``
 
 Pins
 ====
 
-The pins are grouped by interface on the edges below, each bus in bit order
-with the lowest bit at the west or south end. The LEF view gives each pin's
-exact position. The ECC-tolerance revision keeps the outline, the pins and
-the pin order unchanged.
+The block has 191 signal pins and the two supply nets VDD and VSS. The
+signal pins are grouped by interface on the north, south and west edges, and
+the east edge carries supply pins only. Pins on the north and south edges are
+on met2 (0.28 x 2.0 um), and pins on the west edge are on met3
+(2.0 x 0.30 um).
 
-=====================================  ============================================  ================
-Interface                              Edge                                          Layer, pitch
-=====================================  ============================================  ================
-Fail stream (``fail_*``)               South, centred on the spine                   met2, 1.84 um
-Result stream (``res_*``)              North, centred on the spine                   met2, 1.84 um
-APB, ``pclk``, ``presetn``             North, west of the result stream              met2, 1.84 um
-``clk``, ``rst_n``                     North, at the northeast corner, where the     met2
-                                       ASIC's clock spine passes
-Scan and test                          West, at the channel between the SRAM rows    met3, 2.72 um
-VDD, VSS                               East and west, the met5 strap ends            met5
-=====================================  ============================================  ================
+The table below gives each group with its edge, its layer and pitch, and the
+centres of its first and last pin, measured along the edge from the
+southwest corner of the die. The pins of a group follow in the order listed,
+from west to east on the north and south edges and from south to north on
+the west edge. Each bus is in bit order with bit 0 first. The positions are
+the same in both revisions, and the abstract gives the exact shape of each
+pin.
 
-Power
-=====
+============================  =====  ========  =====  ===================  ==================================
+Group                         Edge   Layer,    Pins   First to last pin    Order (bus width)
+                                     pitch
+============================  =====  ========  =====  ===================  ==================================
+Fail stream                   South  met2,     53     1,137.35 to          ``fail_valid``, ``fail_ready``,
+                                     1.84 um          1,233.03 um          ``fail_plane`` (2),
+                                                                           ``fail_block`` (10),
+                                                                           ``fail_word`` (7),
+                                                                           ``fail_flags`` (32)
+APB with its clock and reset  North  met2,     83     991.99 to            ``pclk``, ``presetn``, ``psel``,
+                                     1.84 um          1,142.87 um          ``penable``, ``pwrite``,
+                                                                           ``pready``, ``pslverr``,
+                                                                           ``paddr`` (12), ``pwdata`` (32),
+                                                                           ``prdata`` (32)
+Result stream                 North  met2,     35     1,153.91 to          ``res_valid``, ``res_ready``,
+                                     1.84 um          1,216.47 um          ``res_last``, ``res_data`` (32)
+Core clock and reset          North  met2,     2      2,334.73 to          ``rst_n``, ``clk``
+                                     1.84 um          2,336.57 um
+Scan and test                 West   met3,     18     764.66 to            ``scan_en``, ``test_mode``,
+                                     2.72 um          810.90 um            ``scan_in`` (8), ``scan_out`` (8)
+============================  =====  ========  =====  ===================  ==================================
 
-The supply nets are VDD and VSS. The block's grid has met4 straps running
-north-south and met5 straps running east-west, and its supply pins are the
-met5 strap ends on the east and west edges. They are the regular straps,
-1.60 um wide at a pitch of 27.20 um, and the pairs of straps laid on the SRAM
-supply strips, which cross the block at the heights of the SRAM ends.
-The chip's ring or grid must meet them on both edges.
+The fail-stream and result-stream pins are centred on the spine, where the
+input stage and the result unit sit. The APB group ends 9.2 um west of the
+result stream. ``clk`` and ``rst_n`` are 20 um inside the east edge of the
+core, where the clock spine of the ASIC passes. The scan and test pins are
+centred on the channel between the SRAM rows. The supply pins are described
+in section 6.
 
-The block's static IR drop must be at most 3% on each rail, measured from the
-strap ends with each SRAM taken at 6 mW. It read 0.55% (9.9 mV) on run
-``clean-4cedb55``, an estimate that rests on the SRAM's typical view. The drop of
-the chip's grid up to the strap ends adds to it and must be budgeted at chip
-level.
+Clocks
+======
 
-Signals use met1 to met4 and the grid uses met4 and met5. Chip-level signals
-must therefore not be routed over the block.
+The block has two clocks, which are asynchronous to each other in both
+modes. Their periods are given in the table below.
+
+============  ===============================  ==================  ============
+Port          Drives                           Functional          Shift
+============  ===============================  ==================  ============
+``clk``       All units but the register       12.0 ns (83.3 MHz)  40.0 ns
+              file, scan chains 0 to 6
+``pclk``      Register file and the pclk side  20.0 ns (50 MHz)    40.0 ns
+              of the crossings, scan chain 7
+============  ===============================  ==================  ============
+
+Both clocks have a setup uncertainty of 0.36 ns and a hold uncertainty of
+0.05 ns. The Specification caps the insertion delay of ``clk`` at 3.5 ns at
+ss and its skew at 0.6 ns. ``pclk`` drives a small tree at the north end of the
+spine.
+
+The port budgets of section 4 count from the mean clock arrival at the port
+registers of the block, at each corner. The chip must therefore balance its
+clock tree to the mean arrivals given below. The clock of the fail-capture
+neighbour and of the logic behind the result stream must reach their flops
+at the mean arrival of ``clk``, and the clock of the APB master at the mean
+arrival of ``pclk``. Any difference between the two arrivals counts against
+the outside share of the port budgets.
+
+The mean arrivals at the port registers were read by sign-off, with its
+extraction and derates, on the routed layout of each revision. They are the
+same in both modes, in ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 20 20 20 20
+
+   * - Clock
+     - Revision
+     - ss
+     - tt
+     - ff
+     - Run
+   * - ``clk``
+     - Base
+     - 3.197
+     - 1.807
+     - 1.225
+     - ``clean-e640ed0``
+   * - ``clk``
+     - Drop
+     - 3.148
+     - 1.778
+     - 1.207
+     - ``clean-e640ed0``
+   * - ``pclk``
+     - Base
+     - 0.944
+     - 0.541
+     - 0.375
+     - ``clean-e640ed0``
+   * - ``pclk``
+     - Drop
+     - 1.015
+     - 0.576
+     - 0.396
+     - ``clean-e640ed0``
+
+The insertion delays over all registers were measured on the routed layout
+of each revision by the insertion-delay check, with the extracted parasitics
+and without derates, at ss (ss_100C_1v60), tt (tt_025C_1v80) and ff
+(ff_n40C_1v95). The first table gives them in functional mode. Each entry is
+the mean arrival at the registers, with the earliest and the latest register
+in parentheses, in ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 20 20 20 20
+
+   * - Clock
+     - Revision
+     - ss
+     - tt
+     - ff
+     - Run
+   * - ``clk``
+     - Base
+     - 3.019 (2.887 to 3.205)
+     - 1.756 (1.678 to 1.869)
+     - 1.241 (1.181 to 1.320)
+     - ``clean-e640ed0``
+   * - ``clk``
+     - Drop
+     - 3.001 (2.900 to 3.228)
+     - 1.746 (1.670 to 1.891)
+     - 1.234 (1.174 to 1.337)
+     - ``clean-e640ed0``
+   * - ``pclk``
+     - Base
+     - 0.901 (0.891 to 0.911)
+     - 0.534 (0.528 to 0.542)
+     - 0.383 (0.377 to 0.389)
+     - ``clean-e640ed0``
+   * - ``pclk``
+     - Drop
+     - 0.958 (0.949 to 0.965)
+     - 0.564 (0.558 to 0.569)
+     - 0.402 (0.397 to 0.406)
+     - ``clean-e640ed0``
+
+In scan shift, ``test_mode`` holds the clock gates open. The second table
+gives the insertion delays in shift mode, in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 20 20 20 20
+
+   * - Clock
+     - Revision
+     - ss
+     - tt
+     - ff
+     - Run
+   * - ``clk``
+     - Base
+     - 3.019 (2.887 to 3.205)
+     - 1.756 (1.678 to 1.869)
+     - 1.241 (1.181 to 1.320)
+     - ``clean-e640ed0``
+   * - ``clk``
+     - Drop
+     - 3.001 (2.900 to 3.228)
+     - 1.746 (1.670 to 1.891)
+     - 1.234 (1.174 to 1.337)
+     - ``clean-e640ed0``
+   * - ``pclk``
+     - Base
+     - 0.901 (0.891 to 0.911)
+     - 0.534 (0.528 to 0.542)
+     - 0.383 (0.377 to 0.389)
+     - ``clean-e640ed0``
+   * - ``pclk``
+     - Drop
+     - 0.958 (0.949 to 0.965)
+     - 0.564 (0.558 to 0.569)
+     - 0.402 (0.397 to 0.406)
+     - ``clean-e640ed0``
+
+The clock tree is built for each revision separately. A chip balances to
+the figures of the revision that it holds.
 
 Port timing
 ===========
 
-The outside share of each path, counted from the mean clock arrival at the
-port registers, is given below. Each input and output is registered at the
-port, and minimum delays are 0, so the chip needs no extra hold margin on
-these paths once the clocks are aligned. The block is timed with each
-input driven by an sky130_fd_sc_hd__buf_4 and each output loaded with 15 fF.
+Each data input and output of the streams and of the APB is registered at
+the port. The outside share of each path is given below, counted from the
+mean clock arrival of section 3. The inside share is the period less the
+outside share and the 0.36 ns setup uncertainty. The budgets are the same in
+both revisions and are described in the Specification, section 10.
 
-==================================  ==========  =================
-Interface                           Mode        Outside share
-==================================  ==========  =================
-Fail stream, in and out             func        4.8 ns of 12.0 ns
-Result stream, in and out           func        6.0 ns of 12.0 ns
-APB, in and out                     func        9.0 ns of 20.0 ns
-Every port                          shift       10.0 ns of 40.0 ns
-==================================  ==========  =================
+=============  =========================================  ======  ========  =======  ========
+Interface      Ports                                      Mode    Period    Outside  Inside
+=============  =========================================  ======  ========  =======  ========
+Fail stream    ``fail_*``, in and out                     func    12.0 ns   4.8 ns   6.84 ns
+Result stream  ``res_*``, in and out                      func    12.0 ns   6.0 ns   5.64 ns
+APB            ``psel``, ``penable``, ``pwrite``,         func    20.0 ns   9.0 ns   10.64 ns
+               ``paddr``, ``pwdata``, ``prdata``,
+               ``pready``, ``pslverr``
+Shift mode     All ports above, ``scan_in``,              shift   40.0 ns   10.0 ns  29.64 ns
+               ``scan_out``
+=============  =========================================  ======  ========  =======  ========
+
+The minimum input and output delays are 0 in both modes, so the chip needs
+no extra hold margin on these paths once the clocks are balanced. In shift
+mode the ports of chains 0 to 6 and of the streams are timed against
+``clk``, and the APB ports and chain 7 against ``pclk``.
+
+The block is timed with the driver and load given below, for all ports and
+in both modes. A chip that drives a port more weakly or loads it more heavily
+is outside the budgets.
+
+==========================  ===================================================
+Item                        Assumed
+==========================  ===================================================
+Driver of each input        sky130_fd_sc_hd__buf_4, output X
+Load of each input net      15 fF outside the block
+Load of each output         15 fF
+Maximum transition          1.0 ns at any pin inside the block
+==========================  ===================================================
+
+The driver applies to ``clk`` and ``pclk`` as well. The paths between the
+two clocks are crossings inside the block and need nothing from the chip.
+
+Resets
+======
+
+Each clock domain has a low-active reset, which is asserted asynchronously
+and released through a two-flop synchronizer of that domain. The flops of the
+domain leave reset at the third rising edge of its clock after the pin
+rises. The resets, which are the same in both revisions, are given in the
+table below.
+
+===========  ======  ======================  =============================================
+Port         Domain  Minimum low time        Behaviour after release
+===========  ======  ======================  =============================================
+``rst_n``    clk     160 ns, both clocks     The core is idle. ``fail_ready`` stays 0
+                     running                 until a region is started.
+``presetn``  pclk    160 ns, both clocks     The registers have their reset values.
+                     running                 PREADY is 0 at the first three ``pclk``
+                                             edges, and a pending access completes at
+                                             the fourth.
+===========  ======  ======================  =============================================
+
+The minimum of 160 ns is eight ``pclk`` periods or 13.3 ``clk`` periods. It
+covers the two crossings between the domains, which must see the reset of one
+side and close an open transfer before that side leaves reset
+(Specification, section 2.3). Both clocks must therefore run while either
+reset is low.
+
+When both resets are asserted together, as at power-up, the block is idle
+with its reset values once both are released. The order of release is free. A
+START written while the core is still in reset is kept and the region starts
+when the core leaves reset. Either reset may also be asserted alone during
+operation, with the outcome given in the Interface document, section 6.
+
+While ``test_mode`` is 1, both internal resets are held inactive, and
+``rst_n`` and ``presetn`` have no effect.
+
+Power
+=====
+
+Supply connection
+-----------------
+
+The supply nets are VDD and VSS at 1.80 V nominal (1.60 V at ss and 1.95 V
+at ff). The grid of the block has met4 straps running north-south and met5
+straps running east-west, with rails on met1. The SRAM supply pins
+(``vccd1``, ``vssd1``) are connected to VDD and VSS inside the block.
+
+The supply pins are the ends of the met5 straps at the east and west edges,
+and the same straps end on both edges. Each edge has 60 VDD and 58 VSS strap
+ends, 1.60 um wide. Most of them are the regular straps at a pitch of
+27.20 um for each net. The others are four pairs of straps laid on the
+supply strips of the SRAMs, one VDD and one VSS strap 3.4 um apart, at the
+heights given below (strap centres).
+
+================  ====================  ====================
+SRAM ends         VDD                   VSS
+================  ====================  ====================
+South row, south  54.59 um              51.19 um
+South row, north  726.43 um             729.83 um
+North row, south  848.83 um             845.43 um
+North row, north  1,520.67 um           1,524.07 um
+================  ====================  ====================
+
+The chip's ring or grid must meet all strap ends on both edges. The grid of
+the block is fed only there, and the strap ends are the same in both
+revisions.
+
+Static IR drop
+--------------
+
+The block uses at most 3% of the supply for its static IR drop on each rail
+(54 mV at 1.80 V), measured from the strap ends with each SRAM taken at
+6 mW. The drop of the chip's grid up to the strap ends adds to it and must be
+budgeted at chip level. The measured figures are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Revision
+     - VDD
+     - VSS
+     - Run
+   * - Base
+     - 0.53% (9.5 mV)
+     - 0.54% (9.7 mV)
+     - ``clean-e640ed0``
+   * - Drop
+     - 0.54% (9.7 mV)
+     - 0.54% (9.8 mV)
+     - ``clean-e640ed0``
+
+Power and the SRAM view
+-----------------------
+
+The power of each revision at tt is given in the table below, with the share
+of the eight SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Revision
+     - Total (mW)
+     - Eight SRAMs (mW)
+     - Run
+   * - Base
+     - 119.7
+     - 85.0
+     - ``clean-e640ed0``
+   * - Drop
+     - 124.2
+     - 85.0
+     - ``clean-e640ed0``
+
+The SRAM has a typical Liberty view only (tt_025C_1v80), which is used at
+all corners with a derate of 10% in place of the 5% of the standard cells.
+The following figures rest on that view and are estimates:
+
+* the power of the SRAMs, and with it the total power,
+* the static IR drop, for which each SRAM is taken at 6 mW,
+* the timing of the paths into and out of the SRAMs, at all corners.
+
+No port path passes through an SRAM. The port budgets and the insertion
+delays of section 3 are therefore not estimates of this kind. The insertion
+delays take the clock-pin load of the SRAMs from the same typical view.
 
 Throughput and latency
 ======================
 
 The block accepts one fail beat in each cycle, so a region of 128 blocks
 takes 36,864 cycles at the fail stream (run ``workload`` of the testbench,
-commit ``1b1f1b4``). The maps leave in plane order, each once its plane has a
-final verdict and the map before it has been accepted. The block reads the 51
-slots of a REPAIRED plane twice, once to count them and once to send them, so
-such a map takes about 110 cycles with ``res_ready`` held at 1. A plane that
-is searched first spends 53 cycles loading its must-repair slots, so its
-verdict comes at least 53 cycles after its solver takes it. A map of any
-other verdict is two words. With the default of three solvers, plane 3 is
-searched only once the map of plane 0 has been accepted, so holding
-``res_ready`` low also delays the verdict of plane 3. The next region can
-start only when all four maps have been accepted.
+commit ``1b1f1b4``). This holds in both revisions. The maps leave in plane
+order, each once its plane has a final verdict and the map before it has been
+accepted. The block reads the 51 slots of a REPAIRED plane twice, once to
+count them and once to send them, and such a map takes about 110 cycles with
+``res_ready`` held at 1. A plane that is searched first spends 53 cycles
+loading its must-repair slots, and its verdict comes at least 53 cycles after
+its solver takes it. A map of any other verdict is two words. With the
+default of three solvers, plane 3 is searched only once the map of plane 0
+has been accepted, so holding ``res_ready`` low also delays the verdict of
+plane 3. The next region can start only when all four maps have been
+accepted.
+
+In the drop, each front end delays its beats by one codeword span of four
+beats. The verdicts and the first result word of a region therefore come 16
+to 17 cycles later than in the base, counted from the last beat of the
+region. The beat count and the cycle count at the fail stream do not change.
 
 After ``presetn`` rises, an APB access is extended until the fourth rising
 edge of ``pclk`` (Interface document, section 4.1). Later accesses have no
 wait states.
 
+Revisions
+=========
+
+The drop differs from the base in one register, the ECC register, and in the
+handling of the fail flags behind it. All other registers, fields, reset
+values and ports are the same. The table below gives the ECC register in each
+revision.
+
+==============  ==============================  ==============================
+Item            Base                            Drop
+==============  ==============================  ==============================
+Offset          0x018                           0x018
+Access          Reads 0, writes are ignored     RW
+Reset value     0x00000000                      0x00000000 (``presetn``)
+Fields          None                            [2:0] ALLOWANCE, 0 to 7
+                                                (reset 0)
+Use             None                            Copied at START with REGION,
+                                                SPARES, RETIRES and NODE_LIMIT
+==============  ==============================  ==============================
+
+In both revisions, reads and writes of ECC complete without PSLVERR, and
+unused bits read 0 and ignore writes. ALLOWANCE is the number of failing
+groups in one codeword span that the memory controller's ECC corrects. The
+fails of a span with at most that many failing groups are left out of the
+repair, by the rule of the drop's Specification, section 12.1. With
+ALLOWANCE at 0, the maps and the status of the drop equal those of the base.
+
+The ID register reads 0x494A0100 in both revisions. Software that must tell
+them apart can write a nonzero ALLOWANCE to ECC and read it back, since the
+base returns 0.
+
 Scan and test
 =============
 
-The block has full scan in eight chains, from ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 6 are in the clk domain and chain 7 in the pclk
-domain, and each shifts on the clock of its domain at 40.0 ns (25 MHz). In
-shift mode ``scan_en`` and ``test_mode`` are both 1. ``test_mode`` holds both
-internal resets inactive and enables the clock gates, so the chip's test
-controller does not need to control ``rst_n`` or ``presetn`` while shifting.
-In functional operation both must be 0. The chain lengths are reported with
-the hand-off.
+The block has full scan in eight chains, inserted after the floorplan. Chain
+*i* runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold the
+flops of the clk domain and chain 7 those of the pclk domain, so no chain
+crosses a clock domain. Each chain shifts on the clock of its domain, at a
+period of at least 40.0 ns (25 MHz). The SRAMs are not on the chains.
+
+The block has two modes, each with a set of constraints. The settings of the
+test pins in each mode are given in the table below.
+
+==================  ======================  ======================
+Pin                 Functional (``func``)   Shift (``shift``)
+==================  ======================  ======================
+``scan_en``         0                       1
+``test_mode``       0                       1
+``scan_in[7:0]``    0                       Scan data
+``rst_n``           Core reset              No effect
+``presetn``         APB reset               No effect
+==================  ======================  ======================
+
+``scan_en`` and ``test_mode`` are timed as constants in each mode. They must
+be set before the first clock edge of a mode and held for the whole of it.
+``test_mode`` holds both internal resets inactive and opens the clock gates,
+and the test controller of the chip need not control ``rst_n`` or
+``presetn`` while shifting. The constraints of the block cover
+these two modes only.
+
+The chains of the clk domain are cut to nearly equal lengths, and chain 7
+holds all scan flops of the pclk domain. The lengths of each revision are
+given below, as traced on its layout by the floorplan check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 20 20 20
+
+   * - Chain
+     - Clock
+     - Base
+     - Drop
+     - Runs
+   * - 0
+     - ``clk``
+     - 1,512
+     - 1,633
+     - ``clean-e640ed0``, ``clean-e640ed0``
+   * - 1
+     - ``clk``
+     - 1,512
+     - 1,632
+     - ``clean-e640ed0``, ``clean-e640ed0``
+   * - 2
+     - ``clk``
+     - 1,512
+     - 1,633
+     - ``clean-e640ed0``, ``clean-e640ed0``
+   * - 3
+     - ``clk``
+     - 1,512
+     - 1,632
+     - ``clean-e640ed0``, ``clean-e640ed0``
+   * - 4
+     - ``clk``
+     - 1,512
+     - 1,633
+     - ``clean-e640ed0``, ``clean-e640ed0``
+   * - 5
+     - ``clk``
+     - 1,512
+     - 1,632
+     - ``clean-e640ed0``, ``clean-e640ed0``
+   * - 6
+     - ``clk``
+     - 1,512
+     - 1,632
+     - ``clean-e640ed0``, ``clean-e640ed0``
+   * - 7
+     - ``pclk``
+     - 394
+     - 401
+     - ``clean-e640ed0``, ``clean-e640ed0``
+   * - All
+     -
+     - 10,978
+     - 11,828
+     - ``clean-e640ed0``, ``clean-e640ed0``
+
+The drop has more flops than the base, in its four delay lines and in the
+ECC register with its crossing, and its chains are longer. The test program
+must use the lengths of the revision that the chip holds. The chain order
+follows the placement and differs between revisions and between layouts of
+one revision. The netlist handed over with each revision gives its order.
 
 Chip requirements
 =================
 
-The chip must provide the following:
+Connections
+-----------
 
-* ``clk`` at the northeast corner, with the fail-capture neighbour's clock
-  aligned to the block's mean register arrival (at most 3.5 ns after the
-  pin),
-* ``pclk`` at 50 MHz,
-* resets held low for at least 160 ns with both clocks running,
-* ``scan_en`` and ``test_mode`` at 0 in functional operation,
-* supply on the met5 strap ends of both the east and west edges,
+The chip must provide the following for either revision:
+
+* ``clk`` at the northeast corner with at most 12.0 ns of period, and
+  ``pclk`` at the north edge with at most 20.0 ns, asynchronous to each
+  other,
+* a clock tree balanced to the mean arrivals of section 3, for the
+  fail-capture neighbour, the logic behind the result stream and the APB
+  master,
+* drivers and loads within those of section 4,
+* both resets held low for at least 160 ns with both clocks running,
+* ``scan_en``, ``test_mode`` and ``scan_in`` at 0 in functional operation,
+* supply on all met5 strap ends of both the east and the west edge,
 * an APB master that accepts PREADY and PSLVERR, including the wait states
   after ``presetn`` is released.
+
+Restrictions
+------------
+
+The chip must not do any of the following:
+
+* route over the block on met1 to met4, which carry its signals, or on
+  met5, which carries its straps across the whole outline (the abstract
+  obstructs these layers over the outline),
+* place cells, fill or taps inside the outline,
+* connect VDD or VSS anywhere but at the strap ends, or feed one edge only,
+* set ``scan_en`` and ``test_mode`` to any combination other than those of
+  section 9, or change them within a mode,
+* hold ``test_mode`` at 1 in functional operation, which would keep the
+  block out of reset and its clock gates open,
+* use ``scan_out`` as a static signal, since in functional operation each
+  bit follows the last flop of its chain,
+* shift faster than 25 MHz, or shift chain 7 on ``clk`` or chains 0 to 6 on
+  ``pclk``,
+* stop either clock while a reset is low,
+* tell the revisions apart by the ID register.
 
 Hand-off views
 ==============
 
-Each revision is handed over with the views listed below, together with its
-timing reports, its placed cell count and its utilization. Figures that rest
-on the typical-only Liberty view of the SRAMs are estimates.
+Each revision is handed over with the views listed below, written from the
+routed layout of its signed-off run by ``make views`` (``make REV=drop
+views`` for the drop) and read back in a parent design by ``make
+check-views``. Figures that rest on the typical-only Liberty view of the
+SRAMs are estimates (section 6.3).
 
 ==================  ==============================================================
 View                Content
 ==================  ==============================================================
-GDS                 Layout of the block, SRAMs included
+GDS                 Layout of the block with metal fill, SRAMs included
 LEF                 Abstract with pins, obstructions and supply pins
-Liberty             Timing model at the slow (ss_100C_1v60), typical
-                    (tt_025C_1v80) and fast (ff_n40C_1v95) corners, each
-                    written in a session of its own
-Netlist             Final netlist with scan
+Liberty             Timing model of each mode (functional and shift) at ss
+                    (ss_100C_1v60), tt (tt_025C_1v80) and ff (ff_n40C_1v95)
+Netlist             Final netlist with scan, with and without supply connections
 SPEF                Parasitics of the final layout at maximum, nominal and
                     minimum RC, one file for each corner
 SDC                 Constraints of the functional and the shift modes
+Timing reports      Setup and hold at ss and ff in each mode, the worst paths
+                    of each clock and each port group, with a summary line
+                    for each
 ==================  ==============================================================
 
-``make views`` writes them from the routed layout, and ``make check-views``
-reads them back in a parent design that holds the block as one instance:
-the abstract's size against the die, every pin of the abstract in the timing
-view, and paths through the view at each corner. The timing views come from
-the functional constraints without their driving cells, and their port arcs
-count from the clock arrival at the port registers, as the port budgets do;
-the clock's insertion delay is given above, not in the arcs.
+The port arcs of the timing models count from the mean clock arrival at the
+registers, as the port budgets do. The insertion delays of section 3 are
+therefore not in the arcs, and the chip's timing must add them at the clock
+pins. The models are written from the constraints without their driving
+cells, and the SDC gives the driver and load of section 4. Each corner's
+model is written in a session of its own, so the fast model carries the
+fast clock-to-output.
 
-Revisions
-=========
+The summary lines of the timing reports give the worst slack of each group,
+in ns, in the table below: setup at ss and hold at ff in functional mode,
+and setup at ss in shift mode (run ``clean-e640ed0``). A group that has no
+constrained path in a mode reads "none".
 
-The base revision and the ECC-tolerance revision share one outline, one pin
-placement and one pin order, so the chip can take either without change. The
-ECC-tolerance revision adds an allowance of failing groups for each codeword
-span, programmed in the ECC register, which reads 0 in the base. That
-revision is placed in the frozen outline (run ``freeze-581``); its first
-routing attempt stopped at global routing with congestion (run
-``drop-route1``), so it has no layout yet.
+===========  =============  =============  =============  =============  =============  =============
+Group        Base setup ss  Drop setup ss  Base hold ff   Drop hold ff   Base shift ss  Drop shift ss
+===========  =============  =============  =============  =============  =============  =============
+clk          1.266          1.193          0.139          0.121          15.337         16.154
+pclk         4.155          4.335          0.181          0.183          23.155         23.335
+fail_in      2.741          3.739          0.232          0.140          25.541         26.539
+result_out   3.097          2.967          0.250          0.355          27.097         26.967
+apb_in       4.155          4.335          0.240          0.192          23.155         23.335
+apb_out      8.403          8.205          0.305          0.259          27.403         27.205
+scan_in      none           none           none           none           26.200         26.017
+scan_out     3.010          2.413          none           none           25.811         25.268
+===========  =============  =============  =============  =============  =============  =============

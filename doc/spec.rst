@@ -951,20 +951,27 @@ the clock trunk.
 The insertion delay at ss is budgeted as follows, against the specification's
 cap of 3.5 ns.
 
-==============  ==========  ===============================
-Part            Budget      Run ``trunk4`` (lane register)
-==============  ==========  ===============================
-Trunk           1.1 ns      0.9 ns, port included
-Branch          0.4 ns      0.3 ns, pads aside
-Clock gate      0.8 ns      0.4 ns
-Leaves          0.8 ns      1.15 ns
-Total           3.1 ns      3.18 ns mean
-==============  ==========  ===============================
+==============  ==========  ===============================  ================================
+Part            Budget      Run ``trunk4`` (lane register)   Run ``clean-e640ed0``, base
+==============  ==========  ===============================  ================================
+Trunk           1.1 ns      0.9 ns, port included            1.12 ns, port included
+Branch          0.4 ns      0.3 ns, pads aside               0.48 ns
+Clock gate      0.8 ns      0.4 ns                           0.37 ns
+Leaves          0.8 ns      1.15 ns                          1.27 ns mean, 1.33 ns latest
+Total           3.1 ns      3.18 ns mean                     3.02 ns mean, 3.21 ns latest
+==============  ==========  ===============================  ================================
 
 The delays of run ``trunk4`` are read from its derated placement estimate on
 one lane register's path, and the total from the insertion-delay check. The
-tree builder needs six levels under a lane gate, whose 989 registers spread
-over a quadrant, and the trunk's margin covers the leaves' excess. An
+delays of run ``clean-e640ed0`` are read on the routed base's extracted
+parasitics at ss along the path to its latest register, under the lane gate
+of plane 3, which has no pad. The leaves under the seven gates of the base
+take 0.89 to 1.27 ns on average at ss, those of the drop 0.85 to 1.19 ns,
+over their 0.8 ns share; the gates take 0.30 to 0.45 ns against 0.8 ns, and
+the total stays 0.30 ns under the cap in the base and 0.27 ns in the drop.
+The tree builder needs six levels under a lane gate, whose 989
+registers (1,199 in the drop) stand in the column channel and the channel
+between the rows. An
 sdlclkp_4 takes 0.65 to 0.96 ns at ss, depending on its load; each gate here
 drives one inverter and stays near 0.4 ns. A gate below another gate would
 add a second gate delay, which is why no clock gate is placed below another.
@@ -979,13 +986,18 @@ Run                Insertion, min / mean / max     Over 3.5 ns   Skew
 ``route5``         3.097 / 3.185 / 3.463 ns        none          0.366 ns
 ``trunk4``         3.021 / 3.177 / 3.376 ns        none          0.356 ns
 ``clean-4cedb55``  3.021 / 3.177 / 3.377 ns        none          0.356 ns
+``clean-e640ed0``  2.887 / 3.019 / 3.205 ns        none          0.318 ns
+(drop)             2.900 / 3.001 / 3.228 ns        none          0.328 ns
 =================  ==============================  ============  ========
 
 Run ``route5`` has the tree builder's own tree, with copies of the clock
 gates near their registers; runs ``trunk4`` and ``clean-4cedb55`` have the
-designed trunk, the latter with the repair on the detailed routes. Sign-off
-gave a mean arrival of 3.366 ns at ss on run ``clean-4cedb55``, with its
-derates.
+designed trunk, the latter with the repair on the detailed routes, and run
+``clean-e640ed0`` the present tree, in the floorplan with empty edge
+channels, for the base and (second line) the drop. Sign-off gave a mean
+arrival at the port registers of 3.366 ns at ss on run ``clean-4cedb55``,
+and of 3.197 ns (base) and 3.148 ns (drop) on run ``clean-e640ed0``, with
+its derates.
 
 ``pclk`` drives only the register file and the pclk side of the crossings at
 the north end, and has a small separate tree.
@@ -1019,47 +1031,45 @@ Targets
 =======
 
 The targets of the requirements are listed below with the check that
-measures each and the result so far. The timing, clock, IR and layout results
-of the base come from run ``clean-4cedb55``: ``make signoff`` from a clean
-checkout of commit ``4cedb55``, with the frozen RTL and outline and the
-designed clock trunk, which gave SIGNOFF PASS.
+measures each and the result in each revision. The results come from run
+``clean-e640ed0``: ``make signoff`` from a clean checkout of commit
+``e640ed0``, which rebuilt both revisions and gave SIGNOFF PASS on each.
 
-==========================  ==================================  =========================  =================================
-Target                      Value                               Measured by                Result so far
-==========================  ==================================  =========================  =================================
-Core clock                  83.3 MHz (12.0 ns) at ss, 1.60 V,   Sign-off slack             +1.321 ns setup slack
+==========================  ==================================  =========================  ===============================  ===============================
+Target                      Value                               Measured by                Base                             Drop
+==========================  ==================================  =========================  ===============================  ===============================
+Core clock                  83.3 MHz (12.0 ns) at ss, 1.60 V,   Sign-off slack             +1.348 ns setup slack            +1.228 ns setup slack
                             100 C
-Uncertainty                 Setup 0.36 ns, hold 0.05 ns, at     Sign-off constraints       In the constraints of both
-                            ss and ff                           check                      modes, +0.131 ns hold slack at
-                                                                                           ff
-APB clock                   50 MHz, asynchronous to the core    Sign-off slack and         Met
+Uncertainty                 Setup 0.36 ns, hold 0.05 ns, at     Sign-off constraints       +0.140 ns hold slack at ff       +0.128 ns hold slack at ff
+                            ss and ff                           check
+APB clock                   50 MHz, asynchronous to the core    Sign-off slack and         Met                              Met
                                                                 crossings
-Scan shift clock            25 MHz                              Sign-off slack in          +15.540 ns setup slack
+Scan shift clock            25 MHz                              Sign-off slack in          +15.348 ns setup slack           +16.154 ns setup slack
                                                                 ``shift``
-Modes                       Functional and scan shift, full     Scan shift simulation,     8 of 8 chains flush on the
-                            scan, clock gating                  floorplan check script     routed netlist
-Fail stream input delay     4.8 ns                              Sign-off clocks and slack  Met
-Result stream output delay  6.0 ns                              Sign-off clocks and slack  Met
-APB input and output delay  9.0 ns                              Sign-off clocks and slack  Met
-Outline                     3:2, fixed at base RTL freeze so    Floorplan check script     2,370.48 x 1,580.32 um, drop at
-                            that the drop starts at 46%                                    45.10% (run ``freeze-581``)
-                            utilization
-Pins                        Fail stream south, result stream    Floorplan check script     All on their sides
-                            and APB north, scan west, clock
+Modes                       Functional and scan shift, full     Scan shift simulation,     8 of 8 chains flush on the       8 of 8 chains flush on the
+                            scan, clock gating                  floorplan check script     routed netlist                   routed netlist
+Fail stream input delay     4.8 ns                              Sign-off clocks and slack  Met                              Met
+Result stream output delay  6.0 ns                              Sign-off clocks and slack  Met                              Met
+APB input and output delay  9.0 ns                              Sign-off clocks and slack  Met                              Met
+Outline                     3:2, fixed at base RTL freeze so    Floorplan check script,    2,370.48 x 1,580.32 um,          Same outline, 44.78%
+                            that the drop starts at 46%         sign-off goal on the die   42.12% at placement              at placement
+                            utilization                         area
+Pins                        Fail stream south, result stream    Floorplan check script,    All on their sides               Same pins and order as the
+                            and APB north, scan west, clock     sign-off frozen check                                       base
                             northeast corner
-Layers                      Signals met1 to met4, grid met4     Floorplan check script,    As required
+Layers                      Signals met1 to met4, grid met4     Floorplan check script,    As required                      As required
                             and met5                            sign-off routing
-Static IR drop              3% per rail, each SRAM at 6 mW      Sign-off IR check          0.55% (9.9 mV), an estimate
-Core clock insertion delay  3.5 ns maximum                      Insertion-delay check      3.377 ns at most at ss
-Core clock skew             0.6 ns                              Insertion-delay check      0.356 ns at ss
-Throughput                  A four-plane region of 128 blocks   Testbench run              36,864 cycles
+Static IR drop              3% per rail, each SRAM at 6 mW      Sign-off IR check          0.54% (9.7 mV), an estimate      0.54% (9.8 mV), an estimate
+Core clock insertion delay  3.5 ns maximum                      Insertion-delay check      3.205 ns at most at ss           3.228 ns at most at ss
+Core clock skew             0.6 ns                              Insertion-delay check      0.318 ns at ss                   0.328 ns at ss
+Throughput                  A four-plane region of 128 blocks   Testbench run              36,864 cycles                    36,864 cycles
                             in at most 37,000 cycles, one beat  ``workload``
                             a cycle
-Size                        About 37,000 cells, eight 512x32    Sign-off size check        40,920 logic cells with three
+Size                        About 37,000 cells, eight 512x32    Sign-off size check        40,920 logic cells with three    43,141 logic cells
                             SRAMs                                                          solvers
-Revisions                   Base and drop in one outline, same  Sign-off frozen check of   See the Integration Notes,
-                            pins                                the drop                   section on revisions
-==========================  ==================================  =========================  =================================
+Revisions                   Base and drop in one outline, same  Sign-off frozen check of   Reference for the drop           Pins, pin order and outline
+                            pins                                the drop                                                    unchanged
+==========================  ==================================  =========================  ===============================  ===============================
 
 Revisions
 =========
@@ -1084,9 +1094,11 @@ with the base floorplan, pins and outline, and signed off as the variant
 ``rev=drop`` of the same configuration, with a frozen table for pins, pin
 order and outline. Its patch was placed before base freeze, because its
 placed area sets the outline. The patch series is applied with
-``eco/drop/apply.sh``. The drop has been placed; its first routing attempt
-stopped at global routing with congestion where the south planes' column
-channels meet the channel between the rows (run ``drop-route1``).
+``eco/drop/apply.sh``. Its first routing attempt stopped at global routing
+with congestion where the south planes' column channels meet the channel
+between the rows (run ``drop-route1``); with the edge channels emptied of
+logic both revisions route and sign off in the one floorplan (run
+``clean-e640ed0``).
 
 Verification plan
 =================
@@ -1368,6 +1380,14 @@ Seed 2   109   Solver 0, bit 18 of the node    Needs more than 262,144 nodes on 
                                                three cycles a node. The case would cost
                                                about 5 s on the RTL alone and many times
                                                that on the netlists, so it is not added
+Drop     103   As default 100                  As default 100
+Drop     109   As default 106                  As default 106
+Drop     7     Input stage, ``port_valid``     Not answered yet. The stream's end would
+               stuck at 1 in the term that     be signalled while the last beat of a
+               marks the last beat delivered   region is still due, if the beat comes
+                                               late. A case with a gap before the last
+                                               beat and fails in it, checked against
+                                               the model, is the test to add
 =======  ====  ==============================  ==========================================
 
 Scripts of the project cover the rest. A scan shift simulation (planned)

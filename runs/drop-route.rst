@@ -243,3 +243,41 @@ base to 43.12% against its 43.0% bound. The 0.9 ns aim now starts at global
 routing, and placement keeps 1.0 ns: 42.12% in ``slew3``, with the clock at
 3.205 ns and sign-off's slack and electrical checks passed (setup
 +1.348 ns, hold +0.140 ns).
+
+Result
+======
+
+``make signoff`` from a clean checkout of commit ``e640ed0`` (run
+``clean-e640ed0``) routed both revisions in the one floorplan, with no
+detailed-route violation. Global routing's tightest gcell was 134% in both,
+against 245% in ``drop-route1``, with 4.0% (base) and 2.9% (drop) of the die
+over the detailed router's capacity. The base gave SIGNOFF PASS (28 checks
+passed). The drop's first sign-off failed two checks that the layout does not
+decide: its copy of the sources had no flow settings (design check), and the
+ECC allowance, a new destination of the configuration crossing, had no
+crossing entry. Both were mended in its patch series (commit ``1aeec24``);
+its sign-off then ran again on the same layout and gave SIGNOFF PASS, 29
+checks passed, among them the frozen check of pins, pin order and outline
+against the base's routed DEF. The project's own checks passed on both
+layouts.
+
+The cut count on the same global routes reads as follows (the edge channels
+carry 13 to 21 nets at each end, the SRAM's port-1 wires).
+
+===========================================  ======  ==========  ==========
+Cut                                          Tracks  Base        Drop
+===========================================  ======  ==========  ==========
+West count column                            563     445 (82%)   406 (75%)
+West list column                             563     414 (76%)   429 (79%)
+East list column                             563     420 (78%)   345 (64%)
+East count column                            563     474 (87%)   411 (76%)
+Plane 0 column channel, row channel end      220     234 (106%)  299 (136%)
+Plane 1 column channel, row channel end      222     304 (137%)  252 (114%)
+Plane 2 column channel, margin end           220     213 (97%)   172 (78%)
+Plane 3 column channel, row channel end      212     256 (121%)  155 (73%)
+===========================================  ======  ==========  ==========
+
+The picture below shows the drop's placement beside the crowded gcells of
+its global route in that run.
+
+.. image:: ../doc/images/congestion_drop.png

@@ -160,3 +160,20 @@ not converge in this form and was stopped; the layout of record stays
 ``route4``. Two causes lie ahead of the ECO and belong in the flow: the
 capture registers of the SRAMs are not held at the macros' pins, and the
 first scan chain starts at the far corner from its pin.
+
+Stage removed
+=============
+
+The ECO stage (``make eco`` and ``flow/eco_electrical.tcl``) has been
+removed from the Makefile and the flow, because nothing uses it. The repair
+it was meant for runs inside the flow, as the hook after detailed routing
+(tools/README.rst): it extracts the routed layout with the kit's maximum-RC
+rules and sign-off's via resistances, every net exactly, repairs slew, load,
+setup and hold, routes and extracts again, and undoes a round that loses a
+met check. From global routing on the layout aims at a slew of 0.9 ns
+against sign-off's 1.0 ns, for the fill and extraction that come after the
+last repair. With both, sign-off's electrical check passed on the trial
+layouts of both revisions (runs ``pad1``, ``pad2`` and ``slew3`` of the
+drop's routing record) and on the clean runs named in the README. Should a
+miss remain on a signed-off layout, an ECO stage on the routed database
+would come back as a scripted stage of its own.

@@ -73,4 +73,7 @@ slew1,2370.48 x 1580.32,hub1 with the layout's slew limit at 0.9 ns and exact ex
 slew2,2370.48 x 1580.32,hub2 with the layout's slew limit at 0.9 ns and exact extraction in the routed repair (trial; clock 3.237 ns; slack and electrical passed),route,1.307,0.000,0.142,n/a,0,0,n/a,n/a,n/a,drop-route
 pad1,2370.48 x 1580.32,slew1 with pads that stop 0.15 ns short of the latest leaf (trial; clock 3.242 ns; slack and electrical passed),route,1.562,0.000,0.129,n/a,0,0,n/a,n/a,n/a,drop-route
 pad2,2370.48 x 1580.32,slew2 with pads that stop 0.15 ns short of the latest leaf (trial; clock 3.089 ns; slack and electrical passed),route,1.767,0.000,0.140,n/a,0,0,n/a,n/a,n/a,drop-route
+clean-c79cced,2370.48 x 1580.32,make signoff from a clean checkout of commit c79cced: stopped during the base's sign-off once CI's floorplan check had failed on the same commit (base utilization 43.12% against 43.0%),signoff,n/a,n/a,n/a,n/a,n/a,n/a,n/a,43.12,n/a,drop-route
 slew3,2370.48 x 1580.32,pad2 with the 0.9 ns slew limit from global routing on and 1.0 ns at placement (trial; utilization 42.12% against 43.12% in slew2; clock 3.205 ns; slack and electrical passed),route,1.348,0.000,0.140,n/a,0 (134%; 4.0% of die over),0,n/a,42.12,n/a,drop-route
+clean-e640ed0,2370.48 x 1580.32,make signoff from a clean checkout of commit e640ed0: base SIGNOFF PASS (28 passed) and every own check,signoff,1.348,0.000,0.140,15.348,0 (134% at 414/841.8; 4.0% of die over),0,603917,42.12,54.0,release-signoff
+clean-e640ed0-drop,2370.48 x 1580.32,drop of the same run: SIGNOFF PASS (29 passed) with the patch series of 1aeec24 after a first sign-off failed its design and crossings checks; every own check passed,signoff,1.228,0.000,0.128,16.154,0 (134% at 414/841.8; 2.9% of die over),0,635125,44.78,54.0,release-signoff

@@ -63,7 +63,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  
  The input stage drives the front ends with the signals in the table below.
  
-@@ -1074,7 +1080,9 @@
+@@ -1084,7 +1090,9 @@
  before it decides, so the drop adds a four-beat delay line to each front end.
  Its placed cell area is 1.07 times the base's, 45.10% utilization against
  42.13% in the frozen outline (runs ``freeze-581`` and ``freeze-581-base``,
@@ -74,9 +74,9 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  ignores.
  
  The base RTL is frozen from commit ``8d6371b``, and a later change to it
-@@ -1088,6 +1096,66 @@
- stopped at global routing with congestion where the south planes' column
- channels meet the channel between the rows (run ``drop-route1``).
+@@ -1100,6 +1108,66 @@
+ logic both revisions route and sign off in the one floorplan (run
+ ``clean-e640ed0``).
  
 +Codeword-span rule
 +------------------
@@ -141,7 +141,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Verification plan
  =================
  
-@@ -1107,6 +1175,12 @@
+@@ -1119,6 +1187,12 @@
  the result words and the status, and that the case generator repeats its
  files byte for byte and that they match the model.
  
@@ -154,7 +154,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Case files
  ----------
  
-@@ -1217,6 +1291,13 @@
+@@ -1229,6 +1303,13 @@
                      every RG, the search spares way 3 of RG 0 to 8 at levels 1 to 9,
                      and 9 retires leave one fail short. Every pop must keep the
                      marks and the spares of lower levels: NO_REPAIR, 17,197 nodes
@@ -168,7 +168,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  ==================  ====================================================================
  
  No case pops at levels 47 to 50. A spare there is open only with 14 retires
-@@ -1273,8 +1354,10 @@
+@@ -1285,8 +1366,10 @@
  ``stream_err``   err_rotation, err_order               Break at a random beat, full beat count
                                                         accepted, verdicts and STATUS
  ``budgets``      budget0, budgetmax, mark_overflow,    Budget limits, SPARES clamping, a mark
@@ -181,7 +181,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  ``nodes``        nodes_k, nodes_k1, case3, nodes64,    Node limit met exactly and exceeded, node
                   each also rotated                     counts of 64 to 100
  ``list``         list512, list513, cols5, cols32,      List capacity, marking and pairing
-@@ -1285,7 +1368,7 @@
+@@ -1297,7 +1380,7 @@
                   runs, mark_levels                     kept through pops
  ``random``       rand_0 to rand_7, rotated             Back to back, with random traffic and a seed
  ``regs``         small cases                           Reset values, every register, SPARES clamping,

@@ -1,0 +1,95 @@
+=========================================
+Both revisions signed off: release 1.0
+=========================================
+
+.. sectnum::
+
+Run
+===
+
+Run ``clean-e640ed0`` is ``make signoff SIGNOFF_ARGS=--record`` in a clean
+checkout of commit ``e640ed0``, on eight threads. It rebuilt the base from
+synthesis to the GDS, ran the sign-off command and the project's own checks
+on it, then did the same for the drop from its patched sources, with the
+drop's [frozen] table held to the base's routed DEF of the same build
+folder.
+
+The drop's first sign-off failed two checks that its layout does not decide:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed
+         fail files: 1 named files do not exist: flow/config.mk
+   FAIL  crossings    6 of 7 items passed
+         fail unlisted/func: 3 crossings with no [[crossing]] entry:
+         u_cfg_sync.holding[74] (pclk) to u_cfg_sync.ecc_allowance[2] (clk).
+
+The copy of the sources that the drop signs off from held no flow settings,
+and the drop's ECC allowance, copied from the pclk holding register with
+the rest of the configuration, was no destination of that crossing's entry.
+Commit ``1aeec24`` copies flow/ with the sources and adds a seventh patch to
+the series that lists the allowance. The drop's sign-off then ran again on
+the same layout (``make REV=drop signoff-revision``), and its own checks with
+it.
+
+Results
+=======
+
+The table below gives the sign-off figures of both revisions (setup at ss,
+hold at ff, in each mode) and the project's own checks.
+
+====================================  =========================  =========================
+Figure                                Base                       Drop
+====================================  =========================  =========================
+Verdict                               SIGNOFF PASS, 28 passed    SIGNOFF PASS, 29 passed
+Not applicable                        lock, frozen, rebuilt,     lock, rebuilt, levels,
+                                      levels, faults, record     faults, record
+Setup, func at ss                     +1.348 ns                  +1.228 ns
+Hold, func at ff                      +0.140 ns                  +0.128 ns
+Setup, shift at ss                    +15.348 ns                 +16.154 ns
+Hold, shift at ff                     +0.140 ns                  +0.128 ns
+Mean arrival at port registers, ss    3.197 ns                   3.148 ns
+Skew (sign-off)                       0.390 ns                   0.360 ns
+Insertion min / mean / max, ss        2.887 / 3.019 / 3.205 ns   2.900 / 3.001 / 3.228 ns
+Insertion, tt / ff latest             1.869 / 1.320 ns           1.891 / 1.337 ns
+Skew, ss (check)                      0.318 ns                   0.328 ns
+Static IR drop                        0.54% (9.7 mV)             0.54% (9.8 mV)
+Power at tt (SRAMs), estimate         119.7 mW (85.0 mW)         124.2 mW (85.0 mW)
+Router DRC, KLayout DRC, LVS          0, clean with density,     0, clean with density,
+                                      clean                      clean
+Logic cells                           40,920                     43,141
+Placed cells, taps included           66,032                     68,338
+Utilization at placement              42.12%                     44.78%
+Floorplan check                       all passed                 all passed
+Scan shift, routed netlist            8 of 8 chains flush        8 of 8 chains flush
+Four-state check                      passed                     passed
+Coverage, lines / branches            99.3% / 98.0%              99.3% / 98.1%
+Mutants, all / control                100% / 90%                 96.7% / 90%
+====================================  =========================  =========================
+
+The insertion figures come from the clock check (nominal delays, the flow's
+parasitics), the skew and mean arrival marked sign-off from the command. The
+SRAM figures rest on its typical-only view. The record check was not
+applicable, because the run wrote the record (``--record``); the drop's rows
+were written again by a sign-off of the drop's bench, size, placement,
+exceptions, slack, power and routing checks with ``--record`` on the same
+layout, since the first rows were lost when the drop's sources were copied
+anew. Lock is not applicable in a clean checkout that has no locked files
+beside it; ``signoff lock`` passes in the working checkout.
+
+Hand-off views
+==============
+
+``make views`` and ``make REV=drop views`` wrote each revision's views in
+that build folder, and ``make check-views`` read each revision's back in a
+parent design: all passed. ``make check-views-damaged`` caught each of its
+ten damaged copies of the base's views.
+
+Still open
+==========
+
+- The drop's draw of mutants has one survivor without an answer (survivor 7,
+  in the input stage; Specification, section on surviving mutants).
+- The leaves under the gates take 0.85 to 1.27 ns on average at ss, over
+  their 0.8 ns share of the plan; the insertion delay meets its cap by
+  0.27 ns (drop) and 0.30 ns (base).
