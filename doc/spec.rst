@@ -1382,12 +1382,14 @@ Seed 2   109   Solver 0, bit 18 of the node    Needs more than 262,144 nodes on 
                                                that on the netlists, so it is not added
 Drop     103   As default 100                  As default 100
 Drop     109   As default 106                  As default 106
-Drop     7     Input stage, ``port_valid``     Not answered yet. The stream's end would
-               stuck at 1 in the term that     be signalled while the last beat of a
-               marks the last beat delivered   region is still due, if the beat comes
-                                               late. A case with a gap before the last
-                                               beat and fails in it, checked against
-                                               the model, is the test to add
+Drop     7     Input stage, ``port_valid``     The stream's end is signalled while the
+               stuck at 1 in the term that     last beat of a region is still due. In
+               marks the last beat delivered   the base, case ``last_beat`` of the
+                                               ``stalls`` run (a gap of 31 cycles before
+                                               the region's only fail) catches it. In
+                                               the drop it does not, with gaps of 31 or
+                                               201 cycles, and the reason is not yet
+                                               known
 =======  ====  ==============================  ==========================================
 
 Scripts of the project cover the rest. A scan shift simulation (planned)

@@ -526,6 +526,15 @@ def mark_levels_case():
                 [fail for plane in range(PLANES) for fail in plane_fails(plane, fails)])
 
 
+def last_beat_case():
+    # The only fail of the region stands in its last beat (plane 3, last
+    # block, last word). The testbench delivers that beat after a long gap,
+    # so the end of the stream must wait for the beat itself.
+    config = Config(region_reg=make_region(40, 4))
+    return Case("last_beat", "one fail, in the last beat of the region, after a gap", config,
+                [(3, 3, GROUPS - 32 + 9)])
+
+
 def random_cases():
     cases = []
     for index in range(8):
@@ -588,6 +597,7 @@ def build_cases():
     cases += [case3(), mark_overflow_case()]
     cases += random_cases()
     cases += [retire9_case(), deep_unwind_case(), plane3_table_case(), nodes64_case()]
+    cases += [last_beat_case()]
     cases += error_cases(small_a)
     cases += [pop_levels_case(), retire_levels_case()]
     cases += [mark_levels_case()]

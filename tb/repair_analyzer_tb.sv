@@ -1193,6 +1193,8 @@ module repair_analyzer_tb;
         run_case("small_c");
         set_traffic(10, 12, 70, 20);
         run_case("dr2_a");
+        set_traffic(5, 30, 100, 1);
+        run_case("last_beat");
         set_traffic(0, 1, 100, 1);
         run_case("small_a");
     endtask
