@@ -85,11 +85,37 @@ that build folder, and ``make check-views`` read each revision's back in a
 parent design: all passed. ``make check-views-damaged`` caught each of its
 ten damaged copies of the base's views.
 
+Release run
+===========
+
+Run ``release-055d212`` is ``make signoff SIGNOFF_ARGS=--release`` in a clean
+checkout of commit ``055d212``, the release commit, on eight threads. It
+rebuilt both revisions from synthesis and ran the sign-off command with its
+release bars, then the project's own checks, on each:
+
+.. code-block:: text
+
+   SIGNOFF PASS repair_analyzer-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff and own checks: pass
+   SIGNOFF PASS repair_analyzer-drop: 30 passed; not applicable: lock, rebuilt, levels, faults
+   signoff and own checks: pass
+   sign-off of base drop: pass
+
+The run took 36 minutes 13 seconds. Both routed DEFs are byte for byte those
+of run ``clean-e640ed0``, and the record check found every recorded figure
+of both revisions within its bound (16 of 16 items on each). The checkout
+stood beside the locked files, so the base's lock check ran and passed; the
+drop signs off from the copy of its sources in the build folder, which has
+no locked files beside it, so its lock check is not applicable.
+
 Still open
 ==========
 
-- The drop's draw of mutants has one survivor without an answer (survivor 7,
-  in the input stage; Specification, section on surviving mutants).
+- The drop's draw of mutants has one survivor (survivor 7, in the input
+  stage). A case added after the release (``last_beat`` of the ``stalls``
+  run, commit ``9afd9e9``) catches it on the base, run by hand with the
+  mutant in place, and not on the drop (Specification, section on surviving
+  mutants).
 - The leaves under the gates take 0.85 to 1.27 ns on average at ss, over
   their 0.8 ns share of the plan; the insertion delay meets its cap by
   0.27 ns (drop) and 0.30 ns (base).

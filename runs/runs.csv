@@ -77,3 +77,5 @@ clean-c79cced,2370.48 x 1580.32,make signoff from a clean checkout of commit c79
 slew3,2370.48 x 1580.32,pad2 with the 0.9 ns slew limit from global routing on and 1.0 ns at placement (trial; utilization 42.12% against 43.12% in slew2; clock 3.205 ns; slack and electrical passed),route,1.348,0.000,0.140,n/a,0 (134%; 4.0% of die over),0,n/a,42.12,n/a,drop-route
 clean-e640ed0,2370.48 x 1580.32,make signoff from a clean checkout of commit e640ed0: base SIGNOFF PASS (28 passed) and every own check,signoff,1.348,0.000,0.140,15.348,0 (134% at 414/841.8; 4.0% of die over),0,603917,42.12,54.0,release-signoff
 clean-e640ed0-drop,2370.48 x 1580.32,drop of the same run: SIGNOFF PASS (29 passed) with the patch series of 1aeec24 after a first sign-off failed its design and crossings checks; every own check passed,signoff,1.228,0.000,0.128,16.154,0 (134% at 414/841.8; 2.9% of die over),0,635125,44.78,54.0,release-signoff
+release-055d212,2370.48 x 1580.32,make signoff SIGNOFF_ARGS=--release from a clean checkout of the release commit 055d212: base SIGNOFF PASS with the release bars (30 passed) and every own check; routed DEF identical to clean-e640ed0,signoff,1.348,0.000,0.140,15.348,0 (134% at 414/841.8; 4.0% of die over),0,603917,42.12,54.0,release-signoff
+release-055d212-drop,2370.48 x 1580.32,drop of the same run: SIGNOFF PASS with the release bars (30 passed) and every own check; routed DEF identical to clean-e640ed0,signoff,1.228,0.000,0.128,16.154,0 (134% at 414/841.8; 2.9% of die over),0,635125,44.78,54.0,release-signoff
