@@ -1355,7 +1355,12 @@ Surviving mutants
 
 A surviving mutant is answered with a better test, and the RTL is never
 changed to remove one. The mutants that still survive are listed in the next
-table, with the reason that no test catches them.
+table, with the reason that no test catches them. Survivor 7 of the drop's
+draw (the input stage's end-of-stream term with ``port_valid`` stuck at 1)
+is answered by cases of the ``stalls`` run that send a region's last beat
+after a gap of 31 cycles: ``last_beat`` in the base and ``ecc_last_span``
+in the drop, where the end level holds the span filter busy and only a span
+judged before its last word shows the early end.
 
 =======  ====  ==============================  ==========================================
 Draw     No.   Place and change                Reason
@@ -1382,14 +1387,6 @@ Seed 2   109   Solver 0, bit 18 of the node    Needs more than 262,144 nodes on 
                                                that on the netlists, so it is not added
 Drop     103   As default 100                  As default 100
 Drop     109   As default 106                  As default 106
-Drop     7     Input stage, ``port_valid``     The stream's end is signalled while the
-               stuck at 1 in the term that     last beat of a region is still due. In
-               marks the last beat delivered   the base, case ``last_beat`` of the
-                                               ``stalls`` run (a gap of 31 cycles before
-                                               the region's only fail) catches it. In
-                                               the drop it does not, with gaps of 31 or
-                                               201 cycles, and the reason is not yet
-                                               known
 =======  ====  ==============================  ==========================================
 
 Scripts of the project cover the rest. A scan shift simulation (planned)

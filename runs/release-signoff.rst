@@ -111,11 +111,17 @@ no locked files beside it, so its lock check is not applicable.
 Still open
 ==========
 
-- The drop's draw of mutants has one survivor (survivor 7, in the input
-  stage). A case added after the release (``last_beat`` of the ``stalls``
-  run, commit ``9afd9e9``) catches it on the base, run by hand with the
-  mutant in place, and not on the drop (Specification, section on surviving
-  mutants).
+- The drop's draw of mutants had one survivor (survivor 7, in the input
+  stage: the stream's end signalled while the last beat is still due). After
+  the release, case ``last_beat`` of the ``stalls`` run (base, commit
+  ``9afd9e9``) and case ``ecc_last_span`` of the same run (drop's series)
+  send a region's last beat after a gap of 31 cycles. Run by hand with the
+  mutant in place, each fails on plane 3's result words. In the drop the end
+  level holds the span filter busy, so only a span judged before its last
+  word shows the early end. The drop's bench, coverage and mutant checks,
+  run again with the new series, passed with no survivor but the two
+  listed as equivalent (100% of all mutants, 90% of control ones); the
+  whole sign-off has not run again on these commits.
 - The leaves under the gates take 0.85 to 1.27 ns on average at ss, over
   their 0.8 ns share of the plan; the insertion delay meets its cap by
   0.27 ns (drop) and 0.30 ns (base).

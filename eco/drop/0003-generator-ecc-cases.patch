@@ -1,10 +1,11 @@
 Drop generator: ECC cases
 
-Writes the ECC allowance into header word 7 of every case file and adds three
-cases: ecc_a0 and ecc_a7 hold the same fails with allowances 0 and 7, and
+Writes the ECC allowance into header word 7 of every case file and adds four
+cases: ecc_a0 and ecc_a7 hold the same fails with allowances 0 and 7,
 ecc_spans puts 3, 4 and 10 fails on every span of a page against an
-allowance of 3. The model's case-file tests read the allowance from the
-header.
+allowance of 3, and ecc_last_span puts two fails in the region's last span
+against an allowance of 1. The model's case-file tests read the allowance
+from the header.
 
 diff -uN a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
@@ -29,7 +30,7 @@ diff -uN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def solver_cycles(plane):
-@@ -566,6 +566,115 @@
+@@ -575,6 +575,125 @@
      ]
  
  
@@ -112,6 +113,16 @@ diff -uN a/model/gen_cases.py b/model/gen_cases.py
 +    ]
 +
 +
++def ecc_last_span_case():
++    # Two fails in the last span of the region, in its last two words on
++    # plane 3, against an allowance of 1. The testbench sends the last beat
++    # after a long gap, so the span must wait for it before it is judged.
++    config = Config(make_region(60, 4), ecc_reg=1)
++    last = WORDS - 1
++    fails = [(3, 3, 32 * (last - 1) + 4), (3, 3, 32 * last + 9)]
++    return Case("ecc_last_span", "two fails in the region's last span, allowance 1", config, fails)
++
++
 +def ecc_spans_case():
 +    # Every span of a page gets 3, 4 or 10 fails against an allowance of 3,
 +    # one span to a block, and plane 3 puts three fails on each side of every
@@ -145,16 +156,17 @@ diff -uN a/model/gen_cases.py b/model/gen_cases.py
  def build_cases():
      small_a = mixed_case("small_a", 1020, 8, [2] * RG_COUNT, 2, NODE_LIMIT_RESET,
                           [REPAIRED, MUST_FAIL, NO_REPAIR, REPAIRED])
-@@ -591,6 +700,8 @@
+@@ -601,6 +720,9 @@
      cases += error_cases(small_a)
      cases += [pop_levels_case(), retire_levels_case()]
      cases += [mark_levels_case()]
 +    cases += ecc_allowance_cases()
 +    cases += [ecc_spans_case()]
++    cases += [ecc_last_span_case()]
      return cases
  
  
-@@ -622,7 +733,7 @@
+@@ -632,7 +754,7 @@
          config.node_limit_reg,
          len(records),
          len(results),

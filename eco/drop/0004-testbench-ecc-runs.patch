@@ -4,8 +4,9 @@ The top-level testbench reads the ECC register back after each
 configuration, checks its field and reset value in the register run, and
 runs ecc_a0, ecc_a7 and ecc_spans in the budgets run, the last one with
 stream gaps and back-pressure and one with the register rewritten during the
-region. The front-end testbench builds with the new module and ties the
-allowance to 0.
+region, and ecc_last_span in the stalls run, its last beat after a gap.
+The front-end testbench builds with the new module and ties the allowance
+to 0.
 
 diff -uN a/tb/repair_analyzer_tb.sv b/tb/repair_analyzer_tb.sv
 --- a/tb/repair_analyzer_tb.sv
@@ -37,7 +38,15 @@ diff -uN a/tb/repair_analyzer_tb.sv b/tb/repair_analyzer_tb.sv
      endtask
  
      // Status registers return to their reset values after the next snapshot
-@@ -1522,6 +1528,19 @@
+@@ -1195,6 +1201,7 @@
+         run_case("dr2_a");
+         set_traffic(5, 30, 100, 1);
+         run_case("last_beat");
++        run_case("ecc_last_span");
+         set_traffic(0, 1, 100, 1);
+         run_case("small_a");
+     endtask
+@@ -1524,6 +1531,19 @@
          set_traffic(0, 1, 100, 1);
          run_case("budget0");
          run_case("budgetmax");
@@ -57,7 +66,7 @@ diff -uN a/tb/repair_analyzer_tb.sv b/tb/repair_analyzer_tb.sv
          run_case("mark_overflow");
          run_case("retire9");
          run_rotated("retire9", 1);
-@@ -1692,7 +1711,11 @@
+@@ -1694,7 +1714,11 @@
          reg_write(ADDR_NODE_LIMIT, 32'h00A5_A5A5);
          reg_expect(ADDR_NODE_LIMIT, 32'h00A5_A5A5, "NODE_LIMIT pattern");
          reg_write(ADDR_ECC, 32'hFFFF_FFFF);
@@ -70,7 +79,7 @@ diff -uN a/tb/repair_analyzer_tb.sv b/tb/repair_analyzer_tb.sv
          reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
          reg_expect(ADDR_CTRL, 32'h0, "CTRL reads 0");
          reg_expect(ADDR_STATUS, 32'h0, "STATUS after a CTRL write without START");
-@@ -1717,6 +1740,7 @@
+@@ -1719,6 +1743,7 @@
          reg_expect(ADDR_SPARES, 32'h0124_9249, "SPARES after bad writes");
          reg_expect(ADDR_RETIRES, 32'h0000_000A, "RETIRES after bad writes");
          reg_expect(ADDR_NODE_LIMIT, 32'h00A5_A5A5, "NODE_LIMIT after bad writes");

@@ -18,8 +18,8 @@ No.    Patch                               Changes
                                            the ECC register, the configuration crossing and
                                            the design's file list
 0002   model-codeword-span-rule            Reference model and the tests of the rule
-0003   generator-ecc-cases                 Allowance in header word 7, cases ecc_a0, ecc_a7
-                                           and ecc_spans
+0003   generator-ecc-cases                 Allowance in header word 7, cases ecc_a0, ecc_a7,
+                                           ecc_spans and ecc_last_span
 0004   testbench-ecc-runs                  ECC checks and cases in the top-level testbench,
                                            front-end testbench file list
 0005   docs-codeword-span-tolerance        Specification and Interface document
