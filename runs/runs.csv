@@ -79,3 +79,4 @@ clean-e640ed0,2370.48 x 1580.32,make signoff from a clean checkout of commit e64
 clean-e640ed0-drop,2370.48 x 1580.32,drop of the same run: SIGNOFF PASS (29 passed) with the patch series of 1aeec24 after a first sign-off failed its design and crossings checks; every own check passed,signoff,1.228,0.000,0.128,16.154,0 (134% at 414/841.8; 2.9% of die over),0,635125,44.78,54.0,release-signoff
 release-055d212,2370.48 x 1580.32,make signoff SIGNOFF_ARGS=--release from a clean checkout of the release commit 055d212: base SIGNOFF PASS with the release bars (30 passed) and every own check; routed DEF identical to clean-e640ed0,signoff,1.348,0.000,0.140,15.348,0 (134% at 414/841.8; 4.0% of die over),0,603917,42.12,54.0,release-signoff
 release-055d212-drop,2370.48 x 1580.32,drop of the same run: SIGNOFF PASS with the release bars (30 passed) and every own check; routed DEF identical to clean-e640ed0,signoff,1.228,0.000,0.128,16.154,0 (134% at 414/841.8; 2.9% of die over),0,635125,44.78,54.0,release-signoff
+drop-mutants,2370.48 x 1580.32,the drop's bench coverage and mutant checks with case ecc_last_span added to its series: passed with no survivor but the two listed as equivalent (mutants 100% and 90% of control),bench,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,release-signoff
