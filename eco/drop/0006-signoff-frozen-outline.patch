@@ -1,12 +1,13 @@
 Drop sign-off: frozen outline and pins
 
-The drop's copy of the sign-off configuration holds its layout to the
-base's routed DEF for pins, pin order and outline.
+The drop's copy of the sign-off settings that both speed grades share
+holds its layout to the base's routed DEF for pins, pin order and
+outline.
 
-diff -uN a/signoff/repair_analyzer.toml b/signoff/repair_analyzer.toml
---- a/signoff/repair_analyzer.toml
-+++ b/signoff/repair_analyzer.toml
-@@ -39,6 +39,16 @@
+diff -uN a/signoff/common/repair_analyzer.toml b/signoff/common/repair_analyzer.toml
+--- a/signoff/common/repair_analyzer.toml
++++ b/signoff/common/repair_analyzer.toml
+@@ -17,6 +17,16 @@
  model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
  
  # ----------------------------------------------------------------------------

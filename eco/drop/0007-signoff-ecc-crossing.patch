@@ -2,12 +2,12 @@ Drop sign-off: the ECC allowance crossing
 
 The ECC allowance joins the configuration that the clk side copies from
 the pclk holding register once the request is seen, so the drop's copy of
-the sign-off configuration lists it with the rest of that crossing.
+the sign-off settings of both grades lists it with the rest of that crossing.
 
-diff -uN a/signoff/repair_analyzer.toml b/signoff/repair_analyzer.toml
---- a/signoff/repair_analyzer.toml
-+++ b/signoff/repair_analyzer.toml
-@@ -225,7 +225,7 @@
+diff -uN a/signoff/common/repair_analyzer.toml b/signoff/common/repair_analyzer.toml
+--- a/signoff/common/repair_analyzer.toml
++++ b/signoff/common/repair_analyzer.toml
+@@ -203,7 +203,7 @@
  [[crossing]]
  scheme = "qualified"
  from   = ["u_cfg_sync.holding"]

@@ -1,0 +1,34 @@
+# ============================================================================
+# repair_analyzer_fast.toml : sign-off configuration of the 100 MHz grade
+# ============================================================================
+#
+# The grade signs off the same layout of each revision as the 83.3 MHz
+# configuration, with its own limits and the functional constraints at
+# 10.0 ns. Scan shift is the same in both grades.
+
+include = ["signoff/repair_analyzer_fast.limits.toml", "signoff/common/repair_analyzer.toml"]
+name    = "repair_analyzer_fast-$rev"
+design  = "design.json"
+
+[vars]
+rev   = "base"
+build = "build"
+
+# ----------------------------------------------------------------------------
+# Built views
+# ----------------------------------------------------------------------------
+[files]
+synth = "$build/$rev/synth/repair_analyzer.v"
+def   = "$build/$rev/route/repair_analyzer.def"
+gds   = "$build/$rev/route/repair_analyzer.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/fast/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
