@@ -210,7 +210,13 @@ $(CTS_DB): $(STAMPS)/cts.sha
 cts: $(CTS_DB)
 
 # Global and detailed routing, fill, the final report and the GDS. Pin shapes
-# are copied to the drawing datatype, which the kit's DRC deck reads as metal.
+# are copied to the drawing datatype, which the kit's DRC deck reads as metal,
+# by the Python that has the klayout module: the first python3 on PATH may be
+# another one (a virtual environment's), so the stage stops with a message
+# when the named Python can't import the module.
+KLAYOUT_PYTHON       ?= $(PYTHON_EXE)
+KLAYOUT_PYTHON_CHECK  = test -n "$(KLAYOUT_PYTHON)" && $(KLAYOUT_PYTHON) -c 'import klayout.db' 2>/dev/null \
+                        || { echo "ERROR: no Python with the klayout module (KLAYOUT_PYTHON='$(KLAYOUT_PYTHON)'); set PYTHON_EXE or KLAYOUT_PYTHON"; exit 1; }
 ROUTE_DIR    := $(B)/route
 ROUTE_DB     := $(ROUTE_DIR)/$(TOP).odb
 ROUTE_DEF    := $(ROUTE_DIR)/$(TOP).def
@@ -226,7 +232,8 @@ $(ROUTE_DB): $(STAMPS)/route.sha
 	mkdir -p $(ROUTE_DIR)
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(ORFS_DIR)/logs/sky130hd/$(TOP)/base/[56]_*
 	$(ORFS) do-route do-finish do-gds
-	python3 scripts/gds_pins.py $(RESULTS)/6_final.gds $(ROUTE_DIR)/$(TOP).tmp.gds
+	@$(KLAYOUT_PYTHON_CHECK)
+	$(KLAYOUT_PYTHON) scripts/gds_pins.py $(RESULTS)/6_final.gds $(ROUTE_DIR)/$(TOP).tmp.gds
 	mv $(ROUTE_DIR)/$(TOP).tmp.gds $(ROUTE_GDS)
 	cp $(RESULTS)/6_final.def $(ROUTE_DEF)
 	cp $(RESULTS)/6_final.v $(ROUTE_DIR)/$(TOP).v
@@ -310,6 +317,26 @@ congestion-map: $(PLACE_DEF)
 	    $(ROUTE_DIR)/congestion.svg $(IMAGE_WIDTH)
 	magick $(ROUTE_DIR)/congestion.svg -colors 64 -strip $(CONGESTION_MAP)
 
+# Setup endpoints with less than ENDPOINT_BOUND ns of slack at the slow
+# corner, by class of path (scripts/path_classes.py), on the routed layout
+# with the flow's extraction. ENDPOINT_DB and ENDPOINT_SPEF can name another
+# layout and its parasitics (sign-off's, say), and ENDPOINT_SDC a grade's
+# constraints.
+ENDPOINT_DB     ?= $(ROUTE_DB)
+ENDPOINT_SPEF   ?= $(firstword $(wildcard $(ROUTE_DIR)/$(TOP).spef $(RESULTS)/6_final.spef))
+ENDPOINT_SDC    ?= constraints/fast/func.sdc
+ENDPOINT_BOUND  ?= 0
+ENDPOINT_REPORT ?= $(B)/endpoints.txt
+
+.PHONY: endpoint-classes
+endpoint-classes: $(SRAM_LIB)
+	@test -n "$(ENDPOINT_SPEF)" || { echo "ERROR: no parasitics for $(ENDPOINT_DB)"; exit 1; }
+	env DATABASE=$(ENDPOINT_DB) SPEF=$(ENDPOINT_SPEF) SDC=$(ENDPOINT_SDC) SDC_DIR=$(SYNTH_SDC_DIR) \
+	    LIBS="$(SLOW_LIB) $(SRAM_LIB)" BOUND_NS=$(ENDPOINT_BOUND) REPORT=$(ENDPOINT_REPORT) \
+	    $(PNR_CMD) scripts/endpoint_slack.tcl > $(ENDPOINT_REPORT).log 2>&1 || { tail -5 $(ENDPOINT_REPORT).log; exit 1; }
+	@tail -n 1 $(ENDPOINT_REPORT).log
+	@python3 scripts/path_classes.py --allow-empty $(ENDPOINT_REPORT)
+
 # Clock insertion delay and skew of a built tree against the block's targets.
 # CHECK_CLOCK_DB can name the CTS database. The routed layout takes the flow's
 # extracted SPEF, any other layout estimated parasitics.
@@ -340,8 +367,13 @@ check-clock: $(CHECK_CLOCK_DB) $(SRAM_LIB) $(SRAM_LEF)
 # slow corner, and the netlists and the abstract at the typical one. The drop
 # takes the constraints of its patched sources. VIEWS_THREADS limits the
 # sessions without a change to NUM_CORES, which the layout's stamps hold.
-VIEWS_DIR      := $(B)/views
-VIEWS_LOGS     := $(B)/views_logs
+# GRADE=fast writes the views of the 100 MHz grade into views_fast: a mode
+# takes the grade's own constraints (constraints/fast/) where it has them,
+# and those of the 83.3 MHz grade otherwise. The GDS, abstract and netlists
+# are the same layout's at both grades.
+GRADE          ?=
+VIEWS_DIR      := $(B)/views$(if $(GRADE),_$(GRADE))
+VIEWS_LOGS     := $(VIEWS_DIR)_logs
 VIEW_CORNERS   := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 VIEW_MODES     := func shift
 SDC_CORNER     := ss_100C_1v60
@@ -357,8 +389,11 @@ views: $(ROUTE_DB) $(SRAM_LIB) $(VIEWS_SCRIPTS)
 	mkdir -p $(VIEWS_DIR)/timing $(VIEWS_LOGS)
 	cp $(ROUTE_GDS) $(VIEWS_DIR)/$(TOP).gds
 	for mode in $(VIEW_MODES); do \
-	    sed -e '/set_driving_cell/d' $(VIEWS_SDC_DIR)/$$mode.sdc > $(VIEWS_LOGS)/$$mode.model.sdc; \
-	    sed -n -e '/set_driving_cell/p' $(VIEWS_SDC_DIR)/$$mode.sdc > $(VIEWS_LOGS)/$$mode.drive.sdc; \
+	    sdc=$(VIEWS_SDC_DIR)/$$mode.sdc; \
+	    if [ -n "$(GRADE)" ] && [ -f $(VIEWS_SDC_DIR)/$(GRADE)/$$mode.sdc ]; then sdc=$(VIEWS_SDC_DIR)/$(GRADE)/$$mode.sdc; fi; \
+	    echo "views $$mode: $$sdc"; \
+	    sed -e '/set_driving_cell/d' $$sdc > $(VIEWS_LOGS)/$$mode.model.sdc; \
+	    sed -n -e '/set_driving_cell/p' $$sdc > $(VIEWS_LOGS)/$$mode.drive.sdc; \
 	done
 	@for pair in $(VIEW_CORNERS); do \
 	    corner=$${pair%%:*}; rules=$${pair##*:}; \
@@ -415,10 +450,10 @@ check-views: $(SRAM_LIB) $(SRAM_LEF)
 	for file in $(VIEW_FILES); do \
 	    test -s $(CHECK_VIEWS_DIR)/$$file || { echo "FAULT: $$file is missing or empty"; status=1; }; \
 	done; \
-	if [ -z "$(PYTHON_EXE)" ]; then \
-	    echo "ERROR: PYTHON_EXE is not set, the GDS is not read"; status=1; \
+	if ! ( $(KLAYOUT_PYTHON_CHECK) ); then \
+	    status=1; \
 	else \
-	    $(PYTHON_EXE) scripts/check_gds.py $(CHECK_VIEWS_DIR)/$(TOP).gds $(TOP) --die $(DIE_SIZE) \
+	    $(KLAYOUT_PYTHON) scripts/check_gds.py $(CHECK_VIEWS_DIR)/$(TOP).gds $(TOP) --die $(DIE_SIZE) \
 	        --fill $(foreach fill,$(FILL_LAYERS),$(word 2,$(subst :, ,$(fill)))/28) || status=1; \
 	fi; \
 	for corner in $(VIEW_CORNER_NAMES); do \
@@ -492,13 +527,17 @@ scan-shift: $(SCAN_NETLIST)
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The whole run on the routed layout of this revision. Its report goes to the
-# build folder, and only one whole run may go at a time.
-SIGNOFF_DIR := $(B)/signoff
+# The whole run on the routed layout of this revision, once for each speed
+# grade: signoff/repair_analyzer.toml at 83.3 MHz and
+# signoff/repair_analyzer_fast.toml at 100 MHz sign off the same layout. Each
+# grade's report goes to its own folder under the build folder, and only one
+# whole run may go at a time. SIGNOFF_CONFIGS can name one grade.
+SIGNOFF_DIR     := $(B)/signoff
+SIGNOFF_CONFIGS ?= $(TOP) $(TOP)_fast
 
-# The sign-off command, then the project's own checks on the same layout
-# The drop signs off from its patched copy of the sources, against the base's
-# routed layout for pins, pin order and outline ([frozen]).
+# The sign-off command for each grade, then the project's own checks on the
+# same layout. The drop signs off from its patched copy of the sources,
+# against the base's routed layout for pins, pin order and outline ([frozen]).
 SIGNOFF_ROOT := $(if $(filter drop,$(REV)),$(SOURCE_DIR),.)
 SIGNOFF_ARGS ?=
 FROZEN_START := $(abspath $(BUILD))/base/route/$(TOP).def
@@ -517,19 +556,20 @@ signoff:
 	for rev in $(SIGNOFF_REVS); do \
 	    $(MAKE) --no-print-directory REV=$$rev signoff-revision || status=1; \
 	done; \
-	echo "sign-off of $(SIGNOFF_REVS): $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
+	echo "sign-off of $(SIGNOFF_REVS) at $(SIGNOFF_CONFIGS): $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
 	exit $$status
 
 signoff-revision: $(ROUTE_DB) $(SRAM_LEF) $(FROZEN_START)
 	@status=0; \
-	cd $(SIGNOFF_ROOT) && signoff run signoff/$(TOP).toml -D rev=$(REV) -D build=$(abspath $(BUILD)) \
-	    -j $(NUM_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=$$?; \
-	cd $(CURDIR); \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    ( cd $(SIGNOFF_ROOT) && signoff run signoff/$$config.toml -D rev=$(REV) -D build=$(abspath $(BUILD)) \
+	        -j $(NUM_CORES) --out $(SIGNOFF_DIR)/$$config $(SIGNOFF_ARGS) ) || status=1; \
+	done; \
 	$(MAKE) --no-print-directory check-clock || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ROUTE_DIR)/$(TOP).v || status=1; \
 	$(MAKE) --no-print-directory ci-xcheck RTL_DIR=$(abspath $(RTL_DIR)) || status=1; \
-	echo "signoff and own checks: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
+	echo "signoff of $(REV) at $(SIGNOFF_CONFIGS) and own checks: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -600,8 +640,12 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The function checks at 83.3 MHz; the 100 MHz grade has the same RTL and
+# bench, so only its lock and design checks run again under its own
+# configuration.
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/signoff-function
+	signoff run signoff/$(TOP)_fast.toml --only lock,design -j 8 --out $(CI_DIR)/signoff-function-fast
 
 ci-model:
 	python3 -m pytest -q tests/model

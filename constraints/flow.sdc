@@ -5,7 +5,7 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-create_clock -name clk  -period 12.0 [get_ports clk]
+create_clock -name clk  -period 10.0 [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 
 set_clock_uncertainty -setup 0.36 [all_clocks]
@@ -94,8 +94,8 @@ set_output_delay {*}$pclk_outside -min 0.0 $pclk_scan_outputs
 # clk and pclk are asynchronous. Every path between them is a handshake
 # request into a synchronizer or data held for the whole handshake, so it is
 # bounded by one period of the faster clock and has no hold check.
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
@@ -104,6 +104,6 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # ----------------------------------------------------------------------------
 # Each reset is asserted at once and released through its own synchronizer.
 # Its spread from the port is bounded by one period of its clock.
-set_max_delay 12.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]
