@@ -222,7 +222,7 @@ ROUTE_DB     := $(ROUTE_DIR)/$(TOP).odb
 ROUTE_DEF    := $(ROUTE_DIR)/$(TOP).def
 ROUTE_GDS    := $(ROUTE_DIR)/$(TOP).gds
 ROUTE_INPUTS := flow/config.mk tools/flow.mk flow/tie_padding.tcl flow/route_prepare.tcl \
-                flow/route_antennas.tcl tools/route_repair.tcl scripts/gds_pins.py
+                flow/route_antennas.tcl tools/route_repair.tcl scripts/antenna_check.tcl scripts/gds_pins.py
 
 $(STAMPS)/route.sha: FORCE $(CTS_DB) $(KLAYOUT_LYT)
 	@scripts/stamp.sh $@ $(STAMPS)/cts.sha $(ROUTE_INPUTS) $(KLAYOUT_LYT)
