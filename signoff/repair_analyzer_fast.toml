@@ -32,3 +32,11 @@ sdc  = ["constraints/fast/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The bench's workload run takes the clk period at run time: at this grade
+# it runs at 10.0 ns, so that the activity gives power at 100 MHz.
+[power]
+workload = "test=workload +period_ns=10.0"
