@@ -37,7 +37,8 @@ Free area (core less SRAMs)     1,355,938 um²
 
 Utilization is the standard-cell area of the placed design with scan, taps
 included and fill excluded, divided by the free area. The table below gives
-the placed figures of each revision.
+the placed figures of each revision. One layout of each revision serves both
+speed grades (section 3).
 
 .. list-table::
    :header-rows: 1
@@ -48,13 +49,13 @@ the placed figures of each revision.
      - Utilization
      - Run
    * - Base
-     - 66,032
-     - 42.12%
-     - ``clean-e640ed0``
+     - 66,433
+     - 42.75%
+     - ``clean-51ed7e5``
    * - Drop
-     - 68,338
-     - 44.78%
-     - ``clean-e640ed0``
+     - 68,980
+     - 45.23%
+     - ``clean-51ed7e5``
 
 Pins
 ====
@@ -106,13 +107,19 @@ Clocks
 ======
 
 The block has two clocks, which are asynchronous to each other in both
-modes. Their periods are given in the table below.
+modes. Their periods are given in the table below. The block comes in two
+speed grades, 83.3 MHz and 100 MHz, which differ only in the functional
+period of ``clk``. Both grades are signed off on the same layout of each
+revision, so every figure of these notes that comes from the layout
+(clock arrivals, insertion delays, scan chains, views other than timing)
+holds for both.
 
 ============  ===============================  ==================  ============
 Port          Drives                           Functional          Shift
 ============  ===============================  ==================  ============
 ``clk``       All units but the register       12.0 ns (83.3 MHz)  40.0 ns
-              file, scan chains 0 to 6
+              file, scan chains 0 to 6         or 10.0 ns
+                                               (100 MHz)
 ``pclk``      Register file and the pclk side  20.0 ns (50 MHz)    40.0 ns
               of the crossings, scan chain 7
 ============  ===============================  ==================  ============
@@ -132,7 +139,7 @@ the outside share of the port budgets.
 
 The mean arrivals at the port registers were read by sign-off, with its
 extraction and derates, on the routed layout of each revision. They are the
-same in both modes, in ns.
+same in both modes and at both grades, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -146,28 +153,28 @@ same in both modes, in ns.
      - Run
    * - ``clk``
      - Base
-     - 3.197
-     - 1.807
-     - 1.225
-     - ``clean-e640ed0``
+     - 3.297
+     - 1.861
+     - 1.262
+     - ``clean-51ed7e5``
    * - ``clk``
      - Drop
-     - 3.148
-     - 1.778
-     - 1.207
-     - ``clean-e640ed0``
+     - 3.062
+     - 1.736
+     - 1.177
+     - ``clean-51ed7e5``
    * - ``pclk``
      - Base
-     - 0.944
-     - 0.541
-     - 0.375
-     - ``clean-e640ed0``
+     - 1.004
+     - 0.572
+     - 0.393
+     - ``clean-51ed7e5``
    * - ``pclk``
      - Drop
-     - 1.015
-     - 0.576
-     - 0.396
-     - ``clean-e640ed0``
+     - 1.024
+     - 0.582
+     - 0.401
+     - ``clean-51ed7e5``
 
 The insertion delays over all registers were measured on the routed layout
 of each revision by the insertion-delay check, with the extracted parasitics
@@ -188,28 +195,28 @@ in parentheses, in ns.
      - Run
    * - ``clk``
      - Base
-     - 3.019 (2.887 to 3.205)
-     - 1.756 (1.678 to 1.869)
-     - 1.241 (1.181 to 1.320)
-     - ``clean-e640ed0``
+     - 3.130 (2.970 to 3.261)
+     - 1.819 (1.734 to 1.894)
+     - 1.282 (1.220 to 1.353)
+     - ``clean-51ed7e5``
    * - ``clk``
      - Drop
-     - 3.001 (2.900 to 3.228)
-     - 1.746 (1.670 to 1.891)
-     - 1.234 (1.174 to 1.337)
-     - ``clean-e640ed0``
+     - 2.865 (2.724 to 3.012)
+     - 1.671 (1.576 to 1.769)
+     - 1.182 (1.107 to 1.259)
+     - ``clean-51ed7e5``
    * - ``pclk``
      - Base
-     - 0.901 (0.891 to 0.911)
-     - 0.534 (0.528 to 0.542)
-     - 0.383 (0.377 to 0.389)
-     - ``clean-e640ed0``
+     - 0.956 (0.946 to 0.965)
+     - 0.565 (0.558 to 0.573)
+     - 0.404 (0.399 to 0.412)
+     - ``clean-51ed7e5``
    * - ``pclk``
      - Drop
-     - 0.958 (0.949 to 0.965)
-     - 0.564 (0.558 to 0.569)
-     - 0.402 (0.397 to 0.406)
-     - ``clean-e640ed0``
+     - 0.975 (0.961 to 0.983)
+     - 0.576 (0.568 to 0.581)
+     - 0.412 (0.408 to 0.416)
+     - ``clean-51ed7e5``
 
 In scan shift, ``test_mode`` holds the clock gates open. The second table
 gives the insertion delays in shift mode, in the same form.
@@ -226,28 +233,28 @@ gives the insertion delays in shift mode, in the same form.
      - Run
    * - ``clk``
      - Base
-     - 3.019 (2.887 to 3.205)
-     - 1.756 (1.678 to 1.869)
-     - 1.241 (1.181 to 1.320)
-     - ``clean-e640ed0``
+     - 3.130 (2.970 to 3.261)
+     - 1.819 (1.734 to 1.894)
+     - 1.282 (1.220 to 1.353)
+     - ``clean-51ed7e5``
    * - ``clk``
      - Drop
-     - 3.001 (2.900 to 3.228)
-     - 1.746 (1.670 to 1.891)
-     - 1.234 (1.174 to 1.337)
-     - ``clean-e640ed0``
+     - 2.865 (2.724 to 3.012)
+     - 1.671 (1.576 to 1.769)
+     - 1.182 (1.107 to 1.259)
+     - ``clean-51ed7e5``
    * - ``pclk``
      - Base
-     - 0.901 (0.891 to 0.911)
-     - 0.534 (0.528 to 0.542)
-     - 0.383 (0.377 to 0.389)
-     - ``clean-e640ed0``
+     - 0.956 (0.946 to 0.965)
+     - 0.565 (0.558 to 0.573)
+     - 0.404 (0.399 to 0.412)
+     - ``clean-51ed7e5``
    * - ``pclk``
      - Drop
-     - 0.958 (0.949 to 0.965)
-     - 0.564 (0.558 to 0.569)
-     - 0.402 (0.397 to 0.406)
-     - ``clean-e640ed0``
+     - 0.975 (0.961 to 0.983)
+     - 0.576 (0.568 to 0.581)
+     - 0.412 (0.408 to 0.416)
+     - ``clean-51ed7e5``
 
 The clock tree is built for each revision separately. A chip balances to
 the figures of the revision that it holds.
@@ -259,13 +266,17 @@ Each data input and output of the streams and of the APB is registered at
 the port. The outside share of each path is given below, counted from the
 mean clock arrival of section 3. The inside share is the period less the
 outside share and the 0.36 ns setup uncertainty. The budgets are the same in
-both revisions and are described in the Specification, section 10.
+both revisions and are described in the Specification, section 10. The
+outside shares are the same in nanoseconds at both speed grades, so the
+inside shares of the clk ports are 2.0 ns smaller at 100 MHz.
 
 =============  =========================================  ======  ========  =======  ========
 Interface      Ports                                      Mode    Period    Outside  Inside
 =============  =========================================  ======  ========  =======  ========
 Fail stream    ``fail_*``, in and out                     func    12.0 ns   4.8 ns   6.84 ns
+Fail stream    ``fail_*``, at 100 MHz                     func    10.0 ns   4.8 ns   4.84 ns
 Result stream  ``res_*``, in and out                      func    12.0 ns   6.0 ns   5.64 ns
+Result stream  ``res_*``, at 100 MHz                      func    10.0 ns   6.0 ns   3.64 ns
 APB            ``psel``, ``penable``, ``pwrite``,         func    20.0 ns   9.0 ns   10.64 ns
                ``paddr``, ``pwdata``, ``prdata``,
                ``pready``, ``pslverr``
@@ -365,55 +376,84 @@ Static IR drop
 
 The block uses at most 3% of the supply for its static IR drop on each rail
 (54 mV at 1.80 V), measured from the strap ends with each SRAM taken at
-6 mW. The drop of the chip's grid up to the strap ends adds to it and must be
-budgeted at chip level. The measured figures are given in the table below.
+6 mW at 83.3 MHz and 7.2 mW at 100 MHz. The drop of the chip's grid up to
+the strap ends adds to it and must be budgeted at chip level. The measured
+figures are given in the table below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 25 25 30
+   :widths: 15 15 20 20 30
 
    * - Revision
+     - Grade
      - VDD
      - VSS
      - Run
    * - Base
+     - 83.3 MHz
      - 0.53% (9.5 mV)
-     - 0.54% (9.7 mV)
-     - ``clean-e640ed0``
+     - 0.53% (9.6 mV)
+     - ``clean-51ed7e5``
+   * - Base
+     - 100 MHz
+     - 0.63% (11.4 mV)
+     - 0.64% (11.5 mV)
+     - ``clean-51ed7e5``
    * - Drop
+     - 83.3 MHz
+     - 0.54% (9.6 mV)
      - 0.54% (9.7 mV)
-     - 0.54% (9.8 mV)
-     - ``clean-e640ed0``
+     - ``clean-51ed7e5``
+   * - Drop
+     - 100 MHz
+     - 0.64% (11.6 mV)
+     - 0.65% (11.7 mV)
+     - ``clean-51ed7e5``
 
 Power and the SRAM view
 -----------------------
 
 The power of each revision at tt is given in the table below, with the share
-of the eight SRAMs.
+of the eight SRAMs, from the sign-off power check with the activity of the
+testbench's ``workload`` run at the grade's clk period.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 25 25 30
+   :widths: 15 15 20 20 30
 
    * - Revision
+     - Grade
      - Total (mW)
      - Eight SRAMs (mW)
      - Run
    * - Base
-     - 119.7
+     - 83.3 MHz
+     - 120.1
      - 85.0
-     - ``clean-e640ed0``
+     - ``clean-51ed7e5``
+   * - Base
+     - 100 MHz
+     - 143.8
+     - 101.9
+     - ``clean-51ed7e5``
    * - Drop
-     - 124.2
+     - 83.3 MHz
+     - 124.0
      - 85.0
-     - ``clean-e640ed0``
+     - ``clean-51ed7e5``
+   * - Drop
+     - 100 MHz
+     - 148.4
+     - 101.9
+     - ``clean-51ed7e5``
 
 The SRAM has a typical Liberty view only (tt_025C_1v80), which is used at
 all corners with a derate of 10% in place of the 5% of the standard cells.
 The following figures rest on that view and are estimates:
 
 * the power of the SRAMs, and with it the total power,
-* the static IR drop, for which each SRAM is taken at 6 mW,
+* the static IR drop, for which each SRAM is taken at 6 mW (7.2 mW at
+  100 MHz),
 * the timing of the paths into and out of the SRAMs, at all corners.
 
 No port path passes through an SRAM. The port budgets and the insertion
@@ -523,47 +563,47 @@ given below, as traced on its layout by the floorplan check.
      - ``clk``
      - 1,512
      - 1,633
-     - ``clean-e640ed0``, ``clean-e640ed0``
+     - ``clean-51ed7e5``, ``clean-51ed7e5``
    * - 1
      - ``clk``
      - 1,512
      - 1,632
-     - ``clean-e640ed0``, ``clean-e640ed0``
+     - ``clean-51ed7e5``, ``clean-51ed7e5``
    * - 2
      - ``clk``
      - 1,512
      - 1,633
-     - ``clean-e640ed0``, ``clean-e640ed0``
+     - ``clean-51ed7e5``, ``clean-51ed7e5``
    * - 3
      - ``clk``
      - 1,512
      - 1,632
-     - ``clean-e640ed0``, ``clean-e640ed0``
+     - ``clean-51ed7e5``, ``clean-51ed7e5``
    * - 4
      - ``clk``
      - 1,512
      - 1,633
-     - ``clean-e640ed0``, ``clean-e640ed0``
+     - ``clean-51ed7e5``, ``clean-51ed7e5``
    * - 5
      - ``clk``
      - 1,512
      - 1,632
-     - ``clean-e640ed0``, ``clean-e640ed0``
+     - ``clean-51ed7e5``, ``clean-51ed7e5``
    * - 6
      - ``clk``
      - 1,512
      - 1,632
-     - ``clean-e640ed0``, ``clean-e640ed0``
+     - ``clean-51ed7e5``, ``clean-51ed7e5``
    * - 7
      - ``pclk``
      - 394
      - 401
-     - ``clean-e640ed0``, ``clean-e640ed0``
+     - ``clean-51ed7e5``, ``clean-51ed7e5``
    * - All
      -
      - 10,978
      - 11,828
-     - ``clean-e640ed0``, ``clean-e640ed0``
+     - ``clean-51ed7e5``, ``clean-51ed7e5``
 
 The drop has more flops than the base, in its four delay lines and in the
 ECC register with its crossing, and its chains are longer. The test program
@@ -579,9 +619,9 @@ Connections
 
 The chip must provide the following for either revision:
 
-* ``clk`` at the northeast corner with at most 12.0 ns of period, and
-  ``pclk`` at the north edge with at most 20.0 ns, asynchronous to each
-  other,
+* ``clk`` at the northeast corner with a period of at least 12.0 ns for
+  the 83.3 MHz grade or 10.0 ns for the 100 MHz grade, and ``pclk`` at the
+  north edge with at least 20.0 ns, asynchronous to each other,
 * a clock tree balanced to the mean arrivals of section 3, for the
   fail-capture neighbour, the logic behind the result stream and the APB
   master,
@@ -616,11 +656,15 @@ The chip must not do any of the following:
 Hand-off views
 ==============
 
-Each revision is handed over with the views listed below, written from the
-routed layout of its signed-off run by ``make views`` (``make REV=drop
-views`` for the drop) and read back in a parent design by ``make
-check-views``. Figures that rest on the typical-only Liberty view of the
-SRAMs are estimates (section 6.3).
+Each revision is handed over with the views listed below for each speed
+grade, written from the routed layout of its signed-off run by ``make
+views`` at 83.3 MHz and ``make views GRADE=fast`` at 100 MHz (with
+``REV=drop`` for the drop), and read back in a parent design by ``make
+check-views`` (with the same settings). The GDS, LEF, netlists and SPEF
+are the same layout's at both grades; the Liberty models, the SDC of the
+functional mode and the timing reports follow the grade's ``clk`` period.
+The shift mode is the same at both grades. Figures that rest on the
+typical-only Liberty view of the SRAMs are estimates (section 6.3).
 
 ==================  ==============================================================
 View                Content
@@ -647,19 +691,37 @@ model is written in a session of its own, so the fast model carries the
 fast clock-to-output.
 
 The summary lines of the timing reports give the worst slack of each group,
-in ns, in the table below: setup at ss and hold at ff in functional mode,
-and setup at ss in shift mode (run ``clean-e640ed0``). A group that has no
+in ns, in the tables below (run ``clean-51ed7e5``): setup at ss in
+functional mode at each grade, then hold at ff in functional mode and setup
+at ss in shift mode, which are the same at both grades. A group that has no
 constrained path in a mode reads "none".
 
-===========  =============  =============  =============  =============  =============  =============
-Group        Base setup ss  Drop setup ss  Base hold ff   Drop hold ff   Base shift ss  Drop shift ss
-===========  =============  =============  =============  =============  =============  =============
-clk          1.266          1.193          0.139          0.121          15.337         16.154
-pclk         4.155          4.335          0.181          0.183          23.155         23.335
-fail_in      2.741          3.739          0.232          0.140          25.541         26.539
-result_out   3.097          2.967          0.250          0.355          27.097         26.967
-apb_in       4.155          4.335          0.240          0.192          23.155         23.335
-apb_out      8.403          8.205          0.305          0.259          27.403         27.205
-scan_in      none           none           none           none           26.200         26.017
-scan_out     3.010          2.413          none           none           25.811         25.268
-===========  =============  =============  =============  =============  =============  =============
+===========  ==============  ==============  ==============  ==============
+Group        Base, 83.3 MHz  Base, 100 MHz   Drop, 83.3 MHz  Drop, 100 MHz
+===========  ==============  ==============  ==============  ==============
+clk          2.530           0.530           1.985           0.288
+pclk         2.776           2.776           3.572           3.572
+fail_in      4.280           2.280           4.329           2.329
+result_out   3.753           1.753           2.974           0.974
+apb_in       2.776           2.776           3.572           3.572
+apb_out      8.225           8.225           8.299           8.299
+scan_in      none            none            none            none
+scan_out     2.136           2.136           2.334           2.334
+===========  ==============  ==============  ==============  ==============
+
+===========  =============  =============  =============  =============
+Group        Base hold ff   Drop hold ff   Base shift ss  Drop shift ss
+===========  =============  =============  =============  =============
+clk          0.133          0.142          16.651         15.985
+pclk         0.178          0.182          21.776         22.572
+fail_in      0.172          0.142          27.080         27.129
+result_out   0.157          0.361          27.753         26.974
+apb_in       0.213          0.221          21.776         22.572
+apb_out      0.275          0.255          27.225         27.299
+scan_in      none           none           26.277         26.392
+scan_out     none           none           24.993         24.902
+===========  =============  =============  =============  =============
+
+The reports time the routed netlist with the SPEF of the views, which the
+timing models also take; sign-off's own figures (its extraction) are those
+of the README and the Specification, section 11.

@@ -11,7 +11,8 @@ Function
 --------
 
 The repair analyzer (``repair_analyzer``) is one flat block of the
-fail-processing ASIC of a NAND flash tester, built in sky130hd for 83.3 MHz.
+fail-processing ASIC of a NAND flash tester, built in sky130hd for 83.3 MHz,
+with a faster speed grade at 100 MHz in the same outline (section 15).
 It receives the fail data of the four planes of a die as a block-by-block
 stream, with the planes interleaved in strict rotation, and returns one repair
 map for each plane before the next die is loaded. A map spares column groups,
@@ -73,13 +74,15 @@ Clocks
 ------
 
 The block has two clocks, which are asynchronous to each other. The following
-table gives their periods in each mode.
+table gives their periods in each mode. ``clk`` has 12.0 ns at the 83.3 MHz
+grade and 10.0 ns at the 100 MHz grade; nothing else differs between the
+grades.
 
 =========  ==========================  ===================  ==========
 Clock      Drives                      Functional mode      Shift mode
 =========  ==========================  ===================  ==========
-``clk``    all units but the           12.0 ns (83.3 MHz)   40.0 ns
-           register file
+``clk``    all units but the           12.0 ns (83.3 MHz),  40.0 ns
+           register file               10.0 ns (100 MHz)
 ``pclk``   register file, pclk side    20.0 ns (50 MHz)     40.0 ns
            of the crossings
 =========  ==========================  ===================  ==========
@@ -668,12 +671,13 @@ bits). The pclk side captures it into the status registers when it sees the
 request with its acknowledge at 0. The status registers reset with
 ``presetn``. A snapshot is renewed within about 12 pclk cycles.
 
-The paths of both crossings are bounded in the constraints to 12.0 ns
-without clock latency, one clk period, and their hold checks are not applied.
+The paths of both crossings are bounded in the constraints to one clk
+period without clock latency (12.0 ns, and 10.0 ns at the 100 MHz grade),
+and their hold checks are not applied.
 The data are stable for at least two cycles of the capturing clock before
 they are captured, so the bound leaves margin. The reset inputs are bounded
-to one period of their own clock, 12.0 ns from ``rst_n`` and 20.0 ns from
-``presetn``, also without hold checks.
+to one period of their own clock, 12.0 ns (10.0 ns at the 100 MHz grade)
+from ``rst_n`` and 20.0 ns from ``presetn``, also without hold checks.
 
 Floorplan
 =========
@@ -969,7 +973,11 @@ of plane 3, which has no pad. The leaves under the seven gates of the base
 take 0.89 to 1.27 ns on average at ss, those of the drop 0.85 to 1.19 ns,
 over their 0.8 ns share; the gates take 0.30 to 0.45 ns against 0.8 ns, and
 the total stays 0.30 ns under the cap in the base and 0.27 ns in the drop.
-The tree builder needs six levels under a lane gate, whose 989
+On the layouts built against 10.0 ns (run ``clean-51ed7e5``, the same tree
+at both speed grades) the leaves take 0.86 to 1.32 ns on average at ss in
+the base and 0.83 to 1.17 ns in the drop, and the total stays 0.24 ns under
+the cap in the base and 0.49 ns in the drop; the parts along the latest
+path were not read again on this run. The tree builder needs six levels under a lane gate, whose 989
 registers (1,199 in the drop) stand in the column channel and the channel
 between the rows. An
 sdlclkp_4 takes 0.65 to 0.96 ns at ss, depending on its load; each gate here
@@ -988,16 +996,20 @@ Run                Insertion, min / mean / max     Over 3.5 ns   Skew
 ``clean-4cedb55``  3.021 / 3.177 / 3.377 ns        none          0.356 ns
 ``clean-e640ed0``  2.887 / 3.019 / 3.205 ns        none          0.318 ns
 (drop)             2.900 / 3.001 / 3.228 ns        none          0.328 ns
+``clean-51ed7e5``  2.970 / 3.130 / 3.261 ns        none          0.291 ns
+(drop)             2.724 / 2.865 / 3.012 ns        none          0.287 ns
 =================  ==============================  ============  ========
 
 Run ``route5`` has the tree builder's own tree, with copies of the clock
 gates near their registers; runs ``trunk4`` and ``clean-4cedb55`` have the
-designed trunk, the latter with the repair on the detailed routes, and run
+designed trunk, the latter with the repair on the detailed routes, run
 ``clean-e640ed0`` the present tree, in the floorplan with empty edge
-channels, for the base and (second line) the drop. Sign-off gave a mean
-arrival at the port registers of 3.366 ns at ss on run ``clean-4cedb55``,
-and of 3.197 ns (base) and 3.148 ns (drop) on run ``clean-e640ed0``, with
-its derates.
+channels, for the base and (second line) the drop, and run
+``clean-51ed7e5`` the same tree on the layouts built against 10.0 ns.
+Sign-off gave a mean arrival at the port registers of 3.366 ns at ss on run
+``clean-4cedb55``, of 3.197 ns (base) and 3.148 ns (drop) on run
+``clean-e640ed0``, and of 3.297 ns (base) and 3.062 ns (drop) on run
+``clean-51ed7e5``, with its derates.
 
 ``pclk`` drives only the register file and the pclk side of the crossings at
 the north end, and has a small separate tree.
@@ -1009,13 +1021,17 @@ The outside share of each port path is set by interface, and every input and
 output is registered at the port. Minimum delays are 0. Each port is driven
 by an sky130_fd_sc_hd__buf_4 and loaded with 15 fF. The budgets count from
 the mean clock arrival at the registers. The inside share given below is the
-period less the outside share and the 0.36 ns setup uncertainty.
+period less the outside share and the 0.36 ns setup uncertainty. The
+outside shares are the same in nanoseconds at both speed grades, so the
+inside shares of the clk ports shrink by 2.0 ns at 100 MHz.
 
 =============  =========================================  ========  ========  =========
 Interface      Ports                                      Period    Outside   Inside
 =============  =========================================  ========  ========  =========
 Fail stream    ``fail_*``, in and out                     12.0 ns   4.8 ns    6.84 ns
+Fail stream    ``fail_*``, at 100 MHz                     10.0 ns   4.8 ns    4.84 ns
 Result stream  ``res_*``, in and out                      12.0 ns   6.0 ns    5.64 ns
+Result stream  ``res_*``, at 100 MHz                      10.0 ns   6.0 ns    3.64 ns
 APB            ``psel``, ``penable``, ``pwrite``,         20.0 ns   9.0 ns    10.64 ns
                ``paddr``, ``pwdata``, ``prdata``,
                ``pready``, ``pslverr``
@@ -1032,44 +1048,105 @@ Targets
 
 The targets of the requirements are listed below with the check that
 measures each and the result in each revision. The results come from run
-``clean-e640ed0``: ``make signoff`` from a clean checkout of commit
-``e640ed0``, which rebuilt both revisions and gave SIGNOFF PASS on each.
+``clean-51ed7e5``: ``make signoff`` from a clean checkout of commit
+``51ed7e5``, which rebuilt both revisions and gave SIGNOFF PASS on each at
+both speed grades (section 15); one layout of each revision serves both.
+The IR drop takes the worse rail.
 
-==========================  ==================================  =========================  ===============================  ===============================
-Target                      Value                               Measured by                Base                             Drop
-==========================  ==================================  =========================  ===============================  ===============================
-Core clock                  83.3 MHz (12.0 ns) at ss, 1.60 V,   Sign-off slack             +1.348 ns setup slack            +1.228 ns setup slack
-                            100 C
-Uncertainty                 Setup 0.36 ns, hold 0.05 ns, at     Sign-off constraints       +0.140 ns hold slack at ff       +0.128 ns hold slack at ff
-                            ss and ff                           check
-APB clock                   50 MHz, asynchronous to the core    Sign-off slack and         Met                              Met
-                                                                crossings
-Scan shift clock            25 MHz                              Sign-off slack in          +15.348 ns setup slack           +16.154 ns setup slack
-                                                                ``shift``
-Modes                       Functional and scan shift, full     Scan shift simulation,     8 of 8 chains flush on the       8 of 8 chains flush on the
-                            scan, clock gating                  floorplan check script     routed netlist                   routed netlist
-Fail stream input delay     4.8 ns                              Sign-off clocks and slack  Met                              Met
-Result stream output delay  6.0 ns                              Sign-off clocks and slack  Met                              Met
-APB input and output delay  9.0 ns                              Sign-off clocks and slack  Met                              Met
-Outline                     3:2, fixed at base RTL freeze so    Floorplan check script,    2,370.48 x 1,580.32 um,          Same outline, 44.78%
-                            that the drop starts at 46%         sign-off goal on the die   42.12% at placement              at placement
-                            utilization                         area
-Pins                        Fail stream south, result stream    Floorplan check script,    All on their sides               Same pins and order as the
-                            and APB north, scan west, clock     sign-off frozen check                                       base
-                            northeast corner
-Layers                      Signals met1 to met4, grid met4     Floorplan check script,    As required                      As required
-                            and met5                            sign-off routing
-Static IR drop              3% per rail, each SRAM at 6 mW      Sign-off IR check          0.54% (9.7 mV), an estimate      0.54% (9.8 mV), an estimate
-Core clock insertion delay  3.5 ns maximum                      Insertion-delay check      3.205 ns at most at ss           3.228 ns at most at ss
-Core clock skew             0.6 ns                              Insertion-delay check      0.318 ns at ss                   0.328 ns at ss
-Throughput                  A four-plane region of 128 blocks   Testbench run              36,864 cycles                    36,864 cycles
-                            in at most 37,000 cycles, one beat  ``workload``
-                            a cycle
-Size                        About 37,000 cells, eight 512x32    Sign-off size check        40,920 logic cells with three    43,141 logic cells
-                            SRAMs                                                          solvers
-Revisions                   Base and drop in one outline, same  Sign-off frozen check of   Reference for the drop           Pins, pin order and outline
-                            pins                                the drop                                                    unchanged
-==========================  ==================================  =========================  ===============================  ===============================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 18 21 21
+
+   * - Target
+     - Value
+     - Measured by
+     - Base
+     - Drop
+   * - Core clock
+     - 83.3 MHz (12.0 ns) at ss, 1.60 V, 100 C; 100 MHz (10.0 ns) at the fast grade
+     - Sign-off slack
+     - +2.082 ns setup slack at 12.0 ns, +0.580 ns at 10.0 ns
+     - +1.948 ns setup slack at 12.0 ns, +0.351 ns at 10.0 ns
+   * - Uncertainty
+     - Setup 0.36 ns, hold 0.05 ns, at ss and ff
+     - Sign-off constraints check
+     - +0.128 ns hold slack at ff
+     - +0.142 ns hold slack at ff
+   * - APB clock
+     - 50 MHz, asynchronous to the core
+     - Sign-off slack and crossings
+     - Met
+     - Met
+   * - Scan shift clock
+     - 25 MHz
+     - Sign-off slack in ``shift``
+     - +16.633 ns setup slack
+     - +15.948 ns setup slack
+   * - Modes
+     - Functional and scan shift, full scan, clock gating
+     - Scan shift simulation, floorplan check script
+     - 8 of 8 chains flush on the routed netlist
+     - 8 of 8 chains flush on the routed netlist
+   * - Fail stream input delay
+     - 4.8 ns
+     - Sign-off clocks and slack
+     - Met at both grades
+     - Met at both grades
+   * - Result stream output delay
+     - 6.0 ns
+     - Sign-off clocks and slack
+     - Met at both grades
+     - Met at both grades
+   * - APB input and output delay
+     - 9.0 ns
+     - Sign-off clocks and slack
+     - Met at both grades
+     - Met at both grades
+   * - Outline
+     - 3:2, fixed at base RTL freeze so that the drop starts at 46% utilization
+     - Floorplan check script, sign-off goal on the die area
+     - 2,370.48 x 1,580.32 um, 42.75% at placement
+     - Same outline, 45.23% at placement
+   * - Pins
+     - Fail stream south, result stream and APB north, scan west, clock northeast corner
+     - Floorplan check script, sign-off frozen check
+     - All on their sides
+     - Same pins and order as the base
+   * - Layers
+     - Signals met1 to met4, grid met4 and met5
+     - Floorplan check script, sign-off routing
+     - As required
+     - As required
+   * - Static IR drop
+     - 3% per rail, each SRAM at 6 mW (7.2 mW at 100 MHz)
+     - Sign-off IR check
+     - 0.53% (9.6 mV) at 83.3 MHz, 0.64% (11.5 mV) at 100 MHz, estimates
+     - 0.54% (9.7 mV) at 83.3 MHz, 0.65% (11.7 mV) at 100 MHz, estimates
+   * - Core clock insertion delay
+     - 3.5 ns maximum
+     - Insertion-delay check
+     - 3.261 ns at most at ss
+     - 3.012 ns at most at ss
+   * - Core clock skew
+     - 0.6 ns
+     - Insertion-delay check
+     - 0.291 ns at ss
+     - 0.287 ns at ss
+   * - Throughput
+     - A four-plane region of 128 blocks in at most 37,000 cycles, one beat a cycle
+     - Testbench run ``workload``
+     - 36,864 cycles
+     - 36,864 cycles
+   * - Size
+     - About 37,000 cells, eight 512x32 SRAMs
+     - Sign-off size check
+     - 40,957 logic cells with three solvers
+     - 43,254 logic cells
+   * - Revisions
+     - Base and drop in one outline, same pins
+     - Sign-off frozen check of the drop
+     - Reference for the drop
+     - Pins, pin order and outline unchanged
 
 Revisions
 =========
@@ -1091,14 +1168,14 @@ The base RTL is frozen from commit ``8d6371b``, and a later change to it
 needs a reason from a report, a review or a failing test. The drop is a patch
 series that the build applies to a copy of the sources. It is implemented
 with the base floorplan, pins and outline, and signed off as the variant
-``rev=drop`` of the same configuration, with a frozen table for pins, pin
+``rev=drop`` of each grade's configuration, with a frozen table for pins, pin
 order and outline. Its patch was placed before base freeze, because its
 placed area sets the outline. The patch series is applied with
 ``eco/drop/apply.sh``. Its first routing attempt stopped at global routing
 with congestion where the south planes' column channels meet the channel
 between the rows (run ``drop-route1``); with the edge channels emptied of
-logic both revisions route and sign off in the one floorplan (run
-``clean-e640ed0``).
+logic both revisions route and sign off in the one floorplan (runs
+``clean-e640ed0`` and, at both speed grades, ``clean-51ed7e5``).
 
 Verification plan
 =================
@@ -1407,3 +1484,32 @@ endpoints, unmatched constraints, illegal macros and unconnected supplies,
 proves the placed netlist equal to the RTL, makes an early sign-off run on
 the placed design, and runs the floorplan check script. Coverage joins it
 from RTL freeze on.
+
+Speed grades
+============
+
+The block has two speed grades in the same outline, with the same pins and
+the same layout: 83.3 MHz and 100 MHz. At 100 MHz ``clk`` has 10.0 ns at
+ss, 1.60 V, 100 C, with the same uncertainties (0.36 ns setup, 0.05 ns
+hold). Everything else is the same at both grades: ``pclk`` at 20.0 ns,
+scan shift at 40.0 ns, the port budgets in nanoseconds (so the inside
+shares of the clk ports shrink by 2.0 ns, section 10), the insertion cap of
+3.5 ns and the skew of 0.6 ns, the outline, pins and layers, and the IR
+drop limit of 3% per rail, with each SRAM taken at 7.2 mW at 100 MHz (its
+6 mW at 83.3 MHz, scaled with the clock). The cycle behaviour does not
+change: the solver examines one entry per cycle and lands its decision and
+slot update in that cycle, a backtrack reaches its next decision in at
+most four cycles, SRAM reads have half a cycle, and a region of 128 blocks
+in four planes still streams in 36,864 cycles, 369 us at 100 MHz.
+
+Each grade has its own sign-off configuration: signoff/repair_analyzer.toml
+at 83.3 MHz and signoff/repair_analyzer_fast.toml at 100 MHz, each with
+its own limits and functional constraints (constraints/func.sdc and
+constraints/fast/func.sdc), and one file of shared settings. The layout of
+each revision is built once, against 10.0 ns (constraints/flow.sdc), and
+signed off at both grades. The layout built against 12.0 ns (release 1.0)
+missed 10.0 ns by 0.631 ns in the base and 0.772 ns in the drop, in the
+solver's loop, the count unit's marks, the compressor's decision, the
+result unit's capture and the paths from the synchronized configuration;
+built against 10.0 ns, with the RTL unchanged, every one of them meets it
+(run record of the 100 MHz grade).

@@ -80,3 +80,13 @@ clean-e640ed0-drop,2370.48 x 1580.32,drop of the same run: SIGNOFF PASS (29 pass
 release-055d212,2370.48 x 1580.32,make signoff SIGNOFF_ARGS=--release from a clean checkout of the release commit 055d212: base SIGNOFF PASS with the release bars (30 passed) and every own check; routed DEF identical to clean-e640ed0,signoff,1.348,0.000,0.140,15.348,0 (134% at 414/841.8; 4.0% of die over),0,603917,42.12,54.0,release-signoff
 release-055d212-drop,2370.48 x 1580.32,drop of the same run: SIGNOFF PASS with the release bars (30 passed) and every own check; routed DEF identical to clean-e640ed0,signoff,1.228,0.000,0.128,16.154,0 (134% at 414/841.8; 2.9% of die over),0,635125,44.78,54.0,release-signoff
 drop-mutants,2370.48 x 1580.32,the drop's bench coverage and mutant checks with case ecc_last_span added to its series: passed with no survivor but the two listed as equivalent (mutants 100% and 90% of control),bench,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,release-signoff
+meas-055d212,2370.48 x 1580.32,the 100 MHz grade's timing group (signoff --only timing) on the routed base of release-055d212 before any change: setup fails at 10.0 ns in 550 endpoints (557 by make endpoint-classes),timing,-0.631,-87.940,0.140,15.348,n/a,n/a,n/a,42.12,n/a,fast-grade
+meas-055d212-drop,2370.48 x 1580.32,the same on the routed drop of release-055d212: 102 endpoints fail at 10.0 ns,timing,-0.772,-13.180,0.128,16.154,n/a,n/a,n/a,44.78,n/a,fast-grade
+t1,2370.48 x 1580.32,trial: layout constraints at 10.0 ns with the RTL and floorplan unchanged; base routed; sign-off's timing group at 10.0 ns passed,route,0.580,0.000,0.128,16.633,n/a,0,n/a,42.75,n/a,fast-grade
+t1-drop,2370.48 x 1580.32,trial t1's drop routed; setup at 10.0 ns in the flow's extraction,route,0.429,0.000,n/a,n/a,n/a,0,n/a,n/a,n/a,fast-grade
+t2,2370.48 x 1580.32,trial: antenna repair after global routing with diodes only (853 diodes); the SRAM pin still over the rule in sign-off's model (1861 against 400 on met3); not kept,route,n/a,n/a,n/a,n/a,n/a,0,n/a,n/a,n/a,fast-grade
+t3,2370.48 x 1580.32,trial: a diode beside each of the 456 SRAM input pins before legalization; the SRAM pin still over the rule (490 against 400 on met3); not kept,route,n/a,n/a,n/a,n/a,n/a,0,n/a,42.75,n/a,fast-grade
+t4,2370.48 x 1580.32,trial: the route hook checks antennas by sign-off's model and buffers each pin over a rule; one buffer in the base and none in the drop; no pin over a rule,route,0.549,0.000,0.127,n/a,n/a,0,n/a,42.75,n/a,fast-grade
+clean-7d9ab91,2370.48 x 1580.32,make signoff SIGNOFF_ARGS=--record from a clean checkout of commit 7d9ab91: base FAIL at 83.3 MHz (antenna: one SRAM pin at 944 against 400 on met3; 27 passed) and at 100 MHz (antenna and the power workload's period); stopped in the base's 100 MHz sign-off,signoff,n/a,n/a,n/a,n/a,n/a,n/a,n/a,42.75,n/a,fast-grade
+clean-51ed7e5,2370.48 x 1580.32,make signoff SIGNOFF_ARGS=--record from a clean checkout of commit 51ed7e5: base SIGNOFF PASS at 83.3 MHz and at 100 MHz (28 passed each) and every own check; wns at 10.0 ns (+2.082 ns at 12.0 ns),signoff,0.580,0.000,0.128,16.633,n/a,0,599665,42.75,54.6,fast-grade
+clean-51ed7e5-drop,2370.48 x 1580.32,drop of the same run: SIGNOFF PASS at 83.3 MHz and at 100 MHz (29 passed each) and every own check; wns at 10.0 ns (+1.948 ns at 12.0 ns),signoff,0.351,0.000,0.142,15.948,n/a,0,635215,45.23,54.6,fast-grade

@@ -8,7 +8,7 @@ configuration.
 diff -uN a/doc/spec.rst b/doc/spec.rst
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -40,6 +40,9 @@
+@@ -41,6 +41,9 @@
  * The must-repair pass collects the marked groups and the flagged blocks once
    the plane's stream has ended.
  
@@ -18,7 +18,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  A branch-and-bound solver then covers the plane's list with spares and
  retired blocks. Three solvers serve the four planes by default (section 3.2).
  The result unit streams the four maps in plane order. An APB register file in
-@@ -64,7 +67,7 @@
+@@ -65,7 +68,7 @@
  
  Note that a 1 KB codeword span of the NAND device covers four aligned words
  (128 groups), so a span never straddles a repair group. Spans matter only to
@@ -27,7 +27,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  
  Clocks, resets and modes
  ========================
-@@ -171,6 +174,8 @@
+@@ -174,6 +177,8 @@
  =========================  ====================  ======  ========  =========================================
  Unit                       Module                Plan    Measured  Function
  =========================  ====================  ======  ========  =========================================
@@ -36,7 +36,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Compressor                 ``lane_compressor``      600       333  Counts the failing groups of each RG in
                                                                     the current block and flags a block
                                                                     that must be retired
-@@ -236,11 +241,11 @@
+@@ -239,11 +244,11 @@
  ``sram_512x32``, ``clock_gate`` and ``sync_2ff``, and each reset synchronizer
  is a ``reset_sync``. Instance names are ``g_lane[p].u_lane`` for the front
  ends (holding ``u_compressor``, ``u_count``, ``u_list``, ``u_must_repair``,
@@ -53,7 +53,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  
  Number of solvers
  -----------------
-@@ -274,7 +279,8 @@
+@@ -277,7 +282,8 @@
  captured at the start of a region and stays valid for the whole region. It
  holds ``block_first[9:0]``, ``block_count_m1[6:0]``,
  ``spare_budget[26:0]`` (RG *r* in bits [3\ *r* + 2:3\ *r*]),
@@ -63,7 +63,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  
  The input stage drives the front ends with the signals in the table below.
  
-@@ -1084,7 +1090,9 @@
+@@ -1161,7 +1167,9 @@
  before it decides, so the drop adds a four-beat delay line to each front end.
  Its placed cell area is 1.07 times the base's, 45.10% utilization against
  42.13% in the frozen outline (runs ``freeze-581`` and ``freeze-581-base``,
@@ -74,9 +74,9 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  ignores.
  
  The base RTL is frozen from commit ``8d6371b``, and a later change to it
-@@ -1100,6 +1108,66 @@
- logic both revisions route and sign off in the one floorplan (run
- ``clean-e640ed0``).
+@@ -1177,6 +1185,66 @@
+ logic both revisions route and sign off in the one floorplan (runs
+ ``clean-e640ed0`` and, at both speed grades, ``clean-51ed7e5``).
  
 +Codeword-span rule
 +------------------
@@ -141,7 +141,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Verification plan
  =================
  
-@@ -1119,6 +1187,12 @@
+@@ -1196,6 +1264,12 @@
  the result words and the status, and that the case generator repeats its
  files byte for byte and that they match the model.
  
@@ -154,7 +154,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Case files
  ----------
  
-@@ -1229,6 +1303,13 @@
+@@ -1306,6 +1380,13 @@
                      every RG, the search spares way 3 of RG 0 to 8 at levels 1 to 9,
                      and 9 retires leave one fail short. Every pop must keep the
                      marks and the spares of lower levels: NO_REPAIR, 17,197 nodes
@@ -168,7 +168,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  ==================  ====================================================================
  
  No case pops at levels 47 to 50. A spare there is open only with 14 retires
-@@ -1285,8 +1366,10 @@
+@@ -1362,8 +1443,10 @@
  ``stream_err``   err_rotation, err_order               Break at a random beat, full beat count
                                                         accepted, verdicts and STATUS
  ``budgets``      budget0, budgetmax, mark_overflow,    Budget limits, SPARES clamping, a mark
@@ -181,7 +181,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  ``nodes``        nodes_k, nodes_k1, case3, nodes64,    Node limit met exactly and exceeded, node
                   each also rotated                     counts of 64 to 100
  ``list``         list512, list513, cols5, cols32,      List capacity, marking and pairing
-@@ -1297,7 +1380,7 @@
+@@ -1374,7 +1457,7 @@
                   runs, mark_levels                     kept through pops
  ``random``       rand_0 to rand_7, rotated             Back to back, with random traffic and a seed
  ``regs``         small cases                           Reset values, every register, SPARES clamping,
