@@ -98,13 +98,18 @@ SYNTH_ENV = DESIGN_NAME=$(TOP) \
             SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
             SYNTH_THREADS=$(NUM_CORES)
 
-# Drop sources
+# Drop sources. The copy is made again whenever an input's content changes,
+# which also replaces the record that a sign-off with --record wrote into it
+# (runs/signoff.csv of the copy). The pictures of doc/images, which
+# make doc-images writes, are no input: redrawn after the drop's recording
+# sign-off (run clean-51ed7e5), they had the copy made again and its rows lost.
 ifeq ($(REV),drop)
 SOURCE_DIR    := $(B)/src
 SOURCE_LOG    := $(SOURCE_DIR)/apply.log
 SOURCE_INPUTS := $(sort $(wildcard eco/drop/*) design.json runs/signoff.csv \
                    $(shell find rtl model tests tb doc constraints flow signoff -type f \
-                       -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*'))
+                       -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*' \
+                       -not -path 'doc/images/*'))
 
 $(STAMPS)/source.sha: FORCE
 	@scripts/stamp.sh $@ $(SOURCE_INPUTS)
