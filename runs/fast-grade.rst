@@ -170,9 +170,14 @@ DEF of the same build folder. It took 59 minutes 28 seconds:
 The route hook's antenna check by sign-off's model found one pin over a
 rule in the base (the same SRAM pin) and buffered it; none in the drop. The
 record check was not applicable, because the run wrote the record
-(``--record``); runs/signoff.csv holds its 56 rows, 14 for each grade and
-revision. Lock is not applicable in a clean checkout that has no locked
-files beside it; ``signoff lock`` passes in the working checkout.
+(``--record``). The base's rows of both grades reached runs/signoff.csv,
+but the drop's did not: the drop signs off from a copy of its sources in
+the build folder and writes its rows into that copy, and ``make
+doc-images``, run in the same checkout before the rows were taken out,
+changed doc/images, which the copy's stamp held, so the copy was made
+again and its rows replaced (section on the release run). Lock is not
+applicable in a clean checkout that has no locked files beside it;
+``signoff lock`` passes in the working checkout.
 
 The table gives the figures of each revision and grade: the sign-off
 command's (its extraction and derates) and the project's own checks, which
@@ -231,4 +236,51 @@ the same settings read each back in a parent design: all eight passed.
 ``make check-views-damaged`` caught all ten damaged copies of the drop's
 83.3 MHz views and of each revision's 100 MHz views.
 
-@@RELEASE@@
+Release run
+===========
+
+The first release run, ``release-9b8147b``, is ``make signoff
+SIGNOFF_ARGS=--release`` in a clean checkout of commit ``9b8147b`` beside
+the locked files, on eight threads (59 minutes 12 seconds). Both routed
+DEFs are byte for byte those of run ``clean-51ed7e5``. The base passed at
+both grades, the lock and record checks among its 30; the drop failed only
+its record check at both grades, and every own check passed on both
+layouts:
+
+.. code-block:: text
+
+   SIGNOFF PASS repair_analyzer-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS repair_analyzer_fast-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   FAIL  record       14 of 16 items passed
+         fail setup_slack_ns: 1.9478, recorded as 1.2276 (within 0.24)
+         fail wire_length_um: 3.3825e+06, recorded as 3.2374e+06 (within 6.47e+04)
+   SIGNOFF FAIL repair_analyzer-drop (not signed off): 29 passed; failed: record
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for repair_analyzer_fast-drop
+   SIGNOFF FAIL repair_analyzer_fast-drop (not signed off): 29 passed; failed: record
+
+The committed record held the drop's rows of release 1.0 and none of the
+drop at 100 MHz, because the rows of run ``clean-51ed7e5`` were lost as
+described above. Run ``record-drop-9b8147b`` wrote them again: the
+sign-off command with ``--record``, limited to the checks whose figures are
+recorded (bench, size, placement, routing, power and the timing group), on
+the release run's drop layout, at each grade, from copies of its sources.
+The drop's copy of the sources no longer takes doc/images into its stamp,
+so that redrawing the pictures cannot replace it again.
+
+Continuous integration
+======================
+
+``.ci/run`` (``make ci``) from a fresh clone of commit ``9b8147b``, with an
+empty HOME and an empty build folder (run ``ci-9b8147b``): 12 of 12 steps
+passed in 290 s. The function step now also runs the lock and design
+checks under the 100 MHz grade's configuration.
+
+Release 1.0 rebuilt
+===================
+
+``make route`` in a clean checkout of commit ``055d212`` (run ``r10-base``,
+eight threads, 85 seconds) rebuilt release 1.0's base from synthesis to the
+GDS; its routed DEF is byte for byte that of run ``release-055d212``.
+
+@@RELEASE2@@

@@ -90,3 +90,8 @@ t4,2370.48 x 1580.32,trial: the route hook checks antennas by sign-off's model a
 clean-7d9ab91,2370.48 x 1580.32,make signoff SIGNOFF_ARGS=--record from a clean checkout of commit 7d9ab91: base FAIL at 83.3 MHz (antenna: one SRAM pin at 944 against 400 on met3; 27 passed) and at 100 MHz (antenna and the power workload's period); stopped in the base's 100 MHz sign-off,signoff,n/a,n/a,n/a,n/a,n/a,n/a,n/a,42.75,n/a,fast-grade
 clean-51ed7e5,2370.48 x 1580.32,make signoff SIGNOFF_ARGS=--record from a clean checkout of commit 51ed7e5: base SIGNOFF PASS at 83.3 MHz and at 100 MHz (28 passed each) and every own check; wns at 10.0 ns (+2.082 ns at 12.0 ns),signoff,0.580,0.000,0.128,16.633,n/a,0,599665,42.75,54.6,fast-grade
 clean-51ed7e5-drop,2370.48 x 1580.32,drop of the same run: SIGNOFF PASS at 83.3 MHz and at 100 MHz (29 passed each) and every own check; wns at 10.0 ns (+1.948 ns at 12.0 ns),signoff,0.351,0.000,0.142,15.948,n/a,0,635215,45.23,54.6,fast-grade
+release-9b8147b,2370.48 x 1580.32,make signoff SIGNOFF_ARGS=--release from a clean checkout of 9b8147b: base SIGNOFF PASS at both grades (30 passed each) and every own check; routed DEFs identical to clean-51ed7e5,signoff,0.580,0.000,0.128,16.633,n/a,0,599665,42.75,54.6,fast-grade
+release-9b8147b-drop,2370.48 x 1580.32,drop of the same run: SIGNOFF FAIL at both grades on the record check alone (the committed record held release 1.0's drop rows and none at 100 MHz); 29 passed each; every own check passed,signoff,0.351,0.000,0.142,15.948,n/a,0,635215,45.23,54.6,fast-grade
+record-drop-9b8147b,2370.48 x 1580.32,the drop's record written again at both grades (signoff --record with bench size placement routing power and the timing group) on the drop layout of release-9b8147b,signoff,0.351,0.000,0.142,n/a,n/a,n/a,635215,45.23,n/a,fast-grade
+r10-base,2370.48 x 1580.32,release 1.0 rebuilt: make route from a clean checkout of 055d212; routed DEF identical to release-055d212,route,n/a,n/a,n/a,n/a,n/a,0,n/a,n/a,n/a,fast-grade
+ci-9b8147b,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of 9b8147b with an empty HOME: 12 of 12 steps passed in 290 s,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,fast-grade

@@ -14,19 +14,19 @@ repair_analyzer-base,synth_cells,41182
 repair_analyzer-base,timed_endpoints,46467
 repair_analyzer-base,wire_length_um,3.26736e+06
 repair_analyzer-drop,bench_region_cycles,36864
-repair_analyzer-drop,cell_area_um2,635125
+repair_analyzer-drop,cell_area_um2,635215
 repair_analyzer-drop,core_area_um2,3.63225e+06
 repair_analyzer-drop,die_area_um2,3.74612e+06
 repair_analyzer-drop,excepted_endpoints,1152
 repair_analyzer-drop,exceptions,19
-repair_analyzer-drop,hold_slack_ns,0.128235
+repair_analyzer-drop,hold_slack_ns,0.141788
 repair_analyzer-drop,max_delays_ns,82
 repair_analyzer-drop,period_ns,12
-repair_analyzer-drop,power_mw,124.213
-repair_analyzer-drop,setup_slack_ns,1.22756
-repair_analyzer-drop,synth_cells,43379
+repair_analyzer-drop,power_mw,123.963
+repair_analyzer-drop,setup_slack_ns,1.94785
+repair_analyzer-drop,synth_cells,43477
 repair_analyzer-drop,timed_endpoints,49911
-repair_analyzer-drop,wire_length_um,3.23737e+06
+repair_analyzer-drop,wire_length_um,3.38254e+06
 repair_analyzer_fast-base,bench_region_cycles,36864
 repair_analyzer_fast-base,cell_area_um2,599665
 repair_analyzer_fast-base,core_area_um2,3.63225e+06
@@ -41,3 +41,17 @@ repair_analyzer_fast-base,setup_slack_ns,0.579701
 repair_analyzer_fast-base,synth_cells,41182
 repair_analyzer_fast-base,timed_endpoints,46467
 repair_analyzer_fast-base,wire_length_um,3.26736e+06
+repair_analyzer_fast-drop,bench_region_cycles,36864
+repair_analyzer_fast-drop,cell_area_um2,635215
+repair_analyzer_fast-drop,core_area_um2,3.63225e+06
+repair_analyzer_fast-drop,die_area_um2,3.74612e+06
+repair_analyzer_fast-drop,excepted_endpoints,1152
+repair_analyzer_fast-drop,exceptions,19
+repair_analyzer_fast-drop,hold_slack_ns,0.141788
+repair_analyzer_fast-drop,max_delays_ns,70
+repair_analyzer_fast-drop,period_ns,10
+repair_analyzer_fast-drop,power_mw,148.393
+repair_analyzer_fast-drop,setup_slack_ns,0.350627
+repair_analyzer_fast-drop,synth_cells,43477
+repair_analyzer_fast-drop,timed_endpoints,49911
+repair_analyzer_fast-drop,wire_length_um,3.38254e+06
