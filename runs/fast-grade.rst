@@ -145,7 +145,8 @@ extraction after the edit.
 
 The power check's workload now runs clk at 10.0 ns at the fast grade
 (``+period_ns=10.0``, commit ``51ed7e5``); on the base layout of
-``clean-7d9ab91`` the power check alone then passed, at 143.78 mW.
+``clean-7d9ab91`` the power check alone then passed, at 143.78 mW (run
+``power-7d9ab91``).
 
 Sign-off at both grades
 =======================
@@ -274,7 +275,13 @@ Continuous integration
 ``.ci/run`` (``make ci``) from a fresh clone of commit ``9b8147b``, with an
 empty HOME and an empty build folder (run ``ci-9b8147b``): 12 of 12 steps
 passed in 290 s. The function step now also runs the lock and design
-checks under the 100 MHz grade's configuration.
+checks under the 100 MHz grade's configuration. On commit ``1a2de7f`` a
+first run (``ci-1a2de7f-full``) failed the flow step and the three steps
+that read its results, with "No space left on device": the build folders
+of earlier runs had filled the disk, and the release run that had started
+beside it was stopped for the same reason. With those folders removed,
+the run again from a fresh clone (``ci-1a2de7f``) passed 12 of 12 steps in
+286 s.
 
 Release 1.0 rebuilt
 ===================
@@ -283,4 +290,40 @@ Release 1.0 rebuilt
 eight threads, 85 seconds) rebuilt release 1.0's base from synthesis to the
 GDS; its routed DEF is byte for byte that of run ``release-055d212``.
 
-@@RELEASE2@@
+Release run of release 1.1
+==========================
+
+Run ``release-1a2de7f`` is ``make signoff SIGNOFF_ARGS=--release`` in a
+clean checkout of commit ``1a2de7f``, the release commit, beside the locked
+files, on eight threads. It rebuilt both revisions from synthesis and ran
+the sign-off command with its release bars at both grades, then the
+project's own checks, on each:
+
+.. code-block:: text
+
+   SIGNOFF PASS repair_analyzer-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS repair_analyzer_fast-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff of base at repair_analyzer repair_analyzer_fast and own checks: pass
+   SIGNOFF PASS repair_analyzer-drop: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS repair_analyzer_fast-drop: 30 passed; not applicable: lock, rebuilt, levels, faults
+   signoff of drop at repair_analyzer repair_analyzer_fast and own checks: pass
+   sign-off of base drop at repair_analyzer repair_analyzer_fast: pass
+
+The run took 61 minutes 20 seconds. Both routed DEFs are byte for byte
+those of runs ``clean-51ed7e5`` and ``release-9b8147b``, so the figures of
+the table above are this release's. The record check found every recorded
+figure within its bound (16 of 16 items) at each grade and revision. The
+base's lock check ran and passed; the drop signs off from the copy of its
+sources in the build folder, which has no locked files beside it, so its
+lock check is not applicable.
+
+Still open
+==========
+
+- The leaves under the clock gates take 0.86 to 1.32 ns (base) and 0.83 to
+  1.17 ns (drop) on average at ss, over their 0.8 ns share of the plan; the
+  insertion delay meets its 3.5 ns cap by 0.239 ns (base) and 0.488 ns
+  (drop), at both grades, which share the tree.
+- The drop's utilization is 45.23%, under the Specification's 46% by 0.77
+  points, because the blocked edge channels stay in the measure's area
+  (Specification, section 8.1; Design Review, FP-5).

@@ -95,3 +95,8 @@ release-9b8147b-drop,2370.48 x 1580.32,drop of the same run: SIGNOFF FAIL at bot
 record-drop-9b8147b,2370.48 x 1580.32,the drop's record written again at both grades (signoff --record with bench size placement routing power and the timing group) on the drop layout of release-9b8147b,signoff,0.351,0.000,0.142,n/a,n/a,n/a,635215,45.23,n/a,fast-grade
 r10-base,2370.48 x 1580.32,release 1.0 rebuilt: make route from a clean checkout of 055d212; routed DEF identical to release-055d212,route,n/a,n/a,n/a,n/a,n/a,0,n/a,n/a,n/a,fast-grade
 ci-9b8147b,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of 9b8147b with an empty HOME: 12 of 12 steps passed in 290 s,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,fast-grade
+ci-1a2de7f-full,2370.48 x 1580.32,.ci/run from a fresh clone of 1a2de7f while the disk was full: ci-flow and the three steps after it failed with No space left on device; the first release run of 1a2de7f was stopped for the same reason; build folders of earlier runs were removed,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,fast-grade
+ci-1a2de7f,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of 1a2de7f with an empty HOME after space was freed: 12 of 12 steps passed in 286 s,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,fast-grade
+power-7d9ab91,2370.48 x 1580.32,the 100 MHz grade's power check alone (signoff --only power) on the base layout of clean-7d9ab91 with the workload at +period_ns=10.0: passed at 143.78 mW,power,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,fast-grade
+release-1a2de7f,2370.48 x 1580.32,make signoff SIGNOFF_ARGS=--release from a clean checkout of the release commit 1a2de7f: base SIGNOFF PASS with the release bars at 83.3 MHz and 100 MHz (30 passed each) and every own check; routed DEF identical to clean-51ed7e5,signoff,0.580,0.000,0.128,16.633,n/a,0,599665,42.75,54.6,fast-grade
+release-1a2de7f-drop,2370.48 x 1580.32,drop of the same run: SIGNOFF PASS with the release bars at 83.3 MHz and 100 MHz (30 passed each) and every own check; routed DEF identical to clean-51ed7e5,signoff,0.351,0.000,0.142,15.948,n/a,0,635215,45.23,54.6,fast-grade
