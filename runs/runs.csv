@@ -100,3 +100,4 @@ ci-1a2de7f,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of 1a2de7f wit
 power-7d9ab91,2370.48 x 1580.32,the 100 MHz grade's power check alone (signoff --only power) on the base layout of clean-7d9ab91 with the workload at +period_ns=10.0: passed at 143.78 mW,power,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,fast-grade
 release-1a2de7f,2370.48 x 1580.32,make signoff SIGNOFF_ARGS=--release from a clean checkout of the release commit 1a2de7f: base SIGNOFF PASS with the release bars at 83.3 MHz and 100 MHz (30 passed each) and every own check; routed DEF identical to clean-51ed7e5,signoff,0.580,0.000,0.128,16.633,n/a,0,599665,42.75,54.6,fast-grade
 release-1a2de7f-drop,2370.48 x 1580.32,drop of the same run: SIGNOFF PASS with the release bars at 83.3 MHz and 100 MHz (30 passed each) and every own check; routed DEF identical to clean-51ed7e5,signoff,0.351,0.000,0.142,15.948,n/a,0,635215,45.23,54.6,fast-grade
+ci-71878fa,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of 71878fa with an empty HOME: 12 of 12 steps passed in 293 s,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,fast-grade
