@@ -15,6 +15,8 @@ OPENROAD  ?= openroad
 include tools/flow.mk
 
 TOP       := repair_analyzer
+comma     := ,
+space     := $(subst ,, )
 B         := $(abspath $(BUILD))/$(REV)
 STAMPS    := $(B)/stamps
 
@@ -78,7 +80,11 @@ $(KLAYOUT_LYT): $(PLATFORM_DIR)/sky130hd.lyt
 # ----------------------------------------------------------------------------
 SYNTH_DIR     := $(B)/synth
 NETLIST       := $(SYNTH_DIR)/$(TOP).v
-SYNTH_SDC     := constraints/flow.sdc
+SYNTH_SDC     := constraints/func.sdc
+
+# The layout's reading of the functional constraints, as flow/config.mk sets it
+LAYOUT_PERIOD_NS := $(shell sed -n 's/^export CLK_PERIOD_NS *= *//p' flow/config.mk)
+LAYOUT_SDC_ENV   := CLK_PERIOD_NS=$(LAYOUT_PERIOD_NS) LAYOUT_SCAN_FREE=1
 SYNTH_LEFS    := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
                  $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
                  $(SRAM_DIR)/lef/$(SRAM).lef
@@ -89,7 +95,7 @@ SYNTH_DONT_USE := *probe* *lpflow* \
                   *__edfxbp_* *__edfxtp_* *__sdf* *__sedf* \
                   *__dlx* *__dlr* *__dlclkp_* *__dlygate* *__dlymetal*
 
-SYNTH_ENV = DESIGN_NAME=$(TOP) \
+SYNTH_ENV = DESIGN_NAME=$(TOP) $(LAYOUT_SDC_ENV) \
             SYNTH_RTL="$(abspath $(RTL))" \
             SYNTH_SDC=$(abspath $(SYNTH_SDC)) \
             SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
@@ -122,7 +128,7 @@ $(SOURCE_LOG): $(STAMPS)/source.sha
 endif
 
 $(STAMPS)/synth.sha: FORCE $(SOURCE_LOG)
-	@scripts/stamp.sh $@ -s "$(SYNTH_CMD) $(SYNTH_DONT_USE)" \
+	@scripts/stamp.sh $@ -s "$(SYNTH_CMD) $(SYNTH_DONT_USE) $(LAYOUT_SDC_ENV)" \
 	    $(RTL) $(SYNTH_SDC) tools/synth.tcl tools/flow.mk $(SRAM_LIB_SOURCE)
 
 $(NETLIST): $(STAMPS)/synth.sha $(SRAM_LIB)
@@ -163,7 +169,7 @@ ORFS      = $(MAKE) --no-print-directory -C $(ORFS_DIR) -f $(FLOW_HOME)/Makefile
 
 FLOORPLAN_DIR    := $(B)/floorplan
 FLOORPLAN_DB     := $(FLOORPLAN_DIR)/$(TOP).odb
-FLOORPLAN_INPUTS := flow/config.mk tools/flow.mk constraints/flow.sdc flow/scan_swap.tcl \
+FLOORPLAN_INPUTS := flow/config.mk tools/flow.mk constraints/func.sdc flow/scan_swap.tcl \
                     $(sort $(wildcard flow/floorplan/*.tcl))
 
 $(STAMPS)/floorplan.sha: FORCE $(NETLIST) $(SRAM_LIB) $(SRAM_LEF)
@@ -197,7 +203,7 @@ place: $(PLACE_DB)
 
 CTS_DIR    := $(B)/cts
 CTS_DB     := $(CTS_DIR)/$(TOP).odb
-CTS_INPUTS := flow/config.mk tools/flow.mk constraints/flow.sdc flow/tie_padding.tcl \
+CTS_INPUTS := flow/config.mk tools/flow.mk constraints/func.sdc flow/tie_padding.tcl \
               flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_trunk.tcl \
               flow/floorplan/geometry.tcl
 
@@ -267,7 +273,7 @@ def: $(PLACE_DEF) $(PLACE_V)
 REPORT := $(PLACE_DIR)/timing_func_slow.txt
 
 $(REPORT): $(PLACE_DB) constraints/func.sdc scripts/report_timing.tcl
-	env DATABASE=$(PLACE_DB) SDC=constraints/func.sdc LIBS="$(SLOW_LIB) $(SRAM_LIB)" \
+	env DATABASE=$(PLACE_DB) SDC=constraints/func.sdc CLK_PERIOD_NS=$(LAYOUT_PERIOD_NS) LIBS="$(SLOW_LIB) $(SRAM_LIB)" \
 	    PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(PNR_CMD) scripts/report_timing.tcl > $@.tmp 2>&1
 	mv $@.tmp $@
@@ -279,7 +285,8 @@ CHECK_LOG := $(PLACE_DIR)/check.log
 
 check: $(PLACE_DB) $(SRAM_LIB)
 	scripts/check_layout.sh $(PLACE_DB) $(CHECK_LOG) \
-	    "$(SLOW_LIB) $(SRAM_LIB)" "constraints/func.sdc constraints/shift.sdc constraints/flow.sdc" \
+	    "$(SLOW_LIB) $(SRAM_LIB)" "CLK_PERIOD_NS=$(LAYOUT_PERIOD_NS):constraints/func.sdc constraints/shift.sdc \
+	    $(subst $(space),$(comma),$(LAYOUT_SDC_ENV)):constraints/func.sdc" \
 	    $(PNR_CMD)
 
 equiv: $(PLACE_V)
@@ -325,18 +332,19 @@ congestion-map: $(PLACE_DEF)
 # Setup endpoints with less than ENDPOINT_BOUND ns of slack at the slow
 # corner, by class of path (scripts/path_classes.py), on the routed layout
 # with the flow's extraction. ENDPOINT_DB and ENDPOINT_SPEF can name another
-# layout and its parasitics (sign-off's, say), and ENDPOINT_SDC a grade's
-# constraints.
+# layout and its parasitics (sign-off's, say), and ENDPOINT_PERIOD a grade's
+# clk period.
 ENDPOINT_DB     ?= $(ROUTE_DB)
 ENDPOINT_SPEF   ?= $(firstword $(wildcard $(ROUTE_DIR)/$(TOP).spef $(RESULTS)/6_final.spef))
-ENDPOINT_SDC    ?= constraints/fast/func.sdc
+ENDPOINT_SDC    ?= constraints/func.sdc
+ENDPOINT_PERIOD ?= $(LAYOUT_PERIOD_NS)
 ENDPOINT_BOUND  ?= 0
 ENDPOINT_REPORT ?= $(B)/endpoints.txt
 
 .PHONY: endpoint-classes
 endpoint-classes: $(SRAM_LIB)
 	@test -n "$(ENDPOINT_SPEF)" || { echo "ERROR: no parasitics for $(ENDPOINT_DB)"; exit 1; }
-	env DATABASE=$(ENDPOINT_DB) SPEF=$(ENDPOINT_SPEF) SDC=$(ENDPOINT_SDC) SDC_DIR=$(SYNTH_SDC_DIR) \
+	env DATABASE=$(ENDPOINT_DB) SPEF=$(ENDPOINT_SPEF) SDC=$(ENDPOINT_SDC) CLK_PERIOD_NS=$(ENDPOINT_PERIOD) SDC_DIR=$(SYNTH_SDC_DIR) \
 	    LIBS="$(SLOW_LIB) $(SRAM_LIB)" BOUND_NS=$(ENDPOINT_BOUND) REPORT=$(ENDPOINT_REPORT) \
 	    $(PNR_CMD) scripts/endpoint_slack.tcl > $(ENDPOINT_REPORT).log 2>&1 || { tail -5 $(ENDPOINT_REPORT).log; exit 1; }
 	@tail -n 1 $(ENDPOINT_REPORT).log
@@ -358,6 +366,7 @@ check-clock: $(CHECK_CLOCK_DB) $(SRAM_LIB) $(SRAM_LEF)
 	env CLOCK_LAYOUT=$(CHECK_CLOCK_DB) CLOCK_SPEF="$(CHECK_CLOCK_SPEF)" CLOCK_SRAM_LIB=$(SRAM_LIB) \
 	    CLOCK_LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)" \
 	    CLOCK_CELL_LIB_DIR=$(CELL_DIR)/lib CLOCK_RC_TCL=$(PLATFORM_DIR)/setRC.tcl CLOCK_SDC_DIR=constraints \
+	    CLK_PERIOD_NS=$(LAYOUT_PERIOD_NS) \
 	    CLOCK_CORNERS="$(CHECK_CLOCK_CORNERS)" CLOCK_MODES="$(CHECK_CLOCK_MODES)" CLOCK_CAPS="$(CHECK_CLOCK_CAPS)" \
 	    $(PNR_CMD) scripts/check_clock_tree.tcl > $(CHECK_CLOCK_LOG) 2>&1 || status=$$?; \
 	grep -v -E '^(\[(INFO|WARNING|ERROR EST-0005)|read |generated-by)' $(CHECK_CLOCK_LOG); \
@@ -372,11 +381,13 @@ check-clock: $(CHECK_CLOCK_DB) $(SRAM_LIB) $(SRAM_LEF)
 # slow corner, and the netlists and the abstract at the typical one. The drop
 # takes the constraints of its patched sources. VIEWS_THREADS limits the
 # sessions without a change to NUM_CORES, which the layout's stamps hold.
-# GRADE=fast writes the views of the 100 MHz grade into views_fast: a mode
-# takes the grade's own constraints (constraints/fast/) where it has them,
-# and those of the 83.3 MHz grade otherwise. The GDS, abstract and netlists
-# are the same layout's at both grades.
+# GRADE=fast writes the views of the 100 MHz grade into views_fast, with the
+# clk period that the grade's sign-off configuration gives the functional
+# constraints. The GDS, abstract and netlists are the same layout's at both
+# grades.
 GRADE          ?=
+GRADE_CONFIG   := signoff/$(TOP)$(if $(GRADE),_$(GRADE)).toml
+GRADE_PERIOD   := $(shell sed -n 's/^vars *= *{ *CLK_PERIOD_NS *= *"\([0-9.]*\)".*/\1/p' $(GRADE_CONFIG))
 VIEWS_DIR      := $(B)/views$(if $(GRADE),_$(GRADE))
 VIEWS_LOGS     := $(VIEWS_DIR)_logs
 VIEW_CORNERS   := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
@@ -390,13 +401,13 @@ RCX_DIR        := $(PDK_ROOT)/sky130A/libs.tech/openlane
 VIEWS_SCRIPTS  := scripts/write_handoff.tcl scripts/timing_groups.tcl
 
 views: $(ROUTE_DB) $(SRAM_LIB) $(VIEWS_SCRIPTS)
+	@test -n "$(GRADE_PERIOD)" || { echo "ERROR: $(GRADE_CONFIG) gives no CLK_PERIOD_NS"; exit 1; }
 	rm -rf $(VIEWS_DIR) $(VIEWS_LOGS)
 	mkdir -p $(VIEWS_DIR)/timing $(VIEWS_LOGS)
 	cp $(ROUTE_GDS) $(VIEWS_DIR)/$(TOP).gds
 	for mode in $(VIEW_MODES); do \
 	    sdc=$(VIEWS_SDC_DIR)/$$mode.sdc; \
-	    if [ -n "$(GRADE)" ] && [ -f $(VIEWS_SDC_DIR)/$(GRADE)/$$mode.sdc ]; then sdc=$(VIEWS_SDC_DIR)/$(GRADE)/$$mode.sdc; fi; \
-	    echo "views $$mode: $$sdc"; \
+	    echo "views $$mode: $$sdc at clk $(GRADE_PERIOD) ns"; \
 	    sed -e '/set_driving_cell/d' $$sdc > $(VIEWS_LOGS)/$$mode.model.sdc; \
 	    sed -n -e '/set_driving_cell/p' $$sdc > $(VIEWS_LOGS)/$$mode.drive.sdc; \
 	done
@@ -420,6 +431,7 @@ views: $(ROUTE_DB) $(SRAM_LIB) $(VIEWS_SCRIPTS)
 	        fi; \
 	        start=$$(date +%s); \
 	        env THREADS=$(VIEWS_THREADS) DATABASE=$(ROUTE_DB) DESIGN=$(TOP) CORNER=$$corner MODE=$$mode \
+	            CLK_PERIOD_NS=$(GRADE_PERIOD) \
 	            LIBS="$(CELL_DIR)/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
 	            MODEL_SDC=$(VIEWS_LOGS)/$$mode.model.sdc DRIVE_SDC=$(VIEWS_LOGS)/$$mode.drive.sdc \
 	            SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef LIB_OUT=$(VIEWS_DIR)/$(TOP)_$${mode}_$$corner.lib \

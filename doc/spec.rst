@@ -1504,10 +1504,13 @@ in four planes still streams in 36,864 cycles, 369 us at 100 MHz.
 
 Each grade has its own sign-off configuration: signoff/repair_analyzer.toml
 at 83.3 MHz and signoff/repair_analyzer_fast.toml at 100 MHz, each with
-its own limits and functional constraints (constraints/func.sdc and
-constraints/fast/func.sdc), and one file of shared settings. The layout of
-each revision is built once, against 10.0 ns (constraints/flow.sdc), and
-signed off at both grades. The layout built against 12.0 ns (release 1.0)
+its own limits, and one file of shared settings. Both grades read one
+functional constraints file, constraints/func.sdc, which takes the clk
+period from the variable CLK_PERIOD_NS (12.0 or 10.0, set by each
+configuration's functional mode). The crossing and rst_n bounds follow the
+period. The layout of each revision is built once, from the same file at
+10.0 ns with scan_en and test_mode left free (LAYOUT_SCAN_FREE, set by the
+flow's settings), and signed off at both grades. The layout built against 12.0 ns (release 1.0)
 missed 10.0 ns by 0.631 ns in the base and 0.772 ns in the drop, in the
 solver's loop, the count unit's marks, the compressor's decision, the
 result unit's capture and the paths from the synchronized configuration;

@@ -18,7 +18,17 @@ export DESIGN_NAME          = repair_analyzer
 export DESIGN_NICKNAME      = repair_analyzer
 export PLATFORM             = sky130hd
 export SYNTH_NETLIST_FILES  = $(BLOCK_NETLIST)
-export SDC_FILE             = $(PROJECT_DIR)/constraints/flow.sdc
+export SDC_FILE             = $(PROJECT_DIR)/constraints/func.sdc
+
+# Every layout is built at the 100 MHz grade's period, and scan_en and
+# test_mode are left free in its constraints, so that hold is repaired on the
+# shift paths and the scan-enable tree is built.
+export CLK_PERIOD_NS        = 10.0
+export LAYOUT_SCAN_FREE     = 1
+
+# The stock flow would read a period for its own synthesis step from the
+# SDC, where it is a variable. That step only copies the netlist here.
+export ABC_CLOCK_PERIOD_IN_PS = 10000
 export SYNTH_HIERARCHICAL   = 0
 
 # ----------------------------------------------------------------------------
@@ -107,7 +117,7 @@ export CTS_ARGS               = -apply_ndr none -sink_clustering_size 20 -buf_li
 # constraints are read again before timing is repaired.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_repair.tcl
-export BLOCK_SDC              = $(PROJECT_DIR)/constraints/flow.sdc
+export BLOCK_SDC              = $(PROJECT_DIR)/constraints/func.sdc
 
 # ----------------------------------------------------------------------------
 # Routing

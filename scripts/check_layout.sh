@@ -3,6 +3,8 @@
 # check_layout.sh : CI checks of the placed layout
 # ============================================================================
 # Usage: check_layout.sh DATABASE LOG "LIBS" "SDCS" ROUTER COMMAND...
+# An entry of SDCS may carry settings for the file's reading, as in
+# LAYOUT_SCAN_FREE=1,CLK_PERIOD_NS=10.0:constraints/func.sdc.
 set -uo pipefail
 
 database=$1
@@ -35,31 +37,37 @@ if ! grep -q '^layout checks: ' "$part"; then
 fi
 
 # Constraints, one mode at a time
-for sdc in $sdcs; do
-    env DATABASE="$database" LIBS="$libs" CHECK=sdc SDC="$sdc" \
+for entry in $sdcs; do
+    settings=()
+    sdc=$entry
+    if [[ $entry == *:* ]]; then
+        sdc=${entry#*:}
+        IFS=, read -r -a settings <<< "${entry%%:*}"
+    fi
+    env "${settings[@]}" DATABASE="$database" LIBS="$libs" CHECK=sdc SDC="$sdc" \
         "${router[@]}" scripts/check_layout.tcl > "$part" 2>&1
     status=$?
     cat "$part" >> "$log"
     grep -E '^check |^    ' "$part"
     failures=$((failures + $(grep -c '^check .*: FAIL' "$part")))
     if ! grep -q '^layout checks: ' "$part"; then
-        echo "check constrained $(basename "$sdc"): FAIL (the session ended with $status before its summary)"
+        echo "check constrained $(basename "$entry"): FAIL (the session ended with $status before its summary)"
         failures=$((failures + 1))
     fi
 
     # Any warning while the file is read means that a constraint names
     # nothing, does nothing or is not understood.
     if ! grep -q "^sdc-read-end $sdc" "$part"; then
-        echo "check matched $(basename "$sdc"): FAIL (the file was not read to its end)"
+        echo "check matched $(basename "$entry"): FAIL (the file was not read to its end)"
         failures=$((failures + 1))
     else
         warnings=$(sed -n "/^sdc-read-begin /,/^sdc-read-end /p" "$part" | grep -E 'WARNING|ERROR|Warning|Error' || true)
         if [[ -n $warnings ]]; then
-            echo "check matched $(basename "$sdc"): FAIL"
+            echo "check matched $(basename "$entry"): FAIL"
             echo "$warnings" | sed 's/^/    /'
             failures=$((failures + 1))
         else
-            echo "check matched $(basename "$sdc"): pass"
+            echo "check matched $(basename "$entry"): pass"
         fi
     fi
 done

@@ -24,6 +24,7 @@ gds   = "$build/$rev/route/repair_analyzer.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_NS = "12.0" }
 
 [[mode]]
 name = "shift"

@@ -27,7 +27,8 @@ gds   = "$build/$rev/route/repair_analyzer.gds"
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/fast/func.sdc"]
+sdc  = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_NS = "10.0" }
 
 [[mode]]
 name = "shift"
