@@ -20,9 +20,10 @@ space     := $(subst ,, )
 B         := $(abspath $(BUILD))/$(REV)
 STAMPS    := $(B)/stamps
 
-# The drop's RTL is a patched copy that the run itself makes, so the list is
-# only ever expanded in recipes.
-RTL_DIR   := $(if $(filter drop,$(REV)),$(B)/src/rtl,rtl)
+# The drop's and eco1's RTL is a patched copy that the run itself makes, so
+# the list is only ever expanded in recipes.
+PATCHED   := $(filter drop eco1,$(REV))
+RTL_DIR   := $(if $(PATCHED),$(B)/src/rtl,rtl)
 RTL       ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 
 .PHONY: all synth counts floorplan place cts route views check-views signoff signoff-revision def report check equiv early \
@@ -109,10 +110,10 @@ SYNTH_ENV = DESIGN_NAME=$(TOP) $(LAYOUT_SDC_ENV) \
 # (runs/signoff.csv of the copy). The pictures of doc/images, which
 # make doc-images writes, are no input: redrawn after the drop's recording
 # sign-off (run clean-51ed7e5), they had the copy made again and its rows lost.
-ifeq ($(REV),drop)
+ifneq ($(PATCHED),)
 SOURCE_DIR    := $(B)/src
 SOURCE_LOG    := $(SOURCE_DIR)/apply.log
-SOURCE_INPUTS := $(sort $(wildcard eco/drop/*) design.json runs/signoff.csv \
+SOURCE_INPUTS := $(sort $(wildcard eco/drop/* eco/$(REV)/*) design.json runs/signoff.csv \
                    $(shell find rtl model tests tb doc constraints flow signoff -type f \
                        -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*' \
                        -not -path 'doc/images/*'))
@@ -123,7 +124,7 @@ $(STAMPS)/source.sha: FORCE
 $(SOURCE_LOG): $(STAMPS)/source.sha
 	rm -rf $(SOURCE_DIR)
 	mkdir -p $(SOURCE_DIR)
-	eco/drop/apply.sh $(SOURCE_DIR) > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+	eco/$(REV)/apply.sh $(SOURCE_DIR) > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 endif
 
@@ -186,7 +187,8 @@ floorplan: $(FLOORPLAN_DB)
 
 PLACE_DIR    := $(B)/place
 PLACE_DB     := $(PLACE_DIR)/$(TOP).odb
-PLACE_INPUTS := flow/config.mk tools/flow.mk flow/scan_stitch.tcl flow/repair_limits.tcl
+PLACE_INPUTS := flow/config.mk tools/flow.mk flow/scan_stitch.tcl flow/repair_limits.tcl \
+                flow/spare_cells.tcl flow/spare_sites.py
 
 $(STAMPS)/place.sha: FORCE $(FLOORPLAN_DB)
 	@scripts/stamp.sh $@ $(STAMPS)/floorplan.sha $(PLACE_INPUTS)
@@ -299,14 +301,66 @@ early: $(PLACE_DEF)
 # Placed layout against the floorplan, scan and utilization targets. The
 # drop starts at 46% at most; the base's bound is that over the drop's
 # measured growth of 1.07, as the outline record derives.
-UTIL_MAX        := $(if $(filter drop,$(REV)),46.0,43.0)
+UTIL_MAX        := $(if $(PATCHED),46.0,43.0)
 FLOORPLAN_CHECK := $(PLACE_DIR)/check_floorplan.txt
+FLOORPLAN_CHECK_ARGS = --util-max $(UTIL_MAX) --scan yes --spares yes
 
 check-floorplan: $(PLACE_DEF)
 	@status=0; \
 	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --def $(PLACE_DEF) \
-	    --util-max $(UTIL_MAX) --scan yes > $(FLOORPLAN_CHECK) 2>&1 || status=$$?; \
+	    $(FLOORPLAN_CHECK_ARGS) > $(FLOORPLAN_CHECK) 2>&1 || status=$$?; \
 	grep -v -E '^\[(INFO|WARNING) ' $(FLOORPLAN_CHECK); \
+	exit $$status
+
+# Each damage in turn on a copy of the placed layout. The check must newly
+# fail exactly the checks that the damage names, beside any that the
+# undamaged layout fails already.
+FLOORPLAN_DAMAGE_DIR := $(B)/floorplan_damaged
+FLOORPLAN_DAMAGES    := cluster-removed cluster-in-crossing input-open input-foreign-tie \
+                        flop-on-scan-net flop-scan-swapped conb-abutted spare-unfixed cluster-short
+
+.PHONY: check-floorplan-damaged
+check-floorplan-damaged: $(PLACE_DEF)
+	@status=0; \
+	dir=$(FLOORPLAN_DAMAGE_DIR); \
+	rm -rf $$dir; \
+	mkdir -p $$dir; \
+	names() { tr ',' '\n' | sed -e 's/^ *//' -e '/^$$/d' | sort -u; }; \
+	listed() { paste -s -d, - | sed -e 's/,/, /g' -e 's/^$$/none/'; }; \
+	code=0; \
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --def $(PLACE_DEF) \
+	    $(FLOORPLAN_CHECK_ARGS) > $$dir/undamaged.log 2>&1 || code=$$?; \
+	if [ $$code -gt 1 ]; then \
+	    echo "check-floorplan-damaged: FAIL, the undamaged layout could not be checked"; \
+	    exit 1; \
+	fi; \
+	before=$$(sed -n 's/^check_floorplan: [0-9]* failed: //p' $$dir/undamaged.log | names); \
+	echo "undamaged: fails $$(echo "$$before" | listed)"; \
+	for damage in $(FLOORPLAN_DAMAGES); do \
+	    start=$$(date +%s); \
+	    def=$$dir/$$damage.def; \
+	    if ! $(OPENROAD) -python -no_splash -exit scripts/damage_floorplan.py $$damage \
+	            --def $(PLACE_DEF) --out $$def > $$dir/$$damage.damage.log 2>&1; then \
+	        echo "damaged $$damage: FAIL, $$(grep -m 1 -E '^(damage_floorplan|\[ERROR)' $$dir/$$damage.damage.log)"; \
+	        status=1; \
+	        continue; \
+	    fi; \
+	    expect=$$(sed -n 's/^expect: //p' $$dir/$$damage.damage.log | names); \
+	    what=$$(sed -n "s/^damage_floorplan: $$damage: //p" $$dir/$$damage.damage.log); \
+	    code=0; \
+	    $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --def $$def \
+	        $(FLOORPLAN_CHECK_ARGS) > $$dir/$$damage.log 2>&1 || code=$$?; \
+	    new=$$(sed -n 's/^check_floorplan: [0-9]* failed: //p' $$dir/$$damage.log | names | grep -vxF "$$before"); \
+	    if [ $$code -eq 1 ] && [ -n "$$expect" ] && [ "$$new" = "$$expect" ]; then \
+	        result="caught: $$(echo "$$new" | listed)"; \
+	    else \
+	        result="FAIL, exit $$code, newly failed: $$(echo "$$new" | listed), wanted: $$(echo "$$expect" | listed)"; \
+	        status=1; \
+	    fi; \
+	    rm -f $$def; \
+	    echo "damaged $$damage ($$what): $$result ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	echo "check-floorplan-damaged: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
 	exit $$status
 
 # Nets across the SRAM columns and the channel mouths against the tracks
@@ -396,7 +450,7 @@ SDC_CORNER     := ss_100C_1v60
 NETLIST_CORNER := tt_025C_1v80
 REPORT_CORNERS := ss_100C_1v60 ff_n40C_1v95
 VIEWS_THREADS  ?= $(NUM_CORES)
-VIEWS_SDC_DIR  := $(if $(filter drop,$(REV)),$(B)/src/constraints,constraints)
+VIEWS_SDC_DIR  := $(if $(PATCHED),$(B)/src/constraints,constraints)
 RCX_DIR        := $(PDK_ROOT)/sky130A/libs.tech/openlane
 VIEWS_SCRIPTS  := scripts/write_handoff.tcl scripts/timing_groups.tcl
 

@@ -73,6 +73,9 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export OR_SEED                = 1
 
+# Spare cell clusters are fixed in every region that holds logic
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/spare_cells.tcl
+
 # Chains are stitched by location once the cells have places
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
 

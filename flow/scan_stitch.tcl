@@ -52,6 +52,9 @@ proc hilbert_index {order x y} {
 
 set flops {}
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     if {[regexp {__sdf(rtp|stp|xtp)_} [[$inst getMaster] getName]]} {
         lappend flops $inst
     }

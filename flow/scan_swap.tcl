@@ -12,9 +12,13 @@ if {$scan_enable eq "NULL"} {
 
 # Swap each flop for its twin, under the same name and nets. The scan data
 # input stays open until the chains are stitched after placement.
+# Spare cells (spare_*) stay plain flops outside the chains.
 set swapped 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     if {![regexp {^sky130_fd_sc_hd__(dfrtp|dfstp|dfxtp)_([124])$} $master -> kind size]} {
         continue
     }
@@ -37,7 +41,7 @@ foreach inst [$block getInsts] {
 set left {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^sky130_fd_sc_hd__(df|edf|dl[rx]|sedf)} $master]} {
+    if {[regexp {^sky130_fd_sc_hd__(df|edf|dl[rx]|sedf)} $master] && ![string match spare_* [$inst getName]]} {
         lappend left "[$inst getName] ($master)"
     }
 }

@@ -7,6 +7,7 @@ import os
 import re
 import sys
 
+import numpy
 import odb
 from openroad import Design, Tech
 
@@ -18,6 +19,14 @@ APB_PORTS = ("psel", "penable", "pwrite", "paddr", "pwdata", "prdata", "pready",
 TEST_PORTS = ("scan_en", "test_mode", "scan_in", "scan_out")
 TURNED = ("R90", "R270", "MXR90", "MYR90")
 SUPPLY_NETS = ("VDD", "VSS")
+
+# Spare cell clusters: instance names, and the cells of one cluster
+SPARE_NAME = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
+SPARE_LIBRARY = "sky130_fd_sc_hd__"
+SPARE_CLUSTER = {"nand2_2": 2, "nor2_2": 2, "inv_2": 2, "and2_2": 1, "or2_2": 1, "a21oi_2": 1,
+                 "o21ai_2": 1, "xor2_2": 1, "mux2_2": 1, "buf_4": 1, "diode_2": 1, "dfrtp_2": 1,
+                 "conb_1": 2}
+SPARE_TIE = "conb_1"
 
 
 # ----------------------------------------------------------------------------
@@ -144,6 +153,21 @@ def pins_box(inst, pattern):
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
+def cell_role(inst):
+    """Standard cell as logic ("cell"), "tap" or "spare"; None for macros,
+    fill and decaps."""
+    master = inst.getMaster()
+    kind = master.getType()
+    if master.isBlock() or not kind.startswith("CORE") or kind == "CORE_SPACER" \
+            or "decap" in master.getName():
+        return None
+    if SPARE_NAME.match(inst.getName()):
+        return "spare"
+    if kind == "CORE_WELLTAP":
+        return "tap"
+    return "cell"
+
+
 def load(args):
     tech = Tech()
     for lef in args.lef:
@@ -193,6 +217,45 @@ class Floorplan:
         self.spine = (max(b[2] for b in west), self.core[1], min(b[0] for b in east), self.core[3])
         self.row_mid = (max(b[3] for b in south) + min(b[1] for b in north)) // 2
         self.west, self.east, self.south, self.north = west, east, south, north
+        self.slots = {(plane, role): rect(inst.getBBox()) for inst, plane, role in self.srams}
+
+    def crossings(self):
+        """Crossings of each column channel with the channel between the rows."""
+        low = max(b[3] for b in self.south)
+        high = min(b[1] for b in self.north)
+        boxes = []
+        for planes in ((0, 2), (1, 3)):
+            inner = [self.slots[(plane, "list")] for plane in planes if (plane, "list") in self.slots]
+            outer = [self.slots[(plane, "count")] for plane in planes if (plane, "count") in self.slots]
+            if not inner or not outer:
+                raise RuntimeError(f"planes {planes[0]} and {planes[1]} lack a count or list SRAM")
+            if planes[0] == 0:
+                boxes.append((min(b[2] for b in outer), low, max(b[0] for b in inner), high))
+            else:
+                boxes.append((min(b[2] for b in inner), low, max(b[0] for b in outer), high))
+        return boxes
+
+    def region_of(self, x, y):
+        """Name of the floorplan region that holds a point."""
+        if self.spine[0] <= x < self.spine[2]:
+            return "spine"
+        if y < min(b[1] for b in self.south):
+            return "south margin"
+        if y >= max(b[3] for b in self.north):
+            return "north margin"
+        side = "west" if x < self.spine[0] else "east"
+        if max(b[3] for b in self.south) <= y < min(b[1] for b in self.north):
+            if any(box[0] <= x < box[2] for box in self.crossings()):
+                return "crossing"
+            return f"row channel {side}"
+        plane = (0 if side == "west" else 1) + (0 if y < self.row_mid else 2)
+        count = self.slots[(plane, "count")]
+        inner = self.slots[(plane, "list")]
+        if count[0] <= x < count[2] or inner[0] <= x < inner[2]:
+            return "over an SRAM"
+        if min(count[2], inner[2]) <= x < max(count[0], inner[0]):
+            return f"column channel of plane {plane}"
+        return f"edge channel of plane {plane}"
 
     def um(self, value):
         return value / self.dbu
@@ -214,18 +277,26 @@ def check_utilization(report, fp, cells, args):
     report.section("Utilization")
     core_area = area(fp.core)
     sram_area = sum(overlap(box, fp.core) for box in fp.boxes.values())
-    cell_area = sum(area(box) for box, _ in cells)
+    cell_area = sum(area(box) for box, kind in cells if kind != "spare")
+    spare_area = sum(area(box) for box, kind in cells if kind == "spare")
+    spares = sum(1 for _, kind in cells if kind == "spare")
     taps = sum(area(box) for box, kind in cells if kind == "tap")
     free = core_area - sram_area
     util = 100.0 * cell_area / free
     report.figure("core", f"{fp.um2(core_area):,.0f} um2 "
                   f"({fp.um(fp.core[2] - fp.core[0]):.2f} x {fp.um(fp.core[3] - fp.core[1]):.2f} um)")
     report.figure("SRAM footprints", f"{fp.um2(sram_area):,.0f} um2 in {len(fp.boxes)} SRAMs")
-    report.figure("standard cells", f"{fp.um2(cell_area):,.0f} um2 in {len(cells)} cells, "
-                  f"taps {fp.um2(taps):,.0f} um2, fill excluded")
+    report.figure("standard cells", f"{fp.um2(cell_area):,.0f} um2 in {len(cells) - spares} cells, "
+                  f"taps {fp.um2(taps):,.0f} um2, fill and spares excluded")
+    report.figure("spare cells", f"{fp.um2(spare_area):,.0f} um2 in {spares} cells")
+
+    # Spares are placed cells but no logic, so the bounds judge the
+    # utilization without them
     report.judge("utilization", args.util_min <= util <= args.util_max,
-                 f"{util:.2f}% of {fp.um2(free):,.0f} um2 "
+                 f"{util:.2f}% of {fp.um2(free):,.0f} um2 without spares "
                  f"(bounds {args.util_min:.1f}% to {args.util_max:.1f}%)")
+    report.figure("utilization with spares", f"{100.0 * (cell_area + spare_area) / free:.2f}% of "
+                  f"{fp.um2(free):,.0f} um2")
 
     # Placement blockages keep logic out of part of that area, so the density
     # of the logic over what stays open is given beside the utilization
@@ -595,18 +666,19 @@ def check_layers(report, fp, args):
                  if routed else "none routed yet")
 
 
+def is_scan_flop(master):
+    names = {mterm.getName() for mterm in master.getMTerms()}
+    return "SCD" in names and "SCE" in names
+
+
 def trace_scan(report, fp, args):
     report.section("Scan chains")
     if args.scan == "no":
         report.figure("scan", "not judged: the layout is given as one before scan insertion")
-        return
+        return set()
 
     def sinks(net):
         return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-
-    def is_scan_flop(master):
-        names = {mterm.getName() for mterm in master.getMTerms()}
-        return "SCD" in names and "SCE" in names
 
     def output_net(inst, names):
         for iterm in inst.getITerms():
@@ -718,6 +790,287 @@ def trace_scan(report, fp, args):
                  f"{len(chains)} of 8 traced from scan_in to scan_out")
     for problem in problems:
         print(f"        {problem}")
+    return on_chain
+
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+SPARE_REGIONS = ["spine", "south margin", "north margin", "row channel west", "row channel east"] \
+    + [f"column channel of plane {plane}" for plane in range(4)] \
+    + [f"edge channel of plane {plane}" for plane in range(4)]
+
+
+def spare_clusters(block):
+    """Spare instances by cluster index: {index: [(inst, kind)]}."""
+    clusters = {}
+    for inst in block.getInsts():
+        match = SPARE_NAME.match(inst.getName())
+        if match:
+            clusters.setdefault(int(match.group(1)), []).append((inst, match.group(2)))
+    return clusters
+
+
+def cell_name(inst):
+    master = inst.getMaster().getName()
+    return master[len(SPARE_LIBRARY):] if master.startswith(SPARE_LIBRARY) else master
+
+
+def cluster_box(members):
+    boxes = [rect(inst.getBBox()) for inst, _ in members if inst.isPlaced()]
+    if not boxes:
+        return None
+    return (min(b[0] for b in boxes), min(b[1] for b in boxes),
+            max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+
+def nearest_clusters(centres, boxes):
+    """Distance along the axes from each centre to the nearest and second
+    nearest box, with the index of the nearest, in arrays."""
+    points = numpy.array(centres, dtype=numpy.int64).reshape(-1, 2)
+    spans = numpy.array(boxes, dtype=numpy.int64).reshape(-1, 4)
+    first = numpy.full(len(points), numpy.iinfo(numpy.int64).max, dtype=numpy.int64)
+    second = first.copy()
+    nearest = numpy.full(len(points), -1, dtype=numpy.int64)
+    for start in range(0, len(points), 4096):
+        x = points[start:start + 4096, 0:1]
+        y = points[start:start + 4096, 1:2]
+        dx = numpy.maximum(numpy.maximum(spans[:, 0] - x, x - spans[:, 2]), 0)
+        dy = numpy.maximum(numpy.maximum(spans[:, 1] - y, y - spans[:, 3]), 0)
+        distance = dx + dy
+        if distance.shape[1] == 0:
+            continue
+        order = numpy.argsort(distance, axis=1)[:, :2]
+        rows = numpy.arange(len(distance))
+        nearest[start:start + 4096] = order[:, 0]
+        first[start:start + 4096] = distance[rows, order[:, 0]]
+        if distance.shape[1] > 1:
+            second[start:start + 4096] = distance[rows, order[:, 1]]
+    return first, second, nearest
+
+
+def centre_of(box):
+    return ((box[0] + box[2]) // 2, (box[1] + box[3]) // 2)
+
+
+class InstanceGrid:
+    """Placed instances by the tiles of a coarse grid, for overlap queries."""
+
+    def __init__(self, block, tile):
+        self.tile = tile
+        self.tiles = {}
+        for inst in block.getInsts():
+            if not inst.isPlaced() or inst.getMaster().getType() == "CORE_SPACER":
+                continue
+            self.add(inst, rect(inst.getBBox()))
+
+    def keys(self, box):
+        for i in range(box[0] // self.tile, (box[2] - 1) // self.tile + 1):
+            for j in range(box[1] // self.tile, (box[3] - 1) // self.tile + 1):
+                yield (i, j)
+
+    def add(self, inst, box):
+        for key in self.keys(box):
+            self.tiles.setdefault(key, []).append((box, inst))
+
+    def overlapping(self, box):
+        found = {}
+        for key in self.keys(box):
+            for other, inst in self.tiles.get(key, []):
+                if overlap(other, box) > 0:
+                    found[inst.getName()] = inst
+        return list(found.values())
+
+
+def side_sites(block, inst):
+    """The site left and right of an instance, or None where no row has one."""
+    site = block.getRows()[0].getSite().getWidth()
+    box = rect(inst.getBBox())
+    sides = [(box[0] - site, box[1], box[0], box[3]), (box[2], box[1], box[2] + site, box[3])]
+    rows = [rect(row.getBBox()) for row in block.getRows()]
+    return [side if any(row[0] <= side[0] and side[2] <= row[2] and row[1] <= side[1] < row[3]
+                        for row in rows) else None for side in sides]
+
+
+def scan_nets(block):
+    """Nets of the test ports and of the scan inputs and enables of scan flops."""
+    names = set()
+    for bterm in block.getBTerms():
+        if re.sub(r"\[\d+\]$", "", bterm.getName()) in TEST_PORTS and bterm.getNet() is not None:
+            names.add(bterm.getNet().getName())
+    for inst in block.getInsts():
+        if not is_scan_flop(inst.getMaster()):
+            continue
+        for pin in ("SCD", "SCE"):
+            iterm = inst.findITerm(pin)
+            if iterm is not None and iterm.getNet() is not None:
+                names.add(iterm.getNet().getName())
+    return names
+
+
+def check_spares(report, fp, logic, on_chain, args):
+    report.section("Spare cells")
+    if args.spares == "no":
+        report.figure("spares", "not judged: the layout is given as one without spare cells")
+        return
+    block = fp.block
+    clusters = spare_clusters(block)
+    boxes = {index: cluster_box(members) for index, members in clusters.items()}
+    spares = [inst for members in clusters.values() for inst, _ in members]
+
+    # Clusters by region and cells by kind
+    regions = {}
+    for index, box in boxes.items():
+        name = fp.region_of(*centre_of(box)) if box else "unplaced"
+        regions[name] = regions.get(name, 0) + 1
+    for name in SPARE_REGIONS + sorted(set(regions) - set(SPARE_REGIONS)):
+        count = regions.get(name, 0)
+        report.figure(name, f"{count} cluster{'' if count == 1 else 's'}")
+    kinds = {}
+    for inst in spares:
+        kinds[cell_name(inst)] = kinds.get(cell_name(inst), 0) + 1
+    report.figure("spare cells", f"{len(spares)} in {len(clusters)} clusters")
+    report.figure("by kind", ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())) or "none")
+
+    # Contents
+    problems = []
+    for index, members in sorted(clusters.items()):
+        counts = {}
+        misnamed = []
+        for inst, kind in members:
+            name = cell_name(inst)
+            counts[name] = counts.get(name, 0) + 1
+            if re.sub(r"_\d+$", "", name) != kind:
+                misnamed.append(f"{inst.getName()} is {name}")
+        missing = [f"{cell} {count - counts.get(cell, 0)}" for cell, count in sorted(SPARE_CLUSTER.items())
+                   if counts.get(cell, 0) < count]
+        extra = [f"{cell} {count - SPARE_CLUSTER.get(cell, 0)}" for cell, count in sorted(counts.items())
+                 if count > SPARE_CLUSTER.get(cell, 0)]
+        if missing or extra or misnamed:
+            problems.append(f"cluster {index}: " + "; ".join(
+                part for part in (("missing " + ", ".join(missing)) if missing else "",
+                                  ("extra " + ", ".join(extra)) if extra else "",
+                                  ", ".join(misnamed)) if part))
+    size = sum(SPARE_CLUSTER.values())
+    report.judge("spare clusters complete", len(clusters) > 0 and not problems,
+                 f"{len(clusters) - len(problems)} of {len(clusters)} clusters hold their {size} cells")
+    show(problems)
+
+    loose = [f"{inst.getName()} {inst.getPlacementStatus()}" for inst in spares
+             if not inst.isPlaced() or not inst.isFixed()]
+    report.judge("spares placed and fixed", len(spares) > 0 and not loose,
+                 f"{len(spares) - len(loose)} of {len(spares)} fixed in place")
+    show(loose)
+
+    # Crossings
+    crossings = fp.crossings()
+    inside = [f"cluster {index} at ({fp.um(box[0]):.2f}, {fp.um(box[1]):.2f}) to "
+              f"({fp.um(box[2]):.2f}, {fp.um(box[3]):.2f})"
+              for index, box in sorted(boxes.items())
+              if box and any(overlap(box, crossing) > 0 for crossing in crossings)]
+    report.judge("spares clear of crossings", len(clusters) > 0 and not inside,
+                 f"{len(inside)} of {len(clusters)} clusters overlap the {len(crossings)} crossings of a column channel "
+                 f"and the channel between the rows")
+    show(inside)
+
+    # Ties
+    problems = []
+    inputs = 0
+    outputs = 0
+    untied = 0
+    for index, members in sorted(clusters.items()):
+        for inst, _ in members:
+            tie_cell = cell_name(inst) == SPARE_TIE
+            for iterm in inst.getITerms():
+                mterm = iterm.getMTerm()
+                if mterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                net = iterm.getNet()
+                pin = f"{inst.getName()}/{mterm.getName()}"
+                if mterm.getIoType() == "OUTPUT":
+                    if not tie_cell and net is not None:
+                        outputs += 1
+                        problems.append(f"{pin} drives {net.getName()}")
+                    continue
+                inputs += 1
+                if net is None:
+                    untied += 1
+                    problems.append(f"{pin} is open")
+                    continue
+                drivers = [other.getInst() for other in net.getITerms() if other.isOutputSignal()]
+                owners = [SPARE_NAME.match(driver.getName()) for driver in drivers]
+                if len(drivers) != 1 or net.getBTerms() or cell_name(drivers[0]) != SPARE_TIE \
+                        or not owners[0] or int(owners[0].group(1)) != index:
+                    untied += 1
+                    source = ", ".join(driver.getName() for driver in drivers) or "no cell"
+                    problems.append(f"{pin} is on {net.getName()}, driven by {source}"
+                                    + (" and a port" if net.getBTerms() else ""))
+    report.judge("spare ties", inputs > 0 and not problems,
+                 f"{inputs - untied} of {inputs} inputs on a tie cell of their own "
+                 f"cluster, {outputs} outputs connected")
+    show(problems)
+
+    # Free sites beside the tie cells
+    grid = InstanceGrid(block, 20 * fp.dbu)
+    ties = [inst for inst in spares if cell_name(inst) == SPARE_TIE and inst.isPlaced()]
+    problems = []
+    for inst in ties:
+        for side, box in zip(("left", "right"), side_sites(block, inst)):
+            if box is None:
+                problems.append(f"{inst.getName()} has no site on its {side}")
+                continue
+            others = [other.getName() for other in grid.overlapping(box) if other.getName() != inst.getName()]
+            if others:
+                problems.append(f"{inst.getName()}: {', '.join(others)} on the site to its {side}")
+    report.judge("tie cell free sites", len(ties) > 0 and not problems,
+                 f"{len(ties)} tie cells, {len(problems)} sides taken")
+    show(problems)
+
+    # Distance from logic to the nearest cluster
+    placed = sorted((index, box) for index, box in boxes.items() if box)
+    limit = args.spare_distance
+    if placed and logic:
+        first, _, nearest = nearest_clusters([centre_of(box) for box, _ in logic], [box for _, box in placed])
+        worst = int(numpy.argmax(first))
+        index, box = placed[int(nearest[worst])]
+        far = fp.um(int(first[worst]))
+        report.judge("spare distance", far <= limit + 1e-6,
+                     f"largest {far:.1f} um from {len(logic)} logic cells to the nearest of "
+                     f"{len(placed)} clusters (limit {limit:.0f} um)")
+        x, y = centre_of(logic[worst][0])
+        report.figure("farthest cell", f"{logic[worst][1].getName()} at ({fp.um(x):.2f}, {fp.um(y):.2f}), "
+                      f"cluster {index} at ({fp.um(box[0]):.2f}, {fp.um(box[1]):.2f}) in "
+                      f"{fp.region_of(*centre_of(box))}")
+    else:
+        report.judge("spare distance", False, f"{len(logic)} logic cells, {len(placed)} placed clusters")
+
+    # Spare flops out of the scan chains
+    nets = scan_nets(block)
+    flops = [inst for inst in spares if inst.findITerm("CLK") is not None or is_scan_flop(inst.getMaster())]
+    problems = []
+    for inst in flops:
+        reasons = []
+        if is_scan_flop(inst.getMaster()):
+            reasons.append("is a scan flop")
+        if inst.getName() in on_chain:
+            reasons.append("is on a chain")
+        touched = sorted({iterm.getNet().getName() for iterm in inst.getITerms()
+                          if iterm.getNet() is not None and iterm.getNet().getName() in nets})
+        if touched:
+            reasons.append("touches " + ", ".join(touched))
+        if reasons:
+            problems.append(f"{inst.getName()} " + ", ".join(reasons))
+    report.judge("spare flops off scan", not problems,
+                 f"{len(problems)} of {len(flops)} spare flops in scan ({len(nets)} scan nets, "
+                 f"{len(on_chain)} flops on chains)")
+    show(problems)
+
+
+def show(problems, limit=10):
+    for problem in problems[:limit]:
+        print(f"        {problem}")
+    if len(problems) > limit:
+        print(f"        and {len(problems) - limit} more")
 
 
 # ----------------------------------------------------------------------------
@@ -743,6 +1096,10 @@ def main():
                         help="greatest distance of clk and rst_n from the northeast corner, um")
     parser.add_argument("--scan", choices=("yes", "no"), required=True,
                         help="whether the layout must hold the eight scan chains")
+    parser.add_argument("--spares", choices=("yes", "no"), required=True,
+                        help="whether the layout must hold the spare cell clusters")
+    parser.add_argument("--spare-distance", type=float, default=150.0,
+                        help="greatest distance of a logic cell from a spare cluster, um along the axes")
     args = parser.parse_args()
     if not args.lef:
         args.lef = [os.path.join(platform, "lef", "sky130_fd_sc_hd.tlef"),
@@ -756,31 +1113,33 @@ def main():
         halo = round(float(settings["halo"]) * fp.dbu)
 
         cells = []
+        logic = []
         unplaced = 0
         for inst in block.getInsts():
-            master = inst.getMaster()
-            kind = master.getType()
-            if master.isBlock() or not kind.startswith("CORE") or kind == "CORE_SPACER" \
-                    or "decap" in master.getName():
+            role = cell_role(inst)
+            if role is None:
                 continue
             if not inst.isPlaced():
                 unplaced += 1
                 continue
-            cells.append((rect(inst.getBBox()), "tap" if kind == "CORE_WELLTAP" else "cell"))
+            if role == "cell":
+                logic.append((rect(inst.getBBox()), inst))
+            cells.append((rect(inst.getBBox()), role))
         print(f"Layout  {args.def_file or args.odb}")
         print(f"Design  {block.getName()}, {len(cells)} placed cells, {len(fp.srams)} SRAMs")
         report.judge("placed", unplaced == 0 and len(cells) > 0,
                      f"{len(cells)} standard cells placed, {unplaced} unplaced")
 
         check_utilization(report, fp, cells, args)
-        check_density(report, fp, cells, halo, args)
+        check_density(report, fp, [cell for cell in cells if cell[1] != "spare"], halo, args)
         check_keepouts(report, fp, cells, halo)
         check_srams(report, fp, settings)
         check_channels(report, fp, settings)
         check_pins(report, fp, args)
         check_supply(report, fp)
         check_layers(report, fp, args)
-        trace_scan(report, fp, args)
+        on_chain = trace_scan(report, fp, args)
+        check_spares(report, fp, logic, on_chain, args)
     except Exception as error:
         print(f"FAIL  check could not run: {type(error).__name__}: {error}")
         sys.exit(2)
@@ -793,4 +1152,5 @@ def main():
     sys.exit(0)
 
 
-main()
+if __name__ == "__main__":
+    main()
