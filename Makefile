@@ -240,6 +240,7 @@ ROUTE_INPUTS := flow/config.mk tools/flow.mk flow/tie_padding.tcl flow/route_pre
 $(STAMPS)/route.sha: FORCE $(CTS_DB) $(KLAYOUT_LYT)
 	@scripts/stamp.sh $@ $(STAMPS)/cts.sha $(ROUTE_INPUTS) $(KLAYOUT_LYT)
 
+ifneq ($(REV),eco1)
 $(ROUTE_DB): $(STAMPS)/route.sha
 	rm -f $(ROUTE_DIR)/$(TOP).spef
 	mkdir -p $(ROUTE_DIR)
@@ -253,6 +254,137 @@ $(ROUTE_DB): $(STAMPS)/route.sha
 	cp $(RESULTS)/6_final.sdc $(ROUTE_DIR)/$(TOP).sdc
 	cp $(ORFS_DIR)/reports/sky130hd/$(TOP)/base/5_route_drc.rpt $(ROUTE_DIR)/
 	cp $(RESULTS)/6_final.odb $@
+else
+# ----------------------------------------------------------------------------
+# Metal-only change (eco1)
+# ----------------------------------------------------------------------------
+# eco1 is the drop's routed layout with its patch script applied on spare
+# cells (eco/eco1/metal_patch.tcl): the start is rebuilt with the thread
+# count recorded in eco/eco1/start.txt and must match the DEF checksum
+# recorded there, since the patch names the start's nets. Fill comes out of
+# met1 to met3, the touched nets are routed there alone (flow/eco_route.tcl)
+# and spliced into the start's DEF, fill is made again on those layers, and
+# the stock flow's final report and GDS merge finish the layout. No step
+# that adds cells runs. The stage then checks the result: the router's
+# rules, antennas by OpenROAD's model, and timing, slew and load at both
+# grades and corners, with the start's timing beside it (eco_timing.txt).
+ECO_DIR        := eco/eco1
+ECO_RECORD     := $(ECO_DIR)/start.txt
+ECO_START_DIR  := $(abspath $(BUILD))/drop/route
+ECO_START_DEF  := $(ECO_START_DIR)/$(TOP).def
+ECO_WORK       := $(B)/eco
+ECO_CORES      := $(shell sed -n 's/^num_cores *//p' $(ECO_RECORD))
+ECO_SHA        := $(shell sed -n 's/^def_sha256 *//p' $(ECO_RECORD))
+ECO_LAYERS     := met1 met2 met3
+ECO_LEFS        = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
+ECO_INPUTS     := $(ECO_RECORD) $(ECO_DIR)/metal_patch.tcl flow/eco_route.tcl flow/eco_splice.py \
+                  flow/eco_fill.tcl flow/eco_check.tcl flow/eco_drc.tcl flow/config.mk tools/flow.mk \
+                  scripts/gds_pins.py scripts/antenna_check.tcl
+ECO_ENDPOINTS  := {u_regs.prdata[0]$$_DFFE_PP0P_/D} {u_regs.prdata[4]$$_DFFE_PP0P_/D} \
+                  {u_result.res_data[26]$$_DFFE_PP_/D} {u_result.skid_data[26]$$_DFFE_PP_/D}
+ECO_GRADES     := 12.0 10.0
+ECO_CORNERS    := ss_100C_1v60:max ff_n40C_1v95:min
+
+.PHONY: eco-start
+eco-start:
+	@test -n "$(ECO_CORES)" -a -n "$(ECO_SHA)" || { echo "ERROR: $(ECO_RECORD) gives no num_cores or def_sha256"; exit 1; }
+	$(MAKE) --no-print-directory REV=drop NUM_CORES=$(ECO_CORES) route
+	@sha=$$(sha256sum $(ECO_START_DEF) | cut -d ' ' -f 1); \
+	if [ "$$sha" != "$(ECO_SHA)" ]; then \
+	    echo "ERROR: the start $(ECO_START_DEF), built with $(ECO_CORES) threads, has checksum $$sha;"; \
+	    echo "ERROR: $(ECO_RECORD) records $(ECO_SHA), and the patch names that layout's nets"; \
+	    exit 1; \
+	fi; \
+	echo "eco start: $(ECO_START_DEF) matches $(ECO_RECORD) ($(ECO_CORES) threads)"
+
+# Records the drop's routed DEF of this build folder as the start, with the
+# thread count that built it. Run once, when the drop's layout is frozen.
+.PHONY: eco-record
+eco-record:
+	$(MAKE) --no-print-directory REV=drop NUM_CORES=$(NUM_CORES) route
+	{ echo "# Start of revision eco1: the drop's routed DEF and the thread count of its"; \
+	  echo "# layout stages. Written by make REV=eco1 eco-record."; \
+	  echo "num_cores  $(NUM_CORES)"; \
+	  echo "def_sha256 $$(sha256sum $(ECO_START_DEF) | cut -d ' ' -f 1)"; } > $(ECO_RECORD)
+	cat $(ECO_RECORD)
+
+$(STAMPS)/eco.sha: FORCE eco-start $(SRAM_LEF) $(KLAYOUT_LYT)
+	@scripts/stamp.sh $@ $(ECO_START_DEF) $(ECO_INPUTS) $(SRAM_LEF) $(KLAYOUT_LYT)
+
+$(ROUTE_DB): $(STAMPS)/eco.sha
+	rm -rf $(ECO_WORK) $(ROUTE_DIR) $(ORFS_DIR)
+	mkdir -p $(ECO_WORK) $(ROUTE_DIR) $(RESULTS) $(ORFS_DIR)/logs/sky130hd/$(TOP)/base \
+	    $(ORFS_DIR)/reports/sky130hd/$(TOP)/base $(ORFS_DIR)/objects/sky130hd/$(TOP)/base
+	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); \
+	    rules["layers"] = {name: rule for name, rule in rules["layers"].items() if name in sys.argv[2:]}; \
+	    json.dump(rules, sys.stdout, indent=1)' $(PLATFORM_DIR)/fill.json $(ECO_LAYERS) > $(ECO_WORK)/fill.json
+	env START_DEF=$(ECO_START_DEF) LEFS="$(ECO_LEFS)" PATCH=$(ECO_DIR)/metal_patch.tcl \
+	    OUT_DEF=$(ECO_WORK)/routed.def TOUCHED=$(ECO_WORK)/touched.txt THREADS=$(NUM_CORES) \
+	    $(PNR_CMD) flow/eco_route.tcl > $(ECO_WORK)/route.log 2>&1 || { tail -20 $(ECO_WORK)/route.log; exit 1; }
+	python3 flow/eco_splice.py $(ECO_START_DEF) $(ECO_WORK)/routed.def $(ECO_WORK)/touched.txt \
+	    $(ECO_WORK)/spliced.def --layers $(ECO_LAYERS) | tee $(ECO_WORK)/splice.log
+	env DEF_IN=$(ECO_WORK)/spliced.def LEFS="$(ECO_LEFS)" FILL_RULES=$(ECO_WORK)/fill.json \
+	    DEF_OUT=$(ECO_WORK)/filled.def DB_OUT=$(RESULTS)/6_1_fill.odb \
+	    $(PNR_CMD) flow/eco_fill.tcl > $(ECO_WORK)/fill.log 2>&1 || { tail -20 $(ECO_WORK)/fill.log; exit 1; }
+	cp $(ECO_START_DIR)/$(TOP).sdc $(RESULTS)/6_1_fill.sdc
+	$(ORFS) do-6_report do-gds
+	@$(KLAYOUT_PYTHON_CHECK)
+	$(KLAYOUT_PYTHON) scripts/gds_pins.py $(RESULTS)/6_final.gds $(ROUTE_DIR)/$(TOP).tmp.gds
+	mv $(ROUTE_DIR)/$(TOP).tmp.gds $(ROUTE_GDS)
+	cp $(RESULTS)/6_final.def $(ROUTE_DEF)
+	cp $(RESULTS)/6_final.v $(ROUTE_DIR)/$(TOP).v
+	cp $(RESULTS)/6_1_fill.sdc $(ROUTE_DIR)/$(TOP).sdc
+	cp $(ECO_WORK)/touched.txt $(ROUTE_DIR)/eco_touched.txt
+	$(MAKE) --no-print-directory eco-check ECO_CHECK_DB=$(RESULTS)/6_final.odb
+	cp $(RESULTS)/6_final.odb $@
+
+# The final layout's own checks: the router's rules, antennas by OpenROAD's
+# model (scripts/antenna_check.tcl), and slew, load and timing at each grade
+# and corner, the start's beside it. Any rule broken, antenna over its
+# ratio, slew, load or fanout over its limit, or negative slack fails it.
+ECO_CHECK_DB ?= $(ROUTE_DB)
+
+.PHONY: eco-check
+eco-check: $(SRAM_LIB)
+	@status=0; \
+	env DEF_IN=$(ROUTE_DEF) LEFS="$(ECO_LEFS)" DRC_OUT=$(ROUTE_DIR)/eco_drc.rpt \
+	    $(PNR_CMD) flow/eco_drc.tcl > $(ECO_WORK)/drc.log 2>&1 || { tail -5 $(ECO_WORK)/drc.log; status=1; }; \
+	count=missing; \
+	[ -f $(ROUTE_DIR)/eco_drc.rpt ] && count=$$(grep -c 'violation type' $(ROUTE_DIR)/eco_drc.rpt || true); \
+	echo "eco check: router rules, $$count violations"; \
+	[ "$$count" = 0 ] || status=1; \
+	env ANTENNA_LEFS="$(ECO_LEFS)" ANTENNA_DEF=$(ROUTE_DEF) ANTENNA_REPORT=$(ROUTE_DIR)/eco_antenna.rpt \
+	    ANTENNA_LIST=$(ROUTE_DIR)/eco_antenna.txt $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit \
+	    scripts/antenna_check.tcl > $(ECO_WORK)/antenna.log 2>&1 || { tail -5 $(ECO_WORK)/antenna.log; status=1; }; \
+	if [ -f $(ROUTE_DIR)/eco_antenna.txt ]; then \
+	    echo "eco check: antennas by OpenROAD's model, $$(wc -l < $(ROUTE_DIR)/eco_antenna.txt) pins over a rule"; \
+	    [ -s $(ROUTE_DIR)/eco_antenna.txt ] && status=1; \
+	else \
+	    echo "eco check: antennas, no list written"; status=1; \
+	fi; \
+	: > $(ROUTE_DIR)/eco_timing.txt; \
+	for layout in start:$(ECO_START_DIR)/$(TOP).odb eco1:$(ECO_CHECK_DB); do \
+	    for pair in $(ECO_CORNERS); do \
+	        corner=$${pair%%:*}; rules=$${pair##*:}; \
+	        for period in $(ECO_GRADES); do \
+	            report=$(ECO_WORK)/timing_$${layout%%:*}_$${corner}_$$period.txt; \
+	            env DATABASE=$${layout#*:} LIBS="$(CELL_DIR)/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
+	                RULES=$(RCX_DIR)/rules.openrcx.sky130A.$$rules.calibre SDC=constraints/func.sdc \
+	                CLK_PERIOD_NS=$$period ENDPOINTS='$(ECO_ENDPOINTS)' REPORT=$$report \
+	                $(PNR_CMD) flow/eco_check.tcl > $$report.log 2>&1 || { tail -5 $$report.log; status=1; continue; }; \
+	            sed -e "s/^/$${layout%%:*} $$corner /" $$report >> $(ROUTE_DIR)/eco_timing.txt; \
+	        done; \
+	    done; \
+	done; \
+	grep '^eco1 ' $(ROUTE_DIR)/eco_timing.txt | awk ' \
+	    $$3 ~ /^(setup|hold)/ && $$NF + 0 < 0 { print "eco check: negative slack: " $$0; bad = 1 } \
+	    $$3 ~ /_violations$$/ && $$4 + 0 > 0 { print "eco check: " $$0; bad = 1 } \
+	    END { exit bad }' || status=1; \
+	test -s $(ROUTE_DIR)/eco_timing.txt || status=1; \
+	echo "eco check: timing at $(ECO_GRADES) ns, $(ECO_CORNERS): $(ROUTE_DIR)/eco_timing.txt"; \
+	echo "eco-check: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
+	exit $$status
+endif
 
 route: $(ROUTE_DB)
 
@@ -609,18 +741,23 @@ SIGNOFF_CONFIGS ?= $(TOP) $(TOP)_fast
 # The sign-off command for each grade, then the project's own checks on the
 # same layout. The drop signs off from its patched copy of the sources,
 # against the base's routed layout for pins, pin order and outline ([frozen]).
-SIGNOFF_ROOT := $(if $(filter drop,$(REV)),$(SOURCE_DIR),.)
+SIGNOFF_ROOT := $(if $(PATCHED),$(SOURCE_DIR),.)
 SIGNOFF_ARGS ?=
-FROZEN_START := $(abspath $(BUILD))/base/route/$(TOP).def
+FROZEN_START := $(abspath $(BUILD))/$(if $(filter eco1,$(REV)),drop,base)/route/$(TOP).def
 
 ifeq ($(REV),drop)
 $(FROZEN_START): FORCE
 	$(MAKE) --no-print-directory REV=base route
 endif
 
-# Left at its default, REV gives both revisions, the base first, because the
-# drop's [frozen] table reads the base's routed layout.
-SIGNOFF_REVS := $(if $(filter command line environment,$(origin REV)),$(REV),base drop)
+# Left at its default, REV gives every revision, the base first, because the
+# drop's [frozen] table reads the base's routed layout and eco1's the drop's.
+SIGNOFF_REVS := $(if $(filter command line environment,$(origin REV)),$(REV),base drop eco1)
+
+# eco1 keeps the drop's placement and scan chains, so its floorplan check is
+# the drop's, built with the thread count that eco1's start records
+FLOORPLAN_MAKE := $(if $(filter eco1,$(REV)),$(MAKE) --no-print-directory REV=drop NUM_CORES=$(ECO_CORES),$(MAKE) --no-print-directory)
+SCAN_CHAINS_OF := $(if $(filter eco1,$(REV)),$(abspath $(BUILD))/drop/place/scan_chains.txt,$(PLACE_DIR)/scan_chains.txt)
 
 signoff:
 	@status=0; \
@@ -630,15 +767,15 @@ signoff:
 	echo "sign-off of $(SIGNOFF_REVS) at $(SIGNOFF_CONFIGS): $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
 	exit $$status
 
-signoff-revision: $(ROUTE_DB) $(SRAM_LEF) $(FROZEN_START)
+signoff-revision: $(ROUTE_DB) $(SRAM_LEF) $(FROZEN_START) $(NETLIST)
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    ( cd $(SIGNOFF_ROOT) && signoff run signoff/$$config.toml -D rev=$(REV) -D build=$(abspath $(BUILD)) \
 	        -j $(NUM_CORES) --out $(SIGNOFF_DIR)/$$config $(SIGNOFF_ARGS) ) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-clock || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ROUTE_DIR)/$(TOP).v || status=1; \
+	$(FLOORPLAN_MAKE) check-floorplan || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ROUTE_DIR)/$(TOP).v SCAN_CHAINS=$(SCAN_CHAINS_OF) || status=1; \
 	$(MAKE) --no-print-directory ci-xcheck RTL_DIR=$(abspath $(RTL_DIR)) || status=1; \
 	echo "signoff of $(REV) at $(SIGNOFF_CONFIGS) and own checks: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
 	exit $$status

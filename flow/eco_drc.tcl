@@ -1,0 +1,15 @@
+# ============================================================================
+# eco_drc.tcl : the router's rule check of a routed DEF
+# ============================================================================
+
+foreach name {DEF_IN LEFS DRC_OUT} {
+    if {![info exists ::env($name)]} {
+        error "eco_drc: $name is not set"
+    }
+}
+
+foreach lef $::env(LEFS) {
+    read_lef $lef
+}
+read_def $::env(DEF_IN)
+detailed_route -check_only -output_drc $::env(DRC_OUT) -verbose 1
