@@ -37,6 +37,11 @@ CTS_TOOL_ARGS   = -max_skew 0.3 -no_timing
 # A session of the router on a saved database
 PNR_CMD         = $(PNR_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
 
+# The router's own steps of the metal-only change: its detailed route
+# without the antenna cure, which adds cells, and its rule check alone
+ECO_DETAIL_ROUTE_TCL = tools/eco_detail_route.tcl
+ROUTE_CHECK_TCL      = tools/route_check.tcl
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
