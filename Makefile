@@ -278,12 +278,17 @@ ECO_SHA        := $(shell sed -n 's/^def_sha256 *//p' $(ECO_RECORD))
 ECO_LAYERS     := met1 met2 met3
 ECO_LEFS        = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
 ECO_INPUTS     := $(ECO_RECORD) $(ECO_DIR)/metal_patch.tcl flow/eco_route.tcl flow/eco_splice.py \
-                  flow/eco_fill.tcl flow/eco_check.tcl flow/eco_drc.tcl flow/config.mk tools/flow.mk \
-                  scripts/gds_pins.py scripts/antenna_check.tcl
+                  flow/eco_fill.tcl flow/eco_check.tcl $(ROUTE_CHECK_TCL) $(ECO_DETAIL_ROUTE_TCL) \
+                  flow/config.mk tools/flow.mk \
+                  scripts/gds_pins.py scripts/antenna_check.tcl scripts/mask_diff.py
 ECO_ENDPOINTS  := {u_regs.prdata[0]$$_DFFE_PP0P_/D} {u_regs.prdata[4]$$_DFFE_PP0P_/D} \
                   {u_result.res_data[26]$$_DFFE_PP_/D} {u_result.skid_data[26]$$_DFFE_PP_/D}
 ECO_GRADES     := 12.0 10.0
 ECO_CORNERS    := ss_100C_1v60:max ff_n40C_1v95:min
+
+# GDS layers that the change may touch: mcon, met1, via, met2, via2, met3,
+# and the fill of met1 to met3
+ECO_MASKS      := 67/44 68/20 68/44 69/20 69/44 70/20 36/28 41/28 34/28
 
 .PHONY: eco-start
 eco-start:
@@ -320,6 +325,7 @@ $(ROUTE_DB): $(STAMPS)/eco.sha
 	    json.dump(rules, sys.stdout, indent=1)' $(PLATFORM_DIR)/fill.json $(ECO_LAYERS) > $(ECO_WORK)/fill.json
 	env START_DEF=$(ECO_START_DEF) LEFS="$(ECO_LEFS)" PATCH=$(ECO_DIR)/metal_patch.tcl \
 	    OUT_DEF=$(ECO_WORK)/routed.def TOUCHED=$(ECO_WORK)/touched.txt THREADS=$(NUM_CORES) \
+	    ECO_DETAIL_ROUTE_TCL=$(abspath $(ECO_DETAIL_ROUTE_TCL)) \
 	    $(PNR_CMD) flow/eco_route.tcl > $(ECO_WORK)/route.log 2>&1 || { tail -20 $(ECO_WORK)/route.log; exit 1; }
 	python3 flow/eco_splice.py $(ECO_START_DEF) $(ECO_WORK)/routed.def $(ECO_WORK)/touched.txt \
 	    $(ECO_WORK)/spliced.def --layers $(ECO_LAYERS) | tee $(ECO_WORK)/splice.log
@@ -339,16 +345,18 @@ $(ROUTE_DB): $(STAMPS)/eco.sha
 	cp $(RESULTS)/6_final.odb $@
 
 # The final layout's own checks: the router's rules, antennas by OpenROAD's
-# model (scripts/antenna_check.tcl), and slew, load and timing at each grade
+# model (scripts/antenna_check.tcl), the GDS layers that differ from the
+# start's (scripts/mask_diff.py), and slew, load and timing at each grade
 # and corner, the start's beside it. Any rule broken, antenna over its
-# ratio, slew, load or fanout over its limit, or negative slack fails it.
+# ratio, layer changed outside ECO_MASKS, slew, load or fanout over its
+# limit, or negative slack fails it.
 ECO_CHECK_DB ?= $(ROUTE_DB)
 
 .PHONY: eco-check
 eco-check: $(SRAM_LIB)
 	@status=0; \
 	env DEF_IN=$(ROUTE_DEF) LEFS="$(ECO_LEFS)" DRC_OUT=$(ROUTE_DIR)/eco_drc.rpt \
-	    $(PNR_CMD) flow/eco_drc.tcl > $(ECO_WORK)/drc.log 2>&1 || { tail -5 $(ECO_WORK)/drc.log; status=1; }; \
+	    $(PNR_CMD) $(ROUTE_CHECK_TCL) > $(ECO_WORK)/drc.log 2>&1 || { tail -5 $(ECO_WORK)/drc.log; status=1; }; \
 	count=missing; \
 	[ -f $(ROUTE_DIR)/eco_drc.rpt ] && count=$$(grep -c 'violation type' $(ROUTE_DIR)/eco_drc.rpt || true); \
 	echo "eco check: router rules, $$count violations"; \
@@ -376,6 +384,9 @@ eco-check: $(SRAM_LIB)
 	        done; \
 	    done; \
 	done; \
+	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(ECO_START_DIR)/$(TOP).gds $(ROUTE_GDS) $(TOP) \
+	    --allow $(ECO_MASKS) > $(ROUTE_DIR)/eco_masks.txt 2>&1 || status=1; \
+	tail -n 2 $(ROUTE_DIR)/eco_masks.txt | sed 's/^/eco check: /'; \
 	grep '^eco1 ' $(ROUTE_DIR)/eco_timing.txt | awk ' \
 	    $$3 ~ /^(setup|hold)/ && $$NF + 0 < 0 { print "eco check: negative slack: " $$0; bad = 1 } \
 	    $$3 ~ /_violations$$/ && $$4 + 0 > 0 { print "eco check: " $$0; bad = 1 } \

@@ -28,7 +28,10 @@ foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $::env(RULES)
+extract_parasitics -ext_model_file $::env(RULES)
+set spef [file rootname $::env(REPORT)].spef
+write_spef $spef
+read_spef $spef
 
 set handle [open $::env(REPORT) w]
 puts $handle "period [format %.1f $::env(CLK_PERIOD_NS)]"

@@ -13,7 +13,7 @@
 # The splice puts these wires into the start's DEF, where a tap's wire ends
 # on the segment that it was cut from, so no existing wire moves.
 
-foreach name {START_DEF LEFS PATCH OUT_DEF TOUCHED THREADS} {
+foreach name {START_DEF LEFS PATCH OUT_DEF TOUCHED THREADS ECO_DETAIL_ROUTE_TCL} {
     if {![info exists ::env($name)]} {
         error "eco_route: $name is not set"
     }
@@ -317,11 +317,10 @@ set_thread_count $::env(THREADS)
 set_routing_layers -signal met1-met4
 set_global_routing_layer_adjustment met4 1.0
 global_route -verbose
-# Antennas are left out here, where the tapped nets lack the segments that
-# their taps join, and the router would cure them with new cells. They are
-# checked on the final layout, and a miss is mended by a spare diode.
-detailed_route -bottom_routing_layer met1 -top_routing_layer met3 -skip_antennas -verbose 1 \
-    -output_drc [file rootname $::env(OUT_DEF)].drc.rpt
+# The detailed route on met1 to met3, with no step that adds cells, is the
+# router's own hook (ECO_DETAIL_ROUTE_TCL). Antennas are checked on the final
+# layout, and a miss is mended by a spare diode.
+source $::env(ECO_DETAIL_ROUTE_TCL)
 
 # Only the routed nets leave this session, so the held nets' copies go.
 # Some of their patches are too small to be written as special wires.
