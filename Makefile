@@ -316,7 +316,7 @@ eco-record:
 $(STAMPS)/eco.sha: FORCE eco-start $(SRAM_LEF) $(KLAYOUT_LYT)
 	@scripts/stamp.sh $@ $(ECO_START_DEF) $(ECO_INPUTS) $(SRAM_LEF) $(KLAYOUT_LYT)
 
-$(ROUTE_DB): $(STAMPS)/eco.sha
+$(ROUTE_DB): $(STAMPS)/eco.sha $(SRAM_LIB)
 	rm -rf $(ECO_WORK) $(ROUTE_DIR) $(ORFS_DIR)
 	mkdir -p $(ECO_WORK) $(ROUTE_DIR) $(RESULTS) $(ORFS_DIR)/logs/sky130hd/$(TOP)/base \
 	    $(ORFS_DIR)/reports/sky130hd/$(TOP)/base $(ORFS_DIR)/objects/sky130hd/$(TOP)/base
