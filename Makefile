@@ -235,7 +235,24 @@ ROUTE_DB     := $(ROUTE_DIR)/$(TOP).odb
 ROUTE_DEF    := $(ROUTE_DIR)/$(TOP).def
 ROUTE_GDS    := $(ROUTE_DIR)/$(TOP).gds
 ROUTE_INPUTS := flow/config.mk tools/flow.mk flow/tie_padding.tcl flow/route_prepare.tcl \
-                flow/route_antennas.tcl tools/route_repair.tcl scripts/antenna_check.tcl scripts/gds_pins.py
+                flow/route_antennas.tcl tools/route_repair.tcl scripts/antenna_check.tcl scripts/gds_pins.py \
+                scripts/mcon_merge.py scripts/def_to_db.tcl
+
+# The router drops an mcon on the li1 of a pin beside the cell's own mcon,
+# which the LEF leaves out, and the two merge into a cut longer than the
+# kit's 0.17 um (ct.1_b; four on sdfstp_1's SET_B in the base of run
+# rec12-db5b1e5). Each such via is taken out of the final DEF where its met1
+# meets the pin's, the database is written again from the DEF, and the GDS
+# is merged from it.
+CELL_LEFS  = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+MCON_MERGE = $(KLAYOUT_PYTHON) scripts/mcon_merge.py $(RESULTS)/6_final.def $(RESULTS)/6_final.mcon.def \
+                 --lef $(CELL_LEFS) --gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds > $(ROUTE_DIR)/mcon_merge.txt \
+                 || { cat $(ROUTE_DIR)/mcon_merge.txt; exit 1; }; \
+             tail -n 1 $(ROUTE_DIR)/mcon_merge.txt; \
+             mv $(RESULTS)/6_final.mcon.def $(RESULTS)/6_final.def; \
+             env DEF_IN=$(RESULTS)/6_final.def LEFS="$(CELL_LEFS) $(SRAM_LEF)" DB_OUT=$(RESULTS)/6_final.odb \
+                 $(PNR_CMD) scripts/def_to_db.tcl > $(ROUTE_DIR)/def_to_db.log 2>&1 \
+                 || { tail -5 $(ROUTE_DIR)/def_to_db.log; exit 1; }
 
 $(STAMPS)/route.sha: FORCE $(CTS_DB) $(KLAYOUT_LYT)
 	@scripts/stamp.sh $@ $(STAMPS)/cts.sha $(ROUTE_INPUTS) $(KLAYOUT_LYT)
@@ -245,8 +262,10 @@ $(ROUTE_DB): $(STAMPS)/route.sha
 	rm -f $(ROUTE_DIR)/$(TOP).spef
 	mkdir -p $(ROUTE_DIR)
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(ORFS_DIR)/logs/sky130hd/$(TOP)/base/[56]_*
-	$(ORFS) do-route do-finish do-gds
+	$(ORFS) do-route do-finish
 	@$(KLAYOUT_PYTHON_CHECK)
+	$(MCON_MERGE)
+	$(ORFS) do-gds
 	$(KLAYOUT_PYTHON) scripts/gds_pins.py $(RESULTS)/6_final.gds $(ROUTE_DIR)/$(TOP).tmp.gds
 	mv $(ROUTE_DIR)/$(TOP).tmp.gds $(ROUTE_GDS)
 	cp $(RESULTS)/6_final.def $(ROUTE_DEF)
@@ -280,7 +299,8 @@ ECO_LEFS        = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/s
 ECO_INPUTS     := $(ECO_RECORD) $(ECO_DIR)/metal_patch.tcl flow/eco_route.tcl flow/eco_splice.py \
                   flow/eco_fill.tcl flow/eco_check.tcl $(ROUTE_CHECK_TCL) $(ECO_DETAIL_ROUTE_TCL) \
                   flow/config.mk tools/flow.mk \
-                  scripts/gds_pins.py scripts/antenna_check.tcl scripts/mask_diff.py
+                  scripts/gds_pins.py scripts/antenna_check.tcl scripts/mask_diff.py \
+                  scripts/mcon_merge.py scripts/def_to_db.tcl
 ECO_ENDPOINTS  := {u_regs.prdata[0]$$_DFFE_PP0P_/D} {u_regs.prdata[4]$$_DFFE_PP0P_/D} \
                   {u_result.res_data[26]$$_DFFE_PP_/D} {u_result.skid_data[26]$$_DFFE_PP_/D}
 ECO_GRADES     := 12.0 10.0
@@ -333,8 +353,10 @@ $(ROUTE_DB): $(STAMPS)/eco.sha $(SRAM_LIB)
 	    DEF_OUT=$(ECO_WORK)/filled.def DB_OUT=$(RESULTS)/6_1_fill.odb \
 	    $(PNR_CMD) flow/eco_fill.tcl > $(ECO_WORK)/fill.log 2>&1 || { tail -20 $(ECO_WORK)/fill.log; exit 1; }
 	cp $(ECO_START_DIR)/$(TOP).sdc $(RESULTS)/6_1_fill.sdc
-	$(ORFS) do-6_report do-gds
+	$(ORFS) do-6_report
 	@$(KLAYOUT_PYTHON_CHECK)
+	$(MCON_MERGE)
+	$(ORFS) do-gds
 	$(KLAYOUT_PYTHON) scripts/gds_pins.py $(RESULTS)/6_final.gds $(ROUTE_DIR)/$(TOP).tmp.gds
 	mv $(ROUTE_DIR)/$(TOP).tmp.gds $(ROUTE_GDS)
 	cp $(RESULTS)/6_final.def $(ROUTE_DEF)
