@@ -27,7 +27,7 @@ RTL_DIR   := $(if $(PATCHED),$(B)/src/rtl,rtl)
 RTL       ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 
 .PHONY: all synth counts floorplan place cts route views check-views signoff signoff-revision def report check equiv early \
-        check-floorplan cut-count congestion-map image doc-image doc-images ci ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-flow clean FORCE
+        check-floorplan cut-count congestion-map image doc-image doc-images ci ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-eco1 ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -761,6 +761,20 @@ scan-shift: $(SCAN_NETLIST)
 	    tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)
 
 # ----------------------------------------------------------------------------
+# Mutants of eco1
+# ----------------------------------------------------------------------------
+# Each changed line of the eco1 RTL is mutated on its own and run against
+# the bench runs and the top smoke test, in a patched copy that the run
+# makes. ECO1_MUTANTS can name a few mutants by number.
+ECO1_MUTANT_DIR ?= $(abspath $(BUILD))/tests/eco1_mutants
+ECO1_MUTANTS    ?=
+
+.PHONY: eco1-mutants
+eco1-mutants:
+	env ECO1_MUTANT_BUILD=$(abspath $(ECO1_MUTANT_DIR)) MUTANT_SIM=tools/mutant_sim.sh \
+	    tests/eco1/run.sh $(ECO1_MUTANTS)
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # The whole run on the routed layout of this revision, once for each speed
@@ -863,7 +877,7 @@ doc-images: $(ROUTED_IMAGE) $(IMAGE) congestion-map
 # Every step runs even after one fails, and ci fails if any did.
 CI_DIR   := $(abspath $(BUILD))/ci
 TEST_DIR := $(abspath $(BUILD))/tests
-CI_STEPS := ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-flow \
+CI_STEPS := ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-eco1 ci-flow \
             check-floorplan scan-shift image
 
 ci:
@@ -910,6 +924,11 @@ ci-xcheck:
 # The drop's patch series still applies without fuzz to the present sources
 ci-drop:
 	eco/drop/apply.sh $(TEST_DIR)/drop_src
+
+# eco1's series still applies after the drop's, and its cases differ from
+# the drop's only where eco1 changes them
+ci-eco1:
+	eco/eco1/apply.sh $(TEST_DIR)/eco1_src
 
 # The flow through placement, as CI runs it
 ci-flow:
