@@ -241,9 +241,9 @@ ROUTE_INPUTS := flow/config.mk tools/flow.mk flow/tie_padding.tcl flow/route_pre
 # The router drops an mcon on the li1 of a pin beside the cell's own mcon,
 # which the LEF leaves out, and the two merge into a cut longer than the
 # kit's 0.17 um (ct.1_b; four on sdfstp_1's SET_B in the base of run
-# rec12-db5b1e5). Each such via is taken out of the final DEF where its met1
-# meets the pin's, the database is written again from the DEF, and the GDS
-# is merged from it.
+# rec12-db5b1e5). The cut of each such via is taken out of the final DEF,
+# its met1 kept as a patch over the pin's met1, the database is written
+# again from the DEF, and the GDS is merged from it.
 CELL_LEFS  = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 MCON_MERGE = $(KLAYOUT_PYTHON) scripts/mcon_merge.py $(RESULTS)/6_final.def $(RESULTS)/6_final.mcon.def \
                  --lef $(CELL_LEFS) --gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds > $(ROUTE_DIR)/mcon_merge.txt \

@@ -6,10 +6,11 @@
 the cell below it without covering it, so that the two merge into one cut
 longer than the kit allows (ct.1_b, 0.17 um). The router sees no fault
 there, because both belong to the same pin. Such a via lands on a pin that
-the cell already brings up to met1, and its met1 overlaps that pin's met1,
-so it is taken out and the wire meets the pin on met1. A via that can't go
-so stops the script. Writes the DEF with the vias taken out and one line for
-each; exits 1 when a via could not be taken out or a file could not be read.
+the cell already brings up to met1, so its cut is taken out and its met1
+stays as a patch over the pin's met1, which the wire then meets; the met1
+keeps the shape that the router checked. A via whose met1 meets no met1 of
+the pin stops the script. Writes the DEF so changed and one line for each
+via; exits 1 when a via could not be taken out or a file could not be read.
 """
 
 import argparse
@@ -180,7 +181,6 @@ def main():
     in_nets = False
     net = None
     connections = set()
-    pending_first = False
     via_line = re.compile(r"^(\s*)(NEW|\+ ROUTED) li1 \( (-?\d+) (-?\d+) \) (\S+)\s*(;?)\s*$")
     for line in lines:
         if line.startswith("NETS"):
@@ -206,33 +206,28 @@ def main():
                     for rect in mcon:
                         box = place(rect, width, height, cx, cy, orient)
                         if box and any(overlap(box, c) and not same(box, c) for c in cut):
-                            found = (name, master, cx, cy, orient)
+                            found = (name, master, cx, cy, orient, box)
                 if found:
-                    name, master, cx, cy, orient = found
+                    name, master, cx, cy, orient, box = found
                     width, height, mcon, pins = cells[master]
                     joined = [pin for inst, pin in connections if inst == name]
                     met1 = [place(r, width, height, cx, cy, orient) for pin in joined for r in pins.get(pin, [])]
                     if not any(m and overlap(m, p) for m in met1 for p in pad):
                         fail(f"{via} of {net} at ({x:.3f}, {y:.3f}) merges with an mcon of {name} "
-                             f"and meets no met1 of its pins")
+                             f"and its met1 meets no met1 of the pin")
                     removed.append(f"{net} {via} ({x:.3f}, {y:.3f}) on {name} ({master})")
-                    if word == "+ ROUTED":
-                        pending_first = True
-                    if end:
-                        if out and out[-1].rstrip().endswith(";"):
-                            fail(f"a via that ends the wiring of {net} stands alone")
-                        out[-1] = out[-1].rstrip("\n") + " ;\n"
-                    continue
-            if pending_first and line.lstrip().startswith("NEW"):
-                line = line.replace("NEW", "+ ROUTED", 1)
-                pending_first = False
+                    # The via's met1 stays as a patch, so the met1 keeps its
+                    # shape, and the wire meets the pin's met1 there
+                    patch = " ".join(str(round(v * units)) for v in shape["met1"][0])
+                    line = (f"{indent}{word} met1 ( {round(x * units)} "
+                            f"{round(y * units)} ) RECT ( {patch} ){' ' + end if end else ''}\n")
         out.append(line)
 
     with open(args.def_out, "w") as handle:
         handle.writelines(out)
     for entry in removed:
-        print(f"mcon_merge: removed {entry}")
-    print(f"mcon_merge: {len(removed)} vias taken out, {placed} cells with an mcon checked")
+        print(f"mcon_merge: cut taken out of {entry}")
+    print(f"mcon_merge: {len(removed)} via cuts taken out, {placed} cells with an mcon checked")
 
 
 if __name__ == "__main__":
