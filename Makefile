@@ -852,8 +852,9 @@ doc-image: $(IMAGE)
 	mkdir -p $(dir $(DOC_IMAGE))
 	cp $(IMAGE) $(DOC_IMAGE)
 
-# The routed layout for the README, and the placement beside the global
-# route's congestion map for the run records, each named by revision
+# The routed layout for the README, the placement with a ring at each spare
+# cluster, and the placement beside the global route's congestion map for
+# the run records, each named by revision
 ROUTED_IMAGE := $(ROUTE_DIR)/routed.png
 
 $(ROUTED_IMAGE): $(ROUTE_DB) scripts/placed_image.tcl
@@ -868,6 +869,7 @@ $(ROUTED_IMAGE): $(ROUTE_DB) scripts/placed_image.tcl
 doc-images: $(ROUTED_IMAGE) $(IMAGE) congestion-map
 	mkdir -p doc/images
 	cp $(ROUTED_IMAGE) doc/images/routed_$(REV).png
+	python3 scripts/spare_overlay.py $(PLACE_DEF) $(IMAGE) doc/images/spares_$(REV).png
 	magick $(IMAGE) $(CONGESTION_MAP) +append -resize $(IMAGE_WIDTH)x -colors 64 -strip \
 	    doc/images/congestion_$(REV).png
 
