@@ -316,3 +316,107 @@ are listed below with what settles each.
      - None
      - None needed.
      - Scan shift of the routed netlist.
+
+Spare cells and the metal-only change
+=====================================
+
+The spare cells and the metal-only change of revision eco1 (Specification,
+sections 8.5 and 12.4) were reviewed once, with the plan, the flow and the
+built design as input, in ordinary operation, at limits and mode changes,
+and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - Clusters inserted at floorplan time pass through the scan swap, which
+       turns each spare dfrtp into an unfixed sdfrtp on ``scan_en``, and the
+       stitch then chains it. A chain through a flop whose clock is tied low
+       stops shifting.
+     - Serious
+     - Clusters are inserted after the swap and before global placement,
+       and the swap and stitch skip ``spare_*``.
+     - Scan shift of the routed netlist of every revision. Floorplan check
+       (spare flops in chains: 0), seen failing on a spare flop joined to a
+       scan net and on one swapped for a scan flop
+       (``make check-floorplan-damaged``).
+   * - ECO-2
+     - The route stage mends antennas with diodes, and slew with buffers
+       and repeaters. In a metal-only change each new cell would fail
+       ``base_layers`` and cells_added, and without them a miss would have
+       no remedy. The router's antenna cure inserted 4 diodes in the first
+       eco1 trial.
+     - Serious
+     - The eco1 stage runs no step that adds cells (the router with
+       ``-skip_antennas``), each cluster holds a buf_4 and a diode_2, and
+       the stage checks antennas by OpenROAD's model and slew and load on
+       the result. Its misses (slew up to 1.87 ns on weak nets that fed
+       long new branches) were mended by nearer spares, a spare buf_4 in two
+       nets and a read load made again from strong nets.
+     - eco1's sign-off: frozen, antenna and electrical checks. The stage's
+       own check (``make REV=eco1 route``).
+   * - ECO-3
+     - Fill lies on met1 to met5, and an incremental route may take met4
+       near the north end; new met4 wires then meet old met4 fill, and
+       freezing met5 alone leaves met4 and via3 unchecked. Rerouting a
+       touched net that had met4 wires also drops them (two nets lost their
+       met4 in the second trial).
+     - Serious
+     - Fill is removed on met1 to met3 and made again there alone, the
+       touched nets route on met1 to met3 only, and a net that only gains
+       pins keeps its wires and is joined by a tap routed to its nearest
+       segment. ``[frozen] layers`` holds met4 and met5.
+     - eco1's frozen check (met4 and met5 unchanged).
+   * - ECO-4
+     - Layouts differ with the thread count, so a start rebuilt with other
+       threads would not be the database that the patch was written for.
+     - Serious
+     - eco/eco1/start.txt records the start's DEF checksum and the thread
+       count; the stage builds the start with that count and stops on any
+       other checksum.
+     - The stage's stop, seen once on a start built with another
+       placement seed (run ``eco4-seed``). A start built with four threads
+       came out with the recorded checksum (run ``eco4-threads``), so the
+       thread count did not move this layout, but it stays recorded.
+   * - ECO-5
+     - The south margin holds logic, and a margin cell near x = 100 um lay
+       about 430 um from the nearest listed region. The edge channels hold
+       the count SRAMs' port buffers.
+     - Serious
+     - Clusters in every region with logic, margins, both halves of the
+       channel between the rows and the edge channels included, their
+       number following from the 150 um rule.
+     - Floorplan check (largest distance to a cluster), seen failing on a
+       layout with one cluster removed.
+   * - ECO-6
+     - nets_rerouted cannot read 0: eco1 reroutes nets of logic cells.
+     - Minor
+     - Recorded, not bounded.
+     - eco1's sign-off figures.
+   * - ECO-7
+     - Fixed clusters are never legalized, so a tie cell could abut a cell
+       that breaks npc.2 beside it.
+     - Minor
+     - Each cluster keeps a free site on both sides of each tie cell.
+     - Floorplan check (tie cell free sites), seen failing on an abutted
+       tie. Sign-off DRC.
+   * - ECO-8
+     - The base sat at 42.75% against the floorplan check's 43.0% bound,
+       and the clusters add about 0.85 points.
+     - Minor
+     - The bounds are judged without spares, and both figures are given.
+     - Floorplan check (utilization with and without spares).
+   * - ECO-9
+     - A cluster's cells spread up to 14 um from its centre, and four
+       clusters reached into the crossings of the channels.
+     - Minor
+     - The crossings are taken for the cells and widened by a cluster's
+       extent for the centres.
+     - Floorplan check (spares clear of crossings), seen failing on a
+       cluster moved into a crossing.

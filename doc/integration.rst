@@ -14,13 +14,16 @@ fail-capture neighbour at its south edge, and a result stream and an APB
 slave at its north edge. The ports and registers are specified in the
 Interface document.
 
-The block is delivered in two revisions. The base revision is the frozen
+The block is delivered in three revisions. The base revision is the frozen
 base RTL (commit ``8d6371b``). The drop revision is the final RTL drop, which
 is the base with the drop's patch series applied. It adds codeword-span
 tolerance to each front end and makes the ECC register writable (section 8).
-Both revisions have the same outline, the same pins and the same pin order,
-so the chip can take either without change. The sign-off of the drop holds
-its outline, pins and pin order to the routed layout of the base.
+Revision eco1 is a change of the drop made in the metal and via layers
+alone, on spare cells of the drop's layout (section 8.1). All three have the
+same outline, the same pins and the same pin order, so the chip can take
+any of them without change. The sign-off of the drop holds its outline,
+pins and pin order to the routed layout of the base, and that of eco1 holds
+its cells, pins, outline, met4 and met5 to the routed layout of the drop.
 
 The outline is given in the table below.
 
@@ -36,26 +39,31 @@ Free area (core less SRAMs)     1,355,938 um²
 ==============================  ==============================================
 
 Utilization is the standard-cell area of the placed design with scan, taps
-included and fill excluded, divided by the free area. The table below gives
-the placed figures of each revision. One layout of each revision serves both
-speed grades (section 3).
+included and fill excluded, divided by the free area. Each revision holds
+85 clusters of spare cells (1,445 cells, 11,486 um²), which count as placed
+cells. The utilization targets are judged without them, so both figures
+are given in the table below. One layout of each revision serves both
+speed grades (section 3), and eco1 keeps the drop's placement.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 25 25 30
+   :widths: 16 22 20 20 22
 
    * - Revision
-     - Placed standard cells
-     - Utilization
+     - Placed standard cells, spares included
+     - Utilization without spares
+     - Utilization with spares
      - Run
    * - Base
-     - 66,433
-     - 42.75%
-     - ``clean-51ed7e5``
-   * - Drop
-     - 68,980
+     - 67,512
+     - 42.39%
+     - 43.24%
+     - ``record-07cbcba``
+   * - Drop and eco1
+     - 70,422
      - 45.23%
-     - ``clean-51ed7e5``
+     - 46.08%
+     - ``record-07cbcba``
 
 Pins
 ====
@@ -71,7 +79,7 @@ centres of its first and last pin, measured along the edge from the
 southwest corner of the die. The pins of a group follow in the order listed,
 from west to east on the north and south edges and from south to north on
 the west edge. Each bus is in bit order with bit 0 first. The positions are
-the same in both revisions, and the abstract gives the exact shape of each
+the same in every revision, and the abstract gives the exact shape of each
 pin.
 
 ============================  =====  ========  =====  ===================  ==================================
@@ -153,28 +161,40 @@ same in both modes and at both grades, in ns.
      - Run
    * - ``clk``
      - Base
-     - 3.297
-     - 1.861
-     - 1.262
-     - ``clean-51ed7e5``
+     - 3.112
+     - 1.767
+     - 1.203
+     - ``record-07cbcba``
    * - ``clk``
      - Drop
-     - 3.062
-     - 1.736
-     - 1.177
-     - ``clean-51ed7e5``
+     - 3.228
+     - 1.830
+     - 1.239
+     - ``record-07cbcba``
+   * - ``clk``
+     - eco1
+     - 3.228
+     - 1.830
+     - 1.239
+     - ``record-07cbcba``
    * - ``pclk``
      - Base
-     - 1.004
-     - 0.572
-     - 0.393
-     - ``clean-51ed7e5``
+     - 0.946
+     - 0.540
+     - 0.372
+     - ``record-07cbcba``
    * - ``pclk``
      - Drop
-     - 1.024
-     - 0.582
-     - 0.401
-     - ``clean-51ed7e5``
+     - 1.064
+     - 0.602
+     - 0.414
+     - ``record-07cbcba``
+   * - ``pclk``
+     - eco1
+     - 1.066
+     - 0.603
+     - 0.414
+     - ``record-07cbcba``
 
 The insertion delays over all registers were measured on the routed layout
 of each revision by the insertion-delay check, with the extracted parasitics
@@ -195,28 +215,40 @@ in parentheses, in ns.
      - Run
    * - ``clk``
      - Base
-     - 3.130 (2.970 to 3.261)
-     - 1.819 (1.734 to 1.894)
-     - 1.282 (1.220 to 1.353)
-     - ``clean-51ed7e5``
+     - 2.922 (2.787 to 3.150)
+     - 1.699 (1.606 to 1.851)
+     - 1.200 (1.126 to 1.317)
+     - ``record-07cbcba``
    * - ``clk``
      - Drop
-     - 2.865 (2.724 to 3.012)
-     - 1.671 (1.576 to 1.769)
-     - 1.182 (1.107 to 1.259)
-     - ``clean-51ed7e5``
+     - 3.042 (2.902 to 3.299)
+     - 1.773 (1.679 to 1.966)
+     - 1.254 (1.184 to 1.408)
+     - ``record-07cbcba``
+   * - ``clk``
+     - eco1
+     - 3.042 (2.902 to 3.299)
+     - 1.774 (1.679 to 1.966)
+     - 1.254 (1.184 to 1.408)
+     - ``record-07cbcba``
    * - ``pclk``
      - Base
-     - 0.956 (0.946 to 0.965)
-     - 0.565 (0.558 to 0.573)
-     - 0.404 (0.399 to 0.412)
-     - ``clean-51ed7e5``
+     - 0.907 (0.902 to 0.915)
+     - 0.535 (0.531 to 0.539)
+     - 0.381 (0.377 to 0.386)
+     - ``record-07cbcba``
    * - ``pclk``
      - Drop
-     - 0.975 (0.961 to 0.983)
-     - 0.576 (0.568 to 0.581)
-     - 0.412 (0.408 to 0.416)
-     - ``clean-51ed7e5``
+     - 1.007 (0.991 to 1.015)
+     - 0.594 (0.583 to 0.598)
+     - 0.423 (0.414 to 0.427)
+     - ``record-07cbcba``
+   * - ``pclk``
+     - eco1
+     - 1.009 (0.993 to 1.017)
+     - 0.595 (0.584 to 0.600)
+     - 0.424 (0.415 to 0.428)
+     - ``record-07cbcba``
 
 In scan shift, ``test_mode`` holds the clock gates open. The second table
 gives the insertion delays in shift mode, in the same form.
@@ -233,28 +265,40 @@ gives the insertion delays in shift mode, in the same form.
      - Run
    * - ``clk``
      - Base
-     - 3.130 (2.970 to 3.261)
-     - 1.819 (1.734 to 1.894)
-     - 1.282 (1.220 to 1.353)
-     - ``clean-51ed7e5``
+     - 2.922 (2.787 to 3.150)
+     - 1.699 (1.606 to 1.851)
+     - 1.200 (1.126 to 1.317)
+     - ``record-07cbcba``
    * - ``clk``
      - Drop
-     - 2.865 (2.724 to 3.012)
-     - 1.671 (1.576 to 1.769)
-     - 1.182 (1.107 to 1.259)
-     - ``clean-51ed7e5``
+     - 3.042 (2.902 to 3.299)
+     - 1.773 (1.679 to 1.966)
+     - 1.254 (1.184 to 1.408)
+     - ``record-07cbcba``
+   * - ``clk``
+     - eco1
+     - 3.042 (2.902 to 3.299)
+     - 1.774 (1.679 to 1.966)
+     - 1.254 (1.184 to 1.408)
+     - ``record-07cbcba``
    * - ``pclk``
      - Base
-     - 0.956 (0.946 to 0.965)
-     - 0.565 (0.558 to 0.573)
-     - 0.404 (0.399 to 0.412)
-     - ``clean-51ed7e5``
+     - 0.907 (0.902 to 0.915)
+     - 0.535 (0.531 to 0.539)
+     - 0.381 (0.377 to 0.386)
+     - ``record-07cbcba``
    * - ``pclk``
      - Drop
-     - 0.975 (0.961 to 0.983)
-     - 0.576 (0.568 to 0.581)
-     - 0.412 (0.408 to 0.416)
-     - ``clean-51ed7e5``
+     - 1.007 (0.991 to 1.015)
+     - 0.594 (0.583 to 0.598)
+     - 0.423 (0.414 to 0.427)
+     - ``record-07cbcba``
+   * - ``pclk``
+     - eco1
+     - 1.009 (0.993 to 1.017)
+     - 0.595 (0.584 to 0.600)
+     - 0.424 (0.415 to 0.428)
+     - ``record-07cbcba``
 
 The clock tree is built for each revision separately. A chip balances to
 the figures of the revision that it holds.
@@ -266,7 +310,7 @@ Each data input and output of the streams and of the APB is registered at
 the port. The outside share of each path is given below, counted from the
 mean clock arrival of section 3. The inside share is the period less the
 outside share and the 0.36 ns setup uncertainty. The budgets are the same in
-both revisions and are described in the Specification, section 10. The
+every revision and are described in the Specification, section 10. The
 outside shares are the same in nanoseconds at both speed grades, so the
 inside shares of the clk ports are 2.0 ns smaller at 100 MHz.
 
@@ -311,7 +355,7 @@ Resets
 Each clock domain has a low-active reset, which is asserted asynchronously
 and released through a two-flop synchronizer of that domain. The flops of the
 domain leave reset at the third rising edge of its clock after the pin
-rises. The resets, which are the same in both revisions, are given in the
+rises. The resets, which are the same in every revision, are given in the
 table below.
 
 ===========  ======  ======================  =============================================
@@ -393,22 +437,32 @@ figures are given in the table below.
      - 83.3 MHz
      - 0.53% (9.5 mV)
      - 0.53% (9.6 mV)
-     - ``clean-51ed7e5``
+     - ``record-07cbcba``
    * - Base
      - 100 MHz
      - 0.63% (11.4 mV)
-     - 0.64% (11.5 mV)
-     - ``clean-51ed7e5``
+     - 0.64% (11.4 mV)
+     - ``record-07cbcba``
    * - Drop
      - 83.3 MHz
      - 0.54% (9.6 mV)
-     - 0.54% (9.7 mV)
-     - ``clean-51ed7e5``
+     - 0.54% (9.8 mV)
+     - ``record-07cbcba``
    * - Drop
      - 100 MHz
      - 0.64% (11.6 mV)
      - 0.65% (11.7 mV)
-     - ``clean-51ed7e5``
+     - ``record-07cbcba``
+   * - eco1
+     - 83.3 MHz
+     - 0.54% (9.6 mV)
+     - 0.54% (9.8 mV)
+     - ``record-07cbcba``
+   * - eco1
+     - 100 MHz
+     - 0.64% (11.6 mV)
+     - 0.65% (11.7 mV)
+     - ``record-07cbcba``
 
 Power and the SRAM view
 -----------------------
@@ -428,24 +482,34 @@ testbench's ``workload`` run at the grade's clk period.
      - Run
    * - Base
      - 83.3 MHz
-     - 120.1
+     - 119.7
      - 85.0
-     - ``clean-51ed7e5``
+     - ``record-07cbcba``
    * - Base
      - 100 MHz
-     - 143.8
+     - 143.3
      - 101.9
-     - ``clean-51ed7e5``
+     - ``record-07cbcba``
    * - Drop
      - 83.3 MHz
      - 124.0
      - 85.0
-     - ``clean-51ed7e5``
+     - ``record-07cbcba``
    * - Drop
      - 100 MHz
      - 148.4
      - 101.9
-     - ``clean-51ed7e5``
+     - ``record-07cbcba``
+   * - eco1
+     - 83.3 MHz
+     - 124.0
+     - 85.0
+     - ``record-07cbcba``
+   * - eco1
+     - 100 MHz
+     - 148.4
+     - 101.9
+     - ``record-07cbcba``
 
 The SRAM has a typical Liberty view only (tt_025C_1v80), which is used at
 all corners with a derate of 10% in place of the 5% of the standard cells.
@@ -465,7 +529,7 @@ Throughput and latency
 
 The block accepts one fail beat in each cycle, so a region of 128 blocks
 takes 36,864 cycles at the fail stream (run ``workload`` of the testbench,
-commit ``1b1f1b4``). This holds in both revisions. The maps leave in plane
+commit ``1b1f1b4``). This holds in every revision. The maps leave in plane
 order, each once its plane has a final verdict and the map before it has been
 accepted. The block reads the 51 slots of a REPAIRED plane twice, once to
 count them and once to send them, and such a map takes about 110 cycles with
@@ -513,9 +577,41 @@ fails of a span with at most that many failing groups are left out of the
 repair, by the rule of the drop's Specification, section 12.1. With
 ALLOWANCE at 0, the maps and the status of the drop equal those of the base.
 
-The ID register reads 0x494A0100 in both revisions. Software that must tell
-them apart can write a nonzero ALLOWANCE to ECC and read it back, since the
-base returns 0.
+The ID register reads 0x494A0100 in the base and the drop. Software that
+must tell them apart can write a nonzero ALLOWANCE to ECC and read it back,
+since the base returns 0.
+
+Revision eco1
+-------------
+
+Eco1 is the drop with three changes, specified in its patched
+Specification (section 12.4) and Interface document. No port, pin, memory,
+clock or register is added, and every other register, field and map word
+is the drop's. The table below gives the changes.
+
+==============  ===============================  ===============================
+Item            Drop                             Eco1
+==============  ===============================  ===============================
+ID              0x494A0100                       0x494A0101
+STATUS[4]       0                                FAILED: 1 when DONE is 1 and
+                                                 the last region's verdict of
+                                                 some plane is not REPAIRED
+Map header      Bit 26 is 0                      Bit 26 of a STREAM_ERROR map
+                                                 carries ERR_KIND (0 rotation,
+                                                 1 order); 0 in every other map
+==============  ===============================  ===============================
+
+Eco1 is built on the drop's routed layout with 29 of its spare cells, in
+four clusters near the status registers, the read data and the result
+port. Its masks differ from the drop's in mcon, met1, via, met2, via2 and
+met3 (with met3's fill) alone: a layer-by-layer comparison of the two GDS
+files finds every other layer the same, li1 and the cell layers below it,
+via3, met4, via4 and met5 included. Sign-off's frozen check holds its cells,
+pins, pin order, outline, met4 and met5 to the drop's. The other 81
+clusters and the unused cells of the four (1,416 cells in all) are left for later
+changes. The eco1 layout is made by ``make REV=eco1 route``, and run
+record "Spare cells, the metal-only change eco1 and release 1.2" gives the
+cells, nets and layers.
 
 Scan and test
 =============
@@ -563,50 +659,52 @@ given below, as traced on its layout by the floorplan check.
      - ``clk``
      - 1,512
      - 1,633
-     - ``clean-51ed7e5``, ``clean-51ed7e5``
+     - ``record-07cbcba``
    * - 1
      - ``clk``
      - 1,512
      - 1,632
-     - ``clean-51ed7e5``, ``clean-51ed7e5``
+     - ``record-07cbcba``
    * - 2
      - ``clk``
      - 1,512
      - 1,633
-     - ``clean-51ed7e5``, ``clean-51ed7e5``
+     - ``record-07cbcba``
    * - 3
      - ``clk``
      - 1,512
      - 1,632
-     - ``clean-51ed7e5``, ``clean-51ed7e5``
+     - ``record-07cbcba``
    * - 4
      - ``clk``
      - 1,512
      - 1,633
-     - ``clean-51ed7e5``, ``clean-51ed7e5``
+     - ``record-07cbcba``
    * - 5
      - ``clk``
      - 1,512
      - 1,632
-     - ``clean-51ed7e5``, ``clean-51ed7e5``
+     - ``record-07cbcba``
    * - 6
      - ``clk``
      - 1,512
      - 1,632
-     - ``clean-51ed7e5``, ``clean-51ed7e5``
+     - ``record-07cbcba``
    * - 7
      - ``pclk``
      - 394
      - 401
-     - ``clean-51ed7e5``, ``clean-51ed7e5``
+     - ``record-07cbcba``
    * - All
      -
      - 10,978
      - 11,828
-     - ``clean-51ed7e5``, ``clean-51ed7e5``
+     - ``record-07cbcba``
 
 The drop has more flops than the base, in its four delay lines and in the
-ECC register with its crossing, and its chains are longer. The test program
+ECC register with its crossing, and its chains are longer. eco1 has the
+drop's chains, since it adds no flop. The spare flops are plain flops on
+no chain. The test program
 must use the lengths of the revision that the chip holds. The chain order
 follows the placement and differs between revisions and between layouts of
 one revision. The netlist handed over with each revision gives its order.
@@ -659,8 +757,8 @@ Hand-off views
 Each revision is handed over with the views listed below for each speed
 grade, written from the routed layout of its signed-off run by ``make
 views`` at 83.3 MHz and ``make views GRADE=fast`` at 100 MHz (with
-``REV=drop`` for the drop), and read back in a parent design by ``make
-check-views`` (with the same settings). The GDS, LEF, netlists and SPEF
+``REV=drop`` or ``REV=eco1`` for the other revisions), and read back in a
+parent design by ``make check-views`` (with the same settings). The GDS, LEF, netlists and SPEF
 are the same layout's at both grades; the Liberty models, the SDC of the
 functional mode and the timing reports follow the grade's ``clk`` period.
 The shift mode is the same at both grades. Figures that rest on the
@@ -691,36 +789,37 @@ model is written in a session of its own, so the fast model carries the
 fast clock-to-output.
 
 The summary lines of the timing reports give the worst slack of each group,
-in ns, in the tables below (run ``clean-51ed7e5``): setup at ss in
-functional mode at each grade, then hold at ff in functional mode and setup
-at ss in shift mode, which are the same at both grades. A group that has no
+in ns, in the tables below (run ``record-07cbcba``, views written in the
+same build folders): setup at ss in functional mode at each grade, then
+hold at ff in functional mode and setup at ss in shift mode, which are the
+same at both grades. A group that has no
 constrained path in a mode reads "none".
 
-===========  ==============  ==============  ==============  ==============
-Group        Base, 83.3 MHz  Base, 100 MHz   Drop, 83.3 MHz  Drop, 100 MHz
-===========  ==============  ==============  ==============  ==============
-clk          2.530           0.530           1.985           0.288
-pclk         2.776           2.776           3.572           3.572
-fail_in      4.280           2.280           4.329           2.329
-result_out   3.753           1.753           2.974           0.974
-apb_in       2.776           2.776           3.572           3.572
-apb_out      8.225           8.225           8.299           8.299
-scan_in      none            none            none            none
-scan_out     2.136           2.136           2.334           2.334
-===========  ==============  ==============  ==============  ==============
+===========  =============  =============  =============  =============  =============  =============
+Group        Base, 83.3     Base, 100      Drop, 83.3     Drop, 100      eco1, 83.3     eco1, 100
+===========  =============  =============  =============  =============  =============  =============
+clk          1.463          0.355          2.384          0.418          2.227          0.227
+pclk         3.743          3.743          3.616          3.616          2.598          2.598
+fail_in      3.965          1.965          4.413          2.413          4.413          2.413
+result_out   3.569          1.569          3.057          1.057          3.050          1.050
+apb_in       3.743          3.743          3.616          3.616          2.598          2.598
+apb_out      8.467          8.467          8.158          8.158          8.157          8.157
+scan_in      none           none           none           none           none           none
+scan_out     2.435          2.435          2.554          2.554          2.553          2.553
+===========  =============  =============  =============  =============  =============  =============
 
-===========  =============  =============  =============  =============
-Group        Base hold ff   Drop hold ff   Base shift ss  Drop shift ss
-===========  =============  =============  =============  =============
-clk          0.133          0.142          16.651         15.985
-pclk         0.178          0.182          21.776         22.572
-fail_in      0.172          0.142          27.080         27.129
-result_out   0.157          0.361          27.753         26.974
-apb_in       0.213          0.221          21.776         22.572
-apb_out      0.275          0.255          27.225         27.299
-scan_in      none           none           26.277         26.392
-scan_out     none           none           24.993         24.902
-===========  =============  =============  =============  =============
+===========  =============  =============  =============  =============  =============  =============
+Group        Base hold ff   Drop hold ff   eco1 hold ff   Base shift ss  Drop shift ss  eco1 shift ss
+===========  =============  =============  =============  =============  =============  =============
+clk          0.125          0.103          0.103          15.463         16.384         16.384
+pclk         0.189          0.189          0.189          22.743         22.616         21.598
+fail_in      0.136          0.103          0.103          26.765         27.213         27.213
+result_out   0.221          0.215          0.217          27.569         27.057         27.050
+apb_in       0.204          0.206          0.206          22.743         22.616         21.598
+apb_out      0.279          0.265          0.265          27.467         27.158         27.157
+scan_in      none           none           none           25.549         25.984         25.984
+scan_out     none           none           none           25.059         25.374         25.374
+===========  =============  =============  =============  =============  =============  =============
 
 The reports time the routed netlist with the SPEF of the views, which the
 timing models also take; sign-off's own figures (its extraction) are those

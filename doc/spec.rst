@@ -12,7 +12,7 @@ Function
 
 The repair analyzer (``repair_analyzer``) is one flat block of the
 fail-processing ASIC of a NAND flash tester, built in sky130hd for 83.3 MHz,
-with a faster speed grade at 100 MHz in the same outline (section 15).
+with a faster speed grade at 100 MHz in the same outline (section 14).
 It receives the fail data of the four planes of a die as a block-by-block
 stream, with the planes interleaved in strict rotation, and returns one repair
 map for each plane before the next die is loaded. A map spares column groups,
@@ -913,6 +913,57 @@ The static IR drop must be at most 3% on each rail, with each SRAM taken at
 6 mW. Sign-off read 0.55% (9.9 mV) on run ``clean-4cedb55``, with the grid
 fed at the strap ends of the frozen outline.
 
+Spare cells
+-----------
+
+Both revisions hold spare cells, so that a change found after a layout is
+frozen can be made in the metal and via layers alone. Spare cells are placed
+in clusters, each of the cells in the table below, all from sky130hd at
+drive 2 except the ties. Every input is tied to the low output of a tie
+cell of its own cluster (the flop's clock and reset too), and every output
+is open.
+
+The following table gives one cluster.
+
+=========================================  =======  ====================================
+Cells                                      Count    Use in a change
+=========================================  =======  ====================================
+nand2_2, nor2_2, inv_2                     2 each   An inverted or missing term
+and2_2, or2_2, a21oi_2, o21ai_2            1 each   AND-OR terms (AOI21, OAI21)
+xor2_2, mux2_2                             1 each   A parity or compare bit, a select
+buf_4                                      1        A repeater for a long new net
+diode_2                                    1        An antenna diode
+dfrtp_2                                    1        A register
+conb_1                                     2        The ties, one for each group of cells
+=========================================  =======  ====================================
+
+A cluster is two rows of about 27 um, with a free site on each side of each
+tie cell (kit rule npc.2), since clusters are fixed and never legalized.
+Its cells are named ``spare_NN_KIND_K`` and its tie nets
+``spare_NN_tie_a`` and ``spare_NN_tie_b``. The clusters are inserted after
+the scan swap and before global placement, fixed and kept through repair
+and routing, and the scan swap and stitching skip them, so the spare flops
+stay plain flops outside the chains.
+
+No logic cell may lie more than 150 um from a cluster, counted along the
+axes. The flow samples the free core (the core less the SRAMs and their
+halos) on a 10 um grid and chooses cluster centres greedily until every
+sample lies within 140 um of one, the difference covering the sample pitch.
+Centres keep out of the crossings of the column channels with the channel
+between the rows and out of the channel mouths, widened by a cluster's
+extent. The edge channels get clusters too, because they hold the count
+SRAMs' port buffers. This gives 85 clusters of 17 cells (1,445 cells,
+11,486 um2) in each revision: 31 in the spine, 13 in the column channels,
+13 in the channel between the rows, 18 in the margins and 10 in the edge
+channels. The floorplan check measures the largest distance from a logic
+cell to a cluster's outline on the placed layout (137.5 um in the base and
+137.8 um in the drop, run ``record-07cbcba``).
+
+Spare cells count as placed cells. The utilization target of section 8.1
+and the floorplan check's bounds are judged without them, so that the
+spares are not read as logic; with them the base is at 43.24% and the drop
+at 46.08% (without, 42.39% and 45.23%).
+
 Clock tree
 ==========
 
@@ -1048,43 +1099,49 @@ Targets
 
 The targets of the requirements are listed below with the check that
 measures each and the result in each revision. The results come from run
-``clean-51ed7e5``: ``make signoff`` from a clean checkout of commit
-``51ed7e5``, which rebuilt both revisions and gave SIGNOFF PASS on each at
-both speed grades (section 15); one layout of each revision serves both.
-The IR drop takes the worse rail.
+``record-07cbcba``: ``make signoff`` from clean checkouts of commit
+``07cbcba``, which rebuilt every revision (eco1 by its metal-only stage) and
+gave SIGNOFF PASS on each at both speed grades (section 14); one layout of
+each revision serves both. The IR drop takes the worse rail.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 18 21 21
+   :widths: 14 22 16 16 16 16
 
    * - Target
      - Value
      - Measured by
      - Base
      - Drop
+     - eco1
    * - Core clock
      - 83.3 MHz (12.0 ns) at ss, 1.60 V, 100 C; 100 MHz (10.0 ns) at the fast grade
      - Sign-off slack
-     - +2.082 ns setup slack at 12.0 ns, +0.580 ns at 10.0 ns
-     - +1.948 ns setup slack at 12.0 ns, +0.351 ns at 10.0 ns
+     - +1.410 ns setup slack at 12.0 ns, +0.410 ns at 10.0 ns
+     - +2.366 ns at 12.0 ns, +0.412 ns at 10.0 ns
+     - +2.365 ns at 12.0 ns, +0.365 ns at 10.0 ns
    * - Uncertainty
      - Setup 0.36 ns, hold 0.05 ns, at ss and ff
      - Sign-off constraints check
+     - +0.121 ns hold slack at ff
      - +0.128 ns hold slack at ff
-     - +0.142 ns hold slack at ff
+     - +0.128 ns hold slack at ff
    * - APB clock
      - 50 MHz, asynchronous to the core
      - Sign-off slack and crossings
      - Met
      - Met
+     - Met
    * - Scan shift clock
      - 25 MHz
      - Sign-off slack in ``shift``
-     - +16.633 ns setup slack
-     - +15.948 ns setup slack
+     - +15.410 ns setup slack
+     - +16.366 ns setup slack
+     - +16.366 ns setup slack
    * - Modes
      - Functional and scan shift, full scan, clock gating
      - Scan shift simulation, floorplan check script
+     - 8 of 8 chains flush on the routed netlist
      - 8 of 8 chains flush on the routed netlist
      - 8 of 8 chains flush on the routed netlist
    * - Fail stream input delay
@@ -1092,9 +1149,11 @@ The IR drop takes the worse rail.
      - Sign-off clocks and slack
      - Met at both grades
      - Met at both grades
+     - Met at both grades
    * - Result stream output delay
      - 6.0 ns
      - Sign-off clocks and slack
+     - Met at both grades
      - Met at both grades
      - Met at both grades
    * - APB input and output delay
@@ -1102,39 +1161,47 @@ The IR drop takes the worse rail.
      - Sign-off clocks and slack
      - Met at both grades
      - Met at both grades
+     - Met at both grades
    * - Outline
      - 3:2, fixed at base RTL freeze so that the drop starts at 46% utilization
      - Floorplan check script, sign-off goal on the die area
-     - 2,370.48 x 1,580.32 um, 42.75% at placement
-     - Same outline, 45.23% at placement
+     - 2,370.48 x 1,580.32 um, 42.39% at placement without spares
+     - Same outline, 45.23% without spares
+     - The drop's placement
    * - Pins
      - Fail stream south, result stream and APB north, scan west, clock northeast corner
      - Floorplan check script, sign-off frozen check
      - All on their sides
      - Same pins and order as the base
+     - Same pins and order as the drop
    * - Layers
      - Signals met1 to met4, grid met4 and met5
      - Floorplan check script, sign-off routing
      - As required
      - As required
+     - Changed only mcon to met3 against the drop
    * - Static IR drop
      - 3% per rail, each SRAM at 6 mW (7.2 mW at 100 MHz)
      - Sign-off IR check
-     - 0.53% (9.6 mV) at 83.3 MHz, 0.64% (11.5 mV) at 100 MHz, estimates
-     - 0.54% (9.7 mV) at 83.3 MHz, 0.65% (11.7 mV) at 100 MHz, estimates
+     - 0.53% (9.6 mV) at 83.3 MHz, 0.64% (11.4 mV) at 100 MHz, estimates
+     - 0.54% (9.8 mV) at 83.3 MHz, 0.65% (11.7 mV) at 100 MHz, estimates
+     - As the drop, estimates
    * - Core clock insertion delay
      - 3.5 ns maximum
      - Insertion-delay check
-     - 3.261 ns at most at ss
-     - 3.012 ns at most at ss
+     - 3.150 ns at most at ss
+     - 3.299 ns at most at ss
+     - The drop's tree, 3.299 ns
    * - Core clock skew
      - 0.6 ns
      - Insertion-delay check
-     - 0.291 ns at ss
-     - 0.287 ns at ss
+     - 0.363 ns at ss
+     - 0.396 ns at ss
+     - 0.396 ns at ss
    * - Throughput
      - A four-plane region of 128 blocks in at most 37,000 cycles, one beat a cycle
      - Testbench run ``workload``
+     - 36,864 cycles
      - 36,864 cycles
      - 36,864 cycles
    * - Size
@@ -1142,11 +1209,19 @@ The IR drop takes the worse rail.
      - Sign-off size check
      - 40,957 logic cells with three solvers
      - 43,254 logic cells
+     - 43,307 logic cells (29 spares in use)
+   * - Spare cells
+     - No logic cell more than 150 um from a cluster (section 8.5)
+     - Floorplan check script
+     - 85 clusters, 137.5 um at most
+     - 85 clusters, 137.8 um at most
+     - 81 clusters untouched, 1,416 spare cells left
    * - Revisions
-     - Base and drop in one outline, same pins
-     - Sign-off frozen check of the drop
+     - Base, drop and eco1 in one outline, same pins; eco1 in metal only
+     - Sign-off frozen checks
      - Reference for the drop
      - Pins, pin order and outline unchanged
+     - Cells, pins, outline, met4 and met5 unchanged against the drop
 
 Revisions
 =========

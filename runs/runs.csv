@@ -101,3 +101,15 @@ power-7d9ab91,2370.48 x 1580.32,the 100 MHz grade's power check alone (signoff -
 release-1a2de7f,2370.48 x 1580.32,make signoff SIGNOFF_ARGS=--release from a clean checkout of the release commit 1a2de7f: base SIGNOFF PASS with the release bars at 83.3 MHz and 100 MHz (30 passed each) and every own check; routed DEF identical to clean-51ed7e5,signoff,0.580,0.000,0.128,16.633,n/a,0,599665,42.75,54.6,fast-grade
 release-1a2de7f-drop,2370.48 x 1580.32,drop of the same run: SIGNOFF PASS with the release bars at 83.3 MHz and 100 MHz (30 passed each) and every own check; routed DEF identical to clean-51ed7e5,signoff,0.351,0.000,0.142,15.948,n/a,0,635215,45.23,54.6,fast-grade
 ci-71878fa,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of 71878fa with an empty HOME: 12 of 12 steps passed in 293 s,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,fast-grade
+sdc-0252a1e,2370.48 x 1580.32,one functional SDC with the clk period a variable: sign-off's timing group on the release 1.1 layouts gives the same 40 figures at both grades for both revisions,timing,0.580,0.000,0.128,16.633,n/a,n/a,n/a,n/a,n/a,spares-eco1
+rec12-db5b1e5,2370.48 x 1580.32,first record run with 85 spare clusters: base at 83.3 MHz FAIL drc only (ct.1_b: four mcon merged on sdfstp_1 SET_B); stopped,signoff,1.410,0.000,0.121,15.410,n/a,4,608142,42.39,54.1,spares-eco1
+eco1-trials,2370.48 x 1580.32,metal-only route of eco1 on the drop: held special nets; e1 lost met4 of two tapped nets; e3 taps with cut pins left 5 violations; e4 whole-segment taps 0 violations; e5 to e7 slew mended by nearer spares and buf_4,eco,n/a,n/a,n/a,n/a,n/a,0,n/a,n/a,n/a,spares-eco1
+eco4-threads,2370.48 x 1580.32,eco1 start record with 4 threads in a clean checkout: the drop came out with the recorded checksum,eco,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,spares-eco1
+eco4-seed,2370.48 x 1580.32,eco1 start with OR_SEED 2: the stage stopped on the checksum as it must,eco,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,spares-eco1
+r11-drop,2370.48 x 1580.32,make REV=drop route in a clean checkout of 1a2de7f: routed DEF byte for byte that of release-1a2de7f,route,n/a,n/a,n/a,n/a,n/a,0,635215,45.23,54.6,spares-eco1
+mcon-base,2370.48 x 1580.32,base with the merged mcon cuts taken out and their met1 kept: sign-off routing drc and lvs pass (moving the via or removing it whole had left met1 notches),signoff,n/a,n/a,n/a,n/a,n/a,0,608142,42.39,54.1,spares-eco1
+eco1-mutants-d4149c8,2370.48 x 1580.32,make eco1-mutants: 79 mutants of eco1's changed lines; 78 caught; 1 equivalent; none survived,function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,spares-eco1
+record-07cbcba,2370.48 x 1580.32,make signoff SIGNOFF_ARGS=--record from clean checkouts of 07cbcba (one per revision): base SIGNOFF PASS at 83.3 and 100 MHz (29 passed each) and every own check,signoff,0.410,0.000,0.121,15.410,n/a,0,608142,42.39,54.1,spares-eco1
+record-07cbcba-drop,2370.48 x 1580.32,drop of the same run: SIGNOFF PASS at both grades (29 passed each) and every own check,signoff,0.412,0.000,0.128,16.366,n/a,0,649520,45.23,54.5,spares-eco1
+record-07cbcba-eco1,2370.48 x 1580.32,eco1 of the same run by its metal-only stage: SIGNOFF PASS at both grades (29 passed each) with frozen cells_added/removed/resized/moved 0 and met4 met5 unchanged; nets_rerouted 66; every own check,signoff,0.365,0.000,0.128,16.366,n/a,0,649520,45.23,54.5,spares-eco1
+views-07cbcba,2370.48 x 1580.32,make views and check-views of every revision at both grades in the record run's build folders: 6 of 6 passed; check-views-damaged on eco1's 83.3 MHz views caught 10 of 10,views,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,spares-eco1

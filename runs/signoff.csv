@@ -1,57 +1,85 @@
 name,figure,value
 repair_analyzer-base,bench_region_cycles,36864
-repair_analyzer-base,cell_area_um2,599665
+repair_analyzer-base,cell_area_um2,608142
 repair_analyzer-base,core_area_um2,3.63225e+06
 repair_analyzer-base,die_area_um2,3.74612e+06
 repair_analyzer-base,excepted_endpoints,1140
 repair_analyzer-base,exceptions,19
-repair_analyzer-base,hold_slack_ns,0.128094
+repair_analyzer-base,hold_slack_ns,0.121437
 repair_analyzer-base,max_delays_ns,82
 repair_analyzer-base,period_ns,12
-repair_analyzer-base,power_mw,120.112
-repair_analyzer-base,setup_slack_ns,2.08181
+repair_analyzer-base,power_mw,119.711
+repair_analyzer-base,setup_slack_ns,1.40967
 repair_analyzer-base,synth_cells,41182
 repair_analyzer-base,timed_endpoints,46467
-repair_analyzer-base,wire_length_um,3.26736e+06
+repair_analyzer-base,wire_length_um,3.24451e+06
 repair_analyzer-drop,bench_region_cycles,36864
-repair_analyzer-drop,cell_area_um2,635215
+repair_analyzer-drop,cell_area_um2,649520
 repair_analyzer-drop,core_area_um2,3.63225e+06
 repair_analyzer-drop,die_area_um2,3.74612e+06
 repair_analyzer-drop,excepted_endpoints,1152
 repair_analyzer-drop,exceptions,19
-repair_analyzer-drop,hold_slack_ns,0.141788
+repair_analyzer-drop,hold_slack_ns,0.128071
 repair_analyzer-drop,max_delays_ns,82
 repair_analyzer-drop,period_ns,12
-repair_analyzer-drop,power_mw,123.963
-repair_analyzer-drop,setup_slack_ns,1.94785
+repair_analyzer-drop,power_mw,123.988
+repair_analyzer-drop,setup_slack_ns,2.36629
 repair_analyzer-drop,synth_cells,43477
 repair_analyzer-drop,timed_endpoints,49911
-repair_analyzer-drop,wire_length_um,3.38254e+06
+repair_analyzer-drop,wire_length_um,3.39405e+06
+repair_analyzer-eco1,bench_region_cycles,36864
+repair_analyzer-eco1,cell_area_um2,649520
+repair_analyzer-eco1,core_area_um2,3.63225e+06
+repair_analyzer-eco1,die_area_um2,3.74612e+06
+repair_analyzer-eco1,excepted_endpoints,1152
+repair_analyzer-eco1,exceptions,19
+repair_analyzer-eco1,hold_slack_ns,0.128102
+repair_analyzer-eco1,max_delays_ns,82
+repair_analyzer-eco1,period_ns,12
+repair_analyzer-eco1,power_mw,123.992
+repair_analyzer-eco1,setup_slack_ns,2.36503
+repair_analyzer-eco1,synth_cells,43521
+repair_analyzer-eco1,timed_endpoints,49911
+repair_analyzer-eco1,wire_length_um,3.39846e+06
 repair_analyzer_fast-base,bench_region_cycles,36864
-repair_analyzer_fast-base,cell_area_um2,599665
+repair_analyzer_fast-base,cell_area_um2,608142
 repair_analyzer_fast-base,core_area_um2,3.63225e+06
 repair_analyzer_fast-base,die_area_um2,3.74612e+06
 repair_analyzer_fast-base,excepted_endpoints,1140
 repair_analyzer_fast-base,exceptions,19
-repair_analyzer_fast-base,hold_slack_ns,0.128094
+repair_analyzer_fast-base,hold_slack_ns,0.121437
 repair_analyzer_fast-base,max_delays_ns,70
 repair_analyzer_fast-base,period_ns,10
-repair_analyzer_fast-base,power_mw,143.783
-repair_analyzer_fast-base,setup_slack_ns,0.579701
+repair_analyzer_fast-base,power_mw,143.304
+repair_analyzer_fast-base,setup_slack_ns,0.409671
 repair_analyzer_fast-base,synth_cells,41182
 repair_analyzer_fast-base,timed_endpoints,46467
-repair_analyzer_fast-base,wire_length_um,3.26736e+06
+repair_analyzer_fast-base,wire_length_um,3.24451e+06
 repair_analyzer_fast-drop,bench_region_cycles,36864
-repair_analyzer_fast-drop,cell_area_um2,635215
+repair_analyzer_fast-drop,cell_area_um2,649520
 repair_analyzer_fast-drop,core_area_um2,3.63225e+06
 repair_analyzer_fast-drop,die_area_um2,3.74612e+06
 repair_analyzer_fast-drop,excepted_endpoints,1152
 repair_analyzer_fast-drop,exceptions,19
-repair_analyzer_fast-drop,hold_slack_ns,0.141788
+repair_analyzer_fast-drop,hold_slack_ns,0.128071
 repair_analyzer_fast-drop,max_delays_ns,70
 repair_analyzer_fast-drop,period_ns,10
-repair_analyzer_fast-drop,power_mw,148.393
-repair_analyzer_fast-drop,setup_slack_ns,0.350627
+repair_analyzer_fast-drop,power_mw,148.414
+repair_analyzer_fast-drop,setup_slack_ns,0.411548
 repair_analyzer_fast-drop,synth_cells,43477
 repair_analyzer_fast-drop,timed_endpoints,49911
-repair_analyzer_fast-drop,wire_length_um,3.38254e+06
+repair_analyzer_fast-drop,wire_length_um,3.39405e+06
+repair_analyzer_fast-eco1,bench_region_cycles,36864
+repair_analyzer_fast-eco1,cell_area_um2,649520
+repair_analyzer_fast-eco1,core_area_um2,3.63225e+06
+repair_analyzer_fast-eco1,die_area_um2,3.74612e+06
+repair_analyzer_fast-eco1,excepted_endpoints,1152
+repair_analyzer_fast-eco1,exceptions,19
+repair_analyzer_fast-eco1,hold_slack_ns,0.128102
+repair_analyzer_fast-eco1,max_delays_ns,70
+repair_analyzer_fast-eco1,period_ns,10
+repair_analyzer_fast-eco1,power_mw,148.418
+repair_analyzer_fast-eco1,setup_slack_ns,0.365025
+repair_analyzer_fast-eco1,synth_cells,43521
+repair_analyzer_fast-eco1,timed_endpoints,49911
+repair_analyzer_fast-eco1,wire_length_um,3.39846e+06

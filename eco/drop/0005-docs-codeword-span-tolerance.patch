@@ -63,7 +63,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  
  The input stage drives the front ends with the signals in the table below.
  
-@@ -1161,7 +1167,9 @@
+@@ -1236,7 +1242,9 @@
  before it decides, so the drop adds a four-beat delay line to each front end.
  Its placed cell area is 1.07 times the base's, 45.10% utilization against
  42.13% in the frozen outline (runs ``freeze-581`` and ``freeze-581-base``,
@@ -74,7 +74,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  ignores.
  
  The base RTL is frozen from commit ``8d6371b``, and a later change to it
-@@ -1177,6 +1185,66 @@
+@@ -1252,6 +1260,66 @@
  logic both revisions route and sign off in the one floorplan (runs
  ``clean-e640ed0`` and, at both speed grades, ``clean-51ed7e5``).
  
@@ -141,7 +141,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Verification plan
  =================
  
-@@ -1196,6 +1264,12 @@
+@@ -1271,6 +1339,12 @@
  the result words and the status, and that the case generator repeats its
  files byte for byte and that they match the model.
  
@@ -154,7 +154,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Case files
  ----------
  
-@@ -1306,6 +1380,13 @@
+@@ -1381,6 +1455,13 @@
                      every RG, the search spares way 3 of RG 0 to 8 at levels 1 to 9,
                      and 9 retires leave one fail short. Every pop must keep the
                      marks and the spares of lower levels: NO_REPAIR, 17,197 nodes
@@ -168,7 +168,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  ==================  ====================================================================
  
  No case pops at levels 47 to 50. A spare there is open only with 14 retires
-@@ -1362,8 +1443,10 @@
+@@ -1437,8 +1518,10 @@
  ``stream_err``   err_rotation, err_order               Break at a random beat, full beat count
                                                         accepted, verdicts and STATUS
  ``budgets``      budget0, budgetmax, mark_overflow,    Budget limits, SPARES clamping, a mark
@@ -181,7 +181,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  ``nodes``        nodes_k, nodes_k1, case3, nodes64,    Node limit met exactly and exceeded, node
                   each also rotated                     counts of 64 to 100
  ``list``         list512, list513, cols5, cols32,      List capacity, marking and pairing
-@@ -1374,7 +1457,7 @@
+@@ -1449,7 +1532,7 @@
                   runs, mark_levels                     kept through pops
  ``random``       rand_0 to rand_7, rotated             Back to back, with random traffic and a seed
  ``regs``         small cases                           Reset values, every register, SPARES clamping,
