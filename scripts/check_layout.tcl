@@ -11,6 +11,26 @@ set block  [ord::get_db_block]
 set failed 0
 set passed 0
 
+# A pin on a net that only a tie cell drives, low
+proc tied_low {name} {
+    set slash [string last / $name]
+    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        return 0
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return 0
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+            return [expr {[string match *__conb_* [[[$driver getInst] getMaster] getName]] &&
+                          [[$driver getMTerm] getName] eq "LO"}]
+        }
+    }
+    return 0
+}
+
 proc verdict {name problems} {
     global failed passed
     if {[llength $problems]} {
@@ -143,8 +163,13 @@ if {$::env(CHECK) eq "layout"} {
     with_output_to_variable text { check_setup -verbose }
     set problems {}
     set list ""
+    set unclocked_line ""
+    set tied 0
     foreach line [split $text \n] {
-        if {[regexp {unconstrained endpoint} $line]} {
+        if {[regexp {unclocked register/latch pins} $line]} {
+            set list unclocked
+            set unclocked_line [string trim $line]
+        } elseif {[regexp {unconstrained endpoint} $line]} {
             set list endpoints
             lappend problems [string trim $line]
         } elseif {[regexp {missing set_input_delay} $line]} {
@@ -155,7 +180,19 @@ if {$::env(CHECK) eq "layout"} {
             set list other
             lappend problems [string trim $line]
         } elseif {[regexp {^\s+(\S+)} $line -> object]} {
-            if {$list eq "inputs"} {
+            if {$list eq "unclocked"} {
+                # A spare flop's clock is tied low by its cluster's tie cell
+                if {[tied_low $object]} {
+                    incr tied
+                } else {
+                    if {$unclocked_line ne ""} {
+                        lappend problems $unclocked_line
+                        set unclocked_line ""
+                    }
+                    lappend problems "    $object"
+                }
+                continue
+            } elseif {$list eq "inputs"} {
                 set paths [find_timing_paths -from [get_ports $object] -path_delay max]
             } elseif {$list eq "outputs"} {
                 set paths [find_timing_paths -to [get_ports $object] -path_delay max]
@@ -167,6 +204,9 @@ if {$::env(CHECK) eq "layout"} {
                 lappend problems "port $object has no delay and no bound"
             }
         }
+    }
+    if {$tied} {
+        puts "    note: $tied register clock pins tied low by a tie cell are not clocked"
     }
     verdict "constrained [file tail $::env(SDC)]" $problems
 }
