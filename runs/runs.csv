@@ -113,3 +113,8 @@ record-07cbcba,2370.48 x 1580.32,make signoff SIGNOFF_ARGS=--record from clean c
 record-07cbcba-drop,2370.48 x 1580.32,drop of the same run: SIGNOFF PASS at both grades (29 passed each) and every own check,signoff,0.412,0.000,0.128,16.366,n/a,0,649520,45.23,54.5,spares-eco1
 record-07cbcba-eco1,2370.48 x 1580.32,eco1 of the same run by its metal-only stage: SIGNOFF PASS at both grades (29 passed each) with frozen cells_added/removed/resized/moved 0 and met4 met5 unchanged; nets_rerouted 66; every own check,signoff,0.365,0.000,0.128,16.366,n/a,0,649520,45.23,54.5,spares-eco1
 views-07cbcba,2370.48 x 1580.32,make views and check-views of every revision at both grades in the record run's build folders: 6 of 6 passed; check-views-damaged on eco1's 83.3 MHz views caught 10 of 10,views,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,spares-eco1
+ci-500c65a,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of 500c65a with an empty HOME: 12 of 13 steps passed in 402 s; ci-flow's layout check listed the 85 tied spare flop clocks as unclocked registers,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,spares-eco1
+ci-1718e67,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of 1718e67 with an empty HOME: 13 of 13 steps passed in 395 s,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,spares-eco1
+release-1718e67,2370.48 x 1580.32,make REV=base signoff SIGNOFF_ARGS=--release in a clean checkout of the release commit 1718e67: SIGNOFF PASS with the release bars at 83.3 and 100 MHz (30 passed each) and every own check; routed DEF identical to record-07cbcba,signoff,0.410,0.000,0.121,15.410,n/a,0,608142,42.39,54.1,spares-eco1
+release-1718e67-drop,2370.48 x 1580.32,make REV=drop signoff SIGNOFF_ARGS=--release in its own clean checkout of 1718e67: SIGNOFF PASS at both grades (30 passed each) and every own check; routed DEF identical to record-07cbcba,signoff,0.412,0.000,0.128,16.366,n/a,0,649520,45.23,54.5,spares-eco1
+release-1718e67-eco1,2370.48 x 1580.32,make REV=eco1 signoff SIGNOFF_ARGS=--release in its own clean checkout of 1718e67: SIGNOFF PASS at both grades (30 passed each) with the frozen check and every own check; routed DEF identical to record-07cbcba,signoff,0.365,0.000,0.128,16.366,n/a,0,649520,45.23,54.5,spares-eco1

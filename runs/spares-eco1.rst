@@ -320,3 +320,73 @@ check-views`` with the same settings read each back in a parent design: all
 six passed. ``make REV=eco1 check-views-damaged`` caught all ten damaged
 copies of eco1's 83.3 MHz views. The damaged copies of the other views were
 not run in this release.
+
+Continuous integration
+======================
+
+``.ci/run`` (``make ci``) from a fresh clone of the first release candidate,
+commit ``500c65a``, with an empty HOME and an empty build folder (run
+``ci-500c65a``): 12 of 13 steps passed in 402 s. The layout check of the
+flow step failed on the placed base:
+
+.. code-block:: text
+
+   check constrained func.sdc: FAIL
+       Warning: There are 85 unclocked register/latch pins.
+           spare_00_dfrtp_0/CLK
+
+The spare flops' clocks are tied low by their clusters' ties, which
+sign-off's constrained check accepts and the project's did not. The check
+now counts pins that only a tie cell's low output drives in a note, and
+still fails any other unclocked register (seen on a placed base with one
+spare flop's clock moved onto a spare inverter's output). The release
+candidate's runs were stopped and started again on the fixed commit
+``1718e67``, on which CI passed 13 of 13 steps in 395 s (run
+``ci-1718e67``).
+
+Release run
+===========
+
+Run ``release-1718e67`` is ``make REV=base signoff``, ``make REV=drop
+signoff`` and ``make REV=eco1 signoff``, each with ``SIGNOFF_ARGS=--release``
+on eight threads, in three clean checkouts of the release commit ``1718e67``
+beside the locked files, run side by side (37, 44 and 46 minutes). Each
+rebuilt its revision from synthesis (eco1 through the drop with the
+recorded thread count and its metal-only stage) and ran the sign-off
+command with its release bars at both grades, then the own checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS repair_analyzer-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS repair_analyzer_fast-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff of base at repair_analyzer repair_analyzer_fast and own checks: pass
+   SIGNOFF PASS repair_analyzer-drop: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS repair_analyzer_fast-drop: 30 passed; not applicable: lock, rebuilt, levels, faults
+   signoff of drop at repair_analyzer repair_analyzer_fast and own checks: pass
+   SIGNOFF PASS repair_analyzer-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS repair_analyzer_fast-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   signoff of eco1 at repair_analyzer repair_analyzer_fast and own checks: pass
+
+The record check found every recorded figure within its bound at each
+grade and revision, and the base's lock check passed; the drop and eco1
+sign off from copies of their sources in the build folder, which have no
+locked files beside them, so their lock check is not applicable. The three
+routed DEFs are byte for byte those of run ``record-07cbcba``, so the
+figures above are this release's. A first start on commit ``500c65a`` was
+stopped when CI found the layout check's fault (section on continuous
+integration).
+
+Still open
+==========
+
+- The leaves under the clock gates take 0.912 to 1.092 ns (base) and 0.884
+  to 1.154 ns (drop and eco1) on average at ss, over their 0.8 ns share of
+  the plan; the insertion delay meets its 3.5 ns cap by 0.350 ns (base) and
+  0.201 ns (drop and eco1).
+- The drop's utilization without spares is 45.23%, under the
+  Specification's 46% by 0.77 points (Specification, section 8.1; Design
+  Review, FP-5).
+- Sign-off's size check counts 53 logic cells more in eco1 than in the
+  drop, where 29 spares came into use; how it counts spares was not read.
+- ``make check-views-damaged`` ran on eco1's 83.3 MHz views only in this
+  release.
