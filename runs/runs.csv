@@ -118,3 +118,4 @@ ci-1718e67,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of 1718e67 wit
 release-1718e67,2370.48 x 1580.32,make REV=base signoff SIGNOFF_ARGS=--release in a clean checkout of the release commit 1718e67: SIGNOFF PASS with the release bars at 83.3 and 100 MHz (30 passed each) and every own check; routed DEF identical to record-07cbcba,signoff,0.410,0.000,0.121,15.410,n/a,0,608142,42.39,54.1,spares-eco1
 release-1718e67-drop,2370.48 x 1580.32,make REV=drop signoff SIGNOFF_ARGS=--release in its own clean checkout of 1718e67: SIGNOFF PASS at both grades (30 passed each) and every own check; routed DEF identical to record-07cbcba,signoff,0.412,0.000,0.128,16.366,n/a,0,649520,45.23,54.5,spares-eco1
 release-1718e67-eco1,2370.48 x 1580.32,make REV=eco1 signoff SIGNOFF_ARGS=--release in its own clean checkout of 1718e67: SIGNOFF PASS at both grades (30 passed each) with the frozen check and every own check; routed DEF identical to record-07cbcba,signoff,0.365,0.000,0.128,16.366,n/a,0,649520,45.23,54.5,spares-eco1
+ci-c89a02e,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of c89a02e (the release record) with an empty HOME: 13 of 13 steps passed in 304 s,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,spares-eco1

@@ -175,7 +175,7 @@ The start
 eco/eco1/start.txt records the drop's DEF checksum and the thread count (8)
 of its layout stages. In a clean checkout with the record's thread count
 set to 4 (run ``eco4-threads``), the drop came out with the recorded
-checksum: laypnr's layout did not move with the thread count here. With the
+checksum: the router's layout did not move with the thread count here. With the
 placement seed changed (``OR_SEED`` 2, run ``eco4-seed``), the stage
 stopped as it must:
 
