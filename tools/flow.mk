@@ -43,6 +43,13 @@ ECO_DETAIL_ROUTE_TCL = tools/eco_detail_route.tcl
 ROUTE_CHECK_TCL      = tools/route_check.tcl
 
 # ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# A mutant run goes on past a failed assertion, so that the testbench's own
+# checks report too
+MUTANT_RUN_ARGS = +verilator+error+limit+2147483647
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 EQUIV_CMD       = env SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) tools/equiv.sh
