@@ -20,14 +20,14 @@ space     := $(subst ,, )
 B         := $(abspath $(BUILD))/$(REV)
 STAMPS    := $(B)/stamps
 
-# The drop's and eco1's RTL is a patched copy that the run itself makes, so
-# the list is only ever expanded in recipes.
-PATCHED   := $(filter drop eco1,$(REV))
+# The RTL of the drop, eco1 and b0 is a patched copy that the run itself
+# makes, so the list is only ever expanded in recipes.
+PATCHED   := $(filter drop eco1 b0,$(REV))
 RTL_DIR   := $(if $(PATCHED),$(B)/src/rtl,rtl)
 RTL       ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 
 .PHONY: all synth counts floorplan place cts route views check-views signoff signoff-revision def report check equiv early \
-        check-floorplan cut-count congestion-map image doc-image doc-images ci ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-eco1 ci-flow clean FORCE
+        check-floorplan cut-count congestion-map image doc-image doc-images ci ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-eco1 ci-b0 ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -62,6 +62,20 @@ $(SRAM_LEF): $(SRAM_LEF_SOURCE)
 	mkdir -p $(dir $@)
 	sed -e '/^ *DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@.tmp
 	test $$(grep -c 'ANTENNAGATEAREA 0.06' $@.tmp) -eq $$(grep -c 'DIRECTION INPUT' $<)
+	mv $@.tmp $@
+
+# b0's run-time cell LEF gives the router only the met1 of each pin whose li1
+# holds an mcon that the LEF leaves out. The router then drops no mcon beside
+# it, which merged with the hidden one on sdfstp_1's SET_B in the released
+# layouts (ct.1_b). The released revisions keep the kit's LEF.
+CELL_LEF_SOURCE := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+CELL_LEF        := $(B)/lef/sky130_fd_sc_hd_merged.lef
+CELL_ACCESS     := $(if $(filter b0,$(REV)),$(CELL_LEF))
+
+$(CELL_LEF): $(CELL_LEF_SOURCE) scripts/cell_lef_access.py
+	mkdir -p $(dir $@)
+	$(KLAYOUT_PYTHON) scripts/cell_lef_access.py $< $@.tmp --gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds \
+	    > $(dir $@)cell_lef_access.txt || { cat $(dir $@)cell_lef_access.txt; exit 1; }
 	mv $@.tmp $@
 
 # The stock layer map of the GDS merge has no entry for fill, which then lands
@@ -113,7 +127,7 @@ SYNTH_ENV = DESIGN_NAME=$(TOP) $(LAYOUT_SDC_ENV) \
 ifneq ($(PATCHED),)
 SOURCE_DIR    := $(B)/src
 SOURCE_LOG    := $(SOURCE_DIR)/apply.log
-SOURCE_INPUTS := $(sort $(wildcard eco/drop/* eco/$(REV)/*) design.json runs/signoff.csv \
+SOURCE_INPUTS := $(sort $(wildcard eco/drop/* $(if $(filter b0,$(REV)),eco/eco1/*) eco/$(REV)/*) design.json runs/signoff.csv \
                    $(shell find rtl model tests tb doc constraints flow signoff -type f \
                        -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*' \
                        -not -path 'doc/images/*'))
@@ -165,7 +179,7 @@ ORFS      = $(MAKE) --no-print-directory -C $(ORFS_DIR) -f $(FLOW_HOME)/Makefile
             BLOCK_NETLIST=$(NETLIST) SRAM_LIB_RUNTIME=$(SRAM_LIB) SRAM_LEF_RUNTIME=$(SRAM_LEF) \
             SPINE_JOBS=$(SPINE_JOBS) KLAYOUT_TECH_FILE=$(KLAYOUT_LYT) \
             POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl) \
-            $(ORFS_TOOL_VARS) \
+            $(if $(CELL_ACCESS),SC_LEF=$(CELL_ACCESS)) $(ORFS_TOOL_VARS) \
             -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_DIR    := $(B)/floorplan
@@ -173,8 +187,8 @@ FLOORPLAN_DB     := $(FLOORPLAN_DIR)/$(TOP).odb
 FLOORPLAN_INPUTS := flow/config.mk tools/flow.mk constraints/func.sdc flow/scan_swap.tcl \
                     $(sort $(wildcard flow/floorplan/*.tcl))
 
-$(STAMPS)/floorplan.sha: FORCE $(NETLIST) $(SRAM_LIB) $(SRAM_LEF)
-	@scripts/stamp.sh $@ -s "$(NUM_CORES) $(SPINE_JOBS)" $(NETLIST) $(SRAM_LIB) $(SRAM_LEF) $(FLOORPLAN_INPUTS)
+$(STAMPS)/floorplan.sha: FORCE $(NETLIST) $(SRAM_LIB) $(SRAM_LEF) $(CELL_ACCESS)
+	@scripts/stamp.sh $@ -s "$(NUM_CORES) $(SPINE_JOBS)" $(NETLIST) $(SRAM_LIB) $(SRAM_LEF) $(CELL_ACCESS) $(FLOORPLAN_INPUTS)
 
 $(FLOORPLAN_DB): $(STAMPS)/floorplan.sha
 	rm -rf $(ORFS_DIR)
@@ -254,6 +268,12 @@ MCON_MERGE = $(KLAYOUT_PYTHON) scripts/mcon_merge.py $(RESULTS)/6_final.def $(RE
                  $(PNR_CMD) scripts/def_to_db.tcl > $(ROUTE_DIR)/def_to_db.log 2>&1 \
                  || { tail -5 $(ROUTE_DIR)/def_to_db.log; exit 1; }
 
+# b0 is not edited: the check must find no merged mcon
+MCON_CHECK = $(KLAYOUT_PYTHON) scripts/mcon_merge.py --check $(RESULTS)/6_final.def \
+                 --lef $(CELL_LEFS) --gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds > $(ROUTE_DIR)/mcon_merge.txt \
+                 || { cat $(ROUTE_DIR)/mcon_merge.txt; exit 1; }; \
+             tail -n 1 $(ROUTE_DIR)/mcon_merge.txt
+
 $(STAMPS)/route.sha: FORCE $(CTS_DB) $(KLAYOUT_LYT)
 	@scripts/stamp.sh $@ $(STAMPS)/cts.sha $(ROUTE_INPUTS) $(KLAYOUT_LYT)
 
@@ -264,7 +284,7 @@ $(ROUTE_DB): $(STAMPS)/route.sha
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(ORFS_DIR)/logs/sky130hd/$(TOP)/base/[56]_*
 	$(ORFS) do-route do-finish
 	@$(KLAYOUT_PYTHON_CHECK)
-	$(MCON_MERGE)
+	$(if $(filter b0,$(REV)),$(MCON_CHECK),$(MCON_MERGE))
 	$(ORFS) do-gds
 	$(KLAYOUT_PYTHON) scripts/gds_pins.py $(RESULTS)/6_final.gds $(ROUTE_DIR)/$(TOP).tmp.gds
 	mv $(ROUTE_DIR)/$(TOP).tmp.gds $(ROUTE_GDS)
@@ -591,6 +611,30 @@ check-clock: $(CHECK_CLOCK_DB) $(SRAM_LIB) $(SRAM_LEF)
 	grep -v -E '^(\[(INFO|WARNING|ERROR EST-0005)|read |generated-by)' $(CHECK_CLOCK_LOG); \
 	exit $$status
 
+# Setup slack at ss and hold slack at ff of each SRAM port's chip select and
+# of the enable of the gate that clocks the port, on the routed layout with
+# sign-off's parasitics of each corner, one corner a session. GRADE=fast
+# reads the 100 MHz grade's run at its clk period.
+ENABLE_SLACK_DIR     := $(B)/enable_slack$(if $(GRADE),_$(GRADE))
+ENABLE_SLACK_CORNERS := ss_100C_1v60:$(SLOW_LIB) ff_n40C_1v95:$(CELL_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+.PHONY: sram-enable-slack
+sram-enable-slack: $(SRAM_LIB)
+	@test -n "$(GRADE_PERIOD)" || { echo "sram-enable-slack: $(GRADE_CONFIG) gives no CLK_PERIOD_NS"; exit 1; }
+	@test -f $(ROUTE_DB) || { echo "sram-enable-slack: no routed layout $(ROUTE_DB)"; exit 1; }
+	@mkdir -p $(ENABLE_SLACK_DIR)
+	@for pair in $(ENABLE_SLACK_CORNERS); do \
+	    corner=$${pair%%:*}; lib=$${pair#*:}; \
+	    spef=$(SIGNOFF_DIR)/$(TOP)$(if $(GRADE),_$(GRADE))/parasitics/$$corner.spef; \
+	    test -f $$spef || { echo "sram-enable-slack: no parasitics $$spef"; exit 1; }; \
+	    env DATABASE=$(ROUTE_DB) SPEF=$$spef SDC=$(VIEWS_SDC_DIR)/func.sdc CLK_PERIOD_NS=$(GRADE_PERIOD) \
+	        SDC_DIR=$(SYNTH_SDC_DIR) LIBS="$$lib $(SRAM_LIB)" CORNER=$$corner \
+	        REPORT=$(ENABLE_SLACK_DIR)/$$corner.txt \
+	        $(PNR_CMD) scripts/sram_enable_slack.tcl > $(ENABLE_SLACK_DIR)/$$corner.log 2>&1 \
+	        || { tail -n 3 $(ENABLE_SLACK_DIR)/$$corner.log; echo "sram-enable-slack: FAIL at $$corner"; exit 1; }; \
+	    cat $(ENABLE_SLACK_DIR)/$$corner.txt; \
+	done
+
 # Hand-off views of the routed block, one corner and mode a session, because
 # with several corners loaded the fast view takes the slow clock-to-output.
 # The driving cells of the constraints are left out of the timing views, or
@@ -775,6 +819,35 @@ eco1-mutants:
 	    tests/eco1/run.sh $(ECO1_MUTANTS)
 
 # ----------------------------------------------------------------------------
+# Mutants of b0
+# ----------------------------------------------------------------------------
+# Each changed line of the b0 RTL is mutated on its own and run against the
+# bench runs, the top smoke test and the four-solver test, in a patched copy
+# that the run makes. A catch is by the SRAM gate assertion, by a testbench
+# check, or by both. B0_MUTANTS can name a few mutants by number.
+B0_MUTANT_DIR  ?= $(abspath $(BUILD))/tests/b0_mutants
+B0_MUTANT_JOBS ?= 4
+B0_MUTANTS     ?=
+
+.PHONY: b0-mutants
+b0-mutants:
+	env B0_MUTANT_BUILD=$(abspath $(B0_MUTANT_DIR)) B0_MUTANT_JOBS=$(B0_MUTANT_JOBS) \
+	    MUTANT_SIM=tools/mutant_sim.sh MUTANT_RUN_ARGS="$(MUTANT_RUN_ARGS)" tests/b0/run.sh $(B0_MUTANTS)
+
+# ----------------------------------------------------------------------------
+# b0 against eco1
+# ----------------------------------------------------------------------------
+# Every bench run of eco1 and of b0, with the ports traced on both clocks, in
+# patched copies that the run makes. The traces must match cycle for cycle,
+# except the data of ID reads.
+B0_COMPARE_DIR ?= $(abspath $(BUILD))/tests/b0_compare
+
+.PHONY: b0-compare
+b0-compare:
+	env B0_COMPARE_BUILD=$(abspath $(B0_COMPARE_DIR)) MUTANT_SIM=tools/mutant_sim.sh \
+	    tests/b0/compare.sh
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # The whole run on the routed layout of this revision, once for each speed
@@ -792,14 +865,15 @@ SIGNOFF_ROOT := $(if $(PATCHED),$(SOURCE_DIR),.)
 SIGNOFF_ARGS ?=
 FROZEN_START := $(abspath $(BUILD))/$(if $(filter eco1,$(REV)),drop,base)/route/$(TOP).def
 
-ifeq ($(REV),drop)
+ifneq ($(filter drop b0,$(REV)),)
 $(FROZEN_START): FORCE
 	$(MAKE) --no-print-directory REV=base route
 endif
 
 # Left at its default, REV gives every revision, the base first, because the
-# drop's [frozen] table reads the base's routed layout and eco1's the drop's.
-SIGNOFF_REVS := $(if $(filter command line environment,$(origin REV)),$(REV),base drop eco1)
+# [frozen] tables of the drop and b0 read the base's routed layout and eco1's
+# the drop's.
+SIGNOFF_REVS := $(if $(filter command line environment,$(origin REV)),$(REV),base drop eco1 b0)
 
 # eco1 keeps the drop's placement and scan chains, so its floorplan check is
 # the drop's, built with the thread count that eco1's start records
@@ -879,7 +953,7 @@ doc-images: $(ROUTED_IMAGE) $(IMAGE) congestion-map
 # Every step runs even after one fails, and ci fails if any did.
 CI_DIR   := $(abspath $(BUILD))/ci
 TEST_DIR := $(abspath $(BUILD))/tests
-CI_STEPS := ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-eco1 ci-flow \
+CI_STEPS := ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-eco1 ci-b0 ci-flow \
             check-floorplan scan-shift image
 
 ci:
@@ -931,6 +1005,11 @@ ci-drop:
 # the drop's only where eco1 changes them
 ci-eco1:
 	eco/eco1/apply.sh $(TEST_DIR)/eco1_src
+
+# b0's series still applies after eco1's, and every bench run of b0 matches
+# eco1's cycle for cycle
+ci-b0:
+	$(MAKE) --no-print-directory b0-compare B0_COMPARE_DIR=$(TEST_DIR)/b0_compare
 
 # The flow through placement, as CI runs it
 ci-flow:

@@ -10,7 +10,9 @@
 # ungated sinks: the registers of each side and of each half of the spine,
 # and on each side the SRAMs' port 0 clock pins and the port 1 pins of each
 # row. Solver gates stand among their registers, lane gates at the spine's
-# edge. Trunk and branch wires get double width and spacing.
+# edge. A gate whose only load is an SRAM's clock pin stands at that pin and
+# is a sink of the SRAM pins' tap in its place. Trunk and branch wires get
+# double width and spacing.
 #
 # The trunk and branches are built of single-stage inverters, an even number
 # on every way from the pin: at the slow corner a clkbuf_16 takes 0.32 ns a
@@ -68,6 +70,9 @@ namespace eval clock_trunk {
     variable lane_gate_offset 15.0
     variable lane_gates_at    column
     variable spine_inset      30.0
+
+    # SRAM gates stand this far outside the macro's edge at its clock pin (um)
+    variable sram_gate_gap 3.0
 
     # The rule of trunk and branch wires
     variable ndr clk_trunk
@@ -178,6 +183,56 @@ namespace eval clock_trunk {
         return [list [expr {$sx / $n}] [expr {$sy / $n}]]
     }
 
+    # The macro clock pin that a clock gate alone drives, or nothing
+    proc sram_gate_pin {gate} {
+        set loads {}
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+            return [lindex $loads 0]
+        }
+        return ""
+    }
+
+    # The gate goes beside the macro edge nearest the pin, and keeps its
+    # place once the tree's cells are legalized (sram_gates_fixed)
+    variable sram_gates {}
+
+    proc place_at_pin {gate pin} {
+        variable sram_gate_gap
+        variable sram_gates
+        set box [[$pin getInst] getBBox]
+        lassign [$pin getAvgXY] - px py
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        set w [[$gate getMaster] getWidth]
+        set h [[$gate getMaster] getHeight]
+        set gap [dbu $sram_gate_gap]
+        set edges [list [list [expr {$px - $x0}] [expr {$x0 - $gap - $w}] [expr {$py - $h / 2}]] \
+                        [list [expr {$x1 - $px}] [expr {$x1 + $gap}] [expr {$py - $h / 2}]] \
+                        [list [expr {$py - $y0}] [expr {$px - $w / 2}] [expr {$y0 - $gap - $h}]] \
+                        [list [expr {$y1 - $py}] [expr {$px - $w / 2}] [expr {$y1 + $gap}]]]
+        lassign [lindex [lsort -integer -index 0 $edges] 0] - x y
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        lappend sram_gates $gate
+    }
+
+    proc sram_gates_fixed {} {
+        variable sram_gates
+        foreach gate $sram_gates {
+            $gate setPlacementStatus FIRM
+            lassign [inst_centre $gate] x y
+            puts [format "  SRAM gate %-56s %8.1f %8.1f" [$gate getName] $x $y]
+        }
+        puts "SRAM gates held in place: [llength $sram_gates]"
+    }
+
     # ------------------------------------------------------------------------
     # Build
     # ------------------------------------------------------------------------
@@ -230,18 +285,26 @@ namespace eval clock_trunk {
             }
             lappend sinks $iterm
             set inst [$iterm getInst]
+            set macro_pin ""
             if {[string match $gate_pattern [[$inst getMaster] getName]]} {
-                lappend gates $inst
-                continue
+                set macro_pin [sram_gate_pin $inst]
+                if {$macro_pin eq ""} {
+                    lappend gates $inst
+                    continue
+                }
+                place_at_pin $inst $macro_pin
+            } elseif {[[$inst getMaster] isBlock]} {
+                set macro_pin $iterm
             }
-            if {[[$inst getMaster] isBlock]} {
-                # SRAM clock pins: port 0 pins face the channel between the
-                # rows, port 1 pins stand at the outer corners
-                lassign [$iterm getAvgXY] - px py
+            if {$macro_pin ne ""} {
+                # SRAM clock pins, or their gates: port 0 pins face the
+                # channel between the rows, port 1 pins stand at the outer
+                # corners
+                lassign [$macro_pin getAvgXY] - px py
                 set x [um $px]
                 set y [um $py]
                 set side [expr {$x < $spine_x ? "west" : "east"}]
-                if {[[$iterm getMTerm] getName] eq "clk0"} {
+                if {[[$macro_pin getMTerm] getName] eq "clk0"} {
                     set group sram0_$side
                 } else {
                     set group sram1_${side}_[expr {$y >= $hub_y ? "north" : "south"}]

@@ -6,6 +6,7 @@
 set_propagated_clock [all_clocks]
 clock_trunk::balance
 detailed_placement
+clock_trunk::sram_gates_fixed
 
 # The port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1

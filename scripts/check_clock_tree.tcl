@@ -176,10 +176,28 @@ if {$spef ne ""} {
 # ----------------------------------------------------------------------------
 # Sinks
 # ----------------------------------------------------------------------------
-# Register and SRAM clock pins. Clock gates are part of the tree, not sinks.
+# Register and SRAM clock pins. Clock gates are part of the tree, not sinks,
+# and neither is a clock pin tied low by a tie cell (an unused SRAM port).
+proc tied_low {pin} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        if {[string match *__conb_* [get_property [get_cells -of_objects $driver] ref_name]] &&
+            [get_property $driver lib_pin_name] eq "LO"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set tied_pins {}
+
 proc clock_sinks {clock} {
+    global tied_pins
     set sinks {}
     foreach pin [all_registers -clock_pins -clock $clock] {
+        if {[tied_low $pin]} {
+            dict lappend tied_pins $clock [get_full_name $pin]
+            continue
+        }
         set cell [get_cells -of_objects $pin]
         set gate 0
         foreach output [get_pins -of_objects $cell -filter "direction == output"] {
@@ -333,6 +351,9 @@ foreach clock $clocks {
     puts ""
     puts "== $mode $corner $clock"
     puts [format "  %-26s %d (%d SRAM)" sinks [llength $latencies] [llength $macro_latencies]]
+    if {[dict exists $tied_pins $clock]} {
+        puts [format "  %-26s %d" "clock pins tied low" [llength [lsort -unique [dict get $tied_pins $clock]]]]
+    }
     puts [format "  %-26s %s / %s / %s ns" "insertion min/mean/max" [ns $low] [ns $mean] [ns $high]]
     puts [format "  %-26s %s" "  earliest" [get_full_name [lindex $latencies 0 1]]]
     puts [format "  %-26s %s" "  latest" [get_full_name [lindex $latencies end 1]]]

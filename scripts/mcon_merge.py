@@ -11,6 +11,7 @@ stays as a patch over the pin's met1, which the wire then meets; the met1
 keeps the shape that the router checked. A via whose met1 meets no met1 of
 the pin stops the script. Writes the DEF so changed and one line for each
 via; exits 1 when a via could not be taken out or a file could not be read.
+With --check it writes no DEF and exits 1 when it finds any such via.
 """
 
 import argparse
@@ -132,10 +133,13 @@ def same(a, b):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_in")
-    parser.add_argument("def_out")
+    parser.add_argument("def_out", nargs="?")
+    parser.add_argument("--check", action="store_true", help="only report, and fail on any merged via")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF, then cell LEFs")
     parser.add_argument("--gds", nargs="+", required=True, help="cell library GDS")
     args = parser.parse_args()
+    if not args.check and not args.def_out:
+        parser.error("the DEF to write is missing")
 
     vias, cells = read_lef(args.lef)
     for name, rects in read_gds_mcon(args.gds).items():
@@ -222,6 +226,14 @@ def main():
                     line = (f"{indent}{word} met1 ( {round(x * units)} "
                             f"{round(y * units)} ) RECT ( {patch} ){' ' + end if end else ''}\n")
         out.append(line)
+
+    if args.check:
+        for entry in removed:
+            print(f"mcon_merge: merged mcon on {entry}")
+        if removed:
+            fail(f"{len(removed)} routed mcon merge with a cell's own, {placed} cells with an mcon checked")
+        print(f"mcon_merge: 0 routed mcon merge with a cell's own, {placed} cells with an mcon checked")
+        return
 
     with open(args.def_out, "w") as handle:
         handle.writelines(out)
