@@ -112,7 +112,7 @@ diff -uN a/rtl/sram_512x32.sv b/rtl/sram_512x32.sv
          end
      end
  
-@@ -60,4 +103,33 @@
+@@ -60,4 +103,35 @@
          end
      end
  
@@ -121,7 +121,9 @@ diff -uN a/rtl/sram_512x32.sv b/rtl/sram_512x32.sv
 +    // ------------------------------------------------------------------------
 +
 +    // Outside test mode each selected cycle must find its gate open, and a
-+    // gate with the exact select must pass no edge in any other cycle.
++    // gate with the exact select must pass no edge in any other cycle. An
++    // edge to an unknown level, as before the first reset in a four-state
++    // simulation, is no edge.
 +    always_ff @(posedge clk) begin
 +        if (!test_mode) begin
 +            if (p0_en) begin
@@ -132,14 +134,14 @@ diff -uN a/rtl/sram_512x32.sv b/rtl/sram_512x32.sv
 +    end
 +
 +    always_ff @(posedge clk0) begin
-+        if (!test_mode && P0_EXACT) begin
++        if (clk0 && !test_mode && P0_EXACT) begin
 +            assert (p0_en)
 +                else $error("sram_512x32: port 0 clocked in a cycle without a select");
 +        end
 +    end
 +
 +    always_ff @(posedge clk1) begin
-+        if (!test_mode) begin
++        if (clk1 && !test_mode) begin
 +            assert (P1_USED && p1_en)
 +                else $error("sram_512x32: port 1 clocked in a cycle without a select");
 +        end
