@@ -401,6 +401,52 @@ foreach clock $clocks {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM gates at their pins
+# ----------------------------------------------------------------------------
+# A gate that alone drives an SRAM clock pin must stand beside that pin:
+# its centre within this Manhattan distance (um) of the pin's.
+set sram_gate_max [setting CLOCK_SRAM_GATE_MAX 20.0]
+if {![catch {ord::get_db_block} block] && $block ne "NULL"} {
+    set scale [$block getDbUnitsPerMicron]
+    set sram_gates 0
+    set farthest 0.0
+    foreach inst [$block getInsts] {
+        if {![string match $gate_pattern [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [$inst findITerm GCLK]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+            continue
+        }
+        set pin [lindex $loads 0]
+        lassign [$pin getAvgXY] - px py
+        set box [$inst getBBox]
+        set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $px) +
+                             abs(([$box yMin] + [$box yMax]) / 2.0 - $py)) / $scale}]
+        incr sram_gates
+        set farthest [expr {max($farthest, $distance)}]
+        if {$distance > $sram_gate_max} {
+            lappend failures [format "FAIL SRAM gate %s %.1f um from %s/%s > %.1f um" [$inst getName] \
+                $distance [[$pin getInst] getName] [[$pin getMTerm] getName] $sram_gate_max]
+        }
+    }
+    if {$sram_gates} {
+        puts ""
+        puts [format "SRAM gates  %d, farthest %.1f um from its macro clock pin (limit %.1f um)" \
+            $sram_gates $farthest $sram_gate_max]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 puts ""
