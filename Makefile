@@ -946,6 +946,8 @@ doc-images: $(ROUTED_IMAGE) $(IMAGE) congestion-map
 	python3 scripts/spare_overlay.py $(PLACE_DEF) $(IMAGE) doc/images/spares_$(REV).png
 	magick $(IMAGE) $(CONGESTION_MAP) +append -resize $(IMAGE_WIDTH)x -colors 64 -strip \
 	    doc/images/congestion_$(REV).png
+	$(if $(filter b0,$(REV)),python3 scripts/spare_overlay.py $(ROUTE_DEF) $(IMAGE) doc/images/sram_gates_b0.png \
+	    --radius 9 --cells 'u_clk[01]_gate\.u_cell')
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -5,8 +5,9 @@
 """Reads the spare cells (spare_NN_*) of a placed DEF, finds the die's edges
 in a picture of the layout (the first and last pixels that are not black on
 a row and a column through the core), and writes the picture with a ring at
-each cluster's centre, by ImageMagick. Stops when the DEF holds no spare
-cell or the die's edges are not found."""
+each cluster's centre, by ImageMagick. With --cells, each instance whose
+name matches the pattern gets a ring of its own instead. Stops when the DEF
+holds no such cell or the die's edges are not found."""
 
 import argparse
 import re
@@ -39,6 +40,7 @@ def main():
     parser.add_argument("image")
     parser.add_argument("out")
     parser.add_argument("--radius", type=float, default=6.0, help="ring radius in pixels")
+    parser.add_argument("--cells", help="a ring at each instance whose name matches this pattern")
     args = parser.parse_args()
 
     text = open(args.def_file).read()
@@ -65,11 +67,19 @@ def main():
     scale_y = (bottom - top) / (y1 - y0)
 
     clusters = {}
-    for match in re.finditer(r"\n\s*- spare_(\d+)_\S+ \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text):
-        index, x, y = int(match.group(1)), int(match.group(2)), int(match.group(3))
-        clusters.setdefault(index, []).append((x, y))
-    if not clusters:
-        fail("no spare cell in the DEF")
+    if args.cells:
+        pattern = re.compile(args.cells)
+        for match in re.finditer(r"\n\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", text):
+            if pattern.search(match.group(1)):
+                clusters[len(clusters)] = [(int(match.group(2)), int(match.group(3)))]
+        if not clusters:
+            fail(f"no cell matching {args.cells} in the DEF")
+    else:
+        for match in re.finditer(r"\n\s*- spare_(\d+)_\S+ \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text):
+            index, x, y = int(match.group(1)), int(match.group(2)), int(match.group(3))
+            clusters.setdefault(index, []).append((x, y))
+        if not clusters:
+            fail("no spare cell in the DEF")
 
     rings = []
     for index in sorted(clusters):
@@ -82,7 +92,7 @@ def main():
                         "-draw", " ".join(rings), "-colors", "64", "-strip", args.out], check=True)
     except (OSError, subprocess.CalledProcessError) as error:
         fail(f"cannot write {args.out}: {error}")
-    print(f"spare_overlay: {len(clusters)} clusters on {args.out}, die at ({left}, {top}) to ({right}, {bottom})")
+    print(f"spare_overlay: {len(clusters)} {'cells' if args.cells else 'clusters'} on {args.out}, die at ({left}, {top}) to ({right}, {bottom})")
 
 
 if __name__ == "__main__":
