@@ -420,3 +420,74 @@ and against the budgets.
        extent for the centres.
      - Floorplan check (spares clear of crossings), seen failing on a
        cluster moved into a crossing.
+
+Power recovery in revision b0
+=============================
+
+The plan of revision b0, which gates the SRAM clocks (b0's Specification,
+sections 12.6 to 12.9), was reviewed once, with the plan, the released
+layouts and their sign-off reports as input, in ordinary operation, at
+limits and mode changes, and against the budgets, and its power targets
+were computed again from the sign-off power of eco1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PWR-1
+     - The list SRAM's port 0 gate took the select as its enable. Under a
+       solver the select is the read enable of a backtrack, the end of the
+       solver loop, whose cone holds eco1's worst paths at 10.0 ns
+       (+0.365 ns). The gate's latch at the gate's clock pin costs the
+       gate's delay (about 0.33 ns) and more setup than csb0, so three
+       solvers with solver 0 on plane 3 at ss would miss setup by about
+       0.06 to 0.22 ns.
+     - Serious
+     - The gate takes a registered superset, the list write enable or the
+       SEARCH state of the owning solver, and csb0 stays the exact select.
+       The enable's budget is the gate's delay plus its setup.
+     - b0's sign-off setup at 10.0 ns, and the slack at each gate's enable
+       in the run record (``make sram-enable-slack``).
+   * - PWR-2
+     - The gating check was planned as a testbench assertion, but the
+       bench reaches no internal net, and an enable stuck at 1 changes no
+       port.
+     - Serious
+     - Assertions in ``sram_512x32``, outside test mode: the gate's enable
+       is high in every selected cycle, and a gate with the exact select
+       passes no edge without it.
+     - ``make b0-mutants``: the assertion fails with a count port's enable
+       stuck at 1 and with an enable stuck at 0, and every mutant of the
+       changed lines is caught or shown equivalent.
+   * - PWR-3
+     - "Beside the macro's clock pin" and "at the SRAM taps" disagreed.
+       The taps stand at the channel crossings, up to about 0.9 mm from a
+       count SRAM's port 1 pin, and the clock hook moves a gate with loads
+       outside the spine as a lane gate.
+     - Minor
+     - A gate that alone drives an SRAM clock pin stands beside that pin,
+       is a sink of the SRAM tap, and is held there once legalized. The
+       lane gates' rule does not move it.
+     - The clock hook's report of the gates' places, and the clock check
+       of b0 (insertion delay and skew at every corner).
+   * - PWR-4
+     - Port 1 of a list SRAM has no gate, so "no clock edge" there means a
+       clock pin tied low, which also stays still in test mode.
+     - Minor
+     - The pin is tied low in every mode and its select tied off. The
+       clock check leaves out clock pins tied low by a tie cell.
+     - The clock check (4 pins tied low), sign-off's structure and clocks
+       checks.
+   * - PWR-5
+     - eco1's bench checks the ID value, so the series must change the
+       expected ID. It is the only expected value that changes.
+     - Minor
+     - The series changes the expected ID in the top-level testbench and
+       the smoke test, and nothing else of a testbench's expectations.
+     - ``make b0-compare``: every run of eco1 and b0 matches cycle for
+       cycle, the ID reads aside.

@@ -510,6 +510,16 @@ testbench's ``workload`` run at the grade's clk period.
      - 148.4
      - 101.9
      - ``record-07cbcba``
+   * - b0
+     - 83.3 MHz
+     - 87.7
+     - 48.7
+     - ``record-d3e853f``
+   * - b0
+     - 100 MHz
+     - 104.9
+     - 58.4
+     - ``record-d3e853f``
 
 The SRAM has a typical Liberty view only (tt_025C_1v80), which is used at
 all corners with a derate of 10% in place of the 5% of the standard cells.
@@ -612,6 +622,61 @@ clusters and the unused cells of the four (1,416 cells in all) are left for late
 changes. The eco1 layout is made by ``make REV=eco1 route``, and run
 record "Spare cells, the metal-only change eco1 and release 1.2" gives the
 cells, nets and layers.
+
+Revision b0
+-----------
+
+b0 is a full mask set that holds eco1's function in the RTL and gates the
+SRAM clocks, specified in its patched Specification (sections 12.6 to 12.9)
+and Interface document. It is laid out again from synthesis in the base's
+outline, with the base's pins and pin order and 85 spare clusters. No port,
+pin, memory, clock or register is added, and every bench run gives eco1's
+result stream and register reads cycle for cycle (``make b0-compare``). The
+table below gives the differences from eco1.
+
+=================  ===============================  ================================
+Item               eco1                             b0
+=================  ===============================  ================================
+ID                 0x494A0101                       0x494A0200
+SRAM clock pins    Free clk on all sixteen          A clock gate (sdlclkp_4) at each
+                                                    of the twelve used pins, port 1
+                                                    of each list SRAM tied low
+Power at tt,       124.0 mW at 83.3 MHz,            87.7 mW at 83.3 MHz,
+bench workload     148.4 mW at 100 MHz              104.9 mW at 100 MHz
+Layout             The drop's, changed in metal     Laid out again, same outline,
+                                                    pins and pin order
+=================  ===============================  ================================
+
+The count SRAM's gates open exactly in the cycles in which their port is
+selected. The list SRAM's port 0 gate opens in every list write and in every
+search cycle of the solver that owns the plane, a superset of its select.
+Outside test mode, an SRAM's clock pin therefore pulses only in a few
+percent of the cycles of a region (run ``record-d3e853f``). In test mode the gates'
+test enable, ``test_mode``, holds them open, so the SRAM clocks run in every
+cycle as in eco1, except port 1 of the list SRAMs. The power figures are
+sign-off's on the bench workload (runs ``record-07cbcba`` and
+``record-d3e853f``) and rest on the SRAM's typical-only view, which charges a
+clock pulse the same energy whether the port is selected or not: they are
+estimates. The chip's power budget can take them as the block's, with
+each SRAM at 6 mW (7.2 mW at 100 MHz) included.
+
+Routed DEF edit of the released revisions
+-----------------------------------------
+
+The route stage of the base, the drop and eco1 edits the router's output
+once. The kit's LEF of some scan flops leaves out one of the mcon under the
+li1 of a set or reset pin, and where the router drops its own mcon there,
+the two merge into a cut longer than 0.17 um (ct.1_b). The stage
+(``scripts/mcon_merge.py``) takes the cut of each such router via out of the
+final DEF, keeps the via's met1 over the pin's met1, and writes the database
+and the GDS from the DEF so edited. In the base it takes out four cuts, all
+on the SET_B pin of an sdfstp_1 in the register file
+(``u_regs.retire_budget[0]``, ``u_regs.node_limit[3]``,
+``u_regs.node_limit[4]`` and ``u_regs.block_count_m1[6]``). In the drop and
+eco1 it finds none and changes nothing. The edit stays in these revisions,
+so that they rebuild to their released DEFs. Revision b0 has no such edit:
+its router reaches those pins on met1 alone, and its route stage stops if it
+finds a merged cut.
 
 Scan and test
 =============
@@ -757,7 +822,7 @@ Hand-off views
 Each revision is handed over with the views listed below for each speed
 grade, written from the routed layout of its signed-off run by ``make
 views`` at 83.3 MHz and ``make views GRADE=fast`` at 100 MHz (with
-``REV=drop`` or ``REV=eco1`` for the other revisions), and read back in a
+``REV=drop``, ``REV=eco1`` or ``REV=b0`` for the other revisions), and read back in a
 parent design by ``make check-views`` (with the same settings). The GDS, LEF, netlists and SPEF
 are the same layout's at both grades; the Liberty models, the SDC of the
 functional mode and the timing reports follow the grade's ``clk`` period.
@@ -820,6 +885,22 @@ apb_out      0.279          0.265          0.265          27.467         27.158 
 scan_in      none           none           none           25.549         25.984         25.984
 scan_out     none           none           none           25.059         25.374         25.374
 ===========  =============  =============  =============  =============  =============  =============
+
+b0's views were written in the project's build folder from a layout whose
+routed DEF equals that of run ``record-d3e853f``, in the same way:
+
+===========  =============  =============  =============  =============
+Group        b0, 83.3       b0, 100        b0 hold ff     b0 shift ss
+===========  =============  =============  =============  =============
+clk          1.767          0.255          0.107          15.767
+pclk         3.109          3.109          0.183          22.109
+fail_in      4.131          2.131          0.107          26.931
+result_out   3.292          1.292          0.279          27.292
+apb_in       3.109          3.109          0.223          22.109
+apb_out      7.828          7.828          0.254          26.828
+scan_in      none           none           none           25.720
+scan_out     2.144          2.144          none           24.601
+===========  =============  =============  =============  =============
 
 The reports time the routed netlist with the SPEF of the views, which the
 timing models also take; sign-off's own figures (its extraction) are those

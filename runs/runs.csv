@@ -119,3 +119,10 @@ release-1718e67,2370.48 x 1580.32,make REV=base signoff SIGNOFF_ARGS=--release i
 release-1718e67-drop,2370.48 x 1580.32,make REV=drop signoff SIGNOFF_ARGS=--release in its own clean checkout of 1718e67: SIGNOFF PASS at both grades (30 passed each) and every own check; routed DEF identical to record-07cbcba,signoff,0.412,0.000,0.128,16.366,n/a,0,649520,45.23,54.5,spares-eco1
 release-1718e67-eco1,2370.48 x 1580.32,make REV=eco1 signoff SIGNOFF_ARGS=--release in its own clean checkout of 1718e67: SIGNOFF PASS at both grades (30 passed each) with the frozen check and every own check; routed DEF identical to record-07cbcba,signoff,0.365,0.000,0.128,16.366,n/a,0,649520,45.23,54.5,spares-eco1
 ci-c89a02e,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of c89a02e (the release record) with an empty HOME: 13 of 13 steps passed in 304 s,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,spares-eco1
+b0-route1,2370.48 x 1580.32,first layout of revision b0 (SRAM clock gates beside their macro pins; met1-only access to pins whose li1 hides an mcon): router 0 violations; 0 merged mcon; clock check pass (insertion 2.984 ns; skew 0.305 ns at ss),route,n/a,n/a,n/a,n/a,n/a,0,n/a,44.87,54.3,b0-power
+b0-signoff1,2370.48 x 1580.32,make REV=b0 signoff in the project's build folder: 29 passed at both grades (power 87.7 and 104.9 mW); record FAIL (no row yet); own four-state check FAIL on the gate assertions at the first clk edge before reset (X edge); fixed in d3e853f,signoff,0.290,0.000,0.137,15.794,n/a,0,647889,44.87,54.3,b0-power
+released-rebuild,2370.48 x 1580.32,base drop and eco1 rebuilt in the project's build folder after b0's flow changes (base from its tree stage; drop; eco1 by its metal-only stage): routed DEFs byte for byte those of release-1718e67,route,n/a,n/a,n/a,n/a,n/a,0,n/a,n/a,n/a,b0-power
+b0-compare-d3e853f,2370.48 x 1580.32,make b0-compare: 12 of 12 bench runs of eco1 and b0 equal cycle for cycle (939375 clk and 563625 pclk cycles; 2848 result words; 5333 register reads); 28 ID reads the only difference,function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,b0-power
+b0-mutants-d3e853f,2370.48 x 1580.32,make b0-mutants: 82 mutants of b0's changed lines; 66 caught (3 by the gate assertion alone; 26 by both; 37 by the testbenches alone); 16 equivalent; none survived,function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,b0-power
+record-d3e853f,2370.48 x 1580.32,make REV=b0 signoff SIGNOFF_ARGS=--record from a clean checkout of d3e853f: SIGNOFF PASS at both grades (29 passed each) and every own check; power 87.7 mW at 83.3 MHz and 104.9 mW at 100 MHz,signoff,0.290,0.000,0.137,15.794,n/a,0,647889,44.87,54.3,b0-power
+views-b0,2370.48 x 1580.32,make views and check-views of b0 at both grades in the project's build folder (layout DEF equal to record-d3e853f's): 2 of 2 passed; check-views-damaged on b0's 83.3 MHz views caught 10 of 10,views,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,b0-power

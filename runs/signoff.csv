@@ -83,3 +83,31 @@ repair_analyzer_fast-eco1,setup_slack_ns,0.365025
 repair_analyzer_fast-eco1,synth_cells,43521
 repair_analyzer_fast-eco1,timed_endpoints,49911
 repair_analyzer_fast-eco1,wire_length_um,3.39846e+06
+repair_analyzer-b0,bench_region_cycles,36864
+repair_analyzer-b0,cell_area_um2,647889
+repair_analyzer-b0,core_area_um2,3.63225e+06
+repair_analyzer-b0,die_area_um2,3.74612e+06
+repair_analyzer-b0,excepted_endpoints,1152
+repair_analyzer-b0,exceptions,19
+repair_analyzer-b0,hold_slack_ns,0.136549
+repair_analyzer-b0,max_delays_ns,82
+repair_analyzer-b0,period_ns,12
+repair_analyzer-b0,power_mw,87.7473
+repair_analyzer-b0,setup_slack_ns,1.7942
+repair_analyzer-b0,synth_cells,43495
+repair_analyzer-b0,timed_endpoints,49935
+repair_analyzer-b0,wire_length_um,3.35718e+06
+repair_analyzer_fast-b0,bench_region_cycles,36864
+repair_analyzer_fast-b0,cell_area_um2,647889
+repair_analyzer_fast-b0,core_area_um2,3.63225e+06
+repair_analyzer_fast-b0,die_area_um2,3.74612e+06
+repair_analyzer_fast-b0,excepted_endpoints,1152
+repair_analyzer_fast-b0,exceptions,19
+repair_analyzer_fast-b0,hold_slack_ns,0.136549
+repair_analyzer_fast-b0,max_delays_ns,70
+repair_analyzer_fast-b0,period_ns,10
+repair_analyzer_fast-b0,power_mw,104.927
+repair_analyzer_fast-b0,setup_slack_ns,0.29041
+repair_analyzer_fast-b0,synth_cells,43495
+repair_analyzer_fast-b0,timed_endpoints,49935
+repair_analyzer_fast-b0,wire_length_um,3.35718e+06

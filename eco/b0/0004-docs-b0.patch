@@ -6,7 +6,36 @@ the power budget; the Interface document gives the new ID.
 diff -uN a/doc/spec.rst b/doc/spec.rst
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -1413,6 +1413,156 @@
+@@ -1068,6 +1068,28 @@
+ ``clean-e640ed0``, and of 3.297 ns (base) and 3.062 ns (drop) on run
+ ``clean-51ed7e5``, with its derates.
+ 
++In revision b0 the twelve SRAM gates (section 12.7) stand below the SRAM
++taps, each beside its macro's clock pin, and the gate's share of the
++budget below is 0.4 ns.
++
++==============  ==========  ===============================================
++Part            Budget      Run ``b0-route1``, b0, at ss
++==============  ==========  ===============================================
++SRAM gate       0.4 ns      0.34 to 0.39 ns
++Leaves          0.8 ns      0.94 to 1.15 ns on average under the seven lane
++                            and solver gates
++Total           3.1 ns      2.864 ns mean, 2.984 ns latest
++==============  ==========  ===============================================
++
++The figures come from the insertion-delay check on the first b0 layout,
++with the flow's extracted parasitics and no derates. The balance pads the
++SRAM taps ahead of their local drivers as before, so the gate's delay is
++taken from the pads, and the twelve SRAM pins arrive 2.820 to 2.911 ns
++against 2.864 ns for the mean of all sinks. The leaves under the lane and
++solver gates run over their 0.8 ns share, as in every released layout, and
++the total stays 0.52 ns under the cap, with a skew of 0.305 ns. Four clock
++pins, port 1 of each list SRAM, are tied low and are no sinks.
++
+ ``pclk`` drives only the register file and the pclk side of the crossings at
+ the north end, and has a small separate tree.
+ 
+@@ -1413,6 +1435,169 @@
  0x00000002 after its all-REPAIRED region and 0x0000001E after its
  order-error region, whose headers carry bit 26.
  
@@ -137,6 +166,19 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
 +holds for b0 as for the drop (section 11). The goals stand as goals on
 +power_mw in b0's sign-off configuration of each grade.
 +
++Sign-off measured b0 on its own layout (run ``record-d3e853f``) as the
++next table gives, beside the targets that gating could move.
++
++==================================  ================  ================
++b0, sign-off                        83.3 MHz          100 MHz
++==================================  ================  ================
++power_mw (goal)                     87.7 (100.0)      104.9 (120.0)
++Macros, clock, sequential (mW)      48.7, 15.6, 20.7  58.4, 18.6, 24.6
++Setup at ss, ff (ns)                +1.794, +4.147    +0.290, +2.723
++Hold at ss, ff (ns)                 +0.469, +0.137    +0.469, +0.137
++Worse rail's IR drop                0.35%             0.42%
++==================================  ================  ================
++
 +b0 build
 +--------
 +
@@ -163,6 +205,15 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Verification plan
  =================
  
+@@ -1716,6 +1901,8 @@
+                                                that on the netlists, so it is not added
+ Drop     103   As default 100                  As default 100
+ Drop     109   As default 106                  As default 106
++b0       103   As default 100                  As default 100
++b0       109   As default 106                  As default 106
+ =======  ====  ==============================  ==========================================
+ 
+ Scripts of the project cover the rest. A scan shift simulation (planned)
 diff -uN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
