@@ -108,7 +108,10 @@ The layout of b0
 b0 is built from synthesis in the base's outline, with the base's pins and
 85 spare clusters. The clock hook places each gate that alone drives an
 SRAM clock pin beside that pin and makes it a sink of the SRAM tap, and the
-tree's repair step holds it there once legalized (PWR-3). Run
+tree's repair step holds it there once legalized (PWR-3). The clock check
+of the release run finds the farthest of the twelve gates 16.1 um from its
+pin, against its limit of 20 um (the commit that added the limit named 8 to
+13 um from a partial reading). Run
 ``b0-route1`` is the first b0 layout; the record run rebuilt it from a clean
 checkout.
 
@@ -127,6 +130,18 @@ The released revisions keep their stage, and the base, the drop and eco1
 rebuilt to their release 1.2 DEFs byte for byte in this project's build
 folder after the flow changes (base and drop from their tree stage, eco1
 by its metal-only stage).
+
+Before routing, the tree and the enable paths were read on the tree
+stage's database of the record run, with parasitics estimated from
+placement, at 10.0 ns: insertion 2.647 / 2.768 / 2.850 ns (min / mean /
+max) at ss with the SRAM pins at 2.738 to 2.805 ns and a skew of 0.203 ns,
+and at ff 1.099 / 1.161 / 1.207 ns with a skew of 0.108 ns. The worst setup
+at ss at the gates' enables was 5.156 ns (count port 0), 6.543 ns (count
+port 1) and 5.927 ns (list port 0), where the list port's csb0 had
+2.390 ns; hold at ff was at least 0.475 ns. The layout was routed on that
+reading. The first layout, ``b0-route1``, had run from synthesis to the GDS
+in one go, as the whole layout flow takes a few minutes on this design, and
+was read the same way afterwards.
 
 The enable paths were judged on the routed layouts with sign-off's
 parasitics (``make sram-enable-slack``, setup at ss and hold at ff, one
@@ -262,11 +277,42 @@ spare diodes and fill).
 Release run
 ===========
 
-Release 1.3 is made by ``make REV=<revision> signoff
-SIGNOFF_ARGS=--release`` from clean checkouts of the release commit, one for
-each revision, side by side; each rebuilds its revision, and the routed
-DEFs of the base, the drop and eco1 are compared with those of run
-``release-1718e67``.
+Release 1.3 is commit ``ff61b87``. ``make REV=<revision> signoff
+SIGNOFF_ARGS=--release`` ran from clean checkouts of it, one for each
+revision, side by side (run ``release-ff61b87``). Each rebuilt its revision
+from synthesis (eco1 by its metal-only stage on a drop rebuilt with the
+recorded thread count, b0 after the base's layout for its frozen check).
+With four sign-off runs at once the machine ran out of memory, and the
+kernel ended the sign-off process of the 83.3 MHz runs of the drop, eco1
+and b0 and of b0's 100 MHz run part way through (``Killed`` in their logs,
+no verdict). Those runs were made again in the same checkouts, with
+``SIGNOFF_CONFIGS=repair_analyzer`` for the drop and eco1, when fewer ran
+at once. The results:
+
+=========  ==============================  ==============================  ===========
+Revision   83.3 MHz                        100 MHz                         Own checks
+=========  ==============================  ==============================  ===========
+Base       SIGNOFF PASS, 30 passed         SIGNOFF PASS, 30 passed         pass
+Drop       SIGNOFF PASS, 30 passed         SIGNOFF PASS, 30 passed         pass
+eco1       SIGNOFF PASS, 30 passed         SIGNOFF PASS, 30 passed         pass
+b0         SIGNOFF PASS, 30 passed         SIGNOFF PASS, 30 passed         pass
+=========  ==============================  ==============================  ===========
+
+The lock check passed on the base and is not applicable on the patched
+revisions; the record check passed on all eight. The routed DEFs of the
+base, the drop and eco1 are byte for byte those of run ``release-1718e67``,
+and b0's that of run ``record-d3e853f``. The clock check of the release run
+gives the farthest SRAM gate of b0 16.1 um from its pin.
+
+.. code-block:: text
+
+   SIGNOFF PASS repair_analyzer-b0: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS repair_analyzer_fast-b0: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SRAM gates  12, farthest 16.1 um from its macro clock pin (limit 20.0 um)
+   signoff of b0 at repair_analyzer repair_analyzer_fast and own checks: pass
+
+``.ci/run`` from a fresh clone of ``ff61b87`` with an empty HOME passed its
+14 steps in 443 s (run ``ci-ff61b87``), ``ci-b0`` among them (41 s).
 
 Still open
 ==========

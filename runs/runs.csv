@@ -126,3 +126,9 @@ b0-compare-d3e853f,2370.48 x 1580.32,make b0-compare: 12 of 12 bench runs of eco
 b0-mutants-d3e853f,2370.48 x 1580.32,make b0-mutants: 82 mutants of b0's changed lines; 66 caught (3 by the gate assertion alone; 26 by both; 37 by the testbenches alone); 16 equivalent; none survived,function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,b0-power
 record-d3e853f,2370.48 x 1580.32,make REV=b0 signoff SIGNOFF_ARGS=--record from a clean checkout of d3e853f: SIGNOFF PASS at both grades (29 passed each) and every own check; power 87.7 mW at 83.3 MHz and 104.9 mW at 100 MHz,signoff,0.290,0.000,0.137,15.794,n/a,0,647889,44.87,54.3,b0-power
 views-b0,2370.48 x 1580.32,make views and check-views of b0 at both grades in the project's build folder (layout DEF equal to record-d3e853f's): 2 of 2 passed; check-views-damaged on b0's 83.3 MHz views caught 10 of 10,views,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,b0-power
+ci-ff61b87,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of ff61b87 with an empty HOME: 14 of 14 steps passed in 443 s (ci-b0 41 s),ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,b0-power
+release-ff61b87-oom,2370.48 x 1580.32,first attempt of the release run: four revisions side by side ran out of memory; the sign-off process of the 83.3 MHz runs of drop and eco1 and b0 and of b0's 100 MHz run was killed (no verdict); those runs made again in the same checkouts,signoff,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,b0-power
+release-ff61b87,2370.48 x 1580.32,make REV=base signoff SIGNOFF_ARGS=--release in a clean checkout of the release commit ff61b87: SIGNOFF PASS with the release bars at 83.3 and 100 MHz (30 passed each) and every own check; routed DEF identical to release-1718e67,signoff,0.410,0.000,0.121,15.410,n/a,0,608142,42.39,54.1,b0-power
+release-ff61b87-drop,2370.48 x 1580.32,make REV=drop signoff SIGNOFF_ARGS=--release in its own clean checkout of ff61b87 (83.3 MHz made again after the memory stop): SIGNOFF PASS at both grades (30 passed each) and every own check; routed DEF identical to release-1718e67,signoff,0.412,0.000,0.128,16.366,n/a,0,649520,45.23,54.5,b0-power
+release-ff61b87-eco1,2370.48 x 1580.32,make REV=eco1 signoff SIGNOFF_ARGS=--release in its own clean checkout of ff61b87 (83.3 MHz made again after the memory stop): SIGNOFF PASS at both grades (30 passed each) with the frozen check and every own check; routed DEF identical to release-1718e67,signoff,0.365,0.000,0.128,16.366,n/a,0,649520,45.23,54.5,b0-power
+release-ff61b87-b0,2370.48 x 1580.32,make REV=b0 signoff SIGNOFF_ARGS=--release in its own clean checkout of ff61b87 (made again after the memory stop): SIGNOFF PASS at both grades (30 passed each) with the power goals and every own check; routed DEF identical to record-d3e853f,signoff,0.290,0.000,0.137,15.794,n/a,0,647889,44.87,54.3,b0-power
