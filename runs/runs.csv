@@ -132,3 +132,4 @@ release-ff61b87,2370.48 x 1580.32,make REV=base signoff SIGNOFF_ARGS=--release i
 release-ff61b87-drop,2370.48 x 1580.32,make REV=drop signoff SIGNOFF_ARGS=--release in its own clean checkout of ff61b87 (83.3 MHz made again after the memory stop): SIGNOFF PASS at both grades (30 passed each) and every own check; routed DEF identical to release-1718e67,signoff,0.412,0.000,0.128,16.366,n/a,0,649520,45.23,54.5,b0-power
 release-ff61b87-eco1,2370.48 x 1580.32,make REV=eco1 signoff SIGNOFF_ARGS=--release in its own clean checkout of ff61b87 (83.3 MHz made again after the memory stop): SIGNOFF PASS at both grades (30 passed each) with the frozen check and every own check; routed DEF identical to release-1718e67,signoff,0.365,0.000,0.128,16.366,n/a,0,649520,45.23,54.5,b0-power
 release-ff61b87-b0,2370.48 x 1580.32,make REV=b0 signoff SIGNOFF_ARGS=--release in its own clean checkout of ff61b87 (made again after the memory stop): SIGNOFF PASS at both grades (30 passed each) with the power goals and every own check; routed DEF identical to record-d3e853f,signoff,0.290,0.000,0.137,15.794,n/a,0,647889,44.87,54.3,b0-power
+ci-ac84b6d,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of ac84b6d (the release record) with an empty HOME: 14 of 14 steps passed in 371 s,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,b0-power
