@@ -29,8 +29,29 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# The RTL instantiates its own clock gates. None are added.
-set_clock_gating -off
+# The RTL instantiates its own clock gates. A revision that names a gate cell
+# also gets one for each register bank's load enable. The resets must be
+# named, or no enable behind the synchronized reset counts as timed and
+# every bank keeps its multiplexer.
+if {[info exists ::env(SYNTH_GATE_CELL)] && $::env(SYNTH_GATE_CELL) ne ""} {
+    set_reset_inputs $::env(SYNTH_RESET_INPUTS)
+    set ungated {}
+    foreach file $::env(SYNTH_UNGATED) {
+        set channel [open $file]
+        foreach line [split [read $channel] \n] {
+            set line [string trim [regsub {#.*} $line ""]]
+            if {$line ne ""} {
+                lappend ungated $line
+            }
+        }
+        close $channel
+    }
+    lassign $::env(SYNTH_GATE_BITS) least most
+    set_clock_gating -cells $::env(SYNTH_GATE_CELL) -min_bits $least -max_bits $most -except $ungated
+    puts "registers left ungated by name: [llength $ungated]"
+} else {
+    set_clock_gating -off
+}
 
 set_flatten_separator .
 if {$kept} {
