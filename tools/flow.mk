@@ -24,7 +24,7 @@ SYNTH_SDC_DIR   = /opt/signoff
 # The stock flow runs on the router's executable. Its synthesis step only
 # copies the netlist of SYNTH_NETLIST_FILES, with the stock reader.
 ORFS_TOOL_VARS  = OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=$(ORFS_YOSYS_EXE) \
-                  CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+                  CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" CTS_LATE_ARGS="$(CTS_LATE_ARGS)"
 
 # The tree builder trades skew for slack unless a bound is given. The bound
 # leaves room under the 0.6 ns target for routing and the other corner. It
@@ -32,7 +32,16 @@ ORFS_TOOL_VARS  = OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=$(ORFS_YOSYS_EXE) \
 # against its neighbours' 1.0 ns, run column2), which the 3.5 ns cap on
 # insertion delay can't spare, so it builds without looking at them. The
 # layout's clock hook puts these options first on the builder's command.
-CTS_TOOL_ARGS   = -max_skew 0.3 -no_timing
+CTS_TOOL_ARGS   = -max_skew 0.3 -no_timing $(CTS_BANK_ARGS)
+
+# c0's register-bank gates hang on leaves of their own. Counted through,
+# they made those leaves seven to eleven levels deep (1.7 to 2.1 ns at ss
+# below the lane gates), so the builder takes the gates' clock pins as the
+# leaves there. Clusters of 30 in place of 20 took c0's latest register
+# from 3.52 to 3.33 ns at the tree stage. The hook puts CTS_LATE_ARGS after
+# the flow's CTS_ARGS, so that they replace its cluster size.
+CTS_BANK_ARGS   = $(if $(filter c0,$(REV)),-no_insertion_delay)
+CTS_LATE_ARGS   = $(if $(filter c0,$(REV)),-sink_clustering_size 30)
 
 # A session of the router on a saved database
 PNR_CMD         = $(PNR_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit

@@ -9,6 +9,7 @@ top=${1:?top module}
 out=${2:?build folder}
 shift 2
 jobs=${MUTANT_BUILD_JOBS:-6}
+read -r -a options <<< "${MUTANT_BUILD_ARGS:-}"
 
 for file in "$@"; do
     [[ -f $file ]] || { echo "mutant-sim: missing input $file"; exit 1; }
@@ -21,7 +22,7 @@ log=$out/$top.build.log
 rm -rf "$out/$top.obj" "$out/$top"
 if ! poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
         --threads 1 --build-jobs "$jobs" --top-module "$top" -Mdir "$out/$top.obj" \
-        "$@" > "$log" 2>&1; then
+        "${options[@]}" "$@" > "$log" 2>&1; then
     tail -n 20 "$log"
     echo "mutant-sim: build of $top failed, see $log"
     exit 1
