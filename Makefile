@@ -20,14 +20,14 @@ space     := $(subst ,, )
 B         := $(abspath $(BUILD))/$(REV)
 STAMPS    := $(B)/stamps
 
-# The RTL of the drop, eco1 and b0 is a patched copy that the run itself
+# The RTL of the drop, eco1, b0 and c0 is a patched copy that the run itself
 # makes, so the list is only ever expanded in recipes.
-PATCHED   := $(filter drop eco1 b0,$(REV))
+PATCHED   := $(filter drop eco1 b0 c0,$(REV))
 RTL_DIR   := $(if $(PATCHED),$(B)/src/rtl,rtl)
 RTL       ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 
 .PHONY: all synth counts floorplan place cts route views check-views signoff signoff-revision def report check equiv early \
-        check-floorplan cut-count congestion-map image doc-image doc-images ci ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-eco1 ci-b0 ci-flow clean FORCE
+        check-floorplan cut-count congestion-map image doc-image doc-images ci ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-eco1 ci-b0 ci-c0 ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -67,10 +67,11 @@ $(SRAM_LEF): $(SRAM_LEF_SOURCE)
 # b0's run-time cell LEF gives the router only the met1 of each pin whose li1
 # holds an mcon that the LEF leaves out. The router then drops no mcon beside
 # it, which merged with the hidden one on sdfstp_1's SET_B in the released
-# layouts (ct.1_b). The released revisions keep the kit's LEF.
+# layouts (ct.1_b). The released revisions keep the kit's LEF, and c0 takes
+# b0's.
 CELL_LEF_SOURCE := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 CELL_LEF        := $(B)/lef/sky130_fd_sc_hd_merged.lef
-CELL_ACCESS     := $(if $(filter b0,$(REV)),$(CELL_LEF))
+CELL_ACCESS     := $(if $(filter b0 c0,$(REV)),$(CELL_LEF))
 
 $(CELL_LEF): $(CELL_LEF_SOURCE) scripts/cell_lef_access.py
 	mkdir -p $(dir $@)
@@ -127,7 +128,8 @@ SYNTH_ENV = DESIGN_NAME=$(TOP) $(LAYOUT_SDC_ENV) \
 ifneq ($(PATCHED),)
 SOURCE_DIR    := $(B)/src
 SOURCE_LOG    := $(SOURCE_DIR)/apply.log
-SOURCE_INPUTS := $(sort $(wildcard eco/drop/* $(if $(filter b0,$(REV)),eco/eco1/*) eco/$(REV)/*) design.json runs/signoff.csv \
+SOURCE_INPUTS := $(sort $(wildcard eco/drop/* $(if $(filter b0 c0,$(REV)),eco/eco1/*) $(if $(filter c0,$(REV)),eco/b0/*) \
+                   eco/$(REV)/*) design.json runs/signoff.csv \
                    $(shell find rtl model tests tb doc constraints flow signoff -type f \
                        -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*' \
                        -not -path 'doc/images/*'))
@@ -142,16 +144,49 @@ $(SOURCE_LOG): $(STAMPS)/source.sha
 	mv $@.tmp $@
 endif
 
+# Register clock gates of c0: synthesis turns the load enable of each bank
+# of 8 to 32 bits into a gate, outside the units and banks that the files of
+# flow/gating name, and the gates' test enable is then joined to scan_en.
+GATE_CELL      := sky130_fd_sc_hd__sdlclkp_4
+GATE_BITS      := 8 16
+GATE_UNITS     := flow/gating/ungated_units.txt
+GATE_KEPT      := flow/gating/kept_banks.txt
+GATE_FILES     := $(if $(filter c0,$(REV)),$(GATE_UNITS) $(GATE_KEPT) scripts/gate_scan_enable.py)
+GATE_ENV        = SYNTH_GATE_CELL=$(GATE_CELL) SYNTH_GATE_BITS="$(GATE_BITS)" SYNTH_RESET_INPUTS="rst_n presetn"
+GATE_SYNTH_ENV := $(if $(filter c0,$(REV)),$(GATE_ENV) SYNTH_UNGATED="$(abspath $(GATE_UNITS) $(GATE_KEPT))")
+
 $(STAMPS)/synth.sha: FORCE $(SOURCE_LOG)
-	@scripts/stamp.sh $@ -s "$(SYNTH_CMD) $(SYNTH_DONT_USE) $(LAYOUT_SDC_ENV)" \
-	    $(RTL) $(SYNTH_SDC) tools/synth.tcl tools/flow.mk $(SRAM_LIB_SOURCE)
+	@scripts/stamp.sh $@ -s "$(SYNTH_CMD) $(SYNTH_DONT_USE) $(LAYOUT_SDC_ENV)$(if $(GATE_FILES), $(GATE_CELL) $(GATE_BITS))" \
+	    $(RTL) $(SYNTH_SDC) tools/synth.tcl tools/flow.mk $(SRAM_LIB_SOURCE) $(GATE_FILES)
 
 $(NETLIST): $(STAMPS)/synth.sha $(SRAM_LIB)
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
-	env $(SYNTH_ENV) SYNTH_NETLIST=$@.tmp SYNTH_REPORTS=$(SYNTH_DIR)/reports \
+	env $(SYNTH_ENV) $(GATE_SYNTH_ENV) SYNTH_NETLIST=$@.tmp SYNTH_REPORTS=$(SYNTH_DIR)/reports \
 	    SYNTH_STAGES=$(SYNTH_DIR)/stages $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1
+	$(if $(GATE_FILES),python3 scripts/gate_scan_enable.py $@.tmp $@.tmp)
 	mv $@.tmp $@
+
+# The banks kept by slack: a trial synthesis of c0 that gates every bank
+# outside the ungated units, read against b0's 100 MHz sign-off at ss. Run
+# after that sign-off, and commit the list.
+KEPT_BANKS_DIR       := $(SYNTH_DIR)/trial
+KEPT_BANKS_SLACK     ?= $(abspath $(BUILD))/b0/signoff/$(TOP)_fast/timing/func/ss_100C_1v60/sta.tsv
+KEPT_BANKS_THRESHOLD := 1.0
+
+.PHONY: kept-banks
+kept-banks: $(SOURCE_LOG) $(SRAM_LIB)
+	@test "$(REV)" = c0 || { echo "kept-banks: REV=c0 only"; exit 1; }
+	@test -f $(KEPT_BANKS_SLACK) || { echo "kept-banks: no timing table $(KEPT_BANKS_SLACK)"; exit 1; }
+	rm -rf $(KEPT_BANKS_DIR)
+	mkdir -p $(KEPT_BANKS_DIR)
+	env $(SYNTH_ENV) $(GATE_ENV) SYNTH_UNGATED="$(abspath $(GATE_UNITS))" SYNTH_NETLIST=$(KEPT_BANKS_DIR)/$(TOP).v \
+	    SYNTH_REPORTS=$(KEPT_BANKS_DIR)/reports SYNTH_STAGES=$(KEPT_BANKS_DIR)/stages \
+	    $(SYNTH_CMD) > $(KEPT_BANKS_DIR)/synth.log 2>&1
+	python3 scripts/kept_banks.py --netlist $(KEPT_BANKS_DIR)/$(TOP).v --slack $(KEPT_BANKS_SLACK) \
+	    --threshold $(KEPT_BANKS_THRESHOLD) > $(GATE_KEPT).tmp
+	mv $(GATE_KEPT).tmp $(GATE_KEPT)
+	@grep -m 1 "^# Trial" $(GATE_KEPT)
 
 synth: $(NETLIST)
 
@@ -268,7 +303,7 @@ MCON_MERGE = $(KLAYOUT_PYTHON) scripts/mcon_merge.py $(RESULTS)/6_final.def $(RE
                  $(PNR_CMD) scripts/def_to_db.tcl > $(ROUTE_DIR)/def_to_db.log 2>&1 \
                  || { tail -5 $(ROUTE_DIR)/def_to_db.log; exit 1; }
 
-# b0 is not edited: the check must find no merged mcon
+# b0 and c0 are not edited: the check must find no merged mcon
 MCON_CHECK = $(KLAYOUT_PYTHON) scripts/mcon_merge.py --check $(RESULTS)/6_final.def \
                  --lef $(CELL_LEFS) --gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds > $(ROUTE_DIR)/mcon_merge.txt \
                  || { cat $(ROUTE_DIR)/mcon_merge.txt; exit 1; }; \
@@ -284,7 +319,7 @@ $(ROUTE_DB): $(STAMPS)/route.sha
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(ORFS_DIR)/logs/sky130hd/$(TOP)/base/[56]_*
 	$(ORFS) do-route do-finish
 	@$(KLAYOUT_PYTHON_CHECK)
-	$(if $(filter b0,$(REV)),$(MCON_CHECK),$(MCON_MERGE))
+	$(if $(filter b0 c0,$(REV)),$(MCON_CHECK),$(MCON_MERGE))
 	$(ORFS) do-gds
 	$(KLAYOUT_PYTHON) scripts/gds_pins.py $(RESULTS)/6_final.gds $(ROUTE_DIR)/$(TOP).tmp.gds
 	mv $(ROUTE_DIR)/$(TOP).tmp.gds $(ROUTE_GDS)
@@ -848,6 +883,61 @@ b0-compare:
 	    tests/b0/compare.sh
 
 # ----------------------------------------------------------------------------
+# c0 against b0
+# ----------------------------------------------------------------------------
+# Every bench run of b0's RTL and of c0, with the ports traced on both clocks,
+# in patched copies that the run makes. C0_SIDE picks c0's RTL (rtl), its
+# synthesized netlist (synth) or its routed netlist (route), and a netlist
+# runs on the kit's cell models. The traces must match cycle for cycle,
+# except the data of ID reads.
+C0_SIDE          ?= rtl
+C0_COMPARE_DIR   ?= $(abspath $(BUILD))/tests/c0_compare_$(C0_SIDE)
+C0_NETLIST_synth := $(abspath $(BUILD))/c0/synth/$(TOP).v
+C0_NETLIST_route := $(abspath $(BUILD))/c0/route/$(TOP).v
+
+.PHONY: c0-compare
+c0-compare:
+	@test -n "$(filter rtl synth route,$(C0_SIDE))" || { echo "c0-compare: C0_SIDE is rtl, synth or route"; exit 1; }
+	@test "$(C0_SIDE)" = rtl || test -s $(C0_NETLIST_$(C0_SIDE)) \
+	    || { echo "c0-compare: no netlist $(C0_NETLIST_$(C0_SIDE)), make REV=c0 $(C0_SIDE) first"; exit 1; }
+	env C0_COMPARE_BUILD=$(abspath $(C0_COMPARE_DIR)) C0_COMPARE_LABEL=c0-$(C0_SIDE) MUTANT_SIM=tools/mutant_sim.sh \
+	    CELL_MODELS=$(CELL_DIR)/verilog tests/c0/compare.sh $(C0_NETLIST_$(C0_SIDE))
+
+# ----------------------------------------------------------------------------
+# Clock gates of c0
+# ----------------------------------------------------------------------------
+# The test enable of every gate, the gates in front of every register and
+# the units behind the inferred gates, on the synthesized netlist and the
+# routed one. A netlist that is missing fails the check.
+GATE_CHECK_DIR      := $(B)/gate_check
+GATE_CHECK_NETLISTS ?= $(NETLIST) $(ROUTE_DIR)/$(TOP).v
+GATE_DAMAGE_NETLIST ?= $(NETLIST)
+
+.PHONY: check-gate-enables
+check-gate-enables: $(if $(filter c0,$(REV)),$(NETLIST))
+	@test "$(REV)" = c0 || { echo "check-gate-enables: REV=c0 only"; exit 1; }
+	@mkdir -p $(GATE_CHECK_DIR); \
+	status=0; \
+	for netlist in $(GATE_CHECK_NETLISTS); do \
+	    if [ ! -s $$netlist ]; then \
+	        echo "check-gate-enables: no netlist $$netlist"; \
+	        status=1; \
+	        continue; \
+	    fi; \
+	    python3 scripts/check_gate_enables.py $$netlist \
+	        --report $(GATE_CHECK_DIR)/$$(basename $$(dirname $$netlist)).txt || status=1; \
+	done; \
+	echo "check-gate-enables: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
+	exit $$status
+
+# The check must catch an inferred gate's test enable on test_mode, an
+# explicit gate's on scan_en, and an inferred gate behind another
+.PHONY: check-gates-damaged
+check-gates-damaged: $(if $(filter c0,$(REV)),$(GATE_DAMAGE_NETLIST))
+	@test "$(REV)" = c0 || { echo "check-gates-damaged: REV=c0 only"; exit 1; }
+	tests/c0/check_gates_damaged.sh $(GATE_DAMAGE_NETLIST) $(GATE_CHECK_DIR)/damaged
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # The whole run on the routed layout of this revision, once for each speed
@@ -865,15 +955,15 @@ SIGNOFF_ROOT := $(if $(PATCHED),$(SOURCE_DIR),.)
 SIGNOFF_ARGS ?=
 FROZEN_START := $(abspath $(BUILD))/$(if $(filter eco1,$(REV)),drop,base)/route/$(TOP).def
 
-ifneq ($(filter drop b0,$(REV)),)
+ifneq ($(filter drop b0 c0,$(REV)),)
 $(FROZEN_START): FORCE
 	$(MAKE) --no-print-directory REV=base route
 endif
 
 # Left at its default, REV gives every revision, the base first, because the
-# [frozen] tables of the drop and b0 read the base's routed layout and eco1's
-# the drop's.
-SIGNOFF_REVS := $(if $(filter command line environment,$(origin REV)),$(REV),base drop eco1 b0)
+# [frozen] tables of the drop, b0 and c0 read the base's routed layout and
+# eco1's the drop's.
+SIGNOFF_REVS := $(if $(filter command line environment,$(origin REV)),$(REV),base drop eco1 b0 c0)
 
 # eco1 keeps the drop's placement and scan chains, so its floorplan check is
 # the drop's, built with the thread count that eco1's start records
@@ -898,6 +988,7 @@ signoff-revision: $(ROUTE_DB) $(SRAM_LEF) $(FROZEN_START) $(NETLIST)
 	$(FLOORPLAN_MAKE) check-floorplan || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ROUTE_DIR)/$(TOP).v SCAN_CHAINS=$(SCAN_CHAINS_OF) || status=1; \
 	$(MAKE) --no-print-directory ci-xcheck RTL_DIR=$(abspath $(RTL_DIR)) || status=1; \
+	$(if $(filter c0,$(REV)),$(MAKE) --no-print-directory check-gate-enables || status=1;) \
 	echo "signoff of $(REV) at $(SIGNOFF_CONFIGS) and own checks: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
 	exit $$status
 
@@ -946,7 +1037,7 @@ doc-images: $(ROUTED_IMAGE) $(IMAGE) congestion-map
 	python3 scripts/spare_overlay.py $(PLACE_DEF) $(IMAGE) doc/images/spares_$(REV).png
 	magick $(IMAGE) $(CONGESTION_MAP) +append -resize $(IMAGE_WIDTH)x -colors 64 -strip \
 	    doc/images/congestion_$(REV).png
-	$(if $(filter b0,$(REV)),python3 scripts/spare_overlay.py $(ROUTE_DEF) $(IMAGE) doc/images/sram_gates_b0.png \
+	$(if $(filter b0 c0,$(REV)),python3 scripts/spare_overlay.py $(ROUTE_DEF) $(IMAGE) doc/images/sram_gates_$(REV).png \
 	    --radius 9 --cells 'u_clk[01]_gate\.u_cell')
 
 # ----------------------------------------------------------------------------
@@ -955,7 +1046,7 @@ doc-images: $(ROUTED_IMAGE) $(IMAGE) congestion-map
 # Every step runs even after one fails, and ci fails if any did.
 CI_DIR   := $(abspath $(BUILD))/ci
 TEST_DIR := $(abspath $(BUILD))/tests
-CI_STEPS := ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-eco1 ci-b0 ci-flow \
+CI_STEPS := ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-eco1 ci-b0 ci-c0 ci-flow \
             check-floorplan scan-shift image
 
 ci:
@@ -1012,6 +1103,11 @@ ci-eco1:
 # eco1's cycle for cycle
 ci-b0:
 	$(MAKE) --no-print-directory b0-compare B0_COMPARE_DIR=$(TEST_DIR)/b0_compare
+
+# c0's series still applies after b0's, and every bench run of c0's RTL
+# matches b0's
+ci-c0:
+	$(MAKE) --no-print-directory c0-compare C0_SIDE=rtl C0_COMPARE_DIR=$(TEST_DIR)/c0_compare
 
 # The flow through placement, as CI runs it
 ci-flow:

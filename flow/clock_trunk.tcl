@@ -46,6 +46,13 @@ namespace eval clock_trunk {
     }
     variable pad_reserve 0.15
     variable gate_pattern *sdlclkp*
+    # The RTL's gates stand in its wrapper as u_cell. Gates that synthesis
+    # adds for register banks are sinks like their registers, and the tree
+    # builder places and balances them.
+    variable wrapper_pattern *.u_cell
+    # Register-bank gates hang on leaves of their own, apart from the
+    # registers beside them, so that the tree to the gates is no deeper than
+    # the one to the registers and each leaf can be padded alone
 
     # Trunk inverters after the one at the pin (odd, so that the hub is
     # true). Wire delay is small beside a stage's own: one inverter at the hub
@@ -164,6 +171,22 @@ namespace eval clock_trunk {
         return $out
     }
 
+    proc is_bank_gate {inst} {
+        variable gate_pattern
+        variable wrapper_pattern
+        return [expr {[string match $gate_pattern [[$inst getMaster] getName]] &&
+                      ![string match $wrapper_pattern [$inst getName]]}]
+    }
+
+    proc output_net {inst} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                return [$iterm getNet]
+            }
+        }
+        return NULL
+    }
+
     proc move_pins {iterms net} {
         foreach iterm $iterms {
             $iterm disconnect
@@ -181,6 +204,156 @@ namespace eval clock_trunk {
         }
         set n [llength $iterms]
         return [list [expr {$sx / $n}] [expr {$sy / $n}]]
+    }
+
+    # A register-bank gate whose registers spread wide is copied, one copy
+    # for each group of at most so many registers within the radius (um) of
+    # its first, and each copy stands at its group's centre. A lone register joins the
+    # nearest group within three radii. The copies take the gate's clock, enable and test
+    # enable. One gate for a bank spread over 1,000 um took up to 1.3 ns at
+    # ss, and trees of their own below such gates were not balanced against
+    # the rest.
+    proc split_spread_banks {radius_um most} {
+        variable gate_pattern
+        variable wrapper_pattern
+        set radius [dbu $radius_um]
+        set copies 0
+        set split 0
+        foreach inst [[block] getInsts] {
+            if {![string match $gate_pattern [[$inst getMaster] getName]] ||
+                [string match $wrapper_pattern [$inst getName]]} {
+                continue
+            }
+            set net [[$inst findITerm GCLK] getNet]
+            set sinks {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    lassign [[$iterm getInst] getLocation] x y
+                    lappend sinks [list $x $y $iterm]
+                }
+            }
+            set groups {}
+            foreach sink [lsort -integer -index 0 $sinks] {
+                lassign $sink x y
+                set joined 0
+                for {set g 0} {$g < [llength $groups]} {incr g} {
+                    lassign [lindex $groups $g 0] sx sy
+                    if {abs($x - $sx) + abs($y - $sy) <= $radius && [llength [lindex $groups $g]] < $most} {
+                        lset groups $g end+1 $sink
+                        set joined 1
+                        break
+                    }
+                }
+                if {!$joined} {
+                    lappend groups [list $sink]
+                }
+            }
+            if {[llength $groups] < 2} {
+                continue
+            }
+            set kept {}
+            set lone {}
+            foreach group $groups {
+                if {[llength $group] == 1} {
+                    lappend lone [lindex $group 0]
+                } else {
+                    lappend kept $group
+                }
+            }
+            if {![llength $kept]} {
+                set kept [list [concat {*}$groups]]
+                set lone {}
+            }
+            foreach sink $lone {
+                lassign $sink x y
+                set best 0
+                set best_distance ""
+                for {set g 0} {$g < [llength $kept]} {incr g} {
+                    lassign [lindex $kept $g 0] sx sy
+                    set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+                    if {$best_distance eq "" || $distance < $best_distance} {
+                        set best $g
+                        set best_distance $distance
+                    }
+                }
+                if {$best_distance <= 3 * $radius} {
+                    lset kept $best end+1 $sink
+                } else {
+                    lappend kept [list $sink]
+                }
+            }
+            if {[llength $kept] < 2} {
+                continue
+            }
+            incr split
+            set index 0
+            foreach group $kept {
+                set sx 0.0
+                set sy 0.0
+                foreach sink $group {
+                    set sx [expr {$sx + [lindex $sink 0]}]
+                    set sy [expr {$sy + [lindex $sink 1]}]
+                }
+                set cx [expr {int($sx / [llength $group])}]
+                set cy [expr {int($sy / [llength $group])}]
+                if {$index == 0} {
+                    $inst setLocation $cx $cy
+                } else {
+                    set name [$inst getName]_copy$index
+                    set copy [odb::dbInst_create [block] [$inst getMaster] $name]
+                    $copy setLocation $cx $cy
+                    $copy setPlacementStatus PLACED
+                    foreach pin {CLK GATE SCE} {
+                        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+                    }
+                    set out [odb::dbNet_create [block] [$net getName]_copy$index]
+                    [$copy findITerm GCLK] connect $out
+                    move_pins [lmap sink $group {lindex $sink 2}] $out
+                    incr copies
+                }
+                incr index
+            }
+        }
+        puts "Register-bank gates split: $split, copies added: $copies"
+    }
+
+    # A lane gate that also clocks register-bank gates gets a copy that
+    # takes the bank gates, so that each stands on a leaf of its own, with
+    # its own local driver and padding. The copy takes the gate's clock,
+    # enable and test enable, and keeps the wrapper's cell name.
+    proc split_lane_gates {} {
+        variable gate_pattern
+        variable wrapper_pattern
+        set count 0
+        foreach inst [[block] getInsts] {
+            if {![string match $gate_pattern [[$inst getMaster] getName]] ||
+                ![string match $wrapper_pattern [$inst getName]] ||
+                [sram_gate_pin $inst] ne ""} {
+                continue
+            }
+            set net [[$inst findITerm GCLK] getNet]
+            set banks {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal] && [is_bank_gate [$iterm getInst]]} {
+                    lappend banks $iterm
+                }
+            }
+            if {![llength $banks]} {
+                continue
+            }
+            set name [regsub {\.u_cell$} [$inst getName] _banks.u_cell]
+            set copy [odb::dbInst_create [block] [$inst getMaster] $name]
+            $copy setLocation {*}[$inst getLocation]
+            $copy setPlacementStatus PLACED
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set out [odb::dbNet_create [block] [$net getName]_banks]
+            [$copy findITerm GCLK] connect $out
+            move_pins $banks $out
+            incr count
+        }
+        puts "Lane gates with a copy for their bank gates: $count"
     }
 
     # The macro clock pin that a clock gate alone drives, or nothing
@@ -241,6 +414,7 @@ namespace eval clock_trunk {
         variable cell
         variable local_cell
         variable gate_pattern
+        variable wrapper_pattern
         variable trunk_stages
         variable hub_pairs
         variable lane_gate_offset
@@ -286,7 +460,8 @@ namespace eval clock_trunk {
             lappend sinks $iterm
             set inst [$iterm getInst]
             set macro_pin ""
-            if {[string match $gate_pattern [[$inst getMaster] getName]]} {
+            if {[string match $gate_pattern [[$inst getMaster] getName]] &&
+                [string match $wrapper_pattern [$inst getName]]} {
                 set macro_pin [sram_gate_pin $inst]
                 if {$macro_pin eq ""} {
                     lappend gates $inst
@@ -321,6 +496,9 @@ namespace eval clock_trunk {
                 set group north
             } else {
                 set group south
+            }
+            if {[is_bank_gate $inst]} {
+                append group _banks
             }
             dict lappend groups $group $iterm
         }
@@ -357,7 +535,7 @@ namespace eval clock_trunk {
         }
         foreach group [lsort [dict keys $groups]] {
             lassign [centroid [dict get $groups $group]] gx gy
-            set branch $group
+            set branch [regsub {_banks$} $group ""]
             if {$group in {west east}} {
                 set gx $cross($group)
                 set gy $hub_y
@@ -454,7 +632,7 @@ namespace eval clock_trunk {
         odb::dbNet_destroy $parked
         lappend trunk_nets $clock
         foreach inst $made {
-            set out [[$inst findITerm Y] getNet]
+            set out [output_net $inst]
             if {[string match ${clock}_trunk_* [$inst getName]]} {
                 lappend trunk_nets [$out getName]
             }
@@ -480,7 +658,7 @@ namespace eval clock_trunk {
             [llength $made] [llength $trunk_nets] [llength $leaf_nets]]
         foreach inst $made {
             lassign [inst_centre $inst] x y
-            puts [format "  %-44s %8.1f %8.1f  -> %s" [$inst getName] $x $y [[[$inst findITerm Y] getNet] getName]]
+            puts [format "  %-44s %8.1f %8.1f  -> %s" [$inst getName] $x $y [[output_net $inst] getName]]
         }
         foreach gate $gates {
             lassign [inst_centre $gate] x y
@@ -494,6 +672,7 @@ namespace eval clock_trunk {
     # Clock pins of registers and SRAMs under a net, through the tree's
     # inverters and buffers and the clock gates
     proc sinks_under {net} {
+        variable leaf_nets
         set found {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -509,7 +688,11 @@ namespace eval clock_trunk {
             }
             set name [$master getName]
             if {[llength $outputs] == 1 && [regexp {__(clk)?(inv|buf)|sdlclkp} $name]} {
-                lappend found {*}[sinks_under [[lindex $outputs 0] getNet]]
+                set below [[lindex $outputs 0] getNet]
+                if {[$below getName] in $leaf_nets} {
+                    continue
+                }
+                lappend found {*}[sinks_under $below]
             } else {
                 lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
             }

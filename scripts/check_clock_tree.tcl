@@ -262,7 +262,7 @@ proc gate_sinks {gate_name output_pin sink_names} {
                 continue
             }
             set master [[$iterm getInst] getMaster]
-            if {[$master isSequential] || [$master isBlock]} {
+            if {([$master isSequential] && ![string match $::gate_pattern [$master getName]]) || [$master isBlock]} {
                 continue
             }
             foreach other [[$iterm getInst] getITerms] {
@@ -383,10 +383,11 @@ foreach clock $clocks {
         if {![llength $below]} {
             give_up "clock gate $cell drives no register ($corner)"
         }
-        lassign [summary [lmap name $below {expr {[dict get $sink_names $name] - $at_output}}]] low mean high
+        # Names of their own, so that the insertion delay above stays for the cap
+        lassign [summary [lmap name $below {expr {[dict get $sink_names $name] - $at_output}}]] leaf_low leaf_mean leaf_high
         puts [format "  gate %-40s %5d sinks  gate %s ns  leaves %s / %s / %s ns" \
             [string map {\\ ""} $cell] [llength $below] [ns [expr {$at_output - $at_input}]] \
-            [ns $low] [ns $mean] [ns $high]]
+            [ns $leaf_low] [ns $leaf_mean] [ns $leaf_high]]
     }
 
     if {[dict exists $cap_table $clock]} {

@@ -259,6 +259,25 @@ if {$sequential == 0} {
     error "regions: no register is known as sequential, so the Liberty files are missing"
 }
 
+# A register bank's gate from synthesis has no unit in its name. It takes the
+# plane of the registers it clocks, so that it stands among them.
+foreach inst [$block getInsts] {
+    if {![string match *sdlclkp* [[$inst getMaster] getName]] || [string match *.u_cell [$inst getName]]} {
+        continue
+    }
+    set planes {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        set name [[$iterm getInst] getName]
+        if {![$iterm isOutputSignal] && [dict exists $tags $name]} {
+            lappend planes [dict get $tags $name]
+        }
+    }
+    set planes [lsort -unique $planes]
+    if {[llength $planes] == 1} {
+        dict set tags [$inst getName] [lindex $planes 0]
+    }
+}
+
 # Count SRAM inputs start cones of their own plane
 foreach entry [floorplan::srams] {
     lassign $entry inst plane role
