@@ -173,6 +173,9 @@ $(NETLIST): $(STAMPS)/synth.sha $(SRAM_LIB)
 KEPT_BANKS_DIR       := $(SYNTH_DIR)/trial
 KEPT_BANKS_SLACK     ?= $(abspath $(BUILD))/b0/signoff/$(TOP)_fast/timing/func/ss_100C_1v60/sta.tsv
 KEPT_BANKS_THRESHOLD := 1.0
+# A c0 layout's 100 MHz timing table at ss, with the kept banks ungated,
+# releases the banks that have no endpoint under the threshold there
+KEPT_BANKS_LAYOUT    ?=
 
 .PHONY: kept-banks
 kept-banks: $(SOURCE_LOG) $(SRAM_LIB)
@@ -184,7 +187,7 @@ kept-banks: $(SOURCE_LOG) $(SRAM_LIB)
 	    SYNTH_REPORTS=$(KEPT_BANKS_DIR)/reports SYNTH_STAGES=$(KEPT_BANKS_DIR)/stages \
 	    $(SYNTH_CMD) > $(KEPT_BANKS_DIR)/synth.log 2>&1
 	python3 scripts/kept_banks.py --netlist $(KEPT_BANKS_DIR)/$(TOP).v --slack $(KEPT_BANKS_SLACK) \
-	    --threshold $(KEPT_BANKS_THRESHOLD) > $(GATE_KEPT).tmp
+	    --threshold $(KEPT_BANKS_THRESHOLD) $(if $(KEPT_BANKS_LAYOUT),--layout-slack $(KEPT_BANKS_LAYOUT)) > $(GATE_KEPT).tmp
 	mv $(GATE_KEPT).tmp $(GATE_KEPT)
 	@grep -m 1 "^# Trial" $(GATE_KEPT)
 

@@ -317,6 +317,59 @@ namespace eval clock_trunk {
         puts "Register-bank gates split: $split, copies added: $copies"
     }
 
+    # Once the tree is balanced, a register-bank gate whose output slew at
+    # the slow corner (estimated wires) passes the limit (ns) is halved
+    # along the longer side of its registers, and the new half takes a copy
+    # of the gate on the same clock net. The halves only come earlier. One
+    # gate of 14 registers gave 197 ps at tt, against sign-off's 150 ps.
+    proc split_slow_edges {limit_ns} {
+        estimate_parasitics -placement
+        set slow {}
+        foreach inst [[block] getInsts] {
+            if {![is_bank_gate $inst]} {
+                continue
+            }
+            set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+            if {[get_property $pin slew_max_rise] > $limit_ns} {
+                lappend slow $inst
+            }
+        }
+        set copies 0
+        foreach inst $slow {
+            set net [[$inst findITerm GCLK] getNet]
+            set sinks {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    lappend sinks [list {*}[inst_centre [$iterm getInst]] $iterm]
+                }
+            }
+            if {[llength $sinks] < 2} {
+                continue
+            }
+            set xs [lmap sink $sinks {lindex $sink 0}]
+            set ys [lmap sink $sinks {lindex $sink 1}]
+            set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+            set sinks [lsort -real -index $axis $sinks]
+            set half [expr {[llength $sinks] / 2}]
+            set group [lrange $sinks $half end]
+            lassign [centroid [lmap sink $group {lindex $sink 2}]] cx cy
+            set copy [odb::dbInst_create [block] [$inst getMaster] [$inst getName]_half]
+            set w [[$inst getMaster] getWidth]
+            set h [[$inst getMaster] getHeight]
+            $copy setLocation [expr {[dbu $cx] - $w / 2}] [expr {[dbu $cy] - $h / 2}]
+            $copy setPlacementStatus PLACED
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set out [odb::dbNet_create [block] [$net getName]_half]
+            [$copy findITerm GCLK] connect $out
+            move_pins [lmap sink $group {lindex $sink 2}] $out
+            incr copies
+        }
+        puts "Register-bank gates halved for their slew: $copies"
+    }
+
     # A lane gate that also clocks register-bank gates gets a copy that
     # takes the bank gates, so that each stands on a leaf of its own, with
     # its own local driver and padding. The copy takes the gate's clock,

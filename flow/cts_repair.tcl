@@ -5,6 +5,7 @@
 # The branches of the trunk that arrive early are padded, leaf by leaf
 set_propagated_clock [all_clocks]
 clock_trunk::balance
+clock_trunk::split_slow_edges 0.22
 detailed_placement
 clock_trunk::sram_gates_fixed
 
