@@ -886,6 +886,34 @@ b0-compare:
 	    tests/b0/compare.sh
 
 # ----------------------------------------------------------------------------
+# Power by unit
+# ----------------------------------------------------------------------------
+# Sign-off's power of each instance split among the units (flops, clock
+# network shared by the register clock pins below it, logic), and the
+# register banks found by their hold logic with the share of the workload in
+# which each loads, from the sign-off run of each grade. The trial gates'
+# saving is estimated against b0 with GATING_TRIAL, a gated netlist.
+POWER_UNITS_DIR := $(B)/power_units
+GATING_TRIAL    ?=
+
+.PHONY: power-units
+power-units:
+	@mkdir -p $(POWER_UNITS_DIR)
+	@for config in $(SIGNOFF_CONFIGS); do \
+	    dir=$(SIGNOFF_DIR)/$$config; \
+	    python3 scripts/unit_power.py --netlist $$dir/layout/final.v --power $$dir/power/instances.tsv \
+	        --macro-liberty $$dir/power/macro0.lib --report $$dir/report.json \
+	        --out $(POWER_UNITS_DIR)/units_$$config.tsv || exit 1; \
+	    python3 scripts/load_duty.py --netlist $$dir/layout/final.v --activity $$dir/activity/activity.tcl \
+	        --macro-liberty $$dir/power/macro0.lib --out $(POWER_UNITS_DIR) --label $$config || exit 1; \
+	    if [ -n "$(GATING_TRIAL)" ]; then \
+	        python3 scripts/gating_saving.py --netlist $$dir/layout/final.v --power $$dir/power/instances.tsv \
+	            --activity $$dir/activity/activity.tcl --macro-liberty $$dir/power/macro0.lib \
+	            --trial $(GATING_TRIAL) --out $(POWER_UNITS_DIR)/gating_$$config.tsv || exit 1; \
+	    fi; \
+	done
+
+# ----------------------------------------------------------------------------
 # c0 against b0
 # ----------------------------------------------------------------------------
 # Every bench run of b0's RTL and of c0, with the ports traced on both clocks,
