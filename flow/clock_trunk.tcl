@@ -323,12 +323,18 @@ namespace eval clock_trunk {
     # of the gate on the same clock net. The halves only come earlier. One
     # gate of 14 registers gave 197 ps at tt, against sign-off's 150 ps.
     proc split_slow_edges {limit_ns} {
+        set banks {}
+        foreach inst [[block] getInsts] {
+            if {[is_bank_gate $inst]} {
+                lappend banks $inst
+            }
+        }
+        if {![llength $banks]} {
+            return
+        }
         estimate_parasitics -placement
         set slow {}
-        foreach inst [[block] getInsts] {
-            if {![is_bank_gate $inst]} {
-                continue
-            }
+        foreach inst $banks {
             set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
             if {[get_property $pin slew_max_rise] > $limit_ns} {
                 lappend slow $inst
