@@ -178,6 +178,24 @@ namespace eval clock_trunk {
                       ![string match $wrapper_pattern [$inst getName]]}]
     }
 
+    # A gate stands on the register nearest its registers' centre, a place
+    # in a row, so that legalizing moves it no farther than the next site
+    proc place_among {gate iterms} {
+        lassign [centroid $iterms] cx cy
+        set best ""
+        set best_distance ""
+        foreach iterm $iterms {
+            lassign [inst_centre [$iterm getInst]] x y
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best [$iterm getInst]
+                set best_distance $distance
+            }
+        }
+        $gate setLocation {*}[$best getLocation]
+        $gate setPlacementStatus PLACED
+    }
+
     proc output_net {inst} {
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -249,6 +267,7 @@ namespace eval clock_trunk {
                 }
             }
             if {[llength $groups] < 2} {
+                place_among $inst [lmap sink $sinks {lindex $sink 2}]
                 continue
             }
             set kept {}
@@ -283,26 +302,19 @@ namespace eval clock_trunk {
                 }
             }
             if {[llength $kept] < 2} {
+                place_among $inst [lmap sink $sinks {lindex $sink 2}]
                 continue
             }
             incr split
             set index 0
             foreach group $kept {
-                set sx 0.0
-                set sy 0.0
-                foreach sink $group {
-                    set sx [expr {$sx + [lindex $sink 0]}]
-                    set sy [expr {$sy + [lindex $sink 1]}]
-                }
-                set cx [expr {int($sx / [llength $group])}]
-                set cy [expr {int($sy / [llength $group])}]
+                set iterms [lmap sink $group {lindex $sink 2}]
                 if {$index == 0} {
-                    $inst setLocation $cx $cy
+                    place_among $inst $iterms
                 } else {
                     set name [$inst getName]_copy$index
                     set copy [odb::dbInst_create [block] [$inst getMaster] $name]
-                    $copy setLocation $cx $cy
-                    $copy setPlacementStatus PLACED
+                    place_among $copy $iterms
                     foreach pin {CLK GATE SCE} {
                         [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
                     }
@@ -359,12 +371,9 @@ namespace eval clock_trunk {
             set sinks [lsort -real -index $axis $sinks]
             set half [expr {[llength $sinks] / 2}]
             set group [lrange $sinks $half end]
-            lassign [centroid [lmap sink $group {lindex $sink 2}]] cx cy
+            place_among $inst [lmap sink [lrange $sinks 0 [expr {$half - 1}]] {lindex $sink 2}]
             set copy [odb::dbInst_create [block] [$inst getMaster] [$inst getName]_half]
-            set w [[$inst getMaster] getWidth]
-            set h [[$inst getMaster] getHeight]
-            $copy setLocation [expr {[dbu $cx] - $w / 2}] [expr {[dbu $cy] - $h / 2}]
-            $copy setPlacementStatus PLACED
+            place_among $copy [lmap sink $group {lindex $sink 2}]
             foreach pin {CLK GATE SCE} {
                 [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
             }
