@@ -24,7 +24,8 @@ SYNTH_SDC_DIR   = /opt/signoff
 # The stock flow runs on the router's executable. Its synthesis step only
 # copies the netlist of SYNTH_NETLIST_FILES, with the stock reader.
 ORFS_TOOL_VARS  = OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=$(ORFS_YOSYS_EXE) \
-                  CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" CTS_LATE_ARGS="$(CTS_LATE_ARGS)"
+                  CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" CTS_LATE_ARGS="$(CTS_LATE_ARGS)" \
+                  ROUTE_REPAIR_MARGINS="$(ROUTE_REPAIR_MARGINS)"
 
 # The tree builder trades skew for slack unless a bound is given. The bound
 # leaves room under the 0.6 ns target for routing and the other corner. It
@@ -42,6 +43,12 @@ CTS_TOOL_ARGS   = -max_skew 0.3 -no_timing $(CTS_BANK_ARGS)
 # the flow's CTS_ARGS, so that they replace its cluster size.
 CTS_BANK_ARGS   = $(if $(filter c0,$(REV)),-no_insertion_delay)
 CTS_LATE_ARGS   = $(if $(filter c0,$(REV)),-sink_clustering_size 30)
+
+# c0's repair on the detailed routes aims at 0.15 ns of setup slack and a 30%
+# slew margin. Its layout of run c0-signoff3 missed sign-off's 100 MHz setup
+# by 0.069 ns on an SRAM read into a kept bank and its slew limit by 8 ps,
+# both met by the flow's own extraction.
+ROUTE_REPAIR_MARGINS = $(if $(filter c0,$(REV)),0.15 30)
 
 # A session of the router on a saved database
 PNR_CMD         = $(PNR_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit

@@ -16,9 +16,17 @@ foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
 }
 define_process_corner -ext_model_index 0 X
 
-repair_routed_timing -rounds 4 -hold_margin 0.05 \
+# ROUTE_REPAIR_MARGINS, where the make include sets it, gives a setup margin
+# and a slew margin of the revision's own in place of none and 20%
+set setup_args {}
+set slew_margin 20
+if {[info exists ::env(ROUTE_REPAIR_MARGINS)] && $::env(ROUTE_REPAIR_MARGINS) ne ""} {
+    lassign $::env(ROUTE_REPAIR_MARGINS) setup_margin slew_margin
+    set setup_args [list -setup_margin $setup_margin]
+}
+repair_routed_timing -rounds 4 -hold_margin 0.05 {*}$setup_args \
     -extract_args [list -exact -ext_model_file $rules] \
-    -design_args [list -slew_margin 20 -cap_margin 10]
+    -design_args [list -slew_margin $slew_margin -cap_margin 10]
 
 # ----------------------------------------------------------------------------
 # Antennas as sign-off counts them
