@@ -961,6 +961,15 @@ check-gate-enables: $(if $(filter c0,$(REV)),$(NETLIST))
 	echo "check-gate-enables: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
 	exit $$status
 
+# Worst setup and hold slack at the enables of the bank gates, by corner,
+# from the sign-off run of each grade
+.PHONY: gate-enable-slack
+gate-enable-slack:
+	@for config in $(SIGNOFF_CONFIGS); do \
+	    echo "$$config"; \
+	    python3 scripts/gate_enable_slack.py $(SIGNOFF_DIR)/$$config || exit 1; \
+	done
+
 # The check must catch an inferred gate's test enable on test_mode, an
 # explicit gate's on scan_en, and an inferred gate behind another
 .PHONY: check-gates-damaged
