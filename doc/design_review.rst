@@ -491,3 +491,94 @@ were computed again from the sign-off power of eco1.
        the smoke test, and nothing else of a testbench's expectations.
      - ``make b0-compare``: every run of eco1 and b0 matches cycle for
        cycle, the ID reads aside.
+
+Register clock gating in revision c0
+====================================
+
+The plan of revision c0, which gates the clock of register banks by
+synthesis (c0's Specification, sections 12.10 to 12.13), was reviewed once,
+with the plan, b0's layout and sign-off reports as input, in ordinary
+operation, at limits and mode changes, and against the budgets; the clock
+budget and the power goals were computed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GATE-1
+     - Only two named classes kept their load multiplexers. A path keeps its
+       slack at 12.0 ns less 2.0 ns at 10.0 ns, so an endpoint with 2.0 to
+       2.9 ns at 12.0 ns has 0.0 to 0.9 ns at 10.0 ns, and a gate takes 0.6
+       to 0.9 ns from its enable: such a bank misses setup at ss, seen only
+       after a full layout.
+     - Serious
+     - Banks are chosen by slack: every bank with an endpoint under 1.0 ns
+       at ss in b0's 100 MHz sign-off keeps its multiplexer (37 banks, 367
+       bits, ``flow/gating/kept_banks.txt``).
+     - Sign-off's setup and gating checks of c0 at 10.0 ns at both corners,
+       and the kept banks and the enable paths in the run record.
+   * - GATE-2
+     - c0's flow lacked b0's layout fixes: without the met1-only pin access
+       the router merges mcon on sdfstp_1's SET_B again (ct.1_b), and the
+       SRAM gates lose their places at the pins.
+     - Serious
+     - c0's flow is b0's flow with the register gates: the run-time cell
+       LEF, the merged-mcon check and the SRAM gates at their pins.
+     - The route stage's merged-mcon check (0 found), KLayout's DRC in
+       sign-off, and the clock check's distance of each SRAM gate to its
+       pin on c0.
+   * - GATE-3
+     - A bank gate added as a further level cost about 0.35 ns, taking the
+       farthest front-end registers to about 3.33 ns, under 0.2 ns from the
+       cap.
+     - Serious
+     - A bank gate takes the place of the last leaf level, among its
+       registers; the tree aims at 3.3 ns. On the layout, the bank gates
+       are copied to their registers' groups and hang on leaves of their
+       own (section 9 of c0's Specification).
+     - The clock check at every corner and mode on c0, and each level's
+       delay in the run record. The aim of 3.3 ns is missed (3.44 ns at
+       ss); the cap holds.
+   * - GATE-4
+     - The inferred gates have no counterpart in the RTL, so the
+       equivalence check must model the latch with ``scan_en`` at 0.
+     - Minor
+     - Sign-off's equivalence check runs on the first synthesized netlist
+       before any layout.
+     - Run ``c0-equiv-first`` (6 of 6 items passed).
+   * - GATE-5
+     - The capture registers of ``cfg_sync`` and ``status_sync`` qualify
+       their crossings by their multiplexers; the solvers are stopped by
+       their own gates.
+     - Minor
+     - Neither gets an inferred gate (``flow/gating/ungated_units.txt``).
+     - The gate check of the netlists (units behind the inferred gates).
+   * - GATE-6
+     - The clock hook's lane-gate rule took every clock gate on ``clk``
+       for a lane gate.
+     - Minor
+     - The rule finds the lane gates by the wrapper's cell name.
+     - The clock hook's report and the clock check of c0.
+   * - GATE-7
+     - Spare flops are inserted after synthesis; a later metal-only change
+       that adds a register to a gated bank needs that bank's clock.
+     - Minor
+     - No exclusion is needed; such a change takes the bank's gated clock.
+     - None needed.
+   * - GATE-8
+     - The plan dropped the utilization without a word.
+     - Minor
+     - Utilization is reported beside b0's, and the floorplan check keeps
+       b0's bounds.
+     - The floorplan check of c0 and the run record.
+   * - GATE-9
+     - "None of the kit's scan flops has an enable" was wrong (sedfxtp has
+       one, without reset).
+     - Minor
+     - The plan speaks of the flops that the design uses.
+     - None needed.

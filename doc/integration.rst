@@ -520,6 +520,16 @@ testbench's ``workload`` run at the grade's clk period.
      - 104.9
      - 58.4
      - ``record-d3e853f``
+   * - c0
+     - 83.3 MHz
+     - 79.1
+     - 48.7
+     - ``c0-record1``
+   * - c0
+     - 100 MHz
+     - 94.6
+     - 58.4
+     - ``c0-record1``
 
 The SRAM has a typical Liberty view only (tt_025C_1v80), which is used at
 all corners with a derate of 10% in place of the 5% of the standard cells.
@@ -659,6 +669,42 @@ sign-off's on the bench workload (runs ``record-07cbcba`` and
 clock pulse the same energy whether the port is selected or not: they are
 estimates. The chip's power budget can take them as the block's, with
 each SRAM at 6 mW (7.2 mW at 100 MHz) included.
+
+Revision c0
+-----------
+
+c0 is a full mask set that holds b0's function and gates the clock of its
+register banks, specified in its patched Specification (sections 12.10 to
+12.13) and Interface document. It is laid out again from synthesis in the
+base's outline, with the base's pins and pin order and 85 spare clusters. No
+port, pin, memory or clock is added, and every bench run gives b0's result
+stream and register reads cycle for cycle on c0's RTL and on its synthesized
+and routed netlists (``make c0-compare``). The table below gives the
+differences from b0.
+
+=================  ===============================  ================================
+Item               b0                               c0
+=================  ===============================  ================================
+ID                 0x494A0200                       0x494A0300
+Register clock     Seven gates of the RTL (front    The same, and 301 gates made by
+gates              ends, solvers), twelve SRAM      synthesis on the load enables of
+                   port gates                       banks of 8 to 16 bits, copied
+                                                    to 933 on the layout
+Power at tt,       87.7 mW at 83.3 MHz,             79.1 mW at 83.3 MHz,
+bench workload     104.9 mW at 100 MHz              94.6 mW at 100 MHz
+Logic cells        43,277                           40,004
+=================  ===============================  ================================
+
+Each gate made by synthesis is an sdlclkp_4 whose enable is its bank's load
+enable and whose test enable is ``scan_en``, so in shift every gate is open;
+in functional mode and in the test-mode region outside shift a bank loads only
+when its enable is high, and holds by its gate, not by a multiplexer. The
+gates of the RTL keep ``test_mode`` as in b0. The chip's scan and test
+settings of the section below are the same for c0. c0 misses its power goals
+of 76.0 mW at 83.3 MHz and 91.0 mW at 100 MHz, and its sign-off gives
+SIGNOFF OPEN with the two goals on its pending list; the power figures are
+estimates for the same reason as b0's. The chip's power budget can take
+them as the block's.
 
 Routed DEF edit of the released revisions
 -----------------------------------------
@@ -822,7 +868,7 @@ Hand-off views
 Each revision is handed over with the views listed below for each speed
 grade, written from the routed layout of its signed-off run by ``make
 views`` at 83.3 MHz and ``make views GRADE=fast`` at 100 MHz (with
-``REV=drop``, ``REV=eco1`` or ``REV=b0`` for the other revisions), and read back in a
+``REV=drop``, ``REV=eco1``, ``REV=b0`` or ``REV=c0`` for the other revisions), and read back in a
 parent design by ``make check-views`` (with the same settings). The GDS, LEF, netlists and SPEF
 are the same layout's at both grades; the Liberty models, the SDC of the
 functional mode and the timing reports follow the grade's ``clk`` period.
@@ -900,6 +946,22 @@ apb_in       3.109          3.109          0.223          22.109
 apb_out      7.828          7.828          0.254          26.828
 scan_in      none           none           none           25.720
 scan_out     2.144          2.144          none           24.601
+===========  =============  =============  =============  =============
+
+c0's views were written in the project's build folder from the layout of
+run ``c0-record1``, in the same way:
+
+===========  =============  =============  =============  =============
+Group        c0, 83.3       c0, 100        c0 hold ff     c0 shift ss
+===========  =============  =============  =============  =============
+clk          2.086          0.086          0.143          16.152
+pclk         3.707          3.707          0.137          22.707
+fail_in      4.117          2.117          0.180          26.917
+result_out   3.461          1.461          0.150          27.461
+apb_in       3.707          3.707          0.137          22.707
+apb_out      8.435          8.435          0.287          27.435
+scan_in      none           none           none           25.595
+scan_out     2.863          2.863          none           25.739
 ===========  =============  =============  =============  =============
 
 The reports time the routed netlist with the SPEF of the views, which the

@@ -133,3 +133,16 @@ release-ff61b87-drop,2370.48 x 1580.32,make REV=drop signoff SIGNOFF_ARGS=--rele
 release-ff61b87-eco1,2370.48 x 1580.32,make REV=eco1 signoff SIGNOFF_ARGS=--release in its own clean checkout of ff61b87 (83.3 MHz made again after the memory stop): SIGNOFF PASS at both grades (30 passed each) with the frozen check and every own check; routed DEF identical to release-1718e67,signoff,0.365,0.000,0.128,16.366,n/a,0,649520,45.23,54.5,b0-power
 release-ff61b87-b0,2370.48 x 1580.32,make REV=b0 signoff SIGNOFF_ARGS=--release in its own clean checkout of ff61b87 (made again after the memory stop): SIGNOFF PASS at both grades (30 passed each) with the power goals and every own check; routed DEF identical to record-d3e853f,signoff,0.290,0.000,0.137,15.794,n/a,0,647889,44.87,54.3,b0-power
 ci-ac84b6d,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of ac84b6d (the release record) with an empty HOME: 14 of 14 steps passed in 371 s,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,b0-power
+c0-equiv-first,2370.48 x 1580.32,sign-off's equivalence check alone (--only equiv) on c0's first synthesized netlist before any layout (final netlist given as the floorplan's DEF: the synthesized netlist with taps and scan flops): 6 of 6 items passed in 13 s with scan_en and test_mode at 0,function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-power
+c0-synth,2370.48 x 1580.32,make REV=c0 synth: 301 register clock gates (sdlclkp_4) over 3486 bits in banks of 8 to 16; 37 banks (367 bits) kept by b0's 100 MHz slack; 40014 cells against b0's 43503; every test enable on scan_en (gate check pass),synth,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-power
+c0-cts-trials,2370.48 x 1580.32,tree stage of c0 with the bank gates as the builder's sinks (4.347 ns at ss; sdlclkp_2 up to 32 bits) then sdlclkp_4 up to 16 bits (3.703 ns); trees below spread banks (skew 1.58 ns); gate copies and leaves of their own; clusters of 30 (3.33 ns); copies within 40 um (3.20 ns),cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-power
+c0-signoff1,2370.48 x 1580.32,attempt 1 (banks of 8 to 16; copies within 40 um): clock check 3.418 ns; sign-off at both grades 27 passed; clocks FAIL (14 registers at 197 ps against 150 ps at tt); goals FAIL (power 79.12 and 94.62 mW); record FAIL (no row),signoff,0.375,0.000,0.114,n/a,n/a,0,n/a,n/a,n/a,c0-power
+c0-power2,2370.48 x 1580.32,attempt 2 (banks of 4 to 16 bits; 370 gates over 3963 bits): sign-off --only power at 83.3 MHz 77.155 mW; clock check 3.737 ns at ss over the cap,power,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-power
+c0-power3,2370.48 x 1580.32,attempt 3 (33 kept banks gated after attempt 1's layout showed 1.0 ns or more at 100 MHz): sign-off --only power at 83.3 MHz 77.41 mW; clock check 3.577 ns at ss over the cap,power,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-power
+c0-signoff2,2370.48 x 1580.32,attempt 1 with slow gates halved: clocks FAIL (7 registers at 165 ps at tt; their gate 190 um away); power 79.13 and 94.63 mW; stopped after the power check,signoff,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-power
+c0-signoff3,2370.48 x 1580.32,gates on the register nearest their registers' centre: clocks pass; 100 MHz setup FAIL by 0.069 ns (SRAM read into a kept bank) and slew FAIL by 8 ps at one pin; stopped,signoff,-0.069,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-power
+c0-record1,2370.48 x 1580.32,make REV=c0 signoff-revision SIGNOFF_ARGS=--record in the project's build folder (repair after routing with 0.15 ns setup and 30% slew margins): SIGNOFF OPEN at both grades (28 passed; goals open: power 79.09 and 94.57 mW); every own check pass (clock 3.439 ns and 0.482 ns at ss),signoff,0.024,0.000,0.136,16.086,n/a,0,635045,43.16,53.7,c0-power
+c0-compare-3a52461,2370.48 x 1580.32,make c0-compare on c0's RTL (47 s); synthesized netlist (97 s) and routed netlist (234 s): 12 of 12 bench runs equal to b0's cycle for cycle each time (28 ID reads the only difference),function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-power
+released-c0,2370.48 x 1580.32,fresh clone of f481f0f: base; drop; b0 and eco1 rebuilt after c0's flow changes; every routed DEF byte for byte that of release-ff61b87,route,n/a,n/a,n/a,n/a,n/a,0,n/a,n/a,n/a,c0-power
+damaged-ff61b87,2370.48 x 1580.32,clean checkouts of ff61b87 on the release 1.3 build folders: make views check-views check-views-damaged for base; drop; eco1 and b0 at both grades (8 of 8 pass; 10 of 10 damages caught each); make REV=b0 check-floorplan-damaged (9 of 9 caught); no layout stage run again,views,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-power
+views-c0,2370.48 x 1580.32,make views and check-views of c0 at both grades in the project's build folder on the layout of c0-record1: 2 of 2 passed; check-views-damaged on c0's 83.3 MHz views caught 10 of 10; check-floorplan-damaged on c0 caught 9 of 9,views,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-power
