@@ -26,7 +26,7 @@ PATCHED   := $(filter drop eco1 b0 c0,$(REV))
 RTL_DIR   := $(if $(PATCHED),$(B)/src/rtl,rtl)
 RTL       ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 
-.PHONY: all synth counts floorplan place cts route views check-views signoff signoff-revision def report check equiv early \
+.PHONY: all synth counts floorplan place cts route views check-views signoff signoff-revision def report check equiv early xcheck-netlist \
         check-floorplan cut-count congestion-map image doc-image doc-images ci ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-eco1 ci-b0 ci-c0 ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
@@ -1029,6 +1029,7 @@ signoff-revision: $(ROUTE_DB) $(SRAM_LEF) $(FROZEN_START) $(NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ROUTE_DIR)/$(TOP).v SCAN_CHAINS=$(SCAN_CHAINS_OF) || status=1; \
 	$(MAKE) --no-print-directory ci-xcheck RTL_DIR=$(abspath $(RTL_DIR)) || status=1; \
 	$(if $(filter c0,$(REV)),$(MAKE) --no-print-directory check-gate-enables || status=1;) \
+	$(if $(filter c0,$(REV)),$(MAKE) --no-print-directory xcheck-netlist || status=1;) \
 	echo "signoff of $(REV) at $(SIGNOFF_CONFIGS) and own checks: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
 	exit $$status
 
@@ -1129,6 +1130,15 @@ ci-lanes:
 
 ci-xcheck:
 	env XCHECK_BUILD=$(TEST_DIR)/xcheck RTL_DIR=$(abspath $(RTL_DIR)) tools/xcheck.sh
+
+# The four-state check on a layout netlist, the routed one by default. The
+# scan outputs are left out there, since the chains' last flops hold data
+# without a reset outside shift.
+XCHECK_NETLIST ?= $(ROUTE_DIR)/$(TOP).v
+
+.PHONY: xcheck-netlist
+xcheck-netlist:
+	env XCHECK_BUILD=$(B)/xcheck_netlist XCHECK_NETLIST=$(abspath $(XCHECK_NETLIST)) tools/xcheck.sh
 
 # The drop's patch series still applies without fuzz to the present sources
 ci-drop:

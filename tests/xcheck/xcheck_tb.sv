@@ -46,9 +46,17 @@ module xcheck_tb;
         forever #10.0 pclk = ~pclk;
     end
 
-    // Control outputs once both resets have acted
+    // Control outputs once both resets have acted. In a layout netlist the
+    // scan outputs are the last flops of the chains, which hold data without
+    // a reset outside shift, so they are checked on the RTL alone.
+`ifdef XCHECK_NETLIST
+    wire [7:0] scan_checked = 8'h00;
+`else
+    wire [7:0] scan_checked = scan_out;
+`endif
+
     always @(posedge clk) begin
-        if (checking && $isunknown({fail_ready, res_valid, scan_out})) begin
+        if (checking && $isunknown({fail_ready, res_valid, scan_checked})) begin
             errors++;
             $error("unknown clk-domain control output: fail_ready=%b res_valid=%b scan_out=%b",
                    fail_ready, res_valid, scan_out);
