@@ -284,7 +284,33 @@ every routed DEF is byte for byte that of run ``release-ff61b87`` (sha256
 ``93e81060``, ``a71ae31a``, ``4806b4bb`` and ``77209f7c``...), and eco1's
 start matched its record.
 
-7. Damaged inputs
+7. Release 1.4
+==============
+
+Run ``release-f727546`` is ``make REV=<rev> signoff SIGNOFF_ARGS=--release``
+in a clean clone of the release commit ``f727546`` for each revision, its
+build folder its own, three revisions at a time (base 2,251 s, drop
+2,627 s, c0 2,671 s, then eco1 2,536 s and b0 2,422 s).
+
+==========  ======================  ======================  ==============  ================
+Revision    83.3 MHz                100 MHz                 Own checks      Routed DEF
+==========  ======================  ======================  ==============  ================
+Base        PASS, 30 passed         PASS, 30 passed         pass            as release 1.3
+Drop        PASS, 30 passed         PASS, 30 passed         pass            as release 1.3
+eco1        PASS, 30 passed         PASS, 30 passed         pass            as release 1.3
+b0          PASS, 30 passed         PASS, 30 passed         pass            as release 1.3
+c0          FAIL, 29 passed,        FAIL, 29 passed,        pass            as ``c0-record1``
+            goals failed            goals failed
+==========  ======================  ======================  ==============  ================
+
+c0's goals fail with the release bars, which take no open item; every other
+check of c0 passed, and its power (79.093 and 94.575 mW) equals the record.
+The lock is compared in the base's checkout only, since the other
+revisions sign off from their patched copies. ``make ci`` from a fresh clone
+of the release commit with an empty HOME passed 15 of 15 steps in 501 s
+(run ``ci-f727546``).
+
+8. Damaged inputs
 =================
 
 Run ``damaged-ff61b87`` recreated clean checkouts of release 1.3 on its
@@ -304,7 +330,7 @@ On c0, in the project's build folder on the layout of run
 grades, ``make check-views-damaged`` caught ten of ten damages, and ``make
 check-floorplan-damaged`` caught nine of nine.
 
-8. Open
+9. Open
 =======
 
 * The power goals of c0: 79.1 mW against 76.0 mW at 83.3 MHz and 94.6 mW

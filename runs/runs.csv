@@ -145,4 +145,7 @@ c0-record1,2370.48 x 1580.32,make REV=c0 signoff-revision SIGNOFF_ARGS=--record 
 c0-compare-3a52461,2370.48 x 1580.32,make c0-compare on c0's RTL (47 s); synthesized netlist (97 s) and routed netlist (234 s): 12 of 12 bench runs equal to b0's cycle for cycle each time (28 ID reads the only difference),function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-power
 released-c0,2370.48 x 1580.32,fresh clone of f481f0f: base; drop; b0 and eco1 rebuilt after c0's flow changes; every routed DEF byte for byte that of release-ff61b87,route,n/a,n/a,n/a,n/a,n/a,0,n/a,n/a,n/a,c0-power
 damaged-ff61b87,2370.48 x 1580.32,clean checkouts of ff61b87 on the release 1.3 build folders: make views check-views check-views-damaged for base; drop; eco1 and b0 at both grades (8 of 8 pass; 10 of 10 damages caught each); make REV=b0 check-floorplan-damaged (9 of 9 caught); no layout stage run again,views,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-power
-views-c0,2370.48 x 1580.32,make views and check-views of c0 at both grades in the project's build folder on the layout of c0-record1: 2 of 2 passed; check-views-damaged on c0's 83.3 MHz views caught 10 of 10; check-floorplan-damaged on c0 caught 9 of 9,views,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-power
+views-c0,2370.48 x 1580.32,make views and check-views of c0 at both grades in the project's build folder on the layout of c0-record1: 2 of 2 passed; check-views-damaged on c0's views caught 10 of 10 at each grade; check-floorplan-damaged on c0 caught 9 of 9,views,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-power
+xcheck-netlist-ed8a39f,2370.48 x 1580.32,make xcheck-netlist (four-state check of the routed netlist with the kit's cell models; scan outputs left out): c0 pass (9 result words); b0 pass; c0 with one bank gate's enable left open FAIL (9 unknown result words),function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-power
+ci-f727546,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of f727546 (release 1.4) with an empty HOME: 15 of 15 steps passed in 501 s (ci-c0 new),ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-power
+release-f727546,2370.48 x 1580.32,make REV=<rev> signoff SIGNOFF_ARGS=--release from a clean clone of f727546 for each revision (three at a time): base; drop; eco1 and b0 SIGNOFF PASS at both grades (30 passed each); c0 SIGNOFF FAIL at both grades (29 passed; goals failed: power 79.093 and 94.575 mW); every own check pass; DEFs of base; drop; eco1 and b0 equal to release-ff61b87 and c0's to c0-record1,signoff,0.024,0.000,0.136,16.086,n/a,0,635045,43.16,53.7,c0-power
