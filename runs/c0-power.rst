@@ -100,8 +100,12 @@ ss at the tree stage; with an sdlclkp_4 behind up to 16 bits the routed
 gates take 0.25 to 0.52 ns, so c0 is built with sdlclkp_4 and 8 to 16 bits.
 
 c0's synthesized netlist (run ``c0-synth``) holds 301 inferred gates over
-3,486 bits; 75 of the gates stand beside a multiplexer that the reset holds
-open. Its logic cells are 40,014 against b0's 43,277.
+3,486 bits (front ends 46, 75, 80 and 79 gates over 604, 835, 892 and 884
+bits, input stage 2 over 17, result unit 14 over 179, register file 5 over
+75; banks of 8 to 16 bits behind one gate); 75 of the gates stand beside a
+multiplexer that the reset holds open. On the layout the copies make 933
+gates (front ends 163, 237, 237 and 236, input stage 4, result unit 39,
+register file 17). Its logic cells are 40,014 against b0's 43,277.
 ``scripts/gate_scan_enable.py`` joins the 301 test enables to ``scan_en``;
 ``make REV=c0 check-gate-enables`` passes on the synthesized and routed
 netlists and ``make REV=c0 check-gates-damaged`` catches an inferred gate's
