@@ -342,6 +342,10 @@ check-floorplan-damaged`` caught nine of nine.
 * The tree's aim of 3.3 ns at ss: 3.439 ns, under the cap by 0.061 ns.
 * c0's 100 MHz setup slack is +0.024 ns at ss.
 * The cause of the tree builder's stop in three runs was not found.
+* The stock flow's tree stage reads the placement before the repair after
+  placement (``3_place.odb``), while ``make place`` saves the repaired one,
+  which the floorplan check and ``make def`` read; this holds for every
+  revision and was left as it is.
 * ``check_gds.py`` of ``make check-views`` passes a GDS that has fill on
   some metals but not on all (met1 has none in every revision); the check
   only fails when no listed layer has fill.
