@@ -312,7 +312,8 @@ check of c0 passed, and its power (79.093 and 94.575 mW) equals the record.
 The lock is compared in the base's checkout only, since the other
 revisions sign off from their patched copies. ``make ci`` from a fresh clone
 of the release commit with an empty HOME passed 15 of 15 steps in 501 s
-(run ``ci-f727546``).
+(run ``ci-f727546``), and again from the release record ``77f2662`` in
+408 s (run ``ci-77f2662``).
 
 8. Damaged inputs
 =================

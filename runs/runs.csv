@@ -149,3 +149,4 @@ views-c0,2370.48 x 1580.32,make views and check-views of c0 at both grades in th
 xcheck-netlist-ed8a39f,2370.48 x 1580.32,make xcheck-netlist (four-state check of the routed netlist with the kit's cell models; scan outputs left out): c0 pass (9 result words); b0 pass; c0 with one bank gate's enable left open FAIL (9 unknown result words),function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-power
 ci-f727546,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of f727546 (release 1.4) with an empty HOME: 15 of 15 steps passed in 501 s (ci-c0 new),ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-power
 release-f727546,2370.48 x 1580.32,make REV=<rev> signoff SIGNOFF_ARGS=--release from a clean clone of f727546 for each revision (three at a time): base; drop; eco1 and b0 SIGNOFF PASS at both grades (30 passed each); c0 SIGNOFF FAIL at both grades (29 passed; goals failed: power 79.093 and 94.575 mW); every own check pass; DEFs of base; drop; eco1 and b0 equal to release-ff61b87 and c0's to c0-record1,signoff,0.024,0.000,0.136,16.086,n/a,0,635045,43.16,53.7,c0-power
+ci-77f2662,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of 77f2662 (the release record) with an empty HOME: 15 of 15 steps passed in 408 s,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-power
