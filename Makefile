@@ -760,8 +760,17 @@ VIEW_FILES        = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).supply.v \
                         timing/$(corner)_$(mode).rpt timing/$(corner)_$(mode).summary))
 CHECK_LEFS        = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
 
+# The GDS must hold fill on every layer of the fill step's rules, which the
+# stock flow resolves from its own settings and the platform's. No met1 fill
+# fits: the rules keep fill 3 um from any other met1, and no point of the
+# core lies that far from met1, with the follow-pin rails 0.48 um wide at the
+# 2.72 um row pitch and the SRAMs' met1 blockage over the macros.
+FLOW_QUERY = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+             WORK_HOME=$(ORFS_DIR) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
+FILL_EMPTY := met1
+
 .PHONY: check-views check-views-damaged
-check-views: $(SRAM_LIB) $(SRAM_LEF)
+check-views: $(SRAM_LIB) $(SRAM_LEF) $(KLAYOUT_LYT)
 	@status=0; \
 	rm -rf $(CHECK_VIEWS_LOGS); \
 	mkdir -p $(CHECK_VIEWS_LOGS); \
@@ -771,8 +780,11 @@ check-views: $(SRAM_LIB) $(SRAM_LEF)
 	if ! ( $(KLAYOUT_PYTHON_CHECK) ); then \
 	    status=1; \
 	else \
+	    flow=$$($(FLOW_QUERY) print-USE_FILL print-FILL_CONFIG) || flow=; \
 	    $(KLAYOUT_PYTHON) scripts/check_gds.py $(CHECK_VIEWS_DIR)/$(TOP).gds $(TOP) --die $(DIE_SIZE) \
-	        --fill $(foreach fill,$(FILL_LAYERS),$(word 2,$(subst :, ,$(fill)))/28) || status=1; \
+	        --use-fill "$$(echo "$$flow" | sed -n 's/^USE_FILL: *//p')" \
+	        --fill-rules "$$(echo "$$flow" | sed -n 's/^FILL_CONFIG: *//p')" \
+	        --layer-map $(KLAYOUT_LYT) --empty $(FILL_EMPTY) || status=1; \
 	fi; \
 	for corner in $(VIEW_CORNER_NAMES); do \
 	    for mode in $(VIEW_MODES); do \
@@ -809,7 +821,7 @@ check-views: $(SRAM_LIB) $(SRAM_LEF)
 
 # Each damage in turn on a copy of the views, which check-views must fail
 DAMAGE_DIR := $(B)/views_damaged
-DAMAGES    := liberty-truncated lef-pin-deleted spef-deleted spef-truncated gds-truncated \
+DAMAGES    := liberty-truncated lef-pin-deleted spef-deleted spef-truncated gds-truncated gds-fill-deleted \
               netlist-truncated supply-pins-open sdc-truncated summary-garbled report-deleted
 
 check-views-damaged:
@@ -818,7 +830,8 @@ check-views-damaged:
 	    start=$$(date +%s); \
 	    rm -rf $(DAMAGE_DIR) $(DAMAGE_DIR)_check; \
 	    cp -a $(VIEWS_DIR) $(DAMAGE_DIR); \
-	    scripts/damage_views.sh $(DAMAGE_DIR) $(TOP) $$damage || { status=1; continue; }; \
+	    env KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) scripts/damage_views.sh $(DAMAGE_DIR) $(TOP) $$damage \
+	        || { status=1; continue; }; \
 	    if $(MAKE) --no-print-directory check-views CHECK_VIEWS_DIR=$(DAMAGE_DIR) > $(DAMAGE_DIR).log 2>&1; then \
 	        result=FAIL; status=1; \
 	    else \

@@ -5,6 +5,7 @@
 # Usage: damage_views.sh VIEWS_DIR TOP DAMAGE
 set -euo pipefail
 
+scripts=$(cd "$(dirname "$0")" && pwd)
 views=$1
 top=$2
 damage=$3
@@ -33,6 +34,7 @@ case $damage in
     spef-deleted)        rm "${top}_ff_n40C_1v95.spef" ;;
     spef-truncated)      half "${top}_ss_100C_1v60.spef" ;;
     gds-truncated)       half "$top.gds" ;;
+    gds-fill-deleted)    "${KLAYOUT_PYTHON:?no Python with the klayout module}" "$scripts/damage_gds_fill.py" "$top.gds" 34/28 ;;
     netlist-truncated)   half "$top.v" ;;
     supply-pins-open)    edit "$top.supply.v" -e 's/\.VPWR(VDD)/.VPWR()/' ;;
     sdc-truncated)       half "${top}_shift.sdc" ;;
