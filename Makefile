@@ -927,6 +927,39 @@ power-units:
 	done
 
 # ----------------------------------------------------------------------------
+# Activity and power by front-end sub-unit
+# ----------------------------------------------------------------------------
+# The cycles in which each sub-unit's registers load on the power workload at
+# each grade's period, from a cycle trace of the RTL, with the shut cycles of
+# the gates whose enables SUBUNIT_GATES names; and sign-off's clock and flop
+# power split by sub-unit, the clock below the lane gates counted apart.
+SUBUNIT_DIR     := $(B)/subunits
+SUBUNIT_SOURCE  ?= $(SOURCE_DIR)
+SUBUNIT_GATES   ?= $(if $(filter c0,$(REV)),g_lane[*].u_lane.repair_clock_enable)
+SUBUNIT_PERIODS := $(TOP):12 $(TOP)_fast:10
+
+.PHONY: subunit-activity subunit-power subunit-damaged
+subunit-activity: $(if $(PATCHED),$(SOURCE_LOG))
+	@mkdir -p $(SUBUNIT_DIR)
+	@for pair in $(SUBUNIT_PERIODS); do \
+	    config=$${pair%%:*}; period=$${pair##*:}; \
+	    python3 scripts/subunit_activity.py --source $(SUBUNIT_SOURCE) --build $(SUBUNIT_DIR)/activity_$$config \
+	        --period-ns $$period $(foreach gate,$(SUBUNIT_GATES),--gate '$(gate)') \
+	        $(if $(wildcard $(NETLIST)),--netlist $(NETLIST)) \
+	        --out $(SUBUNIT_DIR)/activity_$$config.tsv || exit 1; \
+	done
+
+subunit-power: $(if $(PATCHED),$(SOURCE_LOG))
+	@mkdir -p $(SUBUNIT_DIR)
+	@for config in $(SIGNOFF_CONFIGS); do \
+	    python3 scripts/subunit_power.py --signoff $(SIGNOFF_DIR)/$$config --source $(SUBUNIT_SOURCE) \
+	        --out $(SUBUNIT_DIR)/power_$$config.tsv || exit 1; \
+	done
+
+subunit-damaged: $(if $(PATCHED),$(SOURCE_LOG))
+	tests/c0/subunit_damaged.sh $(SUBUNIT_SOURCE) $(SIGNOFF_DIR)/$(TOP) $(SUBUNIT_DIR)/damaged
+
+# ----------------------------------------------------------------------------
 # c0 against b0
 # ----------------------------------------------------------------------------
 # Every bench run of b0's RTL and of c0, with the ports traced on both clocks,
