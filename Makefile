@@ -649,6 +649,20 @@ check-clock: $(CHECK_CLOCK_DB) $(SRAM_LIB) $(SRAM_LEF)
 	grep -v -E '^(\[(INFO|WARNING|ERROR EST-0005)|read |generated-by)' $(CHECK_CLOCK_LOG); \
 	exit $$status
 
+# Arrival at each kind of clock gate, each gate's delay and the register
+# clock pins at one corner, on the same layout and parasitics as the check
+CLOCK_LEVELS_CORNER ?= ss_100C_1v60
+
+.PHONY: clock-levels
+clock-levels: $(CHECK_CLOCK_DB) $(SRAM_LIB) $(SRAM_LEF)
+	@status=0; \
+	env CLOCK_LAYOUT=$(CHECK_CLOCK_DB) CLOCK_SPEF="$(CHECK_CLOCK_SPEF)" CLOCK_SRAM_LIB=$(SRAM_LIB) \
+	    CLOCK_CELL_LIB_DIR=$(CELL_DIR)/lib CLOCK_RC_TCL=$(PLATFORM_DIR)/setRC.tcl CLOCK_SDC_DIR=constraints \
+	    CLK_PERIOD_NS=$(LAYOUT_PERIOD_NS) CLOCK_CORNER=$(CLOCK_LEVELS_CORNER) \
+	    $(PNR_CMD) scripts/clock_levels.tcl > $(B)/clock_levels.log 2>&1 || status=$$?; \
+	grep -v -E '^(\[(INFO|WARNING)|read |generated-by)' $(B)/clock_levels.log; \
+	exit $$status
+
 # Setup slack at ss and hold slack at ff of each SRAM port's chip select and
 # of the enable of the gate that clocks the port, on the routed layout with
 # sign-off's parasitics of each corner, one corner a session. GRADE=fast
