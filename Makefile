@@ -261,12 +261,20 @@ CTS_INPUTS := flow/config.mk tools/flow.mk constraints/func.sdc flow/tie_padding
               flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_trunk.tcl \
               flow/floorplan/geometry.tcl
 
+# The stock tree stage reads the placement from before the repair that
+# follows placement. c0's continues from the repaired placement, the one that
+# the floorplan check reads; the released revisions keep the stock start so
+# that their layouts stay as released.
+CTS_START := $(if $(filter c0,$(REV)),repaired-placement)
+
 $(STAMPS)/cts.sha: FORCE $(PLACE_DB)
-	@scripts/stamp.sh $@ $(STAMPS)/place.sha $(CTS_INPUTS)
+	@scripts/stamp.sh $@ -s "$(CTS_START)" $(STAMPS)/place.sha $(CTS_INPUTS)
 
 $(CTS_DB): $(STAMPS)/cts.sha
 	mkdir -p $(CTS_DIR)
 	rm -f $(RESULTS)/4_* $(ORFS_DIR)/logs/sky130hd/$(TOP)/base/4_*
+	$(if $(CTS_START),cp $(RESULTS)/3_5_place_dp.odb $(CTS_DIR)/stock_start.odb)
+	$(if $(CTS_START),cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb)
 	$(ORFS) do-cts
 	cp $(ORFS_DIR)/logs/sky130hd/$(TOP)/base/4_1_cts.log $(CTS_DIR)/cts.log
 	cp $(RESULTS)/4_cts.sdc $(CTS_DIR)/$(TOP).sdc
