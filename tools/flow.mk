@@ -25,7 +25,7 @@ SYNTH_SDC_DIR   = /opt/signoff
 # copies the netlist of SYNTH_NETLIST_FILES, with the stock reader.
 ORFS_TOOL_VARS  = OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=$(ORFS_YOSYS_EXE) \
                   CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" CTS_LATE_ARGS="$(CTS_LATE_ARGS)" \
-                  ROUTE_REPAIR_MARGINS="$(ROUTE_REPAIR_MARGINS)"
+                  ROUTE_REPAIR_MARGINS="$(ROUTE_REPAIR_MARGINS)" ROUTE_SLEW_BUFFERS="$(ROUTE_SLEW_BUFFERS)"
 
 # The tree builder trades skew for slack unless a bound is given. The bound
 # leaves room under the 0.6 ns target for routing and the other corner. It
@@ -49,6 +49,9 @@ CTS_LATE_ARGS   = $(if $(filter c0,$(REV)),-sink_clustering_size 30)
 # by 0.069 ns on an SRAM read into a kept bank and its slew limit by 8 ps,
 # both met by the flow's own extraction.
 ROUTE_REPAIR_MARGINS = $(if $(filter c0,$(REV)),0.15 30)
+
+# c0's pins left over the slew limit after that repair get a buffer each
+ROUTE_SLEW_BUFFERS   = $(if $(filter c0,$(REV)),1)
 
 # A session of the router on a saved database
 PNR_CMD         = $(PNR_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit

@@ -29,6 +29,70 @@ repair_routed_timing -rounds 4 -hold_margin 0.05 {*}$setup_args \
     -design_args [list -slew_margin $slew_margin -cap_margin 10]
 
 # ----------------------------------------------------------------------------
+# Slew left over the limit
+# ----------------------------------------------------------------------------
+# Where ROUTE_SLEW_BUFFERS is set, a load pin that is still over its slew
+# limit after the repair gets a buffer halfway along the wire from its
+# driver. On c0's layout with banks kept together, a list SRAM's write data
+# pin was left at 1.16 ns against 0.90 ns, 690 um from its driver round the
+# macro, because every round that repaired it lost setup elsewhere and was
+# undone. Three rounds at most; a pin still over the limit stops the stage.
+if {[info exists ::env(ROUTE_SLEW_BUFFERS)] && $::env(ROUTE_SLEW_BUFFERS) eq "1"} {
+    set block  [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    for {set round 1} {1} {incr round} {
+        extract_parasitics -for_timing -exact -ext_model_file $rules
+        sta::redirect_string_begin
+        report_check_types -max_slew -violators
+        set text [sta::redirect_string_end]
+        set pins {}
+        foreach line [split $text "\n"] {
+            set line [string trim $line]
+            if {$line eq "" || [string match {\[*} $line] || $line eq "max slew" ||
+                [string match "Pin *" $line] || [regexp {^-+$} $line]} {
+                continue
+            }
+            if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> pin]} {
+                error "slew repair, round $round: cannot read '$line'"
+            }
+            lappend pins $pin
+        }
+        puts "Slew check after repair, round $round: [llength $pins] pins over their limit"
+        if {[llength $pins] == 0} {
+            break
+        }
+        if {$round > 3} {
+            error "slew repair: [llength $pins] pins still over their limit after 3 rounds: $pins"
+        }
+
+        follow_edits
+        foreach name $pins {
+            set slash  [string last / $name]
+            set inst   [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+            set iterm  [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+            set driver ""
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver $other
+                }
+            }
+            if {$driver eq ""} {
+                error "slew repair: no driver on the net of $name"
+            }
+            lassign [$iterm getAvgXY] - x1 y1
+            lassign [$driver getAvgXY] - x0 y0
+            set x [expr {($x0 + $x1) / 2.0 / $micron}]
+            set y [expr {($y0 + $y1) / 2.0 / $micron}]
+            set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [list [sta::find_pin $name]] \
+                            -location [list $x $y] -buffer_name slew_eco -net_name slew_eco]
+            puts "Slew buffer [get_full_name $buffer] for $name at [format {%.1f %.1f} $x $y]"
+        }
+        puts "Slew edits routed: [follow_edits -detailed -extract_args [list -exact -ext_model_file $rules]]"
+        global_route -end_incremental
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Antennas as sign-off counts them
 # ----------------------------------------------------------------------------
 # The router's antenna check credits a diode or a load gate to every wire of
