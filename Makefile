@@ -1002,6 +1002,18 @@ c0-compare:
 	env C0_COMPARE_BUILD=$(abspath $(C0_COMPARE_DIR)) C0_COMPARE_LABEL=c0-$(C0_SIDE) MUTANT_SIM=tools/mutant_sim.sh \
 	    CELL_MODELS=$(CELL_DIR)/verilog tests/c0/compare.sh $(C0_NETLIST_$(C0_SIDE))
 
+# Mutants of c0's must-repair gate, against the bench runs, the top smoke
+# test, the four-solver test and the front-end test. C0_GATE_SOURCE can name
+# a source tree, else eco/c0 is applied. C0_GATE_MUTANTS names a few.
+C0_GATE_MUTANT_DIR  ?= $(abspath $(BUILD))/tests/c0_gate_mutants
+C0_GATE_MUTANT_JOBS ?= 4
+C0_GATE_MUTANTS     ?=
+
+.PHONY: c0-gate-mutants
+c0-gate-mutants:
+	env C0_GATE_MUTANT_BUILD=$(abspath $(C0_GATE_MUTANT_DIR)) C0_GATE_MUTANT_JOBS=$(C0_GATE_MUTANT_JOBS) \
+	    MUTANT_SIM=tools/mutant_sim.sh MUTANT_RUN_ARGS="$(MUTANT_RUN_ARGS)" tests/c0/gate_mutants.sh $(C0_GATE_MUTANTS)
+
 # ----------------------------------------------------------------------------
 # Clock gates of c0
 # ----------------------------------------------------------------------------

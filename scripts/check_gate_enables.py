@@ -32,9 +32,11 @@ IGNORED_PINS = {"DIODE", "VPWR", "VGND", "VPB", "VNB", "KAPWR"}
 # ----------------------------------------------------------------------------
 # The RTL's clock-gate wrapper names its cell u_cell. Every other gate cell
 # was inferred by synthesis, or copied by the layout. The layout's copy of a
-# front-end gate that clocks the bank gates is named u_clock_gate_banks.
+# front-end gate that clocks the bank gates is named u_clock_gate_banks. c0's
+# must-repair pass has a gate of its own beside the lane gate.
 EXPLICIT_KINDS = [
     ("front end", re.compile(r"^g_lane\[\d+\]\.u_lane\.u_clock_gate(_banks)?\.u_cell$")),
+    ("must-repair pass", re.compile(r"^g_lane\[\d+\]\.u_lane\.u_repair_gate(_banks)?\.u_cell$")),
     ("solver", re.compile(r"^g_solver\[\d+\]\.u_solver\.u_clock_gate\.u_cell$")),
     ("SRAM port", re.compile(r"\.u_clk[01]_gate\.u_cell$")),
 ]

@@ -20,9 +20,13 @@ No.    Patch                       Changes
                                    test
 0004   docs-c0                     Specification and Interface document
 0005   signoff-c0                  Power goal of each grade
+0006   rtl-repair-pass-gate        Clock gate of each front end's must-repair pass, with its
+                                   assertions and the count SRAM's port 1 gate check
 =====  ==========================  ==========================================================
 
-The register gates are not in the RTL. The Makefile gives synthesis the gate
+The must-repair pass's gate is in the RTL (0006), and its enable covers every
+cycle in which a register of the pass would load in b0. The register-bank
+gates are not in the RTL. The Makefile gives synthesis the gate
 cell and the bank sizes for c0 alone (``GATE_*``), with the registers that
 stay ungated in ``flow/gating/``: the units of ``ungated_units.txt`` and the
 banks of ``kept_banks.txt``, which ``make REV=c0 kept-banks`` writes from a
