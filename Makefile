@@ -209,6 +209,12 @@ counts: $(COUNTS)
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
+# c0's register banks are pulled together inside their fences at global
+# placement by a weight on each bank's gated clock net, so that one gate
+# serves a bank without copies (runs record the weight's trials)
+BANK_WEIGHT := $(if $(filter c0,$(REV)),20)
+BANK_VARS   := $(if $(BANK_WEIGHT),PRE_GLOBAL_PLACE_TCL=$(abspath flow/bank_weights.tcl) BANK_WEIGHT=$(BANK_WEIGHT))
+
 ORFS_DIR := $(B)/orfs
 RESULTS  := $(ORFS_DIR)/results/sky130hd/$(TOP)/base
 ORFS      = $(MAKE) --no-print-directory -C $(ORFS_DIR) -f $(FLOW_HOME)/Makefile \
@@ -217,7 +223,7 @@ ORFS      = $(MAKE) --no-print-directory -C $(ORFS_DIR) -f $(FLOW_HOME)/Makefile
             BLOCK_NETLIST=$(NETLIST) SRAM_LIB_RUNTIME=$(SRAM_LIB) SRAM_LEF_RUNTIME=$(SRAM_LEF) \
             SPINE_JOBS=$(SPINE_JOBS) KLAYOUT_TECH_FILE=$(KLAYOUT_LYT) \
             POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl) \
-            $(if $(CELL_ACCESS),SC_LEF=$(CELL_ACCESS)) $(ORFS_TOOL_VARS) \
+            $(if $(CELL_ACCESS),SC_LEF=$(CELL_ACCESS)) $(BANK_VARS) $(ORFS_TOOL_VARS) \
             -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_DIR    := $(B)/floorplan
@@ -243,7 +249,7 @@ PLACE_INPUTS := flow/config.mk tools/flow.mk flow/scan_stitch.tcl flow/repair_li
                 flow/spare_cells.tcl flow/spare_sites.py
 
 $(STAMPS)/place.sha: FORCE $(FLOORPLAN_DB)
-	@scripts/stamp.sh $@ $(STAMPS)/floorplan.sha $(PLACE_INPUTS)
+	@scripts/stamp.sh $@ -s "$(BANK_WEIGHT)" $(STAMPS)/floorplan.sha $(PLACE_INPUTS) $(if $(BANK_WEIGHT),flow/bank_weights.tcl)
 
 $(PLACE_DB): $(STAMPS)/place.sha
 	mkdir -p $(PLACE_DIR)
@@ -1041,13 +1047,14 @@ check-gate-enables: $(if $(filter c0,$(REV)),$(NETLIST))
 	echo "check-gate-enables: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
 	exit $$status
 
-# Worst setup and hold slack at the enables of the bank gates, by corner,
+# Worst setup and hold slack at the enables of the bank gates and, in c0,
+# of the sub-unit gates as a class of their own, by corner,
 # from the sign-off run of each grade
 .PHONY: gate-enable-slack
 gate-enable-slack:
 	@for config in $(SIGNOFF_CONFIGS); do \
 	    echo "$$config"; \
-	    python3 scripts/gate_enable_slack.py $(SIGNOFF_DIR)/$$config || exit 1; \
+	    python3 scripts/gate_enable_slack.py $(SIGNOFF_DIR)/$$config $(if $(SUBUNIT_GATES),--subunit) || exit 1; \
 	done
 
 # The check must catch an inferred gate's test enable on test_mode, an

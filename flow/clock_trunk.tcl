@@ -54,6 +54,13 @@ namespace eval clock_trunk {
     # registers beside them, so that the tree to the gates is no deeper than
     # the one to the registers and each leaf can be padded alone
 
+    # Gates of a front end's sub-units (c0) hang on their lane gate's local
+    # driver and stand beside it, so that the branch keeps one driver for
+    # each lane gate. Each is named as the lane gate with its own wrapper.
+    variable subunit_wrappers {u_repair_gate u_repair_gate_banks}
+    variable lane_wrapper     u_clock_gate
+    variable subunit_gap      2.0
+
     # Trunk inverters after the one at the pin (odd, so that the hub is
     # true). Wire delay is small beside a stage's own: one inverter at the hub
     # took 0.15 ns off three along the way.
@@ -87,8 +94,13 @@ namespace eval clock_trunk {
     variable leaf_nets {}
     variable trunk_nets {}
     variable made {}
-    # leaf net -> the local driver that feeds it (directly or via its gate)
+    # leaf net -> the local driver that feeds it (directly or via its gate),
+    # or for a sub-unit gate's leaf the gate itself
     variable local_of [dict create]
+    # sub-unit gate's leaf net -> the lane gate's local driver above it
+    variable subunit_of [dict create]
+    # lane gate -> sub-unit gates hung beside it
+    variable hung [dict create]
     variable pads 0
 
     proc block {} {
@@ -474,6 +486,56 @@ namespace eval clock_trunk {
         puts "SRAM gates held in place: [llength $sram_gates]"
     }
 
+    # The lane gate of a sub-unit gate, or nothing
+    proc subunit_lane_gate {gate} {
+        variable subunit_wrappers
+        variable lane_wrapper
+        set name [$gate getName]
+        foreach wrapper $subunit_wrappers {
+            set tail $wrapper.u_cell
+            set at [expr {[string length $name] - [string length $tail]}]
+            if {$at > 0 && [string range $name $at end] eq $tail &&
+                [string index $name $at-1] eq "."} {
+                set prefix [string range $name 0 $at-1]
+                set lane [[block] findInst ${prefix}${lane_wrapper}.u_cell]
+                if {$lane eq "NULL"} {
+                    error "clock_trunk: no lane gate for $name"
+                }
+                return $lane
+            }
+        }
+        return ""
+    }
+
+    # A sub-unit gate takes its lane gate's local driver and stands beside
+    # the lane gate; its own clock is a leaf of that driver
+    proc hang_subunit_gate {gate} {
+        variable subunit_gap
+        variable leaf_nets
+        variable local_of
+        variable subunit_of
+        variable hung
+        set lane [subunit_lane_gate $gate]
+        set driver_net [[$lane findITerm CLK] getNet]
+        set lane_leaf [[[$lane findITerm GCLK] getNet] getName]
+        if {![dict exists $local_of $lane_leaf]} {
+            error "clock_trunk: lane gate [$lane getName] has no local driver"
+        }
+        move_pins [list [$gate findITerm CLK]] $driver_net
+        set box [$lane getBBox]
+        set step [expr {[[$gate getMaster] getWidth] + [dbu $subunit_gap]}]
+        dict incr hung [$lane getName]
+        set beside [dict get $hung [$lane getName]]
+        $gate setLocation [expr {[$box xMax] + [dbu $subunit_gap] + ($beside - 1) * $step}] [$box yMin]
+        $gate setPlacementStatus PLACED
+        set leaf_net [[[$gate findITerm GCLK] getNet] getName]
+        dict set local_of $leaf_net $gate
+        dict set subunit_of $leaf_net [dict get $local_of $lane_leaf]
+        lappend leaf_nets $leaf_net
+        lassign [inst_centre $gate] x y
+        puts [format "  sub-unit gate %-44s %8.1f %8.1f  on %s" [$gate getName] $x $y [$driver_net getName]]
+    }
+
     # ------------------------------------------------------------------------
     # Build
     # ------------------------------------------------------------------------
@@ -573,6 +635,18 @@ namespace eval clock_trunk {
         if {[llength $gates] == 0} {
             error "clock_trunk: $clock drives no clock gate"
         }
+
+        # Sub-unit gates wait for their lane gate's local driver
+        set subunits {}
+        set lane_gates {}
+        foreach gate $gates {
+            if {[subunit_lane_gate $gate] ne ""} {
+                lappend subunits $gate
+            } else {
+                lappend lane_gates $gate
+            }
+        }
+        set gates $lane_gates
 
         set leaves {}
         foreach gate $gates {
@@ -694,6 +768,9 @@ namespace eval clock_trunk {
             }
             lappend trunk_nets [$branch_net getName]
         }
+        foreach gate $subunits {
+            hang_subunit_gate $gate
+        }
         if {[llength [$parked getITerms]]} {
             error "clock_trunk: [llength [$parked getITerms]] sinks of $clock joined no leaf"
         }
@@ -793,6 +870,9 @@ namespace eval clock_trunk {
         variable pads
         variable made
         set a [$local findITerm A]
+        if {$a eq "NULL"} {
+            set a [$local findITerm CLK]
+        }
         set in_net [$a getNet]
         lassign [inst_centre $local] x y
         incr pads
@@ -801,7 +881,7 @@ namespace eval clock_trunk {
         $in_net setDoNotTouch 0
         $local setDoNotTouch 0
         $a disconnect
-        set name [$local getName]_pad$pads
+        set name [regsub -all {\W+} [$local getName] _]_pad$pads
         set master [[[block] getDb] findMaster $pad_cell]
         if {[$master findMTerm Y] ne "NULL"} {
             set first [add_inverter ${name}a $pad_cell [expr {$x - 6.0}] $y $in_net]
@@ -828,6 +908,7 @@ namespace eval clock_trunk {
     proc balance {} {
         variable leaf_nets
         variable local_of
+        variable subunit_of
         variable pads
         variable made
         variable pad_cells
@@ -876,9 +957,40 @@ namespace eval clock_trunk {
             set shortest [tcl::mathfunc::min {*}[dict values $delays]]
             puts [format "Clock balance round %d: aim %.3f ns, pads %s" $round $aim \
                 [join [lmap {c d} $delays {format "%s %.3f" [regsub {.*__} $c ""] $d}] ", "]]
-            set last [dict create]
+            # A local driver that also feeds sub-unit gates is padded by the
+            # latest of its leaves. A sub-unit gate's own leaf is padded
+            # ahead of the gate, in a round in which its driver gets none.
+            set latest [dict create]
             foreach leaf $leaf_nets {
-                set early [expr {$aim - $pad_reserve - [dict get $arrivals $leaf]}]
+                set local [dict get $local_of $leaf]
+                if {[dict exists $subunit_of $leaf]} {
+                    set local [dict get $subunit_of $leaf]
+                }
+                if {![dict exists $latest $local] ||
+                    [dict get $arrivals $leaf] > [dict get $arrivals [dict get $latest $local]]} {
+                    dict set latest $local $leaf
+                }
+            }
+            set order {}
+            set subunit_leaves {}
+            foreach leaf $leaf_nets {
+                if {[dict exists $subunit_of $leaf]} {
+                    lappend subunit_leaves $leaf
+                } else {
+                    lappend order $leaf
+                }
+            }
+            set padded {}
+            set last [dict create]
+            foreach leaf [concat $order $subunit_leaves] {
+                if {[dict exists $subunit_of $leaf]} {
+                    if {[dict get $subunit_of $leaf] in $padded} {
+                        continue
+                    }
+                    set early [expr {$aim - $pad_reserve - [dict get $arrivals $leaf]}]
+                } else {
+                    set early [expr {$aim - $pad_reserve - [dict get $arrivals [dict get $latest [dict get $local_of $leaf]]]}]
+                }
                 set chosen ""
                 dict for {pad_cell delay} $delays {
                     if {$delay <= $early + 0.4 * $shortest &&
@@ -890,6 +1002,7 @@ namespace eval clock_trunk {
                     [dict get $arrivals $leaf] $early [regsub {.*__} $chosen ""]]
                 if {$chosen ne ""} {
                     add_pad [dict get $local_of $leaf] $chosen
+                    lappend padded [dict get $local_of $leaf]
                     dict set last $leaf [list [dict get $arrivals $leaf] $chosen]
                 }
             }
