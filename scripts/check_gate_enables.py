@@ -41,6 +41,9 @@ EXPLICIT_KINDS = [
     ("SRAM port", re.compile(r"\.u_clk[01]_gate\.u_cell$")),
 ]
 
+# The explicit gates that an inferred gate may stand below
+ABOVE_BANKS = ("front end", "must-repair pass")
+
 UNIT = re.compile(r"^(g_lane\[\d+\]\.u_lane|g_solver\[\d+\]\.u_solver|[^.]+)\.")
 GATED_UNITS = [re.compile(r"^g_lane\[\d+\]\.u_lane$"), re.compile(r"^(u_input|u_result|u_regs)$")]
 
@@ -528,15 +531,16 @@ class Check:
             self.violation("b", f"clock of {gate.name} comes from {what}, not a clock port")
         for upstream in chain:
             kind = self.design.gate_kind(upstream)
-            if kind != "front end" or len(chain) > 1:
+            if kind not in ABOVE_BANKS or len(chain) > 1:
                 self.violation("b", f"inferred gate {gate.name} is chained behind {kind} gate {upstream.name}")
         if inversions % 2:
             self.inverted.append(gate.name)
         if root[0] == "port":
-            place = "behind a front-end gate" if chain else f"on {root[1]}"
+            place = f"behind a {self.design.gate_kind(chain[0])} gate" if chain else f"on {root[1]}"
             self.clock_places[place] += 1
 
-    # Every register sees at most a front-end gate and then an inferred one
+    # Every register sees at most a front-end or must-repair gate and then an
+    # inferred one
     def register_gates(self):
         seen = defaultdict(int)
         for instance in self.design.netlist.instances.values():
@@ -547,7 +551,7 @@ class Check:
                 continue
             chain = self.design.clock_chain(single_pin(instance, pins[0]))[1]
             kinds = [self.design.gate_kind(gate) for gate in chain]
-            if len(chain) <= 1 or kinds == ["front end", "inferred"]:
+            if len(chain) <= 1 or (len(kinds) == 2 and kinds[0] in ABOVE_BANKS and kinds[1] == "inferred"):
                 continue
             seen[" > ".join(f"{gate.name} ({kind})" for gate, kind in zip(chain, kinds))] += 1
         for path, count in seen.items():
