@@ -1008,6 +1008,17 @@ c0-compare:
 	env C0_COMPARE_BUILD=$(abspath $(C0_COMPARE_DIR)) C0_COMPARE_LABEL=c0-$(C0_SIDE) MUTANT_SIM=tools/mutant_sim.sh \
 	    CELL_MODELS=$(CELL_DIR)/verilog tests/c0/compare.sh $(C0_NETLIST_$(C0_SIDE))
 
+# c0's front end against b0's by register correspondence, with b0's source
+# against itself and a copy with an enable narrowed by one cycle, which must
+# fail. C0_PROOF_SOURCES may name a b0 and a c0 source folder in place of
+# the patch series.
+C0_PROOF_DIR     ?= $(abspath $(BUILD))/tests/c0_proof
+C0_PROOF_SOURCES ?=
+
+.PHONY: c0-proof
+c0-proof:
+	tests/c0/formal/run.sh $(C0_PROOF_DIR) $(C0_PROOF_SOURCES)
+
 # Mutants of c0's must-repair gate, against the bench runs, the top smoke
 # test, the four-solver test and the front-end test. C0_GATE_SOURCE can name
 # a source tree, else eco/c0 is applied. C0_GATE_MUTANTS names a few.
@@ -1117,6 +1128,7 @@ signoff-revision: $(ROUTE_DB) $(SRAM_LEF) $(FROZEN_START) $(NETLIST)
 	$(MAKE) --no-print-directory ci-xcheck RTL_DIR=$(abspath $(RTL_DIR)) || status=1; \
 	$(if $(filter c0,$(REV)),$(MAKE) --no-print-directory check-gate-enables || status=1;) \
 	$(if $(filter c0,$(REV)),$(MAKE) --no-print-directory xcheck-netlist || status=1;) \
+	$(if $(filter c0,$(REV)),$(MAKE) --no-print-directory c0-proof || status=1;) \
 	echo "signoff of $(REV) at $(SIGNOFF_CONFIGS) and own checks: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
 	exit $$status
 
