@@ -31,6 +31,12 @@ RUN_ARGS = os.environ.get("MUTANT_RUN_ARGS", "").split()
 CHECK_LINE = re.compile("(" + "|".join(re.escape(prefix) for prefix in CHECKS) + r").*$")
 CHECK_LINES_KEPT = 20
 
+# A run whose RTL checks fire in every cycle can write millions of lines and
+# outlast the time limit on a loaded machine (mutant 19 on the four-solver
+# test), so it is stopped once they have fired this often; the checks that
+# fired decide it.
+CHECK_LINES_STOP = 100000
+
 
 def read_table(path):
     mutants = {}
@@ -84,6 +90,7 @@ def simulate(copy, logs, limit_s, mutant, run):
     except OSError as error:
         return {"end": "error", "detail": str(error), "checks": set()}
     expired = threading.Event()
+    flooded = False
 
     def stop():
         expired.set()
@@ -98,6 +105,9 @@ def simulate(copy, logs, limit_s, mutant, run):
             if hit:
                 count += 1
                 checks.add(hit.group(0))
+                if count >= CHECK_LINES_STOP and not flooded:
+                    flooded = True
+                    process.kill()
                 if count > CHECK_LINES_KEPT:
                     continue
             lines.append(line)
@@ -107,6 +117,9 @@ def simulate(copy, logs, limit_s, mutant, run):
         lines.append(f"gate-mutants: {count - CHECK_LINES_KEPT} more lines of the RTL checks left out")
     log.write_text("\n".join(lines) + "\n")
 
+    if flooded:
+        return {"end": "stopped", "detail": f"stopped after {CHECK_LINES_STOP} lines of the RTL checks",
+                "checks": checks}
     if expired.is_set():
         return {"end": "timeout", "detail": f"no end after {limit_s} s", "checks": checks}
     end, detail = judge(status, lines)
