@@ -152,7 +152,7 @@ diff -uN a/rtl/lane_must_repair.sv b/rtl/lane_must_repair.sv
 diff -uN a/rtl/sram_512x32.sv b/rtl/sram_512x32.sv
 --- a/rtl/sram_512x32.sv
 +++ b/rtl/sram_512x32.sv
-@@ -127,10 +127,22 @@
+@@ -127,11 +127,20 @@
          end
      end
  
@@ -160,22 +160,21 @@ diff -uN a/rtl/sram_512x32.sv b/rtl/sram_512x32.sv
 -        if (clk1 && !test_mode) begin
 -            assert (P1_USED && p1_en)
 -                else $error("sram_512x32: port 1 clocked in a cycle without a select");
+-        end
 +    // Port 1's gate takes the select itself, so its clock is checked instead.
 +    // It is sampled just before the falling edge and must be high after every
 +    // selected edge and low after every other one. p1_read_pending holds the
 +    // select of that edge and is cleared by a reset that comes before it. The
 +    // clock is not read in a block of its own edge, which lint would take for
-+    // an asynchronous control.
++    // an asynchronous control, and the sampled values stay inside the
++    // assertions, which RTL readers that ignore assertions then skip whole.
 +    always_ff @(negedge clk) begin
-+        if ($past(test_mode) === 1'b0 && $sampled(test_mode) === 1'b0) begin
-+            if (p1_read_pending === 1'b1) begin
-+                assert ($sampled(clk1) === 1'b1)
-+                    else $error("sram_512x32: port 1 selected with its clock gate closed");
-+            end
-+            if ($sampled(clk1) === 1'b1) begin
-+                assert (P1_USED && p1_read_pending)
-+                    else $error("sram_512x32: port 1 clocked in a cycle without a select");
-+            end
-         end
++        assert (!($past(test_mode) === 1'b0 && $sampled(test_mode) === 1'b0 && p1_read_pending === 1'b1)
++                || $sampled(clk1) === 1'b1)
++            else $error("sram_512x32: port 1 selected with its clock gate closed");
++        assert (!($past(test_mode) === 1'b0 && $sampled(test_mode) === 1'b0 && $sampled(clk1) === 1'b1)
++                || (P1_USED && p1_read_pending))
++            else $error("sram_512x32: port 1 clocked in a cycle without a select");
      end
  
+ endmodule
