@@ -112,30 +112,30 @@ repair_analyzer_fast-b0,synth_cells,43495
 repair_analyzer_fast-b0,timed_endpoints,49935
 repair_analyzer_fast-b0,wire_length_um,3.35718e+06
 repair_analyzer-c0,bench_region_cycles,36864
-repair_analyzer-c0,cell_area_um2,635045
+repair_analyzer-c0,cell_area_um2,625501
 repair_analyzer-c0,core_area_um2,3.63225e+06
 repair_analyzer-c0,die_area_um2,3.74612e+06
 repair_analyzer-c0,excepted_endpoints,1152
 repair_analyzer-c0,exceptions,19
-repair_analyzer-c0,hold_slack_ns,0.13571
+repair_analyzer-c0,hold_slack_ns,0.043256
 repair_analyzer-c0,max_delays_ns,82
 repair_analyzer-c0,period_ns,12
-repair_analyzer-c0,power_mw,79.0925
-repair_analyzer-c0,setup_slack_ns,2.02426
-repair_analyzer-c0,synth_cells,40014
-repair_analyzer-c0,timed_endpoints,51805
-repair_analyzer-c0,wire_length_um,3.29578e+06
+repair_analyzer-c0,power_mw,72.8715
+repair_analyzer-c0,setup_slack_ns,1.99629
+repair_analyzer-c0,synth_cells,39800
+repair_analyzer-c0,timed_endpoints,50781
+repair_analyzer-c0,wire_length_um,3.39528e+06
 repair_analyzer_fast-c0,bench_region_cycles,36864
-repair_analyzer_fast-c0,cell_area_um2,635045
+repair_analyzer_fast-c0,cell_area_um2,625501
 repair_analyzer_fast-c0,core_area_um2,3.63225e+06
 repair_analyzer_fast-c0,die_area_um2,3.74612e+06
 repair_analyzer_fast-c0,excepted_endpoints,1152
 repair_analyzer_fast-c0,exceptions,19
-repair_analyzer_fast-c0,hold_slack_ns,0.13571
+repair_analyzer_fast-c0,hold_slack_ns,0.043256
 repair_analyzer_fast-c0,max_delays_ns,70
 repair_analyzer_fast-c0,period_ns,10
-repair_analyzer_fast-c0,power_mw,94.5747
-repair_analyzer_fast-c0,setup_slack_ns,0.024261
-repair_analyzer_fast-c0,synth_cells,40014
-repair_analyzer_fast-c0,timed_endpoints,51805
-repair_analyzer_fast-c0,wire_length_um,3.29578e+06
+repair_analyzer_fast-c0,power_mw,87.1548
+repair_analyzer_fast-c0,setup_slack_ns,0.710583
+repair_analyzer_fast-c0,synth_cells,39800
+repair_analyzer_fast-c0,timed_endpoints,50781
+repair_analyzer_fast-c0,wire_length_um,3.39528e+06
