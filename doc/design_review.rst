@@ -582,3 +582,92 @@ budget and the power goals were computed again.
      - Minor
      - The plan speaks of the flops that the design uses.
      - None needed.
+
+Register clock gating in revision c0, second round
+==================================================
+
+The plan for c0's second round of power recovery (c0's Specification,
+sections 12.10 to 12.14) was reviewed once against the first round's layout
+(run ``c0-record1``), its sign-off power and its clock tree: gates above the
+leaves in the RTL, register banks kept together at placement, the proof of
+the new gates, and the tree stage's start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - REGATE-1
+     - The clock hook gives every instance of the clock gate cell a local
+       driver of its own on the branch and copies a gate that feeds bank
+       gates once more, so sub-unit gates would take a branch from 4 gate
+       drivers to 16. c0's latest register arrived at 3.439 ns at ss, 0.061
+       ns under the cap, and the balance pads every leaf to the latest.
+     - Serious
+     - A sub-unit gate hangs on its lane gate's local driver and stands
+       beside the lane gate; its own leaf is padded ahead of the gate, and
+       the shared driver by the later of its leaves.
+     - The clock check at the tree stage and after routing at every corner
+       and mode, with each level's delay (run record, section 4).
+   * - REGATE-2
+     - A gate above the leaves saves at best about the gap, and the first
+       round's estimate left out what the layout adds (0.71 mW estimated
+       for the bank gates, 3.55 mW measured).
+     - Serious
+     - Each sub-unit's load cycles are counted from a cycle trace of the
+       workload, its clock below the lane gates is split from sign-off's
+       power, and the estimate counts every added gate, copy and pad. The
+       gate of the must-repair pass is combined with banks kept together.
+     - ``make subunit-activity`` and ``make subunit-power``; the estimate
+       beside sign-off's figure in the run record.
+   * - REGATE-3
+     - Every front-end cell belongs to its plane's exclusive fence group, so
+       a bank cannot have a group or region of its own.
+     - Serious
+     - A weight on each bank's gated clock net at global placement keeps
+       the bank together inside its fence, shown first on two banks, in
+       c0's settings alone.
+     - The banks' half-perimeters and the gates after copying at
+       placement; the released DEFs compared byte for byte.
+   * - REGATE-4
+     - A formal check with the kit's latch model and free inputs could not
+       run, and bounded runs would not reach the cases where enables
+       differ. An enable stuck at 1 passes every function check.
+     - Serious
+     - A register-correspondence induction of b0's and c0's front end,
+       with the SRAM read data shared, the input stage's spacing assumed
+       and each gate as a load enable; a property per new gate; a count of
+       each new gate's shut cycles on the workload.
+     - ``make c0-proof``, the gate's assertion seen failing on an enable
+       narrowed by one cycle, and the shut-cycle count beside the measured
+       share.
+   * - REGATE-5
+     - The codeword-span delay line was missing from the measured
+       sub-units.
+     - Minor
+     - It is measured. It changes state in 96% of the workload's cycles,
+       so it stays on the lane gate.
+     - ``make subunit-activity``.
+   * - REGATE-6
+     - A sub-unit gate's enable is checked at the gate, 1.0 to 1.8 ns
+       earlier than a register path's capture.
+     - Minor
+     - The enable is an OR of register outputs, and its setup and hold are
+       reported as a class of their own at both grades.
+     - ``make REV=c0 gate-enable-slack``.
+   * - REGATE-7
+     - The tree stage's new start and an RTL attempt would have landed in
+       one run.
+     - Minor
+     - c0-record1's RTL is laid out first with the new start alone.
+     - Run ``c0-base`` in the run record.
+   * - REGATE-8
+     - The spare-cell rule named bank gates only.
+     - Minor
+     - A register added later to a sub-unit takes the lane gate's clock
+       unless the sub-unit gate's enable covers its loads.
+     - The Integration Notes, metal-only changes.

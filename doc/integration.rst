@@ -522,14 +522,14 @@ testbench's ``workload`` run at the grade's clk period.
      - ``record-d3e853f``
    * - c0
      - 83.3 MHz
-     - 79.1
+     - 72.9
      - 48.7
-     - ``c0-record1``
+     - ``c0-record2``
    * - c0
      - 100 MHz
-     - 94.6
+     - 87.2
      - 58.4
-     - ``c0-record1``
+     - ``c0-record2``
 
 The SRAM has a typical Liberty view only (tt_025C_1v80), which is used at
 all corners with a derate of 10% in place of the 5% of the standard cells.
@@ -674,37 +674,56 @@ Revision c0
 -----------
 
 c0 is a full mask set that holds b0's function and gates the clock of its
-register banks, specified in its patched Specification (sections 12.10 to
-12.13) and Interface document. It is laid out again from synthesis in the
-base's outline, with the base's pins and pin order and 85 spare clusters. No
-port, pin, memory or clock is added, and every bench run gives b0's result
-stream and register reads cycle for cycle on c0's RTL and on its synthesized
-and routed netlists (``make c0-compare``). The table below gives the
-differences from b0.
+register banks and of each front end's must-repair pass, specified in its
+patched Specification (sections 12.10 to 12.14) and Interface document. It
+is laid out again from synthesis in the base's outline, with the base's pins
+and pin order and 85 spare clusters. No port, pin, memory or clock is added,
+and every bench run gives b0's result stream and register reads cycle for
+cycle on c0's RTL and on its synthesized and routed netlists (``make
+c0-compare``). The table below gives the differences from b0.
 
-=================  ===============================  ================================
+=================  ===============================  ==================================
 Item               b0                               c0
-=================  ===============================  ================================
+=================  ===============================  ==================================
 ID                 0x494A0200                       0x494A0300
-Register clock     Seven gates of the RTL (front    The same, and 301 gates made by
-gates              ends, solvers), twelve SRAM      synthesis on the load enables of
-                   port gates                       banks of 8 to 16 bits, copied
-                                                    to 933 on the layout
-Power at tt,       87.7 mW at 83.3 MHz,             79.1 mW at 83.3 MHz,
-bench workload     104.9 mW at 100 MHz              94.6 mW at 100 MHz
-Logic cells        43,277                           40,004
-=================  ===============================  ================================
+Clock gates of     Seven (front ends, solvers),     The same, and one for each front
+the RTL            twelve SRAM port gates           end's must-repair pass
+Register-bank      None                             304 made by synthesis on the load
+gates                                               enables of banks of 8 to 16 bits,
+                                                    with copies 413 on the layout
+Power at tt,       87.7 mW at 83.3 MHz,             72.9 mW at 83.3 MHz,
+bench workload     104.9 mW at 100 MHz              87.2 mW at 100 MHz
+Logic cells        43,277                           39,790
+=================  ===============================  ==================================
 
-Each gate made by synthesis is an sdlclkp_4 whose enable is its bank's load
-enable and whose test enable is ``scan_en``, so in shift every gate is open;
-in functional mode and in the test-mode region outside shift a bank loads only
-when its enable is high, and holds by its gate, not by a multiplexer. The
-gates of the RTL keep ``test_mode`` as in b0. The chip's scan and test
-settings of the section below are the same for c0. c0 misses its power goals
-of 76.0 mW at 83.3 MHz and 91.0 mW at 100 MHz, and its sign-off gives
-SIGNOFF OPEN with the two goals on its pending list; the power figures are
-estimates for the same reason as b0's. The chip's power budget can take
-them as the block's.
+The gates and their enables are listed below.
+
+====================  ======  ==============================  ==============
+Gate                  Count   Enable                          Test enable
+====================  ======  ==============================  ==============
+Front end (lane)      4       region start, or a region       ``test_mode``
+                              open until its job is taken
+Must-repair pass      4       region clear, pass start, or    ``test_mode``
+                              the pass's own request (an OR
+                              of register outputs)
+Solver                3       as b0                           ``test_mode``
+SRAM port             12      as b0                           ``test_mode``
+Register bank         304     the bank's load enable          ``scan_en``
+====================  ======  ==============================  ==============
+
+In shift every gate is open. In functional mode and in the test-mode region
+outside shift a bank loads only when its enable is high and holds by its
+gate, not by a multiplexer, and the must-repair pass takes its clock only
+from the region clear or its start until it is done. The chip's scan and
+test settings of the section below are the same for c0. The power figures
+are estimates for the same reason as b0's, and the chip's power budget can
+take them as the block's.
+
+A later metal-only change of c0 must keep a register that it adds to the
+must-repair pass on the lane gate's clock, unless the pass gate's enable
+covers every cycle in which the new register loads. A register added to a
+gated bank takes that bank's gated clock, since the spare clusters hold no
+clock gate.
 
 Routed DEF edit of the released revisions
 -----------------------------------------

@@ -150,3 +150,11 @@ xcheck-netlist-ed8a39f,2370.48 x 1580.32,make xcheck-netlist (four-state check o
 ci-f727546,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of f727546 (release 1.4) with an empty HOME: 15 of 15 steps passed in 501 s (ci-c0 new),ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-power
 release-f727546,2370.48 x 1580.32,make REV=<rev> signoff SIGNOFF_ARGS=--release from a clean clone of f727546 for each revision (three at a time): base; drop; eco1 and b0 SIGNOFF PASS at both grades (30 passed each); c0 SIGNOFF FAIL at both grades (29 passed; goals failed: power 79.093 and 94.575 mW); every own check pass; DEFs of base; drop; eco1 and b0 equal to release-ff61b87 and c0's to c0-record1,signoff,0.024,0.000,0.136,16.086,n/a,0,635045,43.16,53.7,c0-power
 ci-77f2662,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of 77f2662 (the release record) with an empty HOME: 15 of 15 steps passed in 408 s,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-power
+c0-base,2370.48 x 1580.32,c0-record1's RTL with c0's tree stage continued from the placement saved by the repair after placement (baseline): sign-off --only power 79.087 and 94.553 mW; clock check at the tree stage 3.293 ns and 0.332 ns skew at ss; routed 3.955 ns and 0.978 ns (a lone register 76 um from its bank gate copy); repair after placement added 616; removed 637; resized 5311 and moved 2021 cells,power,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-regate
+c0-weight-trial,2370.48 x 1580.32,global placement of c0-base with a weight on bank gated clock nets: 20 on two banks (clockgate$_148 929.9 to 39.6 um; clockgate$_160 992.3 to 185.2 um); 5 and 20 on every bank: median half-perimeter 279.3 to 51.7 and 39.0 um; gates by the hook's 40 um groups 1033 to 487 and 381; setup after the repair at placement +1.090 and +0.988 ns against +0.955 ns,place,0.988,0.000,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-regate
+c0-attempt4,2370.48 x 1580.32,attempt 4: must-repair pass gate (patch 0006) and a weight of 20 on every bank net; 304 bank gates and 89 copies; tree stage 3.197 ns and 0.335 ns at ss after the sub-unit gates' own pads (0.872 ns skew before); routed 3.330 ns; sign-off --only power 72.872 and 87.155 mW; sign-off at 83.3 MHz 27 passed with electrical FAIL (one list SRAM din pin at 1.313 ns) and the pending row to remove; 100 MHz stopped after slack passed,signoff,1.996,0.000,0.043,16.646,n/a,0,625501,43.28,53.9,c0-regate
+c0-record2,2370.48 x 1580.32,make REV=c0 signoff-revision SIGNOFF_ARGS=--record in a build folder of its own: attempt 4 with the route stage's slew buffer; 27 passed at each grade with the RTL and mutant checks in error on a sampled value in a condition of the first port 1 check (fixed in 409785c; netlist unchanged); every other check pass; power 72.872 and 87.155 mW; setup +1.996 and +0.711 ns at ss; hold +0.043 ns at ff; every own check pass (clock 3.330 ns and 0.415 ns at ss),signoff,0.711,0.000,0.043,16.646,n/a,0,625501,43.28,53.9,c0-regate
+c0-srccheck,2370.48 x 1580.32,sign-off --only design;structure;bench;coverage;rtl;mutants on the sources of 409785c against c0-record2's build: 6 of 6 passed,function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-regate
+c0-proof-409785c,2370.48 x 1580.32,make c0-proof: induction k = 1 (29 s); covers reached; b0 against itself k = 1; done dropped from the request FAIL at step 13 on done; without invariants undecided (bound 20),function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-regate
+c0-gate-mutants,2370.48 x 1580.32,make c0-gate-mutants: 31 mutants of the must-repair gate's lines against 15 runs each: 15 caught; 16 equivalent; none survived,function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-regate
+c0-compare-record2,2370.48 x 1580.32,make c0-compare on c0's RTL (60 s); synthesized netlist (79 s) and routed netlist (187 s) of c0-record2: 12 of 12 bench runs equal to b0's each time (ID reads aside),function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-regate

@@ -6,18 +6,20 @@ and the power budget; the Interface document gives the new ID.
 diff -uN a/doc/spec.rst b/doc/spec.rst
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -1090,6 +1090,10 @@
+@@ -1090,6 +1090,12 @@
  the total stays 0.52 ns under the cap, with a skew of 0.305 ns. Four clock
  pins, port 1 of each list SRAM, are tied low and are no sinks.
  
 +In revision c0 the gates that synthesis makes on the register banks take
 +the place of the last leaf level, with a share of 0.4 ns, and the tree aims
-+at 3.3 ns at most (section 12.11 gives the budget and each level's delay).
++at 3.3 ns at most (section 12.11 gives the budget and section 12.14 each
++level's delay). Each must-repair pass's gate hangs on its lane gate's local
++driver beside the lane gate.
 +
  ``pclk`` drives only the register file and the pclk side of the crossings at
  the north end, and has a small separate tree.
  
-@@ -1598,6 +1602,197 @@
+@@ -1598,6 +1604,344 @@
  route stage edits nothing and stops if it finds one. The second is the
  placement of the SRAM gates at their pins (section 9).
  
@@ -25,8 +27,9 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
 +-----------
 +
 +Revision c0 is the next full mask set after b0. It holds b0's function in
-+the RTL, and synthesis turns the load enables of its register banks into
-+clock gates. It is laid out again from synthesis in the base's outline with
++the RTL, with a clock gate of its own for each front end's must-repair pass
++(section 12.14), and synthesis turns the load enables of its register banks
++into clock gates. It is laid out again from synthesis in the base's outline with
 +the base's pins and spare clusters (section 8.5). No port, pin, memory or
 +clock is added. Every bench run gives b0's result stream and register reads
 +cycle for cycle, and only ID differs, which reads 0x494A0300.
@@ -179,8 +182,8 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
 +Worse rail's IR drop                0.35%               0.33%               0.42%               0.39%
 +==================================  ==================  ==================  ==================  ==================
 +
-+Both goals are missed, and they stand on the pending list of c0's
-+sign-off with the figures above. The saving falls short of the estimate by
++The first round missed both goals with the figures above, and the second
++round meets them (section 12.14). The saving falls short of the estimate by
 +the cost of the layout's bank gates: the 301 gates of synthesis became
 +933 on the layout, one for each group of registers within 40 um, because
 +placement spreads a bank by its logic and one gate for a spread bank took up
@@ -198,8 +201,9 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
 +c0 is the patch series in eco/c0, applied by ``eco/c0/apply.sh`` after
 +b0's series. It changes, in order, the RTL's ID, the reference model's ID,
 +the testbenches' expected ID, this document with the Interface document,
-+and the sign-off settings (the power goal of each grade and the pending
-+rows of the goals). Every case file comes out byte for byte as b0's.
++the sign-off settings (the power goal of each grade), and the must-repair
++pass's gate with its assertions. Every case file comes out byte for byte as
++b0's.
 +``make c0-compare`` runs every bench run of b0's RTL and of c0's RTL,
 +synthesized netlist or routed netlist (``C0_SIDE``) with the ports traced
 +on both clocks and compares the traces cycle for cycle, where only the data
@@ -208,9 +212,154 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
 +c0's layout takes b0's settings (the run-time cell LEF with met1-only
 +access and the SRAM gates at their pins) and the settings of its own for
 +the register gates: the gate cell and bank sizes and the ungated registers
-+for synthesis, the tree builder's clusters of 30 without the gates' own
-+delay, and a setup margin of 0.15 ns and a slew margin of 30% on the
-+repair after detailed routing.
++for synthesis, the weight of each bank's gated clock net at global
++placement, the tree stage's start from the repaired placement, the tree
++builder's clusters of 30 without the gates' own delay, a setup margin of
++0.15 ns and a slew margin of 30% on the repair after detailed routing, and
++a buffer for each pin left over its slew limit after that repair.
++
++Second round of power recovery
++------------------------------
++
++The first round left the front ends' clock network as the largest share of
++c0's power: 14.7 mW at 83.3 MHz, of which the 933 bank gates of the layout
++took 3.55 mW. The second round acts on it twice, with a gate of its own for
++the must-repair pass and with register banks kept together at placement.
++c0 keeps its name, its ID and b0's cycle behaviour.
++
++The share of each front-end sub-unit was counted before the change. The
++load cycles come from a cycle trace of the workload run on c0's RTL
++(``make subunit-activity``) and the clock below the lane gates from
++sign-off's power of each instance (``make subunit-power``), both on the
++layout of c0's first round with the tree stage's new start alone (run
++``c0-base``). The workload runs 38,328 cycles at 83.3 MHz. The table gives
++the range over the four front ends, at 83.3 MHz.
++
++=========================  =====  ===========  ==================  ==================
++Sub-unit                   Flops  Load cycles  Clock below the     Flops (mW),
++                                               lane gate (mW)      83.3 MHz
++=========================  =====  ===========  ==================  ==================
++Input registers, control   61     48.1%        0.13 to 0.17        0.10
++Compressor                 110    72.1%        0.24 to 0.28        0.11 to 0.24
++Count unit                 583    96.2%        1.25 to 1.55        0.78 to 1.60
++Block table                9      0.7%         0.01 to 0.02        0.004
++Codeword-span delay line   210    96.2%        0.45 to 0.55        0.21 to 0.23
++List writer                73     4.6 to 4.8%  0.23 to 0.26        0.14 to 0.15
++Must-repair pass           153    0.35%        0.31 to 0.38        0.48 to 0.49
++=========================  =====  ===========  ==================  ==================
++
++The count unit and the delay line change state in nearly every streaming
++cycle and keep the lane gate. The list writer's write registers load in
++every lane cycle with the count unit's slot, so they change with it and
++keep the lane gate too. The must-repair pass loads in 134 cycles of the
++38,328 and has no bank gate, since its retire slots are 7 bits wide.
++
++Gate of the must-repair pass
++~~~~~~~~~~~~~~~~~~~~~~~~~~~~
++
++Each front end's must-repair pass (``lane_must_repair``) takes its clock
++from a gate of its own, ``u_repair_gate``, an instance of the clock-gate
++wrapper on the free clock with ``test_mode`` as its test enable, in place of
++the lane clock. The other registers of the front end keep the lane gate.
++The gate's enable is an OR of register outputs, as the next table gives,
++because it is checked at the gate's clock pin and launched at the leaves.
++
++=================  ==========  ===================================================
++Term               Unit        Set in the cycles in which
++=================  ==========  ===================================================
++``start_q``        Lane        the region is cleared (the cycle after its start)
++``repair_start``   Lane        the pass starts
++``issuing``        Pass        table reads are issued
++``read_en``        Pass        a table read is in the SRAM
++``read_wait``      Pass        read data is on its way (two stages)
++``done``           Pass        the pass has ended, until the next lane cycle
++=================  ==========  ===================================================
++
++Every register of the pass changes only in a cycle in which one of these
++is set, so the pass's registers equal their b0 twins in every cycle. The
++table address register loads in every lane cycle in b0 and stays on the
++lane clock. The gate covers 144 flops of each front end. A register added
++to the pass by a later metal-only change takes the lane gate's clock,
++unless the gate's enable covers its loads.
++
++Three checks cover the gate. An assertion in the pass fires at a lane-clock
++edge at which a register of the pass would take a new value by its own
++load condition while the pass has not asked for its clock. A second
++assertion in the front end fires when the gate passes no edge in a cycle in
++which its enable terms were set. A formal run (``make c0-proof``) proves by
++register correspondence that every register of c0's front end equals its
++b0 twin, with the SRAM read data shared, the input stage's beat spacing
++assumed and each gate modelled as a load enable. The workload's trace
++counts the gate's shut cycles beside the pass's load cycles, so that an
++enable left open shows (``make subunit-activity``). The count SRAM's port 1
++gate gains an assertion for a selected cycle that finds the gate shut.
++
++Register banks kept together
++~~~~~~~~~~~~~~~~~~~~~~~~~~~~
++
++Every front-end cell belongs to its plane's exclusive fence, so a bank
++cannot have a group or region of its own. Global placement instead gives
++each bank's gated clock net a weight of 20 (``flow/bank_weights.tcl``, set
++for c0 alone), which keeps the bank's registers together inside its fence.
++The weight was tried first on two banks: a bank of 15 bits went from
++929.9 um of half-perimeter to 39.6 um, and one of 8 bits from 992.3 to
++185.2 um. On all banks, weights of 5 and 20 took the median half-perimeter
++from 279 um to 52 and 39 um at global placement, with setup at placement
++met in both. The clock hook then copies 88 of the 304 bank gates, with 89
++copies, against 627 on the first round's RTL laid out with the same flow (run ``c0-base``).
++
++Layout and clock tree
++~~~~~~~~~~~~~~~~~~~~~
++
++c0's tree stage continues from the placement that the repair after
++placement saved, the one that the floorplan check reads. A sub-unit gate
++hangs on its lane gate's local driver and stands beside the lane gate, so
++that each branch keeps one driver for each lane gate. Its own leaf is
++padded ahead of the gate, and the shared driver by the later of its leaves.
++The next table gives each level's delay at ss, against section 12.11's
++budget.
++
++======================  ==========  ================================================================
++Part                    Budget      Run ``c0-record2``, at ss
++======================  ==========  ================================================================
++Trunk and branch        1.5 ns      1.55 to 1.83 ns to the lane gates and their copies, pads included
++Lane gate or its copy   0.4 ns      0.32 to 0.51 ns
++Leaves to the bank      0.8 ns      bank gates' clock pins at 2.68 ns in the median, 2.85 ns at most
++gates
++Bank gate               0.4 ns      0.29 to 0.51 ns, 0.43 ns median
++Must-repair gate        none        clock pin at 2.08 to 2.46 ns behind its own pads, 0.31 to 0.46 ns
++Total                   3.1 ns      3.139 ns mean, 3.330 ns latest
++======================  ==========  ================================================================
++
++The latest register misses the 3.3 ns aim by 0.03 ns on the routed layout
++(3.197 ns at the tree stage) and stays 0.17 ns under the cap, with a skew
++of 0.415 ns (0.520 ns by sign-off). The layout holds 413 bank gates, 304
++of synthesis and 109 copies or halves, against c0-record1's 933.
++
++Power, second round
++~~~~~~~~~~~~~~~~~~~
++
++The expected figure before synthesis took the baseline's power and
++subtracted the must-repair pass's flops and its clock below the lane gate
++in the cycles in which its gate is shut, and 3.8 uW for each bank-gate copy
++that the weights were expected to remove (552 of them), and added 15 uW
++for each new gate. All figures in the next table are sign-off's at tt on
++the bench workload, the expected ones being estimates.
++
++==================================  ==================  ==================  ==================  ==================
++Figure (sign-off, tt for power)     c0-base 83.3 MHz    c0 83.3 MHz         c0-base 100 MHz     c0 100 MHz
++==================================  ==================  ==================  ==================  ==================
++Expected (estimate)                                     73.9                                    88.4
++power_mw (c0's goal)                79.1                72.9 (76.0)         94.6                87.2 (91.0)
++Macros, clock, sequential (mW)      48.7, 17.3, 11.5    48.7, 13.1, 9.6     58.4, 20.6, 13.7    58.4, 15.6, 11.4
++Combinational (mW)                  1.7                 1.5                 2.0                 1.8
++==================================  ==================  ==================  ==================  ==================
++
++Both goals are met, at 83.3 MHz by 3.1 mW and at 100 MHz by 3.8 mW. The
++measured figure lies 1.1 and 1.2 mW under the estimate, because the leaves
++below the lane gates shrank with the banks: the clock below the lane gates
++of the four front ends fell from 11.5 to 7.8 mW at 83.3 MHz, of which the
++must-repair passes account for 1.27 mW and their flops for 1.82 mW more.
 +
  Verification plan
  =================
