@@ -967,20 +967,20 @@ scan_in      none           none           none           25.720
 scan_out     2.144          2.144          none           24.601
 ===========  =============  =============  =============  =============
 
-c0's views were written in the project's build folder from the layout of
-run ``c0-record1``, in the same way:
+c0's views were written in the build folder of run ``c0-record2`` from its
+layout, in the same way:
 
 ===========  =============  =============  =============  =============
 Group        c0, 83.3       c0, 100        c0 hold ff     c0 shift ss
 ===========  =============  =============  =============  =============
-clk          2.086          0.086          0.143          16.152
-pclk         3.707          3.707          0.137          22.707
-fail_in      4.117          2.117          0.180          26.917
-result_out   3.461          1.461          0.150          27.461
-apb_in       3.707          3.707          0.137          22.707
-apb_out      8.435          8.435          0.287          27.435
-scan_in      none           none           none           25.595
-scan_out     2.863          2.863          none           25.739
+clk          2.556          0.556          0.056          16.601
+pclk         3.967          3.967          0.121          22.967
+fail_in      4.256          2.256          0.056          27.056
+result_out   2.932          0.932          0.303          26.932
+apb_in       3.967          3.967          0.121          22.967
+apb_out      7.640          7.640          0.508          26.640
+scan_in      none           none           none           24.932
+scan_out     1.998          1.998          none           24.831
 ===========  =============  =============  =============  =============
 
 The reports time the routed netlist with the SPEF of the views, which the

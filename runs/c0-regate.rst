@@ -282,6 +282,13 @@ flops (3.98 mW), FE0's among them with the 30 banks kept by slack.
 The cycle behaviour of c0 stays b0's, and each check below ran on the
 sources of eco/c0 with patch 0006.
 
+* Sign-off's equivalence check alone (``--only equiv``) on the synthesized
+  netlist, given as the floorplan's DEF (the netlist with the taps and the
+  scan flops swapped in): 6 of 6 items passed, with ``scan_en`` and
+  ``test_mode`` at 0 (run ``c0-equiv-synth``). It ran after attempt 4's
+  layout had been made, on the netlist that the layout started from; the
+  full sign-off of attempt 4 had passed the check on the routed netlist.
+
 * ``make c0-proof`` (``tests/c0/formal``): each front end of b0 beside the
   same front end of c0, 99 registers (1,214 bits) a copy asserted equal to
   their twins with every output and SRAM pin, the SRAM read data shared,
@@ -367,7 +374,10 @@ run, which has none. The floorplan check passed with 66,283 placed cells,
 utilization 43.28% without spares and 44.12% with them, spine 53.9%, and
 spare distance 138.2 um; logic cells 39,790. The route stage found 0 merged
 mcon, the SRAM gates stand 16.7 um at most from their pins, and sign-off's
-KLayout DRC and LVS passed.
+KLayout DRC and LVS passed. On the same layout, ``make views`` and ``make
+check-views`` passed at both grades, ``make check-views-damaged`` caught
+11 of 11 damages at each grade (the GDS with met3's fill deleted among
+them), and ``make check-floorplan-damaged`` caught 9 of 9.
 
 8. Open items of release 1.4
 ============================

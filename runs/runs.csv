@@ -155,6 +155,8 @@ c0-weight-trial,2370.48 x 1580.32,global placement of c0-base with a weight on b
 c0-attempt4,2370.48 x 1580.32,attempt 4: must-repair pass gate (patch 0006) and a weight of 20 on every bank net; 304 bank gates and 89 copies; tree stage 3.197 ns and 0.335 ns at ss after the sub-unit gates' own pads (0.872 ns skew before); routed 3.330 ns; sign-off --only power 72.872 and 87.155 mW; sign-off at 83.3 MHz 27 passed with electrical FAIL (one list SRAM din pin at 1.313 ns) and the pending row to remove; 100 MHz stopped after slack passed,signoff,1.996,0.000,0.043,16.646,n/a,0,625501,43.28,53.9,c0-regate
 c0-record2,2370.48 x 1580.32,make REV=c0 signoff-revision SIGNOFF_ARGS=--record in a build folder of its own: attempt 4 with the route stage's slew buffer; 27 passed at each grade with the RTL and mutant checks in error on a sampled value in a condition of the first port 1 check (fixed in 409785c; netlist unchanged); every other check pass; power 72.872 and 87.155 mW; setup +1.996 and +0.711 ns at ss; hold +0.043 ns at ff; every own check pass (clock 3.330 ns and 0.415 ns at ss),signoff,0.711,0.000,0.043,16.646,n/a,0,625501,43.28,53.9,c0-regate
 c0-srccheck,2370.48 x 1580.32,sign-off --only design;structure;bench;coverage;rtl;mutants on the sources of 409785c against c0-record2's build: 6 of 6 passed,function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-regate
-c0-proof-409785c,2370.48 x 1580.32,make c0-proof: induction k = 1 (29 s); covers reached; b0 against itself k = 1; done dropped from the request FAIL at step 13 on done; without invariants undecided (bound 20),function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-regate
+c0-proof-93e0e2f,2370.48 x 1580.32,make c0-proof: induction k = 1 (29 s); covers reached; b0 against itself k = 1; done dropped from the request FAIL at step 13 on done; without invariants undecided (bound 20),function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-regate
 c0-gate-mutants,2370.48 x 1580.32,make c0-gate-mutants: 31 mutants of the must-repair gate's lines against 15 runs each: 15 caught; 16 equivalent; none survived,function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-regate
 c0-compare-record2,2370.48 x 1580.32,make c0-compare on c0's RTL (60 s); synthesized netlist (79 s) and routed netlist (187 s) of c0-record2: 12 of 12 bench runs equal to b0's each time (ID reads aside),function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-regate
+c0-equiv-synth,2370.48 x 1580.32,sign-off's equivalence check alone (--only equiv) on c0's synthesized netlist of the second round given as the floorplan's DEF (taps and scan flops in); run after attempt 4's layout: 6 of 6 items passed with scan_en and test_mode at 0,function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-regate
+views-c0-record2,2370.48 x 1580.32,make views; check-views and check-views-damaged of c0 at both grades on c0-record2's layout: 2 of 2 passed; 11 of 11 damages caught at each grade (met3 fill deleted among them); check-floorplan-damaged 9 of 9,views,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-regate
