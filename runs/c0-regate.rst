@@ -405,4 +405,25 @@ cause of the earlier stops was not traced further.
 9. Release 1.5
 ==============
 
-The release run and its verdicts are recorded after the release commit.
+Run ``release-93e0e2f`` is ``make REV=<rev> signoff SIGNOFF_ARGS=--release``
+in a clean clone of the release commit ``93e0e2f`` for each revision, its
+build folder its own, three revisions at a time (c0 3,162 s, base 2,496 s,
+drop 2,923 s, then eco1 2,790 s and b0 2,610 s).
+
+==========  ======================  ======================  ==============  ==================
+Revision    83.3 MHz                100 MHz                 Own checks      Routed DEF
+==========  ======================  ======================  ==============  ==================
+Base        PASS, 30 passed         PASS, 30 passed         pass            as release 1.4
+Drop        PASS, 30 passed         PASS, 30 passed         pass            as release 1.4
+eco1        PASS, 30 passed         PASS, 30 passed         pass            as release 1.4
+b0          PASS, 30 passed         PASS, 30 passed         pass            as release 1.4
+c0          PASS, 30 passed         PASS, 30 passed         pass            as ``c0-record2``
+==========  ======================  ======================  ==============  ==================
+
+c0's goals and record passed at both grades (power 72.872 and 87.155 mW),
+and its own checks (clock, floorplan, scan shift, four-state of the RTL and
+of the routed netlist, the gate check and the proof) passed. The base's
+lock passed. Sign-off's RTL check of c0 notes, as in release 1.4, that 27
+of 36,037 compare points rest on 20,000 random cycles. ``make ci`` from a
+fresh clone of the release commit with an empty HOME passed 15 of 15 steps
+in 485 s (run ``ci-93e0e2f``).
