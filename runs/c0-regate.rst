@@ -426,4 +426,5 @@ of the routed netlist, the gate check and the proof) passed. The base's
 lock passed. Sign-off's RTL check of c0 notes, as in release 1.4, that 27
 of 36,037 compare points rest on 20,000 random cycles. ``make ci`` from a
 fresh clone of the release commit with an empty HOME passed 15 of 15 steps
-in 485 s (run ``ci-93e0e2f``).
+in 485 s (run ``ci-93e0e2f``), and again from the release record ``6eb122a``
+in 499 s (run ``ci-6eb122a``).

@@ -162,3 +162,4 @@ c0-equiv-synth,2370.48 x 1580.32,sign-off's equivalence check alone (--only equi
 views-c0-record2,2370.48 x 1580.32,make views; check-views and check-views-damaged of c0 at both grades on c0-record2's layout: 2 of 2 passed; 11 of 11 damages caught at each grade (met3 fill deleted among them); check-floorplan-damaged 9 of 9,views,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-regate
 release-93e0e2f,2370.48 x 1580.32,make REV=<rev> signoff SIGNOFF_ARGS=--release from a clean clone of 93e0e2f for each revision (three at a time): base; drop; eco1; b0 and c0 SIGNOFF PASS at both grades (30 passed each); every own check pass (c0's proof among them); DEFs of base; drop; eco1 and b0 equal to release-f727546 and c0's to c0-record2,signoff,0.711,0.000,0.043,16.646,n/a,0,625501,43.28,53.9,c0-regate
 ci-93e0e2f,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of 93e0e2f (release 1.5) with an empty HOME: 15 of 15 steps passed in 485 s,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-regate
+ci-6eb122a,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of 6eb122a (the release record) with an empty HOME: 15 of 15 steps passed in 499 s,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-regate
