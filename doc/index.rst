@@ -15,3 +15,5 @@ documents are the following:
   the plan, their fixes and what covers them so far.
 * Ijolite-RA Repair Analyzer: Integration Notes, which give what the chip
   must connect and provide, and the hand-off views.
+* Ijolite-RA Repair Analyzer: Revisions, which gives each revision's
+  changes, its targets and results at both grades, and its own checks.

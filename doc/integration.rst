@@ -573,10 +573,11 @@ wait states.
 Revisions
 =========
 
-The drop differs from the base in one register, the ECC register, and in the
-handling of the fail flags behind it. All other registers, fields, reset
-values and ports are the same. The table below gives the ECC register in each
-revision.
+The Revisions document gives each revision's targets and results at both
+grades (section 3) and its changes (sections 5 to 7). The drop differs from
+the base in one register, the ECC register, and in the handling of the fail
+flags behind it. All other registers, fields, reset values and ports are the
+same. The table below gives the ECC register in each revision.
 
 ==============  ==============================  ==============================
 Item            Base                            Drop
@@ -985,4 +986,4 @@ scan_out     1.998          1.998          none           24.831
 
 The reports time the routed netlist with the SPEF of the views, which the
 timing models also take; sign-off's own figures (its extraction) are those
-of the README and the Specification, section 11.
+of the Revisions document, section 3, and the Specification, section 11.

@@ -242,7 +242,7 @@ share as in every released layout; the 3.5 ns cap is met by 0.52 ns.
 The floorplan check passes on b0: 85 clusters, no logic cell more than
 137.4 um from one, utilization 44.87% without spares and 45.72% with them,
 spine 54.3%. b0's utilization is under the Specification's 46% as the
-drop's is (README, section on spare cells and utilization).
+drop's is (Revisions document, section on spare cells and utilization).
 
 Cell counts of the drop and eco1
 ================================

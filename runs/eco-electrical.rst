@@ -174,6 +174,7 @@ met check. From global routing on the layout aims at a slew of 0.9 ns
 against sign-off's 1.0 ns, for the fill and extraction that come after the
 last repair. With both, sign-off's electrical check passed on the trial
 layouts of both revisions (runs ``pad1``, ``pad2`` and ``slew3`` of the
-drop's routing record) and on the clean runs named in the README. Should a
-miss remain on a signed-off layout, an ECO stage on the routed database
-would come back as a scripted stage of its own.
+drop's routing record) and on the clean runs of release 1.0 (run
+``clean-e640ed0``). Should a miss remain on a signed-off layout, an ECO
+stage on the routed database would come back as a scripted stage of its
+own.

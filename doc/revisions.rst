@@ -1,0 +1,669 @@
+=============================================
+Ijolite-RA Repair Analyzer: Revisions
+=============================================
+
+.. sectnum::
+
+Revisions
+=========
+
+The repair analyzer is delivered in five revisions in one outline and with
+the same pins: the base; the final RTL drop, which adds ECC-aware tolerance
+within each codeword span; eco1, a change of the drop made in the metal and
+via layers alone on spare cells of the drop's layout; b0, the next full
+mask set, which holds eco1's function in the RTL and gates the clock of
+each SRAM port that is used, and takes 87.7 mW at 83.3 MHz against eco1's
+124.0 mW; and c0, which holds b0's function, gates the clock of its
+register banks by synthesis and of each must-repair pass in the RTL, and
+takes 72.9 mW at 83.3 MHz against its goal of 76.0 mW. c0 is the mask set
+that ships. The base, the drop, b0 and c0 each hold 85 clusters of spare
+cells for later metal-only changes.
+
+The revisions are listed in the table below with the ID that each reads
+and the release that first held it (run record "Release History").
+
+==========  ============  ======================================  ========
+Revision    ID            Layout                                  Release
+==========  ============  ======================================  ========
+Base        0x494A0100    Frozen base RTL, own layout             1.0
+Drop        0x494A0100    Patch series ``eco/drop``, own layout   1.0
+eco1        0x494A0101    Metal and vias on the drop's layout     1.2
+b0          0x494A0200    Laid out again from synthesis           1.3
+c0          0x494A0300    Laid out again from synthesis           1.4
+==========  ============  ======================================  ========
+
+The base RTL in rtl/ is frozen from commit ``8d6371b`` on, together with
+the outline of 2,370.48 x 1,580.32 um derived from the drop's placed area
+(run record "Outline from the placed base", section on the base freeze),
+which the specification's limits now hold as a goal on the die area. A
+later change to the base RTL needs a reason from a report, a review or a
+failing test, named in its commit. The drop revision is the patch series in
+``eco/drop``, built with ``make REV=drop`` in the same outline and with the
+same pins. Both revisions share one floorplan. Revision eco1 is the patch
+series in ``eco/eco1``, applied after the drop's, and is built in metal
+only on the drop's routed layout, which eco/eco1/start.txt names by its
+checksum. Revision b0 is the patch series in ``eco/b0``, applied after
+eco1's, and is laid out again in the same outline and with the same pins.
+The flow's changes for b0 (the SRAM gates' places, its run-time cell LEF
+and its merged-mcon check) leave the other revisions' layouts byte for byte
+as released. Revision c0 is the patch series in ``eco/c0``, applied after
+b0's, laid out again with b0's settings and its own register gates. Its
+flow changes too leave the base, the drop, eco1 and b0 byte for byte as
+released in release 1.3.
+
+Layouts
+=======
+
+The routed layouts and two placements are shown below: the routed base
+(large), the routed drop and the drop's placement with a ring at each
+spare cluster (small), of run ``record-07cbcba``, then the routed b0 and
+b0's placement with a ring at each SRAM clock gate beside its macro's clock
+pin, of run ``record-d3e853f``, then the routed c0 of run ``c0-record2``.
+
+.. image:: images/routed_base.png
+   :width: 600
+   :alt: Routed base: two groups of four SRAMs at the west and east edges,
+         the front ends in the channels between the SRAM columns, the
+         solvers in the spine
+
+.. image:: images/routed_drop.png
+   :width: 300
+   :alt: Routed drop in the same outline
+
+.. image:: images/spares_drop.png
+   :width: 300
+   :alt: Placed drop with a ring at each of the 85 spare clusters
+
+.. image:: images/routed_b0.png
+   :width: 300
+   :alt: Routed b0 in the same outline
+
+.. image:: images/sram_gates_b0.png
+   :width: 300
+   :alt: Placed b0 with a ring at each of the twelve SRAM clock gates
+
+.. image:: images/routed_c0.png
+   :width: 300
+   :alt: Routed c0 in the same outline
+
+Targets and results
+===================
+
+The table below gives each target of the specification against the
+measurements of each revision at each speed grade. The grades sign off the
+same layout of a revision, built against 10.0 ns, so the layout's figures
+(cells, utilization, clock tree, DRC, LVS) are the same in both of its
+columns, and eco1 keeps the drop's cells and clock tree. The figures of the
+base, the drop and eco1 come from run ``record-07cbcba`` (``make signoff
+SIGNOFF_ARGS=--record`` from clean checkouts of commit ``07cbcba``, one for
+each revision), and their verdicts, with the release bars, from run
+``release-1718e67``. Their layouts are unchanged in release 1.3. b0's
+figures come from run ``record-d3e853f`` (``make REV=b0 signoff
+SIGNOFF_ARGS=--record`` from a clean checkout of commit ``d3e853f``, which
+rebuilt the base's layout for the frozen check and b0 from synthesis to the
+GDS and ran the sign-off command at both grades and the project's own
+checks), and b0's verdicts from run ``release-ff61b87``. Every revision's
+verdict at both grades is the same in run ``release-93e0e2f``. c0's figures
+come from run ``c0-record2`` (``make REV=c0 signoff-revision
+SIGNOFF_ARGS=--record`` in a build folder of its own, built from the
+working tree of the second round, whose layout inputs are those of commit
+``409785c``), and c0's verdicts from the release run of release 1.5. The
+sign-off figures are the command's own (its extraction and derates). Those
+marked "check" come from the project's clock check (``make check-clock``,
+nominal delays, the flow's parasitics). runs/ records each run, and
+runs/runs.csv lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 8 8 8 8 8 8 8 8 8 8
+
+   * - Target
+     - Specification
+     - Base, 83.3 MHz
+     - Base, 100 MHz
+     - Drop, 83.3 MHz
+     - Drop, 100 MHz
+     - eco1, 83.3 MHz
+     - eco1, 100 MHz
+     - b0, 83.3 MHz
+     - b0, 100 MHz
+     - c0, 83.3 MHz
+     - c0, 100 MHz
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - PASS, 30 checks passed
+     - PASS, 30 checks passed
+     - PASS, 30 checks passed
+     - PASS, 30 checks passed
+     - PASS, 30 checks passed
+     - PASS, 30 checks passed
+     - PASS, 30 checks passed
+     - PASS, 30 checks passed
+     - PASS, 30 checks passed
+     - PASS, 30 checks passed
+   * - Core clock at ss, 1.60 V, 100 C
+     - 12.0 ns; 10.0 ns at 100 MHz
+     - setup +1.410 ns
+     - setup +0.410 ns
+     - setup +2.366 ns
+     - setup +0.412 ns
+     - setup +2.365 ns
+     - setup +0.365 ns
+     - setup +1.794 ns
+     - setup +0.290 ns
+     - setup +1.996 ns
+     - setup +0.711 ns
+   * - Setup at ff
+     - same periods
+     - +3.977 ns
+     - +2.717 ns
+     - +4.260 ns
+     - +2.755 ns
+     - +4.260 ns
+     - +2.607 ns
+     - +4.147 ns
+     - +2.723 ns
+     - +4.392 ns
+     - +2.813 ns
+   * - Hold, ss and ff
+     - 0.05 ns uncertainty
+     - +0.460 ns (ss), +0.121 ns (ff)
+     - +0.460 ns (ss), +0.121 ns (ff)
+     - +0.505 ns (ss), +0.128 ns (ff)
+     - +0.505 ns (ss), +0.128 ns (ff)
+     - +0.505 ns (ss), +0.128 ns (ff)
+     - +0.505 ns (ss), +0.128 ns (ff)
+     - +0.469 ns (ss), +0.137 ns (ff)
+     - +0.469 ns (ss), +0.137 ns (ff)
+     - +0.390 ns (ss), +0.043 ns (ff)
+     - +0.390 ns (ss), +0.043 ns (ff)
+   * - APB clock
+     - 20.0 ns
+     - met
+     - met
+     - met
+     - met
+     - met
+     - met
+     - met
+     - met
+     - met
+     - met
+   * - Scan shift
+     - 40.0 ns
+     - setup +15.410 ns, hold +0.121 ns
+     - setup +15.410 ns, hold +0.121 ns
+     - setup +16.366 ns, hold +0.128 ns
+     - setup +16.366 ns, hold +0.128 ns
+     - setup +16.366 ns, hold +0.128 ns
+     - setup +16.366 ns, hold +0.128 ns
+     - setup +15.794 ns, hold +0.137 ns
+     - setup +15.794 ns, hold +0.137 ns
+     - setup +16.646 ns, hold +0.043 ns
+     - setup +16.646 ns, hold +0.043 ns
+   * - Port budgets (fail, res, APB)
+     - 4.8, 6.0, 9.0 ns outside
+     - met at every corner
+     - met at every corner
+     - met at every corner
+     - met at every corner
+     - met at every corner
+     - met at every corner
+     - met at every corner
+     - met at every corner
+     - met at every corner
+     - met at every corner
+   * - Slew, capacitance, fanout
+     - Liberty and 1.0 ns SDC
+     - no pin over
+     - no pin over
+     - no pin over
+     - no pin over
+     - no pin over
+     - no pin over
+     - no pin over
+     - no pin over
+     - no pin over
+     - no pin over
+   * - Region of 128 blocks, 4 planes
+     - at most 37,000 cycles
+     - 36,864 cycles (442 us)
+     - 36,864 cycles (369 us)
+     - 36,864 cycles (442 us)
+     - 36,864 cycles (369 us)
+     - 36,864 cycles (442 us)
+     - 36,864 cycles (369 us)
+     - 36,864 cycles (442 us)
+     - 36,864 cycles (369 us)
+     - 36,864 cycles (442 us)
+     - 36,864 cycles (369 us)
+   * - Static IR drop, VDD / VSS
+     - at most 3% per rail; SRAMs at 6 mW, 7.2 mW at 100 MHz
+     - 0.53% / 0.53% (9.5 / 9.6 mV)
+     - 0.63% / 0.64% (11.4 / 11.4 mV)
+     - 0.54% / 0.54% (9.6 / 9.8 mV)
+     - 0.64% / 0.65% (11.6 / 11.7 mV)
+     - 0.54% / 0.54% (9.6 / 9.8 mV)
+     - 0.64% / 0.65% (11.6 / 11.7 mV)
+     - 0.34% / 0.35% (6.2 / 6.3 mV)
+     - 0.41% / 0.42% (7.4 / 7.5 mV)
+     - 0.31% worse rail (5.6 mV)
+     - 0.38% worse rail (6.8 mV)
+   * - Power at tt, bench workload (estimate)
+     - none stated
+     - 119.7 mW (SRAMs 85.0)
+     - 143.3 mW (SRAMs 101.9)
+     - 124.0 mW (SRAMs 85.0)
+     - 148.4 mW (SRAMs 101.9)
+     - 124.0 mW (SRAMs 85.0)
+     - 148.4 mW (SRAMs 101.9)
+     - 87.7 mW (SRAMs 48.7)
+     - 104.9 mW (SRAMs 58.4)
+     - 72.9 mW (SRAMs 48.7)
+     - 87.2 mW (SRAMs 58.4)
+   * - Power goal of b0 at tt, bench workload
+     - at most 100.0 mW at 83.3 MHz, 120.0 mW at 100 MHz
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 87.7 mW, met
+     - 104.9 mW, met
+     - none
+     - none
+   * - Power goal of c0 at tt, bench workload
+     - at most 76.0 mW at 83.3 MHz, 91.0 mW at 100 MHz
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 72.9 mW, met
+     - 87.2 mW, met
+   * - Clock insertion delay at ss
+     - at most 3.5 ns
+     - 3.150 ns max (check)
+     - same layout
+     - 3.299 ns max (check)
+     - same layout
+     - the drop's tree
+     - same layout
+     - 2.984 ns max (check)
+     - same layout
+     - 3.330 ns max (check)
+     - same layout
+   * - Clock skew
+     - at most 0.6 ns
+     - 0.363 ns (check), 0.375 ns (sign-off)
+     - same layout
+     - 0.396 ns (check), 0.467 ns (sign-off)
+     - same layout
+     - 0.396 ns (check), 0.467 ns (sign-off)
+     - same layout
+     - 0.305 ns (check), 0.371 ns (sign-off)
+     - same layout
+     - 0.415 ns (check), 0.520 ns (sign-off)
+     - same layout
+   * - Router DRC, KLayout DRC, LVS, antennas
+     - clean
+     - 0, clean with density, clean, none
+     - same layout
+     - 0, clean with density, clean, none
+     - same layout
+     - 0, clean with density, clean, none
+     - same layout
+     - 0, clean with density, clean, none
+     - same layout
+     - 0, clean with density, clean, none
+     - same layout
+   * - Planned size
+     - about 37,000 cells
+     - 40,957 logic cells
+     - same layout
+     - 43,254 logic cells
+     - same layout
+     - 43,307 logic cells
+     - same layout
+     - 43,277 logic cells
+     - same layout
+     - 39,790 logic cells
+     - same layout
+   * - Placed cells, taps and spares included
+     - none stated
+     - 67,512
+     - same layout
+     - 70,422
+     - same layout
+     - the drop's
+     - same layout
+     - 70,635
+     - same layout
+     - 66,283
+     - same layout
+   * - Utilization at placement, without spares
+     - the drop starts at 46%
+     - 42.39% (43.24% with)
+     - same layout
+     - 45.23% (46.08% with): see below
+     - same layout
+     - the drop's
+     - same layout
+     - 44.87% (45.72% with): see below
+     - same layout
+     - 43.28% (44.12% with)
+     - same layout
+   * - Spare cells
+     - no logic cell over 150 um from a cluster
+     - 85 clusters, 137.5 um
+     - same layout
+     - 85 clusters, 137.8 um
+     - same layout
+     - 29 in use, 1,416 left
+     - same layout
+     - 85 clusters, 137.4 um
+     - same layout
+     - 85 clusters, 138.2 um
+     - same layout
+   * - Outline
+     - 3:2, fixed at base freeze
+     - 2,370.48 x 1,580.32 um
+     - same layout
+     - same outline (frozen check)
+     - same layout
+     - same outline (frozen check)
+     - same layout
+     - same outline (frozen check)
+     - same layout
+     - same outline (frozen check)
+     - same layout
+   * - Pins
+     - by side, as specified
+     - pass (floorplan check)
+     - same layout
+     - same pins and order (frozen)
+     - same layout
+     - same pins and order (frozen)
+     - same layout
+     - same pins and order (frozen)
+     - same layout
+     - same pins and order (frozen)
+     - same layout
+   * - Metal-only change
+     - eco1 in metal and vias only
+     - none
+     - none
+     - none
+     - none
+     - cells 0 added, removed, resized, moved; met4, met5 unchanged
+     - same layout
+     - none
+     - none
+     - none
+     - none
+   * - Spine density
+     - at most 60%
+     - 54.1% (floorplan check)
+     - same layout
+     - 54.5% (floorplan check)
+     - same layout
+     - the drop's
+     - same layout
+     - 54.3% (floorplan check)
+     - same layout
+     - 53.9% (floorplan check)
+     - same layout
+   * - Scan chains
+     - eight, flush
+     - 8 of 8 flush (routed netlist)
+     - same layout
+     - 8 of 8 flush (routed netlist)
+     - same layout
+     - 8 of 8 flush (routed netlist)
+     - same layout
+     - 8 of 8 flush (routed netlist)
+     - same layout
+     - 8 of 8 flush (routed netlist)
+     - same layout
+
+Spare cells and utilization
+===========================
+
+Each laid-out revision holds 85 clusters of 17 spare cells (nand2, nor2 and
+inv by two; and2, or2, a21oi, o21ai, xor2, mux2, buf_4, diode_2 and a
+dfrtp_2 by one; two ties), 1,445 cells and 11,486 um2, in the spine, the
+column and row channels, the margins and the edge channels, fixed before
+global placement. The Specification allows no logic cell more than 150 um
+from a cluster, and utilization is judged without the spares, as the
+Specification (section 8.5) asks. The floorplan check gives the figures in
+the table below.
+
+===================  ===========  ==============  ==============  ==========  ==================
+Revision             Placed       Utilization     Utilization     Farthest    Run
+                     cells,       without         with spares     logic cell
+                     spares       spares                          from a
+                     included                                     cluster
+===================  ===========  ==============  ==============  ==========  ==================
+Base                 67,512       42.39%          43.24%          137.5 um    ``record-07cbcba``
+Drop, eco1           70,422       45.23%          46.08%          137.8 um    ``record-07cbcba``
+b0                   70,635       44.87%          45.72%          137.4 um    ``record-d3e853f``
+c0, first round      65,840       43.16%          44.01%          137.5 um    ``c0-record1``
+c0                   66,283       43.28%          44.12%          138.2 um    ``c0-record2``
+===================  ===========  ==============  ==============  ==========  ==================
+
+The drop's utilization is under the Specification's 46% by 0.77 points
+without the spares, and over it with them. The cause of the shortfall is
+the measure: the Specification (section 8.1) divides the placed cell area
+by the core less the SRAMs, and that area still holds the edge channels,
+which a soft blockage keeps free of logic so that the drop routes (finding
+FP-5 of the Design Review). Over the area open to logic the drop fills
+47.34% without spares. b0 holds the drop's logic and eco1's gates, and its
+new synthesis and repair place 4,813 um2 less than the drop's, so it sits
+1.13 points under 46% without spares and 0.28 points under with them.
+
+Revision eco1
+=============
+
+eco1 reads ID 0x494A0101, sets STATUS[4] FAILED when DONE is 1 and a
+plane's verdict is not REPAIRED, and carries the error kind in bit 26 of a
+STREAM_ERROR map's header. ``make REV=eco1 route`` rebuilds the drop's
+routed layout with the thread count recorded in eco/eco1/start.txt, stops
+unless its DEF has the recorded checksum, and applies the committed patch
+script eco/eco1/metal_patch.tcl with 29 spare cells of four clusters. Only
+nets that lose a pin are routed again. Each pin that an existing net gains
+is routed to that net's nearest segment, so no existing wire moves. The
+routing runs on met1 to met3, fill is made again there alone, and no step
+that adds cells runs.
+
+**Masks changed in eco1: mcon, met1, via, met2, via2 and met3 (with met3's
+fill). Every other mask, li1, via3, met4, via4 and met5 among them, is the
+drop's** (scripts/mask_diff.py, a layer-by-layer XOR of the two GDS files,
+and sign-off's frozen check). Sign-off's frozen figures for eco1 are given
+below.
+
+============================================  ===========
+Frozen figure                                 eco1
+============================================  ===========
+cells_added, cells_removed, cells_resized,    0
+cells_moved
+Base layers, pins, pin order, outline,        unchanged
+met4 and met5
+nets_rerouted                                 66
+============================================  ===========
+
+The equivalence check proves eco1's layout netlist equal to the synthesized
+eco1 RTL.
+
+``make REV=eco1 route`` is the metal-only stage of eco1 and ends with its
+own check (``make REV=eco1 eco-check``: the router's rules, antennas by
+OpenROAD's model, the layers that differ from the drop's, and timing, slew
+and load at both grades and corners). ``make REV=eco1 eco-record`` writes
+eco/eco1/start.txt from the drop of the build folder, once, when the drop's
+layout is frozen. ``make eco1-mutants`` runs the mutants of eco1's changed
+lines.
+
+Revision b0
+===========
+
+b0 is the patch series in eco/b0, applied after eco1's RTL, model and test
+patches, with its own Specification sections (12.6 to 12.9) and sign-off
+settings. ID reads 0x494A0200, and no port, pin, memory or clock is added.
+Each used SRAM port has a clock gate (sdlclkp_4 behind the ``clock_gate``
+wrapper) at the macro's clock pin, with ``test_mode`` on its test enable.
+The gates' enables are the following:
+
+* the count SRAM's two gates take the exact chip selects,
+* the list SRAM's port 0 gate takes the registered list write enable or the
+  owning solver's SEARCH state,
+* port 1 of each list SRAM has its clock pin tied low.
+
+Assertions in ``sram_512x32`` check the gating outside test mode. Every
+bench run of eco1 passes on b0, and ``make b0-compare`` finds the result
+streams and register reads of the two revisions equal cycle for cycle on
+all twelve runs, the ID reads aside. ``make b0-mutants`` catches 66 of the
+82 mutants of b0's changed lines and shows the other 16 equivalent, and the
+assertion fails with an enable stuck at 1 and at 0.
+
+The power by kind is given in the table below, from sign-off's power check
+(estimates, since the SRAM has a typical view only).
+
+======================  ==========  ==========  ==========  ==========
+mW, tt                  eco1, 83.3  b0, 83.3    eco1, 100   b0, 100
+======================  ==========  ==========  ==========  ==========
+Total (power_mw)        124.0       87.7        148.4       104.9
+Macros (eight SRAMs)    85.0        48.7        101.9       58.4
+Clock network           15.6        15.6        18.6        18.6
+Sequential              20.7        20.7        24.6        24.6
+Combinational           2.8         2.8         3.3         3.4
+Internal                60.2        24.0        72.0        28.6
+Switching               15.6        15.6        18.6        18.6
+Leakage                 0.14        0.14        0.14        0.14
+======================  ==========  ==========  ==========  ==========
+
+The SRAMs' clock pins pulse in 0 to 3.0% of the workload's cycles in b0
+against all of them in eco1 (``scripts/sram_duty.py``). Of the 48.7 mW of
+the macros, 48.0 mW is sign-off's fixed 6 mW an SRAM. The layout keeps
+each SRAM gate beside its macro's clock pin (16.1 um at most from the pin,
+where the clock check allows 20 um). Its router reaches the set and reset
+pins of the scan flops on met1 alone, so no mcon merges with a cell's own
+and the route stage edits nothing. The released revisions keep their edit
+(Integration Notes, section 8.4).
+
+``make b0-compare`` runs every bench run of eco1 and of b0 with the ports
+traced and compares them cycle for cycle, ``make b0-mutants`` runs the
+mutants of b0's changed lines, and ``make REV=b0 sram-enable-slack`` (with
+``GRADE=fast`` for 100 MHz) gives the setup and hold slack at each SRAM
+port's chip select and gate enable on sign-off's parasitics.
+
+Revision c0
+===========
+
+c0 is the patch series in eco/c0, applied after b0's, with its own
+Specification sections (12.10 to 12.14) and sign-off settings. ID reads
+0x494A0300. Synthesis turns the load enable of each bank of 8 to 16 bits
+into a clock gate (sdlclkp_4) in the front ends, the input stage, the
+result unit and the register file, 304 gates over 3,525 bits. The solvers,
+the dispatch, the crossings and the reset synchronizers get none, and 37
+banks (367 bits) with under 1.0 ns of setup slack at 100 MHz in b0 keep
+their multiplexers (``flow/gating``). In the RTL, each front end's
+must-repair pass has a clock gate of its own, open from the region clear or
+the pass's start until the pass is done, in place of the lane clock (patch
+0006). Each inferred gate's test enable is ``scan_en`` and the RTL's gates
+keep ``test_mode``. ``make REV=c0 check-gate-enables`` checks both, and
+that no register sees more than two gates. Every bench run of b0 gives the
+same result stream and register reads on c0's RTL, synthesized netlist and
+routed netlist (``make c0-compare``), a formal run proves c0's front end
+equal to b0's by register correspondence (``make c0-proof``, induction at
+k = 1), and sign-off's equivalence check passes on the synthesized netlist.
+
+Global placement keeps each bank's registers together inside their fence
+by a weight on the bank's gated clock net, so the clock hook copies 88 of
+the 304 gates (413 on the layout) where c0's first round had 933. The
+must-repair gates hang on their lane gates' local drivers. The latest
+register is reached in 3.330 ns at ss, 0.03 ns over the 3.3 ns aim and
+under the cap. The power by kind is given in the table below, from
+sign-off's power check (runs ``c0-record1`` and ``c0-record2``,
+estimates).
+
+======================  ==========  ==========  ==========  ==========  ==========  ==========
+mW, tt                  b0, 83.3    c0 first    c0, 83.3    b0, 100     c0 first    c0, 100
+                                    round                               round
+======================  ==========  ==========  ==========  ==========  ==========  ==========
+Total (power_mw)        87.7        79.1        72.9        104.9       94.6        87.2
+Goal                    100.0       76.0        76.0        120.0       91.0        91.0
+Macros (eight SRAMs)    48.7        48.7        48.7        58.4        58.4        58.4
+Clock network           15.6        17.3        13.1        18.6        20.6        15.6
+Sequential              20.7        11.5        9.6         24.6        13.6        11.4
+Combinational           2.8         1.6         1.5         3.4         1.9         1.8
+======================  ==========  ==========  ==========  ==========  ==========  ==========
+
+c0 meets both power goals, by 3.1 and 3.8 mW. The first round had missed
+them by 3.1 and 3.6 mW, because placement spread each bank and the gates'
+copies took 3.55 mW. The run records "Power Recovery of Revision c0" and
+"Power Recovery of Revision c0, Second Round" give the attempts, the
+measured shares by sub-unit and the estimates.
+
+The make targets added with c0 are listed below.
+
+==========================================  ===============================================
+Target                                      Purpose
+==========================================  ===============================================
+``make REV=c0 kept-banks``                  List of banks kept by slack, from a trial
+                                            synthesis and b0's 100 MHz sign-off
+``make c0-compare``                         Every bench run of b0 and c0 compared
+                                            (``C0_SIDE=rtl``, ``synth`` or ``route``)
+``make REV=c0 check-gate-enables``,         The gates' test enables and levels
+``check-gates-damaged``
+``make REV=c0 gate-enable-slack``           Slack at the bank gates' and must-repair
+                                            gates' enables
+``make REV=<rev> power-units``              Sign-off's power split by unit, with the load
+                                            duty of the register banks
+``make c0-proof``                           Proof of c0's front end against b0's by
+                                            register correspondence
+``make c0-gate-mutants``                    Mutants of the must-repair gate's lines
+``make REV=c0 subunit-activity``,           Each front-end sub-unit's load cycles on the
+``subunit-power``                           workload and its share of sign-off's clock
+                                            and flop power (``subunit-damaged`` shows
+                                            both failing on bad inputs)
+``make clock-levels``                       Arrival and delay at each kind of clock gate
+==========================================  ===============================================
+
+Sign-off and continuous integration
+===================================
+
+``make signoff`` rebuilds every revision, the base first, then the drop to
+the GDS, eco1 by its metal-only stage, b0 and c0 to the GDS, and runs the
+sign-off command at both speed grades (signoff/repair_analyzer.toml at
+83.3 MHz, signoff/repair_analyzer_fast.toml at 100 MHz, each report in its
+own folder) and then the project's own checks on each routed layout: the
+clock check at every corner and mode, the floorplan check, the scan shift
+of the routed netlist and the four-state check. c0 adds its gate check, the
+four-state check of its routed netlist and its proof. The drop, b0 and c0
+sign off from their patched sources against the base's routed layout for
+pins, pin order and outline, and eco1 from its own against the drop's for
+its cells, pins, outline, met4 and met5. The configurations of b0 and c0
+carry their power goals. Both grades read one functional SDC,
+constraints/func.sdc, whose clk period each configuration's mode sets
+(``CLK_PERIOD_NS``).
+
+The test command ``make ci`` runs, in 15 steps, the sign-off tool's lock,
+design, bench and mutant checks, the reference model's tests, the unit
+testbenches of the solver and the front end, the smoke test of the top, the
+tests of the three- and four-solver builds, the four-state check that no
+control output is unknown after reset, the application of the drop's patch
+series and of eco1's after it to the present sources, the comparison of
+every bench run of eco1 and b0 cycle for cycle (``make b0-compare``, which
+applies b0's series after eco1's) and of b0 and c0's RTL (``make
+c0-compare``), the flow through global placement with its spare clusters
+and its checks (unconstrained endpoints, unmatched constraints, macros,
+supplies), the equivalence of the placed netlist with the RTL, the sign-off
+tool's early run on the placed DEF, and the floorplan check (utilization
+with and without spares, densities, keep-outs, pin sides, SRAM orientation
+and supply vias, layers, scan chains, spare clusters, their ties and their
+distance to the logic), the scan shift test and the layout picture. The
+sign-off tool's coverage check runs with the bench, and the lock and design
+checks run again under the 100 MHz grade's configuration.

@@ -1,0 +1,264 @@
+===============
+Release History
+===============
+
+.. sectnum::
+
+Every release is a commit from which ``make signoff
+SIGNOFF_ARGS=--release`` rebuilt each revision in a clean checkout and
+signed it off with the release bars, which take no open item, and from
+which ``make ci`` passed in a fresh clone with an empty HOME. The releases
+are listed in the table below with their runs and the run record that
+gives them.
+
+=======  ===========  =====================  ======================  ===============  ==================================================
+Release  Commit       Revisions              Release run             CI run           Run record
+=======  ===========  =====================  ======================  ===============  ==================================================
+1.0      ``055d212``  base, drop             ``release-055d212``     none recorded    "Both revisions signed off: release 1.0"
+1.1      ``1a2de7f``  base, drop             ``release-1a2de7f``     ``ci-1a2de7f``   "The 100 MHz grade: measurement and closure"
+1.2      ``1718e67``  base, drop, eco1       ``release-1718e67``     ``ci-1718e67``   "Spare cells, the metal-only change eco1 and
+                                                                                      release 1.2"
+1.3      ``ff61b87``  as 1.2, and b0         ``release-ff61b87``     ``ci-ff61b87``   "Power recovery of revision b0 and release 1.3"
+1.4      ``f727546``  as 1.3, and c0         ``release-f727546``     ``ci-f727546``   "Power Recovery of Revision c0"
+1.5      ``93e0e2f``  as 1.4                 ``release-93e0e2f``     ``ci-93e0e2f``   "Power Recovery of Revision c0, Second Round"
+=======  ===========  =====================  ======================  ===============  ==================================================
+
+The figures of each revision at both grades are given in the Revisions
+document (section 3), and runs/runs.csv lists every run.
+
+Release 1.5
+===========
+
+Release 1.5 brings c0 to its power goals. The must-repair pass of each
+front end takes its clock from a gate of its own, and global placement
+keeps each register bank together, so c0 takes 72.9 mW at 83.3 MHz and
+87.2 mW at 100 MHz against goals of 76.0 and 91.0 mW (run ``c0-record2``).
+c0 keeps its name, its ID and b0's cycle behaviour, and the base, the
+drop, eco1 and b0 are as released. Release 1.5 is commit ``93e0e2f``.
+``make signoff SIGNOFF_ARGS=--release`` for each revision in a clean
+checkout of that commit (run ``release-93e0e2f``, three revisions at a
+time) rebuilt every revision and gave SIGNOFF PASS with the release bars
+at both grades of every revision, ten pairs, with 30 checks passed on each
+(the record, the goals and, for the base, the lock among them), and every
+own check passed, c0's proof among them. The routed DEFs of the base, the
+drop, eco1 and b0 are byte for byte those of release 1.4, and c0's that of
+run ``c0-record2``, whose figures the README and the Revisions document
+give. ``make ci`` passed from a fresh clone of the release commit with an
+empty HOME (15 of 15 steps, 485 s, run ``ci-93e0e2f``). The commits after
+the release add the views and checks of c0's second-round layout and the
+records. The release is recorded in commit ``6eb122a``, from which ``make
+ci`` passed again (15 of 15 steps, 499 s, run ``ci-6eb122a``).
+
+The verdicts of run ``release-93e0e2f`` are given below.
+
+==========  ======================  ======================  ==============  ==================
+Revision    83.3 MHz                100 MHz                 Own checks      Routed DEF
+==========  ======================  ======================  ==============  ==================
+Base        PASS, 30 passed         PASS, 30 passed         pass            as release 1.4
+Drop        PASS, 30 passed         PASS, 30 passed         pass            as release 1.4
+eco1        PASS, 30 passed         PASS, 30 passed         pass            as release 1.4
+b0          PASS, 30 passed         PASS, 30 passed         pass            as release 1.4
+c0          PASS, 30 passed         PASS, 30 passed         pass            as ``c0-record2``
+==========  ======================  ======================  ==============  ==================
+
+Runs behind c0's figures
+------------------------
+
+The following runs made c0's figures of release 1.5: the baseline (run
+``c0-base``, the first round's RTL with the tree stage's new start,
+sign-off's power check at both grades), the weight's trials at placement,
+attempt 4 (run ``c0-attempt4``), and run ``c0-record2`` (synthesis, the
+layout, the whole sign-off command at both grades and the project's own
+checks) in a build folder of their own. On the same layout ``make views``,
+``make check-views`` and ``make check-views-damaged`` ran at both grades,
+with ``make check-floorplan-damaged``, sign-off's equivalence check alone
+on the synthesized netlist (run ``c0-equiv-synth``), ``make c0-compare`` on
+c0's RTL, synthesized and routed netlists, ``make c0-proof``, ``make
+c0-gate-mutants``, ``make subunit-activity``, ``make subunit-power``,
+``make power-units``, ``make gate-enable-slack`` and ``make
+clock-levels``. Sign-off's bench, coverage, RTL and mutant checks ran on
+the fixed assertions (run ``c0-srccheck``), and then the release run and
+``make ci`` from a fresh clone with an empty HOME.
+
+Gate-level simulation beyond what the sign-off command and ``make
+c0-compare`` run was not done, and the proof was not run in test mode.
+
+Closed and open at release 1.5
+------------------------------
+
+Closed, as of the record of release 1.5 (release commit ``93e0e2f``;
+figures of runs ``c0-record2``, ``record-d3e853f`` and ``record-07cbcba``,
+verdicts of run ``release-93e0e2f``):
+
+* Release 1.5: SIGNOFF PASS with the release bars at both grades of the
+  base, the drop, eco1, b0 and c0, ten pairs, every own check passed, and
+  the DEFs of the base, the drop, eco1 and b0 unchanged.
+* c0's power goals: 72.9 mW against at most 76.0 mW at 83.3 MHz and
+  87.2 mW against at most 91.0 mW at 100 MHz, with the must-repair pass on
+  a gate of its own and the register banks kept together at placement
+  (run record "Power Recovery of Revision c0, Second Round"). The pending
+  rows are removed.
+* The must-repair gate's function: a formal proof of c0's front end
+  against b0's by register correspondence (induction at k = 1, seen failing
+  on an enable narrowed by one cycle), assertions seen failing on narrowed
+  enables, 31 mutants of the changed lines with none surviving, the
+  shut-cycle count beside the measured load cycles, every bench run of b0
+  equal on c0's RTL and netlists, and the gate check on both netlists.
+* The missing assertion for a count SRAM's port 1 gate that stays shut,
+  seen failing on that mutant in all 12 bench runs.
+* c0's layout: the tree stage continues from the repaired placement, the
+  latest register at 3.330 ns and skew 0.415 ns at ss (check), every corner
+  and mode under the caps, setup +1.996 and +0.711 ns at ss, hold +0.043 ns
+  at ff, 0 merged mcon, SRAM gates 16.7 um at most from their pins, 85
+  spare clusters (138.2 um at most), utilization 43.28% without spares and
+  39,790 logic cells.
+* The GDS check demands fill on every layer of the fill rules, and met1's
+  empty fill is explained by its spacing rule (run record "Power Recovery
+  of Revision c0, Second Round", section 8).
+* The base, the drop, eco1 and b0 rebuild to their release 1.4 DEFs after
+  c0's flow changes (the base checked in c0's build folders, all four in
+  the release run).
+* ``make check-views-damaged`` on the views of every revision at both
+  grades (eleven damages caught on c0's second-round views, the deleted
+  fill among them), ``make check-floorplan-damaged`` on b0 and c0 (nine of
+  nine on c0's second-round layout), and the four-state check on c0's
+  routed netlist (``make xcheck-netlist``).
+
+Open:
+
+* c0's tree misses its 3.3 ns aim at ss by 0.03 ns routed (cap met by
+  0.17 ns). The latest register stands behind a bank gate of nine
+  registers that takes 0.50 ns.
+* c0's hold at ff is +0.043 ns on an input path, against +0.136 ns in its
+  first round.
+* The leaves under the clock gates of the base, the drop, eco1 and b0 run
+  over the plan's 0.8 ns share, as before. Only the 3.5 ns cap binds.
+* The utilization without spares of the drop (45.23%), b0 (44.87%) and c0
+  (43.28%) is under the Specification's 46%.
+* The cause of the tree builder's stop in three trials of c0's first round
+  ("the tree does not reach its root", tools/README.rst) was not found. It
+  did not recur in the second round.
+* The released revisions' tree stage still reads the placement before the
+  repair after placement (``3_place.odb``), since changing it would move
+  their layouts. Only c0 continues from the repaired placement.
+* The formal proof covers the functional mode only (``test_mode`` at 0),
+  and the front end with its SRAMs' read data as free inputs.
+* Sign-off's equivalence check on c0's second-round synthesized netlist
+  ran after its layout had been made, not before (it passed, 6 of 6).
+* No 'tool:' row was needed.
+
+Release 1.4
+===========
+
+Release 1.4 adds revision c0: b0's function with register clock gates made
+by synthesis, laid out again in the base's outline with the base's pins and
+spare clusters. c0 takes 79.1 mW at 83.3 MHz and 94.6 mW at 100 MHz, against
+goals of 76.0 and 91.0 mW and b0's 87.7 and 104.9 mW. The goals are missed
+and stand on c0's pending list, so c0's sign-off gives SIGNOFF OPEN, and
+every other check and target holds. Release 1.4 is commit ``f727546``.
+``make signoff SIGNOFF_ARGS=--release`` for each revision in a clean
+checkout of that commit (run ``release-f727546``, three revisions at a
+time) rebuilt every revision and gave SIGNOFF PASS with the release bars
+to the base, the drop, eco1 and b0 at both grades (30 checks passed on
+each), and SIGNOFF FAIL to c0 at both grades, with 29 checks passed and the
+goals failed, since the release bars take no open item. Every own check
+passed on every revision. The routed DEFs of the base, the drop, eco1 and
+b0 are byte for byte those of release 1.3 (run ``release-ff61b87``), and
+c0's that of run ``c0-record1``, whose figures the run record "Power
+Recovery of Revision c0" gives. ``make ci`` passed from a fresh clone of the release
+commit with an empty HOME (15 of 15 steps, 501 s, run ``ci-f727546``). The
+commits after the release add the four-state check of the routed netlist
+(``make xcheck-netlist``, which passes on c0 and b0) and the records.
+
+The verdicts of run ``release-f727546`` are given below.
+
+==========  ======================  ======================  ==============  ================
+Revision    83.3 MHz                100 MHz                 Own checks      Routed DEF
+==========  ======================  ======================  ==============  ================
+Base        PASS, 30 passed         PASS, 30 passed         pass            as release 1.3
+Drop        PASS, 30 passed         PASS, 30 passed         pass            as release 1.3
+eco1        PASS, 30 passed         PASS, 30 passed         pass            as release 1.3
+b0          PASS, 30 passed         PASS, 30 passed         pass            as release 1.3
+c0          FAIL, 29 passed,        FAIL, 29 passed,        pass            as ``c0-record1``
+            goals failed            goals failed
+==========  ======================  ======================  ==============  ================
+
+Release contents
+----------------
+
+Release 1.4 contains the base, the drop, eco1, b0 and c0, each with its RTL
+(the drop, eco1, b0 and c0 as patch series), testbench, the one functional
+SDC of both speed grades and the shift SDC, floorplan with spare cells,
+clock tree, flow, eco1's metal-only stage with its patch script and start
+record, c0's lists of ungated registers, and sign-off configuration of both
+grades (b0's and c0's with their power goals, c0's with its pending rows).
+It also contains the Specification, the Interface document, the Design
+Review and the Integration Notes for every revision and grade, and the run
+records. The hand-off views (GDS with fill, LEF, Liberty for each corner
+and mode, netlists with and without supplies, SPEF, SDC and timing
+reports) are built by ``make views`` (83.3 MHz) and ``make views
+GRADE=fast`` (100 MHz), with ``REV=drop``, ``REV=eco1``, ``REV=b0`` or
+``REV=c0`` for the other revisions. Nothing built is committed.
+
+Release 1.5 holds the same kinds of items, without c0's pending rows,
+which commit ``409785c`` removed. The Revisions document and this record
+were written after it.
+
+Release 1.3
+===========
+
+Release 1.3 is commit ``ff61b87``. It adds revision b0: eco1's function in
+the RTL, a clock gate on each SRAM port that is used, and a new layout in
+the base's outline with the base's pins and spare clusters. b0 takes
+87.7 mW at 83.3 MHz and 104.9 mW at 100 MHz on the bench workload, against
+goals of 100.0 and 120.0 mW and eco1's 124.0 and 148.4 mW. Every other
+target holds as it does for the drop, whose utilization shortfall b0 shares
+(Revisions document, section 4). ``make signoff SIGNOFF_ARGS=--release``
+for each revision in a clean checkout of that commit (run
+``release-ff61b87``, the four revisions side by side) rebuilt every
+revision and gave SIGNOFF PASS with the release bars at every grade and
+revision, eight pairs (30 checks passed on each, the record and, for the
+base, the lock among them), and every own check passed.
+
+The first attempt of three 83.3 MHz runs and of b0's 100 MHz run was ended
+by the machine running out of memory with four sign-off runs side by side
+(run ``release-ff61b87-oom``). Each was run again in its own checkout. The
+routed DEFs of the base, the drop and eco1 are byte for byte those of
+release 1.2 (run ``release-1718e67``), and b0's that of run
+``record-d3e853f``, whose figures the Revisions document gives. The run
+record "Power recovery of revision b0 and release 1.3" gives the runs, and
+the commits after the release add only their records. From an empty build
+folder in a fresh clone, with an empty HOME, ``make ci`` passed its 14
+steps in 443 s on commit ``ff61b87`` (run ``ci-ff61b87``).
+
+The verdicts of run ``release-ff61b87`` are given below.
+
+=========  ==============================  ==============================  ===========
+Revision   83.3 MHz                        100 MHz                         Own checks
+=========  ==============================  ==============================  ===========
+Base       SIGNOFF PASS, 30 passed         SIGNOFF PASS, 30 passed         pass
+Drop       SIGNOFF PASS, 30 passed         SIGNOFF PASS, 30 passed         pass
+eco1       SIGNOFF PASS, 30 passed         SIGNOFF PASS, 30 passed         pass
+b0         SIGNOFF PASS, 30 passed         SIGNOFF PASS, 30 passed         pass
+=========  ==============================  ==============================  ===========
+
+Releases 1.0 to 1.2
+===================
+
+Release 1.2 is commit ``1718e67`` (the base, the drop and eco1 at both
+grades, run ``release-1718e67``), release 1.1 is commit ``1a2de7f`` (run
+``release-1a2de7f``) and release 1.0 is commit ``055d212``. Their verdicts
+are given below, from runs/runs.csv. The 100 MHz grade was added in
+release 1.1.
+
+=======  ==========  ===========================  ===========================  ======================
+Release  Revision    83.3 MHz                     100 MHz                      Run
+=======  ==========  ===========================  ===========================  ======================
+1.2      Base        SIGNOFF PASS, 30 passed      SIGNOFF PASS, 30 passed      ``release-1718e67``
+1.2      Drop        SIGNOFF PASS, 30 passed      SIGNOFF PASS, 30 passed      ``release-1718e67``
+1.2      eco1        SIGNOFF PASS, 30 passed      SIGNOFF PASS, 30 passed      ``release-1718e67``
+1.1      Base        SIGNOFF PASS, 30 passed      SIGNOFF PASS, 30 passed      ``release-1a2de7f``
+1.1      Drop        SIGNOFF PASS, 30 passed      SIGNOFF PASS, 30 passed      ``release-1a2de7f``
+1.0      Base        SIGNOFF PASS, 30 passed      not a grade yet              ``release-055d212``
+1.0      Drop        SIGNOFF PASS, 30 passed      not a grade yet              ``release-055d212``
+=======  ==========  ===========================  ===========================  ======================
