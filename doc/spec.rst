@@ -160,6 +160,36 @@ therefore cannot change data that the other side is capturing, and the other
 side captures either the complete old value or nothing. The port-level
 behaviour of each reset case is given in the Interface document, section 6.
 
+Start latency
+-------------
+
+A START write completes at the pclk edge that ends its access phase. The
+configuration crossing raises its request at that edge, so BUSY reads 1 in
+every access that follows the write. The request then passes the two flops
+of its synchronizer on clk, the next clk edge copies the configuration and
+sets ``region_start`` for one cycle, and the edge after that raises
+``fail_ready`` and starts the units. The next table gives the rising clk
+edge at which ``fail_ready`` rises, where edge 1 is the first rising clk
+edge after the event.
+
+===========================================  =============  ===================================
+START written                                BUSY           ``fail_ready`` rises at
+===========================================  =============  ===================================
+With the core out of reset                   1 from the     Edge 4 after the write
+                                             write on
+While ``rst_n`` is asserted                  1 from the     Edge 6 after ``rst_n`` is released
+                                             write on
+After ``rst_n`` is released, before the      1 from the     The later of the two edges above
+domain leaves reset                          write on
+===========================================  =============  ===================================
+
+At 83.3 MHz the first case takes 36 to 48 ns, about two pclk cycles. A START
+written while the core is in reset waits in the crossing with BUSY at 1, and
+a second START in that time gets PSLVERR. ``fail_ready`` stays 0 until the
+reset synchronizer has released the domain at the second edge after
+``rst_n`` rises, and the four edges of the first case follow. The
+start_latency run of the testbench checks both cases to the exact edge.
+
 Units
 =====
 
@@ -1365,6 +1395,11 @@ plane3_table        Flagged and clean blocks interleaved on planes 0 and 3 (24
 nodes64             NODE_LIMIT 100 (16 blocks): plane 0 ABORTED at 100 nodes,
                     planes 1 and 3 REPAIRED after 75 and 70 nodes, plane 2
                     NO_REPAIR after 64
+nodes40001          NODE_LIMIT 0x40001 (22 blocks): 22 fails on plane 0, each in
+                    a block and column of its own, alternate between RG 0 and
+                    RG 1, which four spares each and 13 retires cannot cover.
+                    Plane 0 is ABORTED at 262,145 nodes, the first count with
+                    bit 18 set, after about 0.4 million solver cycles
 pop_levels          52 blocks. Planes 0 and 1 have 14 flagged blocks and 36 open
                     spares, one a block. Plane 2 has RG 8 filled by four marks, 14
                     forced retires and 32 open spares. Every pop leaves the retire
@@ -1454,6 +1489,27 @@ Run              Cases                                 Checks
                                                        the status changes
 ===============  ====================================  ==============================================
 
+Sign-off allows twelve runs in design.json, so two more runs of the
+testbench are given to it as an extra bench in its shared settings. Its
+coverage and mutants checks count the extra bench while working but not at
+a release, and it runs on the RTL alone. The two runs are listed below.
+
+=================  ==================  ==============================================
+Run                Cases               Checks
+=================  ==================  ==============================================
+``nodes_long``     nodes40001          Plane 0 is ABORTED at 262,145 nodes, the first
+                                       count with bit 18 set, after about 0.4 million
+                                       cycles of solver 0
+``start_latency``  small_a, small_b    START with the core out of reset and while
+                                       ``rst_n`` is asserted. BUSY must read 1 from
+                                       the write on, and ``fail_ready`` must rise at
+                                       the clk edge of section 2.5
+=================  ==================  ==============================================
+
+The ``nodes_long`` run takes 2 to 3 s on the RTL. On c0's synthesized
+netlist it took 19 s, and on a final netlist, which the simulator runs about
+2.5 times slower, it would take about 50 s in each of the four runs.
+
 Unit and build tests
 --------------------
 
@@ -1514,6 +1570,19 @@ after a gap of 31 cycles: ``last_beat`` in the base and ``ecc_last_span``
 in the drop, where the end level holds the span filter busy and only a span
 judged before its last word shows the early end.
 
+Survivors 17 and 109 of the seed-2 draw are caught only by the extra
+bench. Survivor 17 (the core reset synchronizer's first stage stuck at 1) is
+caught by the ``start_latency`` run, where ``fail_ready`` rises at edge 5 in
+place of edge 6 after a core reset with a START waiting. Survivor 109 (bit
+18 of solver 0's node count stuck at 0) is caught by the ``nodes_long`` run,
+in which plane 0 then ends as NO_REPAIR after 151,547 nodes in place of
+ABORTED at 262,145. While working, sign-off's mutants check counts the
+extra bench, and the seed-2 draw catches 29 of 30 mutants over all modules
+and 20 of 20 in control logic (111 s). At a release it counts the twelve
+runs of design.json alone, so both mutants are still counted as survivors
+of the draw there (28 of 30 and 19 of 20), although the extra bench catches
+them. They stay in the table for that reason.
+
 =======  ====  ==============================  ==========================================
 Draw     No.   Place and change                Reason
 =======  ====  ==============================  ==========================================
@@ -1529,14 +1598,12 @@ Default  106   Must-repair pass of plane 3,    The extra write reaches only the 
 Seed 2   16    Clock gate of front end 1,      No effect at the ports. The gate's clock
                test enable inverted            runs all the time in ``func``, and in test
                                                mode it follows its enable as usual
-Seed 2   17    Core reset synchronizer, first  A START written during the core reset
-               stage stuck at 1                begins one cycle sooner. No document
-                                               states that latency
-Seed 2   109   Solver 0, bit 18 of the node    Needs more than 262,144 nodes on plane 0
-               count stuck at 0                or 3, about 0.8 million solver cycles at
-                                               three cycles a node. The case would cost
-                                               about 5 s on the RTL alone and many times
-                                               that on the netlists, so it is not added
+Seed 2   17    Core reset synchronizer, first  Survives at a release only. The
+               stage stuck at 1                ``start_latency`` run of the extra bench
+                                               catches it
+Seed 2   109   Solver 0, bit 18 of the node    Survives at a release only. The
+               count stuck at 0                ``nodes_long`` run of the extra bench
+                                               catches it
 Drop     103   As default 100                  As default 100
 Drop     109   As default 106                  As default 106
 =======  ====  ==============================  ==========================================

@@ -448,6 +448,18 @@ def nodes64_case():
     return Case("nodes64", "node counts of 64 to 100 with a node limit of 100", config, fails)
 
 
+def nodes40001_case():
+    # 22 fails on plane 0, each in a block and a column of its own, alternate
+    # between RG 0 and RG 1. Four spares in each and 13 retires cannot cover
+    # them, and the full search would take 413,691 nodes. NODE_LIMIT 0x40001
+    # stops it at 262,145, the first count past bit 17, after about 0.4
+    # million solver cycles.
+    fails = [(rel, GROUPS_PER_RG * (rel % 2) + 10 + rel) for rel in range(22)]
+    config = Config(make_region(500, 22), make_spares([4] * RG_COUNT), 13, 0x40001)
+    return Case("nodes40001", "plane 0 stopped at a node limit of 0x40001, bit 18 of the node count",
+                config, plane_fails(0, fails))
+
+
 def flag_burst(rel):
     # five fails in one word of RG 8, over its budget of four
     return burst(rel, GROUPS_PER_RG * 8 + 200, 5)
@@ -598,6 +610,7 @@ def build_cases():
     cases += random_cases()
     cases += [retire9_case(), deep_unwind_case(), plane3_table_case(), nodes64_case()]
     cases += [last_beat_case()]
+    cases += [nodes40001_case()]
     cases += error_cases(small_a)
     cases += [pop_levels_case(), retire_levels_case()]
     cases += [mark_levels_case()]

@@ -1166,6 +1166,110 @@ module repair_analyzer_tb;
     endtask
 
     // ========================================================================
+    // START latency
+    // ========================================================================
+
+    // fail_ready rises at the fourth rising clk edge after the pclk edge that
+    // completes the START write. A START written while rst_n is low waits in
+    // the crossing, and fail_ready then rises at the sixth rising clk edge
+    // after rst_n rises, two more for the reset synchronizer.
+    localparam int START_EDGES   = 4;
+    localparam int RELEASE_EDGES = 6;
+
+    longint ready_rise_cycle = -1;
+    bit     ready_was_low    = 1'b0;
+
+    // The clk edge that raised fail_ready, numbered as clk_cycle counts them
+    always @(negedge clk) begin
+        if (fail_ready === 1'b1 && ready_was_low) begin
+            ready_rise_cycle = clk_cycle;
+        end
+        ready_was_low = (fail_ready === 1'b0);
+    end
+
+    // No clk edge falls on a pclk edge, so clk_cycle is the number of clk
+    // edges before the pclk edge that completes the write.
+    task automatic write_start(output longint written);
+        int start_done;
+        ready_rise_cycle = -1;
+        start_done = apb_done + 1;
+        fork
+            reg_write(ADDR_CTRL, 32'h1);
+            begin
+                wait (apb_done == start_done);
+                written = clk_cycle;
+                open_region();
+            end
+        join
+    endtask
+
+    task automatic expect_ready_edges(input longint from_cycle, input int edges, input string what);
+        int waited;
+        waited = 0;
+        while (ready_rise_cycle < 0 && waited < START_LIMIT && !finished) begin
+            @(negedge clk);
+            waited++;
+        end
+        if (ready_rise_cycle < 0) begin
+            fail($sformatf("fail_ready did not rise within %0d cycles %s", START_LIMIT, what));
+        end else if (ready_rise_cycle - from_cycle != edges) begin
+            fail($sformatf("fail_ready rose at clk edge %0d %s, expected edge %0d", ready_rise_cycle - from_cycle,
+                           what, edges));
+        end
+    endtask
+
+    task automatic expect_busy(input string what);
+        logic [31:0] status;
+        reg_read(ADDR_STATUS, status);
+        if (status[STATUS_BUSY] !== 1'b1) begin
+            fail($sformatf("STATUS reads 0x%08h %s, BUSY expected", status, what));
+        end
+    endtask
+
+    task automatic test_start_latency();
+        longint written;
+        longint released;
+        realtime reset_begin;
+
+        // START with the core out of reset
+        load_case("small_a");
+        configure_case();
+        set_traffic(0, 1, 100, 1);
+        wait_not_busy();
+        write_start(written);
+        fork
+            expect_ready_edges(written, START_EDGES, "after the START write");
+            expect_busy("in the first access after the START write");
+        join
+        finish_region();
+        $display("START latency: fail_ready at clk edge %0d after the START write", ready_rise_cycle - written);
+
+        // START written while rst_n is low
+        load_case("small_b");
+        configure_case();
+        set_traffic(0, 1, 100, 1);
+        wait_not_busy();
+        @(negedge clk);
+        #(core_offset());
+        reset_begin = $realtime;
+        rst_n = 1'b0;
+        write_start(written);
+        expect_busy("after a START written in the core reset");
+        if (ready_rise_cycle >= 0) begin
+            fatal("fail_ready rose while rst_n was asserted");
+        end
+        while ($realtime - reset_begin < RESET_NS) begin
+            @(negedge clk);
+        end
+        #(core_offset());
+        released = clk_cycle;
+        rst_n = 1'b1;
+        expect_ready_edges(released, RELEASE_EDGES, "after rst_n rose with a START waiting");
+        finish_region();
+        $display("START latency: fail_ready at clk edge %0d after rst_n rose", ready_rise_cycle - released);
+    endtask
+
+    // ========================================================================
     // Runs
     // ========================================================================
 
@@ -1546,6 +1650,14 @@ module repair_analyzer_tb;
         run_rotated("nodes64", 3);
     endtask
 
+    // Bit 18 of the node count is reached only after 262,144 nodes. The run
+    // is not one of the netlist runs, each of which would take 20 s to a
+    // minute longer with it.
+    task automatic test_nodes_long();
+        set_traffic(0, 1, 100, 1);
+        run_case("nodes40001");
+    endtask
+
     task automatic test_list();
         set_traffic(0, 1, 100, 1);
         run_case("list512");
@@ -1795,6 +1907,8 @@ module repair_analyzer_tb;
             "stream_err": test_stream_err();
             "budgets":    test_budgets();
             "nodes":      test_nodes();
+            "nodes_long": test_nodes_long();
+            "start_latency": test_start_latency();
             "list":       test_list();
             "review":     test_review();
             "regs":       test_regs();

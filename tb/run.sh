@@ -10,9 +10,20 @@ build=${BENCH_BUILD:-$root/build/tests/bench}
 period_ns=${PERIOD_NS:-12}
 jobs=${BENCH_JOBS:-8}
 
-# The runs are the ones that sign-off makes, as design.json lists them
+# The runs are the ones that sign-off makes: those of design.json, then the
+# ones that its extra benches of this testbench make on the RTL alone
 cd "$root"
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+mapfile -t runs < <(python3 - <<'EOF'
+import json
+import tomllib
+
+runs = json.load(open("design.json"))["bench"]["plusargs"]
+with open("signoff/common/repair_analyzer.toml", "rb") as handle:
+    extra = tomllib.load(handle).get("extra_bench", [])
+runs += [plusargs for bench in extra if bench["top"] == "repair_analyzer_tb" for plusargs in bench["plusargs"]]
+print("\n".join(runs))
+EOF
+)
 if [ "${#runs[@]}" -eq 0 ]; then
     echo "FAIL no bench runs found in design.json"
     exit 1

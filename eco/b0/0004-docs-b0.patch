@@ -206,7 +206,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  =================
  
 @@ -1716,6 +1901,8 @@
-                                                that on the netlists, so it is not added
+                                                catches it
  Drop     103   As default 100                  As default 100
  Drop     109   As default 106                  As default 106
 +b0       103   As default 100                  As default 100

@@ -19,7 +19,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  ``pclk`` drives only the register file and the pclk side of the crossings at
  the north end, and has a small separate tree.
  
-@@ -1598,6 +1604,344 @@
+@@ -1598,6 +1604,357 @@
  route stage edits nothing and stops if it finds one. The second is the
  placement of the SRAM gates at their pins (section 9).
  
@@ -282,17 +282,30 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
 +to the pass by a later metal-only change takes the lane gate's clock,
 +unless the gate's enable covers its loads.
 +
-+Three checks cover the gate. An assertion in the pass fires at a lane-clock
++Four checks cover the gate. An assertion in the pass fires at a lane-clock
 +edge at which a register of the pass would take a new value by its own
 +load condition while the pass has not asked for its clock. A second
 +assertion in the front end fires when the gate passes no edge in a cycle in
 +which its enable terms were set. A formal run (``make c0-proof``) proves by
 +register correspondence that every register of c0's front end equals its
 +b0 twin, with the SRAM read data shared, the input stage's beat spacing
-+assumed and each gate modelled as a load enable. The workload's trace
-+counts the gate's shut cycles beside the pass's load cycles, so that an
-+enable left open shows (``make subunit-activity``). The count SRAM's port 1
++assumed and each gate modelled as a load enable. The count SRAM's port 1
 +gate gains an assertion for a selected cycle that finds the gate shut.
++
++The fourth check bounds the cycles in which the gate is open, which the
++other three cannot see, because an extra edge reloads the value that each
++register of the pass holds. On the workload run, the pass's clock pin may
++have an edge in at most as many clk cycles as the registers behind the gate
++take a new value in, plus one cycle for each region clear. Only the region
++clear (``start_q``) can open the gate without a new value, since it clears
++registers that the first region after a reset already holds at 0. In each
++cycle of the other terms a counter or a pipeline bit of the pass changes.
++The workload meets the bound exactly: each gate is open in 134 cycles, with
++loads in 133 and one region clear. The check (``tests/c0/pass_gate_bound.sv``)
++counts edges at the pass's clock pin, so that a gate bypassed or fed the
++lane clock fails as an enable left open does. It runs in the gate mutant
++campaign (``make c0-gate-mutants``), and the workload's trace gives the same
++counts beside each sub-unit's loads (``make subunit-activity``).
 +
 +Register banks kept together
 +~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -215,3 +215,19 @@ modes  = ["func"]
 from   = ["presetn"]
 to     = ["u_pclk_reset_sync.stage1", "u_pclk_reset_sync.stage2"]
 reason = "outside reset of the pclk domain, asserted at once and released through reset_sync"
+
+# ----------------------------------------------------------------------------
+# Bench runs on the RTL alone
+# ----------------------------------------------------------------------------
+# The design.json list holds the twelve runs that sign-off allows, so these
+# runs form an extra bench. It counts for coverage and mutants while working,
+# but not at a release, and the netlist runs leave it out.
+#
+# nodes_long takes plane 0's node count past bit 17, which needs about 0.4
+# million cycles of solver 0, about 20 s on the synthesized netlist and 50 s
+# on the final one. start_latency checks the clk edge at which fail_ready
+# rises after a START, with the core out of reset and in it.
+[[extra_bench]]
+top      = "repair_analyzer_tb"
+files    = ["tb/repair_analyzer_tb.sv"]
+plusargs = ["+test=nodes_long", "+test=start_latency"]

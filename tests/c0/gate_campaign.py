@@ -19,7 +19,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "b0"))
 from campaign import judge_bench, judge_lanes4, judge_smoke  # noqa: E402
 from gate_mutants import CHECKS  # noqa: E402
 
-BENCH = "repair_analyzer_tb"
+BENCH = "pass_gate_bound"
 SMOKE = "top_smoke_tb"
 LANES4 = "repair_analyzer_lanes4_tb"
 FRONTEND = "plane_lane_tb"

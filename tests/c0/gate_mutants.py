@@ -22,6 +22,7 @@ CHECKS = {
     "lane_must_repair: ": "pass clock check (lane_must_repair)",
     "plane_lane: ": "gate check (plane_lane)",
     "sram_512x32: ": "SRAM gate check (sram_512x32)",
+    "pass_gate_bound: ": "shut-cycle bound (pass_gate_bound)",
 }
 
 
@@ -114,29 +115,7 @@ SITES = [
 # ----------------------------------------------------------------------------
 # Reasons
 # ----------------------------------------------------------------------------
-# Every register of the pass loads only in a cycle with a clock request or
-# the lane's start or region clear, which the pass clock check holds to. An
-# edge in any other cycle reloads the value each register holds, so a gate
-# that opens more often costs power and changes no register. The shut-cycle
-# count of the pass's gate is the measure that sees these.
-OPEN_MORE = ("equivalent, because the pass's clock gets edges in more cycles, in each of which every register "
-             "of the pass reloads its own value, so only the shut-cycle count sees it")
-
 EQUIVALENT = {
-    ("rtl/plane_lane.sv", "gate enable: start_q stuck at 1"): OPEN_MORE,
-    ("rtl/plane_lane.sv", "gate enable: repair_start stuck at 1"): OPEN_MORE,
-    ("rtl/plane_lane.sv", "gate enable: repair_request stuck at 1"): OPEN_MORE,
-    ("rtl/plane_lane.sv", "gate enable stuck at 1"): OPEN_MORE,
-    ("rtl/plane_lane.sv", "gate enable pin tied 1 (gate open)"): OPEN_MORE,
-    ("rtl/plane_lane.sv", "gate test enable tied 1"): OPEN_MORE,
-    ("rtl/plane_lane.sv", "pass clock <- clk (gate bypassed)"): OPEN_MORE,
-    ("rtl/plane_lane.sv", "pass clock <- lane_clk (b0's clock)"): OPEN_MORE,
-    ("rtl/lane_must_repair.sv", "request: issuing stuck at 1"): OPEN_MORE,
-    ("rtl/lane_must_repair.sv", "request: read_en stuck at 1"): OPEN_MORE,
-    ("rtl/lane_must_repair.sv", "request: read_wait[0] stuck at 1"): OPEN_MORE,
-    ("rtl/lane_must_repair.sv", "request: read_wait[1] stuck at 1"): OPEN_MORE,
-    ("rtl/lane_must_repair.sv", "request: done stuck at 1"): OPEN_MORE,
-    ("rtl/lane_must_repair.sv", "request stuck at 1"): OPEN_MORE,
     ("rtl/plane_lane.sv", "gate clock pin <- lane_clk"):
         "equivalent, because the gate then passes only edges of the lane clock, and the pass asks for its "
         "clock only while the lane is active, when the lane clock runs in every cycle",
@@ -162,6 +141,25 @@ ASSERTED = {
     ("rtl/lane_must_repair.sv", "request: read_wait[1] dropped"): "lane_must_repair: ",
     ("rtl/lane_must_repair.sv", "request: done dropped"): "lane_must_repair: ",
     ("rtl/lane_must_repair.sv", "request stuck at 0"): "lane_must_repair: ",
+    # Every register of the pass loads only in a cycle with a clock request
+    # or the lane's start or region clear, which the pass clock check holds
+    # to. An edge in any other cycle reloads the value each register holds,
+    # so a gate that opens more often changes no register, and only the bound
+    # on its open cycles in the workload sees it.
+    ("rtl/plane_lane.sv", "gate enable: start_q stuck at 1"): "pass_gate_bound: ",
+    ("rtl/plane_lane.sv", "gate enable: repair_start stuck at 1"): "pass_gate_bound: ",
+    ("rtl/plane_lane.sv", "gate enable: repair_request stuck at 1"): "pass_gate_bound: ",
+    ("rtl/plane_lane.sv", "gate enable stuck at 1"): "pass_gate_bound: ",
+    ("rtl/plane_lane.sv", "gate enable pin tied 1 (gate open)"): "pass_gate_bound: ",
+    ("rtl/plane_lane.sv", "gate test enable tied 1"): "pass_gate_bound: ",
+    ("rtl/plane_lane.sv", "pass clock <- clk (gate bypassed)"): "pass_gate_bound: ",
+    ("rtl/plane_lane.sv", "pass clock <- lane_clk (b0's clock)"): "pass_gate_bound: ",
+    ("rtl/lane_must_repair.sv", "request: issuing stuck at 1"): "pass_gate_bound: ",
+    ("rtl/lane_must_repair.sv", "request: read_en stuck at 1"): "pass_gate_bound: ",
+    ("rtl/lane_must_repair.sv", "request: read_wait[0] stuck at 1"): "pass_gate_bound: ",
+    ("rtl/lane_must_repair.sv", "request: read_wait[1] stuck at 1"): "pass_gate_bound: ",
+    ("rtl/lane_must_repair.sv", "request: done stuck at 1"): "pass_gate_bound: ",
+    ("rtl/lane_must_repair.sv", "request stuck at 1"): "pass_gate_bound: ",
 }
 
 

@@ -36,12 +36,14 @@ python3 "$here/gate_mutants.py" "$source" "$copy" || fail "no instrumented copy 
 
 # Testbenches
 # The top-level testbench builds the three-solver top, the smoke test and
-# the four-solver test the direct one, and the front-end test one lane.
+# the four-solver test the direct one, and the front-end test one lane. The
+# top-level testbench runs inside the bound check of the pass gates' open
+# cycles, which judges the workload run.
 binaries=$build/bin
 rm -rf "$binaries"
 sources=("$copy"/rtl/*.sv "$copy"/tb/models/*.v)
-MUTANT_BUILD_JOBS=$jobs "$simulator" repair_analyzer_tb "$binaries" "${sources[@]}" \
-    "$copy/tb/repair_analyzer_tb.sv" || fail "the testbench was not built"
+MUTANT_BUILD_JOBS=$jobs "$simulator" pass_gate_bound "$binaries" "${sources[@]}" \
+    "$copy/tb/repair_analyzer_tb.sv" "$here/pass_gate_bound.sv" || fail "the testbench was not built"
 MUTANT_BUILD_JOBS=$jobs "$simulator" top_smoke_tb "$binaries" "${sources[@]}" \
     "$copy/tests/top/top_smoke_tb.sv" || fail "the top smoke test was not built"
 MUTANT_BUILD_JOBS=$jobs "$simulator" repair_analyzer_lanes4_tb "$binaries" "${sources[@]}" \

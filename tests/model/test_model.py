@@ -495,6 +495,11 @@ def test_case_outcomes():
         assert (plane.verdict, plane.backtracks, len(plane.flagged)) == (REPAIRED, 1, flagged)
         assert len(plane.retires_used) == flagged + 1 + (15 - flagged) // 2
 
+    # plane 0 stopped at 0x40001 nodes, the first count with bit 18 set
+    deep = planes("nodes40001")
+    assert (deep[0].verdict, deep[0].nodes) == (ABORTED, 0x40001)
+    assert all((plane.verdict, plane.nodes) == (REPAIRED, 0) for plane in deep[1:])
+
 
 def test_generator_is_reproducible(tmp_path):
     gen_cases.main(["--out", str(tmp_path), "--quiet"])
