@@ -41,9 +41,48 @@ for entry in "${chains[@]}"; do
     listed=$((listed + length))
 done
 
+# Spare flops on the list are scan cells made in metal. Each must be a
+# dfrtp spare whose D is driven by the mux2 of its own cluster alone.
+mapfile -t spares < <(awk '$1 ~ /^spare_[0-9]+_[a-z0-9]+_[0-9]+$/ { print $1 }' "$chain_list")
+spare_cells=0
+if [[ ${#spares[@]} -gt 0 ]]; then
+    mapfile -t faults < <(awk -v names="${spares[*]}" '
+        BEGIN { RS = ";"; count = split(names, list, " ") }
+        {
+            gsub(/[ \t\n]+/, " ")
+            if (!match($0, /sky130_fd_sc_hd__[a-z0-9_]+ [^ ]+ \(/)) next
+            split(substr($0, RSTART, RLENGTH), head, " ")
+            cell[head[2]] = head[1]
+            rest = substr($0, RSTART + RLENGTH)
+            while (match(rest, /\.[A-Z0-9_]+\( *[^()]*\)/)) {
+                pin = substr(rest, RSTART + 1, RLENGTH - 1)
+                rest = substr(rest, RSTART + RLENGTH)
+                name = pin; sub(/\(.*/, "", name)
+                net = pin; sub(/^[^(]*\( */, "", net); sub(/ *\)$/, "", net)
+                if (name == "D") data[head[2]] = net
+                if (name == "X") drivers[net] = drivers[net] " " head[2]
+            }
+        }
+        END {
+            for (i = 1; i <= count; i++) {
+                flop = list[i]
+                cluster = flop; sub(/_[a-z0-9]+_[0-9]+$/, "", cluster)
+                source = drivers[data[flop]]; sub(/^ /, "", source)
+                if (cell[flop] !~ /^sky130_fd_sc_hd__dfrtp_[0-9]+$/)
+                    print flop " is " (flop in cell ? cell[flop] : "not in the netlist") ", not a dfrtp spare"
+                else if (source !~ ("^" cluster "_mux2_[0-9]+$") || cell[source] !~ /^sky130_fd_sc_hd__mux2_[0-9]+$/)
+                    print flop "/D (" data[flop] ") is driven by " (source == "" ? "no mux2" : source) \
+                        ", not by a mux2 of its cluster"
+            }
+        }' "$netlist")
+    [[ ${#faults[@]} -eq 0 ]] || fail "$(printf "%s; " "${faults[@]}" | sed "s/; $//")"
+    spare_cells=${#spares[@]}
+fi
+
 # Every scan flop of the netlist must sit on a chain
 flops=$(grep -cE '^ *sky130_fd_sc_hd__sdf(rtp|stp|xtp)_[0-9]+ ' "$netlist")
-[[ $flops -eq $listed ]] || fail "$flops scan flops in the netlist, $listed on the chains"
+[[ $((flops + spare_cells)) -eq $listed ]] ||
+    fail "$flops scan flops and $spare_cells spare scan cells in the netlist, $listed on the chains"
 
 # ----------------------------------------------------------------------------
 # Simulation
