@@ -539,12 +539,22 @@ early: $(PLACE_DEF)
 # drop starts at 46% at most; the base's bound is that over the drop's
 # measured growth of 1.07, as the outline record derives.
 UTIL_MAX        := $(if $(PATCHED),46.0,43.0)
-FLOORPLAN_CHECK := $(PLACE_DIR)/check_floorplan.txt
-FLOORPLAN_CHECK_ARGS = --util-max $(UTIL_MAX) --scan yes --spares yes
 
-check-floorplan: $(PLACE_DEF)
+# c1 keeps c0's placement and makes four spare flops scan cells in metal. Its
+# check is c0's on the placed layout (FLOORPLAN_MAKE) and the scan items alone
+# on c1's routed layout, since the routed layout's tree and hold buffers and
+# its li1 wires would fail the utilization and layer items of a placed one.
+USED_SPARES_c1  := spare_40_dfrtp_0,spare_16_dfrtp_0,spare_46_dfrtp_0,spare_38_dfrtp_0
+USED_SPARES     := $(USED_SPARES_$(REV))
+FLOORPLAN_DEF   := $(if $(USED_SPARES),$(ROUTE_DEF),$(PLACE_DEF))
+FLOORPLAN_FROM  := $(if $(USED_SPARES),$(ROUTE_DB),$(PLACE_DEF))
+FLOORPLAN_CHECK := $(dir $(FLOORPLAN_DEF))check_floorplan.txt
+FLOORPLAN_SCOPE := $(if $(USED_SPARES),--used-spares $(USED_SPARES) --only scan)
+FLOORPLAN_CHECK_ARGS = --util-max $(UTIL_MAX) --scan yes --spares yes $(FLOORPLAN_SCOPE)
+
+check-floorplan: $(FLOORPLAN_FROM)
 	@status=0; \
-	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --def $(PLACE_DEF) \
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --def $(FLOORPLAN_DEF) \
 	    $(FLOORPLAN_CHECK_ARGS) > $(FLOORPLAN_CHECK) 2>&1 || status=$$?; \
 	grep -v -E '^\[(INFO|WARNING) ' $(FLOORPLAN_CHECK); \
 	exit $$status
@@ -553,11 +563,14 @@ check-floorplan: $(PLACE_DEF)
 # fail exactly the checks that the damage names, beside any that the
 # undamaged layout fails already.
 FLOORPLAN_DAMAGE_DIR := $(B)/floorplan_damaged
-FLOORPLAN_DAMAGES    := cluster-removed cluster-in-crossing input-open input-foreign-tie \
-                        flop-on-scan-net flop-scan-swapped conb-abutted spare-unfixed cluster-short
+FLOORPLAN_DAMAGES    := $(if $(USED_SPARES),flop-on-scan-net flop-scan-swapped used-spare-bypassed \
+                        used-spare-unhooked used-spare-select-low unused-spare-on-chain, \
+                        cluster-removed cluster-in-crossing input-open input-foreign-tie \
+                        flop-on-scan-net flop-scan-swapped conb-abutted spare-unfixed cluster-short \
+                        unused-spare-on-chain)
 
 .PHONY: check-floorplan-damaged
-check-floorplan-damaged: $(PLACE_DEF)
+check-floorplan-damaged: $(FLOORPLAN_FROM)
 	@status=0; \
 	dir=$(FLOORPLAN_DAMAGE_DIR); \
 	rm -rf $$dir; \
@@ -565,7 +578,7 @@ check-floorplan-damaged: $(PLACE_DEF)
 	names() { tr ',' '\n' | sed -e 's/^ *//' -e '/^$$/d' | sort -u; }; \
 	listed() { paste -s -d, - | sed -e 's/,/, /g' -e 's/^$$/none/'; }; \
 	code=0; \
-	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --def $(PLACE_DEF) \
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --def $(FLOORPLAN_DEF) \
 	    $(FLOORPLAN_CHECK_ARGS) > $$dir/undamaged.log 2>&1 || code=$$?; \
 	if [ $$code -gt 1 ]; then \
 	    echo "check-floorplan-damaged: FAIL, the undamaged layout could not be checked"; \
@@ -577,7 +590,7 @@ check-floorplan-damaged: $(PLACE_DEF)
 	    start=$$(date +%s); \
 	    def=$$dir/$$damage.def; \
 	    if ! $(OPENROAD) -python -no_splash -exit scripts/damage_floorplan.py $$damage \
-	            --def $(PLACE_DEF) --out $$def > $$dir/$$damage.damage.log 2>&1; then \
+	            --def $(FLOORPLAN_DEF) $(FLOORPLAN_SCOPE) --out $$def > $$dir/$$damage.damage.log 2>&1; then \
 	        echo "damaged $$damage: FAIL, $$(grep -m 1 -E '^(damage_floorplan|\[ERROR)' $$dir/$$damage.damage.log)"; \
 	        status=1; \
 	        continue; \

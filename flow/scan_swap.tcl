@@ -37,13 +37,36 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
-# Full scan: no other storage cell may remain
+# Full scan: no other storage cell may remain. A spare flop stays plain on its
+# tie, or is a scan cell made in metal with the mux2 of its own cluster
+# driving its D.
+proc spare_flop_ok {inst} {
+    regexp {^(spare_\d+)_} [$inst getName] -> cluster
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+        return 0
+    }
+    set driver [[$data getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    set source [$driver getInst]
+    if {[string match *__conb_* [[$source getMaster] getName]]} {
+        return 1
+    }
+    return [expr {[string match ${cluster}_mux2_* [$source getName]] && [[$driver getMTerm] getName] eq "X"}]
+}
+
 set left {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^sky130_fd_sc_hd__(df|edf|dl[rx]|sedf)} $master] && ![string match spare_* [$inst getName]]} {
-        lappend left "[$inst getName] ($master)"
+    if {![regexp {^sky130_fd_sc_hd__(df|edf|dl[rx]|sedf)} $master]} {
+        continue
     }
+    if {[regexp {^spare_\d+_} [$inst getName]] && [spare_flop_ok $inst]} {
+        continue
+    }
+    lappend left "[$inst getName] ($master)"
 }
 if {[llength $left]} {
     utl::error FLW 902 "flops without a scan twin: [lrange $left 0 9]"

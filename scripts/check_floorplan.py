@@ -12,6 +12,9 @@ import odb
 from openroad import Design, Tech
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+import trace_chains  # noqa: E402
+
 GEOMETRY = os.path.join(HERE, "..", "flow", "floorplan", "geometry.tcl")
 CONFIG = os.path.join(HERE, "..", "flow", "config.mk")
 
@@ -27,6 +30,9 @@ SPARE_CLUSTER = {"nand2_2": 2, "nor2_2": 2, "inv_2": 2, "and2_2": 1, "or2_2": 1,
                  "o21ai_2": 1, "xor2_2": 1, "mux2_2": 1, "buf_4": 1, "diode_2": 1, "dfrtp_2": 1,
                  "conb_1": 2}
 SPARE_TIE = "conb_1"
+
+# Items that the check judges with --only scan
+SCAN_ITEMS = ("placed", "scan chains", "full scan", "used spares on scan", "spare flops off scan")
 
 
 # ----------------------------------------------------------------------------
@@ -667,70 +673,14 @@ def check_layers(report, fp, args):
 
 
 def is_scan_flop(master):
-    names = {mterm.getName() for mterm in master.getMTerms()}
-    return "SCD" in names and "SCE" in names
+    return trace_chains.is_scan_flop(master)
 
 
 def trace_scan(report, fp, args):
     report.section("Scan chains")
     if args.scan == "no":
         report.figure("scan", "not judged: the layout is given as one before scan insertion")
-        return set()
-
-    def sinks(net):
-        return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-
-    def output_net(inst, names):
-        for iterm in inst.getITerms():
-            if iterm.getMTerm().getName() in names and iterm.getNet() is not None:
-                return iterm.getNet()
         return None
-
-    def follow(net):
-        """Scan cells and scan output ports that a net reaches through buffers."""
-        found = []
-        queue = [(net, 0)]
-        visited = {net.getName()}
-        while queue:
-            current, depth = queue.pop(0)
-            for bterm in current.getBTerms():
-                if bterm.getName().startswith("scan_out["):
-                    found.append(("port", bterm.getName()))
-            for iterm in sinks(current):
-                inst = iterm.getInst()
-                pin = iterm.getMTerm().getName()
-                master = inst.getMaster()
-                out = None
-                if is_scan_flop(master):
-                    if pin == "SCD":
-                        found.append(("flop", inst))
-                    continue
-                if re.search(r"__dlx", master.getName()) and pin == "D":
-                    out = output_net(inst, ("Q",))
-                elif len([m for m in master.getMTerms() if m.getIoType() == "INPUT"
-                          and m.getSigType() == "SIGNAL"]) == 1:
-                    out = output_net(inst, ("X", "Y"))
-                if out is not None and depth < 16 and out.getName() not in visited:
-                    visited.add(out.getName())
-                    queue.append((out, depth + 1))
-        return found
-
-    def enable_ok(inst, scan_en):
-        net = inst.findITerm("SCE").getNet()
-        for _ in range(64):
-            if net is None:
-                return False
-            if any(bterm.getName() == "scan_en" for bterm in net.getBTerms()):
-                return True
-            driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
-            if driver is None:
-                return False
-            source = driver.getInst()
-            inputs = [iterm for iterm in source.getITerms() if iterm.isInputSignal()]
-            if len(inputs) != 1:
-                return False
-            net = inputs[0].getNet()
-        return False
 
     def centre(box):
         return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
@@ -738,59 +688,33 @@ def trace_scan(report, fp, args):
     def distance(a, b):
         return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
-    chains = []
-    problems = []
-    on_chain = set()
-    for index in range(8):
-        port = fp.block.findBTerm(f"scan_in[{index}]")
-        if port is None or port.getNet() is None:
-            problems.append(f"scan_in[{index}] has no net")
-            continue
-        net = port.getNet()
-        length = 0
-        bad_enable = 0
-        end = None
-        points = [centre(port.getBBox())]
-        while True:
-            found = follow(net)
-            if len(found) != 1:
-                problems.append(f"chain {index} reaches {len(found)} scan inputs after {length} flops")
-                break
-            kind, item = found[0]
-            if kind == "port":
-                end = item
-                points.append(centre(fp.block.findBTerm(item).getBBox()))
-                break
-            points.append(centre(item.getBBox()))
-            if item.getName() in on_chain:
-                problems.append(f"chain {index} meets {item.getName()} a second time")
-                break
-            on_chain.add(item.getName())
-            length += 1
-            if not enable_ok(item, "scan_en"):
-                bad_enable += 1
-            net = output_net(item, ("Q", "Q_N"))
-            if net is None:
-                problems.append(f"chain {index} ends at {item.getName()} with no output")
-                break
-        if bad_enable:
-            problems.append(f"chain {index}: {bad_enable} flops with SCE not on scan_en")
-        if end is not None:
-            chains.append((index, length, end))
-            stitched = sum(distance(a, b) for a, b in zip(points, points[1:]))
-            report.figure(f"chain {index}", f"scan_in[{index}] -> {length} flops -> {end}, "
-                          f"first flop {fp.um(distance(points[0], points[1])):.0f} um from the pin, "
-                          f"stitched {fp.um(stitched):,.0f} um")
+    trace = trace_chains.Trace(fp.block)
+    for index, _, members, end in trace.chains:
+        points = [centre(fp.block.findBTerm(f"scan_in[{index}]").getBBox())]
+        points += [centre(cell.flop.getBBox()) for cell in members]
+        points.append(centre(fp.block.findBTerm(end).getBBox()))
+        stitched = sum(distance(a, b) for a, b in zip(points, points[1:]))
+        spares = sum(1 for cell in members if cell.mux is not None)
+        report.figure(f"chain {index}", f"scan_in[{index}] -> {len(members)} flops -> {end}, "
+                      + (f"{spares} of them spare scan cells, " if spares else "")
+                      + f"first flop {fp.um(distance(points[0], points[1])):.0f} um from the pin, "
+                      f"stitched {fp.um(stitched):,.0f} um")
 
     scan_flops = sum(1 for inst in fp.block.getInsts() if is_scan_flop(inst.getMaster()))
-    report.figure("scan flops", f"{scan_flops} in the layout, {len(on_chain)} on chains")
-    ends = {end for _, _, end in chains}
-    report.judge("scan chains", len(chains) == 8 and len(ends) == 8 and not problems
-                 and all(length > 0 for _, length, _ in chains),
-                 f"{len(chains)} of 8 traced from scan_in to scan_out")
-    for problem in problems:
+    spares = len(trace.spare_cells())
+    report.figure("scan flops", f"{scan_flops} in the layout, {len(trace.cells) - spares} on chains"
+                  + (f", and {spares} spare scan cells" if spares else ""))
+    ends = {end for _, _, _, end in trace.chains}
+    report.judge("scan chains", len(trace.chains) == 8 and len(ends) == 8 and not trace.problems,
+                 f"{len(trace.chains)} of 8 traced from scan_in to scan_out")
+    for problem in trace.problems:
         print(f"        {problem}")
-    return on_chain
+
+    flops, problems = trace_chains.full_scan(fp.block, trace)
+    report.judge("full scan", flops > 0 and not problems,
+                 f"{flops - len(problems)} of {flops} storage cells outside the spares are scan flops on a chain")
+    show(problems)
+    return trace
 
 
 # ----------------------------------------------------------------------------
@@ -892,23 +816,7 @@ def side_sites(block, inst):
                         for row in rows) else None for side in sides]
 
 
-def scan_nets(block):
-    """Nets of the test ports and of the scan inputs and enables of scan flops."""
-    names = set()
-    for bterm in block.getBTerms():
-        if re.sub(r"\[\d+\]$", "", bterm.getName()) in TEST_PORTS and bterm.getNet() is not None:
-            names.add(bterm.getNet().getName())
-    for inst in block.getInsts():
-        if not is_scan_flop(inst.getMaster()):
-            continue
-        for pin in ("SCD", "SCE"):
-            iterm = inst.findITerm(pin)
-            if iterm is not None and iterm.getNet() is not None:
-                names.add(iterm.getNet().getName())
-    return names
-
-
-def check_spares(report, fp, logic, on_chain, args):
+def check_spares(report, fp, logic, trace, args):
     report.section("Spare cells")
     if args.spares == "no":
         report.figure("spares", "not judged: the layout is given as one without spare cells")
@@ -1044,25 +952,26 @@ def check_spares(report, fp, logic, on_chain, args):
     else:
         report.judge("spare distance", False, f"{len(logic)} logic cells, {len(placed)} placed clusters")
 
-    # Spare flops out of the scan chains
-    nets = scan_nets(block)
-    flops = [inst for inst in spares if inst.findITerm("CLK") is not None or is_scan_flop(inst.getMaster())]
-    problems = []
-    for inst in flops:
-        reasons = []
-        if is_scan_flop(inst.getMaster()):
-            reasons.append("is a scan flop")
-        if inst.getName() in on_chain:
-            reasons.append("is on a chain")
-        touched = sorted({iterm.getNet().getName() for iterm in inst.getITerms()
-                          if iterm.getNet() is not None and iterm.getNet().getName() in nets})
-        if touched:
-            reasons.append("touches " + ", ".join(touched))
-        if reasons:
-            problems.append(f"{inst.getName()} " + ", ".join(reasons))
+    check_spare_flops(report, fp, trace or trace_chains.Trace(block, chains=0), args)
+
+
+def check_spare_flops(report, fp, trace, args):
+    """Used spare flops scan cells on a chain, every other one out of scan."""
+    block = fp.block
+    used = [name for name in args.used_spares.split(",") if name]
+    if used:
+        problems = trace_chains.used_spares(block, trace, used)
+        report.judge("used spares on scan", not problems,
+                     f"{len(used) - len(problems)} of {len(used)} used spare flops are scan cells on a chain, "
+                     f"each behind its cluster's mux2 with S on scan_en")
+        show(problems)
+    else:
+        report.figure("used spares", "none named")
+
+    flops, nets, problems = trace_chains.spare_flops_in_scan(block, trace, set(used))
     report.judge("spare flops off scan", not problems,
-                 f"{len(problems)} of {len(flops)} spare flops in scan ({len(nets)} scan nets, "
-                 f"{len(on_chain)} flops on chains)")
+                 f"{len(problems)} of {len(flops) - len(used)} {'other ' if used else ''}spare flops in scan "
+                 f"({len(nets)} scan nets, {len(trace.cells)} {'cells' if used else 'flops'} on chains)")
     show(problems)
 
 
@@ -1100,6 +1009,10 @@ def main():
                         help="whether the layout must hold the spare cell clusters")
     parser.add_argument("--spare-distance", type=float, default=150.0,
                         help="greatest distance of a logic cell from a spare cluster, um along the axes")
+    parser.add_argument("--used-spares", default="",
+                        help="spare flops made scan cells in metal, separated by commas")
+    parser.add_argument("--only", choices=("scan",),
+                        help="judge the scan chains and the spare flops alone (a routed layout)")
     args = parser.parse_args()
     if not args.lef:
         args.lef = [os.path.join(platform, "lef", "sky130_fd_sc_hd.tlef"),
@@ -1130,6 +1043,14 @@ def main():
         report.judge("placed", unplaced == 0 and len(cells) > 0,
                      f"{len(cells)} standard cells placed, {unplaced} unplaced")
 
+        if args.only == "scan":
+            if args.scan == "no" or args.spares == "no":
+                raise RuntimeError("--only scan needs --scan yes and --spares yes")
+            trace = trace_scan(report, fp, args)
+            report.section("Spare flops")
+            check_spare_flops(report, fp, trace, args)
+            finish(report)
+
         check_utilization(report, fp, cells, args)
         check_density(report, fp, [cell for cell in cells if cell[1] != "spare"], halo, args)
         check_keepouts(report, fp, cells, halo)
@@ -1138,12 +1059,15 @@ def main():
         check_pins(report, fp, args)
         check_supply(report, fp)
         check_layers(report, fp, args)
-        on_chain = trace_scan(report, fp, args)
-        check_spares(report, fp, logic, on_chain, args)
+        trace = trace_scan(report, fp, args)
+        check_spares(report, fp, logic, trace, args)
     except Exception as error:
         print(f"FAIL  check could not run: {type(error).__name__}: {error}")
         sys.exit(2)
+    finish(report)
 
+
+def finish(report):
     print()
     if report.failed:
         print(f"check_floorplan: {len(report.failed)} failed: {', '.join(report.failed)}")

@@ -10,6 +10,7 @@ import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_floorplan as check  # noqa: E402
+import trace_chains  # noqa: E402
 
 
 # ----------------------------------------------------------------------------
@@ -30,6 +31,7 @@ class Layout:
                       if check.cell_role(inst) == "cell" and inst.isPlaced()]
         row = self.block.getRows()[0].getSite()
         self.site_w, self.row_h = row.getWidth(), row.getHeight()
+        self.used = [name for name in args.used_spares.split(",") if name]
 
     def first(self):
         return min(self.clusters)
@@ -45,6 +47,16 @@ class Layout:
         if net is None:
             raise RuntimeError(f"the tie cell of cluster {index} drives no net")
         return net
+
+    def used_cell(self):
+        """First used spare flop, as the scan cell that the chains trace."""
+        if not self.used:
+            raise RuntimeError("no used spare flop is named (--used-spares)")
+        trace = trace_chains.Trace(self.block)
+        cell = trace.cells.get(self.used[0])
+        if cell is None or cell.mux is None:
+            raise RuntimeError(f"{self.used[0]} is no spare scan cell on a chain")
+        return trace, cell
 
     def worst(self, boxes):
         """Largest distance from a logic cell to the nearest of some boxes."""
@@ -219,17 +231,82 @@ def cluster_short(layout):
     return f"{name} removed"
 
 
+def successor(trace, cell):
+    """Scan input of the cell after a given one on its chain."""
+    members = next(members for index, _, members, _ in trace.chains if index == cell.chain)
+    if cell.position + 1 >= len(members):
+        raise RuntimeError(f"{cell.name} is the last cell of chain {cell.chain}")
+    after = members[cell.position + 1]
+    return after.mux.findITerm("A1") if after.mux is not None else after.flop.findITerm("SCD")
+
+
+def used_spare_bypassed(layout):
+    trace, cell = layout.used_cell()
+    scan_input = successor(trace, cell)
+    net = cell.mux.findITerm("A1").getNet()
+    scan_input.connect(net)
+    return (f"{scan_input.getInst().getName()}/{scan_input.getMTerm().getName()} moved to {net.getName()}, "
+            f"ahead of {cell.name}")
+
+
+def used_spare_unhooked(layout):
+    _, cell = layout.used_cell()
+    net = layout.tie_net(trace_chains.spare_of(cell.flop)[0])
+    cell.mux.findITerm("A1").connect(net)
+    return f"{cell.mux.getName()}/A1 tied to {net.getName()}"
+
+
+def used_spare_select_low(layout):
+    _, cell = layout.used_cell()
+    net = layout.tie_net(trace_chains.spare_of(cell.flop)[0])
+    cell.mux.findITerm("S").connect(net)
+    return f"{cell.mux.getName()}/S tied to {net.getName()}"
+
+
+def unused_spare_on_chain(layout):
+    # An unused cluster's mux2 and flop spliced in behind the nearest scan
+    # flop that has a successor, as a used spare would be
+    block = layout.block
+    trace = trace_chains.Trace(block)
+    lasts = {members[-1].name for _, _, members, _ in trace.chains if members}
+    hosts = [cell for cell in trace.cells.values() if cell.mux is None and cell.name not in lasts]
+    used = {trace_chains.spare_of(block.findInst(name))[0] for name in layout.used if block.findInst(name)}
+    index = next((index for index in sorted(layout.clusters) if index not in used), None)
+    if index is None or not hosts:
+        raise RuntimeError("no unused cluster or no scan flop to splice it behind")
+    mux = layout.member(index, "mux2")
+    flop = layout.member(index, "dfrtp")
+    spot = check.centre_of(check.rect(flop.getBBox()))
+    host = min(hosts, key=lambda cell: abs(check.centre_of(check.rect(cell.flop.getBBox()))[0] - spot[0])
+               + abs(check.centre_of(check.rect(cell.flop.getBBox()))[1] - spot[1]))
+    scan_input = successor(trace, host)
+    data = odb.dbNet.create(block, f"spare_{index:02d}_scan_d")
+    output = odb.dbNet.create(block, f"spare_{index:02d}_scan_q")
+    mux.findITerm("A1").connect(host.flop.findITerm("Q").getNet())
+    mux.findITerm("S").connect(host.flop.findITerm("SCE").getNet())
+    mux.findITerm("X").connect(data)
+    flop.findITerm("D").connect(data)
+    flop.findITerm("CLK").connect(host.flop.findITerm("CLK").getNet())
+    flop.findITerm("Q").connect(output)
+    scan_input.connect(output)
+    return f"{flop.getName()} behind {mux.getName()} spliced in after {host.name} on chain {host.chain}"
+
+
 # Checks that each damage must fail, in the order the check reports them
 DAMAGES = {
-    "cluster-removed":     (cluster_removed, ["spare distance"]),
-    "cluster-in-crossing": (cluster_in_crossing, ["spares clear of crossings"]),
-    "input-open":          (input_open, ["spare ties"]),
-    "input-foreign-tie":   (input_foreign_tie, ["spare ties"]),
-    "flop-on-scan-net":    (flop_on_scan_net, ["spare ties", "spare flops off scan"]),
-    "flop-scan-swapped":   (flop_scan_swapped, ["spare clusters complete", "spare flops off scan"]),
-    "conb-abutted":        (conb_abutted, ["tie cell free sites"]),
-    "spare-unfixed":       (spare_unfixed, ["spares placed and fixed"]),
-    "cluster-short":       (cluster_short, ["spare clusters complete"]),
+    "cluster-removed":       (cluster_removed, ["spare distance"]),
+    "cluster-in-crossing":   (cluster_in_crossing, ["spares clear of crossings"]),
+    "input-open":            (input_open, ["spare ties"]),
+    "input-foreign-tie":     (input_foreign_tie, ["spare ties"]),
+    "flop-on-scan-net":      (flop_on_scan_net, ["spare ties", "spare flops off scan"]),
+    "flop-scan-swapped":     (flop_scan_swapped, ["spare clusters complete", "spare flops off scan"]),
+    "conb-abutted":          (conb_abutted, ["tie cell free sites"]),
+    "spare-unfixed":         (spare_unfixed, ["spares placed and fixed"]),
+    "cluster-short":         (cluster_short, ["spare clusters complete"]),
+    "used-spare-bypassed":   (used_spare_bypassed, ["scan chains", "full scan", "used spares on scan"]),
+    "used-spare-unhooked":   (used_spare_unhooked, ["scan chains", "full scan", "used spares on scan"]),
+    "used-spare-select-low": (used_spare_select_low, ["scan chains", "used spares on scan"]),
+    "unused-spare-on-chain": (unused_spare_on_chain, ["spare ties", "spare flops off scan"]),
 }
 
 
@@ -249,6 +326,10 @@ def main():
     parser.add_argument("--geometry", default=check.GEOMETRY, help="floorplan settings (geometry.tcl)")
     parser.add_argument("--spare-distance", type=float, default=150.0,
                         help="greatest distance of a logic cell from a spare cluster, um along the axes")
+    parser.add_argument("--used-spares", default="",
+                        help="spare flops made scan cells in metal, separated by commas")
+    parser.add_argument("--only", choices=("scan",),
+                        help="expect the failures of the check's scan items alone")
     args = parser.parse_args()
     args.odb = None
     args.lib = []
@@ -257,6 +338,8 @@ def main():
                     os.path.join(platform, "lef", "sky130_fd_sc_hd_merged.lef"), sram_lef]
 
     damage, expected = DAMAGES[args.damage]
+    if args.only == "scan":
+        expected = [name for name in expected if name in check.SCAN_ITEMS]
     try:
         layout = Layout(args)
         text = damage(layout)
