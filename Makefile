@@ -20,9 +20,9 @@ space     := $(subst ,, )
 B         := $(abspath $(BUILD))/$(REV)
 STAMPS    := $(B)/stamps
 
-# The RTL of the drop, eco1, b0 and c0 is a patched copy that the run itself
-# makes, so the list is only ever expanded in recipes.
-PATCHED   := $(filter drop eco1 b0 c0,$(REV))
+# The RTL of the drop, eco1, b0, c0 and c1 is a patched copy that the run
+# itself makes, so the list is only ever expanded in recipes.
+PATCHED   := $(filter drop eco1 b0 c0 c1,$(REV))
 RTL_DIR   := $(if $(PATCHED),$(B)/src/rtl,rtl)
 RTL       ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 
@@ -128,8 +128,8 @@ SYNTH_ENV = DESIGN_NAME=$(TOP) $(LAYOUT_SDC_ENV) \
 ifneq ($(PATCHED),)
 SOURCE_DIR    := $(B)/src
 SOURCE_LOG    := $(SOURCE_DIR)/apply.log
-SOURCE_INPUTS := $(sort $(wildcard eco/drop/* $(if $(filter b0 c0,$(REV)),eco/eco1/*) $(if $(filter c0,$(REV)),eco/b0/*) \
-                   eco/$(REV)/*) design.json runs/signoff.csv \
+SOURCE_INPUTS := $(sort $(wildcard eco/drop/* $(if $(filter b0 c0 c1,$(REV)),eco/eco1/*) $(if $(filter c0 c1,$(REV)),eco/b0/*) \
+                   $(if $(filter c1,$(REV)),eco/c0/*) eco/$(REV)/*) design.json runs/signoff.csv \
                    $(shell find rtl model tests tb doc constraints flow signoff -type f \
                        -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*' \
                        -not -path 'doc/images/*'))
@@ -144,16 +144,16 @@ $(SOURCE_LOG): $(STAMPS)/source.sha
 	mv $@.tmp $@
 endif
 
-# Register clock gates of c0: synthesis turns the load enable of each bank
-# of 8 to 32 bits into a gate, outside the units and banks that the files of
-# flow/gating name, and the gates' test enable is then joined to scan_en.
+# Register clock gates of c0 and c1: synthesis turns the load enable of each
+# bank of 8 to 32 bits into a gate, outside the units and banks that the files
+# of flow/gating name, and the gates' test enable is then joined to scan_en.
 GATE_CELL      := sky130_fd_sc_hd__sdlclkp_4
 GATE_BITS      := 8 16
 GATE_UNITS     := flow/gating/ungated_units.txt
 GATE_KEPT      := flow/gating/kept_banks.txt
-GATE_FILES     := $(if $(filter c0,$(REV)),$(GATE_UNITS) $(GATE_KEPT) scripts/gate_scan_enable.py)
+GATE_FILES     := $(if $(filter c0 c1,$(REV)),$(GATE_UNITS) $(GATE_KEPT) scripts/gate_scan_enable.py)
 GATE_ENV        = SYNTH_GATE_CELL=$(GATE_CELL) SYNTH_GATE_BITS="$(GATE_BITS)" SYNTH_RESET_INPUTS="rst_n presetn"
-GATE_SYNTH_ENV := $(if $(filter c0,$(REV)),$(GATE_ENV) SYNTH_UNGATED="$(abspath $(GATE_UNITS) $(GATE_KEPT))")
+GATE_SYNTH_ENV := $(if $(filter c0 c1,$(REV)),$(GATE_ENV) SYNTH_UNGATED="$(abspath $(GATE_UNITS) $(GATE_KEPT))")
 
 $(STAMPS)/synth.sha: FORCE $(SOURCE_LOG)
 	@scripts/stamp.sh $@ -s "$(SYNTH_CMD) $(SYNTH_DONT_USE) $(LAYOUT_SDC_ENV)$(if $(GATE_FILES), $(GATE_CELL) $(GATE_BITS))" \
@@ -1043,6 +1043,40 @@ C0_GATE_MUTANTS     ?=
 c0-gate-mutants:
 	env C0_GATE_MUTANT_BUILD=$(abspath $(C0_GATE_MUTANT_DIR)) C0_GATE_MUTANT_JOBS=$(C0_GATE_MUTANT_JOBS) \
 	    MUTANT_SIM=tools/mutant_sim.sh MUTANT_RUN_ARGS="$(MUTANT_RUN_ARGS)" tests/c0/gate_mutants.sh $(C0_GATE_MUTANTS)
+
+# ----------------------------------------------------------------------------
+# c1 against c0
+# ----------------------------------------------------------------------------
+# Every bench run of c0's RTL and of c1, with the ports traced on both clocks,
+# in patched copies that the run makes, and c1's own runs on c1 alone. C1_SIDE
+# picks c1's RTL (rtl), its synthesized netlist (synth) or its routed netlist
+# (route). The traces must match cycle for cycle, except the data of ID reads
+# and bit 27 of the map headers, which must be set exactly in the maps that
+# the cases flag.
+C1_SIDE          ?= rtl
+C1_COMPARE_DIR   ?= $(abspath $(BUILD))/tests/c1_compare_$(C1_SIDE)
+C1_NETLIST_synth ?= $(abspath $(BUILD))/c1/synth/$(TOP).v
+C1_NETLIST_route ?= $(abspath $(BUILD))/c1/route/$(TOP).v
+
+.PHONY: c1-compare
+c1-compare:
+	@test -n "$(filter rtl synth route,$(C1_SIDE))" || { echo "c1-compare: C1_SIDE is rtl, synth or route"; exit 1; }
+	@test "$(C1_SIDE)" = rtl || test -s $(C1_NETLIST_$(C1_SIDE)) \
+	    || { echo "c1-compare: no netlist $(C1_NETLIST_$(C1_SIDE)), make REV=c1 $(C1_SIDE) first"; exit 1; }
+	env C1_COMPARE_BUILD=$(abspath $(C1_COMPARE_DIR)) C1_COMPARE_LABEL=c1-$(C1_SIDE) MUTANT_SIM=tools/mutant_sim.sh \
+	    CELL_MODELS=$(CELL_DIR)/verilog tests/c1/compare.sh $(C1_NETLIST_$(C1_SIDE))
+
+# Mutants of every changed line of c1's RTL, against the bench runs, the top
+# smoke test and the flag probe, in a patched copy that the run makes.
+# C1_MUTANTS can name a few mutants by number.
+C1_MUTANT_DIR  ?= $(abspath $(BUILD))/tests/c1_mutants
+C1_MUTANT_JOBS ?= 4
+C1_MUTANTS     ?=
+
+.PHONY: c1-mutants
+c1-mutants:
+	env C1_MUTANT_BUILD=$(abspath $(C1_MUTANT_DIR)) C1_MUTANT_JOBS=$(C1_MUTANT_JOBS) MUTANT_SIM=tools/mutant_sim.sh \
+	    tests/c1/run.sh $(C1_MUTANTS)
 
 # ----------------------------------------------------------------------------
 # Clock gates of c0
