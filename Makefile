@@ -71,7 +71,7 @@ $(SRAM_LEF): $(SRAM_LEF_SOURCE)
 # b0's.
 CELL_LEF_SOURCE := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 CELL_LEF        := $(B)/lef/sky130_fd_sc_hd_merged.lef
-CELL_ACCESS     := $(if $(filter b0 c0,$(REV)),$(CELL_LEF))
+CELL_ACCESS     := $(if $(filter b0 c0 c1,$(REV)),$(CELL_LEF))
 
 $(CELL_LEF): $(CELL_LEF_SOURCE) scripts/cell_lef_access.py
 	mkdir -p $(dir $@)
@@ -329,7 +329,7 @@ MCON_CHECK = $(KLAYOUT_PYTHON) scripts/mcon_merge.py --check $(RESULTS)/6_final.
 $(STAMPS)/route.sha: FORCE $(CTS_DB) $(KLAYOUT_LYT)
 	@scripts/stamp.sh $@ $(STAMPS)/cts.sha $(ROUTE_INPUTS) $(KLAYOUT_LYT)
 
-ifneq ($(REV),eco1)
+ifeq ($(filter eco1 c1,$(REV)),)
 $(ROUTE_DB): $(STAMPS)/route.sha
 	rm -f $(ROUTE_DIR)/$(TOP).spef
 	mkdir -p $(ROUTE_DIR)
@@ -347,36 +347,44 @@ $(ROUTE_DB): $(STAMPS)/route.sha
 	cp $(RESULTS)/6_final.odb $@
 else
 # ----------------------------------------------------------------------------
-# Metal-only change (eco1)
+# Metal-only changes (eco1, c1)
 # ----------------------------------------------------------------------------
-# eco1 is the drop's routed layout with its patch script applied on spare
-# cells (eco/eco1/metal_patch.tcl): the start is rebuilt with the thread
-# count recorded in eco/eco1/start.txt and must match the DEF checksum
-# recorded there, since the patch names the start's nets. Fill comes out of
-# met1 to met3, the touched nets are routed there alone (flow/eco_route.tcl)
-# and spliced into the start's DEF, fill is made again on those layers, and
-# the stock flow's final report and GDS merge finish the layout. No step
-# that adds cells runs. The stage then checks the result: the router's
-# rules, antennas by OpenROAD's model, and timing, slew and load at both
-# grades and corners, with the start's timing beside it (eco_timing.txt).
-ECO_DIR        := eco/eco1
+# eco1 is the drop's routed layout and c1 c0's, each with its patch script
+# applied on spare cells (eco/REV/metal_patch.tcl): the start is rebuilt with
+# the thread count recorded in eco/REV/start.txt and must match the DEF
+# checksum recorded there, since the patch names the start's nets. Fill comes
+# out of met1 to met3, the touched nets are routed there alone
+# (flow/eco_route.tcl) and spliced into the start's DEF, fill is made again on
+# those layers, and the stock flow's final report and GDS merge finish the
+# layout. No step that adds cells runs. The stage then checks the result: the
+# router's rules, antennas by OpenROAD's model, and timing, slew and load at
+# both grades and corners, with the start's timing beside it (eco_timing.txt).
+# c1 is routed with c0's run-time cell LEF, as c0 was, so the check for
+# merged mcon must find none.
+ECO_DIR        := eco/$(REV)
 ECO_RECORD     := $(ECO_DIR)/start.txt
-ECO_START_DIR  := $(abspath $(BUILD))/drop/route
+ECO_START_REV  := $(if $(filter eco1,$(REV)),drop,c0)
+ECO_START_DIR  := $(abspath $(BUILD))/$(ECO_START_REV)/route
 ECO_START_DEF  := $(ECO_START_DIR)/$(TOP).def
 ECO_WORK       := $(B)/eco
 ECO_CORES      := $(shell sed -n 's/^num_cores *//p' $(ECO_RECORD))
 ECO_SHA        := $(shell sed -n 's/^def_sha256 *//p' $(ECO_RECORD))
 ECO_LAYERS     := met1 met2 met3
-ECO_LEFS        = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
+ECO_LEFS        = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(if $(CELL_ACCESS),$(CELL_ACCESS),$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef) $(SRAM_LEF)
 ECO_INPUTS     := $(ECO_RECORD) $(ECO_DIR)/metal_patch.tcl flow/eco_route.tcl flow/eco_splice.py \
                   flow/eco_fill.tcl flow/eco_check.tcl $(ROUTE_CHECK_TCL) $(ECO_DETAIL_ROUTE_TCL) \
                   flow/config.mk tools/flow.mk \
                   scripts/gds_pins.py scripts/antenna_check.tcl scripts/mask_diff.py \
                   scripts/mcon_merge.py scripts/def_to_db.tcl
-ECO_ENDPOINTS  := {u_regs.prdata[0]$$_DFFE_PP0P_/D} {u_regs.prdata[4]$$_DFFE_PP0P_/D} \
-                  {u_result.res_data[26]$$_DFFE_PP_/D} {u_result.skid_data[26]$$_DFFE_PP_/D}
+ECO_ENDPOINTS_eco1 := {u_regs.prdata[0]$$_DFFE_PP0P_/D} {u_regs.prdata[4]$$_DFFE_PP0P_/D} \
+                      {u_result.res_data[26]$$_DFFE_PP_/D} {u_result.skid_data[26]$$_DFFE_PP_/D}
+ECO_ENDPOINTS_c1   := {u_regs.prdata[0]$$_DFFE_PP0P_/D} {u_result.res_data[27]$$_DFFE_PP_/D} \
+                      {u_result.skid_data[27]$$_DFFE_PP_/D} {spare_40_dfrtp_0/D} {spare_16_dfrtp_0/D} \
+                      {spare_46_dfrtp_0/D} {spare_38_dfrtp_0/D}
+ECO_ENDPOINTS  := $(ECO_ENDPOINTS_$(REV))
 ECO_GRADES     := 12.0 10.0
 ECO_CORNERS    := ss_100C_1v60:max ff_n40C_1v95:min
+ECO_MCON        = $(if $(filter c1,$(REV)),$(MCON_CHECK),$(MCON_MERGE))
 
 # GDS layers that the change may touch: mcon, met1, via, met2, via2, met3,
 # and the fill of met1 to met3
@@ -385,7 +393,7 @@ ECO_MASKS      := 67/44 68/20 68/44 69/20 69/44 70/20 36/28 41/28 34/28
 .PHONY: eco-start
 eco-start:
 	@test -n "$(ECO_CORES)" -a -n "$(ECO_SHA)" || { echo "ERROR: $(ECO_RECORD) gives no num_cores or def_sha256"; exit 1; }
-	$(MAKE) --no-print-directory REV=drop NUM_CORES=$(ECO_CORES) route
+	$(MAKE) --no-print-directory REV=$(ECO_START_REV) NUM_CORES=$(ECO_CORES) route
 	@sha=$$(sha256sum $(ECO_START_DEF) | cut -d ' ' -f 1); \
 	if [ "$$sha" != "$(ECO_SHA)" ]; then \
 	    echo "ERROR: the start $(ECO_START_DEF), built with $(ECO_CORES) threads, has checksum $$sha;"; \
@@ -394,19 +402,19 @@ eco-start:
 	fi; \
 	echo "eco start: $(ECO_START_DEF) matches $(ECO_RECORD) ($(ECO_CORES) threads)"
 
-# Records the drop's routed DEF of this build folder as the start, with the
-# thread count that built it. Run once, when the drop's layout is frozen.
+# Records the start's routed DEF of this build folder, with the thread count
+# that built it. Run once, when the start's layout is frozen.
 .PHONY: eco-record
 eco-record:
-	$(MAKE) --no-print-directory REV=drop NUM_CORES=$(NUM_CORES) route
-	{ echo "# Start of revision eco1: the drop's routed DEF and the thread count of its"; \
-	  echo "# layout stages. Written by make REV=eco1 eco-record."; \
+	$(MAKE) --no-print-directory REV=$(ECO_START_REV) NUM_CORES=$(NUM_CORES) route
+	{ echo "# Start of revision $(REV): the $(ECO_START_REV) routed DEF and the thread count of its"; \
+	  echo "# layout stages. Written by make REV=$(REV) eco-record."; \
 	  echo "num_cores  $(NUM_CORES)"; \
 	  echo "def_sha256 $$(sha256sum $(ECO_START_DEF) | cut -d ' ' -f 1)"; } > $(ECO_RECORD)
 	cat $(ECO_RECORD)
 
-$(STAMPS)/eco.sha: FORCE eco-start $(SRAM_LEF) $(KLAYOUT_LYT)
-	@scripts/stamp.sh $@ $(ECO_START_DEF) $(ECO_INPUTS) $(SRAM_LEF) $(KLAYOUT_LYT)
+$(STAMPS)/eco.sha: FORCE eco-start $(SRAM_LEF) $(KLAYOUT_LYT) $(CELL_ACCESS)
+	@scripts/stamp.sh $@ $(ECO_START_DEF) $(ECO_INPUTS) $(SRAM_LEF) $(KLAYOUT_LYT) $(CELL_ACCESS)
 
 $(ROUTE_DB): $(STAMPS)/eco.sha $(SRAM_LIB)
 	rm -rf $(ECO_WORK) $(ROUTE_DIR) $(ORFS_DIR)
@@ -427,7 +435,7 @@ $(ROUTE_DB): $(STAMPS)/eco.sha $(SRAM_LIB)
 	cp $(ECO_START_DIR)/$(TOP).sdc $(RESULTS)/6_1_fill.sdc
 	$(ORFS) do-6_report
 	@$(KLAYOUT_PYTHON_CHECK)
-	$(MCON_MERGE)
+	$(ECO_MCON)
 	$(ORFS) do-gds
 	$(KLAYOUT_PYTHON) scripts/gds_pins.py $(RESULTS)/6_final.gds $(ROUTE_DIR)/$(TOP).tmp.gds
 	mv $(ROUTE_DIR)/$(TOP).tmp.gds $(ROUTE_GDS)
@@ -465,12 +473,13 @@ eco-check: $(SRAM_LIB)
 	    echo "eco check: antennas, no list written"; status=1; \
 	fi; \
 	: > $(ROUTE_DIR)/eco_timing.txt; \
-	for layout in start:$(ECO_START_DIR)/$(TOP).odb eco1:$(ECO_CHECK_DB); do \
+	for layout in start:$(ECO_START_DIR)/$(TOP).odb $(REV):$(ECO_CHECK_DB); do \
 	    for pair in $(ECO_CORNERS); do \
 	        corner=$${pair%%:*}; rules=$${pair##*:}; \
 	        for period in $(ECO_GRADES); do \
 	            report=$(ECO_WORK)/timing_$${layout%%:*}_$${corner}_$$period.txt; \
 	            env DATABASE=$${layout#*:} LIBS="$(CELL_DIR)/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
+	                START_SIDE=$$( [ $${layout%%:*} = start ] && echo 1 || echo 0 ) \
 	                RULES=$(RCX_DIR)/rules.openrcx.sky130A.$$rules.calibre SDC=constraints/func.sdc \
 	                CLK_PERIOD_NS=$$period ENDPOINTS='$(ECO_ENDPOINTS)' REPORT=$$report \
 	                $(PNR_CMD) flow/eco_check.tcl > $$report.log 2>&1 || { tail -5 $$report.log; status=1; continue; }; \
@@ -481,7 +490,7 @@ eco-check: $(SRAM_LIB)
 	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(ECO_START_DIR)/$(TOP).gds $(ROUTE_GDS) $(TOP) \
 	    --allow $(ECO_MASKS) > $(ROUTE_DIR)/eco_masks.txt 2>&1 || status=1; \
 	tail -n 2 $(ROUTE_DIR)/eco_masks.txt | sed 's/^/eco check: /'; \
-	grep '^eco1 ' $(ROUTE_DIR)/eco_timing.txt | awk ' \
+	grep '^$(REV) ' $(ROUTE_DIR)/eco_timing.txt | awk ' \
 	    $$3 ~ /^(setup|hold)/ && $$NF + 0 < 0 { print "eco check: negative slack: " $$0; bad = 1 } \
 	    $$3 ~ /_violations$$/ && $$4 + 0 > 0 { print "eco check: " $$0; bad = 1 } \
 	    END { exit bad }' || status=1; \
@@ -672,6 +681,7 @@ check-clock: $(CHECK_CLOCK_DB) $(SRAM_LIB) $(SRAM_LEF)
 	    CLOCK_CELL_LIB_DIR=$(CELL_DIR)/lib CLOCK_RC_TCL=$(PLATFORM_DIR)/setRC.tcl CLOCK_SDC_DIR=constraints \
 	    CLK_PERIOD_NS=$(LAYOUT_PERIOD_NS) \
 	    CLOCK_CORNERS="$(CHECK_CLOCK_CORNERS)" CLOCK_MODES="$(CHECK_CLOCK_MODES)" CLOCK_CAPS="$(CHECK_CLOCK_CAPS)" \
+	    CLOCK_NAMED_SINKS="$(subst $(comma),$(space),$(USED_SPARES))" \
 	    $(PNR_CMD) scripts/check_clock_tree.tcl > $(CHECK_CLOCK_LOG) 2>&1 || status=$$?; \
 	grep -v -E '^(\[(INFO|WARNING|ERROR EST-0005)|read |generated-by)' $(CHECK_CLOCK_LOG); \
 	exit $$status
@@ -1089,8 +1099,8 @@ GATE_CHECK_NETLISTS ?= $(NETLIST) $(ROUTE_DIR)/$(TOP).v
 GATE_DAMAGE_NETLIST ?= $(NETLIST)
 
 .PHONY: check-gate-enables
-check-gate-enables: $(if $(filter c0,$(REV)),$(NETLIST))
-	@test "$(REV)" = c0 || { echo "check-gate-enables: REV=c0 only"; exit 1; }
+check-gate-enables: $(if $(filter c0 c1,$(REV)),$(NETLIST))
+	@test -n "$(filter c0 c1,$(REV))" || { echo "check-gate-enables: REV=c0 or c1 only"; exit 1; }
 	@mkdir -p $(GATE_CHECK_DIR); \
 	status=0; \
 	for netlist in $(GATE_CHECK_NETLISTS); do \
@@ -1138,7 +1148,7 @@ SIGNOFF_CONFIGS ?= $(TOP) $(TOP)_fast
 # against the base's routed layout for pins, pin order and outline ([frozen]).
 SIGNOFF_ROOT := $(if $(PATCHED),$(SOURCE_DIR),.)
 SIGNOFF_ARGS ?=
-FROZEN_START := $(abspath $(BUILD))/$(if $(filter eco1,$(REV)),drop,base)/route/$(TOP).def
+FROZEN_START := $(abspath $(BUILD))/$(if $(filter eco1,$(REV)),drop,$(if $(filter c1,$(REV)),c0,base))/route/$(TOP).def
 
 ifneq ($(filter drop b0 c0,$(REV)),)
 $(FROZEN_START): FORCE
@@ -1146,14 +1156,33 @@ $(FROZEN_START): FORCE
 endif
 
 # Left at its default, REV gives every revision, the base first, because the
-# [frozen] tables of the drop, b0 and c0 read the base's routed layout and
-# eco1's the drop's.
-SIGNOFF_REVS := $(if $(filter command line environment,$(origin REV)),$(REV),base drop eco1 b0 c0)
+# [frozen] tables of the drop, b0 and c0 read the base's routed layout,
+# eco1's the drop's and c1's c0's.
+SIGNOFF_REVS := $(if $(filter command line environment,$(origin REV)),$(REV),base drop eco1 b0 c0 c1)
 
 # eco1 keeps the drop's placement and scan chains, so its floorplan check is
-# the drop's, built with the thread count that eco1's start records
-FLOORPLAN_MAKE := $(if $(filter eco1,$(REV)),$(MAKE) --no-print-directory REV=drop NUM_CORES=$(ECO_CORES),$(MAKE) --no-print-directory)
-SCAN_CHAINS_OF := $(if $(filter eco1,$(REV)),$(abspath $(BUILD))/drop/place/scan_chains.txt,$(PLACE_DIR)/scan_chains.txt)
+# the drop's, built with the thread count that eco1's start records. c1's is
+# c0's the same way, followed by its own scan items on its routed layout.
+FLOORPLAN_MAKE := $(if $(filter eco1,$(REV)),$(MAKE) --no-print-directory REV=drop NUM_CORES=$(ECO_CORES), \
+                  $(if $(USED_SPARES),$(MAKE) --no-print-directory REV=c0 NUM_CORES=$(ECO_CORES) check-floorplan && ) \
+                  $(MAKE) --no-print-directory)
+
+# The chains of a routed layout, traced from the scan inputs, compared with
+# the chain list of the start's placement. c1's scan shift reads this list.
+SCAN_TRACE     := $(ROUTE_DIR)/scan_chains.txt
+SCAN_REFERENCE := $(abspath $(BUILD))/$(if $(USED_SPARES),$(ECO_START_REV),$(REV))/place/scan_chains.txt
+SCAN_CHAINS_OF := $(if $(filter eco1,$(REV)),$(abspath $(BUILD))/drop/place/scan_chains.txt, \
+                  $(if $(USED_SPARES),$(SCAN_TRACE),$(PLACE_DIR)/scan_chains.txt))
+
+$(SCAN_TRACE): $(ROUTE_DB) scripts/trace_chains.py
+	@status=0; \
+	$(OPENROAD) -python -no_splash -exit scripts/trace_chains.py --def $(ROUTE_DEF) --used-spares '$(USED_SPARES)' \
+	    --reference $(SCAN_REFERENCE) --out $@ > $(ROUTE_DIR)/trace_chains.txt 2>&1 || status=$$?; \
+	grep -v -E '^\[(INFO|WARNING) ' $(ROUTE_DIR)/trace_chains.txt; \
+	exit $$status
+
+.PHONY: scan-chains
+scan-chains: $(SCAN_TRACE)
 
 signoff:
 	@status=0; \
@@ -1171,10 +1200,11 @@ signoff-revision: $(ROUTE_DB) $(SRAM_LEF) $(FROZEN_START) $(NETLIST)
 	done; \
 	$(MAKE) --no-print-directory check-clock || status=1; \
 	$(FLOORPLAN_MAKE) check-floorplan || status=1; \
+	$(if $(USED_SPARES),$(MAKE) --no-print-directory scan-chains || status=1;) \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ROUTE_DIR)/$(TOP).v SCAN_CHAINS=$(SCAN_CHAINS_OF) || status=1; \
 	$(MAKE) --no-print-directory ci-xcheck RTL_DIR=$(abspath $(RTL_DIR)) || status=1; \
-	$(if $(filter c0,$(REV)),$(MAKE) --no-print-directory check-gate-enables || status=1;) \
-	$(if $(filter c0,$(REV)),$(MAKE) --no-print-directory xcheck-netlist || status=1;) \
+	$(if $(filter c0 c1,$(REV)),$(MAKE) --no-print-directory check-gate-enables || status=1;) \
+	$(if $(filter c0 c1,$(REV)),$(MAKE) --no-print-directory xcheck-netlist || status=1;) \
 	$(if $(filter c0,$(REV)),$(MAKE) --no-print-directory c0-proof || status=1;) \
 	echo "signoff of $(REV) at $(SIGNOFF_CONFIGS) and own checks: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
 	exit $$status

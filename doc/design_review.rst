@@ -671,3 +671,78 @@ the new gates, and the tree stage's start.
      - A register added later to a sub-unit takes the lane gate's clock
        unless the sub-unit gate's enable covers its loads.
      - The Integration Notes, metal-only changes.
+
+Metal-only change on c0: revision c1
+====================================
+
+The plan of revision c1 (c1's Specification, section 12.15, and the
+Integration Notes on metal-only changes) was reviewed once against c0's
+routed layout of release 1.5 (run ``c0-record2``), its clock hooks, its scan
+flow, its spare clusters and its result unit: the flag registers on spare
+flops, their clock, reset and scan, the header bit and the long nets to the
+spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1-1
+     - A flag hung on a lane-gate copy's output is clocked about 1 ns
+       before every other register: the copies take their clock at 1.55 to
+       1.83 ns at ss and switch 0.32 to 0.51 ns later, while the registers
+       are reached at 2.915 to 3.330 ns. The skew would pass 0.9 ns against
+       the 0.6 ns cap, and no metal-only repair moves the arrival back. A
+       bank gate's input net (2.68 ns median) is no better.
+     - Serious
+     - Each flag takes a register-level leaf of its lane gate, whose
+       arrival lies inside the registers' spread: the leaf of the span
+       filter's decision register, or for plane 1 the leaf that holds the
+       flag's cluster.
+     - The clock check with the new sinks at every corner and mode, and
+       hold at ff into and out of the flags (run record, sections 3 and 4).
+   * - C1-2
+     - The scan swap's full-scan check and the chain trace skip the spare
+       cells, and the spare flops are plain flops. Four live registers off
+       the chains could be neither loaded nor unloaded, and in capture they
+       would feed header bit 27 with a value that no pattern sets.
+     - Serious
+     - Each new flop is made a scan cell in metal (its cluster's mux2 ahead
+       of D on ``scan_en``) and spliced into a clk chain behind the filter
+       register. The chain trace, the scan shift, the floorplan check's
+       spare rule and the full-scan rule count a used spare as a scan cell
+       and keep every other spare off the chains.
+     - The scan shift of the routed netlist through all eight chains, the
+       traced chains against c0's, and shift timing at ff (run record,
+       section 5).
+   * - C1-3
+     - The flag is set at a span's decision, but once a stream error is
+       set the filter lets the held beats leave unchanged, so a STREAM_ERROR
+       map could claim a drop that did not happen.
+     - Serious
+     - Bit 27 is 0 in a STREAM_ERROR map: the header gates the flag with
+       the input stage's stream error, which holds until the next region
+       start, as bit 26 does with the error kind.
+     - The stream-error cases of the model and the bench with the error
+       inside a span that had dropped fails (c1's Specification, section
+       12.15).
+   * - C1-4
+     - c0's routed tree already misses the 3.3 ns insertion aim (3.330 ns),
+       and a metal-only change cannot lower it.
+     - Minor
+     - c1 reports its insertion delay against c0's and the aim; the 3.5 ns
+       cap binds.
+     - The clock check (run record, section 4).
+   * - C1-5
+     - A spare flop's reset pin is tied in its cluster, so a new register
+       would stay unknown until its first load.
+     - Minor
+     - The patch joins each flag's reset pin to the net that resets its
+       filter's registers. No header register is rebuilt: the result unit
+       holds its bit 27 registers already.
+     - The four-state checks of the RTL and the routed netlist (run record,
+       section 6).

@@ -3,7 +3,9 @@
 # ============================================================================
 #
 # Environment: DATABASE, LIBS, RULES (extraction rules of the corner), SDC,
-# CLK_PERIOD_NS, ENDPOINTS (pins whose slack is reported), REPORT. The
+# CLK_PERIOD_NS, ENDPOINTS (pins whose slack is reported), REPORT, and
+# START_SIDE = 1 for the start's layout, where an endpoint of the change may
+# have no path yet (a D pin that the start ties) and reads none. The
 # routes are extracted as sign-off extracts them, with the kit's rules and
 # sign-off's via resistances. The report gives the worst setup and hold
 # slack, the slack at each endpoint, and the slew, load and fanout
@@ -49,6 +51,10 @@ foreach name $::env(ENDPOINTS) {
     foreach {kind delay} {setup max hold min} {
         set paths [find_timing_paths -to $pin -path_delay $delay]
         if {[llength $paths] == 0} {
+            if {[info exists ::env(START_SIDE)] && $::env(START_SIDE)} {
+                puts $handle "$kind $name none"
+                continue
+            }
             error "eco_check: no $kind path to $name"
         }
         puts $handle "$kind $name [format %.3f [get_property [lindex $paths 0] slack]]"

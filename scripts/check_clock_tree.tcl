@@ -40,6 +40,9 @@ set threads   [setting CLOCK_THREADS 4]
 # tree builder, whose clusters stay near thirty.
 set sinks_per_net_max [setting CLOCK_SINKS_PER_NET_MAX 100]
 
+# Registers whose arrival is given one by one (a metal-only change's new sinks)
+set named_sinks [setting CLOCK_NAMED_SINKS ""]
+
 proc give_up {message} {
     puts "ERROR: $message"
     exit 2
@@ -366,6 +369,22 @@ foreach clock $clocks {
         puts [format "  %-26s %s ns at %s" "worst $check pair skew" [ns $skew] $capture]
     }
     puts [format "  %-26s %s ns" "clock pin slew max" [ns [tcl::mathfunc::max {*}$slews]]]
+    set found {}
+    foreach item $latencies {
+        set name [string map {\\ ""} [get_full_name [get_cells -of_objects [lindex $item 1]]]]
+        if {$name in $named_sinks} {
+            lappend found $name
+            puts [format "  %-26s %s ns, %.0f%% of the way from earliest to latest" "sink $name" \
+                [ns [lindex $item 0]] [expr {$spread > 0 ? 100.0 * ([lindex $item 0] - $low) / $spread : 0.0}]]
+        }
+    }
+    if {$clock eq [lindex $clocks 0]} {
+        foreach name $named_sinks {
+            if {$name ni $found} {
+                give_up "named sink $name is no register of $clock ($corner)"
+            }
+        }
+    }
 
     # Each gate's own delay and the leaves below it
     set sink_names [dict create]
