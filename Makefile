@@ -27,7 +27,7 @@ RTL_DIR   := $(if $(PATCHED),$(B)/src/rtl,rtl)
 RTL       ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 
 .PHONY: all synth counts floorplan place cts route views check-views signoff signoff-revision def report check equiv early xcheck-netlist \
-        check-floorplan cut-count congestion-map image doc-image doc-images ci ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-eco1 ci-b0 ci-c0 ci-flow clean FORCE
+        check-floorplan cut-count congestion-map image doc-image doc-images ci ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-eco1 ci-b0 ci-c0 ci-c1 ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -1263,7 +1263,7 @@ doc-images: $(ROUTED_IMAGE) $(IMAGE) congestion-map
 # Every step runs even after one fails, and ci fails if any did.
 CI_DIR   := $(abspath $(BUILD))/ci
 TEST_DIR := $(abspath $(BUILD))/tests
-CI_STEPS := ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-eco1 ci-b0 ci-c0 ci-flow \
+CI_STEPS := ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-eco1 ci-b0 ci-c0 ci-c1 ci-flow \
             check-floorplan scan-shift image
 
 ci:
@@ -1334,6 +1334,11 @@ ci-b0:
 # matches b0's
 ci-c0:
 	$(MAKE) --no-print-directory c0-compare C0_SIDE=rtl C0_COMPARE_DIR=$(TEST_DIR)/c0_compare
+
+# c1's series still applies after c0's, and every bench run of c1's RTL
+# matches c0's, header bit 27 and the ID aside
+ci-c1:
+	$(MAKE) --no-print-directory c1-compare C1_SIDE=rtl C1_COMPARE_DIR=$(TEST_DIR)/c1_compare
 
 # The flow through placement, as CI runs it
 ci-flow:
