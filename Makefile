@@ -1076,6 +1076,31 @@ c1-compare:
 	env C1_COMPARE_BUILD=$(abspath $(C1_COMPARE_DIR)) C1_COMPARE_LABEL=c1-$(C1_SIDE) MUTANT_SIM=tools/mutant_sim.sh \
 	    CELL_MODELS=$(CELL_DIR)/verilog tests/c1/compare.sh $(C1_NETLIST_$(C1_SIDE))
 
+# Worst slack at each grade, mode and corner of c1's new paths: into the
+# flags, out of them (the new shift hops and the header), at the registers
+# of the four leaves that gained a flag, and at ID bit 0
+C1_LEAVES    := clknet_leaf_14__00517_ clknet_leaf_7__00518_ clknet_leaf_16__00519_ clknet_leaf_5__00516_
+C1_PATHS_DIR := $(B)/c1_paths
+
+.PHONY: c1-paths
+c1-paths: $(ROUTE_DB)
+	@test "$(REV)" = c1 || { echo "c1-paths: REV=c1 only"; exit 1; }
+	@mkdir -p $(C1_PATHS_DIR)
+	@env LEFS="$(ECO_LEFS)" DEF=$(ROUTE_DEF) NETS="$(C1_LEAVES)" OUT=$(C1_PATHS_DIR)/leaf_sinks.txt \
+	    $(PNR_CMD) scripts/net_sinks.tcl > $(C1_PATHS_DIR)/net_sinks.log 2>&1 || { tail -5 $(C1_PATHS_DIR)/net_sinks.log; exit 1; }
+	@grep -v '^spare_' $(C1_PATHS_DIR)/leaf_sinks.txt | sed 's|/CLK$$|/*|' > $(C1_PATHS_DIR)/leaf_registers.txt
+	@status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    echo "== $$config"; \
+	    python3 scripts/path_slack.py $(SIGNOFF_DIR)/$$config \
+	        'into_flags=$(subst $(comma),/D$(comma),$(USED_SPARES))/D' \
+	        'out_of_flags=$(subst $(comma),/Q$(comma),$(USED_SPARES))/Q' \
+	        'leaf_regs=@$(C1_PATHS_DIR)/leaf_registers.txt' \
+	        'header=u_result.res_data[27]*,u_result.skid_data[27]*' \
+	        'id_bit0=u_regs.prdata[0]$$_DFFE_PP0P_/D' || status=1; \
+	done; \
+	exit $$status
+
 # Mutants of every changed line of c1's RTL, against the bench runs, the top
 # smoke test and the flag probe, in a patched copy that the run makes.
 # C1_MUTANTS can name a few mutants by number.

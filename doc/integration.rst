@@ -14,16 +14,21 @@ fail-capture neighbour at its south edge, and a result stream and an APB
 slave at its north edge. The ports and registers are specified in the
 Interface document.
 
-The block is delivered in three revisions. The base revision is the frozen
+The block is delivered in six revisions. The base revision is the frozen
 base RTL (commit ``8d6371b``). The drop revision is the final RTL drop, which
 is the base with the drop's patch series applied. It adds codeword-span
 tolerance to each front end and makes the ECC register writable (section 8).
 Revision eco1 is a change of the drop made in the metal and via layers
-alone, on spare cells of the drop's layout (section 8.1). All three have the
-same outline, the same pins and the same pin order, so the chip can take
-any of them without change. The sign-off of the drop holds its outline,
-pins and pin order to the routed layout of the base, and that of eco1 holds
-its cells, pins, outline, met4 and met5 to the routed layout of the drop.
+alone, on spare cells of the drop's layout (section 8.1). Revisions b0 and
+c0 are full mask sets that hold eco1's function and gate the SRAM clocks
+(b0) and the register banks (c0) (sections 8.2 and 8.3). Revision c1 is a
+change of c0 made in the metal and via layers alone, on c0's spare cells
+(section 8.4). All six have the same outline, the same pins and the same
+pin order, so the chip can take any of them without change. The sign-off
+of the drop, b0 and c0 holds their outline, pins and pin order to the
+routed layout of the base, that of eco1 holds its cells, pins, outline,
+met4 and met5 to the routed layout of the drop, and that of c1 the same to
+the routed layout of c0.
 
 The outline is given in the table below.
 
@@ -726,6 +731,49 @@ covers every cycle in which the new register loads. A register added to a
 gated bank takes that bank's gated clock, since the spare clusters hold no
 clock gate.
 
+Revision c1
+-----------
+
+c1 is c0 with an ECC use flag in each front end and its plane's flag in
+bit 27 of each map header, specified in its patched Specification (section
+12.15) and Interface document. It is made in the metal and via layers alone
+on c0's routed layout and spare cells. No port, pin, memory or clock is
+added, and every bench run gives c0's result stream and register reads cycle
+for cycle on c1's RTL and on its synthesized and routed netlists, the ID and
+header bit 27 aside (``make c1-compare``). The table below gives the
+differences from c0.
+
+=================  ===============================  ==================================
+Item               c0                               c1
+=================  ===============================  ==================================
+ID                 0x494A0300                       0x494A0301
+Map header         Bit 27 is 0                      Bit 27: the plane's ECC use flag,
+                                                    set when a span of 1 to ALLOWANCE
+                                                    failing groups was dropped in the
+                                                    region; 0 in a STREAM_ERROR map
+Registers          c0's                             c0's and four flags, one in each
+                                                    front end, on spare flops
+Scan chains        as the drop                      chain 2 gains two cells, chains 5
+                                                    and 6 one each (11,832 in all)
+Power at tt,       72.9 mW at 83.3 MHz,             @P83@ mW at 83.3 MHz,
+bench workload     87.2 mW at 100 MHz               @P100@ mW at 100 MHz
+Layout             Laid out from synthesis          c0's, changed in mcon to met3
+=================  ===============================  ==================================
+
+Each flag is a spare flop (dfrtp_2) in or beside its front end's fence,
+made a scan cell by its cluster's mux2, on the core reset of its span
+filter and on a register-level leaf of its front end's lane gate, whose
+arrival lies inside the spread of the other registers (2.916 to 3.338 ns
+at ss). It loads only at the region's start and at the span decisions,
+when the lane gate is open. c1 uses 53 spare cells and 2 spare diodes in 12
+clusters, listed by the patch script ``eco/c1/metal_patch.tcl``, and leaves
+the other 73 clusters untouched. Its masks differ from c0's in mcon, met1,
+via, met2, via2 and met3 (with the fill of met1 to met3) alone, and
+sign-off's frozen check holds its cells, pins, pin order, outline, met4 and
+met5 to c0's. The power figures are estimates for the same reason as b0's.
+The run record "Revision c1: Metal-Only Change on c0" gives the cells, the
+nets, the clock and the timing.
+
 Routed DEF edit of the released revisions
 -----------------------------------------
 
@@ -834,8 +882,12 @@ given below, as traced on its layout by the floorplan check.
 
 The drop has more flops than the base, in its four delay lines and in the
 ECC register with its crossing, and its chains are longer. eco1 has the
-drop's chains, since it adds no flop. The spare flops are plain flops on
-no chain. The test program
+drop's chains, since it adds no flop, and b0 and c0 have chains of the
+drop's lengths. c1's four flags are scan cells in c0's chains, each behind
+its front end's span filter register: chain 2 holds 1,635 cells (the flags
+of planes 0 and 2), chain 5 1,633 (plane 3) and chain 6 1,633 (plane 1),
+11,832 in all, as traced on c1's routed layout. Every other spare flop is a
+plain flop on no chain. The test program
 must use the lengths of the revision that the chip holds. The chain order
 follows the placement and differs between revisions and between layouts of
 one revision. The netlist handed over with each revision gives its order.
