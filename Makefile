@@ -1196,8 +1196,8 @@ FLOORPLAN_MAKE := $(if $(filter eco1,$(REV)),$(MAKE) --no-print-directory REV=dr
 # the chain list of the start's placement. c1's scan shift reads this list.
 SCAN_TRACE     := $(ROUTE_DIR)/scan_chains.txt
 SCAN_REFERENCE := $(abspath $(BUILD))/$(if $(USED_SPARES),$(ECO_START_REV),$(REV))/place/scan_chains.txt
-SCAN_CHAINS_OF := $(if $(filter eco1,$(REV)),$(abspath $(BUILD))/drop/place/scan_chains.txt, \
-                  $(if $(USED_SPARES),$(SCAN_TRACE),$(PLACE_DIR)/scan_chains.txt))
+SCAN_CHAINS_OF := $(strip $(if $(filter eco1,$(REV)),$(abspath $(BUILD))/drop/place/scan_chains.txt, \
+                  $(if $(USED_SPARES),$(SCAN_TRACE),$(PLACE_DIR)/scan_chains.txt)))
 
 $(SCAN_TRACE): $(ROUTE_DB) scripts/trace_chains.py
 	@status=0; \
