@@ -755,8 +755,8 @@ Registers          c0's                             c0's and four flags, one in 
                                                     front end, on spare flops
 Scan chains        as the drop                      chain 2 gains two cells, chains 5
                                                     and 6 one each (11,832 in all)
-Power at tt,       72.9 mW at 83.3 MHz,             @P83@ mW at 83.3 MHz,
-bench workload     87.2 mW at 100 MHz               @P100@ mW at 100 MHz
+Power at tt,       72.9 mW at 83.3 MHz,             72.9 mW at 83.3 MHz,
+bench workload     87.2 mW at 100 MHz               87.2 mW at 100 MHz
 Layout             Laid out from synthesis          c0's, changed in mcon to met3
 =================  ===============================  ==================================
 

@@ -139,3 +139,31 @@ repair_analyzer_fast-c0,setup_slack_ns,0.710583
 repair_analyzer_fast-c0,synth_cells,39800
 repair_analyzer_fast-c0,timed_endpoints,50781
 repair_analyzer_fast-c0,wire_length_um,3.39528e+06
+repair_analyzer-c1,bench_region_cycles,36864
+repair_analyzer-c1,cell_area_um2,625501
+repair_analyzer-c1,core_area_um2,3.63225e+06
+repair_analyzer-c1,die_area_um2,3.74612e+06
+repair_analyzer-c1,excepted_endpoints,1152
+repair_analyzer-c1,exceptions,19
+repair_analyzer-c1,hold_slack_ns,0.04334
+repair_analyzer-c1,max_delays_ns,82
+repair_analyzer-c1,period_ns,12
+repair_analyzer-c1,power_mw,72.9139
+repair_analyzer-c1,setup_slack_ns,1.99574
+repair_analyzer-c1,synth_cells,40242
+repair_analyzer-c1,timed_endpoints,50795
+repair_analyzer-c1,wire_length_um,3.40632e+06
+repair_analyzer_fast-c1,bench_region_cycles,36864
+repair_analyzer_fast-c1,cell_area_um2,625501
+repair_analyzer_fast-c1,core_area_um2,3.63225e+06
+repair_analyzer_fast-c1,die_area_um2,3.74612e+06
+repair_analyzer_fast-c1,excepted_endpoints,1152
+repair_analyzer_fast-c1,exceptions,19
+repair_analyzer_fast-c1,hold_slack_ns,0.04334
+repair_analyzer_fast-c1,max_delays_ns,70
+repair_analyzer_fast-c1,period_ns,10
+repair_analyzer_fast-c1,power_mw,87.2054
+repair_analyzer_fast-c1,setup_slack_ns,0.697661
+repair_analyzer_fast-c1,synth_cells,40242
+repair_analyzer_fast-c1,timed_endpoints,50795
+repair_analyzer_fast-c1,wire_length_um,3.40632e+06
