@@ -1282,6 +1282,17 @@ doc-images: $(ROUTED_IMAGE) $(IMAGE) congestion-map
 	$(if $(filter b0 c0,$(REV)),python3 scripts/spare_overlay.py $(ROUTE_DEF) $(IMAGE) doc/images/sram_gates_$(REV).png \
 	    --radius 9 --cells 'u_clk[01]_gate\.u_cell')
 
+# The pictures of a metal-only change, which has no placement of its own: its
+# routed layout, and the same with a ring at each spare cell that its nets use
+.PHONY: eco-images
+eco-images: $(ROUTED_IMAGE)
+	@test -n "$(filter eco1 c1,$(REV))" || { echo "eco-images: REV=eco1 or c1 only"; exit 1; }
+	mkdir -p doc/images
+	cp $(ROUTED_IMAGE) doc/images/routed_$(REV).png
+	python3 scripts/used_spares.py $(ROUTE_DEF) > $(ROUTE_DIR)/used_spares.txt
+	python3 scripts/spare_overlay.py $(ROUTE_DEF) $(ROUTED_IMAGE) doc/images/spares_used_$(REV).png \
+	    --radius 7 --cells "^($$(paste -s -d '|' $(ROUTE_DIR)/used_spares.txt))$$"
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
