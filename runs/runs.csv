@@ -163,3 +163,18 @@ views-c0-record2,2370.48 x 1580.32,make views; check-views and check-views-damag
 release-93e0e2f,2370.48 x 1580.32,make REV=<rev> signoff SIGNOFF_ARGS=--release from a clean clone of 93e0e2f for each revision (three at a time): base; drop; eco1; b0 and c0 SIGNOFF PASS at both grades (30 passed each); every own check pass (c0's proof among them); DEFs of base; drop; eco1 and b0 equal to release-f727546 and c0's to c0-record2,signoff,0.711,0.000,0.043,16.646,n/a,0,625501,43.28,53.9,c0-regate
 ci-93e0e2f,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of 93e0e2f (release 1.5) with an empty HOME: 15 of 15 steps passed in 485 s,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-regate
 ci-6eb122a,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of 6eb122a (the release record) with an empty HOME: 15 of 15 steps passed in 499 s,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0-regate
+c1-attempt1,2370.48 x 1580.32,c1's metal patch on c0's routed DEF (scratch copy): the routing session stopped; plane 3's ~start_q net (an inverter beside its a41o) has no met1 to met3 wire to tap,eco,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c1-metal
+c1-attempt2,2370.48 x 1580.32,another copy of ~start_q: the routing session stopped; cluster 40's inv_1 output walled in by held wires,eco,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c1-metal
+c1-attempt3,2370.48 x 1580.32,set term by and2: the detailed route left 14 violations (cluster 45's mux2 output walled in; shorts beside it and at cluster 40's o21ai); with plane 3 in cluster 38 one short at cluster 40 stayed after a second detailed route; with plane 0's o21ai from cluster 46 only marks on the cut tap segments were left,eco,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c1-metal
+c1-attempt4,2370.48 x 1580.32,first whole stage: router clean; eco check at 10.0 ns setup +0.189 ns into plane 0's flag; 31 slew and 4 load violations at ss; 2 antenna violations,eco,0.189,0.000,0.060,n/a,0,0,n/a,n/a,n/a,c1-metal
+c1-attempt5,2370.48 x 1580.32,a21oi form of the flags; buffered flags and plane[1]; plane 1 on leaf 7; eco check: 1 slew violation (1.05 ns) and 1 antenna violation,eco,0.541,0.000,0.061,n/a,0,0,n/a,n/a,n/a,c1-metal
+c1-attempt6,2370.48 x 1580.32,second repeater on plane 1's flag and a spare diode at two mux inputs: eco check passed (router; antennas; masks; slew; load; timing at both grades and corners),eco,0.541,0.000,0.061,n/a,0,0,n/a,n/a,n/a,c1-metal
+c1-record1,2370.48 x 1580.32,make REV=c1 signoff-revision SIGNOFF_ARGS=--record from a clean clone of 50f8c7d: SIGNOFF PASS at both grades (29 passed each; the record check wrote c1's rows); the own checks failed on the scan shift alone (no chain list given),signoff,0.698,0.000,0.043,16.646,0,0,625501,n/a,n/a,c1-metal
+c1-own-e116638,2370.48 x 1580.32,c1's own checks again on c1-record1's build after e116638: clock check; floorplan check of c0 and c1's scan items; chain trace; scan shift 8 of 8; four-state checks; gate test enables: all passed,signoff,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c1-metal
+c0-gate-bound,2370.48 x 1580.32,make c0-gate-mutants with the bound on each must-repair gate's open cycles (tests/c0/pass_gate_bound.sv): 31 mutants; 29 caught; 2 equivalent; 0 survived (190 s); the bound seen failing on mutant 8,function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,open-items
+seed2-extra-benches,2370.48 x 1580.32,sign-off's mutants check with the review draw (seed 2) on the base with the start_latency and nodes_long runs: 29 of 30 and 20 of 20 caught (survivor 16); counting the twelve runs of design.json alone 28 of 30 and 19 of 20,function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,open-items
+c1-mutants,2370.48 x 1580.32,make c1-mutants: 79 mutants of c1's changed lines against the bench runs; the extra benches; the top smoke test and the flag probe: 79 caught; 0 survived (1343 runs; 398 s),function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c1-metal
+c1-compare-rtl,2370.48 x 1580.32,make c1-compare C1_SIDE=rtl: all 14 runs of c0 (design.json and the extra benches) give c0's result stream and register reads on c1's RTL cycle for cycle; ID and bit 27 aside (89 s); ecc_flag passes on c1,function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c1-metal
+c1-compare-synth,2370.48 x 1580.32,make c1-compare C1_SIDE=synth on c1-record1's synthesized netlist: 14 of 14 runs of c0 matched cycle for cycle; ID and bit 27 aside (138 s),function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c1-metal
+c1-compare-route,2370.48 x 1580.32,make c1-compare C1_SIDE=route on c1-record1's routed netlist: 14 of 14 runs of c0 matched cycle for cycle; ID and bit 27 aside (364 s); ecc_flag passed,function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c1-metal
+views-c1-record1,2370.48 x 1580.32,make REV=c1 views; check-views and check-views-damaged at both grades on c1-record1's layout: 2 of 2 passed; 11 of 11 damages caught at each grade,views,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c1-metal
