@@ -15,9 +15,12 @@ mask set, which holds eco1's function in the RTL and gates the clock of
 each SRAM port that is used, and takes 87.7 mW at 83.3 MHz against eco1's
 124.0 mW; and c0, which holds b0's function, gates the clock of its
 register banks by synthesis and of each must-repair pass in the RTL, and
-takes 72.9 mW at 83.3 MHz against its goal of 76.0 mW. c0 is the mask set
-that ships. The base, the drop, b0 and c0 each hold 85 clusters of spare
-cells for later metal-only changes.
+takes 72.9 mW at 83.3 MHz against its goal of 76.0 mW; and c1, a change of
+c0 made in the metal and via layers alone on c0's spare cells, which adds
+an ECC use flag to each front end and carries it in bit 27 of each map
+header. c0 is the mask set that ships, with c1's metal for the chips that
+need the flag. The base, the drop, b0 and c0 each hold 85 clusters of spare
+cells for later metal-only changes, and c1 leaves 73 of c0's untouched.
 
 The revisions are listed in the table below with the ID that each reads
 and the release that first held it (run record "Release History").
@@ -30,6 +33,7 @@ Drop        0x494A0100    Patch series ``eco/drop``, own layout   1.0
 eco1        0x494A0101    Metal and vias on the drop's layout     1.2
 b0          0x494A0200    Laid out again from synthesis           1.3
 c0          0x494A0300    Laid out again from synthesis           1.4
+c1          0x494A0301    Metal and vias on c0's layout           1.6
 ==========  ============  ======================================  ========
 
 The base RTL in rtl/ is frozen from commit ``8d6371b`` on, together with
@@ -630,6 +634,43 @@ Target                                      Purpose
                                             and flop power (``subunit-damaged`` shows
                                             both failing on bad inputs)
 ``make clock-levels``                       Arrival and delay at each kind of clock gate
+==========================================  ===============================================
+
+Revision c1
+===========
+
+c1 is c0 changed in mcon, met1, via, met2, via2 and met3 alone, on 53 spare
+cells and 2 spare diodes of 12 of c0's clusters, by ``eco/c1/metal_patch.tcl``
+(c1's Specification, section 12.15; run record "Revision c1: Metal-Only
+Change on c0"). Its four flags are spare flops, each a scan cell behind its
+cluster's mux2, on a register-level leaf of its front end's lane gate and
+on its span filter's reset. The table below gives c1's figures beside c0's
+(runs ``c1-record1`` and ``c0-record2``, sign-off and ``make check-clock``).
+
+==========================  ====================  ====================
+Figure                      c0                    c1
+==========================  ====================  ====================
+Setup at ss, 83.3 / 100     +1.996 / +0.711 ns    +1.996 / +0.698 ns
+Hold at ss / ff             +0.390 / +0.043 ns    +0.391 / +0.043 ns
+Insertion max, skew at ss   3.330, 0.415 ns       3.338, 0.422 ns
+Power at tt, 83.3 / 100     72.872 / 87.155 mW    72.914 / 87.205 mW
+Registers, scan cells       11,828                11,832
+cells_added ... _moved      full layout           0, 0, 0, 0
+==========================  ====================  ====================
+
+The make targets added with c1 are listed below.
+
+==========================================  ===============================================
+Target                                      Purpose
+==========================================  ===============================================
+``make REV=c1 route``                       c0's layout rebuilt and checked against its
+                                            checksum, then the metal-only stage
+``make c1-compare``                         Every bench run of c0 and c1 compared
+                                            (``C1_SIDE=rtl``, ``synth`` or ``route``)
+``make c1-mutants``                         Mutants of c1's changed lines
+``make REV=c1 c1-paths``                    Slack of c1's new paths from sign-off's tables
+``make REV=c1 scan-chains``                 The chains traced on the routed layout
+``make REV=c1 eco-images``                  Pictures of c1's layout and its used spares
 ==========================================  ===============================================
 
 Sign-off and continuous integration
