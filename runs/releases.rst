@@ -21,10 +21,54 @@ Release  Commit       Revisions              Release run             CI run     
 1.3      ``ff61b87``  as 1.2, and b0         ``release-ff61b87``     ``ci-ff61b87``   "Power recovery of revision b0 and release 1.3"
 1.4      ``f727546``  as 1.3, and c0         ``release-f727546``     ``ci-f727546``   "Power Recovery of Revision c0"
 1.5      ``93e0e2f``  as 1.4                 ``release-93e0e2f``     ``ci-93e0e2f``   "Power Recovery of Revision c0, Second Round"
+1.6      ``9153f48``  as 1.5, and c1         ``release-9153f48``     ``ci-9153f48``   "Revision c1: Metal-Only Change on c0"
 =======  ===========  =====================  ======================  ===============  ==================================================
 
 The figures of each revision at both grades are given in the Revisions
 document (section 3), and runs/runs.csv lists every run.
+
+Release 1.6
+===========
+
+Release 1.6 adds revision c1, c0 changed in the metal and via layers
+alone on c0's spare cells: an ECC use flag in each front end, carried in
+bit 27 of each map header, and ID 0x494A0301 (run ``c1-record1``). It also
+closes the test gaps that release 1.5 left (run record "Open Items of
+Release 1.5: Test Gaps") and cuts the README to the design, one picture,
+the targets table and what is closed and open. Release 1.6 is commit
+``9153f48``. ``make signoff SIGNOFF_ARGS=--release`` for each revision in a
+clean checkout of that commit (run ``release-9153f48``, three revisions at a
+time) rebuilt every revision and gave SIGNOFF PASS with the release bars at
+both grades of every revision, twelve pairs, with 30 checks passed on each
+(the record, the goals and, for the base, the lock among them), and every
+own check passed. The routed DEFs of the base, the drop, eco1, b0 and c0
+are byte for byte those of release 1.5, and c1's that of run
+``c1-record1``. ``make ci`` passed from a fresh clone of the release commit
+with an empty HOME (16 of 16 steps, 765 s with the release's sign-offs
+beside it on the machine, run ``ci-9153f48``).
+
+The verdicts of run ``release-9153f48`` are given below.
+
+==========  ======================  ======================  ==============  ==================
+Revision    83.3 MHz                100 MHz                 Own checks      Routed DEF
+==========  ======================  ======================  ==============  ==================
+Base        PASS, 30 passed         PASS, 30 passed         pass            as release 1.5
+Drop        PASS, 30 passed         PASS, 30 passed         pass            as release 1.5
+eco1        PASS, 30 passed         PASS, 30 passed         pass            as release 1.5
+b0          PASS, 30 passed         PASS, 30 passed         pass            as release 1.5
+c0          PASS, 30 passed         PASS, 30 passed         pass            as release 1.5
+c1          PASS, 30 passed         PASS, 30 passed         pass            as ``c1-record1``
+==========  ======================  ======================  ==============  ==================
+
+The times were 2,459 s for the base, 2,768 s for the drop, 2,906 s for eco1, 2,792 s for b0, 3,045 s for c0 and 3,033 s for c1 (c0's layout rebuilt as its start). Closed after the release: c1 in metal alone with
+cells_added, removed, resized and moved 0, its power under c0's goals
+(72.9 and 87.2 mW), its clock sinks inside the registers' spread at every
+corner, its function equal to c0's on every bench run but for ID and bit
+27, and its views at both grades. Open: the 3.3 ns insertion aim (c1
+3.338 ns, c0 3.330 ns), hold at ff of +0.043 ns, the extra benches that a
+release does not count, and the items that release 1.5 left open on the
+leaves' share, the utilization, the tree stage's start and the proof's
+scope.
 
 Release 1.5
 ===========
