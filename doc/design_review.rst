@@ -704,7 +704,8 @@ spine.
        filter's decision register, or for plane 1 the leaf that holds the
        flag's cluster.
      - The clock check with the new sinks at every corner and mode, and
-       hold at ff into and out of the flags (run record, sections 3 and 4).
+       hold at ff into and out of the flags (run record "Revision c1:
+       Metal-Only Change on c0", sections 4 and 5).
    * - C1-2
      - The scan swap's full-scan check and the chain trace skip the spare
        cells, and the spare flops are plain flops. Four live registers off
@@ -718,7 +719,7 @@ spine.
        and keep every other spare off the chains.
      - The scan shift of the routed netlist through all eight chains, the
        traced chains against c0's, and shift timing at ff (run record,
-       section 5).
+       sections 5 and 6).
    * - C1-3
      - The flag is set at a span's decision, but once a stream error is
        set the filter lets the held beats leave unchanged, so a STREAM_ERROR
