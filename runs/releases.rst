@@ -45,7 +45,8 @@ own check passed. The routed DEFs of the base, the drop, eco1, b0 and c0
 are byte for byte those of release 1.5, and c1's that of run
 ``c1-record1``. ``make ci`` passed from a fresh clone of the release commit
 with an empty HOME (16 of 16 steps, 765 s with the release's sign-offs
-beside it on the machine, run ``ci-9153f48``).
+beside it on the machine, run ``ci-9153f48``), and again from the release
+record ``1caeb30`` (16 of 16 steps, 517 s, run ``ci-1caeb30``).
 
 The verdicts of run ``release-9153f48`` are given below.
 

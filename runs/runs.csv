@@ -180,3 +180,4 @@ c1-compare-route,2370.48 x 1580.32,make c1-compare C1_SIDE=route on c1-record1's
 views-c1-record1,2370.48 x 1580.32,make REV=c1 views; check-views and check-views-damaged at both grades on c1-record1's layout: 2 of 2 passed; 11 of 11 damages caught at each grade,views,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c1-metal
 release-9153f48,2370.48 x 1580.32,make REV=<rev> signoff SIGNOFF_ARGS=--release from a clean clone of 9153f48 for each revision (three at a time): base; drop; eco1; b0; c0 and c1 SIGNOFF PASS at both grades (30 passed each); every own check pass; DEFs of base; drop; eco1; b0 and c0 equal to release-93e0e2f and c1's to c1-record1,signoff,0.698,0.000,0.043,16.646,n/a,0,625501,43.28,53.9,releases
 ci-9153f48,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of 9153f48 (release 1.6) with an empty HOME; beside the release's sign-offs: 16 of 16 steps passed in 765 s,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,releases
+ci-1caeb30,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of 1caeb30 (the release record) with an empty HOME: 16 of 16 steps passed in 517 s,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,releases
