@@ -9,6 +9,10 @@ PDK_ROOT  ?= /opt/pdk
 
 # 1 places the lanes' job registers in the spine (flow/floorplan/regions.tcl)
 SPINE_JOBS ?= 0
+
+# d0's solvers in regions of the spine's quarters: NONE or EXCLUSIVE
+# (flow/d0/regions.tcl)
+SOLVER_REGIONS ?= NONE
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD  ?= openroad
 
@@ -20,9 +24,9 @@ space     := $(subst ,, )
 B         := $(abspath $(BUILD))/$(REV)
 STAMPS    := $(B)/stamps
 
-# The RTL of the drop, eco1, b0, c0 and c1 is a patched copy that the run
-# itself makes, so the list is only ever expanded in recipes.
-PATCHED   := $(filter drop eco1 b0 c0 c1,$(REV))
+# The RTL of the drop, eco1, b0, c0, c1 and d0 is a patched copy that the
+# run itself makes, so the list is only ever expanded in recipes.
+PATCHED   := $(filter drop eco1 b0 c0 c1 d0,$(REV))
 RTL_DIR   := $(if $(PATCHED),$(B)/src/rtl,rtl)
 RTL       ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 
@@ -67,11 +71,11 @@ $(SRAM_LEF): $(SRAM_LEF_SOURCE)
 # b0's run-time cell LEF gives the router only the met1 of each pin whose li1
 # holds an mcon that the LEF leaves out. The router then drops no mcon beside
 # it, which merged with the hidden one on sdfstp_1's SET_B in the released
-# layouts (ct.1_b). The released revisions keep the kit's LEF, and c0 takes
-# b0's.
+# layouts (ct.1_b). The released revisions keep the kit's LEF, and c0 and
+# d0 take b0's.
 CELL_LEF_SOURCE := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 CELL_LEF        := $(B)/lef/sky130_fd_sc_hd_merged.lef
-CELL_ACCESS     := $(if $(filter b0 c0 c1,$(REV)),$(CELL_LEF))
+CELL_ACCESS     := $(if $(filter b0 c0 c1 d0,$(REV)),$(CELL_LEF))
 
 $(CELL_LEF): $(CELL_LEF_SOURCE) scripts/cell_lef_access.py
 	mkdir -p $(dir $@)
@@ -128,8 +132,9 @@ SYNTH_ENV = DESIGN_NAME=$(TOP) $(LAYOUT_SDC_ENV) \
 ifneq ($(PATCHED),)
 SOURCE_DIR    := $(B)/src
 SOURCE_LOG    := $(SOURCE_DIR)/apply.log
-SOURCE_INPUTS := $(sort $(wildcard eco/drop/* $(if $(filter b0 c0 c1,$(REV)),eco/eco1/*) $(if $(filter c0 c1,$(REV)),eco/b0/*) \
-                   $(if $(filter c1,$(REV)),eco/c0/*) eco/$(REV)/*) design.json runs/signoff.csv \
+SOURCE_INPUTS := $(sort $(wildcard eco/drop/* $(if $(filter b0 c0 c1 d0,$(REV)),eco/eco1/*) \
+                   $(if $(filter c0 c1 d0,$(REV)),eco/b0/*) $(if $(filter c1 d0,$(REV)),eco/c0/*) \
+                   $(if $(filter d0,$(REV)),eco/c1/*) eco/$(REV)/*) design.json runs/signoff.csv \
                    $(shell find rtl model tests tb doc constraints flow signoff -type f \
                        -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*' \
                        -not -path 'doc/images/*'))
@@ -144,16 +149,16 @@ $(SOURCE_LOG): $(STAMPS)/source.sha
 	mv $@.tmp $@
 endif
 
-# Register clock gates of c0 and c1: synthesis turns the load enable of each
+# Register clock gates of c0, c1 and d0: synthesis turns the load enable of each
 # bank of 8 to 32 bits into a gate, outside the units and banks that the files
 # of flow/gating name, and the gates' test enable is then joined to scan_en.
 GATE_CELL      := sky130_fd_sc_hd__sdlclkp_4
 GATE_BITS      := 8 16
 GATE_UNITS     := flow/gating/ungated_units.txt
 GATE_KEPT      := flow/gating/kept_banks.txt
-GATE_FILES     := $(if $(filter c0 c1,$(REV)),$(GATE_UNITS) $(GATE_KEPT) scripts/gate_scan_enable.py)
+GATE_FILES     := $(if $(filter c0 c1 d0,$(REV)),$(GATE_UNITS) $(GATE_KEPT) scripts/gate_scan_enable.py)
 GATE_ENV        = SYNTH_GATE_CELL=$(GATE_CELL) SYNTH_GATE_BITS="$(GATE_BITS)" SYNTH_RESET_INPUTS="rst_n presetn"
-GATE_SYNTH_ENV := $(if $(filter c0 c1,$(REV)),$(GATE_ENV) SYNTH_UNGATED="$(abspath $(GATE_UNITS) $(GATE_KEPT))")
+GATE_SYNTH_ENV := $(if $(filter c0 c1 d0,$(REV)),$(GATE_ENV) SYNTH_UNGATED="$(abspath $(GATE_UNITS) $(GATE_KEPT))")
 
 $(STAMPS)/synth.sha: FORCE $(SOURCE_LOG)
 	@scripts/stamp.sh $@ -s "$(SYNTH_CMD) $(SYNTH_DONT_USE) $(LAYOUT_SDC_ENV)$(if $(GATE_FILES), $(GATE_CELL) $(GATE_BITS))" \
@@ -211,28 +216,34 @@ counts: $(COUNTS)
 # ----------------------------------------------------------------------------
 # c0's register banks are pulled together inside their fences at global
 # placement by a weight on each bank's gated clock net, so that one gate
-# serves a bank without copies (runs record the weight's trials)
-BANK_WEIGHT := $(if $(filter c0,$(REV)),20)
+# serves a bank without copies (runs record the weight's trials), and so
+# are d0's
+BANK_WEIGHT := $(if $(filter c0 d0,$(REV)),20)
 BANK_VARS   := $(if $(BANK_WEIGHT),PRE_GLOBAL_PLACE_TCL=$(abspath flow/bank_weights.tcl) BANK_WEIGHT=$(BANK_WEIGHT))
+
+# d0 is laid out in an outline of its own: its settings file reads the
+# block's and replaces the outline
+LAYOUT_CONFIG := flow/config$(if $(filter d0,$(REV)),_d0).mk
 
 ORFS_DIR := $(B)/orfs
 RESULTS  := $(ORFS_DIR)/results/sky130hd/$(TOP)/base
 ORFS      = $(MAKE) --no-print-directory -C $(ORFS_DIR) -f $(FLOW_HOME)/Makefile \
-            DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_DIR) \
+            DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) WORK_HOME=$(ORFS_DIR) \
             FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) NUM_CORES=$(NUM_CORES) \
             BLOCK_NETLIST=$(NETLIST) SRAM_LIB_RUNTIME=$(SRAM_LIB) SRAM_LEF_RUNTIME=$(SRAM_LEF) \
-            SPINE_JOBS=$(SPINE_JOBS) KLAYOUT_TECH_FILE=$(KLAYOUT_LYT) \
+            SPINE_JOBS=$(SPINE_JOBS) $(if $(filter d0,$(REV)),SOLVER_REGION_TYPE=$(SOLVER_REGIONS)) \
+            KLAYOUT_TECH_FILE=$(KLAYOUT_LYT) \
             POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl) \
             $(if $(CELL_ACCESS),SC_LEF=$(CELL_ACCESS)) $(BANK_VARS) $(ORFS_TOOL_VARS) \
             -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_DIR    := $(B)/floorplan
 FLOORPLAN_DB     := $(FLOORPLAN_DIR)/$(TOP).odb
-FLOORPLAN_INPUTS := flow/config.mk tools/flow.mk constraints/func.sdc flow/scan_swap.tcl \
-                    $(sort $(wildcard flow/floorplan/*.tcl))
+FLOORPLAN_INPUTS := $(sort flow/config.mk $(LAYOUT_CONFIG)) tools/flow.mk constraints/func.sdc flow/scan_swap.tcl \
+                    $(sort $(wildcard flow/floorplan/*.tcl $(if $(filter d0,$(REV)),flow/d0/*.tcl)))
 
 $(STAMPS)/floorplan.sha: FORCE $(NETLIST) $(SRAM_LIB) $(SRAM_LEF) $(CELL_ACCESS)
-	@scripts/stamp.sh $@ -s "$(NUM_CORES) $(SPINE_JOBS)" $(NETLIST) $(SRAM_LIB) $(SRAM_LEF) $(CELL_ACCESS) $(FLOORPLAN_INPUTS)
+	@scripts/stamp.sh $@ -s "$(NUM_CORES) $(SPINE_JOBS)$(if $(filter d0,$(REV)), $(SOLVER_REGIONS))" $(NETLIST) $(SRAM_LIB) $(SRAM_LEF) $(CELL_ACCESS) $(FLOORPLAN_INPUTS)
 
 $(FLOORPLAN_DB): $(STAMPS)/floorplan.sha
 	rm -rf $(ORFS_DIR)
@@ -271,7 +282,7 @@ CTS_INPUTS := flow/config.mk tools/flow.mk constraints/func.sdc flow/tie_padding
 # follows placement. c0's continues from the repaired placement, the one that
 # the floorplan check reads; the released revisions keep the stock start so
 # that their layouts stay as released.
-CTS_START := $(if $(filter c0,$(REV)),repaired-placement)
+CTS_START := $(if $(filter c0 d0,$(REV)),repaired-placement)
 
 $(STAMPS)/cts.sha: FORCE $(PLACE_DB)
 	@scripts/stamp.sh $@ -s "$(CTS_START)" $(STAMPS)/place.sha $(CTS_INPUTS)
@@ -320,7 +331,7 @@ MCON_MERGE = $(KLAYOUT_PYTHON) scripts/mcon_merge.py $(RESULTS)/6_final.def $(RE
                  $(PNR_CMD) scripts/def_to_db.tcl > $(ROUTE_DIR)/def_to_db.log 2>&1 \
                  || { tail -5 $(ROUTE_DIR)/def_to_db.log; exit 1; }
 
-# b0 and c0 are not edited: the check must find no merged mcon
+# b0, c0 and d0 are not edited: the check must find no merged mcon
 MCON_CHECK = $(KLAYOUT_PYTHON) scripts/mcon_merge.py --check $(RESULTS)/6_final.def \
                  --lef $(CELL_LEFS) --gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds > $(ROUTE_DIR)/mcon_merge.txt \
                  || { cat $(ROUTE_DIR)/mcon_merge.txt; exit 1; }; \
@@ -336,7 +347,7 @@ $(ROUTE_DB): $(STAMPS)/route.sha
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(ORFS_DIR)/logs/sky130hd/$(TOP)/base/[56]_*
 	$(ORFS) do-route do-finish
 	@$(KLAYOUT_PYTHON_CHECK)
-	$(if $(filter b0 c0,$(REV)),$(MCON_CHECK),$(MCON_MERGE))
+	$(if $(filter b0 c0 d0,$(REV)),$(MCON_CHECK),$(MCON_MERGE))
 	$(ORFS) do-gds
 	$(KLAYOUT_PYTHON) scripts/gds_pins.py $(RESULTS)/6_final.gds $(ROUTE_DIR)/$(TOP).tmp.gds
 	mv $(ROUTE_DIR)/$(TOP).tmp.gds $(ROUTE_GDS)
@@ -542,7 +553,8 @@ equiv: $(PLACE_V)
 	    $(SYNTH_DIR)/stages $(EQUIV_BUDGET_S) $(NUM_CORES)
 
 early: $(PLACE_DEF)
-	signoff run signoff/$(TOP).toml -D rev=$(REV) --early $(PLACE_DEF) --out $(B)/early
+	cd $(SIGNOFF_ROOT) && signoff run signoff/$(SIGNOFF_LEVEL).toml -D rev=$(REV) -D build=$(abspath $(BUILD)) \
+	    --early $(PLACE_DEF) --out $(B)/early
 
 # Placed layout against the floorplan, scan and utilization targets. The
 # drop starts at 46% at most; the base's bound is that over the drop's
@@ -559,7 +571,10 @@ FLOORPLAN_DEF   := $(if $(USED_SPARES),$(ROUTE_DEF),$(PLACE_DEF))
 FLOORPLAN_FROM  := $(if $(USED_SPARES),$(ROUTE_DB),$(PLACE_DEF))
 FLOORPLAN_CHECK := $(dir $(FLOORPLAN_DEF))check_floorplan.txt
 FLOORPLAN_SCOPE := $(if $(USED_SPARES),--used-spares $(USED_SPARES) --only scan)
-FLOORPLAN_CHECK_ARGS = --util-max $(UTIL_MAX) --scan yes --spares yes $(FLOORPLAN_SCOPE)
+# d0 also judges its 3:2 outline, the spine's halves and its four solvers,
+# each in the spine's quarter beside its plane's list SRAM
+FLOORPLAN_D0_ARGS := $(if $(filter d0,$(REV)),--aspect 1.5 --spine-halves yes --solvers 4)
+FLOORPLAN_CHECK_ARGS = --util-max $(UTIL_MAX) --scan yes --spares yes $(FLOORPLAN_D0_ARGS) $(FLOORPLAN_SCOPE)
 
 check-floorplan: $(FLOORPLAN_FROM)
 	@status=0; \
@@ -646,9 +661,11 @@ congestion-map: $(PLACE_DEF)
 # corner, by class of path (scripts/path_classes.py), on the routed layout
 # with the flow's extraction. ENDPOINT_DB and ENDPOINT_SPEF can name another
 # layout and its parasitics (sign-off's, say), and ENDPOINT_PERIOD a grade's
-# clk period.
-ENDPOINT_DB     ?= $(ROUTE_DB)
-ENDPOINT_SPEF   ?= $(firstword $(wildcard $(ROUTE_DIR)/$(TOP).spef $(RESULTS)/6_final.spef))
+# clk period. ENDPOINT_STAGE=place reads the placed layout with parasitics
+# estimated from placement and ideal clocks.
+ENDPOINT_STAGE  ?= route
+ENDPOINT_DB     ?= $(if $(filter place,$(ENDPOINT_STAGE)),$(PLACE_DB),$(ROUTE_DB))
+ENDPOINT_SPEF   ?= $(if $(filter place,$(ENDPOINT_STAGE)),,$(firstword $(wildcard $(ROUTE_DIR)/$(TOP).spef $(RESULTS)/6_final.spef)))
 ENDPOINT_SDC    ?= constraints/func.sdc
 ENDPOINT_PERIOD ?= $(LAYOUT_PERIOD_NS)
 ENDPOINT_BOUND  ?= 0
@@ -656,8 +673,9 @@ ENDPOINT_REPORT ?= $(B)/endpoints.txt
 
 .PHONY: endpoint-classes
 endpoint-classes: $(SRAM_LIB)
-	@test -n "$(ENDPOINT_SPEF)" || { echo "ERROR: no parasitics for $(ENDPOINT_DB)"; exit 1; }
+	@test -n "$(ENDPOINT_SPEF)" -o "$(ENDPOINT_STAGE)" = place || { echo "ERROR: no parasitics for $(ENDPOINT_DB)"; exit 1; }
 	env DATABASE=$(ENDPOINT_DB) SPEF=$(ENDPOINT_SPEF) SDC=$(ENDPOINT_SDC) CLK_PERIOD_NS=$(ENDPOINT_PERIOD) SDC_DIR=$(SYNTH_SDC_DIR) \
+	    $(if $(filter place,$(ENDPOINT_STAGE)),IDEAL_CLOCKS=1 PLATFORM_DIR=$(PLATFORM_DIR)) \
 	    LIBS="$(SLOW_LIB) $(SRAM_LIB)" BOUND_NS=$(ENDPOINT_BOUND) REPORT=$(ENDPOINT_REPORT) \
 	    $(PNR_CMD) scripts/endpoint_slack.tcl > $(ENDPOINT_REPORT).log 2>&1 || { tail -5 $(ENDPOINT_REPORT).log; exit 1; }
 	@tail -n 1 $(ENDPOINT_REPORT).log
@@ -801,7 +819,7 @@ views: $(ROUTE_DB) $(SRAM_LIB) $(VIEWS_SCRIPTS)
 # does a check that could not run. CHECK_VIEWS_DIR can name a copy.
 CHECK_VIEWS_DIR  ?= $(VIEWS_DIR)
 CHECK_VIEWS_LOGS  = $(CHECK_VIEWS_DIR)_check
-DIE_SIZE         := $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk))
+DIE_SIZE         := $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA *= *//p' $(LAYOUT_CONFIG)))
 VIEW_CORNER_NAMES = $(foreach pair,$(VIEW_CORNERS),$(firstword $(subst :, ,$(pair))))
 VIEW_FILES        = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).supply.v \
                     $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc) \
@@ -816,7 +834,7 @@ CHECK_LEFS        = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
 # fits: the rules keep fill 3 um from any other met1, and no point of the
 # core lies that far from met1, with the follow-pin rails 0.48 um wide at the
 # 2.72 um row pitch and the SRAMs' met1 blockage over the macros.
-FLOW_QUERY = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+FLOW_QUERY = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) \
              WORK_HOME=$(ORFS_DIR) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
 FILL_EMPTY := met1
 
@@ -1124,8 +1142,8 @@ GATE_CHECK_NETLISTS ?= $(NETLIST) $(ROUTE_DIR)/$(TOP).v
 GATE_DAMAGE_NETLIST ?= $(NETLIST)
 
 .PHONY: check-gate-enables
-check-gate-enables: $(if $(filter c0 c1,$(REV)),$(NETLIST))
-	@test -n "$(filter c0 c1,$(REV))" || { echo "check-gate-enables: REV=c0 or c1 only"; exit 1; }
+check-gate-enables: $(if $(filter c0 c1 d0,$(REV)),$(NETLIST))
+	@test -n "$(filter c0 c1 d0,$(REV))" || { echo "check-gate-enables: REV=c0, c1 or d0 only"; exit 1; }
 	@mkdir -p $(GATE_CHECK_DIR); \
 	status=0; \
 	for netlist in $(GATE_CHECK_NETLISTS); do \
@@ -1166,14 +1184,15 @@ check-gates-damaged: $(if $(filter c0,$(REV)),$(GATE_DAMAGE_NETLIST))
 # grade's report goes to its own folder under the build folder, and only one
 # whole run may go at a time. SIGNOFF_CONFIGS can name one grade.
 SIGNOFF_DIR     := $(B)/signoff
-SIGNOFF_CONFIGS ?= $(TOP) $(TOP)_fast
+SIGNOFF_LEVEL   := $(TOP)$(if $(filter d0,$(REV)),_d0)
+SIGNOFF_CONFIGS ?= $(SIGNOFF_LEVEL) $(SIGNOFF_LEVEL)_fast
 
 # The sign-off command for each grade, then the project's own checks on the
 # same layout. The drop signs off from its patched copy of the sources,
 # against the base's routed layout for pins, pin order and outline ([frozen]).
 SIGNOFF_ROOT := $(if $(PATCHED),$(SOURCE_DIR),.)
 SIGNOFF_ARGS ?=
-FROZEN_START := $(abspath $(BUILD))/$(if $(filter eco1,$(REV)),drop,$(if $(filter c1,$(REV)),c0,base))/route/$(TOP).def
+FROZEN_START := $(if $(filter d0,$(REV)),,$(abspath $(BUILD))/$(if $(filter eco1,$(REV)),drop,$(if $(filter c1,$(REV)),c0,base))/route/$(TOP).def)
 
 ifneq ($(filter drop b0 c0,$(REV)),)
 $(FROZEN_START): FORCE
@@ -1183,7 +1202,7 @@ endif
 # Left at its default, REV gives every revision, the base first, because the
 # [frozen] tables of the drop, b0 and c0 read the base's routed layout,
 # eco1's the drop's and c1's c0's.
-SIGNOFF_REVS := $(if $(filter command line environment,$(origin REV)),$(REV),base drop eco1 b0 c0 c1)
+SIGNOFF_REVS := $(if $(filter command line environment,$(origin REV)),$(REV),base drop eco1 b0 c0 c1 d0)
 
 # eco1 keeps the drop's placement and scan chains, so its floorplan check is
 # the drop's, built with the thread count that eco1's start records. c1's is
@@ -1228,8 +1247,8 @@ signoff-revision: $(ROUTE_DB) $(SRAM_LEF) $(FROZEN_START) $(NETLIST)
 	$(if $(USED_SPARES),$(MAKE) --no-print-directory scan-chains || status=1;) \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ROUTE_DIR)/$(TOP).v SCAN_CHAINS=$(SCAN_CHAINS_OF) || status=1; \
 	$(MAKE) --no-print-directory ci-xcheck RTL_DIR=$(abspath $(RTL_DIR)) || status=1; \
-	$(if $(filter c0 c1,$(REV)),$(MAKE) --no-print-directory check-gate-enables || status=1;) \
-	$(if $(filter c0 c1,$(REV)),$(MAKE) --no-print-directory xcheck-netlist || status=1;) \
+	$(if $(filter c0 c1 d0,$(REV)),$(MAKE) --no-print-directory check-gate-enables || status=1;) \
+	$(if $(filter c0 c1 d0,$(REV)),$(MAKE) --no-print-directory xcheck-netlist || status=1;) \
 	$(if $(filter c0,$(REV)),$(MAKE) --no-print-directory c0-proof || status=1;) \
 	echo "signoff of $(REV) at $(SIGNOFF_CONFIGS) and own checks: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
 	exit $$status

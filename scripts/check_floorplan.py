@@ -346,6 +346,13 @@ def check_density(report, fp, cells, halo, args):
     report.judge("spine", free > 0 and 100.0 * used / free <= args.spine_max,
                  f"{100.0 * used / free:.1f}% ({fp.um2(used):,.0f} of {fp.um2(free):,.0f} um2, "
                  f"{fp.um(fp.spine[2] - fp.spine[0]):.2f} um wide, limit {args.spine_max:.0f}%)")
+    if args.spine_halves == "yes":
+        x0, y0, x1, y1 = fp.spine
+        for name, half in (("south", (x0, y0, x1, fp.row_mid)), ("north", (x0, fp.row_mid, x1, y1))):
+            used, free = region_density(fp, cells, half, halo)
+            report.judge(f"spine {name} half", free > 0 and 100.0 * used / free <= args.spine_max,
+                         f"{100.0 * used / free:.1f}% ({fp.um2(used):,.0f} of {fp.um2(free):,.0f} um2, "
+                         f"limit {args.spine_max:.0f}%)")
     for plane in range(4):
         used, free = region_density(fp, cells, fp.quadrant(plane), halo)
         pieces = []
@@ -356,6 +363,48 @@ def check_density(report, fp, cells, halo, args):
         report.figure(f"channels of plane {plane}",
                       f"{100.0 * used / free:.1f}% ({fp.um2(used):,.0f} of {fp.um2(free):,.0f} um2; "
                       + ", ".join(pieces) + ")")
+
+
+def spine_quarter(fp, plane):
+    x0, y0, x1, y1 = fp.spine
+    middle = (x0 + x1) // 2
+    low, high = (x0, middle) if plane % 2 == 0 else (middle, x1)
+    bottom, top = (y0, fp.row_mid) if plane < 2 else (fp.row_mid, y1)
+    return (low, bottom, high, top)
+
+
+def check_solvers(report, fp, logic, args):
+    report.section("Solvers")
+    pattern = re.compile(r"^g_solver\W+(\d)\W")
+    shares = {}
+    for box, inst in logic:
+        match = pattern.match(inst.getName())
+        if match:
+            plane = int(match.group(1))
+            inside, total = shares.get(plane, (0, 0))
+            shares[plane] = (inside + overlap(box, spine_quarter(fp, plane)), total + area(box))
+    report.judge("solver count", sorted(shares) == list(range(args.solvers)),
+                 f"{len(shares)} solvers found, {args.solvers} expected")
+    names = ("southwest", "southeast", "northwest", "northeast")
+    for plane in range(args.solvers):
+        inside, total = shares.get(plane, (0, 0))
+        share = 100.0 * inside / total if total else 0.0
+        report.judge(f"solver {plane} quarter", share >= args.solver_share,
+                     f"{share:.1f}% of {fp.um2(total):,.0f} um2 in the spine's {names[plane]} quarter "
+                     f"(at least {args.solver_share:.0f}%)")
+
+
+def check_outline(report, fp, args):
+    report.section("Outline")
+    x0, y0, x1, y1 = fp.die
+    width, height = fp.um(x1 - x0), fp.um(y1 - y0)
+    ratio = width / height if height else 0.0
+    report.judge("outline", (x0, y0) == (0, 0) and abs(ratio - args.aspect) <= 0.005 * args.aspect,
+                 f"die {width:.2f} x {height:.2f} um, {width * height:,.0f} um2, "
+                 f"{ratio:.4f}:1 (aimed {args.aspect}:1)")
+    report.figure("core", f"({fp.um(fp.core[0]):.2f}, {fp.um(fp.core[1]):.2f}) to "
+                  f"({fp.um(fp.core[2]):.2f}, {fp.um(fp.core[3]):.2f}) um, "
+                  f"{len({row.getOrigin()[1] for row in fp.block.getRows()})} rows")
 
 
 def check_keepouts(report, fp, cells, halo):
@@ -1001,6 +1050,13 @@ def main():
     parser.add_argument("--util-max", type=float, required=True, help="highest utilization, percent")
     parser.add_argument("--util-min", type=float, default=0.0, help="lowest utilization, percent")
     parser.add_argument("--spine-max", type=float, default=60.0, help="highest spine density, percent")
+    parser.add_argument("--spine-halves", choices=("yes", "no"), default="no",
+                        help="whether the spine's south and north halves are judged on their own")
+    parser.add_argument("--solvers", type=int, default=0,
+                        help="solvers kept in the spine's quarter beside their plane's list SRAM")
+    parser.add_argument("--solver-share", type=float, default=90.0,
+                        help="least share of a solver's cell area inside its quarter, percent")
+    parser.add_argument("--aspect", type=float, default=0.0, help="die width over height, 0 to skip")
     parser.add_argument("--corner", type=float, default=100.0,
                         help="greatest distance of clk and rst_n from the northeast corner, um")
     parser.add_argument("--scan", choices=("yes", "no"), required=True,
@@ -1051,8 +1107,12 @@ def main():
             check_spare_flops(report, fp, trace, args)
             finish(report)
 
+        if args.aspect:
+            check_outline(report, fp, args)
         check_utilization(report, fp, cells, args)
         check_density(report, fp, [cell for cell in cells if cell[1] != "spare"], halo, args)
+        if args.solvers:
+            check_solvers(report, fp, logic, args)
         check_keepouts(report, fp, cells, halo)
         check_srams(report, fp, settings)
         check_channels(report, fp, settings)

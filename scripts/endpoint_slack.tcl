@@ -5,9 +5,10 @@
 #
 # Environment: DATABASE (a layout database), LIBS, SPEF (optional; without it
 # the parasitics are estimated from placement), SDC, SDC_DIR (folder of the
-# port-budget helper), BOUND_NS (endpoints with less slack are listed) and
-# REPORT. Each line of the report is: slack, startpoint, endpoint. The run
-# fails when the report cannot be written or no clock is found.
+# port-budget helper), BOUND_NS (endpoints with less slack are listed),
+# IDEAL_CLOCKS (1 on a layout without a clock tree) and REPORT. Each line of
+# the report is: slack, startpoint, endpoint. The run fails when the report
+# cannot be written or no clock is found.
 
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_db $::env(DATABASE)
@@ -20,7 +21,9 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 }
 
 source $::env(SDC_DIR)/sdc.tcl
-set ::clock_tree_built 1
+if {![info exists ::env(IDEAL_CLOCKS)] || !$::env(IDEAL_CLOCKS)} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 if {[llength [all_clocks]] == 0} {
     puts "ERROR: no clock in $::env(SDC)"

@@ -23,6 +23,22 @@ def top_error(top, grid, offset):
     return abs(error)
 
 
+# Spine width and the open area of each half, as the floorplan's geometry
+# places the SRAM columns on the site grid; the list SRAMs' keep-outs reach
+# into it
+def spine_halves(args, x0, core_w, y0, y1, south, north, site_w, sram_w, sram_h):
+    edge, column, halo = nm(args.edge_channel), nm(args.column_channel), nm(args.halo)
+    x1 = x0 + core_w
+    west_count = x0 + -(-edge // site_w) * site_w
+    west_list = x0 + -(-(west_count + sram_w + column - x0) // site_w) * site_w
+    east_count = x0 + ((x1 - edge - sram_w - x0) // site_w) * site_w
+    east_list = x0 + ((east_count - column - sram_w - x0) // site_w) * site_w
+    width = east_list - (west_list + sram_w)
+    middle = (south + sram_h + north) // 2
+    keepout = 2 * um(halo) * um(sram_h + 2 * halo)
+    return (width, um(width) * um(middle - y0) - keepout, um(width) * um(y1 - middle) - keepout)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Derive the outline from a measured cell area.")
     parser.add_argument("--base-area", type=float, required=True,
@@ -40,6 +56,13 @@ def main():
     parser.add_argument("--row-channel", type=float, default=60.0, help="channel between the SRAM rows, um")
     parser.add_argument("--top-grid", type=float, nargs=3, default=(6.9, 0.8, 0.7),
                         metavar=("GRID", "OFFSET", "TOLERANCE"), help="SRAM top-edge rule, um")
+    parser.add_argument("--spine-used", type=float, nargs=2, metavar=("SOUTH", "NORTH"),
+                        help="cell area placed in each half of the spine, um2; the outline then grows "
+                             "until both halves meet --spine-max")
+    parser.add_argument("--spine-max", type=float, default=60.0, help="spine density budget, percent")
+    parser.add_argument("--edge-channel", type=float, default=20.0, help="edge channel, um")
+    parser.add_argument("--column-channel", type=float, default=100.0, help="column channel, um")
+    parser.add_argument("--halo", type=float, default=5.0, help="SRAM keep-out, um")
     args = parser.parse_args()
 
     site_w, row_h = nm(args.site[0]), nm(args.site[1])
@@ -96,7 +119,10 @@ def main():
             raise SystemExit("outline: no south margin of a few rows meets the SRAM top rule")
         y0, y1, south, north, errors = chosen
         area = um(core_w) * um(y1 - y0)
-        if area >= core:
+        halves = spine_halves(args, margin_x, core_w, y0, y1, south, north, site_w, sram_w, sram_h)
+        spine_ok = args.spine_used is None or all(
+            used <= free * args.spine_max / 100.0 for used, free in zip(args.spine_used, halves[1:]))
+        if area >= core and spine_ok:
             break
         rows += 1
 
@@ -114,6 +140,11 @@ def main():
     print(f"drop utilization {100.0 * drop / (area - srams):.2f}%   "
           f"base {100.0 * args.base_area / (area - srams):.2f}%")
     print(f"base bound       {args.target / args.growth:.2f}%   target / {args.growth}")
+    if args.spine_used is not None:
+        width, south_free, north_free = halves
+        for name, used, free in zip(("south", "north"), args.spine_used, (south_free, north_free)):
+            print(f"spine {name} half  {100.0 * used / free:5.1f}%   {used:,.0f} of {free:,.0f} um2, "
+                  f"{um(width):.2f} um wide (budget {args.spine_max:.0f}%)")
     print(f"SRAM tops        south row at {um(south):.2f}, top error {um(errors[0]):.2f} um; "
           f"north row at {um(north):.2f}, top error {um(errors[1]):.2f} um"
           + ("" if errors[1] <= tolerance else " (the floorplan slides this row)"))
