@@ -10,14 +10,17 @@ include $(dir $(DESIGN_CONFIG))config.mk
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# First outline of the trial: 3:2, sized by scripts/outline.py for about
-# 690,000 um2 of cells at 46% (c0's cells without spares and a fourth
-# solver). The core keeps the block's margins of thirty sites and five rows
-# and starts a row higher for the south SRAM tops' grid rule.
+# A 3:2 die of 596 rows, derived by scripts/outline.py from the trial's
+# placed area in its first outline (run d0-trial-place1): at 46% the spine's
+# south half would pass its 60% budget, so the outline is the smallest one
+# in which both halves stay under 59%, a point kept for the spread between
+# placements. The core keeps the block's margins of thirty sites and five
+# rows and starts a row higher for the south SRAM tops' grid rule.
 export DIE_AREA             = 0 0 2431.68 1621.12
 export CORE_AREA            = 13.80 16.32 2417.76 1607.52
 
-# The plane fences and, in the spine, a region for each solver
+# The plane fences, and a region in the spine for each solver when the
+# Makefile's SOLVER_REGIONS names a region type
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/d0/regions.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/d0/regions.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/d0/regions.tcl
