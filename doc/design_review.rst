@@ -747,3 +747,77 @@ spine.
        holds its bit 27 registers already.
      - The four-state checks of the RTL and the routed netlist (run record,
        section 6).
+
+Derivative with four solvers: revision d0
+=========================================
+
+The plan of revision d0 (d0's Specification, section 12.16, and the
+Integration Notes on revision d0) was reviewed once, in ordinary operation,
+at limits and mode changes and against the budgets, across its joins with
+the released testbench, the sign-off settings, the floorplan scripts and the
+clock hooks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D0-1
+     - design.json already lists the twelve bench runs that sign-off
+       allows, so a thirteenth run for the throughput case fails the design
+       check. As an extra bench it would count neither at a release nor on
+       the netlists, so ``bench_region_result_cycles`` would never be read
+       and a bound on it could not be judged.
+     - Serious
+     - The ``solve_load`` case runs at the end of the ``nodes`` run, after
+       its existing cases and unrotated, and prints
+       ``FIGURE region_result_cycles``. Sign-off reads the figure from the
+       first run that prints it. The ``workload`` run, which gives the power
+       activity, is not touched.
+     - Sign-off's bench check on every revision with the figure recorded,
+       and the bound in d0's limits at its freeze (run record "Revision d0:
+       Trial and First Full Pass", section 2).
+   * - D0-2
+     - At 46% the spine reads about 61% against its 60% budget, and its
+       north half about 64%. The margins over the SRAM groups cannot take
+       spine logic, because each plane's exclusive fence runs from the core
+       edge to the spine and already holds front-end logic at 40 to 47%.
+     - Serious
+     - The spine's budget, read for the whole spine and each half, is a
+       second rule of d0's outline: the smallest 3:2 outline in which it
+       holds. The fences stay as they are.
+     - The trial's placement with the spine's density by half, and the
+       outline derivation (run record, section 3).
+   * - D0-3
+     - A cycle-by-cycle compare of d0 with c1 fails on runs of several
+       regions and on resets. In ``stalls`` an earlier map 3 ends a region
+       sooner and moves every later START and beat, and in ``rst_both`` a
+       reset between c1's map 2 and map 3 cuts the two result streams at
+       different word counts.
+     - Serious
+     - The compare is made per completed region: the result words in order
+       and the register reads at its end, ID aside. In a region cut by a
+       reset, d0's words up to the reset begin with c1's.
+     - ``make d0-compare`` on the RTL, the synthesized netlist and the
+       routed netlist (run record, section 2).
+   * - D0-4
+     - The block's shared sign-off settings feed the grid at c0's met5
+       strap ends (x = 0.80 and 2,369.68 um). Included files cannot
+       override each other, so a d0 configuration that included them would
+       feed the grid inside its east edge, where no strap lies.
+     - Minor
+     - d0's two configurations share a settings file of their own, whose
+       supply points scripts/supply_sources.py writes from d0's routed DEF.
+     - Sign-off's grid and IR checks of d0.
+   * - D0-5
+     - A first draft of d0's limits doubled a new estimate (96,000 cells),
+       although sign-off's size check already allows 1.5 times the planned
+       count and the requirements' 37,000 cells were planned with four
+       solvers.
+     - Minor
+     - d0 keeps the base's ceiling of 74,000 cells.
+     - Sign-off's size check.
