@@ -188,7 +188,8 @@ written while the core is in reset waits in the crossing with BUSY at 1, and
 a second START in that time gets PSLVERR. ``fail_ready`` stays 0 until the
 reset synchronizer has released the domain at the second edge after
 ``rst_n`` rises, and the four edges of the first case follow. The
-start_latency run of the testbench checks both cases to the exact edge.
+``rst_core`` run of the testbench ends with both cases, checked to the exact
+edge, and the ``start_latency`` run of the extra bench holds them alone.
 
 Units
 =====
@@ -1400,6 +1401,13 @@ nodes40001          NODE_LIMIT 0x40001 (22 blocks): 22 fails on plane 0, each in
                     RG 1, which four spares each and 13 retires cannot cover.
                     Plane 0 is ABORTED at 262,145 nodes, the first count with
                     bit 18 set, after about 0.4 million solver cycles
+solve_load          128 blocks, RETIRES 13. Each plane has 13 single fails and
+                    four columns of two or three fails in one RG, each in a
+                    block of its own, and a full bad column in another RG. The
+                    only repair spares the four columns and retires the 13
+                    blocks, and the search finds it late: REPAIRED on all planes
+                    after 9,963, 10,352, 9,039 and 9,872 nodes, in searches of
+                    13,763 to 15,617 clk cycles
 pop_levels          52 blocks. Planes 0 and 1 have 14 flagged blocks and 36 open
                     spares, one a block. Plane 2 has RG 8 filled by four marks, 14
                     forced retires and 32 open spares. Every pop leaves the retire
@@ -1440,7 +1448,8 @@ word waits, no ``res_valid`` and no ``fail_ready`` in reset, no
 also run rotated, with plane *p* of the file sent as plane (*p* + *k*) mod 4,
 so that their hard planes also fall on plane 3, which shares solver 0. Each run ends with ``BENCH PASS`` only if all
 checks passed, and a watchdog fails a run that hangs. The twelve runs are
-listed below, and all of them pass at commit ``1b1f1b4``.
+listed below, and all of them pass on every revision (run
+``bench-solve-load``).
 
 ===============  ====================================  ==============================================
 Run              Cases                                 Checks
@@ -1461,7 +1470,9 @@ Run              Cases                                 Checks
                                                        region. A reset pulse in test mode leaves
                                                        the region running, and nodes64 runs whole
                                                        in test mode with plane 3 waiting on solver 0
-                                                       while every clock gate is open
+                                                       while every clock gate is open. The run
+                                                       ends with the checks of ``start_latency``,
+                                                       so that they also count at a release
 ``rst_apb``      small cases                           ``presetn`` alone during the stream and the
                                                        search, the region completing with its
                                                        configuration, an APB access in the first
@@ -1475,7 +1486,14 @@ Run              Cases                                 Checks
                  retire9, retire_levels, rotated       over the spare budget, retire slots freed
                                                        by a pop on every solver
 ``nodes``        nodes_k, nodes_k1, case3, nodes64,    Node limit met exactly and exceeded, node
-                 each also rotated                     counts of 64 to 100
+                 each also rotated, then solve_load    counts of 64 to 100. solve_load runs at
+                                                       one beat a cycle and prints
+                                                       ``FIGURE region_result_cycles N`` (cycles
+                                                       from the first accepted beat to the last
+                                                       result word accepted, both counted) and
+                                                       ``FIGURE region_result_tail N`` (cycles
+                                                       after the last beat), which the searches
+                                                       set
 ``list``         list512, list513, cols5, cols32,      List capacity, marking and pairing
                  cols36
 ``review``       dr1_a then dr1_b, dr1_c, dr2_a,       Cases of the design review, unwind,
@@ -1570,18 +1588,19 @@ after a gap of 31 cycles: ``last_beat`` in the base and ``ecc_last_span``
 in the drop, where the end level holds the span filter busy and only a span
 judged before its last word shows the early end.
 
-Survivors 17 and 109 of the seed-2 draw are caught only by the extra
-bench. Survivor 17 (the core reset synchronizer's first stage stuck at 1) is
-caught by the ``start_latency`` run, where ``fail_ready`` rises at edge 5 in
-place of edge 6 after a core reset with a START waiting. Survivor 109 (bit
-18 of solver 0's node count stuck at 0) is caught by the ``nodes_long`` run,
-in which plane 0 then ends as NO_REPAIR after 151,547 nodes in place of
-ABORTED at 262,145. While working, sign-off's mutants check counts the
+Survivor 17 of the seed-2 draw (the core reset synchronizer's first stage
+stuck at 1) is caught by the ``rst_core`` run, which ends with the checks of
+``start_latency``: ``fail_ready`` rises at edge 5 in place of edge 6 after a
+core reset with a START waiting. Survivor 109 (bit 18 of solver 0's node
+count stuck at 0) is caught only by the ``nodes_long`` run of the extra
+bench, in which plane 0 then ends as NO_REPAIR after 151,547 nodes in place
+of ABORTED at 262,145. That run stays an extra bench because of its run
+time on the netlists. While working, sign-off's mutants check counts the
 extra bench, and the seed-2 draw catches 29 of 30 mutants over all modules
-and 20 of 20 in control logic (111 s). At a release it counts the twelve
-runs of design.json alone, so both mutants are still counted as survivors
-of the draw there (28 of 30 and 19 of 20), although the extra bench catches
-them. They stay in the table for that reason.
+and 20 of 20 in control logic. At a release it counts the twelve runs of
+design.json alone, which catch 29 of 30 and 19 of 20 (run ``seed2-rst-core``),
+so survivor 109 still counts there, although the extra bench catches it. It
+stays in the table for that reason.
 
 =======  ====  ==============================  ==========================================
 Draw     No.   Place and change                Reason
@@ -1598,9 +1617,6 @@ Default  106   Must-repair pass of plane 3,    The extra write reaches only the 
 Seed 2   16    Clock gate of front end 1,      No effect at the ports. The gate's clock
                test enable inverted            runs all the time in ``func``, and in test
                                                mode it follows its enable as usual
-Seed 2   17    Core reset synchronizer, first  Survives at a release only. The
-               stage stuck at 1                ``start_latency`` run of the extra bench
-                                               catches it
 Seed 2   109   Solver 0, bit 18 of the node    Survives at a release only. The
                count stuck at 0                ``nodes_long`` run of the extra bench
                                                catches it

@@ -25,6 +25,10 @@ DEFAULT_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 # Search cap while picking seeds; a candidate that needs more is dropped.
 SEARCH_NODE_CAP = 20000
 
+# solve_load
+SOLVE_LOAD_RETIRES = 13
+SOLVE_LOAD_CYCLES  = (17000, 21000)
+
 
 @dataclass
 class Case:
@@ -460,6 +464,50 @@ def nodes40001_case():
                 config, plane_fails(0, fails))
 
 
+def solve_load_plane(rng, trap_rg, bad_rg):
+    # 13 single fails and four columns of two or three fails share the trap
+    # RG, each in a block of its own. With four spares and 13 retires the
+    # only repair spares the four columns and retires the 13 blocks, which
+    # the search reaches after it has tried the spares on the single fails.
+    # A full bad column of another RG is marked.
+    rels = list(range(128))
+    rng.shuffle(rels)
+    columns = rng.sample(range(GROUPS_PER_RG), 4 + SOLVE_LOAD_RETIRES)
+    fails = [(rel, GROUPS_PER_RG * trap_rg + column_index)
+             for rel, column_index in zip(rels[:SOLVE_LOAD_RETIRES], columns[4:])]
+    rels = rels[SOLVE_LOAD_RETIRES:]
+    for column_index in columns[:4]:
+        length = rng.randint(2, 3)
+        fails += column(GROUPS_PER_RG * trap_rg + column_index, rels[:length])
+        rels = rels[length:]
+    fails += column(GROUPS_PER_RG * bad_rg + rng.randrange(GROUPS_PER_RG), range(128))
+    return sorted(fails)
+
+
+def solve_load_case():
+    # Every plane's search takes 17,000 to 21,000 cycles by solver_cycles,
+    # which counts four for each backtrack, and ends at a node count of its own
+    config = Config(make_region(200, 128), SPARES_RESET, SOLVE_LOAD_RETIRES,
+                    NODE_LIMIT_RESET)
+    fails = []
+    node_counts = set()
+    for plane in range(PLANES):
+        for attempt in range(1000):
+            rng = random.Random(f"solve_load-{plane}-{attempt}")
+            candidate = solve_load_plane(rng, 2 * plane + 1, 2 * plane)
+            result = run_plane(config, candidate)
+            if result.verdict != REPAIRED or result.nodes in node_counts:
+                continue
+            if not SOLVE_LOAD_CYCLES[0] <= solver_cycles(result) <= SOLVE_LOAD_CYCLES[1]:
+                continue
+            fails += plane_fails(plane, candidate)
+            node_counts.add(result.nodes)
+            break
+        else:
+            raise RuntimeError(f"no solve_load plane {plane} found")
+    return Case("solve_load", "full region, a long search on every plane", config, fails)
+
+
 def flag_burst(rel):
     # five fails in one word of RG 8, over its budget of four
     return burst(rel, GROUPS_PER_RG * 8 + 200, 5)
@@ -611,6 +659,7 @@ def build_cases():
     cases += [retire9_case(), deep_unwind_case(), plane3_table_case(), nodes64_case()]
     cases += [last_beat_case()]
     cases += [nodes40001_case()]
+    cases += [solve_load_case()]
     cases += error_cases(small_a)
     cases += [pop_levels_case(), retire_levels_case()]
     cases += [mark_levels_case()]

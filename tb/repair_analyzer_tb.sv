@@ -1464,6 +1464,8 @@ module repair_analyzer_tb;
         // Undisturbed region
         set_traffic(0, 1, 100, 1);
         run_case("small_c");
+
+        test_start_latency();
     endtask
 
     task automatic test_rst_apb();
@@ -1648,6 +1650,15 @@ module repair_analyzer_tb;
         run_rotated("case3", 2);
         run_case("nodes64");
         run_rotated("nodes64", 3);
+
+        // Full region with a long search on every plane
+        run_case("solve_load");
+        if (beats_accepted != MAX_BEATS || last_beat_cycle - first_beat_cycle + 1 != MAX_BEATS) begin
+            fail($sformatf("solve_load took %0d beats in %0d cycles, expected one a cycle for %0d", beats_accepted,
+                           last_beat_cycle - first_beat_cycle + 1, MAX_BEATS));
+        end
+        $display("FIGURE region_result_cycles %0d", last_result_cycle - first_beat_cycle + 1);
+        $display("FIGURE region_result_tail %0d", last_result_cycle - last_beat_cycle);
     endtask
 
     // Bit 18 of the node count is reached only after 262,144 nodes. The run

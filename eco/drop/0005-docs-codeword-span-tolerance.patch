@@ -27,7 +27,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  
  Clocks, resets and modes
  ========================
-@@ -174,6 +177,8 @@
+@@ -204,6 +207,8 @@
  =========================  ====================  ======  ========  =========================================
  Unit                       Module                Plan    Measured  Function
  =========================  ====================  ======  ========  =========================================
@@ -36,7 +36,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Compressor                 ``lane_compressor``      600       333  Counts the failing groups of each RG in
                                                                     the current block and flags a block
                                                                     that must be retired
-@@ -239,11 +244,11 @@
+@@ -269,11 +274,11 @@
  ``sram_512x32``, ``clock_gate`` and ``sync_2ff``, and each reset synchronizer
  is a ``reset_sync``. Instance names are ``g_lane[p].u_lane`` for the front
  ends (holding ``u_compressor``, ``u_count``, ``u_list``, ``u_must_repair``,
@@ -53,7 +53,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  
  Number of solvers
  -----------------
-@@ -277,7 +282,8 @@
+@@ -307,7 +312,8 @@
  captured at the start of a region and stays valid for the whole region. It
  holds ``block_first[9:0]``, ``block_count_m1[6:0]``,
  ``spare_budget[26:0]`` (RG *r* in bits [3\ *r* + 2:3\ *r*]),
@@ -63,7 +63,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  
  The input stage drives the front ends with the signals in the table below.
  
-@@ -1236,7 +1242,9 @@
+@@ -1266,7 +1272,9 @@
  before it decides, so the drop adds a four-beat delay line to each front end.
  Its placed cell area is 1.07 times the base's, 45.10% utilization against
  42.13% in the frozen outline (runs ``freeze-581`` and ``freeze-581-base``,
@@ -74,7 +74,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  ignores.
  
  The base RTL is frozen from commit ``8d6371b``, and a later change to it
-@@ -1252,6 +1260,66 @@
+@@ -1282,6 +1290,66 @@
  logic both revisions route and sign off in the one floorplan (runs
  ``clean-e640ed0`` and, at both speed grades, ``clean-51ed7e5``).
  
@@ -141,7 +141,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Verification plan
  =================
  
-@@ -1271,6 +1339,12 @@
+@@ -1301,6 +1369,12 @@
  the result words and the status, and that the case generator repeats its
  files byte for byte and that they match the model.
  
@@ -154,7 +154,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Case files
  ----------
  
-@@ -1381,6 +1455,13 @@
+@@ -1423,6 +1497,13 @@
                      every RG, the search spares way 3 of RG 0 to 8 at levels 1 to 9,
                      and 9 retires leave one fail short. Every pop must keep the
                      marks and the spares of lower levels: NO_REPAIR, 17,197 nodes
@@ -168,7 +168,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  ==================  ====================================================================
  
  No case pops at levels 47 to 50. A spare there is open only with 14 retires
-@@ -1437,8 +1518,10 @@
+@@ -1481,8 +1562,10 @@
  ``stream_err``   err_rotation, err_order               Break at a random beat, full beat count
                                                         accepted, verdicts and STATUS
  ``budgets``      budget0, budgetmax, mark_overflow,    Budget limits, SPARES clamping, a mark
@@ -179,9 +179,9 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
 +                                                       at full rate and with stalls, ECC written
 +                                                       during a region
  ``nodes``        nodes_k, nodes_k1, case3, nodes64,    Node limit met exactly and exceeded, node
-                  each also rotated                     counts of 64 to 100
- ``list``         list512, list513, cols5, cols32,      List capacity, marking and pairing
-@@ -1449,7 +1532,7 @@
+                  each also rotated, then solve_load    counts of 64 to 100. solve_load runs at
+                                                        one beat a cycle and prints
+@@ -1500,7 +1583,7 @@
                   runs, mark_levels                     kept through pops
  ``random``       rand_0 to rand_7, rotated             Back to back, with random traffic and a seed
  ``regs``         small cases                           Reset values, every register, SPARES clamping,

@@ -500,6 +500,17 @@ def test_case_outcomes():
     assert (deep[0].verdict, deep[0].nodes) == (ABORTED, 0x40001)
     assert all((plane.verdict, plane.nodes) == (REPAIRED, 0) for plane in deep[1:])
 
+    # a long search on every plane of a full region, each with its own node count
+    load = planes("solve_load")
+    cycles = [gen_cases.solver_cycles(plane) for plane in load]
+    assert all(plane.verdict == REPAIRED for plane in load)
+    assert all(10000 <= count <= 30000 for count in cycles)
+    assert max(cycles) <= 1.25 * min(cycles)
+    assert len({plane.nodes for plane in load}) == PLANES
+    assert all(len(plane.retires_used) == 13 and not plane.flagged for plane in load)
+    header, _, _ = read_case(CASES_DIR / "solve_load.mem")
+    assert Config(*header[1:5]).block_count == 128
+
 
 def test_generator_is_reproducible(tmp_path):
     gen_cases.main(["--out", str(tmp_path), "--quiet"])
