@@ -31,7 +31,7 @@ RTL_DIR   := $(if $(PATCHED),$(B)/src/rtl,rtl)
 RTL       ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 
 .PHONY: all synth counts floorplan place cts route views check-views signoff signoff-revision def report check equiv early xcheck-netlist \
-        check-floorplan cut-count congestion-map image doc-image doc-images ci ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-eco1 ci-b0 ci-c0 ci-c1 ci-flow clean FORCE
+        check-floorplan cut-count congestion-map image doc-image doc-images ci ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-eco1 ci-b0 ci-c0 ci-c1 ci-d0 ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -1132,6 +1132,44 @@ c1-mutants:
 	    tests/c1/run.sh $(C1_MUTANTS)
 
 # ----------------------------------------------------------------------------
+# d0 against c1
+# ----------------------------------------------------------------------------
+# Every bench run of c1's RTL and of d0, with the ports, both resets and the
+# write data traced, in patched copies that the run makes. D0_SIDE picks
+# d0's RTL (rtl), its synthesized netlist (synth) or its routed netlist
+# (route). d0's map of plane 3 can leave sooner and move every later region,
+# so the runs are compared region by region: the same words in every
+# complete region and the same accesses at its end, ID reads aside, the same
+# words in order where both sent them in a cut region, and no word of d0
+# later than c1's while the bench's inputs are the same.
+D0_SIDE          ?= rtl
+D0_COMPARE_DIR   ?= $(abspath $(BUILD))/tests/d0_compare_$(D0_SIDE)
+D0_COMPARE_JOBS  ?= 4
+D0_NETLIST_synth ?= $(abspath $(BUILD))/d0/synth/$(TOP).v
+D0_NETLIST_route ?= $(abspath $(BUILD))/d0/route/$(TOP).v
+
+.PHONY: d0-compare
+d0-compare:
+	@test -n "$(filter rtl synth route,$(D0_SIDE))" || { echo "d0-compare: D0_SIDE is rtl, synth or route"; exit 1; }
+	@test "$(D0_SIDE)" = rtl || test -s $(D0_NETLIST_$(D0_SIDE)) \
+	    || { echo "d0-compare: no netlist $(D0_NETLIST_$(D0_SIDE)), make REV=d0 $(D0_SIDE) first"; exit 1; }
+	env D0_COMPARE_BUILD=$(abspath $(D0_COMPARE_DIR)) D0_COMPARE_LABEL=d0-$(D0_SIDE) D0_COMPARE_JOBS=$(D0_COMPARE_JOBS) \
+	    MUTANT_SIM=tools/mutant_sim.sh CELL_MODELS=$(CELL_DIR)/verilog tests/d0/compare.sh $(D0_NETLIST_$(D0_SIDE))
+
+# Mutants of d0's two changed lines, the ID and the default of LANES,
+# against the bench runs, the top smoke test and the four-solver test, in a
+# patched copy that the run makes. Each LANES mutant is a build of its own.
+# D0_MUTANTS can name a few mutants by number.
+D0_MUTANT_DIR  ?= $(abspath $(BUILD))/tests/d0_mutants
+D0_MUTANT_JOBS ?= 4
+D0_MUTANTS     ?=
+
+.PHONY: d0-mutants
+d0-mutants:
+	env D0_MUTANT_BUILD=$(abspath $(D0_MUTANT_DIR)) D0_MUTANT_JOBS=$(D0_MUTANT_JOBS) MUTANT_SIM=tools/mutant_sim.sh \
+	    tests/d0/run.sh $(D0_MUTANTS)
+
+# ----------------------------------------------------------------------------
 # Clock gates of c0
 # ----------------------------------------------------------------------------
 # The test enable of every gate, the gates in front of every register and
@@ -1318,7 +1356,7 @@ eco-images: $(ROUTED_IMAGE)
 # Every step runs even after one fails, and ci fails if any did.
 CI_DIR   := $(abspath $(BUILD))/ci
 TEST_DIR := $(abspath $(BUILD))/tests
-CI_STEPS := ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-eco1 ci-b0 ci-c0 ci-c1 ci-flow \
+CI_STEPS := ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-eco1 ci-b0 ci-c0 ci-c1 ci-d0 ci-flow \
             check-floorplan scan-shift image
 
 ci:
@@ -1394,6 +1432,24 @@ ci-c0:
 # matches c0's, header bit 27 and the ID aside
 ci-c1:
 	$(MAKE) --no-print-directory c1-compare C1_SIDE=rtl C1_COMPARE_DIR=$(TEST_DIR)/c1_compare
+
+# d0's series applies after c1's and its sign-off configurations pass the
+# lock, design and bench checks in its patched copy, every bench run of its
+# RTL matches c1's region by region, and its flow runs through placement
+# with its checks and sign-off's early run
+D0_CI_SOURCE := $(TEST_DIR)/d0_src
+
+ci-d0:
+	@status=0; \
+	rm -rf $(D0_CI_SOURCE); \
+	eco/d0/apply.sh $(D0_CI_SOURCE) || status=1; \
+	( cd $(D0_CI_SOURCE) && signoff run signoff/$(TOP)_d0.toml --only lock,design,bench -j 8 \
+	    --out $(CI_DIR)/signoff-d0 ) || status=1; \
+	( cd $(D0_CI_SOURCE) && signoff run signoff/$(TOP)_d0_fast.toml --only lock,design -j 8 \
+	    --out $(CI_DIR)/signoff-d0-fast ) || status=1; \
+	$(MAKE) --no-print-directory d0-compare D0_SIDE=rtl D0_COMPARE_DIR=$(TEST_DIR)/d0_compare || status=1; \
+	scripts/ci_flow.sh REV=d0 || status=1; \
+	exit $$status
 
 # The flow through placement, as CI runs it
 ci-flow:
