@@ -2,9 +2,9 @@ d0 documents: revision d0 in the Specification and the Interface document
 
 The Specification gains a section on revision d0: its parts, when maps
 leave with four solvers, the throughput figure of the solve_load case and
-its bound, the region-by-region compare with c1, and the build. The
-Interface document gives ID 0x494A0400 and when a region ends with four
-solvers against three.
+its bound, the region-by-region compare with c1 and the mutants, and the
+build. The Interface document gives ID 0x494A0400 and when a region ends
+with four solvers against three.
 
 diff -uN a/doc/spec.rst b/doc/spec.rst
 --- a/doc/spec.rst
@@ -25,7 +25,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  of every header, and sends the fails of its first region again at an
  allowance of 1, where planes 0, 1 and 3 carry the flag.
  
-@@ -2136,6 +2137,77 @@
+@@ -2136,6 +2137,91 @@
  own and runs the bench runs, the top smoke test and the flag probe on each
  mutant.
  
@@ -77,16 +77,30 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
 +d0/c1 compare
 +~~~~~~~~~~~~~
 +
-+Every bench run is made on c1 and on d0 with the ports traced, and the
-+traces are compared region by region:
++``make d0-compare`` makes every bench run on c1's RTL and on d0's RTL,
++synthesized netlist or routed netlist (``D0_SIDE``) with the ports traced,
++and compares the traces region by region. A region runs from one START to
++the next, and it is cut when ``rst_n`` falls before all four maps have been
++accepted. A run passes when:
 +
-+* each completed region gives the same result words in the same order and
++* both revisions hold the same number of regions, and the bench passes on
++  both;
++* every complete region gives the same result words in the same order and
 +  the same register reads at its end, the data of ID reads aside;
-+* in a region cut by a reset, d0's result words up to the reset begin with
-+  c1's, or c1's with d0's, since either may have sent more words before the
-+  reset;
-+* every run holds the same number of regions and ends with the same
-+  verdict.
++* in a cut region the words that both revisions sent agree in order, and
++  while the bench's inputs (``fail_valid``, ``res_ready`` and the core
++  reset) are the same in every cycle, d0 sends each of c1's words no later
++  than c1 does, so that d0's words up to the reset begin with c1's.
++
++The bench draws its stream gaps and back-pressure in every cycle, so once a
++region of a run ends sooner in d0, the later regions meet other traffic, and
++only the order of their words is compared. ``make d0-mutants`` mutates the
++two RTL lines that d0 changes and runs the bench runs, the top smoke test
++and the four-solver test on each mutant. The mutant that takes ``LANES``
++back to 3 gives the same words in every region and is caught by the
++testbench's bound on solve_load: with four solvers the last map must leave
++at most 18,358 cycles after the last beat, 60% of the 30,597 cycles that
++three solvers take.
 +
 +d0 build
 +~~~~~~~~
@@ -111,12 +125,12 @@ diff -uN a/doc/interface.rst b/doc/interface.rst
  then can the next region start.
  
 +Revision d0 has a solver for each plane, and the four searches of a region
-+run side by side from the region's last beat. The revisions before it have
-+three: plane 3 is searched only after plane 0's search has ended and plane
-+0's map has been accepted. A region whose planes 0 and 3 both need a long
-+search therefore ends about one search after the last beat in d0, and about
-+two searches after it in the earlier revisions. The maps and their order
-+are the same in every revision.
++run side by side. The revisions before it have three: plane 3 is searched
++only after plane 0's search has ended and plane 0's map has been accepted.
++A region whose planes 0 and 3 both need a long search therefore ends about
++one search after the last beat in d0, and about two searches after it in
++the earlier revisions. The maps and their order are the same in every
++revision.
 +
  APB
  ===
