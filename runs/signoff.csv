@@ -1,5 +1,7 @@
 name,figure,value
 repair_analyzer-base,bench_region_cycles,36864
+repair_analyzer-base,bench_region_result_cycles,67444
+repair_analyzer-base,bench_region_result_tail,30580
 repair_analyzer-base,cell_area_um2,608142
 repair_analyzer-base,core_area_um2,3.63225e+06
 repair_analyzer-base,die_area_um2,3.74612e+06
@@ -14,6 +16,8 @@ repair_analyzer-base,synth_cells,41182
 repair_analyzer-base,timed_endpoints,46467
 repair_analyzer-base,wire_length_um,3.24451e+06
 repair_analyzer-drop,bench_region_cycles,36864
+repair_analyzer-drop,bench_region_result_cycles,67461
+repair_analyzer-drop,bench_region_result_tail,30597
 repair_analyzer-drop,cell_area_um2,649520
 repair_analyzer-drop,core_area_um2,3.63225e+06
 repair_analyzer-drop,die_area_um2,3.74612e+06
@@ -28,6 +32,8 @@ repair_analyzer-drop,synth_cells,43477
 repair_analyzer-drop,timed_endpoints,49911
 repair_analyzer-drop,wire_length_um,3.39405e+06
 repair_analyzer-eco1,bench_region_cycles,36864
+repair_analyzer-eco1,bench_region_result_cycles,67461
+repair_analyzer-eco1,bench_region_result_tail,30597
 repair_analyzer-eco1,cell_area_um2,649520
 repair_analyzer-eco1,core_area_um2,3.63225e+06
 repair_analyzer-eco1,die_area_um2,3.74612e+06
@@ -42,6 +48,8 @@ repair_analyzer-eco1,synth_cells,43521
 repair_analyzer-eco1,timed_endpoints,49911
 repair_analyzer-eco1,wire_length_um,3.39846e+06
 repair_analyzer_fast-base,bench_region_cycles,36864
+repair_analyzer_fast-base,bench_region_result_cycles,67444
+repair_analyzer_fast-base,bench_region_result_tail,30580
 repair_analyzer_fast-base,cell_area_um2,608142
 repair_analyzer_fast-base,core_area_um2,3.63225e+06
 repair_analyzer_fast-base,die_area_um2,3.74612e+06
@@ -56,6 +64,8 @@ repair_analyzer_fast-base,synth_cells,41182
 repair_analyzer_fast-base,timed_endpoints,46467
 repair_analyzer_fast-base,wire_length_um,3.24451e+06
 repair_analyzer_fast-drop,bench_region_cycles,36864
+repair_analyzer_fast-drop,bench_region_result_cycles,67461
+repair_analyzer_fast-drop,bench_region_result_tail,30597
 repair_analyzer_fast-drop,cell_area_um2,649520
 repair_analyzer_fast-drop,core_area_um2,3.63225e+06
 repair_analyzer_fast-drop,die_area_um2,3.74612e+06
@@ -70,6 +80,8 @@ repair_analyzer_fast-drop,synth_cells,43477
 repair_analyzer_fast-drop,timed_endpoints,49911
 repair_analyzer_fast-drop,wire_length_um,3.39405e+06
 repair_analyzer_fast-eco1,bench_region_cycles,36864
+repair_analyzer_fast-eco1,bench_region_result_cycles,67461
+repair_analyzer_fast-eco1,bench_region_result_tail,30597
 repair_analyzer_fast-eco1,cell_area_um2,649520
 repair_analyzer_fast-eco1,core_area_um2,3.63225e+06
 repair_analyzer_fast-eco1,die_area_um2,3.74612e+06
@@ -84,6 +96,8 @@ repair_analyzer_fast-eco1,synth_cells,43521
 repair_analyzer_fast-eco1,timed_endpoints,49911
 repair_analyzer_fast-eco1,wire_length_um,3.39846e+06
 repair_analyzer-b0,bench_region_cycles,36864
+repair_analyzer-b0,bench_region_result_cycles,67461
+repair_analyzer-b0,bench_region_result_tail,30597
 repair_analyzer-b0,cell_area_um2,647889
 repair_analyzer-b0,core_area_um2,3.63225e+06
 repair_analyzer-b0,die_area_um2,3.74612e+06
@@ -98,6 +112,8 @@ repair_analyzer-b0,synth_cells,43495
 repair_analyzer-b0,timed_endpoints,49935
 repair_analyzer-b0,wire_length_um,3.35718e+06
 repair_analyzer_fast-b0,bench_region_cycles,36864
+repair_analyzer_fast-b0,bench_region_result_cycles,67461
+repair_analyzer_fast-b0,bench_region_result_tail,30597
 repair_analyzer_fast-b0,cell_area_um2,647889
 repair_analyzer_fast-b0,core_area_um2,3.63225e+06
 repair_analyzer_fast-b0,die_area_um2,3.74612e+06
@@ -112,6 +128,8 @@ repair_analyzer_fast-b0,synth_cells,43495
 repair_analyzer_fast-b0,timed_endpoints,49935
 repair_analyzer_fast-b0,wire_length_um,3.35718e+06
 repair_analyzer-c0,bench_region_cycles,36864
+repair_analyzer-c0,bench_region_result_cycles,67461
+repair_analyzer-c0,bench_region_result_tail,30597
 repair_analyzer-c0,cell_area_um2,625501
 repair_analyzer-c0,core_area_um2,3.63225e+06
 repair_analyzer-c0,die_area_um2,3.74612e+06
@@ -126,6 +144,8 @@ repair_analyzer-c0,synth_cells,39800
 repair_analyzer-c0,timed_endpoints,50781
 repair_analyzer-c0,wire_length_um,3.39528e+06
 repair_analyzer_fast-c0,bench_region_cycles,36864
+repair_analyzer_fast-c0,bench_region_result_cycles,67461
+repair_analyzer_fast-c0,bench_region_result_tail,30597
 repair_analyzer_fast-c0,cell_area_um2,625501
 repair_analyzer_fast-c0,core_area_um2,3.63225e+06
 repair_analyzer_fast-c0,die_area_um2,3.74612e+06
@@ -140,6 +160,8 @@ repair_analyzer_fast-c0,synth_cells,39800
 repair_analyzer_fast-c0,timed_endpoints,50781
 repair_analyzer_fast-c0,wire_length_um,3.39528e+06
 repair_analyzer-c1,bench_region_cycles,36864
+repair_analyzer-c1,bench_region_result_cycles,67461
+repair_analyzer-c1,bench_region_result_tail,30597
 repair_analyzer-c1,cell_area_um2,625501
 repair_analyzer-c1,core_area_um2,3.63225e+06
 repair_analyzer-c1,die_area_um2,3.74612e+06
@@ -154,6 +176,8 @@ repair_analyzer-c1,synth_cells,40242
 repair_analyzer-c1,timed_endpoints,50795
 repair_analyzer-c1,wire_length_um,3.40632e+06
 repair_analyzer_fast-c1,bench_region_cycles,36864
+repair_analyzer_fast-c1,bench_region_result_cycles,67461
+repair_analyzer_fast-c1,bench_region_result_tail,30597
 repair_analyzer_fast-c1,cell_area_um2,625501
 repair_analyzer_fast-c1,core_area_um2,3.63225e+06
 repair_analyzer_fast-c1,die_area_um2,3.74612e+06
@@ -167,3 +191,35 @@ repair_analyzer_fast-c1,setup_slack_ns,0.697661
 repair_analyzer_fast-c1,synth_cells,40242
 repair_analyzer_fast-c1,timed_endpoints,50795
 repair_analyzer_fast-c1,wire_length_um,3.40632e+06
+repair_analyzer_d0-d0,bench_region_cycles,36864
+repair_analyzer_d0-d0,bench_region_result_cycles,53021
+repair_analyzer_d0-d0,bench_region_result_tail,16157
+repair_analyzer_d0-d0,cell_area_um2,722906
+repair_analyzer_d0-d0,core_area_um2,3.82518e+06
+repair_analyzer_d0-d0,die_area_um2,3.94205e+06
+repair_analyzer_d0-d0,excepted_endpoints,1152
+repair_analyzer_d0-d0,exceptions,19
+repair_analyzer_d0-d0,hold_slack_ns,0.138508
+repair_analyzer_d0-d0,max_delays_ns,82
+repair_analyzer_d0-d0,period_ns,12
+repair_analyzer_d0-d0,power_mw,72.6003
+repair_analyzer_d0-d0,setup_slack_ns,2.43994
+repair_analyzer_d0-d0,synth_cells,48009
+repair_analyzer_d0-d0,timed_endpoints,58546
+repair_analyzer_d0-d0,wire_length_um,3.60545e+06
+repair_analyzer_d0_fast-d0,bench_region_cycles,36864
+repair_analyzer_d0_fast-d0,bench_region_result_cycles,53021
+repair_analyzer_d0_fast-d0,bench_region_result_tail,16157
+repair_analyzer_d0_fast-d0,cell_area_um2,722906
+repair_analyzer_d0_fast-d0,core_area_um2,3.82518e+06
+repair_analyzer_d0_fast-d0,die_area_um2,3.94205e+06
+repair_analyzer_d0_fast-d0,excepted_endpoints,1152
+repair_analyzer_d0_fast-d0,exceptions,19
+repair_analyzer_d0_fast-d0,hold_slack_ns,0.138508
+repair_analyzer_d0_fast-d0,max_delays_ns,70
+repair_analyzer_d0_fast-d0,period_ns,10
+repair_analyzer_d0_fast-d0,power_mw,86.8213
+repair_analyzer_d0_fast-d0,setup_slack_ns,0.512229
+repair_analyzer_d0_fast-d0,synth_cells,48009
+repair_analyzer_d0_fast-d0,timed_endpoints,58546
+repair_analyzer_d0_fast-d0,wire_length_um,3.60545e+06

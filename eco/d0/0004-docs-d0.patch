@@ -117,6 +117,26 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Verification plan
  =================
  
+@@ -2469,7 +2555,9 @@
+ and 20 of 20 in control logic. At a release it counts the twelve runs of
+ design.json alone, which catch 29 of 30 and 19 of 20 (run ``seed2-rst-core``),
+ so survivor 109 still counts there, although the extra bench catches it. It
+-stays in the table for that reason.
++stays in the table for that reason. Sign-off's draw on d0's RTL catches 30 of
++30 and 18 of 20 (run ``d0-record1``). Its two survivors, 105 and 110, are
++the changes of default 100 and 106.
+ 
+ =======  ====  ==============================  ==========================================
+ Draw     No.   Place and change                Reason
+@@ -2491,6 +2579,8 @@
+                                                catches it
+ Drop     103   As default 100                  As default 100
+ Drop     109   As default 106                  As default 106
++d0       105   As default 100                  As default 100
++d0       110   As default 106                  As default 106
+ b0       103   As default 100                  As default 100
+ b0       109   As default 106                  As default 106
+ =======  ====  ==============================  ==========================================
 diff -uN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
