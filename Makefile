@@ -591,7 +591,7 @@ FLOORPLAN_DAMAGES    := $(if $(USED_SPARES),flop-on-scan-net flop-scan-swapped u
                         used-spare-unhooked used-spare-select-low unused-spare-on-chain, \
                         cluster-removed cluster-in-crossing input-open input-foreign-tie \
                         flop-on-scan-net flop-scan-swapped conb-abutted spare-unfixed cluster-short \
-                        unused-spare-on-chain)
+                        unused-spare-on-chain) $(if $(filter d0,$(REV)),solver-out-of-quarter die-widened)
 
 .PHONY: check-floorplan-damaged
 check-floorplan-damaged: $(FLOORPLAN_FROM)

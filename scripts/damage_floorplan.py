@@ -292,6 +292,34 @@ def unused_spare_on_chain(layout):
     return f"{flop.getName()} behind {mux.getName()} spliced in after {host.name} on chain {host.chain}"
 
 
+def solver_out_of_quarter(layout):
+    quarter = check.spine_quarter(layout.fp, 0)
+    shift = round(200.0 * layout.fp.dbu) // layout.row_h * layout.row_h
+    margin = round(5.0 * layout.fp.dbu)
+    spares = [check.rect(inst.getBBox()) for members in layout.clusters.values() for inst, _ in members]
+    moved = 0
+    for inst in layout.block.getInsts():
+        if not inst.getName().startswith("g_solver\\[0\\]") or inst.isFixed():
+            continue
+        box = check.rect(inst.getBBox())
+        if not quarter[3] - shift <= box[1] < quarter[3]:
+            continue
+        target = (box[0] - margin, box[1] + shift - margin, box[2] + margin, box[3] + shift + margin)
+        if any(check.overlap(target, spare) for spare in spares):
+            continue
+        x, y = inst.getLocation()
+        inst.setLocation(x, y + shift)
+        moved += 1
+    return f"{moved} of solver 0's cells in the top {layout.um(shift):.2f} um of its quarter moved north by as much"
+
+
+def die_widened(layout):
+    box = layout.block.getDieArea()
+    width = round(100.0 * layout.fp.dbu)
+    layout.block.setDieArea(odb.Rect(box.xMin(), box.yMin(), box.xMax() + width, box.yMax()))
+    return f"die 100 um wider, the core and the pins where they were"
+
+
 # Checks that each damage must fail, in the order the check reports them
 DAMAGES = {
     "cluster-removed":       (cluster_removed, ["spare distance"]),
@@ -307,6 +335,8 @@ DAMAGES = {
     "used-spare-unhooked":   (used_spare_unhooked, ["scan chains", "full scan", "used spares on scan"]),
     "used-spare-select-low": (used_spare_select_low, ["scan chains", "used spares on scan"]),
     "unused-spare-on-chain": (unused_spare_on_chain, ["spare ties", "spare flops off scan"]),
+    "solver-out-of-quarter": (solver_out_of_quarter, ["solver 0 quarter"]),
+    "die-widened":           (die_widened, ["outline", "pin sides", "supply pins VDD", "supply pins VSS"]),
 }
 
 
