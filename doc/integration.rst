@@ -563,7 +563,7 @@ loading its must-repair slots, and its verdict comes at least 53 cycles after
 its solver takes it. A map of any other verdict is two words. With the
 default of three solvers, plane 3 is searched only once the map of plane 0
 has been accepted, so holding ``res_ready`` low also delays the verdict of
-plane 3. The next region can start only when all four maps have been
+plane 3. Revision d0 has four, and plane 3 is searched beside the others. The next region can start only when all four maps have been
 accepted.
 
 In the drop, each front end delays its beats by one codeword span of four
@@ -773,6 +773,41 @@ sign-off's frozen check holds its cells, pins, pin order, outline, met4 and
 met5 to c0's. The power figures are estimates for the same reason as b0's.
 The run record "Revision c1: Metal-Only Change on c0" gives the cells, the
 nets, the clock and the timing.
+
+Revision d0
+-----------
+
+d0 is c1's function with one solver for each plane, specified in its
+patched Specification (section 12.16) and Interface document, and laid out
+from synthesis in an outline of its own. It has passed its first full pass
+and is not yet released. No port, memory or clock is added, the pins keep
+c0's edges and order, and every bench run gives c1's result words and
+register reads in every completed region on d0's RTL and on its synthesized
+and routed netlists, ID aside (``make d0-compare``). The table below gives
+the differences from c1 (run ``d0-record1``).
+
+=================  ===============================  ==================================
+Item               c1                               d0
+=================  ===============================  ==================================
+ID                 0x494A0301                       0x494A0400
+Solvers            Three; plane 3 waits for plane   Four, one for each plane
+                   0's search and map
+Die                2,370.48 x 1,580.32 um           2,431.68 x 1,621.12 um
+Supply feed        met5 strap ends at x = 0.80      met5 strap ends at x = 0.80 and
+                   and 2,369.68 um                  2,430.88 um
+solve_load, end    30,597 cycles after the last     16,157 cycles after the last beat
+of region          beat
+Power at tt,       72.9 mW at 83.3 MHz,             72.6 mW at 83.3 MHz,
+bench workload     87.2 mW at 100 MHz               86.8 mW at 100 MHz
+Scan chains        11,832 cells                     13,718 cells, 1,902 or 1,903 on
+                                                    chains 0 to 6, 401 on chain 7
+=================  ===============================  ==================================
+
+A die whose planes need long searches ends its region about one search after
+the last beat with d0 and about two with the earlier revisions, so a tester
+that waits for the last map starts the next die sooner. The supply pins are
+the met5 strap ends on d0's own east and west edges. The power figures are
+estimates for the same reason as b0's.
 
 Routed DEF edit of the released revisions
 -----------------------------------------

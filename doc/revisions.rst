@@ -21,6 +21,8 @@ an ECC use flag to each front end and carries it in bit 27 of each map
 header. c0 is the mask set that ships, with c1's metal for the chips that
 need the flag. The base, the drop, b0 and c0 each hold 85 clusters of spare
 cells for later metal-only changes, and c1 leaves 73 of c0's untouched.
+Revision d0, a derivative with one solver for each plane in an outline of
+its own, has passed its trial and first full pass and is not yet released.
 
 The revisions are listed in the table below with the ID that each reads
 and the release that first held it (run record "Release History").
@@ -34,6 +36,7 @@ eco1        0x494A0101    Metal and vias on the drop's layout     1.2
 b0          0x494A0200    Laid out again from synthesis           1.3
 c0          0x494A0300    Laid out again from synthesis           1.4
 c1          0x494A0301    Metal and vias on c0's layout           1.6
+d0          0x494A0400    Own outline, laid out from synthesis    open
 ==========  ============  ======================================  ========
 
 The base RTL in rtl/ is frozen from commit ``8d6371b`` on, together with
@@ -673,6 +676,52 @@ Target                                      Purpose
 ``make REV=c1 eco-images``                  Pictures of c1's layout and its used spares
 ==========================================  ===============================================
 
+Revision d0
+===========
+
+d0 is c1's function with one solver for each plane (``LANES`` = 4), so that
+the four searches of a region run side by side (d0's Specification, section
+12.16; run record "Revision d0: Trial and First Full Pass"). It is laid out
+from synthesis in a 3:2 outline of its own, 2,431.68 x 1,621.12 um (596
+rows), the smallest in which both halves of the spine stay under 59% after
+placement, with c0's floorplan scripts, fences, channels, pin edges, grid
+and clock structure placed against the new core. Its RTL is frozen with
+that record. The table below gives d0's figures of its first full pass
+beside c1's (runs ``d0-record1`` and ``c1-record1``, sign-off and ``make
+check-clock``).
+
+==============================  ====================  ====================
+Figure                          c1                    d0
+==============================  ====================  ====================
+Sign-off, 83.3 / 100 MHz        PASS / PASS           PASS / PASS
+Setup at ss, 83.3 / 100         +1.996 / +0.698 ns    +2.440 / +0.512 ns
+Hold at ss / ff                 +0.391 / +0.043 ns    +0.536 / +0.139 ns
+Insertion max, skew at ss       3.338, 0.422 ns       3.352, 0.362 ns
+Power at tt, 83.3 / 100         72.914 / 87.205 mW    72.600 / 86.821 mW
+Static IR drop, 83.3 / 100      0.314% / 0.376%       0.316% / 0.378%
+Logic cells, registers          39,790, 11,832        48,009, 13,718
+Utilization without spares      43.28%                44.42%
+solve_load, region to last      67,461 cycles         53,021 cycles
+result word
+==============================  ====================  ====================
+
+d0's own floorplan check fails on solvers 2 and 3, which stand 81.2% and
+87.6% in their quarters of the spine against 90%. The misses stand in d0's
+signoff/pending. The make targets added with d0 are listed below.
+
+==========================================  ===============================================
+Target                                      Purpose
+==========================================  ===============================================
+``make REV=d0 ...``                         d0's flow in its own outline
+                                            (flow/config_d0.mk, flow/d0/)
+``make d0-compare``                         Every bench run of c1 and d0 compared region
+                                            by region (``D0_SIDE=rtl``, ``synth`` or
+                                            ``route``)
+``make d0-mutants``                         Mutants of d0's changed lines
+``make endpoint-classes``                   With ``ENDPOINT_STAGE=place``, the placed
+                                            layout's setup endpoints by class of path
+==========================================  ===============================================
+
 Sign-off and continuous integration
 ===================================
 
@@ -691,7 +740,7 @@ carry their power goals. Both grades read one functional SDC,
 constraints/func.sdc, whose clk period each configuration's mode sets
 (``CLK_PERIOD_NS``).
 
-The test command ``make ci`` runs, in 15 steps, the sign-off tool's lock,
+The test command ``make ci`` runs, in 17 steps, the sign-off tool's lock,
 design, bench and mutant checks, the reference model's tests, the unit
 testbenches of the solver and the front end, the smoke test of the top, the
 tests of the three- and four-solver builds, the four-state check that no
@@ -699,7 +748,10 @@ control output is unknown after reset, the application of the drop's patch
 series and of eco1's after it to the present sources, the comparison of
 every bench run of eco1 and b0 cycle for cycle (``make b0-compare``, which
 applies b0's series after eco1's) and of b0 and c0's RTL (``make
-c0-compare``), the flow through global placement with its spare clusters
+c0-compare``), of c0 and c1's RTL (``make c1-compare``), and d0's step (its
+series, sign-off's lock, design and bench checks with d0's configuration,
+the region compare of c1 and d0's RTL, and d0's flow through placement with
+its checks and the early run), the flow through global placement with its spare clusters
 and its checks (unconstrained endpoints, unmatched constraints, macros,
 supplies), the equivalence of the placed netlist with the RTL, the sign-off
 tool's early run on the placed DEF, and the floorplan check (utilization

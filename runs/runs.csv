@@ -181,3 +181,21 @@ views-c1-record1,2370.48 x 1580.32,make REV=c1 views; check-views and check-view
 release-9153f48,2370.48 x 1580.32,make REV=<rev> signoff SIGNOFF_ARGS=--release from a clean clone of 9153f48 for each revision (three at a time): base; drop; eco1; b0; c0 and c1 SIGNOFF PASS at both grades (30 passed each); every own check pass; DEFs of base; drop; eco1; b0 and c0 equal to release-93e0e2f and c1's to c1-record1,signoff,0.698,0.000,0.043,16.646,n/a,0,625501,43.28,53.9,releases
 ci-9153f48,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of 9153f48 (release 1.6) with an empty HOME; beside the release's sign-offs: 16 of 16 steps passed in 765 s,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,releases
 ci-1caeb30,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of 1caeb30 (the release record) with an empty HOME: 16 of 16 steps passed in 517 s,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,releases
+bench-solve-load,2370.48 x 1580.32,the solve_load case at the end of the nodes run and the START latency checks at the end of rst_core: the bench (tb/run.sh) passes on base; drop; eco1; b0; c0; c1 and d0; the port trace of every other run unchanged on every revision; solve_load's region to last result word c1 67461 (30597 after the last beat); d0 53021 (16157); base 67444 (30580),function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,d0-trial
+seed2-rst-core,2370.48 x 1580.32,sign-off's mutants check with the seed-2 draw on the base with the new rst_core: 29 of 30 and 20 of 20 caught with the extra bench (survivor 16); 29 of 30 and 19 of 20 by design.json's runs alone (survivor 109); mutant 17 caught by rst_core,function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,d0-trial
+d0-synth,2419.44 x 1612.96,make REV=d0 synth and counts: 48009 logic cells and 8 SRAMs (13718 registers; 51064 logic cells by unit with the hierarchy kept),synthesis,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,d0-trial
+d0-trial-place1,2419.44 x 1612.96,d0's first outline (593 rows; outline.py for 690000 um2 at 46%): spine south half 60.6% (fails); solvers in their quarters 97.5; 97.4; 82.0; 87.0%,place,0.943,0.000,n/a,n/a,n/a,n/a,685616,45.42,59.9,d0-trial
+d0-trial-place2,2431.68 x 1621.12,d0's outline from the placed area with both spine halves under 59% (596 rows): halves 59.3 and 57.4%; cells +0.34%; solvers 98.0; 96.8; 81.2; 87.6%,place,0.986,0.000,n/a,n/a,n/a,n/a,687946,44.42,58.3,d0-trial
+d0-trial-incl,2431.68 x 1621.12,solvers in inclusive regions over their whole spine quarters (trial; scratch copy): GPL-0303; no rows left for the spine's other logic,place,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,d0-trial
+d0-trial-excl,2431.68 x 1621.12,make REV=d0 SOLVER_REGIONS=EXCLUSIVE (boxes at 60% level with the list SRAMs' data pins): solvers 100% in their quarters; solver loop -0.458 ns; SRAM port-1 read -1.034 ns,place,-1.034,n/a,n/a,n/a,n/a,n/a,712922,46.03,62.6,d0-trial
+d0-trial-mid,2431.68 x 1621.12,exclusive solver boxes at 60% against the middle line (trial; scratch copy): solvers 100% in their quarters; repair removed 9966 buffers and inserted 7806,place,n/a,n/a,n/a,n/a,n/a,n/a,800458,51.68,73.3,d0-trial
+d0-trial-scan,2431.68 x 1621.12,scan_en left unbuffered and held at 0 during global placement (trial; scratch copy): solvers 97.1; 94.4; 83.0; 83.4% in their quarters,place,n/a,n/a,n/a,n/a,n/a,n/a,688422,44.45,58.3,d0-trial
+d0-record1,2431.68 x 1621.12,make REV=d0 signoff-revision SIGNOFF_ARGS=--record from a clean clone of 34bb8f5: SIGNOFF PASS at both grades (28 passed each); power 72.600 and 86.821 mW; insertion 3.352 ns at ss (check); own checks: floorplan fails on solvers 2 and 3 (81.2 and 87.6%); the rest pass; DEF 595257ec,signoff,0.512,0.000,0.139,16.951,4249,0,722906,44.42,58.3,d0-trial
+d0-compare-rtl,2431.68 x 1621.12,make d0-compare D0_SIDE=rtl: 15 of 15 runs matched region by region (157 regions; 29 cut; 3182 words) in 89 s,function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,d0-trial
+d0-compare-synth,2431.68 x 1621.12,make d0-compare D0_SIDE=synth on d0's synthesized netlist: 15 of 15 runs matched in 149 s,function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,d0-trial
+d0-compare-route,2431.68 x 1621.12,make d0-compare D0_SIDE=route on d0-record1's routed netlist: 15 of 15 runs matched in 265 s,function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,d0-trial
+d0-mutants,2431.68 x 1621.12,make d0-mutants: 36 of 36 caught (LANES 4 to 3 by the solve_load tail bound) in 318 s,function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,d0-trial
+ci-b57cac5,2370.48 x 1580.32,make ci through .ci/run from a fresh clone of b57cac5 with an empty HOME; beside sign-off runs: 17 of 17 steps passed in 850 s (ci-d0 272 s),ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,d0-trial
+d0-trial-weight,2431.68 x 1621.12,weight 3 at global placement on the 15120 nets among one solver's cells and unnamed cells (trial; scratch copy): solvers 96.6; 95.3; 83.2; 86.4% in their quarters; spine south half 60.2%,place,n/a,n/a,n/a,n/a,n/a,n/a,689431,44.51,58.7,d0-trial
+d0-fp-damaged,2431.68 x 1621.12,make REV=d0 check-floorplan-damaged on d0-record1's placement: 12 of 12 damages caught (the ten spare damages; solver-out-of-quarter; die-widened) beside the two solver misses of the undamaged layout,place,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,d0-trial
+d0-record2,2431.68 x 1621.12,make REV=d0 signoff-revision from a clean clone of 74bfdfa (the freeze goals in d0's settings): SIGNOFF PASS at both grades (29 passed each; goals 5 of 5; record 18 of 18); DEF 595257ec as d0-record1; own checks as d0-record1 (floorplan fails on solvers 2 and 3; the rest pass); 37 min,signoff,0.512,0.000,0.139,16.951,4249,0,722906,44.42,58.3,d0-trial
