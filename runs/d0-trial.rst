@@ -192,7 +192,22 @@ Setup at ss, placed                                   +0.986 ns (result
 
 The spine's halves meet the budget by 0.7 and 2.6 points, and the
 utilization is 44.42%, under the 46% that the outline would have had
-without the spine's rule.
+without the spine's rule. The setup endpoints under 1.5 ns of slack at ss
+are given by class below (``make REV=d0 endpoint-classes
+ENDPOINT_STAGE=place ENDPOINT_BOUND=1.5``, 10.0 ns, parasitics estimated
+from placement, ideal clocks). The solvers' own loop, the class that the
+plan watched, has 1.284 ns in hand.
+
+========================  =========  ========
+Class                     Endpoints  WNS (ns)
+========================  =========  ========
+Result unit's capture     13         +0.986
+ECC filter                10         +1.113
+Count unit's marks        78         +1.122
+Compressor's decision     9          +1.179
+Solver loop               15         +1.284
+Other                     3          +1.459
+========================  =========  ========
 
 3.4 Solvers in their quarters
 -----------------------------
