@@ -442,7 +442,10 @@ and the record 18 of 18 against d0-record1's figures. Its DEF is
   floorplan check's 90% (section 3.4). No region kept them there without a
   larger cost, and the cause was found only in part: their slot flops lie
   along the middle line, pushed down by the other logic of the north
-  quarters.
+  quarters. The plan's other choice, fences redrawn to free strips along
+  the north margin for the result unit, the register file and the
+  crossings, would give the north quarters that room; it was not tried in
+  this pass.
 - The clock power of d0 is under c0's for a cause not analysed.
 - The hand-off views of d0 and its release are left to the closure that
   follows. The five trials of section 3.4 ran on scratch copies of the
