@@ -9,7 +9,9 @@ This record covers the trial that fixes the outline, the first full pass
 through sign-off at both grades, and d0's RTL freeze. The base, the drop,
 eco1, b0, c0 and c1 are not touched: every change of the flow for d0 is
 taken under ``REV=d0`` or lives in files that only d0 reads
-(flow/config_d0.mk, flow/d0/).
+(flow/config_d0.mk, flow/d0/), and their routed DEFs, rebuilt from commit
+``0c992b1``, equal release 1.6's byte for byte (run
+``released-defs-0c992b1``).
 
 1. Patch series and limits
 ==========================
