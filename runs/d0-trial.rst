@@ -66,7 +66,12 @@ The four searches take 9,963, 10,352, 9,039 and 9,872 nodes in 15,322,
 15,617, 13,763 and 14,787 clk cycles. d0's cycles after the last beat are
 52.8% of c1's, under the plan's 60%. The drop, eco1, b0 and c0 give c1's
 figures. Sign-off's bench check on the base read
-``bench_region_result_cycles`` as 67,444.
+``bench_region_result_cycles`` as 67,444. Its record check then failed on the
+two new figures, which runs/signoff.csv did not hold for the released
+revisions; their rows were added from sign-off's bench check on each
+revision's patched copy at both grades, and the whole sign-off of the base
+and of c1 at 83.3 MHz passed with them, 30 checks each, own checks included
+(run ``bench17-0c992b1``).
 
 With seed-2 mutant 17 the ``rst_core`` run now fails, so the seed-2 draw
 catches 29 of 30 and 19 of 20 by design.json's runs alone, the figures that
