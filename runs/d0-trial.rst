@@ -98,6 +98,13 @@ survived; it is now caught by d0's bound on solve_load's tail (18,358 cycles,
 60% of c1's 30,597), which its 30,597 cycles fail. tests/lanes3 and
 tests/lanes4 pass.
 
+CI gains the step ``ci-d0``: d0's series, sign-off's lock, design and bench
+checks with d0's configuration in its patched copy, the region compare on
+the RTL, and d0's flow through placement with its checks and sign-off's
+early run. CI passed 17 of 17 steps from fresh clones of ``b57cac5`` (850 s,
+beside a sign-off run, run ``ci-b57cac5``) and of ``08555ba`` (879 s, run
+``ci-08555ba``), with ``ci-d0`` at 272 and 276 s.
+
 3. Trial
 ========
 
@@ -458,9 +465,6 @@ and the record 18 of 18 against d0-record1's figures. Its DEF is
   follows. The five trials of section 3.4 ran on scratch copies of the
   flow's files and do not rebuild from a commit, but for the exclusive
   boxes level with the data pins (``SOLVER_REGIONS=EXCLUSIVE``).
-- CI with the new step ``ci-d0`` passed 17 of 17 steps from fresh clones
-  of ``b57cac5`` (850 s, beside a sign-off run, run ``ci-b57cac5``) and of
-  ``08555ba`` (879 s, run ``ci-08555ba``); ``ci-d0`` took 272 and 276 s.
 - The lock check has nothing to compare in the patched copy, where sign-off
   finds no lock; the copies of d0's limits in signoff/ equal the locked
   files.
