@@ -64,7 +64,7 @@ base       67,444              30,580            as c1
 
 The four searches take 9,963, 10,352, 9,039 and 9,872 nodes in 15,322,
 15,617, 13,763 and 14,787 clk cycles. d0's cycles after the last beat are
-52.8% of c1's, under the plan's 60%. The drop, eco1, b0 and c0 give c1's
+52.8% of c1's, under the 60% of d0's Specification. The drop, eco1, b0 and c0 give c1's
 figures. Sign-off's bench check on the base read
 ``bench_region_result_cycles`` as 67,444. Its record check then failed on the
 two new figures, which runs/signoff.csv did not hold for the released
@@ -233,7 +233,7 @@ the line. They are flops of the slot registers (``u_slots``), whose nets
 run to the rest of their own solver (a few are prefetch flops). The north
 quarters also hold the
 result unit, the register file and the crossings near the north pins, and
-the solvers give way downward. Five trials, on scratch copies, are listed
+the solvers give way downward. Six trials, on scratch copies, are listed
 below. None is kept, and the floorplan check's solver items fail on solvers
 2 and 3 (threshold 90% of each solver's area in its quarter).
 
@@ -252,10 +252,19 @@ global placement (``d0-trial-scan``)
 Weight 3 at global placement on every net      No change: 96.6, 95.3, 83.2 and 86.4%, and
 among one solver's cells and unnamed cells     the spine's south half at 60.2%
 (``d0-trial-weight``)
+Fences of planes 2 and 3 ending at the north   No change: 98.1, 96.8, 81.2 and 87.7%; the
+SRAMs' halo, the north margin strips left to   spine's north half at 57.2%, placed setup
+the spine's logic (``d0-trial-strip``)         +0.198 ns
 =============================================  ============================================
 
 The boxes are kept as an option of flow/d0/regions.tcl (``make REV=d0
 SOLVER_REGIONS=EXCLUSIVE``), level with the data pins; the default is none.
+The last trial, the other relief that Design Review D0-2 names, in its
+simplest form, shows that the north quarters are not short of room. The pull comes
+from the channel between the rows: the job registers and the must-repair
+units of planes 2 and 3, from which the slot registers load, stand in it
+at y = 811 to 941 um, at the bottom of their fences, and the slot flops of
+solvers 2 and 3 gather along the middle line beside them.
 The paths that the plan feared, from a solver to another plane's list SRAM,
 are gone in every case, since solver *p* reads plane *p* alone.
 
@@ -455,14 +464,12 @@ and the record 18 of 18 against d0-record1's figures. Its DEF is
 - Solvers 2 and 3 stand 81.2% and 87.6% in their quarters, against the
   floorplan check's 90% (section 3.4). No region kept them there without a
   larger cost, and the cause was found only in part: their slot flops lie
-  along the middle line, pushed down by the other logic of the north
-  quarters. The plan's other choice, fences redrawn to free strips along
-  the north margin for the result unit, the register file and the
-  crossings, would give the north quarters that room; it was not tried in
-  this pass.
+  along the middle line, beside the job registers and must-repair units of
+  planes 2 and 3 in the channel between the rows, from which they load.
+  Freeing the north margin strips changed nothing (``d0-trial-strip``).
 - The clock power of d0 is under c0's for a cause not analysed.
 - The hand-off views of d0 and its release are left to the closure that
-  follows. The five trials of section 3.4 ran on scratch copies of the
+  follows. The six trials of section 3.4 ran on scratch copies of the
   flow's files and do not rebuild from a commit, but for the exclusive
   boxes level with the data pins (``SOLVER_REGIONS=EXCLUSIVE``).
 - The lock check has nothing to compare in the patched copy, where sign-off

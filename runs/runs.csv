@@ -202,3 +202,4 @@ d0-record2,2431.68 x 1621.12,make REV=d0 signoff-revision from a clean clone of 
 released-defs-0c992b1,2370.48 x 1580.32,make REV=<rev> route from a clean clone of 0c992b1 for base; drop; eco1; b0; c0 and c1 (8 threads): every routed DEF equal byte for byte to release 1.6's (93e81060; a71ae31a; 77209f7c; 4806b4bb; b1b63d48; 103d90ec),route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,d0-trial
 bench17-0c992b1,2370.48 x 1580.32,make REV=base and REV=c1 signoff-revision SIGNOFF_CONFIGS=repair_analyzer from a clean clone of 0c992b1 (the new testbench with solve_load and the rst_core START checks): SIGNOFF PASS at 83.3 MHz for both (30 passed each; gatesim 24 of 24; record 18 of 18 with the new bench rows); own checks pass,signoff,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,d0-trial
 ci-08555ba,2370.48 x 1580.32,.ci/run (make ci) from a fresh clone of 08555ba with an empty HOME: 17 of 17 steps passed in 879 s (ci-d0 276 s),ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,d0-trial
+d0-trial-strip,2431.68 x 1621.12,the fences of planes 2 and 3 ending at the north SRAMs' halo so that the north margin strips take the spine's logic (trial; scratch copy): solvers 98.1; 96.8; 81.2; 87.7% in their quarters; spine north half 57.2%; repair's final WNS +0.198 ns,place,n/a,n/a,n/a,n/a,n/a,n/a,687085,44.36,58.2,d0-trial
