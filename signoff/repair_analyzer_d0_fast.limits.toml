@@ -68,3 +68,16 @@ load_ff = 15.0
 [[goal]]
 figure = "bench_region_cycles"
 max    = 37000
+
+# Outline fixed at d0's RTL freeze: 2,431.68 x 1,621.12 um, 3:2
+[[goal]]
+figure = "die_area_um2"
+min    = 3942030
+max    = 3942060
+
+# Four-solver throughput: the solve_load region, from its first beat to its
+# last map word, within the stream's 36,864 cycles and 60% of the 30,597
+# cycles that three solvers take after the last beat
+[[goal]]
+figure = "bench_region_result_cycles"
+max    = 55222

@@ -7,9 +7,9 @@ common/repair_analyzer_d0.toml, which carries the block's shared settings
 but for two: the supply points are d0's met5 strap ends, written by
 scripts/supply_sources.py from d0's routed DEF, and there is no frozen
 start, since d0 has an outline of its own. Each grade keeps c0's power goal,
-76.0 mW at 83.3 MHz and 91.0 mW at 100 MHz, on the workload run. The shared
-file also holds the goals of d0's RTL freeze, its die area and the bound on
-bench_region_result_cycles, until the specification's limits hold them.
+76.0 mW at 83.3 MHz and 91.0 mW at 100 MHz, on the workload run. The goals
+of d0's RTL freeze, its die area and the bound on
+bench_region_result_cycles, stand in the specification's limits.
 signoff/pending lists the own checks that d0's first full pass fails.
 
 diff -uN a/signoff/repair_analyzer_d0.toml b/signoff/repair_analyzer_d0.toml
@@ -113,7 +113,7 @@ diff -uN a/signoff/repair_analyzer_d0_fast.toml b/signoff/repair_analyzer_d0_fas
 diff -uN a/signoff/common/repair_analyzer_d0.toml b/signoff/common/repair_analyzer_d0.toml
 --- a/signoff/common/repair_analyzer_d0.toml
 +++ b/signoff/common/repair_analyzer_d0.toml
-@@ -0,0 +1,253 @@
+@@ -0,0 +1,236 @@
 +# ============================================================================
 +# common/repair_analyzer_d0.toml : sign-off settings of both grades of d0
 +# ============================================================================
@@ -350,23 +350,6 @@ diff -uN a/signoff/common/repair_analyzer_d0.toml b/signoff/common/repair_analyz
 +top      = "repair_analyzer_tb"
 +files    = ["tb/repair_analyzer_tb.sv"]
 +plusargs = ["+test=nodes_long", "+test=start_latency", "+test=ecc_flag +seed=19"]
-+
-+# ----------------------------------------------------------------------------
-+# Goals at d0's RTL freeze
-+# ----------------------------------------------------------------------------
-+# The outline and the throughput bound fixed at d0's freeze stand here until
-+# the specification's limits hold them: the die of 2,431.68 x 1,621.12 um,
-+# and the solve_load region of the nodes run within 55,222 cycles, the
-+# stream's 36,864 and 60% of the 30,597 cycles that c1's three solvers take
-+# after its last beat
-+[[goal]]
-+figure = "die_area_um2"
-+min    = 3942030
-+max    = 3942060
-+
-+[[goal]]
-+figure = "bench_region_result_cycles"
-+max    = 55222
 diff -uN a/signoff/pending b/signoff/pending
 --- a/signoff/pending
 +++ b/signoff/pending
