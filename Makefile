@@ -742,6 +742,32 @@ sram-enable-slack: $(SRAM_LIB)
 	    cat $(ENABLE_SLACK_DIR)/$$corner.txt; \
 	done
 
+# Setup and hold slack at ss of each solver's paths at the list SRAM that it
+# reads: the half-cycle read into the capture registers, the captured word
+# into the solver, and the address and controls into port 0, on the routed
+# layout with sign-off's parasitics. GRADE=fast reads the 100 MHz grade's run,
+# at the clk period of that grade's configuration of the revision.
+# SOLVER_SLACK_DIR can name a folder outside the build.
+SOLVER_SLACK_DIR    ?= $(B)/solver_slack
+SOLVER_SLACK_CORNER := ss_100C_1v60
+SOLVER_SLACK_RUN     = $(SIGNOFF_LEVEL)$(if $(GRADE),_$(GRADE))
+
+.PHONY: solver-sram-slack
+solver-sram-slack: $(SRAM_LIB)
+	@config=$(SIGNOFF_ROOT)/signoff/$(SOLVER_SLACK_RUN).toml; \
+	period=$$(sed -n 's/^vars *= *{ *CLK_PERIOD_NS *= *"\([0-9.]*\)".*/\1/p' $$config); \
+	spef=$(SIGNOFF_DIR)/$(SOLVER_SLACK_RUN)/parasitics/$(SOLVER_SLACK_CORNER).spef; \
+	report=$(SOLVER_SLACK_DIR)/$(SOLVER_SLACK_RUN).txt; \
+	test -n "$$period" || { echo "solver-sram-slack: $$config gives no CLK_PERIOD_NS"; exit 1; }; \
+	test -f $(ROUTE_DB) || { echo "solver-sram-slack: no routed layout $(ROUTE_DB)"; exit 1; }; \
+	test -f $$spef || { echo "solver-sram-slack: no parasitics $$spef"; exit 1; }; \
+	mkdir -p $(SOLVER_SLACK_DIR); \
+	env DATABASE=$(ROUTE_DB) SPEF=$$spef SDC=$(VIEWS_SDC_DIR)/func.sdc CLK_PERIOD_NS=$$period \
+	    SDC_DIR=$(SYNTH_SDC_DIR) LIBS="$(SLOW_LIB) $(SRAM_LIB)" CORNER=$(SOLVER_SLACK_CORNER) REPORT=$$report \
+	    $(PNR_CMD) scripts/solver_sram_slack.tcl > $${report%.txt}.log 2>&1 \
+	    || { tail -n 3 $${report%.txt}.log; echo "solver-sram-slack: FAIL"; exit 1; }; \
+	cat $$report
+
 # Hand-off views of the routed block, one corner and mode a session, because
 # with several corners loaded the fast view takes the slow clock-to-output.
 # The driving cells of the constraints are left out of the timing views, or
