@@ -14,7 +14,7 @@ fail-capture neighbour at its south edge, and a result stream and an APB
 slave at its north edge. The ports and registers are specified in the
 Interface document.
 
-The block is delivered in six revisions. The base revision is the frozen
+The block is delivered in seven revisions. The base revision is the frozen
 base RTL (commit ``8d6371b``). The drop revision is the final RTL drop, which
 is the base with the drop's patch series applied. It adds codeword-span
 tolerance to each front end and makes the ECC register writable (section 8).
@@ -23,12 +23,14 @@ alone, on spare cells of the drop's layout (section 8.1). Revisions b0 and
 c0 are full mask sets that hold eco1's function and gate the SRAM clocks
 (b0) and the register banks (c0) (sections 8.2 and 8.3). Revision c1 is a
 change of c0 made in the metal and via layers alone, on c0's spare cells
-(section 8.4). All six have the same outline, the same pins and the same
+(section 8.4). These six have the same outline, the same pins and the same
 pin order, so the chip can take any of them without change. The sign-off
 of the drop, b0 and c0 holds their outline, pins and pin order to the
 routed layout of the base, that of eco1 holds its cells, pins, outline,
 met4 and met5 to the routed layout of the drop, and that of c1 the same to
-the routed layout of c0.
+the routed layout of c0. Revision d0 is a derivative with one solver for
+each plane, in a larger outline of its own with the same pin groups, edges
+and order at other positions (section 8.5).
 
 The outline is given in the table below.
 
@@ -779,12 +781,12 @@ Revision d0
 
 d0 is c1's function with one solver for each plane, specified in its
 patched Specification (section 12.16) and Interface document, and laid out
-from synthesis in an outline of its own. It has passed its first full pass
-and is not yet released. No port, memory or clock is added, the pins keep
-c0's edges and order, and every bench run gives c1's result words and
-register reads in every completed region on d0's RTL and on its synthesized
-and routed netlists, ID aside (``make d0-compare``). The table below gives
-the differences from c1 (run ``d0-record1``).
+from synthesis in an outline of its own. No port, memory or clock is added,
+and every bench run gives c1's result words and register reads in every
+completed region on d0's RTL and on its synthesized and routed netlists, ID
+aside (``make d0-compare``). d0 is built with ``make REV=d0`` and its views
+with ``make REV=d0 views``. The table below gives the differences from c1
+(runs ``d0-record1`` and ``d0-record2``).
 
 =================  ===============================  ==================================
 Item               c1                               d0
@@ -792,22 +794,117 @@ Item               c1                               d0
 ID                 0x494A0301                       0x494A0400
 Solvers            Three; plane 3 waits for plane   Four, one for each plane
                    0's search and map
-Die                2,370.48 x 1,580.32 um           2,431.68 x 1,621.12 um
-Supply feed        met5 strap ends at x = 0.80      met5 strap ends at x = 0.80 and
-                   and 2,369.68 um                  2,430.88 um
 solve_load, end    30,597 cycles after the last     16,157 cycles after the last beat
 of region          beat
 Power at tt,       72.9 mW at 83.3 MHz,             72.6 mW at 83.3 MHz,
 bench workload     87.2 mW at 100 MHz               86.8 mW at 100 MHz
+Logic cells,       39,790, 11,832                   48,009, 13,718
+registers
 Scan chains        11,832 cells                     13,718 cells, 1,902 or 1,903 on
                                                     chains 0 to 6, 401 on chain 7
 =================  ===============================  ==================================
 
-A die whose planes need long searches ends its region about one search after
-the last beat with d0 and about two with the earlier revisions, so a tester
-that waits for the last map starts the next die sooner. The supply pins are
-the met5 strap ends on d0's own east and west edges. The power figures are
-estimates for the same reason as b0's.
+The power figures are estimates for the same reason as b0's, and hold
+against c0's goals of 76.0 mW at 83.3 MHz and 91.0 mW at 100 MHz.
+
+Outline
+~~~~~~~
+
+d0's die keeps the 3:2 shape and the floorplan of the other revisions,
+grown until both halves of the spine stay under 59% after placement. The
+SRAMs, channels and fences are placed against the new core with the same
+widths at the edges, and the spine takes the extra width. The outline is
+given in the table below.
+
+==============================  ==============================================
+Item                            Value
+==============================  ==============================================
+Die                             2,431.68 x 1,621.12 um (3,942,045 um²),
+                                596 rows of 2.72 um
+Core                            (13.80, 16.32) to (2,417.76, 1,607.52) um,
+                                2,403.96 x 1,591.20 um
+SRAM footprints                 2,276,308 um² in eight SRAMs
+Placed standard cells           64,404, taps and spares included
+Utilization without spares      44.42% at placement
+==============================  ==============================================
+
+Pins
+~~~~
+
+The pins keep c0's groups, edges, layers, pitches and order (section 2).
+Their positions follow the wider die. The groups on the north and south
+edges stay centred on the spine, ``clk`` and ``rst_n`` stay 20 um inside
+the east edge of the core, and the scan group stays centred on the channel
+between the SRAM rows. The table below gives the centres of the first and
+last pin of each group in d0, measured as in section 2 (run
+``d0-record1``).
+
+============================  =====  =====  =======================  =======================
+Group                         Edge   Pins   c1, first to last pin    d0, first to last pin
+============================  =====  =====  =======================  =======================
+Fail stream                   South  53     1,137.35 to 1,233.03 um  1,168.17 to 1,263.85 um
+APB with its clock and reset  North  83     991.99 to 1,142.87 um    1,022.81 to 1,173.69 um
+Result stream                 North  35     1,153.91 to 1,216.47 um  1,184.73 to 1,247.29 um
+Core clock and reset          North  2      2,334.73 to 2,336.57 um  2,395.91 to 2,397.75 um
+Scan and test                 West   18     764.66 to 810.90 um      785.06 to 831.30 um
+============================  =====  =====  =======================  =======================
+
+Clocks
+~~~~~~
+
+``clk`` enters on the north edge at 2,397.75 um, next to ``rst_n``, and
+``pclk`` is the first pin of the APB group at 1,022.81 um. The table below
+gives the mean arrival at the port registers, read by sign-off (run
+``d0-record1``), to which the fail-capture neighbour and the logic behind
+the result stream balance their clock, and the insertion delay over all
+registers from the clock check, mean with the earliest and the latest
+register, in ns. The figures are the same in both modes and at both grades.
+
+========  ======  ===========================  ========================
+Clock     Corner  Mean arrival at port         Insertion, mean (earliest
+                  registers (sign-off)         to latest), check
+========  ======  ===========================  ========================
+``clk``   ss      3.351                        3.159 (2.989 to 3.352)
+``clk``   tt      1.888                        1.830 (1.714 to 1.944)
+``clk``   ff      1.280                        1.291 (1.195 to 1.371)
+``pclk``  ss      1.150                        1.098 (0.963 to 1.466)
+``pclk``  tt      0.647                        0.640 (0.568 to 0.839)
+``pclk``  ff      0.439                        0.451 (0.402 to 0.585)
+========  ======  ===========================  ========================
+
+The tree of ``clk`` has 13,329 sinks (12 of them SRAM clock pins) and a
+skew of 0.362 ns at ss, 0.231 ns at tt and 0.177 ns at ff (check), and
+0.504 ns as sign-off reads it. The latest arrival meets the 3.5 ns cap by
+0.148 ns.
+
+Supply
+~~~~~~
+
+The supply pins are the ends of the met5 straps at d0's own west and east
+edges, at x = 0.80 and 2,430.88 um (strap centres). Each edge has 59 VDD
+and 62 VSS strap ends, against 60 and 58 in the other revisions (section
+6.1), at the same width and pitch and with the pairs on the SRAM supply
+strips at heights that follow d0's rows. The chip's ring or grid must meet
+all of them, and sign-off feeds d0's grid at exactly these points. The
+static IR drop from these ends is 0.316% at 83.3 MHz and 0.378% at
+100 MHz on the worse rail (run ``d0-record1``).
+
+Maps and throughput
+~~~~~~~~~~~~~~~~~~~
+
+Maps leave in plane order in d0 as in every revision, and the words of each
+map are c1's. What differs is when map 3 leaves. With c1's three solvers,
+plane 3 is searched only after plane 0's search has ended and plane 0's
+map has been accepted, so on a die where planes 0 and 3 both need long
+searches the last map leaves about two searches after the last beat. In d0
+the four searches run side by side, and the last map leaves about one
+search after the last beat. In the ``solve_load`` case (128 blocks on four
+planes, searches of 13,763 to 15,617 cycles on every plane), the last word
+of the last map was accepted 53,021 cycles after the first beat in d0,
+against 67,461 in c1. The region itself takes 36,864 cycles in both. A
+tester that waits for the last map therefore starts the next die about one
+search sooner. The specification bounds the figure at 55,222 cycles in
+d0's limits.
 
 Routed DEF edit of the released revisions
 -----------------------------------------
@@ -975,8 +1072,9 @@ Hand-off views
 Each revision is handed over with the views listed below for each speed
 grade, written from the routed layout of its signed-off run by ``make
 views`` at 83.3 MHz and ``make views GRADE=fast`` at 100 MHz (with
-``REV=drop``, ``REV=eco1``, ``REV=b0`` or ``REV=c0`` for the other revisions), and read back in a
-parent design by ``make check-views`` (with the same settings). The GDS, LEF, netlists and SPEF
+``REV=drop``, ``REV=eco1``, ``REV=b0``, ``REV=c0``, ``REV=c1`` or
+``REV=d0`` for the other revisions), and read back in a parent design by
+``make check-views`` (with the same settings). The GDS, LEF, netlists and SPEF
 are the same layout's at both grades; the Liberty models, the SDC of the
 functional mode and the timing reports follow the grade's ``clk`` period.
 The shift mode is the same at both grades. Figures that rest on the
@@ -1069,6 +1167,23 @@ apb_in       3.967          3.967          0.121          22.967
 apb_out      7.640          7.640          0.508          26.640
 scan_in      none           none           none           24.932
 scan_out     1.998          1.998          none           24.831
+===========  =============  =============  =============  =============
+
+d0's views were written in the project's build folder from a layout whose
+routed DEF equals that of run ``d0-record2`` (run ``views-d0``), in the
+same way:
+
+===========  =============  =============  =============  =============
+Group        d0, 83.3       d0, 100        d0 hold ff     d0 shift ss
+===========  =============  =============  =============  =============
+clk          2.481          0.481          0.127          16.993
+pclk         3.786          3.786          0.133          22.786
+fail_in      3.994          1.994          0.127          26.794
+result_out   3.803          1.803          0.163          27.803
+apb_in       3.786          3.786          0.133          22.786
+apb_out      7.794          7.794          0.442          26.794
+scan_in      none           none           none           26.143
+scan_out     2.458          2.458          none           25.480
 ===========  =============  =============  =============  =============
 
 The reports time the routed netlist with the SPEF of the views, which the

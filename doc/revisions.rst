@@ -22,7 +22,8 @@ header. c0 is the mask set that ships, with c1's metal for the chips that
 need the flag. The base, the drop, b0 and c0 each hold 85 clusters of spare
 cells for later metal-only changes, and c1 leaves 73 of c0's untouched.
 Revision d0, a derivative with one solver for each plane in an outline of
-its own, has passed its trial and first full pass and is not yet released.
+its own, ends the last map of a region about one search after its last
+beat, where the others take about two, and is released from release 1.7.
 
 The revisions are listed in the table below with the ID that each reads
 and the release that first held it (run record "Release History").
@@ -36,7 +37,7 @@ eco1        0x494A0101    Metal and vias on the drop's layout     1.2
 b0          0x494A0200    Laid out again from synthesis           1.3
 c0          0x494A0300    Laid out again from synthesis           1.4
 c1          0x494A0301    Metal and vias on c0's layout           1.6
-d0          0x494A0400    Own outline, laid out from synthesis    open
+d0          0x494A0400    Own outline, laid out from synthesis    1.7
 ==========  ============  ======================================  ========
 
 The base RTL in rtl/ is frozen from commit ``8d6371b`` on, together with
@@ -707,7 +708,33 @@ result word
 
 d0's own floorplan check fails on solvers 2 and 3, which stand 81.2% and
 87.6% in their quarters of the spine against 90%. The misses stand in d0's
-signoff/pending. The make targets added with d0 are listed below.
+signoff/pending and cost no slack that binds. Each solver reads only its
+own plane's list SRAM, and the table below gives, at ss on the routed
+layout with sign-off's parasitics, the worst setup slack of its paths at
+that SRAM (``make REV=d0 solver-sram-slack``, ``GRADE=fast`` at 100 MHz,
+run ``d0-solver-slack``).
+
+==========  ==================  ==================  ==================
+Solver      Read, half cycle    Captured word into  Solver into port 0
+            (dout0 to capture)  the solver          (address)
+==========  ==================  ==================  ==================
+0           +4.095 / +3.095 ns  +7.637 / +5.637 ns  +2.848 / +0.848 ns
+1           +4.343 / +3.343 ns  +7.651 / +5.651 ns  +2.827 / +0.827 ns
+2           +4.082 / +3.082 ns  +7.686 / +5.686 ns  +2.664 / +0.664 ns
+3           +4.310 / +3.310 ns  +7.838 / +5.838 ns  +2.808 / +0.808 ns
+==========  ==================  ==================  ==================
+
+Each entry gives 83.3 MHz first, then 100 MHz. Solver 3 stands within
+0.04 ns of solvers 0 and 1, and solver 2's address path is 0.16 ns worse,
+through a longer chain of logic from its stack level rather than a longer
+wire or a later clock. The 100 MHz grade is limited by the compressor's
+decision in plane 2's front end (+0.510 ns, sign-off +0.512 ns), a path
+from the stream error register through the ECC filter's mask and about
+825 um of wire to a five-level adder tree of 32 flags. At 83.3 MHz no
+endpoint has less than 1.0 ns (run ``d0-endpoints-route``). The run record
+"Revision d0: Closure and Release 1.7" gives the tables.
+
+The make targets added with d0 are listed below.
 
 ==========================================  ===============================================
 Target                                      Purpose
@@ -718,8 +745,13 @@ Target                                      Purpose
                                             by region (``D0_SIDE=rtl``, ``synth`` or
                                             ``route``)
 ``make d0-mutants``                         Mutants of d0's changed lines
-``make endpoint-classes``                   With ``ENDPOINT_STAGE=place``, the placed
-                                            layout's setup endpoints by class of path
+``make endpoint-classes``                   Setup endpoints by class of path, on the
+                                            routed layout or, with
+                                            ``ENDPOINT_STAGE=place``, the placed one
+``make solver-sram-slack``                  Each solver's slack at its list SRAM, from
+                                            sign-off's parasitics (``GRADE=fast``)
+``make REV=d0 views``                       d0's hand-off views, with ``check-views``
+                                            and ``check-views-damaged``
 ==========================================  ===============================================
 
 Sign-off and continuous integration
