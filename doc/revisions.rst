@@ -707,8 +707,10 @@ result word
 ==============================  ====================  ====================
 
 d0's own floorplan check fails on solvers 2 and 3, which stand 81.2% and
-87.6% in their quarters of the spine against 90%. The misses stand in d0's
-signoff/pending and cost no slack that binds. Each solver reads only its
+87.6% in their quarters of the spine against 90%. The misses stand in the
+pending list of d0's testbench (tb/pending of its patched sources, the one
+list that sign-off takes beside the locked testbench) and cost no slack
+that binds. Each solver reads only its
 own plane's list SRAM, and the table below gives, at ss on the routed
 layout with sign-off's parasitics, the worst setup slack of its paths at
 that SRAM (``make REV=d0 solver-sram-slack``, ``GRADE=fast`` at 100 MHz,

@@ -10,7 +10,9 @@ start, since d0 has an outline of its own. Each grade keeps c0's power goal,
 76.0 mW at 83.3 MHz and 91.0 mW at 100 MHz, on the workload run. The goals
 of d0's RTL freeze, its die area and the bound on
 bench_region_result_cycles, stand in the specification's limits.
-signoff/pending lists the own checks that d0's first full pass fails.
+The testbench's pending list, the one list of open items that sign-off
+takes beside the locked testbench, gains the own checks that d0's first
+full pass fails.
 
 diff -uN a/signoff/repair_analyzer_d0.toml b/signoff/repair_analyzer_d0.toml
 --- a/signoff/repair_analyzer_d0.toml
@@ -350,9 +352,11 @@ diff -uN a/signoff/common/repair_analyzer_d0.toml b/signoff/common/repair_analyz
 +top      = "repair_analyzer_tb"
 +files    = ["tb/repair_analyzer_tb.sv"]
 +plusargs = ["+test=nodes_long", "+test=start_latency", "+test=ecc_flag +seed=19"]
-diff -uN a/signoff/pending b/signoff/pending
---- a/signoff/pending
-+++ b/signoff/pending
-@@ -0,0 +1,2 @@
+diff -uN a/tb/pending b/tb/pending
+--- a/tb/pending
++++ b/tb/pending
+@@ -1,2 +1,4 @@
+ # Open items that the project may list while the testbench is locked
+ *    any item may stay open, with its own row and reason, in the project's list
 +d0:check-floorplan:solver 2 quarter   81.2% of solver 2's cell area lies in the spine's northwest quarter, against the floorplan check's 90%: its slot flops stand up to 115 um below the middle of the channel between the SRAM rows, in the southwest quarter (runs d0-trial-place2 and d0-record1)
 +d0:check-floorplan:solver 3 quarter   87.6% of solver 3's cell area lies in the spine's northeast quarter, against the floorplan check's 90%: its slot flops stand up to 115 um below the middle of the channel between the SRAM rows, in the southeast quarter (runs d0-trial-place2 and d0-record1)

@@ -22,8 +22,8 @@ No.    Patch                       Changes
                                    last beat
 0004   docs-d0                     Specification and Interface document
 0005   signoff-d0                  The configurations of both grades, their shared
-                                   settings with d0's supply points and the goals of its
-                                   freeze, and the open items of its own checks
+                                   settings with d0's supply points, and the open items
+                                   of its own checks in the testbench's pending list
 =====  ==========================  ==========================================================
 
 ``eco/d0/apply.sh DIR`` runs ``eco/c1/apply.sh DIR`` first, keeps c1's case
