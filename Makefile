@@ -768,6 +768,30 @@ solver-sram-slack: $(SRAM_LIB)
 	    || { tail -n 3 $${report%.txt}.log; echo "solver-sram-slack: FAIL"; exit 1; }; \
 	cat $$report
 
+# Clock network power of each sign-off run of a revision by class (trunk,
+# ungated leaves, gates, bank gates, gated leaves, pclk), with each gate's
+# open share and the registers' clock-pin power, from the power check's own
+# inputs. The classes must add up to sign-off's clock figure. OpenROAD reads
+# the database that sign-off writes. CLOCK_POWER_DIR can name another
+# folder, and scripts/clock_power_compare.py sets two revisions side by side.
+CLOCK_POWER_DIR ?= $(B)/clock_power
+
+.PHONY: clock-power-classes
+clock-power-classes:
+	@mkdir -p $(CLOCK_POWER_DIR)
+	@for config in $(SIGNOFF_CONFIGS); do \
+	    dir=$(SIGNOFF_DIR)/$$config; \
+	    test -f $$dir/report.json || { echo "clock-power-classes: no sign-off run in $$dir"; exit 1; }; \
+	    env LIBS="$(CELL_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $$dir/power/macro0.lib" \
+	        DATABASE=$$dir/layout/final.odb SPEF=$$dir/parasitics/tt_025C_1v80.spef \
+	        SDC=$$dir/power/ports.sdc ACTIVITY=$$dir/activity/activity.tcl SIGNOFF_REPORT=$$dir/report.json \
+	        CLASSES=$(CLOCK_POWER_DIR)/classes_$$config.tsv GATES=$(CLOCK_POWER_DIR)/gates_$$config.tsv \
+	        LABEL=$(REV)_$$config \
+	        $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_power_classes.tcl \
+	        > $(CLOCK_POWER_DIR)/$$config.log 2>&1 || { tail -n 5 $(CLOCK_POWER_DIR)/$$config.log; exit 1; }; \
+	    grep -v -E '^\[(INFO|WARNING)' $(CLOCK_POWER_DIR)/$$config.log; \
+	done
+
 # Hand-off views of the routed block, one corner and mode a session, because
 # with several corners loaded the fast view takes the slow clock-to-output.
 # The driving cells of the constraints are left out of the timing views, or

@@ -35,9 +35,10 @@ files, copied unchanged. They hold no outline and no bound on
 ``bench_region_result_cycles``; section 5 gives the figures from which both
 are to be set. The two configurations share common/repair_analyzer_d0.toml,
 which carries the block's shared settings but for the supply points, which
-scripts/supply_sources.py writes from d0's routed DEF (122 points on the
-met5 strap ends at x = 0.80 and 2,430.88 um, Design Review D0-4), and the
-frozen start, which d0 does not have. Each grade keeps c0's power goal.
+scripts/supply_sources.py writes from d0's routed DEF (242 points, 121 at
+each edge, on the met5 strap ends at x = 0.80 and 2,430.88 um, Design
+Review D0-4), and the frozen start, which d0 does not have. Each grade
+keeps c0's power goal.
 
 2. Function and tests
 =====================
