@@ -22,10 +22,65 @@ Release  Commit       Revisions              Release run             CI run     
 1.4      ``f727546``  as 1.3, and c0         ``release-f727546``     ``ci-f727546``   "Power Recovery of Revision c0"
 1.5      ``93e0e2f``  as 1.4                 ``release-93e0e2f``     ``ci-93e0e2f``   "Power Recovery of Revision c0, Second Round"
 1.6      ``9153f48``  as 1.5, and c1         ``release-9153f48``     ``ci-9153f48``   "Revision c1: Metal-Only Change on c0"
+1.7      ``f3d5e8a``  as 1.6, and d0         ``release-f3d5e8a``     ``ci-f3d5e8a``   "Revision d0: Closure and Release 1.7"
 =======  ===========  =====================  ======================  ===============  ==================================================
 
 The figures of each revision at both grades are given in the Revisions
 document (section 3), and runs/runs.csv lists every run.
+
+Release 1.7
+===========
+
+Release 1.7 adds revision d0, c1's function with one solver for each plane
+in a 3:2 outline of its own, whose last map leaves about one search after
+a region's last beat where c1's leaves after about two (run records
+"Revision d0: Trial and First Full Pass" and "Revision d0: Closure and
+Release 1.7"). d0's limits hold its outline and its throughput bound, and
+the testbench is locked with its pending list, on which d0's solver
+quarters stand. Release 1.7 is commit ``f3d5e8a``. ``make REV=<rev> signoff
+SIGNOFF_ARGS=--release`` for each revision in a clean clone of that commit
+(run ``release-f3d5e8a``) rebuilt every revision and gave SIGNOFF PASS
+with the release bars at both grades of every revision, fourteen pairs:
+30 checks passed on each grade of the six released revisions (the record,
+the goals and, for the base, the lock among them) and 29 on each of d0's,
+whose frozen check has nothing to judge. Every own check passed but d0's
+floorplan items for solvers 2 and 3. The routed DEFs of the base, the
+drop, eco1, b0, c0 and c1 are byte for byte those of release 1.6, and
+d0's that of run ``d0-record2``. ``make ci`` passed from a fresh clone of
+the release commit with an empty HOME (17 of 17 steps, 1,321 s beside the
+release's sign-offs, run ``ci-f3d5e8a``).
+
+The verdicts of run ``release-f3d5e8a`` are given below.
+
+==========  ======================  ======================  ==============  ==================
+Revision    83.3 MHz                100 MHz                 Own checks      Routed DEF
+==========  ======================  ======================  ==============  ==================
+Base        PASS, 30 passed         PASS, 30 passed         pass            as release 1.6
+Drop        PASS, 30 passed         PASS, 30 passed         pass            as release 1.6
+eco1        PASS, 30 passed         PASS, 30 passed         pass            as release 1.6
+b0          PASS, 30 passed         PASS, 30 passed         pass            as release 1.6
+c0          PASS, 30 passed         PASS, 30 passed         pass            as release 1.6
+c1          PASS, 30 passed         PASS, 30 passed         pass            as release 1.6
+d0          PASS, 29 passed         PASS, 29 passed         pass but two    as ``d0-record2``
+                                                            solver items
+==========  ======================  ======================  ==============  ==================
+
+The times were 3,626 s for c1 (c0's layout rebuilt as its start), 3,333 s
+for d0 and 3,697 s for c0, side by side with CI, then 3,480 s for b0,
+3,678 s for eco1 and 3,451 s for the drop, side by side, and 2,388 s
+for the base. A first attempt from commit ``3243d0e`` stopped at d0's
+sign-off, which found two lists of open items (run ``release-3243d0e``),
+and a wave of four revisions at once ran the machine out of memory, so
+b0, eco1, the drop and the base ran again. Closed with the release: d0's
+closure (its solvers' slack at their list SRAMs, its worst paths after
+routing by class, the cause of its clock power under c0's, and its views
+at both grades). Open: d0's solvers 2 and 3 outside their spine quarters
+(81.2% and 87.6% against 90%), d0's 100 MHz grade at +0.512 ns with
+nothing tried on plane 2's compressor path, and the items of release 1.6:
+the 3.3 ns insertion aim missed on c0 and c1, hold at ff of +0.043 ns on
+c0 and c1, the extra benches that a release does not count, the leaves'
+share, the utilization, the released revisions' tree stage and the
+proof's scope.
 
 Release 1.6
 ===========
