@@ -48,7 +48,8 @@ floorplan items for solvers 2 and 3. The routed DEFs of the base, the
 drop, eco1, b0, c0 and c1 are byte for byte those of release 1.6, and
 d0's that of run ``d0-record2``. ``make ci`` passed from a fresh clone of
 the release commit with an empty HOME (17 of 17 steps, 1,321 s beside the
-release's sign-offs, run ``ci-f3d5e8a``).
+release's sign-offs, run ``ci-f3d5e8a``), and again from the release
+record ``28d59bc`` (17 of 17 steps, 1,109 s, run ``ci-28d59bc``).
 
 The verdicts of run ``release-f3d5e8a`` are given below.
 
