@@ -31,7 +31,7 @@ RTL_DIR   := $(if $(PATCHED),$(B)/src/rtl,rtl)
 RTL       ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 
 .PHONY: all synth counts floorplan place cts route views check-views signoff signoff-revision def report check equiv early xcheck-netlist \
-        check-floorplan cut-count congestion-map image doc-image doc-images ci ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-eco1 ci-b0 ci-c0 ci-c1 ci-d0 ci-flow clean FORCE
+        check-floorplan cut-count congestion-map image doc-image doc-images ci ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-eco1 ci-b0 ci-c0 ci-c1 ci-d0 ci-start-reset ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -1406,7 +1406,8 @@ eco-images: $(ROUTED_IMAGE)
 # Every step runs even after one fails, and ci fails if any did.
 CI_DIR   := $(abspath $(BUILD))/ci
 TEST_DIR := $(abspath $(BUILD))/tests
-CI_STEPS := ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-eco1 ci-b0 ci-c0 ci-c1 ci-d0 ci-flow \
+CI_STEPS := ci-function ci-model ci-solver ci-frontend ci-top ci-lanes ci-xcheck ci-drop ci-eco1 ci-b0 ci-c0 ci-c1 ci-d0 \
+            ci-start-reset ci-flow \
             check-floorplan scan-shift image
 
 ci:
@@ -1499,6 +1500,15 @@ ci-d0:
 	    --out $(CI_DIR)/signoff-d0-fast ) || status=1; \
 	$(MAKE) --no-print-directory d0-compare D0_SIDE=rtl D0_COMPARE_DIR=$(TEST_DIR)/d0_compare || status=1; \
 	scripts/ci_flow.sh REV=d0 || status=1; \
+	exit $$status
+
+# A core reset at any phase of a START leaves the block idle or runs the
+# region once, on the base RTL and on d0's copy from ci-d0
+ci-start-reset:
+	@status=0; \
+	env START_RESET_BUILD=$(TEST_DIR)/start_reset tests/start_reset/run.sh || status=1; \
+	if [ ! -d $(D0_CI_SOURCE)/rtl ]; then eco/d0/apply.sh $(D0_CI_SOURCE) || status=1; fi; \
+	env START_RESET_BUILD=$(TEST_DIR)/start_reset_d0 RTL_DIR=$(D0_CI_SOURCE)/rtl tests/start_reset/run.sh || status=1; \
 	exit $$status
 
 # The flow through placement, as CI runs it

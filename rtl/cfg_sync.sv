@@ -43,6 +43,7 @@ module cfg_sync (
     logic        load;
     logic        take;
     logic [2:0]  state;
+    logic [1:0]  awake;
 
     // ------------------------------------------------------------------------
     // Register side
@@ -80,14 +81,26 @@ module cfg_sync (
     // Core side
     // ------------------------------------------------------------------------
 
+    // The req synchronizer and ack have no core reset, so a request that
+    // the core took before rst_n stays acknowledged until the register side
+    // drops it, and the core never takes it a second time.
     sync_2ff u_req_sync (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (1'b1),
         .d     (req),
         .q     (req_sync)
     );
 
-    assign take = (state == IDLE) & req_sync;
+    // A request waiting through rst_n is taken at the third edge after release
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            awake <= 2'b00;
+        end else begin
+            awake <= {awake[0], 1'b1};
+        end
+    end
+
+    assign take = awake[1] & (state == IDLE) & req_sync & ~ack;
 
     always_ff @(posedge clk) begin
         if (take) begin
@@ -97,19 +110,25 @@ module cfg_sync (
 
     // Ack stays up after the region ends until a status snapshot loaded
     // after the end has reached the register side.
+    always_ff @(posedge clk) begin
+        if (take) begin
+            ack <= 1'b1;
+        end else if (~req_sync & ((state == IDLE) | (state == RELEASE))) begin
+            ack <= 1'b0;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state        <= IDLE;
-            ack          <= 1'b0;
             region_start <= 1'b0;
             region_done  <= 1'b0;
         end else begin
             region_start <= take;
             case (state)
                 IDLE: begin
-                    if (req_sync) begin
+                    if (take) begin
                         state       <= RUN;
-                        ack         <= 1'b1;
                         region_done <= 1'b0;
                     end
                 end
@@ -132,12 +151,10 @@ module cfg_sync (
                 RELEASE: begin
                     if (~req_sync) begin
                         state <= IDLE;
-                        ack   <= 1'b0;
                     end
                 end
                 default: begin
                     state <= IDLE;
-                    ack   <= 1'b0;
                 end
             endcase
         end
