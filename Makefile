@@ -16,6 +16,9 @@ SOLVER_REGIONS ?= NONE
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD  ?= openroad
 
+# eco1 is laid out with the drop's settings and c1 with c0's
+LAYOUT_REV := $(if $(filter eco1,$(REV)),drop,$(if $(filter c1,$(REV)),c0,$(REV)))
+
 include tools/flow.mk
 
 TOP       := repair_analyzer
@@ -217,8 +220,8 @@ counts: $(COUNTS)
 # c0's register banks are pulled together inside their fences at global
 # placement by a weight on each bank's gated clock net, so that one gate
 # serves a bank without copies (runs record the weight's trials), and so
-# are d0's
-BANK_WEIGHT := $(if $(filter c0 d0,$(REV)),20)
+# are c1's and d0's
+BANK_WEIGHT := $(if $(filter c0 d0,$(LAYOUT_REV)),20)
 BANK_VARS   := $(if $(BANK_WEIGHT),PRE_GLOBAL_PLACE_TCL=$(abspath flow/bank_weights.tcl) BANK_WEIGHT=$(BANK_WEIGHT))
 
 # d0 is laid out in an outline of its own: its settings file reads the
@@ -279,10 +282,10 @@ CTS_INPUTS := flow/config.mk tools/flow.mk constraints/func.sdc flow/tie_padding
               flow/floorplan/geometry.tcl
 
 # The stock tree stage reads the placement from before the repair that
-# follows placement. c0's continues from the repaired placement, the one that
-# the floorplan check reads; the released revisions keep the stock start so
-# that their layouts stay as released.
-CTS_START := $(if $(filter c0 d0,$(REV)),repaired-placement)
+# follows placement. c0's, c1's and d0's continue from the repaired placement,
+# the one that the floorplan check reads. The base, the drop, eco1 and b0 keep
+# the stock start, with which their settings were closed.
+CTS_START := $(if $(filter c0 d0,$(LAYOUT_REV)),repaired-placement)
 
 $(STAMPS)/cts.sha: FORCE $(PLACE_DB)
 	@scripts/stamp.sh $@ -s "$(CTS_START)" $(STAMPS)/place.sha $(CTS_INPUTS)
@@ -331,7 +334,7 @@ MCON_MERGE = $(KLAYOUT_PYTHON) scripts/mcon_merge.py $(RESULTS)/6_final.def $(RE
                  $(PNR_CMD) scripts/def_to_db.tcl > $(ROUTE_DIR)/def_to_db.log 2>&1 \
                  || { tail -5 $(ROUTE_DIR)/def_to_db.log; exit 1; }
 
-# b0, c0 and d0 are not edited: the check must find no merged mcon
+# b0, c0, c1 and d0 are not edited: the check must find no merged mcon
 MCON_CHECK = $(KLAYOUT_PYTHON) scripts/mcon_merge.py --check $(RESULTS)/6_final.def \
                  --lef $(CELL_LEFS) --gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds > $(ROUTE_DIR)/mcon_merge.txt \
                  || { cat $(ROUTE_DIR)/mcon_merge.txt; exit 1; }; \
@@ -340,14 +343,13 @@ MCON_CHECK = $(KLAYOUT_PYTHON) scripts/mcon_merge.py --check $(RESULTS)/6_final.
 $(STAMPS)/route.sha: FORCE $(CTS_DB) $(KLAYOUT_LYT)
 	@scripts/stamp.sh $@ $(STAMPS)/cts.sha $(ROUTE_INPUTS) $(KLAYOUT_LYT)
 
-ifeq ($(filter eco1 c1,$(REV)),)
 $(ROUTE_DB): $(STAMPS)/route.sha
 	rm -f $(ROUTE_DIR)/$(TOP).spef
 	mkdir -p $(ROUTE_DIR)
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(ORFS_DIR)/logs/sky130hd/$(TOP)/base/[56]_*
 	$(ORFS) do-route do-finish
 	@$(KLAYOUT_PYTHON_CHECK)
-	$(if $(filter b0 c0 d0,$(REV)),$(MCON_CHECK),$(MCON_MERGE))
+	$(if $(filter b0 c0 d0,$(LAYOUT_REV)),$(MCON_CHECK),$(MCON_MERGE))
 	$(ORFS) do-gds
 	$(KLAYOUT_PYTHON) scripts/gds_pins.py $(RESULTS)/6_final.gds $(ROUTE_DIR)/$(TOP).tmp.gds
 	mv $(ROUTE_DIR)/$(TOP).tmp.gds $(ROUTE_GDS)
@@ -356,160 +358,6 @@ $(ROUTE_DB): $(STAMPS)/route.sha
 	cp $(RESULTS)/6_final.sdc $(ROUTE_DIR)/$(TOP).sdc
 	cp $(ORFS_DIR)/reports/sky130hd/$(TOP)/base/5_route_drc.rpt $(ROUTE_DIR)/
 	cp $(RESULTS)/6_final.odb $@
-else
-# ----------------------------------------------------------------------------
-# Metal-only changes (eco1, c1)
-# ----------------------------------------------------------------------------
-# eco1 is the drop's routed layout and c1 c0's, each with its patch script
-# applied on spare cells (eco/REV/metal_patch.tcl): the start is rebuilt with
-# the thread count recorded in eco/REV/start.txt and must match the DEF
-# checksum recorded there, since the patch names the start's nets. Fill comes
-# out of met1 to met3, the touched nets are routed there alone
-# (flow/eco_route.tcl) and spliced into the start's DEF, fill is made again on
-# those layers, and the stock flow's final report and GDS merge finish the
-# layout. No step that adds cells runs. The stage then checks the result: the
-# router's rules, antennas by OpenROAD's model, and timing, slew and load at
-# both grades and corners, with the start's timing beside it (eco_timing.txt).
-# c1 is routed with c0's run-time cell LEF, as c0 was, so the check for
-# merged mcon must find none.
-ECO_DIR        := eco/$(REV)
-ECO_RECORD     := $(ECO_DIR)/start.txt
-ECO_START_REV  := $(if $(filter eco1,$(REV)),drop,c0)
-ECO_START_DIR  := $(abspath $(BUILD))/$(ECO_START_REV)/route
-ECO_START_DEF  := $(ECO_START_DIR)/$(TOP).def
-ECO_WORK       := $(B)/eco
-ECO_CORES      := $(shell sed -n 's/^num_cores *//p' $(ECO_RECORD))
-ECO_SHA        := $(shell sed -n 's/^def_sha256 *//p' $(ECO_RECORD))
-ECO_LAYERS     := met1 met2 met3
-ECO_LEFS        = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(if $(CELL_ACCESS),$(CELL_ACCESS),$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef) $(SRAM_LEF)
-ECO_INPUTS     := $(ECO_RECORD) $(ECO_DIR)/metal_patch.tcl flow/eco_route.tcl flow/eco_splice.py \
-                  flow/eco_fill.tcl flow/eco_check.tcl $(ROUTE_CHECK_TCL) $(ECO_DETAIL_ROUTE_TCL) \
-                  flow/config.mk tools/flow.mk \
-                  scripts/gds_pins.py scripts/antenna_check.tcl scripts/mask_diff.py \
-                  scripts/mcon_merge.py scripts/def_to_db.tcl
-ECO_ENDPOINTS_eco1 := {u_regs.prdata[0]$$_DFFE_PP0P_/D} {u_regs.prdata[4]$$_DFFE_PP0P_/D} \
-                      {u_result.res_data[26]$$_DFFE_PP_/D} {u_result.skid_data[26]$$_DFFE_PP_/D}
-ECO_ENDPOINTS_c1   := {u_regs.prdata[0]$$_DFFE_PP0P_/D} {u_result.res_data[27]$$_DFFE_PP_/D} \
-                      {u_result.skid_data[27]$$_DFFE_PP_/D} {spare_40_dfrtp_0/D} {spare_16_dfrtp_0/D} \
-                      {spare_46_dfrtp_0/D} {spare_38_dfrtp_0/D}
-ECO_ENDPOINTS  := $(ECO_ENDPOINTS_$(REV))
-ECO_GRADES     := 12.0 10.0
-ECO_CORNERS    := ss_100C_1v60:max ff_n40C_1v95:min
-ECO_MCON        = $(if $(filter c1,$(REV)),$(MCON_CHECK),$(MCON_MERGE))
-
-# GDS layers that the change may touch: mcon, met1, via, met2, via2, met3,
-# and the fill of met1 to met3
-ECO_MASKS      := 67/44 68/20 68/44 69/20 69/44 70/20 36/28 41/28 34/28
-
-.PHONY: eco-start
-eco-start:
-	@test -n "$(ECO_CORES)" -a -n "$(ECO_SHA)" || { echo "ERROR: $(ECO_RECORD) gives no num_cores or def_sha256"; exit 1; }
-	$(MAKE) --no-print-directory REV=$(ECO_START_REV) NUM_CORES=$(ECO_CORES) route
-	@sha=$$(sha256sum $(ECO_START_DEF) | cut -d ' ' -f 1); \
-	if [ "$$sha" != "$(ECO_SHA)" ]; then \
-	    echo "ERROR: the start $(ECO_START_DEF), built with $(ECO_CORES) threads, has checksum $$sha;"; \
-	    echo "ERROR: $(ECO_RECORD) records $(ECO_SHA), and the patch names that layout's nets"; \
-	    exit 1; \
-	fi; \
-	echo "eco start: $(ECO_START_DEF) matches $(ECO_RECORD) ($(ECO_CORES) threads)"
-
-# Records the start's routed DEF of this build folder, with the thread count
-# that built it. Run once, when the start's layout is frozen.
-.PHONY: eco-record
-eco-record:
-	$(MAKE) --no-print-directory REV=$(ECO_START_REV) NUM_CORES=$(NUM_CORES) route
-	{ echo "# Start of revision $(REV): the $(ECO_START_REV) routed DEF and the thread count of its"; \
-	  echo "# layout stages. Written by make REV=$(REV) eco-record."; \
-	  echo "num_cores  $(NUM_CORES)"; \
-	  echo "def_sha256 $$(sha256sum $(ECO_START_DEF) | cut -d ' ' -f 1)"; } > $(ECO_RECORD)
-	cat $(ECO_RECORD)
-
-$(STAMPS)/eco.sha: FORCE eco-start $(SRAM_LEF) $(KLAYOUT_LYT) $(CELL_ACCESS)
-	@scripts/stamp.sh $@ $(ECO_START_DEF) $(ECO_INPUTS) $(SRAM_LEF) $(KLAYOUT_LYT) $(CELL_ACCESS)
-
-$(ROUTE_DB): $(STAMPS)/eco.sha $(SRAM_LIB)
-	rm -rf $(ECO_WORK) $(ROUTE_DIR) $(ORFS_DIR)
-	mkdir -p $(ECO_WORK) $(ROUTE_DIR) $(RESULTS) $(ORFS_DIR)/logs/sky130hd/$(TOP)/base \
-	    $(ORFS_DIR)/reports/sky130hd/$(TOP)/base $(ORFS_DIR)/objects/sky130hd/$(TOP)/base
-	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); \
-	    rules["layers"] = {name: rule for name, rule in rules["layers"].items() if name in sys.argv[2:]}; \
-	    json.dump(rules, sys.stdout, indent=1)' $(PLATFORM_DIR)/fill.json $(ECO_LAYERS) > $(ECO_WORK)/fill.json
-	env START_DEF=$(ECO_START_DEF) LEFS="$(ECO_LEFS)" PATCH=$(ECO_DIR)/metal_patch.tcl \
-	    OUT_DEF=$(ECO_WORK)/routed.def TOUCHED=$(ECO_WORK)/touched.txt THREADS=$(NUM_CORES) \
-	    ECO_DETAIL_ROUTE_TCL=$(abspath $(ECO_DETAIL_ROUTE_TCL)) \
-	    $(PNR_CMD) flow/eco_route.tcl > $(ECO_WORK)/route.log 2>&1 || { tail -20 $(ECO_WORK)/route.log; exit 1; }
-	python3 flow/eco_splice.py $(ECO_START_DEF) $(ECO_WORK)/routed.def $(ECO_WORK)/touched.txt \
-	    $(ECO_WORK)/spliced.def --layers $(ECO_LAYERS) | tee $(ECO_WORK)/splice.log
-	env DEF_IN=$(ECO_WORK)/spliced.def LEFS="$(ECO_LEFS)" FILL_RULES=$(ECO_WORK)/fill.json \
-	    DEF_OUT=$(ECO_WORK)/filled.def DB_OUT=$(RESULTS)/6_1_fill.odb \
-	    $(PNR_CMD) flow/eco_fill.tcl > $(ECO_WORK)/fill.log 2>&1 || { tail -20 $(ECO_WORK)/fill.log; exit 1; }
-	cp $(ECO_START_DIR)/$(TOP).sdc $(RESULTS)/6_1_fill.sdc
-	$(ORFS) do-6_report
-	@$(KLAYOUT_PYTHON_CHECK)
-	$(ECO_MCON)
-	$(ORFS) do-gds
-	$(KLAYOUT_PYTHON) scripts/gds_pins.py $(RESULTS)/6_final.gds $(ROUTE_DIR)/$(TOP).tmp.gds
-	mv $(ROUTE_DIR)/$(TOP).tmp.gds $(ROUTE_GDS)
-	cp $(RESULTS)/6_final.def $(ROUTE_DEF)
-	cp $(RESULTS)/6_final.v $(ROUTE_DIR)/$(TOP).v
-	cp $(RESULTS)/6_1_fill.sdc $(ROUTE_DIR)/$(TOP).sdc
-	cp $(ECO_WORK)/touched.txt $(ROUTE_DIR)/eco_touched.txt
-	$(MAKE) --no-print-directory eco-check ECO_CHECK_DB=$(RESULTS)/6_final.odb
-	cp $(RESULTS)/6_final.odb $@
-
-# The final layout's own checks: the router's rules, antennas by OpenROAD's
-# model (scripts/antenna_check.tcl), the GDS layers that differ from the
-# start's (scripts/mask_diff.py), and slew, load and timing at each grade
-# and corner, the start's beside it. Any rule broken, antenna over its
-# ratio, layer changed outside ECO_MASKS, slew, load or fanout over its
-# limit, or negative slack fails it.
-ECO_CHECK_DB ?= $(ROUTE_DB)
-
-.PHONY: eco-check
-eco-check: $(SRAM_LIB)
-	@status=0; \
-	env DEF_IN=$(ROUTE_DEF) LEFS="$(ECO_LEFS)" DRC_OUT=$(ROUTE_DIR)/eco_drc.rpt \
-	    $(PNR_CMD) $(ROUTE_CHECK_TCL) > $(ECO_WORK)/drc.log 2>&1 || { tail -5 $(ECO_WORK)/drc.log; status=1; }; \
-	count=missing; \
-	[ -f $(ROUTE_DIR)/eco_drc.rpt ] && count=$$(grep -c 'violation type' $(ROUTE_DIR)/eco_drc.rpt || true); \
-	echo "eco check: router rules, $$count violations"; \
-	[ "$$count" = 0 ] || status=1; \
-	env ANTENNA_LEFS="$(ECO_LEFS)" ANTENNA_DEF=$(ROUTE_DEF) ANTENNA_REPORT=$(ROUTE_DIR)/eco_antenna.rpt \
-	    ANTENNA_LIST=$(ROUTE_DIR)/eco_antenna.txt $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit \
-	    scripts/antenna_check.tcl > $(ECO_WORK)/antenna.log 2>&1 || { tail -5 $(ECO_WORK)/antenna.log; status=1; }; \
-	if [ -f $(ROUTE_DIR)/eco_antenna.txt ]; then \
-	    echo "eco check: antennas by OpenROAD's model, $$(wc -l < $(ROUTE_DIR)/eco_antenna.txt) pins over a rule"; \
-	    [ -s $(ROUTE_DIR)/eco_antenna.txt ] && status=1; \
-	else \
-	    echo "eco check: antennas, no list written"; status=1; \
-	fi; \
-	: > $(ROUTE_DIR)/eco_timing.txt; \
-	for layout in start:$(ECO_START_DIR)/$(TOP).odb $(REV):$(ECO_CHECK_DB); do \
-	    for pair in $(ECO_CORNERS); do \
-	        corner=$${pair%%:*}; rules=$${pair##*:}; \
-	        for period in $(ECO_GRADES); do \
-	            report=$(ECO_WORK)/timing_$${layout%%:*}_$${corner}_$$period.txt; \
-	            env DATABASE=$${layout#*:} LIBS="$(CELL_DIR)/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
-	                START_SIDE=$$( [ $${layout%%:*} = start ] && echo 1 || echo 0 ) \
-	                RULES=$(RCX_DIR)/rules.openrcx.sky130A.$$rules.calibre SDC=constraints/func.sdc \
-	                CLK_PERIOD_NS=$$period ENDPOINTS='$(ECO_ENDPOINTS)' REPORT=$$report \
-	                $(PNR_CMD) flow/eco_check.tcl > $$report.log 2>&1 || { tail -5 $$report.log; status=1; continue; }; \
-	            sed -e "s/^/$${layout%%:*} $$corner /" $$report >> $(ROUTE_DIR)/eco_timing.txt; \
-	        done; \
-	    done; \
-	done; \
-	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(ECO_START_DIR)/$(TOP).gds $(ROUTE_GDS) $(TOP) \
-	    --allow $(ECO_MASKS) > $(ROUTE_DIR)/eco_masks.txt 2>&1 || status=1; \
-	tail -n 2 $(ROUTE_DIR)/eco_masks.txt | sed 's/^/eco check: /'; \
-	grep '^$(REV) ' $(ROUTE_DIR)/eco_timing.txt | awk ' \
-	    $$3 ~ /^(setup|hold)/ && $$NF + 0 < 0 { print "eco check: negative slack: " $$0; bad = 1 } \
-	    $$3 ~ /_violations$$/ && $$4 + 0 > 0 { print "eco check: " $$0; bad = 1 } \
-	    END { exit bad }' || status=1; \
-	test -s $(ROUTE_DIR)/eco_timing.txt || status=1; \
-	echo "eco check: timing at $(ECO_GRADES) ns, $(ECO_CORNERS): $(ROUTE_DIR)/eco_timing.txt"; \
-	echo "eco-check: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
-	exit $$status
-endif
 
 route: $(ROUTE_DB)
 
@@ -561,20 +409,13 @@ early: $(PLACE_DEF)
 # measured growth of 1.07, as the outline record derives.
 UTIL_MAX        := $(if $(PATCHED),46.0,43.0)
 
-# c1 keeps c0's placement and makes four spare flops scan cells in metal. Its
-# check is c0's on the placed layout (FLOORPLAN_MAKE) and the scan items alone
-# on c1's routed layout, since the routed layout's tree and hold buffers and
-# its li1 wires would fail the utilization and layer items of a placed one.
-USED_SPARES_c1  := spare_40_dfrtp_0,spare_16_dfrtp_0,spare_46_dfrtp_0,spare_38_dfrtp_0
-USED_SPARES     := $(USED_SPARES_$(REV))
-FLOORPLAN_DEF   := $(if $(USED_SPARES),$(ROUTE_DEF),$(PLACE_DEF))
-FLOORPLAN_FROM  := $(if $(USED_SPARES),$(ROUTE_DB),$(PLACE_DEF))
+FLOORPLAN_DEF   := $(PLACE_DEF)
+FLOORPLAN_FROM  := $(PLACE_DEF)
 FLOORPLAN_CHECK := $(dir $(FLOORPLAN_DEF))check_floorplan.txt
-FLOORPLAN_SCOPE := $(if $(USED_SPARES),--used-spares $(USED_SPARES) --only scan)
 # d0 also judges its 3:2 outline, the spine's halves and its four solvers,
 # each in the spine's quarter beside its plane's list SRAM
 FLOORPLAN_D0_ARGS := $(if $(filter d0,$(REV)),--aspect 1.5 --spine-halves yes --solvers 4)
-FLOORPLAN_CHECK_ARGS = --util-max $(UTIL_MAX) --scan yes --spares yes $(FLOORPLAN_D0_ARGS) $(FLOORPLAN_SCOPE)
+FLOORPLAN_CHECK_ARGS = --util-max $(UTIL_MAX) --scan yes --spares yes $(FLOORPLAN_D0_ARGS)
 
 check-floorplan: $(FLOORPLAN_FROM)
 	@status=0; \
@@ -587,11 +428,9 @@ check-floorplan: $(FLOORPLAN_FROM)
 # fail exactly the checks that the damage names, beside any that the
 # undamaged layout fails already.
 FLOORPLAN_DAMAGE_DIR := $(B)/floorplan_damaged
-FLOORPLAN_DAMAGES    := $(if $(USED_SPARES),flop-on-scan-net flop-scan-swapped used-spare-bypassed \
-                        used-spare-unhooked used-spare-select-low unused-spare-on-chain, \
-                        cluster-removed cluster-in-crossing input-open input-foreign-tie \
+FLOORPLAN_DAMAGES    := cluster-removed cluster-in-crossing input-open input-foreign-tie \
                         flop-on-scan-net flop-scan-swapped conb-abutted spare-unfixed cluster-short \
-                        unused-spare-on-chain) $(if $(filter d0,$(REV)),solver-out-of-quarter die-widened)
+                        unused-spare-on-chain $(if $(filter d0,$(REV)),solver-out-of-quarter die-widened)
 
 .PHONY: check-floorplan-damaged
 check-floorplan-damaged: $(FLOORPLAN_FROM)
@@ -614,7 +453,7 @@ check-floorplan-damaged: $(FLOORPLAN_FROM)
 	    start=$$(date +%s); \
 	    def=$$dir/$$damage.def; \
 	    if ! $(OPENROAD) -python -no_splash -exit scripts/damage_floorplan.py $$damage \
-	            --def $(FLOORPLAN_DEF) $(FLOORPLAN_SCOPE) --out $$def > $$dir/$$damage.damage.log 2>&1; then \
+	            --def $(FLOORPLAN_DEF) --out $$def > $$dir/$$damage.damage.log 2>&1; then \
 	        echo "damaged $$damage: FAIL, $$(grep -m 1 -E '^(damage_floorplan|\[ERROR)' $$dir/$$damage.damage.log)"; \
 	        status=1; \
 	        continue; \
@@ -699,7 +538,6 @@ check-clock: $(CHECK_CLOCK_DB) $(SRAM_LIB) $(SRAM_LEF)
 	    CLOCK_CELL_LIB_DIR=$(CELL_DIR)/lib CLOCK_RC_TCL=$(PLATFORM_DIR)/setRC.tcl CLOCK_SDC_DIR=constraints \
 	    CLK_PERIOD_NS=$(LAYOUT_PERIOD_NS) \
 	    CLOCK_CORNERS="$(CHECK_CLOCK_CORNERS)" CLOCK_MODES="$(CHECK_CLOCK_MODES)" CLOCK_CAPS="$(CHECK_CLOCK_CAPS)" \
-	    CLOCK_NAMED_SINKS="$(subst $(comma),$(space),$(USED_SPARES))" \
 	    $(PNR_CMD) scripts/check_clock_tree.tcl > $(CHECK_CLOCK_LOG) 2>&1 || status=$$?; \
 	grep -v -E '^(\[(INFO|WARNING|ERROR EST-0005)|read |generated-by)' $(CHECK_CLOCK_LOG); \
 	exit $$status
@@ -1144,31 +982,6 @@ c1-compare:
 	env C1_COMPARE_BUILD=$(abspath $(C1_COMPARE_DIR)) C1_COMPARE_LABEL=c1-$(C1_SIDE) MUTANT_SIM=tools/mutant_sim.sh \
 	    CELL_MODELS=$(CELL_DIR)/verilog tests/c1/compare.sh $(C1_NETLIST_$(C1_SIDE))
 
-# Worst slack at each grade, mode and corner of c1's new paths: into the
-# flags, out of them (the new shift hops and the header), at the registers
-# of the four leaves that gained a flag, and at ID bit 0
-C1_LEAVES    := clknet_leaf_14__00517_ clknet_leaf_7__00518_ clknet_leaf_16__00519_ clknet_leaf_5__00516_
-C1_PATHS_DIR := $(B)/c1_paths
-
-.PHONY: c1-paths
-c1-paths: $(ROUTE_DB)
-	@test "$(REV)" = c1 || { echo "c1-paths: REV=c1 only"; exit 1; }
-	@mkdir -p $(C1_PATHS_DIR)
-	@env LEFS="$(ECO_LEFS)" DEF=$(ROUTE_DEF) NETS="$(C1_LEAVES)" OUT=$(C1_PATHS_DIR)/leaf_sinks.txt \
-	    $(PNR_CMD) scripts/net_sinks.tcl > $(C1_PATHS_DIR)/net_sinks.log 2>&1 || { tail -5 $(C1_PATHS_DIR)/net_sinks.log; exit 1; }
-	@grep -v '^spare_' $(C1_PATHS_DIR)/leaf_sinks.txt | sed 's|/CLK$$|/*|' > $(C1_PATHS_DIR)/leaf_registers.txt
-	@status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    echo "== $$config"; \
-	    python3 scripts/path_slack.py $(SIGNOFF_DIR)/$$config \
-	        'into_flags=$(subst $(comma),/D$(comma),$(USED_SPARES))/D' \
-	        'out_of_flags=$(subst $(comma),/Q$(comma),$(USED_SPARES))/Q' \
-	        'leaf_regs=@$(C1_PATHS_DIR)/leaf_registers.txt' \
-	        'header=u_result.res_data[27]*,u_result.skid_data[27]*' \
-	        'id_bit0=u_regs.prdata[0]$$_DFFE_PP0P_/D' || status=1; \
-	done; \
-	exit $$status
-
 # Mutants of every changed line of c1's RTL, against the bench runs, the top
 # smoke test and the flag probe, in a patched copy that the run makes.
 # C1_MUTANTS can name a few mutants by number.
@@ -1276,39 +1089,30 @@ SIGNOFF_LEVEL   := $(TOP)$(if $(filter d0,$(REV)),_d0)
 SIGNOFF_CONFIGS ?= $(SIGNOFF_LEVEL) $(SIGNOFF_LEVEL)_fast
 
 # The sign-off command for each grade, then the project's own checks on the
-# same layout. The drop signs off from its patched copy of the sources,
-# against the base's routed layout for pins, pin order and outline ([frozen]).
+# same layout. The drop, eco1, b0, c0 and c1 sign off from their patched
+# copies of the sources, against the base's routed layout for pins, pin order
+# and outline ([frozen]).
 SIGNOFF_ROOT := $(if $(PATCHED),$(SOURCE_DIR),.)
 SIGNOFF_ARGS ?=
-FROZEN_START := $(if $(filter d0,$(REV)),,$(abspath $(BUILD))/$(if $(filter eco1,$(REV)),drop,$(if $(filter c1,$(REV)),c0,base))/route/$(TOP).def)
+FROZEN_START := $(if $(filter d0,$(REV)),,$(abspath $(BUILD))/base/route/$(TOP).def)
 
-ifneq ($(filter drop b0 c0,$(REV)),)
+ifneq ($(filter drop eco1 b0 c0 c1,$(REV)),)
 $(FROZEN_START): FORCE
 	$(MAKE) --no-print-directory REV=base route
 endif
 
 # Left at its default, REV gives every revision, the base first, because the
-# [frozen] tables of the drop, b0 and c0 read the base's routed layout,
-# eco1's the drop's and c1's c0's.
+# [frozen] tables of the others but d0 read the base's routed layout
 SIGNOFF_REVS := $(if $(filter command line environment,$(origin REV)),$(REV),base drop eco1 b0 c0 c1 d0)
 
-# eco1 keeps the drop's placement and scan chains, so its floorplan check is
-# the drop's, built with the thread count that eco1's start records. c1's is
-# c0's the same way, followed by its own scan items on its routed layout.
-FLOORPLAN_MAKE := $(if $(filter eco1,$(REV)),$(MAKE) --no-print-directory REV=drop NUM_CORES=$(ECO_CORES), \
-                  $(if $(USED_SPARES),$(MAKE) --no-print-directory REV=c0 NUM_CORES=$(ECO_CORES) check-floorplan && ) \
-                  $(MAKE) --no-print-directory)
-
 # The chains of a routed layout, traced from the scan inputs, compared with
-# the chain list of the start's placement. c1's scan shift reads this list.
+# the chain list of its placement
 SCAN_TRACE     := $(ROUTE_DIR)/scan_chains.txt
-SCAN_REFERENCE := $(abspath $(BUILD))/$(if $(USED_SPARES),$(ECO_START_REV),$(REV))/place/scan_chains.txt
-SCAN_CHAINS_OF := $(strip $(if $(filter eco1,$(REV)),$(abspath $(BUILD))/drop/place/scan_chains.txt, \
-                  $(if $(USED_SPARES),$(SCAN_TRACE),$(PLACE_DIR)/scan_chains.txt)))
+SCAN_REFERENCE := $(PLACE_DIR)/scan_chains.txt
 
 $(SCAN_TRACE): $(ROUTE_DB) scripts/trace_chains.py
 	@status=0; \
-	$(OPENROAD) -python -no_splash -exit scripts/trace_chains.py --def $(ROUTE_DEF) --used-spares '$(USED_SPARES)' \
+	$(OPENROAD) -python -no_splash -exit scripts/trace_chains.py --def $(ROUTE_DEF) \
 	    --reference $(SCAN_REFERENCE) --out $@ > $(ROUTE_DIR)/trace_chains.txt 2>&1 || status=$$?; \
 	grep -v -E '^\[(INFO|WARNING) ' $(ROUTE_DIR)/trace_chains.txt; \
 	exit $$status
@@ -1331,9 +1135,8 @@ signoff-revision: $(ROUTE_DB) $(SRAM_LEF) $(FROZEN_START) $(NETLIST)
 	        -j $(NUM_CORES) --out $(SIGNOFF_DIR)/$$config $(SIGNOFF_ARGS) ) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-clock || status=1; \
-	$(FLOORPLAN_MAKE) check-floorplan || status=1; \
-	$(if $(USED_SPARES),$(MAKE) --no-print-directory scan-chains || status=1;) \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ROUTE_DIR)/$(TOP).v SCAN_CHAINS=$(SCAN_CHAINS_OF) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ROUTE_DIR)/$(TOP).v SCAN_CHAINS=$(PLACE_DIR)/scan_chains.txt || status=1; \
 	$(MAKE) --no-print-directory ci-xcheck RTL_DIR=$(abspath $(RTL_DIR)) || status=1; \
 	$(if $(filter c0 c1 d0,$(REV)),$(MAKE) --no-print-directory check-gate-enables || status=1;) \
 	$(if $(filter c0 c1 d0,$(REV)),$(MAKE) --no-print-directory xcheck-netlist || status=1;) \
@@ -1388,17 +1191,6 @@ doc-images: $(ROUTED_IMAGE) $(IMAGE) congestion-map
 	    doc/images/congestion_$(REV).png
 	$(if $(filter b0 c0,$(REV)),python3 scripts/spare_overlay.py $(ROUTE_DEF) $(IMAGE) doc/images/sram_gates_$(REV).png \
 	    --radius 9 --cells 'u_clk[01]_gate\.u_cell')
-
-# The pictures of a metal-only change, which has no placement of its own: its
-# routed layout, and the same with a ring at each spare cell that its nets use
-.PHONY: eco-images
-eco-images: $(ROUTED_IMAGE)
-	@test -n "$(filter eco1 c1,$(REV))" || { echo "eco-images: REV=eco1 or c1 only"; exit 1; }
-	mkdir -p doc/images
-	cp $(ROUTED_IMAGE) doc/images/routed_$(REV).png
-	python3 scripts/used_spares.py $(ROUTE_DEF) > $(ROUTE_DIR)/used_spares.txt
-	python3 scripts/spare_overlay.py $(ROUTE_DEF) $(ROUTED_IMAGE) doc/images/spares_used_$(REV).png \
-	    --radius 7 --cells "^($$(paste -s -d '|' $(ROUTE_DIR)/used_spares.txt))$$"
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -26,8 +26,8 @@ No.    Patch                       Changes
                                    of each grade
 =====  ==========================  ==========================================================
 
-eco1's sign-off patch (its metal-only [frozen] table) is applied with the
-rest of the eco1 series and replaced by 0005.
+eco1's sign-off patch (its [frozen] table under eco1's name) is applied
+with the rest of the eco1 series, and 0005 names b0 in its place.
 
 ``eco/b0/apply.sh DIR`` runs ``eco/eco1/apply.sh DIR`` first, keeps eco1's
 case files aside, applies the b0 patches with ``patch -p1 --fuzz=0`` and

@@ -2,8 +2,8 @@
 Revision c1: Patch Series
 =============================
 
-Revision c1 is a change of c0 made after c0's layout was signed off, to be
-built in metal only on that layout's spare cells. ID reads 0x494A0301, and
+Revision c1 is a change of c0, laid out in full in the base's outline with
+the base's pins and c0's layout settings. ID reads 0x494A0301, and
 bit 27 of each map header carries the plane's ECC use flag: 1 when a
 codeword span of the plane held 1 to ALLOWANCE failing groups, which were
 dropped, and 0 in a STREAM_ERROR map. Each front end gains one register.
@@ -28,8 +28,9 @@ No.    Patch                       Changes
                                    smoke test, and the lane's new output in the front-end
                                    test
 0005   docs-c1                     Specification and Interface document
-0006   signoff-c1                  Layout held to c0's routed DEF except in met1 to met3,
-                                   and c0's power goals for both speed grades
+0006   signoff-c1                  [frozen] against the base's routed DEF for pins, pin
+                                   order and outline, and c0's power goals for both speed
+                                   grades
 =====  ==========================  ==========================================================
 
 The design.json list of c1 is c0's, since it already holds the twelve bench
@@ -79,3 +80,8 @@ ecc_err_ord    none                The same fails before an order error
 
 A change to a patched c0, b0, eco1, drop or base file must be carried into
 the series, so that the series still applies without fuzz.
+
+``metal_patch.tcl`` and ``start.txt`` build c1 in metal alone on c0's
+spare cells, with ``flow/eco_route.tcl`` and the scripts that it names.
+They run at commit ``f3d5e8a``, whose c0 layout they name, and the build
+does not use them.

@@ -2,8 +2,8 @@
 Revision eco1: Patch Series
 ===============================
 
-Revision eco1 is a change of the drop made after the drop's layout was
-frozen, to be built in metal only on that layout's spare cells. ID reads
+Revision eco1 is a change of the drop, laid out in full in the base's
+outline with the base's pins, as the drop is. ID reads
 0x494A0101, STATUS[4] FAILED reads 1 once a region has ended with a plane
 that is not REPAIRED, and bit 26 of the header of a STREAM_ERROR map
 carries ERR_KIND. No port, pin, memory, clock or register is added. The
@@ -25,9 +25,10 @@ No.    Patch                               Changes
                                            testbench, ID, STATUS and headers in the top
                                            smoke test
 0004   docs-eco1                           Specification and Interface document
+0005   signoff-frozen-outline              [frozen] against the base's routed DEF for pins,
+                                           pin order and outline, under eco1's name
 =====  ==================================  ==================================================
 
-The numbers 0006 and up are kept for the layout's sign-off configuration.
 The case generator needs no patch, because it takes STATUS and the maps
 from the model.
 
@@ -58,3 +59,8 @@ err_order                                           FAILED in STATUS, and bit 26
 
 A change to a patched drop or base file must be carried into the series, so
 that the series still applies without fuzz.
+
+``metal_patch.tcl`` and ``start.txt`` build eco1 in metal alone on the
+drop's spare cells, with ``flow/eco_route.tcl`` and the scripts that it
+names. They run at commit ``f3d5e8a``, whose drop layout they name, and
+the build does not use them.
