@@ -35,31 +35,26 @@ ORFS_TOOL_VARS  = OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=$(ORFS_YOSYS_EXE) \
 # layout's clock hook puts these options first on the builder's command.
 CTS_TOOL_ARGS   = -max_skew 0.3 -no_timing $(CTS_BANK_ARGS)
 
-# c0's and d0's register-bank gates hang on leaves of their own. Counted through,
+# c0's, c1's and d0's register-bank gates hang on leaves of their own. Counted through,
 # they made those leaves seven to eleven levels deep (1.7 to 2.1 ns at ss
 # below the lane gates), so the builder takes the gates' clock pins as the
 # leaves there. Clusters of 30 in place of 20 took c0's latest register
 # from 3.52 to 3.33 ns at the tree stage. The hook puts CTS_LATE_ARGS after
 # the flow's CTS_ARGS, so that they replace its cluster size.
-CTS_BANK_ARGS   = $(if $(filter c0 d0,$(REV)),-no_insertion_delay)
-CTS_LATE_ARGS   = $(if $(filter c0 d0,$(REV)),-sink_clustering_size 30)
+CTS_BANK_ARGS   = $(if $(filter c0 d0,$(LAYOUT_REV)),-no_insertion_delay)
+CTS_LATE_ARGS   = $(if $(filter c0 d0,$(LAYOUT_REV)),-sink_clustering_size 30)
 
 # c0's repair on the detailed routes aims at 0.15 ns of setup slack and a 30%
 # slew margin. Its layout of run c0-signoff3 missed sign-off's 100 MHz setup
 # by 0.069 ns on an SRAM read into a kept bank and its slew limit by 8 ps,
 # both met by the flow's own extraction.
-ROUTE_REPAIR_MARGINS = $(if $(filter c0 d0,$(REV)),0.15 30)
+ROUTE_REPAIR_MARGINS = $(if $(filter c0 d0,$(LAYOUT_REV)),0.15 30)
 
 # c0's pins left over the slew limit after that repair get a buffer each
-ROUTE_SLEW_BUFFERS   = $(if $(filter c0 d0,$(REV)),1)
+ROUTE_SLEW_BUFFERS   = $(if $(filter c0 d0,$(LAYOUT_REV)),1)
 
 # A session of the router on a saved database
 PNR_CMD         = $(PNR_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
-
-# The router's own steps of the metal-only change: its detailed route
-# without the antenna cure, which adds cells, and its rule check alone
-ECO_DETAIL_ROUTE_TCL = tools/eco_detail_route.tcl
-ROUTE_CHECK_TCL      = tools/route_check.tcl
 
 # ----------------------------------------------------------------------------
 # Simulation
