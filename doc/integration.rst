@@ -365,20 +365,23 @@ domain leave reset at the third rising edge of its clock after the pin
 rises. The resets, which are the same in every revision, are given in the
 table below.
 
-===========  ======  ======================  =============================================
-Port         Domain  Minimum low time        Behaviour after release
-===========  ======  ======================  =============================================
-``rst_n``    clk     160 ns, both clocks     The core is idle. ``fail_ready`` stays 0
-                     running                 until a region is started.
-``presetn``  pclk    160 ns, both clocks     The registers have their reset values.
-                     running                 PREADY is 0 at the first three ``pclk``
-                                             edges, and a pending access completes at
-                                             the fourth.
-===========  ======  ======================  =============================================
+===========  ======  ==========================  =============================================
+Port         Domain  Minimum low time            Behaviour after release
+===========  ======  ==========================  =============================================
+``rst_n``    clk     Eight periods of the        The core is idle. ``fail_ready`` stays 0
+                     slower clock (160 ns at     until a region is started.
+                     the nominal clocks), both
+                     clocks running
+``presetn``  pclk    Eight periods of the        The registers have their reset values.
+                     slower clock (160 ns at     PREADY is 0 at the first three ``pclk``
+                     the nominal clocks), both   edges, and a pending access completes at
+                     clocks running              the fourth.
+===========  ======  ==========================  =============================================
 
-The minimum of 160 ns is eight ``pclk`` periods or 13.3 ``clk`` periods. It
-covers the two crossings between the domains, which must see the reset of one
-side and close an open transfer before that side leaves reset
+Each reset must be held low for at least eight periods of the slower of the
+two clocks (160 ns at the nominal clocks), with both clocks running. The
+minimum covers the two crossings between the domains, which must see the
+reset of one side and close an open transfer before that side leaves reset
 (Specification, section 2.3). Both clocks must therefore run while either
 reset is low.
 
@@ -388,8 +391,9 @@ START written while the core is still in reset is kept and the region starts
 when the core leaves reset. Either reset may also be asserted alone during
 operation, with the outcome given in the Interface document, section 6.
 
-While ``test_mode`` is 1, both internal resets are held inactive, and
-``rst_n`` and ``presetn`` have no effect.
+While ``test_mode`` is 1, both internal resets are held inactive.
+``rst_n`` and ``presetn`` must be held high while shifting, because the two
+flops of each reset synchronizer are scan cells that these pins clear.
 
 Power
 =====
@@ -559,8 +563,9 @@ takes 36,864 cycles at the fail stream (run ``workload`` of the testbench,
 commit ``1b1f1b4``). This holds in every revision. The maps leave in plane
 order, each once its plane has a final verdict and the map before it has been
 accepted. The block reads the 51 slots of a REPAIRED plane twice, once to
-count them and once to send them, and such a map takes about 110 cycles with
-``res_ready`` held at 1. A plane that is searched first spends 53 cycles
+count them and once to send them, and such a map takes at most 110 cycles
+with ``res_ready`` held at 1, from the acceptance of the map before it once
+the plane has its verdict. A plane that is searched first spends 53 cycles
 loading its must-repair slots, and its verdict comes at least 53 cycles after
 its solver takes it. A map of any other verdict is two words. With the
 default of three solvers, plane 3 is searched only once the map of plane 0
@@ -942,16 +947,17 @@ Pin                 Functional (``func``)   Shift (``shift``)
 ``scan_en``         0                       1
 ``test_mode``       0                       1
 ``scan_in[7:0]``    0                       Scan data
-``rst_n``           Core reset              No effect
-``presetn``         APB reset               No effect
+``rst_n``           Core reset              High
+``presetn``         APB reset               High
 ==================  ======================  ======================
 
 ``scan_en`` and ``test_mode`` are timed as constants in each mode. They must
 be set before the first clock edge of a mode and held for the whole of it.
-``test_mode`` holds both internal resets inactive and opens the clock gates,
-and the test controller of the chip need not control ``rst_n`` or
-``presetn`` while shifting. The constraints of the block cover
-these two modes only.
+``test_mode`` holds both internal resets inactive and opens the clock gates.
+The flops of the two reset synchronizers are scan cells, on a ``clk`` chain
+and on chain 7, and a reset pin held low clears them. ``rst_n`` and
+``presetn`` are therefore held high in shift. The constraints of the block
+cover these two modes only.
 
 The chains of the clk domain are cut to nearly equal lengths, and chain 7
 holds all scan flops of the pclk domain. The lengths of each revision are
@@ -1039,7 +1045,9 @@ The chip must provide the following for either revision:
   fail-capture neighbour, the logic behind the result stream and the APB
   master,
 * drivers and loads within those of section 4,
-* both resets held low for at least 160 ns with both clocks running,
+* both resets held low for at least eight periods of the slower of the two
+  clocks (160 ns at the nominal clocks), with both clocks running,
+* ``rst_n`` and ``presetn`` held high while shifting,
 * ``scan_en``, ``test_mode`` and ``scan_in`` at 0 in functional operation,
 * supply on all met5 strap ends of both the east and the west edge,
 * an APB master that accepts PREADY and PSLVERR, including the wait states

@@ -275,20 +275,29 @@ so a later write to them applies to the next region only.
 
 BUSY reads 1 from the cycle after the START write until the region has ended
 and its final status (verdicts, node counts, list counts and DONE) can be
-read. When BUSY reads 0 after a region, all status fields hold the final
-values of that region.
+read. BUSY reads 0 at most 12 pclk plus 11 clk periods after the last word of
+the map of plane 3 has been accepted. When BUSY reads 0 after a region, all
+status fields hold the final values of that region.
 
 DONE is set when a region ends and is cleared when the next region starts.
-STREAM_ERR and ERR_KIND describe the last region. VERDICT, NODES_Pp and
-LIST_Pp give each plane's verdict, node count and list counts. The node
-count is the one sent in the map. The list counts are the number of words
-written to the plane's list and the number of fails in them, and
-LIST_OVERFLOW is set when a 513th word was needed.
+STREAM_ERR and ERR_KIND describe the last region. ERR_KIND reads 0 when
+STREAM_ERR is 0. VERDICT, NODES_Pp and LIST_Pp give each plane's verdict,
+node count and list counts. The node count is the one sent in the map. The
+list counts are the number of words written to the plane's list and the
+number of fails in them, and LIST_OVERFLOW is set when a 513th word was
+needed.
 
 The status fields other than BUSY come from a snapshot of the core that is
 taken as a whole, so all fields of one snapshot are consistent. Snapshots are
-renewed continuously, and the value read is at most about 12 pclk cycles
-old.
+renewed continuously. Outside the resets of section 6, a status read returns
+a snapshot at most 9 pclk plus 6 clk periods old (about 12 pclk cycles at the
+nominal clocks). Both bounds of this section are derived in the
+Specification, section 7.
+
+VERDICT, NODES_Pp and LIST_Pp read 0 from the region start. A plane's list
+counts grow as its fails are listed, and its verdict and node count appear
+when its map starts, after the map before it has been accepted. A read
+within one snapshot age of the START can still show the previous region.
 
 Resets
 ======
@@ -298,8 +307,9 @@ Reset length
 
 ``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Each is
 asserted asynchronously and released synchronously inside the block. Each
-must be held low for at least 160 ns, with both clocks running. The reason
-is given in the Specification, section 2.3. No port accepts a transfer while
+must be held low for at least eight periods of the slower of the two clocks
+(160 ns at the nominal clocks), with both clocks running. The reason is
+given in the Specification, section 2.3. No port accepts a transfer while
 the logic behind it is in reset: ``fail_ready`` and ``res_valid`` are 0 while
 the clk domain is in reset, and PREADY is 0 while the pclk domain is.
 
@@ -315,6 +325,10 @@ The registers of the pclk domain keep their values and APB transfers go on
 as usual. BUSY falls, and the status fields read their reset values (DONE 0,
 verdicts 0, counts 0) after the next snapshot. A START written while the core
 is in reset is accepted, and the region starts when the core leaves reset.
+A START that meets a core reset before its ``fail_ready`` has risen either
+starts its region when the core leaves reset or is abandoned. Once
+``fail_ready`` has risen, ``rst_n`` abandons the region and BUSY falls. A
+START never starts more than one region.
 
 APB reset alone
 ---------------
@@ -340,8 +354,9 @@ released the block is idle. The order in which they are released is free.
 Test mode
 ---------
 
-While ``test_mode`` is 1, both internal resets are held inactive, and
-``rst_n`` and ``presetn`` have no effect.
+While ``test_mode`` is 1, both internal resets are held inactive.
+``rst_n`` and ``presetn`` must be held high while shifting, because the two
+flops of each reset synchronizer are scan cells that these pins clear.
 
 Requests that meet
 ==================
@@ -356,9 +371,9 @@ Configuration write while a region runs    The write is accepted and applies to 
 START while BUSY is 1                      PSLVERR, no effect on the region or the registers.
 Configuration write and START              Applied in APB order. A configuration written in an earlier
                                            transfer than the START applies to the region it starts.
-Status read while the status changes       A consistent snapshot, up to about 12 pclk cycles old. Reads of
-                                           two registers can come from two snapshots. After BUSY reads 0,
-                                           the status is final and stable.
+Status read while the status changes       A consistent snapshot, at most 9 pclk plus 6 clk periods old
+                                           (section 5.3). Reads of two registers can come from two
+                                           snapshots. After BUSY reads 0, the status is final and stable.
 Result back-pressured while a plane        The map waits in plane order. The solver of the finished plane
 finishes                                   holds its slots until its map has been sent. No data are lost,
                                            and the next START is refused until all four maps are accepted.
@@ -369,6 +384,8 @@ Beat offered in the first cycle after      Not accepted, because the core is idl
 APB access in the first cycle after        Extended with PREADY at 0 until the third ``pclk`` edge after
 ``presetn`` is released                    release, then completed at the fourth edge.
 START while the core is in reset           Accepted. The region starts when the core leaves reset.
+START that meets ``rst_n`` before its      The region starts when the core leaves reset, or is abandoned.
+``fail_ready`` has risen                   A START never starts more than one region (section 6.2).
 ``rst_n`` alone during a region            Region abandoned, registers kept, BUSY falls (section 6.2).
 ``presetn`` alone during a region          Registers reset, region completed with its configuration
                                            (section 6.3).

@@ -129,14 +129,17 @@ one, all over the die, through a chain of 36 repeater stages at placement.
 Its recovery slack was +2.9 ns at placement (run ``outline3``), and it is
 checked again after the clock tree and after routing.
 
-Each reset must stay low for at least 160 ns with both clocks running. That
-is eight pclk periods or 13.3 clk periods. The length is set by the two
-crossings (section 7). When one side of a crossing is reset, its request or
-acknowledge falls at once, and the other side must see the change through
-its two-flop synchronizer and close the open transfer before the reset side
-leaves reset. This takes up to three cycles of the slower clock to see the
-change and one more to answer, about 80 ns in pclk. The 160 ns minimum covers
-twice that.
+Each reset must stay low for at least eight periods of the slower of the two
+clocks (160 ns at the nominal clocks), with both clocks running. The length
+is set by the two crossings (section 7). When one side of a crossing is
+reset, its request or acknowledge falls (the acknowledge of the
+configuration crossing once the request is 0), and the other side must see
+the change through its two-flop synchronizer and close the open transfer before
+the reset side leaves reset. This takes up to three periods of the slower
+clock to see the change and one more to answer. For example, a request that
+the core had already sampled when ``presetn`` fell is taken up to two clk
+edges later, and its acknowledge needs two more pclk edges to reach BUSY.
+The minimum covers twice these four periods.
 
 Reset of one domain
 -------------------
@@ -144,10 +147,12 @@ Reset of one domain
 A reset of the clk domain alone abandons the region in progress. The front
 ends, the solvers and the result unit return to idle, and ``fail_ready`` and
 ``res_valid`` fall at once. The register file keeps its values. The
-configuration crossing drops its acknowledge, so BUSY falls, and the status
-crossing delivers the reset state of the core with its next snapshot. A
-START that is written while the core is in reset stays pending in the
-configuration crossing and is taken when the core leaves reset.
+configuration crossing keeps its acknowledge until the register side has
+dropped the request, and then drops it, so BUSY falls and a START that the
+core had taken is never taken again. The status crossing delivers the reset
+state of the core with its next snapshot. A START that is written while the
+core is in reset stays pending in the configuration crossing and is taken
+when the core leaves reset.
 
 A reset of the pclk domain alone returns the register file to its reset
 values and holds PREADY at 0. The core goes on with the configuration that it
@@ -659,8 +664,9 @@ given in the Interface document, section 3.
 
 The result unit reads the slots through the solver's slot read port while
 the solver holds them. For a REPAIRED plane it reads all 51 slots twice, once
-to count them for the header and once to send them, so such a map takes about
-110 cycles with ``res_ready`` held at 1. A map of any other verdict is two
+to count them for the header and once to send them, so such a map takes at
+most 110 cycles with ``res_ready`` held at 1, from the acceptance of the map
+before it once the plane has its verdict. A map of any other verdict is two
 words. After the last word of a map has been accepted, the result unit
 releases the solver, which returns to idle, and turns to the next plane. The
 region ends when the map of plane 3 has been accepted, and only then can the
@@ -692,7 +698,11 @@ and raises the acknowledge. It keeps the acknowledge at 1 until the region has
 ended, the final status snapshot has been delivered (a status transfer loaded
 after the end has completed) and the request is 0. The pclk side drops the
 request when it sees the acknowledge. BUSY is the request ORed with the
-synchronized acknowledge.
+synchronized acknowledge. The clk side's request synchronizer and
+acknowledge are not cleared by ``rst_n``, so that a request taken before a
+core reset stays acknowledged until the pclk side drops it and is never
+taken twice. A request that waits through the reset is taken at the third
+clk edge after the domain's release.
 
 In ``status_sync``, the clk-side holding register is loaded only when no
 transfer is open, that is with the request at 0 and the synchronized
@@ -700,7 +710,33 @@ acknowledge at 0. It holds one snapshot of the core state (DONE, STREAM_ERR,
 ERR_KIND, four verdicts, four node counts and four list status words, 203
 bits). The pclk side captures it into the status registers when it sees the
 request with its acknowledge at 0. The status registers reset with
-``presetn``. A snapshot is renewed within about 12 pclk cycles.
+``presetn``.
+
+Each phase of a four-phase handshake takes up to three periods of the
+receiving clock, two to pass its ``sync_2ff`` and one for the register that
+answers. A status snapshot is therefore captured at most 3 pclk periods
+after it is loaded, and the next capture follows at most 6 pclk plus 6 clk
+periods later. A read takes its data at the end of its setup phase
+(Interface document, section 4.1) from the last capture before it, so the
+snapshot read is at most 9 pclk plus 6 clk periods old. That is 252 ns at
+83.3 MHz (12.6 pclk cycles) and 240 ns at 100 MHz. After ``rst_n`` the first
+snapshot is loaded at the fourth clk edge after the pin rises and captured
+at most 3 pclk periods later.
+
+From the acceptance of the last word of the map of plane 3, BUSY reads 0
+after at most the sum of the following:
+
+* 1 clk period for the result unit's ``region_end`` to set DONE in the core,
+* 6 pclk plus 6 clk periods for a status transfer loaded at that edge,
+  without DONE, to complete, and 3 pclk periods for the next, which carries
+  DONE, to be captured,
+* 3 clk periods for the core to see that capture and 1 more for
+  ``cfg_sync`` to drop its acknowledge,
+* 3 pclk periods for the acknowledge to pass the BUSY synchronizer and
+  reach the read data.
+
+The sum is 12 pclk plus 11 clk periods, 372 ns at 83.3 MHz (18.6 pclk
+cycles) and 350 ns at 100 MHz.
 
 The paths of both crossings are bounded in the constraints to one clk
 period without clock latency (12.0 ns, and 10.0 ns at the 100 MHz grade),

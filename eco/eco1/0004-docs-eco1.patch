@@ -8,7 +8,7 @@ The Interface document gives the new ID, STATUS[4] FAILED and header bit
 diff -uN a/doc/spec.rst b/doc/spec.rst
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -1245,6 +1245,99 @@
+@@ -1380,6 +1380,99 @@
  writes the drop's case files. Every base case has an allowance of 0 and must
  come out of the drop's generator unchanged.
  
@@ -58,9 +58,9 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
 +=======================  ===============================================  ===========================
 +Reset                    DONE and verdicts as read                        FAILED
 +=======================  ===============================================  ===========================
-+``rst_n`` alone          0 from the next snapshot, at most about 12       0 from the next snapshot
-+                         pclk cycles later, and the previous values
-+                         until then
++``rst_n`` alone          0 from the next snapshot, at most 3 pclk plus 4  0 from the next snapshot
++                         clk periods after ``rst_n`` rises, and the
++                         previous values until then
 +``presetn`` alone        0 at once; the next snapshot brings back those   0 at once, then that of the
 +                         of the last region, which the core keeps, or     last region; 0 while a
 +                         shows the running region                         region runs
@@ -108,7 +108,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Verification plan
  =================
  
-@@ -1292,8 +1385,9 @@
+@@ -1427,8 +1520,9 @@
  8                 Expected VERDICT
  9 to 12           Expected NODES_P0 to NODES_P3
  13 to 16          Expected LIST_P0 to LIST_P3 (0xFFFFFFFF when not checked)
@@ -172,34 +172,45 @@ diff -uN a/doc/interface.rst b/doc/interface.rst
  REGION gives the first block of the region (BLOCK_FIRST) and the number of
  blocks less one (BLOCK_COUNT_M1), so BLOCK_COUNT is 1 to 128. SPARES holds
  the number of spare column groups that each repair group may use, from 0 to
-@@ -280,9 +286,11 @@
- values of that region.
+@@ -282,11 +288,13 @@
  
  DONE is set when a region ends and is cleared when the next region starts.
--STREAM_ERR and ERR_KIND describe the last region. VERDICT, NODES_Pp and
--LIST_Pp give each plane's verdict, node count and list counts. The node
--count is the one sent in the map. The list counts are the number of words
-+STREAM_ERR and ERR_KIND describe the last region. FAILED reads 1 when DONE
-+reads 1 and the verdict of at least one plane of the last region is not
-+REPAIRED, and 0 otherwise, so it reads 0 while BUSY is 1. VERDICT,
-+NODES_Pp and LIST_Pp give each plane's verdict, node count and list counts.
-+The node count is the one sent in the map. The list counts are the number of words
- written to the plane's list and the number of fails in them, and
- LIST_OVERFLOW is set when a 513th word was needed.
+ STREAM_ERR and ERR_KIND describe the last region. ERR_KIND reads 0 when
+-STREAM_ERR is 0. VERDICT, NODES_Pp and LIST_Pp give each plane's verdict,
+-node count and list counts. The node count is the one sent in the map. The
+-list counts are the number of words written to the plane's list and the
+-number of fails in them, and LIST_OVERFLOW is set when a 513th word was
+-needed.
++STREAM_ERR is 0. FAILED reads 1 when DONE reads 1 and the verdict of at
++least one plane of the last region is not REPAIRED, and 0 otherwise, so it
++reads 0 while BUSY is 1. VERDICT, NODES_Pp and LIST_Pp give each plane's
++verdict, node count and list counts. The node count is the one sent in the
++map. The list counts are the number of words written to the plane's list
++and the number of fails in them, and LIST_OVERFLOW is set when a 513th word
++was needed.
  
-@@ -314,8 +322,9 @@
+ The status fields other than BUSY come from a snapshot of the core that is
+ taken as a whole, so all fields of one snapshot are consistent. Snapshots are
+@@ -324,12 +332,12 @@
  
  The registers of the pclk domain keep their values and APB transfers go on
  as usual. BUSY falls, and the status fields read their reset values (DONE 0,
 -verdicts 0, counts 0) after the next snapshot. A START written while the core
 -is in reset is accepted, and the region starts when the core leaves reset.
+-A START that meets a core reset before its ``fail_ready`` has risen either
+-starts its region when the core leaves reset or is abandoned. Once
+-``fail_ready`` has risen, ``rst_n`` abandons the region and BUSY falls. A
+-START never starts more than one region.
 +verdicts 0, counts 0, FAILED 0) after the next snapshot. A START written
 +while the core is in reset is accepted, and the region starts when the core
-+leaves reset.
++leaves reset. A START that meets a core reset before its ``fail_ready`` has
++risen either starts its region when the core leaves reset or is abandoned.
++Once ``fail_ready`` has risen, ``rst_n`` abandons the region and BUSY falls.
++A START never starts more than one region.
  
  APB reset alone
  ---------------
-@@ -324,7 +333,9 @@
+@@ -338,7 +346,9 @@
  values, and PREADY stays 0 until after the third ``pclk`` edge after release
  (section 4.1). A region in progress continues with the configuration that it
  was started with, and its maps are sent. Once PREADY is 1 again, BUSY reads 1 until the region
