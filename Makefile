@@ -224,6 +224,13 @@ counts: $(COUNTS)
 BANK_WEIGHT := $(if $(filter c0 d0,$(LAYOUT_REV)),20)
 BANK_VARS   := $(if $(BANK_WEIGHT),PRE_GLOBAL_PLACE_TCL=$(abspath flow/bank_weights.tcl) BANK_WEIGHT=$(BANK_WEIGHT))
 
+# c0's and c1's global placement spreads to a density of 0.50 in place of the
+# block's 0.55. At 0.55 their global routing stopped (GRT-0232) with 170 and
+# 176% of the tracks asked at the corner of plane 3's count SRAM by the
+# north edge (runs c0-route1, c1-route1), and at 0.50 the tightest gcell of
+# c0 asked 142%.
+PLACE_VARS  := $(if $(filter c0,$(LAYOUT_REV)),PLACE_DENSITY=0.50)
+
 # d0 is laid out in an outline of its own: its settings file reads the
 # block's and replaces the outline
 LAYOUT_CONFIG := flow/config$(if $(filter d0,$(REV)),_d0).mk
@@ -237,7 +244,7 @@ ORFS      = $(MAKE) --no-print-directory -C $(ORFS_DIR) -f $(FLOW_HOME)/Makefile
             SPINE_JOBS=$(SPINE_JOBS) $(if $(filter d0,$(REV)),SOLVER_REGION_TYPE=$(SOLVER_REGIONS)) \
             KLAYOUT_TECH_FILE=$(KLAYOUT_LYT) \
             POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl) \
-            $(if $(CELL_ACCESS),SC_LEF=$(CELL_ACCESS)) $(BANK_VARS) $(ORFS_TOOL_VARS) \
+            $(if $(CELL_ACCESS),SC_LEF=$(CELL_ACCESS)) $(BANK_VARS) $(PLACE_VARS) $(ORFS_TOOL_VARS) \
             -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_DIR    := $(B)/floorplan
@@ -263,7 +270,7 @@ PLACE_INPUTS := flow/config.mk tools/flow.mk flow/scan_stitch.tcl flow/repair_li
                 flow/spare_cells.tcl flow/spare_sites.py
 
 $(STAMPS)/place.sha: FORCE $(FLOORPLAN_DB)
-	@scripts/stamp.sh $@ -s "$(BANK_WEIGHT)" $(STAMPS)/floorplan.sha $(PLACE_INPUTS) $(if $(BANK_WEIGHT),flow/bank_weights.tcl)
+	@scripts/stamp.sh $@ -s "$(strip $(BANK_WEIGHT) $(PLACE_VARS))" $(STAMPS)/floorplan.sha $(PLACE_INPUTS) $(if $(BANK_WEIGHT),flow/bank_weights.tcl)
 
 $(PLACE_DB): $(STAMPS)/place.sha
 	mkdir -p $(PLACE_DIR)
