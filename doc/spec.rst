@@ -1544,9 +1544,10 @@ Run              Cases                                 Checks
 ===============  ====================================  ==============================================
 
 Sign-off allows twelve runs in design.json, so two more runs of the
-testbench are given to it as an extra bench in its shared settings. Its
-coverage and mutants checks count the extra bench while working but not at
-a release, and it runs on the RTL alone. The two runs are listed below.
+testbench and the APB probe (tests/mutant_probes) are given to it as an
+extra bench in its shared settings. Its coverage and mutants checks count
+the extra bench while working but not at a release, and it runs on the RTL
+alone. The three runs are listed below.
 
 =================  ==================  ==============================================
 Run                Cases               Checks
@@ -1558,6 +1559,12 @@ Run                Cases               Checks
                                        ``rst_n`` is asserted. BUSY must read 1 from
                                        the write on, and ``fail_ready`` must rise at
                                        the clk edge of section 2.5
+APB probe          none                307 transfers, back to back and with idle
+                                       cycles between them. PREADY must equal
+                                       ``psel & penable`` at every pclk edge
+                                       (Interface document, section 4.1), and the
+                                       read data and PSLVERR of every register
+                                       must be as given there
 =================  ==================  ==============================================
 
 The ``nodes_long`` run takes 2 to 3 s on the RTL. On c0's synthesized
@@ -1641,11 +1648,10 @@ stays in the table for that reason.
 =======  ====  ==============================  ==========================================
 Draw     No.   Place and change                Reason
 =======  ====  ==============================  ==========================================
-Default  100   ``apb_regs``, ``~penable`` in   The capture also fires in the access
-               the capture term stuck at 1     phase. PREADY, PRDATA and PSLVERR change
-                                               only in the cycle after a transfer has
-                                               completed, where an APB master does not
-                                               sample them
+Default  100   ``apb_regs``, ``~penable`` in   Survives at a release only. PREADY stays
+               the capture term stuck at 1     1 in the cycle after each access phase,
+                                               which the APB probe of the extra bench
+                                               catches
 Default  106   Must-repair pass of plane 3,    The extra write reaches only the retire
                ``read_flag`` stuck at 1 in     slot at ``retire_count``, which is not
                the slot write                  valid and is written again before it
@@ -1656,7 +1662,8 @@ Seed 2   16    Clock gate of front end 1,      No effect at the ports. The gate'
 Seed 2   109   Solver 0, bit 18 of the node    Survives at a release only. The
                count stuck at 0                ``nodes_long`` run of the extra bench
                                                catches it
-Drop     103   As default 100                  As default 100
+Drop     103   As default 100                  Survives at a release only, as default
+                                               100
 Drop     109   As default 106                  As default 106
 =======  ====  ==============================  ==========================================
 

@@ -223,6 +223,15 @@ reason = "outside reset of the pclk domain, asserted at once and released throug
 # runs form an extra bench. It counts for coverage and mutants while working,
 # but not at a release, and the netlist runs leave it out.
 #
+# The APB probe checks PREADY at every pclk edge, in idle and setup cycles as
+# well as in the access phase, over transfers sent back to back and with idle
+# cycles between them. The main testbench samples PREADY only in the access
+# phase, as a master does.
+[[extra_bench]]
+top      = "apb_idle_probe_tb"
+files    = ["tests/mutant_probes/apb_idle_probe_tb.sv"]
+plusargs = ["+seed=1"]
+
 # nodes_long takes plane 0's node count past bit 17, which needs about 0.4
 # million cycles of solver 0, about 20 s on the synthesized netlist and 50 s
 # on the final one. start_latency checks the clk edge at which fail_ready
