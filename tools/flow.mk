@@ -44,11 +44,13 @@ CTS_TOOL_ARGS   = -max_skew 0.3 -no_timing $(CTS_BANK_ARGS)
 CTS_BANK_ARGS   = $(if $(filter c0 d0,$(LAYOUT_REV)),-no_insertion_delay)
 CTS_LATE_ARGS   = $(if $(filter c0 d0,$(LAYOUT_REV)),-sink_clustering_size 30)
 
-# c0's repair on the detailed routes aims at 0.15 ns of setup slack and a 30%
-# slew margin. Its layout of run c0-signoff3 missed sign-off's 100 MHz setup
-# by 0.069 ns on an SRAM read into a kept bank and its slew limit by 8 ps,
-# both met by the flow's own extraction.
-ROUTE_REPAIR_MARGINS = $(if $(filter c0 d0,$(LAYOUT_REV)),0.15 30)
+# The repair on the detailed routes aims at 0.15 ns of setup slack and a 30%
+# slew margin. Without them c0's layout of run c0-signoff3 missed sign-off's
+# 100 MHz setup by 0.069 ns on an SRAM read into a kept bank and its slew
+# limit by 8 ps, and the base's of run base-record1 its 100 MHz setup by
+# 0.014 ns on a count SRAM's read capture, all met by the flow's own
+# extraction.
+ROUTE_REPAIR_MARGINS = 0.15 30
 
 # c0's pins left over the slew limit after that repair get a buffer each
 ROUTE_SLEW_BUFFERS   = $(if $(filter c0 d0,$(LAYOUT_REV)),1)
