@@ -11,8 +11,9 @@ start, since d0 has an outline of its own. Each grade keeps c0's power goal,
 of d0's RTL freeze, its die area and the bound on
 bench_region_result_cycles, stand in the specification's limits.
 The testbench's pending list, the one list of open items that sign-off
-takes beside the locked testbench, gains the own checks that d0's first
-full pass fails.
+takes beside the locked testbench, gains the own check that d0's layout
+fails, solver 2's spine quarter. The extra bench holds the APB probe, as
+the block's shared settings do.
 
 diff -uN a/signoff/repair_analyzer_d0.toml b/signoff/repair_analyzer_d0.toml
 --- a/signoff/repair_analyzer_d0.toml
@@ -115,7 +116,7 @@ diff -uN a/signoff/repair_analyzer_d0_fast.toml b/signoff/repair_analyzer_d0_fas
 diff -uN a/signoff/common/repair_analyzer_d0.toml b/signoff/common/repair_analyzer_d0.toml
 --- a/signoff/common/repair_analyzer_d0.toml
 +++ b/signoff/common/repair_analyzer_d0.toml
-@@ -0,0 +1,236 @@
+@@ -0,0 +1,245 @@
 +# ============================================================================
 +# common/repair_analyzer_d0.toml : sign-off settings of both grades of d0
 +# ============================================================================
@@ -343,6 +344,15 @@ diff -uN a/signoff/common/repair_analyzer_d0.toml b/signoff/common/repair_analyz
 +# runs form an extra bench. It counts for coverage and mutants while working,
 +# but not at a release, and the netlist runs leave it out.
 +#
++# The APB probe checks PREADY at every pclk edge, in idle and setup cycles as
++# well as in the access phase, over transfers sent back to back and with idle
++# cycles between them. The main testbench samples PREADY only in the access
++# phase, as a master does.
++[[extra_bench]]
++top      = "apb_idle_probe_tb"
++files    = ["tests/mutant_probes/apb_idle_probe_tb.sv"]
++plusargs = ["+seed=1"]
++
 +# nodes_long takes plane 0's node count past bit 17, which needs about 0.4
 +# million cycles of solver 0, about 20 s on the synthesized netlist and 50 s
 +# on the final one. start_latency checks the clk edge at which fail_ready
@@ -355,8 +365,7 @@ diff -uN a/signoff/common/repair_analyzer_d0.toml b/signoff/common/repair_analyz
 diff -uN a/tb/pending b/tb/pending
 --- a/tb/pending
 +++ b/tb/pending
-@@ -1,2 +1,4 @@
+@@ -1,2 +1,3 @@
  # Open items that the project may list while the testbench is locked
  *    any item may stay open, with its own row and reason, in the project's list
-+d0:check-floorplan:solver 2 quarter   81.2% of solver 2's cell area lies in the spine's northwest quarter, against the floorplan check's 90%: its slot flops stand up to 115 um below the middle of the channel between the SRAM rows, in the southwest quarter (runs d0-trial-place2 and d0-record1)
-+d0:check-floorplan:solver 3 quarter   87.6% of solver 3's cell area lies in the spine's northeast quarter, against the floorplan check's 90%: its slot flops stand up to 115 um below the middle of the channel between the SRAM rows, in the southeast quarter (runs d0-trial-place2 and d0-record1)
++d0:check-floorplan:solver 2 quarter   79.5% of solver 2's cell area lies in the spine's northwest quarter, against the floorplan check's 90% (run d0-record3)
