@@ -18,19 +18,18 @@ The block is delivered in seven revisions. The base revision is the frozen
 base RTL (commit ``8d6371b``). The drop revision is the final RTL drop, which
 is the base with the drop's patch series applied. It adds codeword-span
 tolerance to each front end and makes the ECC register writable (section 8).
-Revision eco1 is a change of the drop made in the metal and via layers
-alone, on spare cells of the drop's layout (section 8.1). Revisions b0 and
-c0 are full mask sets that hold eco1's function and gate the SRAM clocks
-(b0) and the register banks (c0) (sections 8.2 and 8.3). Revision c1 is a
-change of c0 made in the metal and via layers alone, on c0's spare cells
-(section 8.4). These six have the same outline, the same pins and the same
-pin order, so the chip can take any of them without change. The sign-off
-of the drop, b0 and c0 holds their outline, pins and pin order to the
-routed layout of the base, that of eco1 holds its cells, pins, outline,
-met4 and met5 to the routed layout of the drop, and that of c1 the same to
-the routed layout of c0. Revision d0 is a derivative with one solver for
-each plane, in a larger outline of its own with the same pin groups, edges
-and order at other positions (section 8.5).
+Revision eco1 adds to the drop a flag for failed planes and the error kind
+of a stream error (section 8.1). Revisions b0 and c0 hold eco1's function
+and gate the SRAM clocks (b0) and the register banks (c0) (sections 8.2 and
+8.3). Revision c1 adds an ECC use flag to each front end of c0 (section
+8.4). Each of these six is a separate mask set, laid out in full from its
+RTL, eco1 with the drop's layout settings and c1 with c0's. They have the
+same outline, the same pins and the same pin order, so the chip can take
+any of them without change, and the sign-off of each of them but the base
+holds its outline, pins and pin order to the routed layout of the base.
+Revision d0 is a derivative with one solver for each plane, in a larger
+outline of its own with the same pin groups, edges and order at other
+positions (section 8.5).
 
 The outline is given in the table below.
 
@@ -48,9 +47,9 @@ Free area (core less SRAMs)     1,355,938 um²
 Utilization is the standard-cell area of the placed design with scan, taps
 included and fill excluded, divided by the free area. Each revision holds
 85 clusters of spare cells (1,445 cells, 11,486 um²), which count as placed
-cells. The utilization targets are judged without them, so both figures
-are given in the table below. One layout of each revision serves both
-speed grades (section 3), and eco1 keeps the drop's placement.
+cells and which no revision uses. The utilization targets are judged
+without them, so both figures are given in the table below. One layout of
+each revision serves both speed grades (section 3).
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +65,12 @@ speed grades (section 3), and eco1 keeps the drop's placement.
      - 42.39%
      - 43.24%
      - ``record-07cbcba``
-   * - Drop and eco1
+   * - Drop
+     - 70,422
+     - 45.23%
+     - 46.08%
+     - ``record-07cbcba``
+   * - eco1
      - 70,422
      - 45.23%
      - 46.08%
@@ -634,17 +638,11 @@ Map header      Bit 26 is 0                      Bit 26 of a STREAM_ERROR map
                                                  1 order); 0 in every other map
 ==============  ===============================  ===============================
 
-Eco1 is built on the drop's routed layout with 29 of its spare cells, in
-four clusters near the status registers, the read data and the result
-port. Its masks differ from the drop's in mcon, met1, via, met2, via2 and
-met3 (with met3's fill) alone: a layer-by-layer comparison of the two GDS
-files finds every other layer the same, li1 and the cell layers below it,
-via3, met4, via4 and met5 included. Sign-off's frozen check holds its cells,
-pins, pin order, outline, met4 and met5 to the drop's. The other 81
-clusters and the unused cells of the four (1,416 cells in all) are left for later
-changes. The eco1 layout is made by ``make REV=eco1 route``, and run
-record "Spare cells, the metal-only change eco1 and release 1.2" gives the
-cells, nets and layers.
+Eco1 is synthesized from its RTL and laid out in full with the drop's
+layout settings, in the base's outline with the base's pins and pin order
+and 85 spare clusters, none of which it uses. Sign-off's frozen check holds
+its outline, pins and pin order to the base's routed layout. The eco1
+layout is made by ``make REV=eco1 route``.
 
 Revision b0
 -----------
@@ -666,8 +664,8 @@ SRAM clock pins    Free clk on all sixteen          A clock gate (sdlclkp_4) at 
                                                     of each list SRAM tied low
 Power at tt,       124.0 mW at 83.3 MHz,            87.7 mW at 83.3 MHz,
 bench workload     148.4 mW at 100 MHz              104.9 mW at 100 MHz
-Layout             The drop's, changed in metal     Laid out again, same outline,
-                                                    pins and pin order
+Layout             With the drop's settings         With b0's settings, same
+                                                    outline, pins and pin order
 =================  ===============================  ================================
 
 The count SRAM's gates open exactly in the cycles in which their port is
@@ -732,21 +730,24 @@ test settings of the section below are the same for c0. The power figures
 are estimates for the same reason as b0's, and the chip's power budget can
 take them as the block's.
 
-A later metal-only change of c0 must keep a register that it adds to the
-must-repair pass on the lane gate's clock, unless the pass gate's enable
-covers every cycle in which the new register loads. A register added to a
-gated bank takes that bank's gated clock, since the spare clusters hold no
-clock gate.
+A later metal-only change of c0 or c1 takes its cells from the spare
+clusters. It must keep a register that it adds to the must-repair pass on
+the lane gate's clock, unless the pass gate's enable covers every cycle in
+which the new register loads. A register added to a gated bank takes that
+bank's gated clock, since the spare clusters hold no clock gate.
 
 Revision c1
 -----------
 
 c1 is c0 with an ECC use flag in each front end and its plane's flag in
 bit 27 of each map header, specified in its patched Specification (section
-12.15) and Interface document. It is made in the metal and via layers alone
-on c0's routed layout and spare cells. No port, pin, memory or clock is
-added, and every bench run gives c0's result stream and register reads cycle
-for cycle on c1's RTL and on its synthesized and routed netlists, the ID and
+12.15) and Interface document. It is a separate mask set, synthesized
+from its RTL and laid out in full with c0's layout settings, in the base's
+outline with the base's pins and pin order and 85 spare clusters, none of
+which it uses. Sign-off's frozen check holds its outline, pins and pin
+order to the base's routed layout. No port, pin, memory or clock is added,
+and every bench run gives c0's result stream and register reads cycle for
+cycle on c1's RTL and on its synthesized and routed netlists, the ID and
 header bit 27 aside (``make c1-compare``). The table below gives the
 differences from c0.
 
@@ -759,27 +760,18 @@ Map header         Bit 27 is 0                      Bit 27: the plane's ECC use 
                                                     failing groups was dropped in the
                                                     region; 0 in a STREAM_ERROR map
 Registers          c0's                             c0's and four flags, one in each
-                                                    front end, on spare flops
-Scan chains        as the drop                      chain 2 gains two cells, chains 5
-                                                    and 6 one each (11,832 in all)
+                                                    front end
+Scan chains        as the drop                      four cells more than c0's (11,832
+                                                    in all)
 Power at tt,       72.9 mW at 83.3 MHz,             72.9 mW at 83.3 MHz,
 bench workload     87.2 mW at 100 MHz               87.2 mW at 100 MHz
-Layout             Laid out from synthesis          c0's, changed in mcon to met3
+Layout             From synthesis                   From synthesis, with c0's settings
 =================  ===============================  ==================================
 
-Each flag is a spare flop (dfrtp_2) in or beside its front end's fence,
-made a scan cell by its cluster's mux2, on the core reset of its span
-filter and on a register-level leaf of its front end's lane gate, whose
-arrival lies inside the spread of the other registers (2.916 to 3.338 ns
-at ss). It loads only at the region's start and at the span decisions,
-when the lane gate is open. c1 uses 53 spare cells and 2 spare diodes in 12
-clusters, listed by the patch script ``eco/c1/metal_patch.tcl``, and leaves
-the other 73 clusters untouched. Its masks differ from c0's in mcon, met1,
-via, met2, via2 and met3 (with the fill of met1 to met3) alone, and
-sign-off's frozen check holds its cells, pins, pin order, outline, met4 and
-met5 to c0's. The power figures are estimates for the same reason as b0's.
-The run record "Revision c1: Metal-Only Change on c0" gives the cells, the
-nets, the clock and the timing.
+Each flag is a register of its front end's span filter, on the front end's
+gated clock and the core reset. It loads only at the region's start and at
+the span decisions, when the lane gate is open. The power figures are
+estimates for the same reason as b0's.
 
 Revision d0
 -----------
@@ -911,8 +903,8 @@ tester that waits for the last map therefore starts the next die about one
 search sooner. The specification bounds the figure at 55,222 cycles in
 d0's limits.
 
-Routed DEF edit of the released revisions
------------------------------------------
+Routed DEF edit of the base, the drop and eco1
+----------------------------------------------
 
 The route stage of the base, the drop and eco1 edits the router's output
 once. The kit's LEF of some scan flops leaves out one of the mcon under the
@@ -924,10 +916,9 @@ and the GDS from the DEF so edited. In the base it takes out four cuts, all
 on the SET_B pin of an sdfstp_1 in the register file
 (``u_regs.retire_budget[0]``, ``u_regs.node_limit[3]``,
 ``u_regs.node_limit[4]`` and ``u_regs.block_count_m1[6]``). In the drop and
-eco1 it finds none and changes nothing. The edit stays in these revisions,
-so that they rebuild to their released DEFs. Revision b0 has no such edit:
-its router reaches those pins on met1 alone, and its route stage stops if it
-finds a merged cut.
+eco1 it finds none and changes nothing. Revisions b0, c0, c1 and d0 have
+no such edit: their router reaches those pins on met1 alone, and their
+route stage stops if it finds a merged cut.
 
 Scan and test
 =============
@@ -1019,14 +1010,11 @@ given below, as traced on its layout by the floorplan check.
      - ``record-07cbcba``
 
 The drop has more flops than the base, in its four delay lines and in the
-ECC register with its crossing, and its chains are longer. eco1 has the
-drop's chains, since it adds no flop, and b0 and c0 have chains of the
-drop's lengths. c1's four flags are scan cells in c0's chains, each behind
-its front end's span filter register: chain 2 holds 1,635 cells (the flags
-of planes 0 and 2), chain 5 1,633 (plane 3) and chain 6 1,633 (plane 1),
-11,832 in all, as traced on c1's routed layout. Every other spare flop is a
-plain flop on no chain. The test program
-must use the lengths of the revision that the chip holds. The chain order
+ECC register with its crossing, and its chains are longer. eco1 adds no
+flop, and eco1, b0 and c0 have chains of the drop's lengths. c1's four
+flags are scan cells on the clk chains like the other flops, 11,832 in
+all. Every spare flop is a plain flop on no chain. The test program must
+use the lengths of the revision that the chip holds. The chain order
 follows the placement and differs between revisions and between layouts of
 one revision. The netlist handed over with each revision gives its order.
 

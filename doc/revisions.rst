@@ -7,20 +7,19 @@ Ijolite-RA Repair Analyzer: Revisions
 Revisions
 =========
 
-The repair analyzer is delivered in five revisions in one outline and with
+The repair analyzer is delivered in six revisions in one outline and with
 the same pins: the base; the final RTL drop, which adds ECC-aware tolerance
-within each codeword span; eco1, a change of the drop made in the metal and
-via layers alone on spare cells of the drop's layout; b0, the next full
-mask set, which holds eco1's function in the RTL and gates the clock of
-each SRAM port that is used, and takes 87.7 mW at 83.3 MHz against eco1's
-124.0 mW; and c0, which holds b0's function, gates the clock of its
-register banks by synthesis and of each must-repair pass in the RTL, and
-takes 72.9 mW at 83.3 MHz against its goal of 76.0 mW; and c1, a change of
-c0 made in the metal and via layers alone on c0's spare cells, which adds
-an ECC use flag to each front end and carries it in bit 27 of each map
-header. c0 is the mask set that ships, with c1's metal for the chips that
-need the flag. The base, the drop, b0 and c0 each hold 85 clusters of spare
-cells for later metal-only changes, and c1 leaves 73 of c0's untouched.
+within each codeword span; eco1, which adds to the drop a flag for failed
+planes and the error kind of a stream error; b0, which holds eco1's
+function in the RTL and gates the clock of each SRAM port that is used, and
+takes 87.7 mW at 83.3 MHz against eco1's 124.0 mW; c0, which holds b0's
+function, gates the clock of its register banks by synthesis and of each
+must-repair pass in the RTL, and takes 72.9 mW at 83.3 MHz against its goal
+of 76.0 mW; and c1, which adds an ECC use flag to each front end of c0 and
+carries it in bit 27 of each map header. Each of the six is a separate mask
+set, laid out in full from its RTL. c0 is the mask set that ships, and c1
+serves the chips that need the flag. Every one of them holds 85 clusters of
+spare cells for a later change in metal, and none uses a spare cell.
 Revision d0, a derivative with one solver for each plane in an outline of
 its own, ends the last map of a region about one search after its last
 beat, where the others take about two, and is released from release 1.7.
@@ -28,36 +27,39 @@ beat, where the others take about two, and is released from release 1.7.
 The revisions are listed in the table below with the ID that each reads
 and the release that first held it (run record "Release History").
 
-==========  ============  ======================================  ========
-Revision    ID            Layout                                  Release
-==========  ============  ======================================  ========
-Base        0x494A0100    Frozen base RTL, own layout             1.0
-Drop        0x494A0100    Patch series ``eco/drop``, own layout   1.0
-eco1        0x494A0101    Metal and vias on the drop's layout     1.2
-b0          0x494A0200    Laid out again from synthesis           1.3
-c0          0x494A0300    Laid out again from synthesis           1.4
-c1          0x494A0301    Metal and vias on c0's layout           1.6
-d0          0x494A0400    Own outline, laid out from synthesis    1.7
-==========  ============  ======================================  ========
+==========  ============  ============================================  ========
+Revision    ID            Layout                                        Release
+==========  ============  ============================================  ========
+Base        0x494A0100    Frozen base RTL, own layout                   1.0
+Drop        0x494A0100    Patch series ``eco/drop``, own layout         1.0
+eco1        0x494A0101    From synthesis, with the drop's settings      1.2
+b0          0x494A0200    From synthesis, with b0's settings            1.3
+c0          0x494A0300    From synthesis, with c0's settings            1.4
+c1          0x494A0301    From synthesis, with c0's settings            1.6
+d0          0x494A0400    Own outline, from synthesis                   1.7
+==========  ============  ============================================  ========
 
 The base RTL in rtl/ is frozen from commit ``8d6371b`` on, together with
 the outline of 2,370.48 x 1,580.32 um derived from the drop's placed area
 (run record "Outline from the placed base", section on the base freeze),
-which the specification's limits now hold as a goal on the die area. A
-later change to the base RTL needs a reason from a report, a review or a
-failing test, named in its commit. The drop revision is the patch series in
+which the specification's limits hold as a goal on the die area. A later
+change to the base RTL needs a reason from a report, a review or a failing
+test, named in its commit. The drop revision is the patch series in
 ``eco/drop``, built with ``make REV=drop`` in the same outline and with the
 same pins. Both revisions share one floorplan. Revision eco1 is the patch
-series in ``eco/eco1``, applied after the drop's, and is built in metal
-only on the drop's routed layout, which eco/eco1/start.txt names by its
-checksum. Revision b0 is the patch series in ``eco/b0``, applied after
-eco1's, and is laid out again in the same outline and with the same pins.
-The flow's changes for b0 (the SRAM gates' places, its run-time cell LEF
-and its merged-mcon check) leave the other revisions' layouts byte for byte
-as released. Revision c0 is the patch series in ``eco/c0``, applied after
-b0's, laid out again with b0's settings and its own register gates. Its
-flow changes too leave the base, the drop, eco1 and b0 byte for byte as
-released in release 1.3.
+series in ``eco/eco1``, applied after the drop's, and is laid out with the
+drop's layout settings (``LAYOUT_REV``) in the same outline and with the
+same pins. Revision b0 is the patch series in ``eco/b0``, applied after
+eco1's, and is laid out in the same outline and with the same pins. Its
+settings (the SRAM gates' places, its run-time cell LEF and its
+merged-mcon check) hold for b0 and the revisions after it. Revision c0 is
+the patch series in ``eco/c0``, applied after b0's, laid out with b0's
+settings and its register gates. c0 adds the bank weights and a density of
+0.50 at global placement, the tree's start and options, and the slew
+buffers after the repair on the detailed routes.
+Revision c1 is the patch series in ``eco/c1``, applied after c0's, and is
+laid out with c0's settings. In every revision the repair on the detailed
+routes keeps 0.15 ns of setup slack and a 30% slew margin.
 
 Layouts
 =======
@@ -101,25 +103,24 @@ The table below gives each target of the specification against the
 measurements of each revision at each speed grade. The grades sign off the
 same layout of a revision, built against 10.0 ns, so the layout's figures
 (cells, utilization, clock tree, DRC, LVS) are the same in both of its
-columns, and eco1 keeps the drop's cells and clock tree. The figures of the
-base, the drop and eco1 come from run ``record-07cbcba`` (``make signoff
-SIGNOFF_ARGS=--record`` from clean checkouts of commit ``07cbcba``, one for
-each revision), and their verdicts, with the release bars, from run
-``release-1718e67``. Their layouts are unchanged in release 1.3. b0's
-figures come from run ``record-d3e853f`` (``make REV=b0 signoff
-SIGNOFF_ARGS=--record`` from a clean checkout of commit ``d3e853f``, which
-rebuilt the base's layout for the frozen check and b0 from synthesis to the
-GDS and ran the sign-off command at both grades and the project's own
-checks), and b0's verdicts from run ``release-ff61b87``. Every revision's
-verdict at both grades is the same in run ``release-93e0e2f``. c0's figures
-come from run ``c0-record2`` (``make REV=c0 signoff-revision
-SIGNOFF_ARGS=--record`` in a build folder of its own, built from the
-working tree of the second round, whose layout inputs are those of commit
-``409785c``), and c0's verdicts from the release run of release 1.5. The
-sign-off figures are the command's own (its extraction and derates). Those
-marked "check" come from the project's clock check (``make check-clock``,
-nominal delays, the flow's parasitics). runs/ records each run, and
-runs/runs.csv lists them.
+columns. The figures of the base, the drop and eco1 come from run
+``record-07cbcba`` (``make signoff SIGNOFF_ARGS=--record`` from clean
+checkouts of commit ``07cbcba``, one for each revision), and their verdicts,
+with the release bars, from run ``release-1718e67``. Their layouts are
+unchanged in release 1.3. b0's figures come from run ``record-d3e853f``
+(``make REV=b0 signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+commit ``d3e853f``, which rebuilt the base's layout for the frozen check and
+b0 from synthesis to the GDS and ran the sign-off command at both grades and
+the project's own checks), and b0's verdicts from run ``release-ff61b87``.
+Every revision's verdict at both grades is the same in run
+``release-93e0e2f``. c0's figures come from run ``c0-record2`` (``make
+REV=c0 signoff-revision SIGNOFF_ARGS=--record`` in a build folder of its
+own, built from the working tree of the second round, whose layout inputs
+are those of commit ``409785c``), and c0's verdicts from the release run of
+release 1.5. The sign-off figures are the command's own (its extraction and
+derates). Those marked "check" come from the project's clock check (``make
+check-clock``, nominal delays, the flow's parasitics). runs/ records each
+run, and runs/runs.csv lists them.
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +300,7 @@ runs/runs.csv lists them.
      - same layout
      - 3.299 ns max (check)
      - same layout
-     - the drop's tree
+     - 3.299 ns max (check)
      - same layout
      - 2.984 ns max (check)
      - same layout
@@ -347,7 +348,7 @@ runs/runs.csv lists them.
      - same layout
      - 70,422
      - same layout
-     - the drop's
+     - 70,422
      - same layout
      - 70,635
      - same layout
@@ -359,7 +360,7 @@ runs/runs.csv lists them.
      - same layout
      - 45.23% (46.08% with): see below
      - same layout
-     - the drop's
+     - 45.23% (46.08% with)
      - same layout
      - 44.87% (45.72% with): see below
      - same layout
@@ -371,7 +372,7 @@ runs/runs.csv lists them.
      - same layout
      - 85 clusters, 137.8 um
      - same layout
-     - 29 in use, 1,416 left
+     - 85 clusters, 137.8 um
      - same layout
      - 85 clusters, 137.4 um
      - same layout
@@ -401,25 +402,13 @@ runs/runs.csv lists them.
      - same layout
      - same pins and order (frozen)
      - same layout
-   * - Metal-only change
-     - eco1 in metal and vias only
-     - none
-     - none
-     - none
-     - none
-     - cells 0 added, removed, resized, moved; met4, met5 unchanged
-     - same layout
-     - none
-     - none
-     - none
-     - none
    * - Spine density
      - at most 60%
      - 54.1% (floorplan check)
      - same layout
      - 54.5% (floorplan check)
      - same layout
-     - the drop's
+     - 54.5% (floorplan check)
      - same layout
      - 54.3% (floorplan check)
      - same layout
@@ -445,10 +434,12 @@ Each laid-out revision holds 85 clusters of 17 spare cells (nand2, nor2 and
 inv by two; and2, or2, a21oi, o21ai, xor2, mux2, buf_4, diode_2 and a
 dfrtp_2 by one; two ties), 1,445 cells and 11,486 um2, in the spine, the
 column and row channels, the margins and the edge channels, fixed before
-global placement. The Specification allows no logic cell more than 150 um
-from a cluster, and utilization is judged without the spares, as the
-Specification (section 8.5) asks. The floorplan check gives the figures in
-the table below.
+global placement. The clusters are kept for a later change made in the
+metal and via layers alone, and no revision uses a spare cell. c1's four
+flags are ordinary registers of its netlist. The Specification allows no
+logic cell more than 150 um from a cluster, and utilization is judged
+without the spares, as the Specification (section 8.5) asks. The floorplan
+check gives the figures in the table below.
 
 ===================  ===========  ==============  ==============  ==========  ==================
 Revision             Placed       Utilization     Utilization     Farthest    Run
@@ -457,7 +448,8 @@ Revision             Placed       Utilization     Utilization     Farthest    Ru
                      included                                     cluster
 ===================  ===========  ==============  ==============  ==========  ==================
 Base                 67,512       42.39%          43.24%          137.5 um    ``record-07cbcba``
-Drop, eco1           70,422       45.23%          46.08%          137.8 um    ``record-07cbcba``
+Drop                 70,422       45.23%          46.08%          137.8 um    ``record-07cbcba``
+eco1                 70,422       45.23%          46.08%          137.8 um    ``record-07cbcba``
 b0                   70,635       44.87%          45.72%          137.4 um    ``record-d3e853f``
 c0, first round      65,840       43.16%          44.01%          137.5 um    ``c0-record1``
 c0                   66,283       43.28%          44.12%          138.2 um    ``c0-record2``
@@ -478,41 +470,30 @@ Revision eco1
 
 eco1 reads ID 0x494A0101, sets STATUS[4] FAILED when DONE is 1 and a
 plane's verdict is not REPAIRED, and carries the error kind in bit 26 of a
-STREAM_ERROR map's header. ``make REV=eco1 route`` rebuilds the drop's
-routed layout with the thread count recorded in eco/eco1/start.txt, stops
-unless its DEF has the recorded checksum, and applies the committed patch
-script eco/eco1/metal_patch.tcl with 29 spare cells of four clusters. Only
-nets that lose a pin are routed again. Each pin that an existing net gains
-is routed to that net's nearest segment, so no existing wire moves. The
-routing runs on met1 to met3, fill is made again there alone, and no step
-that adds cells runs.
+STREAM_ERROR map's header (eco1's Specification, section 12.4). It adds no
+flop to the drop. eco1 is synthesized from its RTL and laid out in full
+with the drop's layout settings, in the base's outline and with the base's
+pins. Sign-off's [frozen] table of eco1 holds its pins, pin order and
+outline to the base's routed DEF, as the drop's does, and its equivalence
+check proves eco1's layout netlist equal to the synthesized eco1 RTL.
 
-**Masks changed in eco1: mcon, met1, via, met2, via2 and met3 (with met3's
-fill). Every other mask, li1, via3, met4, via4 and met5 among them, is the
-drop's** (scripts/mask_diff.py, a layer-by-layer XOR of the two GDS files,
-and sign-off's frozen check). Sign-off's frozen figures for eco1 are given
-below.
+The patch script of a metal-only eco1 on the drop's spare cells,
+eco/eco1/metal_patch.tcl, and its start record eco/eco1/start.txt stay in
+the tree with the scripts that they take (flow/eco_route.tcl,
+flow/eco_splice.py, flow/eco_fill.tcl, flow/eco_check.tcl,
+tools/eco_detail_route.tcl, tools/route_check.tcl, scripts/mask_diff.py
+and scripts/used_spares.py). The build and CI do not use them. They run at
+commit ``f3d5e8a``, whose drop layout they name.
 
-============================================  ===========
-Frozen figure                                 eco1
-============================================  ===========
-cells_added, cells_removed, cells_resized,    0
-cells_moved
-Base layers, pins, pin order, outline,        unchanged
-met4 and met5
-nets_rerouted                                 66
-============================================  ===========
+The make targets added with eco1 are listed below.
 
-The equivalence check proves eco1's layout netlist equal to the synthesized
-eco1 RTL.
-
-``make REV=eco1 route`` is the metal-only stage of eco1 and ends with its
-own check (``make REV=eco1 eco-check``: the router's rules, antennas by
-OpenROAD's model, the layers that differ from the drop's, and timing, slew
-and load at both grades and corners). ``make REV=eco1 eco-record`` writes
-eco/eco1/start.txt from the drop of the build folder, once, when the drop's
-layout is frozen. ``make eco1-mutants`` runs the mutants of eco1's changed
-lines.
+==========================================  ===============================================
+Target                                      Purpose
+==========================================  ===============================================
+``make REV=eco1 ...``                       eco1's flow from synthesis with the drop's
+                                            layout settings
+``make eco1-mutants``                       Mutants of eco1's changed lines
+==========================================  ===============================================
 
 Revision b0
 ===========
@@ -558,8 +539,8 @@ the macros, 48.0 mW is sign-off's fixed 6 mW an SRAM. The layout keeps
 each SRAM gate beside its macro's clock pin (16.1 um at most from the pin,
 where the clock check allows 20 um). Its router reaches the set and reset
 pins of the scan flops on met1 alone, so no mcon merges with a cell's own
-and the route stage edits nothing. The released revisions keep their edit
-(Integration Notes, section 8.4).
+and the route stage edits nothing. The base, the drop and eco1 keep their
+edit (Integration Notes, section 8.6).
 
 ``make b0-compare`` runs every bench run of eco1 and of b0 with the ports
 traced and compares them cycle for cycle, ``make b0-mutants`` runs the
@@ -643,13 +624,18 @@ Target                                      Purpose
 Revision c1
 ===========
 
-c1 is c0 changed in mcon, met1, via, met2, via2 and met3 alone, on 53 spare
-cells and 2 spare diodes of 12 of c0's clusters, by ``eco/c1/metal_patch.tcl``
-(c1's Specification, section 12.15; run record "Revision c1: Metal-Only
-Change on c0"). Its four flags are spare flops, each a scan cell behind its
-cluster's mux2, on a register-level leaf of its front end's lane gate and
-on its span filter's reset. The table below gives c1's figures beside c0's
-(runs ``c1-record1`` and ``c0-record2``, sign-off and ``make check-clock``).
+c1 is c0's function with an ECC use flag in each front end, which bit 27
+of each map header carries, and ID 0x494A0301 (c1's Specification, section
+12.15). Its four flags are ordinary registers, on the scan chains like the
+others. c1 is synthesized from its RTL and laid out in full
+with c0's layout settings, global placement at a density of 0.50 among
+them, in the base's outline and with the base's pins. None of its 85 spare
+clusters is used. Sign-off's [frozen] table of c1 holds its pins, pin order
+and outline to the base's routed DEF, and each grade keeps c0's power goal
+(76.0 mW at 83.3 MHz, 91.0 mW at 100 MHz). The gate check and the
+four-state check of the routed netlist run on c1 as on c0. The table below
+gives c1's figures beside c0's (runs ``c1-record1`` and ``c0-record2``,
+sign-off and ``make check-clock``).
 
 ==========================  ====================  ====================
 Figure                      c0                    c1
@@ -659,22 +645,25 @@ Hold at ss / ff             +0.390 / +0.043 ns    +0.391 / +0.043 ns
 Insertion max, skew at ss   3.330, 0.415 ns       3.338, 0.422 ns
 Power at tt, 83.3 / 100     72.872 / 87.155 mW    72.914 / 87.205 mW
 Registers, scan cells       11,828                11,832
-cells_added ... _moved      full layout           0, 0, 0, 0
 ==========================  ====================  ====================
+
+The patch script of a metal-only c1 on c0's spare cells,
+eco/c1/metal_patch.tcl, and its start record eco/c1/start.txt stay in the
+tree with the scripts that eco1's take (section 5). The build and CI do not
+use them. They run at commit ``f3d5e8a``, whose c0 layout they name.
 
 The make targets added with c1 are listed below.
 
 ==========================================  ===============================================
 Target                                      Purpose
 ==========================================  ===============================================
-``make REV=c1 route``                       c0's layout rebuilt and checked against its
-                                            checksum, then the metal-only stage
+``make REV=c1 ...``                         c1's flow from synthesis with c0's layout
+                                            settings
 ``make c1-compare``                         Every bench run of c0 and c1 compared
                                             (``C1_SIDE=rtl``, ``synth`` or ``route``)
 ``make c1-mutants``                         Mutants of c1's changed lines
-``make REV=c1 c1-paths``                    Slack of c1's new paths from sign-off's tables
-``make REV=c1 scan-chains``                 The chains traced on the routed layout
-``make REV=c1 eco-images``                  Pictures of c1's layout and its used spares
+``make REV=c1 scan-chains``                 The chains traced on the routed layout and
+                                            compared with those of its placement
 ==========================================  ===============================================
 
 Revision d0
@@ -759,22 +748,22 @@ Target                                      Purpose
 Sign-off and continuous integration
 ===================================
 
-``make signoff`` rebuilds every revision, the base first, then the drop to
-the GDS, eco1 by its metal-only stage, b0 and c0 to the GDS, and runs the
-sign-off command at both speed grades (signoff/repair_analyzer.toml at
-83.3 MHz, signoff/repair_analyzer_fast.toml at 100 MHz, each report in its
-own folder) and then the project's own checks on each routed layout: the
-clock check at every corner and mode, the floorplan check, the scan shift
-of the routed netlist and the four-state check. c0 adds its gate check, the
-four-state check of its routed netlist and its proof. The drop, b0 and c0
-sign off from their patched sources against the base's routed layout for
-pins, pin order and outline, and eco1 from its own against the drop's for
-its cells, pins, outline, met4 and met5. The configurations of b0 and c0
-carry their power goals. Both grades read one functional SDC,
-constraints/func.sdc, whose clk period each configuration's mode sets
+``make signoff`` rebuilds every revision from synthesis to the GDS, the base
+first, and runs the sign-off command at both speed grades
+(signoff/repair_analyzer.toml at 83.3 MHz, signoff/repair_analyzer_fast.toml
+at 100 MHz, each report in its own folder, and d0's pair in its patched
+copy) and then the project's own checks on each routed layout: the clock
+check at every corner and mode, the floorplan check, the scan shift of the
+routed netlist and the four-state check. c0, c1 and d0 add the gate check
+and the four-state check of the routed netlist, and c0 its proof. The drop,
+eco1, b0, c0 and c1 sign off from their patched sources against the base's
+routed layout for pins, pin order and outline ([frozen]), and d0, in a
+different outline, has no frozen start. The configurations of b0, c0 and c1
+carry their power goals, c1's those of c0. Both grades read one functional
+SDC, constraints/func.sdc, whose clk period each configuration's mode sets
 (``CLK_PERIOD_NS``).
 
-The test command ``make ci`` runs, in 17 steps, the sign-off tool's lock,
+The test command ``make ci`` runs, in 18 steps, the sign-off tool's lock,
 design, bench and mutant checks, the reference model's tests, the unit
 testbenches of the solver and the front end, the smoke test of the top, the
 tests of the three- and four-solver builds, the four-state check that no
@@ -785,12 +774,16 @@ applies b0's series after eco1's) and of b0 and c0's RTL (``make
 c0-compare``), of c0 and c1's RTL (``make c1-compare``), and d0's step (its
 series, sign-off's lock, design and bench checks with d0's configuration,
 the region compare of c1 and d0's RTL, and d0's flow through placement with
-its checks and the early run), the flow through global placement with its spare clusters
-and its checks (unconstrained endpoints, unmatched constraints, macros,
+its checks and the early run), the start-reset test (``make
+ci-start-reset``, a core reset at each phase of a START, on the base RTL and
+on d0's), the flow through global placement with its spare clusters and its
+checks (unconstrained endpoints, unmatched constraints, macros,
 supplies), the equivalence of the placed netlist with the RTL, the sign-off
 tool's early run on the placed DEF, and the floorplan check (utilization
 with and without spares, densities, keep-outs, pin sides, SRAM orientation
 and supply vias, layers, scan chains, spare clusters, their ties and their
 distance to the logic), the scan shift test and the layout picture. The
-sign-off tool's coverage check runs with the bench, and the lock and design
-checks run again under the 100 MHz grade's configuration.
+sign-off tool's coverage check runs with the bench, and the coverage and
+mutant checks count the extra bench of the shared settings, the APB probe
+(tests/mutant_probes) among it (Specification, section 13). The lock and
+design checks run again under the 100 MHz grade's configuration.

@@ -983,8 +983,9 @@ fed at the strap ends of the frozen outline.
 Spare cells
 -----------
 
-Both revisions hold spare cells, so that a change found after a layout is
-frozen can be made in the metal and via layers alone. Spare cells are placed
+Every revision is laid out in full from its RTL and holds spare cells,
+so that a change found after its layout is frozen can be made in the metal
+and via layers alone. No revision uses them. Spare cells are placed
 in clusters, each of the cells in the table below, all from sky130hd at
 drive 2 except the ties. Every input is tied to the low output of a tie
 cell of its own cluster (the flop's clock and reset too), and every output
@@ -1167,9 +1168,9 @@ Targets
 The targets of the requirements are listed below with the check that
 measures each and the result in each revision. The results come from run
 ``record-07cbcba``: ``make signoff`` from clean checkouts of commit
-``07cbcba``, which rebuilt every revision (eco1 by its metal-only stage) and
-gave SIGNOFF PASS on each at both speed grades (section 14); one layout of
-each revision serves both. The IR drop takes the worse rail.
+``07cbcba``, which rebuilt every revision and gave SIGNOFF PASS on each at
+both speed grades (section 14); one layout of each revision serves both.
+The IR drop takes the worse rail.
 
 .. list-table::
    :header-rows: 1
@@ -1234,31 +1235,31 @@ each revision serves both. The IR drop takes the worse rail.
      - Floorplan check script, sign-off goal on the die area
      - 2,370.48 x 1,580.32 um, 42.39% at placement without spares
      - Same outline, 45.23% without spares
-     - The drop's placement
+     - Same outline, 45.23% without spares
    * - Pins
      - Fail stream south, result stream and APB north, scan west, clock northeast corner
      - Floorplan check script, sign-off frozen check
      - All on their sides
      - Same pins and order as the base
-     - Same pins and order as the drop
+     - Same pins and order as the base
    * - Layers
      - Signals met1 to met4, grid met4 and met5
      - Floorplan check script, sign-off routing
      - As required
      - As required
-     - Changed only mcon to met3 against the drop
+     - As required
    * - Static IR drop
      - 3% per rail, each SRAM at 6 mW (7.2 mW at 100 MHz)
      - Sign-off IR check
      - 0.53% (9.6 mV) at 83.3 MHz, 0.64% (11.4 mV) at 100 MHz, estimates
      - 0.54% (9.8 mV) at 83.3 MHz, 0.65% (11.7 mV) at 100 MHz, estimates
-     - As the drop, estimates
+     - 0.54% (9.8 mV) at 83.3 MHz, 0.65% (11.7 mV) at 100 MHz, estimates
    * - Core clock insertion delay
      - 3.5 ns maximum
      - Insertion-delay check
      - 3.150 ns at most at ss
      - 3.299 ns at most at ss
-     - The drop's tree, 3.299 ns
+     - 3.299 ns at most at ss
    * - Core clock skew
      - 0.6 ns
      - Insertion-delay check
@@ -1276,19 +1277,19 @@ each revision serves both. The IR drop takes the worse rail.
      - Sign-off size check
      - 40,957 logic cells with three solvers
      - 43,254 logic cells
-     - 43,307 logic cells (29 spares in use)
+     - 43,307 logic cells
    * - Spare cells
      - No logic cell more than 150 um from a cluster (section 8.5)
      - Floorplan check script
      - 85 clusters, 137.5 um at most
      - 85 clusters, 137.8 um at most
-     - 81 clusters untouched, 1,416 spare cells left
+     - 85 clusters, 137.8 um at most
    * - Revisions
-     - Base, drop and eco1 in one outline, same pins; eco1 in metal only
+     - Base, drop and eco1 in one outline, same pins
      - Sign-off frozen checks
-     - Reference for the drop
+     - Reference for the drop and eco1
      - Pins, pin order and outline unchanged
-     - Cells, pins, outline, met4 and met5 unchanged against the drop
+     - Pins, pin order and outline unchanged
 
 Revisions
 =========

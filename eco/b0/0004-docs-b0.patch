@@ -6,7 +6,7 @@ the power budget; the Interface document gives the new ID.
 diff -uN a/doc/spec.rst b/doc/spec.rst
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -1068,6 +1068,28 @@
+@@ -1136,6 +1136,28 @@
  ``clean-e640ed0``, and of 3.297 ns (base) and 3.062 ns (drop) on run
  ``clean-51ed7e5``, with its derates.
  
@@ -35,7 +35,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  ``pclk`` drives only the register file and the pclk side of the crossings at
  the north end, and has a small separate tree.
  
-@@ -1413,6 +1435,169 @@
+@@ -1483,6 +1505,169 @@
  0x00000002 after its all-REPAIRED region and 0x0000001E after its
  order-error region, whose headers carry bit 26.
  
@@ -205,9 +205,9 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Verification plan
  =================
  
-@@ -1716,6 +1901,8 @@
-                                                catches it
- Drop     103   As default 100                  As default 100
+@@ -1845,6 +2030,8 @@
+ Drop     103   As default 100                  Survives at a release only, as default
+                                                100
  Drop     109   As default 106                  As default 106
 +b0       103   As default 100                  As default 100
 +b0       109   As default 106                  As default 106

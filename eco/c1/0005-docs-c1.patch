@@ -2,26 +2,27 @@ c1 documents: revision c1 and header bit 27
 
 The Specification gains a section on revision c1 after c0's: the function
 table, the flag's set and clear rules, header bit 27 with the reason for
-its STREAM_ERROR rule, the cells that the metal change takes, the build
-with its new cases, and the added checks. The Interface document gives
+its STREAM_ERROR rule, the logic that the flag adds, the build with its
+new cases, and the added checks. The Interface document gives
 bit 27 of the header, its value in STREAM_ERROR maps and the ID of c1.
 
 diff -uN a/doc/spec.rst b/doc/spec.rst
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -1985,6 +1985,156 @@
+@@ -2025,6 +2025,158 @@
  of the four front ends fell from 11.5 to 7.8 mW at 83.3 MHz, of which the
  must-repair passes account for 1.27 mW and their flops for 1.82 mW more.
  
 +Revision c1
 +-----------
 +
-+Revision c1 is a change of c0 made after c0's layout was signed off. It is
-+built in metal only, on the spare cells of c0's routed layout, and adds no
-+port, pin, memory or clock. Each front end gains one register, the ECC use
-+flag, which tells the tester that a plane's map holds only because spans of
-+1 to ALLOWANCE fails were left to the memory controller's ECC. The parts of
-+c1 are listed in the table below.
++Revision c1 is a change of c0 that adds no port, pin, memory or clock. It
++is a mask set of its own, laid out in full from its RTL with c0's layout
++settings, in the base's outline with the base's pins, and it keeps c0's
++power goals. Each front end gains one register, the ECC use flag, which
++tells the tester that a plane's map holds only because spans of 1 to
++ALLOWANCE fails were left to the memory controller's ECC. The parts of c1
++are listed in the table below.
 +
 +=============  ===================  ======  =============================================
 +Part           Unit                 Clock   Function in c1
@@ -86,26 +87,27 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
 +needs no compare of the verdict, as eco1 does for bit 26 with the error
 +kind.
 +
-+c0's routed netlist holds the flops of bit 27 (``u_result.skid_data[27]`` and
-+``u_result.res_data[27]``), which carry 0 there. c1 takes four flops with
-+a reset from the spare cells, one in each front end, with the set condition
-+ahead of them: an AND of the span decision's enable, a non-zero test of the
-+span sum and the existing compare with ALLOWANCE. The result unit gains a
-+4-to-1 select and an AND ahead of bit 27. The changed ID constant goes into
-+the register file's read multiplexer.
++Bit 27 of a header is registered in ``u_result.skid_data[27]`` and
++``u_result.res_data[27]``, which carry 0 in c0. c1 adds four flops with a
++reset, one in each front end, with the set condition ahead of them: an AND
++of the span decision's enable, a non-zero test of the span sum and the
++existing compare with ALLOWANCE. The result unit gains a 4-to-1 select and
++an AND ahead of bit 27. The changed ID constant goes into the register
++file's read multiplexer.
 +
 +c1 build
 +~~~~~~~~
 +
 +c1 is the patch series in eco/c1, applied by ``eco/c1/apply.sh`` after c0's
 +series. It changes, in order, the RTL, the reference model with its tests,
-+the case generator, the testbenches, and this document with the Interface
-+document. The numbers 0006 and up are kept for the layout's sign-off
-+configuration. The script regenerates the cases and checks each against
-+c0's, after setting bit 27 in the headers of the planes that have a span of
-+1 to ALLOWANCE fails in the case's records. No other byte of a c0 case may
-+differ. Of c0's cases only ecc_a7 and ecc_spans change, with bit 27 on
-+every plane.
++the case generator, the testbenches, this document with the Interface
++document, and the sign-off settings, whose [frozen] table holds c1's pins,
++pin order and outline to the base's routed DEF and whose power goals are
++c0's. ``make REV=c1`` lays c1 out with c0's layout settings. The script
++regenerates the cases and checks each against c0's, after setting bit 27
++in the headers of the planes that have a span of 1 to ALLOWANCE fails in
++the case's records. No other byte of a c0 case may differ. Of c0's cases
++only ecc_a7 and ecc_spans change, with bit 27 on every plane.
 +
 +The generator adds five cases after c0's, so that every earlier case sees
 +the same SRAM contents as before. They are listed in the next table.

@@ -9,7 +9,7 @@ with four solvers against three.
 diff -uN a/doc/spec.rst b/doc/spec.rst
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -2118,12 +2118,13 @@
+@@ -2159,12 +2159,13 @@
                   after every plane has dropped spans), an order error at a random
                   beat, and ``rst_n`` alone in the stream of ecc_a7 after every
                   plane has dropped spans, followed by ecc_exact
@@ -25,7 +25,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  of every header, and sends the fails of its first region again at an
  allowance of 1, where planes 0, 1 and 3 carry the flag.
  
-@@ -2136,6 +2137,91 @@
+@@ -2177,6 +2178,91 @@
  own and runs the bench runs, the top smoke test and the flag probe on each
  mutant.
  
@@ -117,7 +117,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Verification plan
  =================
  
-@@ -2469,7 +2555,9 @@
+@@ -2517,7 +2603,9 @@
  and 20 of 20 in control logic. At a release it counts the twelve runs of
  design.json alone, which catch 29 of 30 and 19 of 20 (run ``seed2-rst-core``),
  so survivor 109 still counts there, although the extra bench catches it. It
@@ -128,9 +128,9 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  
  =======  ====  ==============================  ==========================================
  Draw     No.   Place and change                Reason
-@@ -2491,6 +2579,8 @@
-                                                catches it
- Drop     103   As default 100                  As default 100
+@@ -2539,6 +2627,8 @@
+ Drop     103   As default 100                  Survives at a release only, as default
+                                                100
  Drop     109   As default 106                  As default 106
 +d0       105   As default 100                  As default 100
 +d0       110   As default 106                  As default 106

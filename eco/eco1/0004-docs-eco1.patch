@@ -8,17 +8,17 @@ The Interface document gives the new ID, STATUS[4] FAILED and header bit
 diff -uN a/doc/spec.rst b/doc/spec.rst
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -1380,6 +1380,99 @@
+@@ -1388,6 +1388,101 @@
  writes the drop's case files. Every base case has an allowance of 0 and must
  come out of the drop's generator unchanged.
  
 +Revision eco1
 +-------------
 +
-+Revision eco1 is a change of the drop made after the drop's layout was
-+frozen. It is built in metal only, on the spare cells of that layout, and
-+adds no port, pin, memory, clock or register. Its three parts are listed
-+in the table below.
++Revision eco1 is a change of the drop that adds no port, pin, memory,
++clock or register. It is laid out in full from its RTL with the drop's
++layout settings, in the base's outline with the base's pins (section 12.5).
++Its three parts are listed in the table below.
 +
 +=============  ================  ======  ==================================================
 +Part           Unit              Clock   Function in eco1
@@ -46,11 +46,11 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
 +can. The header needs no compare of the verdict for this, and the change
 +costs one gate in the result unit.
 +
-+The drop's synthesized netlist already holds the flops that take the new
-+bits (``u_regs.prdata[4]``, ``u_result.skid_data[26]`` and
-+``u_result.res_data[26]``). Eco1 therefore needs only gates ahead of them,
-+which are a 16-bit compare and an AND in the register file, the changed ID
-+constant in its read multiplexer, and an AND in the result unit.
++The flops that take the new bits are the drop's (``u_regs.prdata[4]``,
++``u_result.skid_data[26]`` and ``u_result.res_data[26]``). Eco1 adds only
++gates ahead of them, which are a 16-bit compare and an AND in the register
++file, the changed ID constant in its read multiplexer, and an AND in the
++result unit.
 +
 +The resets act on FAILED only through DONE and the verdicts, as the next
 +table shows.
@@ -73,13 +73,15 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
 +
 +Eco1 is the patch series in eco/eco1, applied by ``eco/eco1/apply.sh``
 +after the drop's series. It changes, in order, the RTL, the reference model
-+with its tests, the testbenches, and this document with the Interface
-+document. The case generator is the drop's, because the model gives STATUS
-+and the maps. In eco1, word 17 of a case file holds FAILED, and the headers
-+of an order-error case hold bit 26. The script regenerates the cases and
-+checks each one against the drop's. A case with every plane REPAIRED must
-+come out byte for byte, and any other may differ only in FAILED and in bit
-+26 of its STREAM_ERROR headers.
++with its tests, the testbenches, this document with the Interface document,
++and the sign-off settings, whose [frozen] table holds eco1's pins, pin order
++and outline to the base's routed DEF. ``make REV=eco1`` lays eco1 out with
++the drop's layout settings. The case generator is the drop's, because the
++model gives STATUS and the maps. In eco1, word 17 of a case file holds
++FAILED, and the headers of an order-error case hold bit 26. The script
++regenerates the cases and checks each one against the drop's. A case with
++every plane REPAIRED must come out byte for byte, and any other may differ
++only in FAILED and in bit 26 of its STREAM_ERROR headers.
 +
 +The model's tests of eco1 check the ID, FAILED for each verdict on each
 +plane and for each generated case, and bit 26 in rotation and order
@@ -108,7 +110,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Verification plan
  =================
  
-@@ -1427,8 +1520,9 @@
+@@ -1435,8 +1530,9 @@
  8                 Expected VERDICT
  9 to 12           Expected NODES_P0 to NODES_P3
  13 to 16          Expected LIST_P0 to LIST_P3 (0xFFFFFFFF when not checked)
