@@ -205,11 +205,12 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Verification plan
  =================
  
-@@ -1845,6 +2030,8 @@
+@@ -1845,6 +2030,9 @@
  Drop     103   As default 100                  Survives at a release only, as default
                                                 100
  Drop     109   As default 106                  As default 106
-+b0       103   As default 100                  As default 100
++b0       103   As default 100                  Survives at a release only, as default
++                                               100
 +b0       109   As default 106                  As default 106
  =======  ====  ==============================  ==========================================
  

@@ -128,15 +128,16 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  
  =======  ====  ==============================  ==========================================
  Draw     No.   Place and change                Reason
-@@ -2539,6 +2627,8 @@
+@@ -2539,6 +2627,9 @@
  Drop     103   As default 100                  Survives at a release only, as default
                                                 100
  Drop     109   As default 106                  As default 106
-+d0       105   As default 100                  As default 100
++d0       105   As default 100                  Survives at a release only, as default
++                                               100
 +d0       110   As default 106                  As default 106
- b0       103   As default 100                  As default 100
+ b0       103   As default 100                  Survives at a release only, as default
+                                                100
  b0       109   As default 106                  As default 106
- =======  ====  ==============================  ==========================================
 diff -uN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
