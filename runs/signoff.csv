@@ -2,19 +2,19 @@ name,figure,value
 repair_analyzer-b0,bench_region_cycles,36864
 repair_analyzer-b0,bench_region_result_cycles,67461
 repair_analyzer-b0,bench_region_result_tail,30597
-repair_analyzer-b0,cell_area_um2,647889
+repair_analyzer-b0,cell_area_um2,650789
 repair_analyzer-b0,core_area_um2,3.63225e+06
 repair_analyzer-b0,die_area_um2,3.74612e+06
 repair_analyzer-b0,excepted_endpoints,1152
 repair_analyzer-b0,exceptions,19
-repair_analyzer-b0,hold_slack_ns,0.136549
+repair_analyzer-b0,hold_slack_ns,0.142454
 repair_analyzer-b0,max_delays_ns,82
 repair_analyzer-b0,period_ns,12
-repair_analyzer-b0,power_mw,87.7473
-repair_analyzer-b0,setup_slack_ns,1.7942
-repair_analyzer-b0,synth_cells,43495
-repair_analyzer-b0,timed_endpoints,49935
-repair_analyzer-b0,wire_length_um,3.35718e+06
+repair_analyzer-b0,power_mw,87.7387
+repair_analyzer-b0,setup_slack_ns,1.88049
+repair_analyzer-b0,synth_cells,43307
+repair_analyzer-b0,timed_endpoints,49940
+repair_analyzer-b0,wire_length_um,3.40241e+06
 repair_analyzer-base,bench_region_cycles,36864
 repair_analyzer-base,bench_region_result_cycles,67444
 repair_analyzer-base,bench_region_result_tail,30580
@@ -34,19 +34,19 @@ repair_analyzer-base,wire_length_um,3.55901e+06
 repair_analyzer-c0,bench_region_cycles,36864
 repair_analyzer-c0,bench_region_result_cycles,67461
 repair_analyzer-c0,bench_region_result_tail,30597
-repair_analyzer-c0,cell_area_um2,625501
+repair_analyzer-c0,cell_area_um2,633414
 repair_analyzer-c0,core_area_um2,3.63225e+06
 repair_analyzer-c0,die_area_um2,3.74612e+06
 repair_analyzer-c0,excepted_endpoints,1152
 repair_analyzer-c0,exceptions,19
-repair_analyzer-c0,hold_slack_ns,0.043256
+repair_analyzer-c0,hold_slack_ns,0.128768
 repair_analyzer-c0,max_delays_ns,82
 repair_analyzer-c0,period_ns,12
-repair_analyzer-c0,power_mw,72.8715
-repair_analyzer-c0,setup_slack_ns,1.99629
-repair_analyzer-c0,synth_cells,39800
-repair_analyzer-c0,timed_endpoints,50781
-repair_analyzer-c0,wire_length_um,3.39528e+06
+repair_analyzer-c0,power_mw,73.765
+repair_analyzer-c0,setup_slack_ns,1.63736
+repair_analyzer-c0,synth_cells,39874
+repair_analyzer-c0,timed_endpoints,50784
+repair_analyzer-c0,wire_length_um,3.40947e+06
 repair_analyzer-c1,bench_region_cycles,36864
 repair_analyzer-c1,bench_region_result_cycles,67461
 repair_analyzer-c1,bench_region_result_tail,30597
@@ -82,19 +82,19 @@ repair_analyzer-drop,wire_length_um,3.43555e+06
 repair_analyzer-eco1,bench_region_cycles,36864
 repair_analyzer-eco1,bench_region_result_cycles,67461
 repair_analyzer-eco1,bench_region_result_tail,30597
-repair_analyzer-eco1,cell_area_um2,649520
+repair_analyzer-eco1,cell_area_um2,652658
 repair_analyzer-eco1,core_area_um2,3.63225e+06
 repair_analyzer-eco1,die_area_um2,3.74612e+06
 repair_analyzer-eco1,excepted_endpoints,1152
 repair_analyzer-eco1,exceptions,19
-repair_analyzer-eco1,hold_slack_ns,0.128102
+repair_analyzer-eco1,hold_slack_ns,0.13654
 repair_analyzer-eco1,max_delays_ns,82
 repair_analyzer-eco1,period_ns,12
-repair_analyzer-eco1,power_mw,123.992
-repair_analyzer-eco1,setup_slack_ns,2.36503
-repair_analyzer-eco1,synth_cells,43521
-repair_analyzer-eco1,timed_endpoints,49911
-repair_analyzer-eco1,wire_length_um,3.39846e+06
+repair_analyzer-eco1,power_mw,124.478
+repair_analyzer-eco1,setup_slack_ns,1.40394
+repair_analyzer-eco1,synth_cells,43384
+repair_analyzer-eco1,timed_endpoints,49916
+repair_analyzer-eco1,wire_length_um,3.37899e+06
 repair_analyzer_d0-d0,bench_region_cycles,36864
 repair_analyzer_d0-d0,bench_region_result_cycles,53021
 repair_analyzer_d0-d0,bench_region_result_tail,16157
@@ -130,19 +130,19 @@ repair_analyzer_d0_fast-d0,wire_length_um,3.75584e+06
 repair_analyzer_fast-b0,bench_region_cycles,36864
 repair_analyzer_fast-b0,bench_region_result_cycles,67461
 repair_analyzer_fast-b0,bench_region_result_tail,30597
-repair_analyzer_fast-b0,cell_area_um2,647889
+repair_analyzer_fast-b0,cell_area_um2,650789
 repair_analyzer_fast-b0,core_area_um2,3.63225e+06
 repair_analyzer_fast-b0,die_area_um2,3.74612e+06
 repair_analyzer_fast-b0,excepted_endpoints,1152
 repair_analyzer_fast-b0,exceptions,19
-repair_analyzer_fast-b0,hold_slack_ns,0.136549
+repair_analyzer_fast-b0,hold_slack_ns,0.142454
 repair_analyzer_fast-b0,max_delays_ns,70
 repair_analyzer_fast-b0,period_ns,10
-repair_analyzer_fast-b0,power_mw,104.927
-repair_analyzer_fast-b0,setup_slack_ns,0.29041
-repair_analyzer_fast-b0,synth_cells,43495
-repair_analyzer_fast-b0,timed_endpoints,49935
-repair_analyzer_fast-b0,wire_length_um,3.35718e+06
+repair_analyzer_fast-b0,power_mw,104.916
+repair_analyzer_fast-b0,setup_slack_ns,0.471152
+repair_analyzer_fast-b0,synth_cells,43307
+repair_analyzer_fast-b0,timed_endpoints,49940
+repair_analyzer_fast-b0,wire_length_um,3.40241e+06
 repair_analyzer_fast-base,bench_region_cycles,36864
 repair_analyzer_fast-base,bench_region_result_cycles,67444
 repair_analyzer_fast-base,bench_region_result_tail,30580
@@ -210,16 +210,16 @@ repair_analyzer_fast-drop,wire_length_um,3.43555e+06
 repair_analyzer_fast-eco1,bench_region_cycles,36864
 repair_analyzer_fast-eco1,bench_region_result_cycles,67461
 repair_analyzer_fast-eco1,bench_region_result_tail,30597
-repair_analyzer_fast-eco1,cell_area_um2,649520
+repair_analyzer_fast-eco1,cell_area_um2,652658
 repair_analyzer_fast-eco1,core_area_um2,3.63225e+06
 repair_analyzer_fast-eco1,die_area_um2,3.74612e+06
 repair_analyzer_fast-eco1,excepted_endpoints,1152
 repair_analyzer_fast-eco1,exceptions,19
-repair_analyzer_fast-eco1,hold_slack_ns,0.128102
+repair_analyzer_fast-eco1,hold_slack_ns,0.13654
 repair_analyzer_fast-eco1,max_delays_ns,70
 repair_analyzer_fast-eco1,period_ns,10
-repair_analyzer_fast-eco1,power_mw,148.418
-repair_analyzer_fast-eco1,setup_slack_ns,0.365025
-repair_analyzer_fast-eco1,synth_cells,43521
-repair_analyzer_fast-eco1,timed_endpoints,49911
-repair_analyzer_fast-eco1,wire_length_um,3.39846e+06
+repair_analyzer_fast-eco1,power_mw,149.003
+repair_analyzer_fast-eco1,setup_slack_ns,0.203183
+repair_analyzer_fast-eco1,synth_cells,43384
+repair_analyzer_fast-eco1,timed_endpoints,49916
+repair_analyzer_fast-eco1,wire_length_um,3.37899e+06
