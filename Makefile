@@ -224,12 +224,15 @@ counts: $(COUNTS)
 BANK_WEIGHT := $(if $(filter c0 d0,$(LAYOUT_REV)),20)
 BANK_VARS   := $(if $(BANK_WEIGHT),PRE_GLOBAL_PLACE_TCL=$(abspath flow/bank_weights.tcl) BANK_WEIGHT=$(BANK_WEIGHT))
 
-# c0's and c1's global placement spreads to a density of 0.50 in place of the
-# block's 0.55. At 0.55 their global routing stopped (GRT-0232) with 170 and
-# 176% of the tracks asked at the corner of plane 3's count SRAM by the
-# north edge (runs c0-route1, c1-route1), and at 0.50 the tightest gcell of
-# c0 asked 142%.
-PLACE_VARS  := $(if $(filter c0,$(LAYOUT_REV)),PLACE_DENSITY=0.50)
+# b0's, c0's and c1's global placement spreads to a density of 0.50 in place
+# of the block's 0.55. At 0.55 c0's and c1's global routing stopped
+# (GRT-0232) with 170 and 176% of the tracks asked at the corner of plane 3's
+# count SRAM by the north edge (runs c0-route1, c1-route1), and at 0.50 the
+# tightest gcell of c0 asked 142%. b0's routed at 0.55, but two of its nets
+# went round the SRAMs for 2.3 mm and stayed over the slew limit at
+# sign-off (release run of e501bf3); at 0.50 the route repair left no pin
+# over it (run b0-density1).
+PLACE_VARS  := $(if $(filter b0 c0,$(LAYOUT_REV)),PLACE_DENSITY=0.50)
 
 # d0 is laid out in an outline of its own: its settings file reads the
 # block's and replaces the outline
