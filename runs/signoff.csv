@@ -2,19 +2,19 @@ name,figure,value
 repair_analyzer-b0,bench_region_cycles,36864
 repair_analyzer-b0,bench_region_result_cycles,67461
 repair_analyzer-b0,bench_region_result_tail,30597
-repair_analyzer-b0,cell_area_um2,650789
+repair_analyzer-b0,cell_area_um2,648373
 repair_analyzer-b0,core_area_um2,3.63225e+06
 repair_analyzer-b0,die_area_um2,3.74612e+06
 repair_analyzer-b0,excepted_endpoints,1152
 repair_analyzer-b0,exceptions,19
-repair_analyzer-b0,hold_slack_ns,0.142454
+repair_analyzer-b0,hold_slack_ns,0.139626
 repair_analyzer-b0,max_delays_ns,82
 repair_analyzer-b0,period_ns,12
-repair_analyzer-b0,power_mw,87.7387
-repair_analyzer-b0,setup_slack_ns,1.88049
+repair_analyzer-b0,power_mw,88.1829
+repair_analyzer-b0,setup_slack_ns,1.7868
 repair_analyzer-b0,synth_cells,43307
 repair_analyzer-b0,timed_endpoints,49940
-repair_analyzer-b0,wire_length_um,3.40241e+06
+repair_analyzer-b0,wire_length_um,3.34461e+06
 repair_analyzer-base,bench_region_cycles,36864
 repair_analyzer-base,bench_region_result_cycles,67444
 repair_analyzer-base,bench_region_result_tail,30580
@@ -130,19 +130,19 @@ repair_analyzer_d0_fast-d0,wire_length_um,3.75584e+06
 repair_analyzer_fast-b0,bench_region_cycles,36864
 repair_analyzer_fast-b0,bench_region_result_cycles,67461
 repair_analyzer_fast-b0,bench_region_result_tail,30597
-repair_analyzer_fast-b0,cell_area_um2,650789
+repair_analyzer_fast-b0,cell_area_um2,648373
 repair_analyzer_fast-b0,core_area_um2,3.63225e+06
 repair_analyzer_fast-b0,die_area_um2,3.74612e+06
 repair_analyzer_fast-b0,excepted_endpoints,1152
 repair_analyzer_fast-b0,exceptions,19
-repair_analyzer_fast-b0,hold_slack_ns,0.142454
+repair_analyzer_fast-b0,hold_slack_ns,0.139626
 repair_analyzer_fast-b0,max_delays_ns,70
 repair_analyzer_fast-b0,period_ns,10
-repair_analyzer_fast-b0,power_mw,104.916
-repair_analyzer_fast-b0,setup_slack_ns,0.471152
+repair_analyzer_fast-b0,power_mw,105.43
+repair_analyzer_fast-b0,setup_slack_ns,0.750713
 repair_analyzer_fast-b0,synth_cells,43307
 repair_analyzer_fast-b0,timed_endpoints,49940
-repair_analyzer_fast-b0,wire_length_um,3.40241e+06
+repair_analyzer_fast-b0,wire_length_um,3.34461e+06
 repair_analyzer_fast-base,bench_region_cycles,36864
 repair_analyzer_fast-base,bench_region_result_cycles,67444
 repair_analyzer_fast-base,bench_region_result_tail,30580
