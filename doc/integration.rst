@@ -61,20 +61,20 @@ each revision serves both speed grades (section 3).
      - Utilization with spares
      - Run
    * - Base
-     - 67,512
-     - 42.39%
-     - 43.24%
-     - ``record-07cbcba``
+     - 67,759
+     - 42.57%
+     - 43.41%
+     - ``record-b0e98c0``
    * - Drop
-     - 70,422
-     - 45.23%
-     - 46.08%
-     - ``record-07cbcba``
+     - 70,285
+     - 45.05%
+     - 45.90%
+     - ``record-b0e98c0``
    * - eco1
-     - 70,422
-     - 45.23%
-     - 46.08%
-     - ``record-07cbcba``
+     - 69,854
+     - 44.88%
+     - 45.73%
+     - ``release-3c23505``
 
 Pins
 ====
@@ -172,40 +172,40 @@ same in both modes and at both grades, in ns.
      - Run
    * - ``clk``
      - Base
-     - 3.112
-     - 1.767
-     - 1.203
-     - ``record-07cbcba``
+     - 3.159
+     - 1.791
+     - 1.214
+     - ``release-3c23505``
    * - ``clk``
      - Drop
-     - 3.228
-     - 1.830
-     - 1.239
-     - ``record-07cbcba``
+     - 3.180
+     - 1.799
+     - 1.218
+     - ``release-3c23505``
    * - ``clk``
      - eco1
-     - 3.228
-     - 1.830
-     - 1.239
-     - ``record-07cbcba``
+     - 3.070
+     - 1.741
+     - 1.178
+     - ``release-3c23505``
    * - ``pclk``
      - Base
-     - 0.946
-     - 0.540
-     - 0.372
-     - ``record-07cbcba``
+     - 1.004
+     - 0.576
+     - 0.394
+     - ``release-3c23505``
    * - ``pclk``
      - Drop
-     - 1.064
-     - 0.602
-     - 0.414
-     - ``record-07cbcba``
+     - 0.984
+     - 0.557
+     - 0.382
+     - ``release-3c23505``
    * - ``pclk``
      - eco1
-     - 1.066
-     - 0.603
-     - 0.414
-     - ``record-07cbcba``
+     - 0.990
+     - 0.565
+     - 0.390
+     - ``release-3c23505``
 
 The insertion delays over all registers were measured on the routed layout
 of each revision by the insertion-delay check, with the extracted parasitics
@@ -226,40 +226,40 @@ in parentheses, in ns.
      - Run
    * - ``clk``
      - Base
-     - 2.922 (2.787 to 3.150)
-     - 1.699 (1.606 to 1.851)
-     - 1.200 (1.126 to 1.317)
-     - ``record-07cbcba``
+     - 2.981 (2.832 to 3.238)
+     - 1.731 (1.642 to 1.892)
+     - 1.226 (1.159 to 1.343)
+     - ``record-b0e98c0``
    * - ``clk``
      - Drop
-     - 3.042 (2.902 to 3.299)
-     - 1.773 (1.679 to 1.966)
-     - 1.254 (1.184 to 1.408)
-     - ``record-07cbcba``
+     - 3.007 (2.853 to 3.312)
+     - 1.748 (1.642 to 1.961)
+     - 1.234 (1.159 to 1.391)
+     - ``record-b0e98c0``
    * - ``clk``
      - eco1
-     - 3.042 (2.902 to 3.299)
-     - 1.774 (1.679 to 1.966)
-     - 1.254 (1.184 to 1.408)
-     - ``record-07cbcba``
+     - 2.889 (2.739 to 3.046)
+     - 1.681 (1.579 to 1.781)
+     - 1.188 (1.114 to 1.263)
+     - ``release-3c23505``
    * - ``pclk``
      - Base
-     - 0.907 (0.902 to 0.915)
-     - 0.535 (0.531 to 0.539)
-     - 0.381 (0.377 to 0.386)
-     - ``record-07cbcba``
+     - 0.957 (0.952 to 0.962)
+     - 0.567 (0.564 to 0.572)
+     - 0.402 (0.398 to 0.407)
+     - ``record-b0e98c0``
    * - ``pclk``
      - Drop
-     - 1.007 (0.991 to 1.015)
-     - 0.594 (0.583 to 0.598)
-     - 0.423 (0.414 to 0.427)
-     - ``record-07cbcba``
+     - 0.940 (0.933 to 0.949)
+     - 0.550 (0.546 to 0.555)
+     - 0.391 (0.387 to 0.394)
+     - ``record-b0e98c0``
    * - ``pclk``
      - eco1
-     - 1.009 (0.993 to 1.017)
-     - 0.595 (0.584 to 0.600)
-     - 0.424 (0.415 to 0.428)
-     - ``record-07cbcba``
+     - 0.951 (0.945 to 0.960)
+     - 0.560 (0.556 to 0.564)
+     - 0.400 (0.396 to 0.403)
+     - ``release-3c23505``
 
 In scan shift, ``test_mode`` holds the clock gates open. The second table
 gives the insertion delays in shift mode, in the same form.
@@ -276,40 +276,40 @@ gives the insertion delays in shift mode, in the same form.
      - Run
    * - ``clk``
      - Base
-     - 2.922 (2.787 to 3.150)
-     - 1.699 (1.606 to 1.851)
-     - 1.200 (1.126 to 1.317)
-     - ``record-07cbcba``
+     - 2.981 (2.832 to 3.238)
+     - 1.731 (1.642 to 1.892)
+     - 1.226 (1.159 to 1.343)
+     - ``record-b0e98c0``
    * - ``clk``
      - Drop
-     - 3.042 (2.902 to 3.299)
-     - 1.773 (1.679 to 1.966)
-     - 1.254 (1.184 to 1.408)
-     - ``record-07cbcba``
+     - 3.007 (2.853 to 3.312)
+     - 1.748 (1.642 to 1.961)
+     - 1.234 (1.159 to 1.391)
+     - ``record-b0e98c0``
    * - ``clk``
      - eco1
-     - 3.042 (2.902 to 3.299)
-     - 1.774 (1.679 to 1.966)
-     - 1.254 (1.184 to 1.408)
-     - ``record-07cbcba``
+     - 2.889 (2.739 to 3.046)
+     - 1.681 (1.579 to 1.781)
+     - 1.188 (1.114 to 1.263)
+     - ``release-3c23505``
    * - ``pclk``
      - Base
-     - 0.907 (0.902 to 0.915)
-     - 0.535 (0.531 to 0.539)
-     - 0.381 (0.377 to 0.386)
-     - ``record-07cbcba``
+     - 0.957 (0.952 to 0.962)
+     - 0.567 (0.564 to 0.572)
+     - 0.402 (0.398 to 0.407)
+     - ``record-b0e98c0``
    * - ``pclk``
      - Drop
-     - 1.007 (0.991 to 1.015)
-     - 0.594 (0.583 to 0.598)
-     - 0.423 (0.414 to 0.427)
-     - ``record-07cbcba``
+     - 0.940 (0.933 to 0.949)
+     - 0.550 (0.546 to 0.555)
+     - 0.391 (0.387 to 0.394)
+     - ``record-b0e98c0``
    * - ``pclk``
      - eco1
-     - 1.009 (0.993 to 1.017)
-     - 0.595 (0.584 to 0.600)
-     - 0.424 (0.415 to 0.428)
-     - ``record-07cbcba``
+     - 0.951 (0.945 to 0.960)
+     - 0.560 (0.556 to 0.564)
+     - 0.400 (0.396 to 0.403)
+     - ``release-3c23505``
 
 The clock tree is built for each revision separately. A chip balances to
 the figures of the revision that it holds.
@@ -451,33 +451,33 @@ figures are given in the table below.
    * - Base
      - 83.3 MHz
      - 0.53% (9.5 mV)
-     - 0.53% (9.6 mV)
-     - ``record-07cbcba``
+     - 0.54% (9.6 mV)
+     - ``release-3c23505``
    * - Base
      - 100 MHz
      - 0.63% (11.4 mV)
-     - 0.64% (11.4 mV)
-     - ``record-07cbcba``
+     - 0.64% (11.5 mV)
+     - ``release-3c23505``
    * - Drop
      - 83.3 MHz
-     - 0.54% (9.6 mV)
-     - 0.54% (9.8 mV)
-     - ``record-07cbcba``
+     - 0.54% (9.7 mV)
+     - 0.55% (9.8 mV)
+     - ``release-3c23505``
    * - Drop
      - 100 MHz
-     - 0.64% (11.6 mV)
-     - 0.65% (11.7 mV)
-     - ``record-07cbcba``
+     - 0.65% (11.6 mV)
+     - 0.65% (11.8 mV)
+     - ``release-3c23505``
    * - eco1
      - 83.3 MHz
-     - 0.54% (9.6 mV)
-     - 0.54% (9.8 mV)
-     - ``record-07cbcba``
+     - 0.54% (9.7 mV)
+     - 0.54% (9.7 mV)
+     - ``release-3c23505``
    * - eco1
      - 100 MHz
-     - 0.64% (11.6 mV)
      - 0.65% (11.7 mV)
-     - ``record-07cbcba``
+     - 0.65% (11.7 mV)
+     - ``release-3c23505``
 
 Power and the SRAM view
 -----------------------
@@ -497,54 +497,54 @@ testbench's ``workload`` run at the grade's clk period.
      - Run
    * - Base
      - 83.3 MHz
-     - 119.7
+     - 119.9
      - 85.0
-     - ``record-07cbcba``
+     - ``release-3c23505``
    * - Base
      - 100 MHz
-     - 143.3
+     - 143.5
      - 101.9
-     - ``record-07cbcba``
+     - ``release-3c23505``
    * - Drop
      - 83.3 MHz
-     - 124.0
+     - 125.2
      - 85.0
-     - ``record-07cbcba``
+     - ``release-3c23505``
    * - Drop
      - 100 MHz
-     - 148.4
+     - 149.9
      - 101.9
-     - ``record-07cbcba``
+     - ``release-3c23505``
    * - eco1
      - 83.3 MHz
-     - 124.0
+     - 124.5
      - 85.0
-     - ``record-07cbcba``
+     - ``release-3c23505``
    * - eco1
      - 100 MHz
-     - 148.4
+     - 149.0
      - 101.9
-     - ``record-07cbcba``
+     - ``release-3c23505``
    * - b0
      - 83.3 MHz
      - 87.7
      - 48.7
-     - ``record-d3e853f``
+     - ``record-3c23505``
    * - b0
      - 100 MHz
      - 104.9
      - 58.4
-     - ``record-d3e853f``
+     - ``record-3c23505``
    * - c0
      - 83.3 MHz
-     - 72.9
+     - 73.8
      - 48.7
-     - ``c0-record2``
+     - ``release-3c23505``
    * - c0
      - 100 MHz
-     - 87.2
+     - 88.2
      - 58.4
-     - ``c0-record2``
+     - ``release-3c23505``
 
 The SRAM has a typical Liberty view only (tt_025C_1v80), which is used at
 all corners with a derate of 10% in place of the 5% of the standard cells.
@@ -662,8 +662,8 @@ ID                 0x494A0101                       0x494A0200
 SRAM clock pins    Free clk on all sixteen          A clock gate (sdlclkp_4) at each
                                                     of the twelve used pins, port 1
                                                     of each list SRAM tied low
-Power at tt,       124.0 mW at 83.3 MHz,            87.7 mW at 83.3 MHz,
-bench workload     148.4 mW at 100 MHz              104.9 mW at 100 MHz
+Power at tt,       124.5 mW at 83.3 MHz,            87.7 mW at 83.3 MHz,
+bench workload     149.0 mW at 100 MHz              104.9 mW at 100 MHz
 Layout             With the drop's settings         With b0's settings, same
                                                     outline, pins and pin order
 =================  ===============================  ================================
@@ -675,11 +675,11 @@ Outside test mode, an SRAM's clock pin therefore pulses only in a few
 percent of the cycles of a region (run ``record-d3e853f``). In test mode the gates'
 test enable, ``test_mode``, holds them open, so the SRAM clocks run in every
 cycle as in eco1, except port 1 of the list SRAMs. The power figures are
-sign-off's on the bench workload (runs ``record-07cbcba`` and
-``record-d3e853f``) and rest on the SRAM's typical-only view, which charges a
-clock pulse the same energy whether the port is selected or not: they are
-estimates. The chip's power budget can take them as the block's, with
-each SRAM at 6 mW (7.2 mW at 100 MHz) included.
+sign-off's on the bench workload (runs ``release-3c23505`` for eco1 and
+``record-3c23505`` for b0) and rest on the SRAM's typical-only view, which
+charges a clock pulse the same energy whether the port is selected or not:
+they are estimates. The chip's power budget can take them as the block's,
+with each SRAM at 6 mW (7.2 mW at 100 MHz) included.
 
 Revision c0
 -----------
@@ -701,10 +701,10 @@ Clock gates of     Seven (front ends, solvers),     The same, and one for each f
 the RTL            twelve SRAM port gates           end's must-repair pass
 Register-bank      None                             304 made by synthesis on the load
 gates                                               enables of banks of 8 to 16 bits,
-                                                    with copies 413 on the layout
-Power at tt,       87.7 mW at 83.3 MHz,             72.9 mW at 83.3 MHz,
-bench workload     104.9 mW at 100 MHz              87.2 mW at 100 MHz
-Logic cells        43,277                           39,790
+                                                    with copies 412 on the layout
+Power at tt,       87.7 mW at 83.3 MHz,             73.8 mW at 83.3 MHz,
+bench workload     104.9 mW at 100 MHz              88.2 mW at 100 MHz
+Logic cells        43,090                           39,864
 =================  ===============================  ==================================
 
 The gates and their enables are listed below.
@@ -761,10 +761,10 @@ Map header         Bit 27 is 0                      Bit 27: the plane's ECC use 
                                                     region; 0 in a STREAM_ERROR map
 Registers          c0's                             c0's and four flags, one in each
                                                     front end
-Scan chains        as the drop                      four cells more than c0's (11,832
+Scan chains        as the drop                      four cells more than c0's (11,834
                                                     in all)
-Power at tt,       72.9 mW at 83.3 MHz,             72.9 mW at 83.3 MHz,
-bench workload     87.2 mW at 100 MHz               87.2 mW at 100 MHz
+Power at tt,       73.8 mW at 83.3 MHz,             73.0 mW at 83.3 MHz,
+bench workload     88.2 mW at 100 MHz               87.3 mW at 100 MHz
 Layout             From synthesis                   From synthesis, with c0's settings
 =================  ===============================  ==================================
 
@@ -783,7 +783,7 @@ and every bench run gives c1's result words and register reads in every
 completed region on d0's RTL and on its synthesized and routed netlists, ID
 aside (``make d0-compare``). d0 is built with ``make REV=d0`` and its views
 with ``make REV=d0 views``. The table below gives the differences from c1
-(runs ``d0-record1`` and ``d0-record2``).
+(run ``release-3c23505``, and for c1 at 100 MHz run ``c1-record2``).
 
 =================  ===============================  ==================================
 Item               c1                               d0
@@ -793,11 +793,11 @@ Solvers            Three; plane 3 waits for plane   Four, one for each plane
                    0's search and map
 solve_load, end    30,597 cycles after the last     16,157 cycles after the last beat
 of region          beat
-Power at tt,       72.9 mW at 83.3 MHz,             72.6 mW at 83.3 MHz,
-bench workload     87.2 mW at 100 MHz               86.8 mW at 100 MHz
-Logic cells,       39,790, 11,832                   48,009, 13,718
+Power at tt,       73.0 mW at 83.3 MHz,             73.4 mW at 83.3 MHz,
+bench workload     87.3 mW at 100 MHz               87.8 mW at 100 MHz
+Logic cells,       39,587, 11,834                   47,576, 13,720
 registers
-Scan chains        11,832 cells                     13,718 cells, 1,902 or 1,903 on
+Scan chains        11,834 cells                     13,720 cells, 1,902 or 1,903 on
                                                     chains 0 to 6, 401 on chain 7
 =================  ===============================  ==================================
 
@@ -808,10 +808,11 @@ Outline
 ~~~~~~~
 
 d0's die keeps the 3:2 shape and the floorplan of the other revisions,
-grown until both halves of the spine stay under 59% after placement. The
-SRAMs, channels and fences are placed against the new core with the same
-widths at the edges, and the spine takes the extra width. The outline is
-given in the table below.
+grown in the trial until both halves of the spine stayed under 59% after
+placement (59.1% and 57.8% on the present layout, against the floorplan
+check's 60%). The SRAMs, channels and fences are placed against the new
+core with the same widths at the edges, and the spine takes the extra
+width. The outline is given in the table below.
 
 ==============================  ==============================================
 Item                            Value
@@ -821,8 +822,8 @@ Die                             2,431.68 x 1,621.12 um (3,942,045 um²),
 Core                            (13.80, 16.32) to (2,417.76, 1,607.52) um,
                                 2,403.96 x 1,591.20 um
 SRAM footprints                 2,276,308 um² in eight SRAMs
-Placed standard cells           64,404, taps and spares included
-Utilization without spares      44.42% at placement
+Placed standard cells           77,776, taps and spares included
+Utilization without spares      44.47% at placement
 ==============================  ==============================================
 
 Pins
@@ -834,7 +835,7 @@ edges stay centred on the spine, ``clk`` and ``rst_n`` stay 20 um inside
 the east edge of the core, and the scan group stays centred on the channel
 between the SRAM rows. The table below gives the centres of the first and
 last pin of each group in d0, measured as in section 2 (run
-``d0-record1``).
+``release-3c23505``).
 
 ============================  =====  =====  =======================  =======================
 Group                         Edge   Pins   c1, first to last pin    d0, first to last pin
@@ -852,7 +853,7 @@ Clocks
 ``clk`` enters on the north edge at 2,397.75 um, next to ``rst_n``, and
 ``pclk`` is the first pin of the APB group at 1,022.81 um. The table below
 gives the mean arrival at the port registers, read by sign-off (run
-``d0-record1``), to which the fail-capture neighbour and the logic behind
+``release-3c23505``), to which the fail-capture neighbour and the logic behind
 the result stream balance their clock, and the insertion delay over all
 registers from the clock check, mean with the earliest and the latest
 register, in ns. The figures are the same in both modes and at both grades.
@@ -861,18 +862,18 @@ register, in ns. The figures are the same in both modes and at both grades.
 Clock     Corner  Mean arrival at port         Insertion, mean (earliest
                   registers (sign-off)         to latest), check
 ========  ======  ===========================  ========================
-``clk``   ss      3.351                        3.159 (2.989 to 3.352)
-``clk``   tt      1.888                        1.830 (1.714 to 1.944)
-``clk``   ff      1.280                        1.291 (1.195 to 1.371)
-``pclk``  ss      1.150                        1.098 (0.963 to 1.466)
-``pclk``  tt      0.647                        0.640 (0.568 to 0.839)
-``pclk``  ff      0.439                        0.451 (0.402 to 0.585)
+``clk``   ss      3.327                        3.126 (2.906 to 3.359)
+``clk``   tt      1.873                        1.807 (1.676 to 1.946)
+``clk``   ff      1.269                        1.274 (1.161 to 1.375)
+``pclk``  ss      1.235                        1.169 (1.034 to 1.545)
+``pclk``  tt      0.696                        0.684 (0.607 to 0.890)
+``pclk``  ff      0.462                        0.472 (0.420 to 0.610)
 ========  ======  ===========================  ========================
 
-The tree of ``clk`` has 13,329 sinks (12 of them SRAM clock pins) and a
-skew of 0.362 ns at ss, 0.231 ns at tt and 0.177 ns at ff (check), and
-0.504 ns as sign-off reads it. The latest arrival meets the 3.5 ns cap by
-0.148 ns.
+The tree of ``clk`` has 13,331 sinks (12 of them SRAM clock pins) and a
+skew of 0.453 ns at ss, 0.270 ns at tt and 0.214 ns at ff (check), and
+0.514 ns as sign-off reads it. The latest arrival meets the 3.5 ns cap by
+0.141 ns.
 
 Supply
 ~~~~~~
@@ -883,8 +884,8 @@ and 62 VSS strap ends, against 60 and 58 in the other revisions (section
 6.1), at the same width and pitch and with the pairs on the SRAM supply
 strips at heights that follow d0's rows. The chip's ring or grid must meet
 all of them, and sign-off feeds d0's grid at exactly these points. The
-static IR drop from these ends is 0.316% at 83.3 MHz and 0.378% at
-100 MHz on the worse rail (run ``d0-record1``).
+static IR drop from these ends is 0.317% at 83.3 MHz and 0.379% at
+100 MHz on the worse rail (run ``release-3c23505``).
 
 Maps and throughput
 ~~~~~~~~~~~~~~~~~~~
@@ -912,11 +913,10 @@ li1 of a set or reset pin, and where the router drops its own mcon there,
 the two merge into a cut longer than 0.17 um (ct.1_b). The stage
 (``scripts/mcon_merge.py``) takes the cut of each such router via out of the
 final DEF, keeps the via's met1 over the pin's met1, and writes the database
-and the GDS from the DEF so edited. In the base it takes out four cuts, all
-on the SET_B pin of an sdfstp_1 in the register file
-(``u_regs.retire_budget[0]``, ``u_regs.node_limit[3]``,
-``u_regs.node_limit[4]`` and ``u_regs.block_count_m1[6]``). In the drop and
-eco1 it finds none and changes nothing. Revisions b0, c0, c1 and d0 have
+and the GDS from the DEF so edited. In the base and the drop it finds none
+and changes nothing. In eco1 it takes out one cut, on the SET_B pin of the
+sdfstp_2 of ``u_regs.spare_budget[17]`` in the register file (run
+``release-3c23505``). Revisions b0, c0, c1 and d0 have
 no such edit: their router reaches those pins on met1 alone, and their
 route stage stops if it finds a merged cut.
 
@@ -965,54 +965,54 @@ given below, as traced on its layout by the floorplan check.
      - Runs
    * - 0
      - ``clk``
-     - 1,512
+     - 1,513
      - 1,633
-     - ``record-07cbcba``
+     - ``release-3c23505``
    * - 1
      - ``clk``
      - 1,512
-     - 1,632
-     - ``record-07cbcba``
+     - 1,633
+     - ``release-3c23505``
    * - 2
      - ``clk``
      - 1,512
      - 1,633
-     - ``record-07cbcba``
+     - ``release-3c23505``
    * - 3
      - ``clk``
-     - 1,512
+     - 1,513
      - 1,632
-     - ``record-07cbcba``
+     - ``release-3c23505``
    * - 4
      - ``clk``
      - 1,512
      - 1,633
-     - ``record-07cbcba``
+     - ``release-3c23505``
    * - 5
      - ``clk``
      - 1,512
-     - 1,632
-     - ``record-07cbcba``
+     - 1,633
+     - ``release-3c23505``
    * - 6
      - ``clk``
      - 1,512
      - 1,632
-     - ``record-07cbcba``
+     - ``release-3c23505``
    * - 7
      - ``pclk``
      - 394
      - 401
-     - ``record-07cbcba``
+     - ``release-3c23505``
    * - All
      -
-     - 10,978
-     - 11,828
-     - ``record-07cbcba``
+     - 10,980
+     - 11,830
+     - ``release-3c23505``
 
 The drop has more flops than the base, in its four delay lines and in the
 ECC register with its crossing, and its chains are longer. eco1 adds no
 flop, and eco1, b0 and c0 have chains of the drop's lengths. c1's four
-flags are scan cells on the clk chains like the other flops, 11,832 in
+flags are scan cells on the clk chains like the other flops, 11,834 in
 all. Every spare flop is a plain flop on no chain. The test program must
 use the lengths of the revision that the chip holds. The chain order
 follows the placement and differs between revisions and between layouts of
@@ -1101,11 +1101,14 @@ model is written in a session of its own, so the fast model carries the
 fast clock-to-output.
 
 The summary lines of the timing reports give the worst slack of each group,
-in ns, in the tables below (run ``record-07cbcba``, views written in the
-same build folders): setup at ss in functional mode at each grade, then
-hold at ff in functional mode and setup at ss in shift mode, which are the
-same at both grades. A group that has no
-constrained path in a mode reads "none".
+in ns, in the tables below: setup at ss in functional mode at each grade,
+then hold at ff in functional mode and setup at ss in shift mode, which are
+the same at both grades. A group that has no constrained path in a mode
+reads "none". The first two tables are those of the views written from the
+earlier layouts of the base, the drop and eco1 (run ``record-07cbcba``, in
+the same build folders) and of b0 (run ``record-d3e853f``), which are no
+longer delivered. The views of their present layouts have not been written
+yet.
 
 ===========  =============  =============  =============  =============  =============  =============
 Group        Base, 83.3     Base, 100      Drop, 83.3     Drop, 100      eco1, 83.3     eco1, 100
@@ -1133,8 +1136,9 @@ scan_in      none           none           none           25.549         25.984 
 scan_out     none           none           none           25.059         25.374         25.374
 ===========  =============  =============  =============  =============  =============  =============
 
-b0's views were written in the project's build folder from a layout whose
-routed DEF equals that of run ``record-d3e853f``, in the same way:
+b0's views of its earlier layout were written in the project's build
+folder from a layout whose routed DEF equals that of run
+``record-d3e853f``, in the same way:
 
 ===========  =============  =============  =============  =============
 Group        b0, 83.3       b0, 100        b0 hold ff     b0 shift ss
@@ -1149,37 +1153,54 @@ scan_in      none           none           none           25.720
 scan_out     2.144          2.144          none           24.601
 ===========  =============  =============  =============  =============
 
-c0's views were written in the build folder of run ``c0-record2`` from its
-layout, in the same way:
+c0's views were written in the build folder of run ``release-3c23505``
+from its layout, in the same way:
 
 ===========  =============  =============  =============  =============
 Group        c0, 83.3       c0, 100        c0 hold ff     c0 shift ss
 ===========  =============  =============  =============  =============
-clk          2.556          0.556          0.056          16.601
-pclk         3.967          3.967          0.121          22.967
-fail_in      4.256          2.256          0.056          27.056
-result_out   2.932          0.932          0.303          26.932
-apb_in       3.967          3.967          0.121          22.967
-apb_out      7.640          7.640          0.508          26.640
-scan_in      none           none           none           24.932
-scan_out     1.998          1.998          none           24.831
+clk          1.670          0.160          0.130          15.670
+pclk         3.242          3.242          0.135          22.242
+fail_in      3.707          1.707          0.195          26.507
+result_out   3.554          1.554          0.225          27.554
+apb_in       3.242          3.242          0.135          22.242
+apb_out      7.948          7.948          0.457          26.948
+scan_in      none           none           none           25.941
+scan_out     1.892          1.892          none           24.987
 ===========  =============  =============  =============  =============
 
-d0's views were written in the project's build folder from a layout whose
-routed DEF equals that of run ``d0-record2`` (run ``views-d0``), in the
-same way:
+c1's views were written in the build folder of run ``release-3c23505``
+from its layout, in the same way. In these reports the fail inputs and the
+clk group read -0.012 ns of hold at ff, where sign-off reads +0.078 ns with
+its own extraction (Revisions document, section 8):
+
+===========  =============  =============  =============  =============
+Group        c1, 83.3       c1, 100        c1 hold ff     c1 shift ss
+===========  =============  =============  =============  =============
+clk          2.781          0.781          -0.012         16.844
+pclk         3.325          3.325          0.139          22.325
+fail_in      4.527          2.527          -0.012         27.327
+result_out   2.781          0.781          0.486          26.781
+apb_in       3.325          3.325          0.139          22.325
+apb_out      8.132          8.132          0.231          27.132
+scan_in      none           none           none           25.274
+scan_out     2.814          2.814          none           25.714
+===========  =============  =============  =============  =============
+
+d0's views were written in the build folder of run ``release-3c23505``
+from its layout, in the same way:
 
 ===========  =============  =============  =============  =============
 Group        d0, 83.3       d0, 100        d0 hold ff     d0 shift ss
 ===========  =============  =============  =============  =============
-clk          2.481          0.481          0.127          16.993
-pclk         3.786          3.786          0.133          22.786
-fail_in      3.994          1.994          0.127          26.794
-result_out   3.803          1.803          0.163          27.803
-apb_in       3.786          3.786          0.133          22.786
-apb_out      7.794          7.794          0.442          26.794
-scan_in      none           none           none           26.143
-scan_out     2.458          2.458          none           25.480
+clk          1.176          0.176          0.076          15.176
+pclk         4.577          4.577          0.148          23.577
+fail_in      3.873          1.873          0.076          26.673
+result_out   3.194          1.194          0.318          27.194
+apb_in       4.577          4.577          0.148          23.577
+apb_out      7.863          7.863          0.446          26.863
+scan_in      none           none           none           26.194
+scan_out     2.725          2.725          none           25.765
 ===========  =============  =============  =============  =============
 
 The reports time the routed netlist with the SPEF of the views, which the

@@ -12,9 +12,9 @@ the same pins: the base; the final RTL drop, which adds ECC-aware tolerance
 within each codeword span; eco1, which adds to the drop a flag for failed
 planes and the error kind of a stream error; b0, which holds eco1's
 function in the RTL and gates the clock of each SRAM port that is used, and
-takes 87.7 mW at 83.3 MHz against eco1's 124.0 mW; c0, which holds b0's
+takes 87.7 mW at 83.3 MHz against eco1's 124.5 mW; c0, which holds b0's
 function, gates the clock of its register banks by synthesis and of each
-must-repair pass in the RTL, and takes 72.9 mW at 83.3 MHz against its goal
+must-repair pass in the RTL, and takes 73.8 mW at 83.3 MHz against its goal
 of 76.0 mW; and c1, which adds an ECC use flag to each front end of c0 and
 carries it in bit 27 of each map header. Each of the six is a separate mask
 set, laid out in full from its RTL. c0 is the mask set that ships, and c1
@@ -103,24 +103,24 @@ The table below gives each target of the specification against the
 measurements of each revision at each speed grade. The grades sign off the
 same layout of a revision, built against 10.0 ns, so the layout's figures
 (cells, utilization, clock tree, DRC, LVS) are the same in both of its
-columns. The figures of the base, the drop and eco1 come from run
-``record-07cbcba`` (``make signoff SIGNOFF_ARGS=--record`` from clean
-checkouts of commit ``07cbcba``, one for each revision), and their verdicts,
-with the release bars, from run ``release-1718e67``. Their layouts are
-unchanged in release 1.3. b0's figures come from run ``record-d3e853f``
-(``make REV=b0 signoff SIGNOFF_ARGS=--record`` from a clean checkout of
-commit ``d3e853f``, which rebuilt the base's layout for the frozen check and
-b0 from synthesis to the GDS and ran the sign-off command at both grades and
-the project's own checks), and b0's verdicts from run ``release-ff61b87``.
-Every revision's verdict at both grades is the same in run
-``release-93e0e2f``. c0's figures come from run ``c0-record2`` (``make
-REV=c0 signoff-revision SIGNOFF_ARGS=--record`` in a build folder of its
-own, built from the working tree of the second round, whose layout inputs
-are those of commit ``409785c``), and c0's verdicts from the release run of
-release 1.5. The sign-off figures are the command's own (its extraction and
-derates). Those marked "check" come from the project's clock check (``make
-check-clock``, nominal delays, the flow's parasitics). runs/ records each
-run, and runs/runs.csv lists them.
+columns. Every layout is the one that the flow of commit ``3c23505``
+builds. The figures of eco1 and c0 and the sign-off figures of the base
+and the drop come from release run ``release-3c23505`` (sign-off with
+``--release`` on the layouts of a clean clone), with the release bars. The
+own checks of the base and the drop come from run ``record-b0e98c0``
+(``make REV=<rev> signoff-revision SIGNOFF_ARGS=--record`` from a clone of
+commit ``b0e98c0``), whose routed DEFs the release run rebuilt byte for
+byte. b0's figures are those of its layout of commit ``3c23505`` (routed DEF
+``9cf88691``): its own checks from the release run and sign-off's slack,
+power and size from run ``record-3c23505`` (sign-off with ``--record`` on
+the release's layouts, limited to those checks). The release's electrical
+check failed that layout on three pins over the slew limit, and b0 is laid
+out again from commit ``1130418`` on. Its verdicts, IR drop and DRC, LVS
+and antenna figures are still those of its earlier layout (run
+``record-d3e853f``). The sign-off figures are the command's own (its
+extraction and derates). Those marked "check" come from the project's clock
+check (``make check-clock``, nominal delays, the flow's parasitics). runs/
+records each run, and runs/runs.csv lists them.
 
 .. list-table::
    :header-rows: 1
@@ -152,40 +152,40 @@ run, and runs/runs.csv lists them.
      - PASS, 30 checks passed
    * - Core clock at ss, 1.60 V, 100 C
      - 12.0 ns; 10.0 ns at 100 MHz
-     - setup +1.410 ns
-     - setup +0.410 ns
-     - setup +2.366 ns
-     - setup +0.412 ns
-     - setup +2.365 ns
-     - setup +0.365 ns
-     - setup +1.794 ns
-     - setup +0.290 ns
-     - setup +1.996 ns
-     - setup +0.711 ns
+     - setup +1.409 ns
+     - setup +0.229 ns
+     - setup +2.261 ns
+     - setup +0.278 ns
+     - setup +1.404 ns
+     - setup +0.203 ns
+     - setup +1.880 ns
+     - setup +0.471 ns
+     - setup +1.637 ns
+     - setup +0.213 ns
    * - Setup at ff
      - same periods
-     - +3.977 ns
-     - +2.717 ns
-     - +4.260 ns
-     - +2.755 ns
-     - +4.260 ns
-     - +2.607 ns
+     - +4.021 ns
+     - +2.688 ns
+     - +4.435 ns
+     - +2.592 ns
+     - +3.906 ns
+     - +2.552 ns
      - +4.147 ns
-     - +2.723 ns
-     - +4.392 ns
-     - +2.813 ns
+     - +2.759 ns
+     - +3.920 ns
+     - +2.797 ns
    * - Hold, ss and ff
      - 0.05 ns uncertainty
-     - +0.460 ns (ss), +0.121 ns (ff)
-     - +0.460 ns (ss), +0.121 ns (ff)
-     - +0.505 ns (ss), +0.128 ns (ff)
-     - +0.505 ns (ss), +0.128 ns (ff)
-     - +0.505 ns (ss), +0.128 ns (ff)
-     - +0.505 ns (ss), +0.128 ns (ff)
-     - +0.469 ns (ss), +0.137 ns (ff)
-     - +0.469 ns (ss), +0.137 ns (ff)
-     - +0.390 ns (ss), +0.043 ns (ff)
-     - +0.390 ns (ss), +0.043 ns (ff)
+     - +0.563 ns (ss), +0.133 ns (ff)
+     - +0.563 ns (ss), +0.133 ns (ff)
+     - +0.577 ns (ss), +0.142 ns (ff)
+     - +0.577 ns (ss), +0.142 ns (ff)
+     - +0.543 ns (ss), +0.137 ns (ff)
+     - +0.543 ns (ss), +0.137 ns (ff)
+     - +0.511 ns (ss), +0.142 ns (ff)
+     - +0.511 ns (ss), +0.142 ns (ff)
+     - +0.465 ns (ss), +0.129 ns (ff)
+     - +0.465 ns (ss), +0.129 ns (ff)
    * - APB clock
      - 20.0 ns
      - met
@@ -200,16 +200,16 @@ run, and runs/runs.csv lists them.
      - met
    * - Scan shift
      - 40.0 ns
-     - setup +15.410 ns, hold +0.121 ns
-     - setup +15.410 ns, hold +0.121 ns
-     - setup +16.366 ns, hold +0.128 ns
-     - setup +16.366 ns, hold +0.128 ns
-     - setup +16.366 ns, hold +0.128 ns
-     - setup +16.366 ns, hold +0.128 ns
-     - setup +15.794 ns, hold +0.137 ns
-     - setup +15.794 ns, hold +0.137 ns
-     - setup +16.646 ns, hold +0.043 ns
-     - setup +16.646 ns, hold +0.043 ns
+     - setup +15.409 ns, hold +0.133 ns
+     - setup +15.409 ns, hold +0.133 ns
+     - setup +16.716 ns, hold +0.142 ns
+     - setup +16.716 ns, hold +0.142 ns
+     - setup +15.404 ns, hold +0.137 ns
+     - setup +15.404 ns, hold +0.137 ns
+     - setup +15.880 ns, hold +0.142 ns
+     - setup +15.880 ns, hold +0.142 ns
+     - setup +15.637 ns, hold +0.129 ns
+     - setup +15.637 ns, hold +0.129 ns
    * - Port budgets (fail, res, APB)
      - 4.8, 6.0, 9.0 ns outside
      - met at every corner
@@ -248,28 +248,28 @@ run, and runs/runs.csv lists them.
      - 36,864 cycles (369 us)
    * - Static IR drop, VDD / VSS
      - at most 3% per rail; SRAMs at 6 mW, 7.2 mW at 100 MHz
-     - 0.53% / 0.53% (9.5 / 9.6 mV)
-     - 0.63% / 0.64% (11.4 / 11.4 mV)
-     - 0.54% / 0.54% (9.6 / 9.8 mV)
-     - 0.64% / 0.65% (11.6 / 11.7 mV)
-     - 0.54% / 0.54% (9.6 / 9.8 mV)
-     - 0.64% / 0.65% (11.6 / 11.7 mV)
+     - 0.53% / 0.54% (9.5 / 9.6 mV)
+     - 0.63% / 0.64% (11.4 / 11.5 mV)
+     - 0.54% / 0.55% (9.7 / 9.8 mV)
+     - 0.65% / 0.65% (11.6 / 11.8 mV)
+     - 0.54% / 0.54% (9.7 / 9.7 mV)
+     - 0.65% / 0.65% (11.7 / 11.7 mV)
      - 0.34% / 0.35% (6.2 / 6.3 mV)
      - 0.41% / 0.42% (7.4 / 7.5 mV)
-     - 0.31% worse rail (5.6 mV)
-     - 0.38% worse rail (6.8 mV)
+     - 0.32% / 0.31% (5.7 / 5.7 mV)
+     - 0.38% / 0.38% (6.8 / 6.8 mV)
    * - Power at tt, bench workload (estimate)
      - none stated
-     - 119.7 mW (SRAMs 85.0)
-     - 143.3 mW (SRAMs 101.9)
-     - 124.0 mW (SRAMs 85.0)
-     - 148.4 mW (SRAMs 101.9)
-     - 124.0 mW (SRAMs 85.0)
-     - 148.4 mW (SRAMs 101.9)
+     - 119.9 mW (SRAMs 85.0)
+     - 143.5 mW (SRAMs 101.9)
+     - 125.2 mW (SRAMs 85.0)
+     - 149.9 mW (SRAMs 101.9)
+     - 124.5 mW (SRAMs 85.0)
+     - 149.0 mW (SRAMs 101.9)
      - 87.7 mW (SRAMs 48.7)
      - 104.9 mW (SRAMs 58.4)
-     - 72.9 mW (SRAMs 48.7)
-     - 87.2 mW (SRAMs 58.4)
+     - 73.8 mW (SRAMs 48.7)
+     - 88.2 mW (SRAMs 58.4)
    * - Power goal of b0 at tt, bench workload
      - at most 100.0 mW at 83.3 MHz, 120.0 mW at 100 MHz
      - none
@@ -292,31 +292,31 @@ run, and runs/runs.csv lists them.
      - none
      - none
      - none
-     - 72.9 mW, met
-     - 87.2 mW, met
+     - 73.8 mW, met
+     - 88.2 mW, met
    * - Clock insertion delay at ss
      - at most 3.5 ns
-     - 3.150 ns max (check)
+     - 3.238 ns max (check)
      - same layout
-     - 3.299 ns max (check)
+     - 3.312 ns max (check)
      - same layout
-     - 3.299 ns max (check)
+     - 3.046 ns max (check)
      - same layout
-     - 2.984 ns max (check)
+     - 3.180 ns max (check)
      - same layout
-     - 3.330 ns max (check)
+     - 3.465 ns max (check)
      - same layout
    * - Clock skew
      - at most 0.6 ns
-     - 0.363 ns (check), 0.375 ns (sign-off)
+     - 0.406 ns (check), 0.396 ns (sign-off)
      - same layout
-     - 0.396 ns (check), 0.467 ns (sign-off)
+     - 0.459 ns (check), 0.521 ns (sign-off)
      - same layout
-     - 0.396 ns (check), 0.467 ns (sign-off)
+     - 0.307 ns (check), 0.361 ns (sign-off)
      - same layout
-     - 0.305 ns (check), 0.371 ns (sign-off)
+     - 0.229 ns (check)
      - same layout
-     - 0.415 ns (check), 0.520 ns (sign-off)
+     - 0.392 ns (check), 0.514 ns (sign-off)
      - same layout
    * - Router DRC, KLayout DRC, LVS, antennas
      - clean
@@ -332,51 +332,51 @@ run, and runs/runs.csv lists them.
      - same layout
    * - Planned size
      - about 37,000 cells
-     - 40,957 logic cells
+     - 40,886 logic cells
      - same layout
-     - 43,254 logic cells
+     - 43,132 logic cells
      - same layout
-     - 43,307 logic cells
+     - 43,127 logic cells
      - same layout
-     - 43,277 logic cells
+     - 43,090 logic cells
      - same layout
-     - 39,790 logic cells
+     - 39,864 logic cells
      - same layout
    * - Placed cells, taps and spares included
      - none stated
-     - 67,512
+     - 67,759
      - same layout
-     - 70,422
+     - 70,285
      - same layout
-     - 70,422
+     - 69,854
      - same layout
-     - 70,635
+     - 70,216
      - same layout
-     - 66,283
+     - 66,123
      - same layout
    * - Utilization at placement, without spares
      - the drop starts at 46%
-     - 42.39% (43.24% with)
+     - 42.57% (43.41% with)
      - same layout
-     - 45.23% (46.08% with): see below
+     - 45.05% (45.90% with): see below
      - same layout
-     - 45.23% (46.08% with)
+     - 44.88% (45.73% with)
      - same layout
-     - 44.87% (45.72% with): see below
+     - 45.20% (46.05% with): see below
      - same layout
-     - 43.28% (44.12% with)
+     - 43.26% (44.11% with)
      - same layout
    * - Spare cells
      - no logic cell over 150 um from a cluster
-     - 85 clusters, 137.5 um
-     - same layout
-     - 85 clusters, 137.8 um
-     - same layout
-     - 85 clusters, 137.8 um
-     - same layout
-     - 85 clusters, 137.4 um
+     - 85 clusters, 137.0 um
      - same layout
      - 85 clusters, 138.2 um
+     - same layout
+     - 85 clusters, 136.8 um
+     - same layout
+     - 85 clusters, 137.5 um
+     - same layout
+     - 85 clusters, 137.4 um
      - same layout
    * - Outline
      - 3:2, fixed at base freeze
@@ -404,13 +404,13 @@ run, and runs/runs.csv lists them.
      - same layout
    * - Spine density
      - at most 60%
-     - 54.1% (floorplan check)
-     - same layout
-     - 54.5% (floorplan check)
-     - same layout
-     - 54.5% (floorplan check)
+     - 54.3% (floorplan check)
      - same layout
      - 54.3% (floorplan check)
+     - same layout
+     - 54.1% (floorplan check)
+     - same layout
+     - 54.4% (floorplan check)
      - same layout
      - 53.9% (floorplan check)
      - same layout
@@ -441,29 +441,30 @@ logic cell more than 150 um from a cluster, and utilization is judged
 without the spares, as the Specification (section 8.5) asks. The floorplan
 check gives the figures in the table below.
 
-===================  ===========  ==============  ==============  ==========  ==================
+===================  ===========  ==============  ==============  ==========  ===================
 Revision             Placed       Utilization     Utilization     Farthest    Run
                      cells,       without         with spares     logic cell
                      spares       spares                          from a
                      included                                     cluster
-===================  ===========  ==============  ==============  ==========  ==================
-Base                 67,512       42.39%          43.24%          137.5 um    ``record-07cbcba``
-Drop                 70,422       45.23%          46.08%          137.8 um    ``record-07cbcba``
-eco1                 70,422       45.23%          46.08%          137.8 um    ``record-07cbcba``
-b0                   70,635       44.87%          45.72%          137.4 um    ``record-d3e853f``
+===================  ===========  ==============  ==============  ==========  ===================
+Base                 67,759       42.57%          43.41%          137.0 um    ``record-b0e98c0``
+Drop                 70,285       45.05%          45.90%          138.2 um    ``record-b0e98c0``
+eco1                 69,854       44.88%          45.73%          136.8 um    ``release-3c23505``
+b0                   70,216       45.20%          46.05%          137.5 um    ``release-3c23505``
 c0, first round      65,840       43.16%          44.01%          137.5 um    ``c0-record1``
-c0                   66,283       43.28%          44.12%          138.2 um    ``c0-record2``
-===================  ===========  ==============  ==============  ==========  ==================
+c0                   66,123       43.26%          44.11%          137.4 um    ``release-3c23505``
+===================  ===========  ==============  ==============  ==========  ===================
 
-The drop's utilization is under the Specification's 46% by 0.77 points
-without the spares, and over it with them. The cause of the shortfall is
-the measure: the Specification (section 8.1) divides the placed cell area
-by the core less the SRAMs, and that area still holds the edge channels,
-which a soft blockage keeps free of logic so that the drop routes (finding
-FP-5 of the Design Review). Over the area open to logic the drop fills
-47.34% without spares. b0 holds the drop's logic and eco1's gates, and its
-new synthesis and repair place 4,813 um2 less than the drop's, so it sits
-1.13 points under 46% without spares and 0.28 points under with them.
+The drop's utilization is under the Specification's 46% by 0.95 points
+without the spares and by 0.10 points with them. The cause of the
+shortfall is the measure: the Specification (section 8.1) divides the
+placed cell area by the core less the SRAMs, and that area still holds the
+edge channels, which a soft blockage keeps free of logic so that the drop
+routes (finding FP-5 of the Design Review). Over the area open to logic the
+drop fills 47.15% without spares. b0 holds the drop's logic and eco1's
+gates, and its synthesis and repair place 1,991 um2 more than the drop's,
+so it sits 0.80 points under 46% without spares and 0.05 points over with
+them.
 
 Revision eco1
 =============
@@ -518,29 +519,30 @@ all twelve runs, the ID reads aside. ``make b0-mutants`` catches 66 of the
 assertion fails with an enable stuck at 1 and at 0.
 
 The power by kind is given in the table below, from sign-off's power check
-(estimates, since the SRAM has a typical view only).
+(runs ``release-3c23505`` for eco1 and ``record-3c23505`` for b0,
+estimates, since the SRAM has a typical view only).
 
 ======================  ==========  ==========  ==========  ==========
 mW, tt                  eco1, 83.3  b0, 83.3    eco1, 100   b0, 100
 ======================  ==========  ==========  ==========  ==========
-Total (power_mw)        124.0       87.7        148.4       104.9
+Total (power_mw)        124.5       87.7        149.0       104.9
 Macros (eight SRAMs)    85.0        48.7        101.9       58.4
-Clock network           15.6        15.6        18.6        18.6
+Clock network           15.8        15.6        18.8        18.6
 Sequential              20.7        20.7        24.6        24.6
-Combinational           2.8         2.8         3.3         3.4
-Internal                60.2        24.0        72.0        28.6
-Switching               15.6        15.6        18.6        18.6
+Combinational           3.1         2.8         3.7         3.3
+Internal                60.3        24.1        72.2        28.6
+Switching               16.0        15.5        19.1        18.5
 Leakage                 0.14        0.14        0.14        0.14
 ======================  ==========  ==========  ==========  ==========
 
 The SRAMs' clock pins pulse in 0 to 3.0% of the workload's cycles in b0
 against all of them in eco1 (``scripts/sram_duty.py``). Of the 48.7 mW of
 the macros, 48.0 mW is sign-off's fixed 6 mW an SRAM. The layout keeps
-each SRAM gate beside its macro's clock pin (16.1 um at most from the pin,
-where the clock check allows 20 um). Its router reaches the set and reset
-pins of the scan flops on met1 alone, so no mcon merges with a cell's own
-and the route stage edits nothing. The base, the drop and eco1 keep their
-edit (Integration Notes, section 8.6).
+each SRAM gate beside its macro's clock pin (14.7 um at most from the pin,
+where the clock check allows 20 um, run ``release-3c23505``). Its router
+reaches the set and reset pins of the scan flops on met1 alone, so no mcon
+merges with a cell's own and the route stage edits nothing. The base, the
+drop and eco1 keep their edit step (Integration Notes, section 8.6).
 
 ``make b0-compare`` runs every bench run of eco1 and of b0 with the ports
 traced and compares them cycle for cycle, ``make b0-mutants`` runs the
@@ -570,27 +572,28 @@ equal to b0's by register correspondence (``make c0-proof``, induction at
 k = 1), and sign-off's equivalence check passes on the synthesized netlist.
 
 Global placement keeps each bank's registers together inside their fence
-by a weight on the bank's gated clock net, so the clock hook copies 88 of
-the 304 gates (413 on the layout) where c0's first round had 933. The
+by a weight on the bank's gated clock net, so the clock hook copies 83 of
+the 304 gates (412 on the layout) where c0's first round had 933. The
 must-repair gates hang on their lane gates' local drivers. The latest
-register is reached in 3.330 ns at ss, 0.03 ns over the 3.3 ns aim and
-under the cap. The power by kind is given in the table below, from
-sign-off's power check (runs ``c0-record1`` and ``c0-record2``,
+register is reached in 3.465 ns at ss, 0.165 ns over the 3.3 ns aim and
+0.035 ns under the 3.5 ns cap. The power by kind is given in the table
+below, from sign-off's power check (runs ``release-3c23505`` for c0,
+``record-3c23505`` for b0 and ``c0-record1`` for the first round,
 estimates).
 
 ======================  ==========  ==========  ==========  ==========  ==========  ==========
 mW, tt                  b0, 83.3    c0 first    c0, 83.3    b0, 100     c0 first    c0, 100
                                     round                               round
 ======================  ==========  ==========  ==========  ==========  ==========  ==========
-Total (power_mw)        87.7        79.1        72.9        104.9       94.6        87.2
+Total (power_mw)        87.7        79.1        73.8        104.9       94.6        88.2
 Goal                    100.0       76.0        76.0        120.0       91.0        91.0
 Macros (eight SRAMs)    48.7        48.7        48.7        58.4        58.4        58.4
-Clock network           15.6        17.3        13.1        18.6        20.6        15.6
+Clock network           15.6        17.3        14.0        18.6        20.6        16.6
 Sequential              20.7        11.5        9.6         24.6        13.6        11.4
-Combinational           2.8         1.6         1.5         3.4         1.9         1.8
+Combinational           2.8         1.6         1.6         3.3         1.9         1.8
 ======================  ==========  ==========  ==========  ==========  ==========  ==========
 
-c0 meets both power goals, by 3.1 and 3.8 mW. The first round had missed
+c0 meets both power goals, by 2.2 and 2.8 mW. The first round had missed
 them by 3.1 and 3.6 mW, because placement spread each bank and the gates'
 copies took 3.55 mW. The run records "Power Recovery of Revision c0" and
 "Power Recovery of Revision c0, Second Round" give the attempts, the
@@ -634,17 +637,18 @@ clusters is used. Sign-off's [frozen] table of c1 holds its pins, pin order
 and outline to the base's routed DEF, and each grade keeps c0's power goal
 (76.0 mW at 83.3 MHz, 91.0 mW at 100 MHz). The gate check and the
 four-state check of the routed netlist run on c1 as on c0. The table below
-gives c1's figures beside c0's (runs ``c1-record1`` and ``c0-record2``,
-sign-off and ``make check-clock``).
+gives c1's figures beside c0's (run ``release-3c23505``, and for c1's
+100 MHz grade and clock check run ``c1-record2``, sign-off and ``make
+check-clock``).
 
 ==========================  ====================  ====================
 Figure                      c0                    c1
 ==========================  ====================  ====================
-Setup at ss, 83.3 / 100     +1.996 / +0.711 ns    +1.996 / +0.698 ns
-Hold at ss / ff             +0.390 / +0.043 ns    +0.391 / +0.043 ns
-Insertion max, skew at ss   3.330, 0.415 ns       3.338, 0.422 ns
-Power at tt, 83.3 / 100     72.872 / 87.155 mW    72.914 / 87.205 mW
-Registers, scan cells       11,828                11,832
+Setup at ss, 83.3 / 100     +1.637 / +0.213 ns    +2.810 / +0.959 ns
+Hold at ss / ff             +0.465 / +0.129 ns    +0.416 / +0.078 ns
+Insertion max, skew at ss   3.465, 0.392 ns       3.337, 0.415 ns
+Power at tt, 83.3 / 100     73.765 / 88.225 mW    73.015 / 87.293 mW
+Registers, scan cells       11,830                11,834
 ==========================  ====================  ====================
 
 The patch script of a metal-only c1 on c0's spare cells,
@@ -673,57 +677,60 @@ d0 is c1's function with one solver for each plane (``LANES`` = 4), so that
 the four searches of a region run side by side (d0's Specification, section
 12.16; run record "Revision d0: Trial and First Full Pass"). It is laid out
 from synthesis in a 3:2 outline of its own, 2,431.68 x 1,621.12 um (596
-rows), the smallest in which both halves of the spine stay under 59% after
-placement, with c0's floorplan scripts, fences, channels, pin edges, grid
-and clock structure placed against the new core. Its RTL is frozen with
-that record. The table below gives d0's figures of its first full pass
-beside c1's (runs ``d0-record1`` and ``c1-record1``, sign-off and ``make
-check-clock``).
+rows), which the trial found the smallest in which both halves of the spine
+stayed under 59% after placement, with c0's floorplan scripts, fences,
+channels, pin edges, grid and clock structure placed against the new core.
+The present layout's halves stand at 59.1% and 57.8%, against the
+floorplan check's 60%. Its RTL is frozen with that record. The table below
+gives d0's figures beside c1's (run ``release-3c23505``, and for c1's
+100 MHz grade and its clock and floorplan checks run ``c1-record2``,
+sign-off and ``make check-clock``).
 
 ==============================  ====================  ====================
 Figure                          c1                    d0
 ==============================  ====================  ====================
 Sign-off, 83.3 / 100 MHz        PASS / PASS           PASS / PASS
-Setup at ss, 83.3 / 100         +1.996 / +0.698 ns    +2.440 / +0.512 ns
-Hold at ss / ff                 +0.391 / +0.043 ns    +0.536 / +0.139 ns
-Insertion max, skew at ss       3.338, 0.422 ns       3.352, 0.362 ns
-Power at tt, 83.3 / 100         72.914 / 87.205 mW    72.600 / 86.821 mW
-Static IR drop, 83.3 / 100      0.314% / 0.376%       0.316% / 0.378%
-Logic cells, registers          39,790, 11,832        48,009, 13,718
-Utilization without spares      43.28%                44.42%
+Setup at ss, 83.3 / 100         +2.810 / +0.959 ns    +1.087 / +0.087 ns
+Hold at ss / ff                 +0.416 / +0.078 ns    +0.323 / +0.066 ns
+Insertion max, skew at ss       3.337, 0.415 ns       3.359, 0.453 ns
+Power at tt, 83.3 / 100         73.015 / 87.293 mW    73.430 / 87.809 mW
+Static IR drop, 83.3 / 100      0.317% / 0.380%       0.317% / 0.379%
+Logic cells, registers          39,587, 11,834        47,576, 13,720
+Utilization without spares      43.51%                44.47%
 solve_load, region to last      67,461 cycles         53,021 cycles
 result word
 ==============================  ====================  ====================
 
-d0's own floorplan check fails on solvers 2 and 3, which stand 81.2% and
-87.6% in their quarters of the spine against 90%. The misses stand in the
-pending list of d0's testbench (tb/pending of its patched sources, the one
-list that sign-off takes beside the locked testbench) and cost no slack
-that binds. Each solver reads only its
-own plane's list SRAM, and the table below gives, at ss on the routed
-layout with sign-off's parasitics, the worst setup slack of its paths at
-that SRAM (``make REV=d0 solver-sram-slack``, ``GRADE=fast`` at 100 MHz,
-run ``d0-solver-slack``).
+d0's own floorplan check fails on solver 2, which stands 79.5% in its
+quarter of the spine against 90%, while solver 3 passes at 90.9%. The miss
+stands in the pending list of d0's testbench (tb/pending of its patched
+sources, the one list that sign-off takes beside the locked testbench) and
+costs no slack that binds. Each solver reads only its own plane's list
+SRAM, and the table below gives, at ss on the routed layout with
+sign-off's parasitics, the worst setup slack of its paths at that SRAM
+(``make REV=d0 solver-sram-slack``, ``GRADE=fast`` at 100 MHz, run
+``release-3c23505``).
 
 ==========  ==================  ==================  ==================
 Solver      Read, half cycle    Captured word into  Solver into port 0
             (dout0 to capture)  the solver          (address)
 ==========  ==================  ==================  ==================
-0           +4.095 / +3.095 ns  +7.637 / +5.637 ns  +2.848 / +0.848 ns
-1           +4.343 / +3.343 ns  +7.651 / +5.651 ns  +2.827 / +0.827 ns
-2           +4.082 / +3.082 ns  +7.686 / +5.686 ns  +2.664 / +0.664 ns
-3           +4.310 / +3.310 ns  +7.838 / +5.838 ns  +2.808 / +0.808 ns
+0           +4.268 / +3.268 ns  +7.606 / +5.606 ns  +2.671 / +0.671 ns
+1           +4.182 / +3.182 ns  +7.919 / +5.919 ns  +3.068 / +1.068 ns
+2           +4.180 / +3.180 ns  +7.760 / +5.760 ns  +2.679 / +0.679 ns
+3           +4.239 / +3.239 ns  +7.100 / +5.100 ns  +2.835 / +0.835 ns
 ==========  ==================  ==================  ==================
 
-Each entry gives 83.3 MHz first, then 100 MHz. Solver 3 stands within
-0.04 ns of solvers 0 and 1, and solver 2's address path is 0.16 ns worse,
-through a longer chain of logic from its stack level rather than a longer
-wire or a later clock. The 100 MHz grade is limited by the compressor's
-decision in plane 2's front end (+0.510 ns, sign-off +0.512 ns), a path
-from the stream error register through the ECC filter's mask and about
-825 um of wire to a five-level adder tree of 32 flags. At 83.3 MHz no
-endpoint has less than 1.0 ns (run ``d0-endpoints-route``). The run record
-"Revision d0: Closure and Release 1.7" gives the tables.
+Each entry gives 83.3 MHz first, then 100 MHz. Solver 2's address path
+starts at its stack level and stands within 0.01 ns of solver 0's, so the
+miss of its quarter costs it nothing that the other solvers do not pay.
+The 100 MHz grade is limited by the half-cycle read of plane 1's count SRAM
+on port 1 into its capture register (sign-off +0.087 ns), and at 83.3 MHz
+no endpoint has less than 1.0 ns (sign-off +1.087 ns, run
+``release-3c23505``).
+The run record "Revision d0: Closure and Release 1.7" gives the tables of
+d0's earlier layout, whose 100 MHz grade was limited by the compressor's
+decision in plane 2's front end (+0.512 ns).
 
 The make targets added with d0 are listed below.
 

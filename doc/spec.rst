@@ -1024,13 +1024,13 @@ SRAMs' port buffers. This gives 85 clusters of 17 cells (1,445 cells,
 11,486 um2) in each revision: 31 in the spine, 13 in the column channels,
 13 in the channel between the rows, 18 in the margins and 10 in the edge
 channels. The floorplan check measures the largest distance from a logic
-cell to a cluster's outline on the placed layout (137.5 um in the base and
-137.8 um in the drop, run ``record-07cbcba``).
+cell to a cluster's outline on the placed layout (137.0 um in the base and
+138.2 um in the drop, run ``record-b0e98c0``).
 
 Spare cells count as placed cells. The utilization target of section 8.1
 and the floorplan check's bounds are judged without them, so that the
-spares are not read as logic; with them the base is at 43.24% and the drop
-at 46.08% (without, 42.39% and 45.23%).
+spares are not read as logic; with them the base is at 43.41% and the drop
+at 45.90% (without, 42.57% and 45.05%).
 
 Clock tree
 ==========
@@ -1166,11 +1166,14 @@ Targets
 =======
 
 The targets of the requirements are listed below with the check that
-measures each and the result in each revision. The results come from run
-``record-07cbcba``: ``make signoff`` from clean checkouts of commit
-``07cbcba``, which rebuilt every revision and gave SIGNOFF PASS on each at
-both speed grades (section 14); one layout of each revision serves both.
-The IR drop takes the worse rail.
+measures each and the result in each revision, on the layouts that the
+flow of commit ``3c23505`` builds. The results of eco1 and the sign-off
+results of the base and the drop come from release run
+``release-3c23505``, with the release bars, and each gave SIGNOFF PASS at
+both speed grades (section 14). The floorplan and clock checks of the base
+and the drop come from run ``record-b0e98c0`` (``make REV=<rev>
+signoff-revision SIGNOFF_ARGS=--record``), on the same layouts. One layout
+of each revision serves both grades. The IR drop takes the worse rail.
 
 .. list-table::
    :header-rows: 1
@@ -1185,15 +1188,15 @@ The IR drop takes the worse rail.
    * - Core clock
      - 83.3 MHz (12.0 ns) at ss, 1.60 V, 100 C; 100 MHz (10.0 ns) at the fast grade
      - Sign-off slack
-     - +1.410 ns setup slack at 12.0 ns, +0.410 ns at 10.0 ns
-     - +2.366 ns at 12.0 ns, +0.412 ns at 10.0 ns
-     - +2.365 ns at 12.0 ns, +0.365 ns at 10.0 ns
+     - +1.409 ns setup slack at 12.0 ns, +0.229 ns at 10.0 ns
+     - +2.261 ns at 12.0 ns, +0.278 ns at 10.0 ns
+     - +1.404 ns at 12.0 ns, +0.203 ns at 10.0 ns
    * - Uncertainty
      - Setup 0.36 ns, hold 0.05 ns, at ss and ff
      - Sign-off constraints check
-     - +0.121 ns hold slack at ff
-     - +0.128 ns hold slack at ff
-     - +0.128 ns hold slack at ff
+     - +0.133 ns hold slack at ff
+     - +0.142 ns hold slack at ff
+     - +0.137 ns hold slack at ff
    * - APB clock
      - 50 MHz, asynchronous to the core
      - Sign-off slack and crossings
@@ -1203,9 +1206,9 @@ The IR drop takes the worse rail.
    * - Scan shift clock
      - 25 MHz
      - Sign-off slack in ``shift``
-     - +15.410 ns setup slack
-     - +16.366 ns setup slack
-     - +16.366 ns setup slack
+     - +15.409 ns setup slack
+     - +16.716 ns setup slack
+     - +15.404 ns setup slack
    * - Modes
      - Functional and scan shift, full scan, clock gating
      - Scan shift simulation, floorplan check script
@@ -1233,9 +1236,9 @@ The IR drop takes the worse rail.
    * - Outline
      - 3:2, fixed at base RTL freeze so that the drop starts at 46% utilization
      - Floorplan check script, sign-off goal on the die area
-     - 2,370.48 x 1,580.32 um, 42.39% at placement without spares
-     - Same outline, 45.23% without spares
-     - Same outline, 45.23% without spares
+     - 2,370.48 x 1,580.32 um, 42.57% at placement without spares
+     - Same outline, 45.05% without spares
+     - Same outline, 44.88% without spares
    * - Pins
      - Fail stream south, result stream and APB north, scan west, clock northeast corner
      - Floorplan check script, sign-off frozen check
@@ -1251,21 +1254,21 @@ The IR drop takes the worse rail.
    * - Static IR drop
      - 3% per rail, each SRAM at 6 mW (7.2 mW at 100 MHz)
      - Sign-off IR check
-     - 0.53% (9.6 mV) at 83.3 MHz, 0.64% (11.4 mV) at 100 MHz, estimates
-     - 0.54% (9.8 mV) at 83.3 MHz, 0.65% (11.7 mV) at 100 MHz, estimates
-     - 0.54% (9.8 mV) at 83.3 MHz, 0.65% (11.7 mV) at 100 MHz, estimates
+     - 0.54% (9.6 mV) at 83.3 MHz, 0.64% (11.5 mV) at 100 MHz, estimates
+     - 0.55% (9.8 mV) at 83.3 MHz, 0.65% (11.8 mV) at 100 MHz, estimates
+     - 0.54% (9.7 mV) at 83.3 MHz, 0.65% (11.7 mV) at 100 MHz, estimates
    * - Core clock insertion delay
      - 3.5 ns maximum
      - Insertion-delay check
-     - 3.150 ns at most at ss
-     - 3.299 ns at most at ss
-     - 3.299 ns at most at ss
+     - 3.238 ns at most at ss
+     - 3.312 ns at most at ss
+     - 3.046 ns at most at ss
    * - Core clock skew
      - 0.6 ns
      - Insertion-delay check
-     - 0.363 ns at ss
-     - 0.396 ns at ss
-     - 0.396 ns at ss
+     - 0.406 ns at ss
+     - 0.459 ns at ss
+     - 0.307 ns at ss
    * - Throughput
      - A four-plane region of 128 blocks in at most 37,000 cycles, one beat a cycle
      - Testbench run ``workload``
@@ -1275,15 +1278,15 @@ The IR drop takes the worse rail.
    * - Size
      - About 37,000 cells, eight 512x32 SRAMs
      - Sign-off size check
-     - 40,957 logic cells with three solvers
-     - 43,254 logic cells
-     - 43,307 logic cells
+     - 40,886 logic cells with three solvers
+     - 43,132 logic cells
+     - 43,127 logic cells
    * - Spare cells
      - No logic cell more than 150 um from a cluster (section 8.5)
      - Floorplan check script
-     - 85 clusters, 137.5 um at most
-     - 85 clusters, 137.8 um at most
-     - 85 clusters, 137.8 um at most
+     - 85 clusters, 137.0 um at most
+     - 85 clusters, 138.2 um at most
+     - 85 clusters, 136.8 um at most
    * - Revisions
      - Base, drop and eco1 in one outline, same pins
      - Sign-off frozen checks

@@ -15,27 +15,27 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
 +budget below is 0.4 ns.
 +
 +==============  ==========  ===============================================
-+Part            Budget      Run ``b0-route1``, b0, at ss
++Part            Budget      Run ``release-3c23505``, b0, at ss
 +==============  ==========  ===============================================
 +SRAM gate       0.4 ns      0.34 to 0.39 ns
-+Leaves          0.8 ns      0.94 to 1.15 ns on average under the seven lane
++Leaves          0.8 ns      0.85 to 1.16 ns on average under the seven lane
 +                            and solver gates
-+Total           3.1 ns      2.864 ns mean, 2.984 ns latest
++Total           3.1 ns      3.055 ns mean, 3.180 ns latest
 +==============  ==========  ===============================================
 +
-+The figures come from the insertion-delay check on the first b0 layout,
-+with the flow's extracted parasitics and no derates. The balance pads the
-+SRAM taps ahead of their local drivers as before, so the gate's delay is
-+taken from the pads, and the twelve SRAM pins arrive 2.820 to 2.911 ns
-+against 2.864 ns for the mean of all sinks. The leaves under the lane and
-+solver gates run over their 0.8 ns share, as in every released layout, and
-+the total stays 0.52 ns under the cap, with a skew of 0.305 ns. Four clock
++The figures come from the insertion-delay check on b0's layout, with the
++flow's extracted parasitics and no derates. The balance pads the SRAM taps
++ahead of their local drivers as before, so the gate's delay is taken from
++the pads, and the twelve SRAM pins arrive 2.973 to 3.081 ns against
++3.055 ns for the mean of all sinks. The leaves under the lane and solver
++gates run over their 0.8 ns share, as in every released layout, and the
++total stays 0.32 ns under the cap, with a skew of 0.229 ns. Four clock
 +pins, port 1 of each list SRAM, are tied low and are no sinks.
 +
  ``pclk`` drives only the register file and the pclk side of the crossings at
  the north end, and has a small separate tree.
  
-@@ -1483,6 +1505,169 @@
+@@ -1487,6 +1509,170 @@
  0x00000002 after its all-REPAIRED region and 0x0000001E after its
  order-error region, whose headers carry bit 26.
  
@@ -166,16 +166,17 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
 +holds for b0 as for the drop (section 11). The goals stand as goals on
 +power_mw in b0's sign-off configuration of each grade.
 +
-+Sign-off measured b0 on its own layout (run ``record-d3e853f``) as the
-+next table gives, beside the targets that gating could move.
++Sign-off measured b0 on its own layout (run ``record-3c23505``, the IR
++drop that of its earlier layout, run ``record-d3e853f``) as the next
++table gives, beside the targets that gating could move.
 +
 +==================================  ================  ================
 +b0, sign-off                        83.3 MHz          100 MHz
 +==================================  ================  ================
 +power_mw (goal)                     87.7 (100.0)      104.9 (120.0)
 +Macros, clock, sequential (mW)      48.7, 15.6, 20.7  58.4, 18.6, 24.6
-+Setup at ss, ff (ns)                +1.794, +4.147    +0.290, +2.723
-+Hold at ss, ff (ns)                 +0.469, +0.137    +0.469, +0.137
++Setup at ss, ff (ns)                +1.880, +4.147    +0.471, +2.759
++Hold at ss, ff (ns)                 +0.511, +0.142    +0.511, +0.142
 +Worse rail's IR drop                0.35%             0.42%
 +==================================  ================  ================
 +
@@ -205,7 +206,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Verification plan
  =================
  
-@@ -1845,6 +2030,9 @@
+@@ -1849,6 +2035,9 @@
  Drop     103   As default 100                  Survives at a release only, as default
                                                 100
  Drop     109   As default 106                  As default 106

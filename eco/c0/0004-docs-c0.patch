@@ -6,8 +6,8 @@ and the power budget; the Interface document gives the new ID.
 diff -uN a/doc/spec.rst b/doc/spec.rst
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -1090,6 +1090,12 @@
- the total stays 0.52 ns under the cap, with a skew of 0.305 ns. Four clock
+@@ -1158,6 +1158,12 @@
+ total stays 0.32 ns under the cap, with a skew of 0.229 ns. Four clock
  pins, port 1 of each list SRAM, are tied low and are no sinks.
  
 +In revision c0 the gates that synthesis makes on the register banks take
@@ -19,7 +19,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  ``pclk`` drives only the register file and the pclk side of the crossings at
  the north end, and has a small separate tree.
  
-@@ -1598,6 +1604,357 @@
+@@ -1672,6 +1678,362 @@
  route stage edits nothing and stops if it finds one. The second is the
  placement of the SRAM gates at their pins (section 9).
  
@@ -104,7 +104,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
 +
 +The insertion budget of section 9 takes the bank gate in place of the last
 +leaf level. The table gives each level's share and its measured delay at
-+ss on the routed layout of run ``c0-record1``.
++ss on the routed layout of c0's first round (run ``c0-record1``).
 +
 +======================  ==========  ==========================================================
 +Part                    Budget      Run ``c0-record1``, at ss
@@ -123,11 +123,11 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
 +Power of revision c0
 +--------------------
 +
-+b0's power on the bench workload at tt (run ``record-d3e853f``) is split
-+by unit in the next table, from sign-off's power of each instance
-+(``make power-units``, ``scripts/unit_power.py``). The clock network of a
-+unit is each clock buffer, inverter and gate, shared among the units of
-+the register clock pins below it. The SRAM figures rest on the SRAM's
++b0's power on the bench workload at tt, on b0's earlier layout (run
++``record-d3e853f``), is split by unit in the next table, from sign-off's
++power of each instance (``make power-units``, ``scripts/unit_power.py``).
++The clock network of a unit is each clock buffer, inverter and gate, shared
++among the units of the register clock pins below it. The SRAM figures rest on the SRAM's
 +typical-only view and are estimates, as are the totals.
 +
 +=====================  ======  ==================  ==================  =============
@@ -168,8 +168,8 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
 +The estimate counts one gate for each bank and no change of the tree above
 +the leaves. Both figures are estimates.
 +
-+Sign-off measured c0 on its own layout (run ``c0-record1``) as the next table
-+gives, beside b0's.
++Sign-off measured the layout of c0's first round (run ``c0-record1``) as the
++next table gives, beside b0's earlier layout.
 +
 +==================================  ==================  ==================  ==================  ==================
 +Figure (sign-off, tt for power)     b0 83.3 MHz         c0 83.3 MHz         b0 100 MHz          c0 100 MHz
@@ -318,8 +318,9 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
 +929.9 um of half-perimeter to 39.6 um, and one of 8 bits from 992.3 to
 +185.2 um. On all banks, weights of 5 and 20 took the median half-perimeter
 +from 279 um to 52 and 39 um at global placement, with setup at placement
-+met in both. The clock hook then copies 88 of the 304 bank gates, with 89
-+copies, against 627 on the first round's RTL laid out with the same flow (run ``c0-base``).
++met in both. On c0's layout (run ``release-3c23505``) the clock hook
++copies 83 of the 304 bank gates, with 84 copies, against 627 on the first
++round's RTL laid out with the same flow (run ``c0-base``).
 +
 +Layout and clock tree
 +~~~~~~~~~~~~~~~~~~~~~
@@ -329,25 +330,26 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
 +hangs on its lane gate's local driver and stands beside the lane gate, so
 +that each branch keeps one driver for each lane gate. Its own leaf is
 +padded ahead of the gate, and the shared driver by the later of its leaves.
-+The next table gives each level's delay at ss, against section 12.11's
-+budget.
++The next table gives each level's delay at ss on the routed layout of run
++``release-3c23505`` (``make REV=c0 clock-levels``), against section
++12.11's budget.
 +
 +======================  ==========  ================================================================
-+Part                    Budget      Run ``c0-record2``, at ss
++Part                    Budget      Run ``release-3c23505``, at ss
 +======================  ==========  ================================================================
-+Trunk and branch        1.5 ns      1.55 to 1.83 ns to the lane gates and their copies, pads included
-+Lane gate or its copy   0.4 ns      0.32 to 0.51 ns
-+Leaves to the bank      0.8 ns      bank gates' clock pins at 2.68 ns in the median, 2.85 ns at most
++Trunk and branch        1.5 ns      1.65 to 2.18 ns to the lane gates and their copies, pads included
++Lane gate or its copy   0.4 ns      0.32 to 0.55 ns
++Leaves to the bank      0.8 ns      bank gates' clock pins at 2.90 ns in the median, 2.97 ns at most
 +gates
-+Bank gate               0.4 ns      0.29 to 0.51 ns, 0.43 ns median
-+Must-repair gate        none        clock pin at 2.08 to 2.46 ns behind its own pads, 0.31 to 0.46 ns
-+Total                   3.1 ns      3.139 ns mean, 3.330 ns latest
++Bank gate               0.4 ns      0.29 to 0.52 ns, 0.41 ns median
++Must-repair gate        none        clock pin at 2.09 to 2.48 ns behind its own pads, 0.31 to 0.53 ns
++Total                   3.1 ns      3.244 ns mean, 3.465 ns latest
 +======================  ==========  ================================================================
 +
-+The latest register misses the 3.3 ns aim by 0.03 ns on the routed layout
-+(3.197 ns at the tree stage) and stays 0.17 ns under the cap, with a skew
-+of 0.415 ns (0.520 ns by sign-off). The layout holds 413 bank gates, 304
-+of synthesis and 109 copies or halves, against c0-record1's 933.
++The latest register misses the 3.3 ns aim by 0.165 ns on the routed layout
++and stays 0.035 ns under the cap, with a skew of 0.392 ns (0.514 ns by
++sign-off). The layout holds 412 bank gates, 304 of synthesis and 108
++copies or halves, against c0-record1's 933.
 +
 +Power, second round
 +~~~~~~~~~~~~~~~~~~~
@@ -357,16 +359,19 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
 +in the cycles in which its gate is shut, and 3.8 uW for each bank-gate copy
 +that the weights were expected to remove (552 of them), and added 15 uW
 +for each new gate. All figures in the next table are sign-off's at tt on
-+the bench workload, the expected ones being estimates.
++the bench workload, the expected ones being estimates, and c0's are those
++of the second round's layout (run ``c0-record2``). c0's present layout
++takes 73.8 and 88.2 mW (run ``release-3c23505``), 2.2 and 2.8 mW under
++the goals.
 +
-+==================================  ==================  ==================  ==================  ==================
-+Figure (sign-off, tt for power)     c0-base 83.3 MHz    c0 83.3 MHz         c0-base 100 MHz     c0 100 MHz
-+==================================  ==================  ==================  ==================  ==================
-+Expected (estimate)                                     73.9                                    88.4
-+power_mw (c0's goal)                79.1                72.9 (76.0)         94.6                87.2 (91.0)
-+Macros, clock, sequential (mW)      48.7, 17.3, 11.5    48.7, 13.1, 9.6     58.4, 20.6, 13.7    58.4, 15.6, 11.4
-+Combinational (mW)                  1.7                 1.5                 2.0                 1.8
-+==================================  ==================  ==================  ==================  ==================
++==================================  ==================  ===================  ==================  ==================
++Figure (sign-off, tt for power)     c0-base 83.3 MHz    c0-record2 83.3 MHz  c0-base 100 MHz     c0-record2 100 MHz
++==================================  ==================  ===================  ==================  ==================
++Expected (estimate)                                     73.9                                     88.4
++power_mw (c0's goal)                79.1                72.9 (76.0)          94.6                87.2 (91.0)
++Macros, clock, sequential (mW)      48.7, 17.3, 11.5    48.7, 13.1, 9.6      58.4, 20.6, 13.7    58.4, 15.6, 11.4
++Combinational (mW)                  1.7                 1.5                  2.0                 1.8
++==================================  ==================  ===================  ==================  ==================
 +
 +Both goals are met, at 83.3 MHz by 3.1 mW and at 100 MHz by 3.8 mW. The
 +measured figure lies 1.1 and 1.2 mW under the estimate, because the leaves
