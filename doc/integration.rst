@@ -527,14 +527,14 @@ testbench's ``workload`` run at the grade's clk period.
      - ``release-3c23505``
    * - b0
      - 83.3 MHz
-     - 87.7
+     - 88.2
      - 48.7
-     - ``record-3c23505``
+     - ``release-3c23505``
    * - b0
      - 100 MHz
-     - 104.9
+     - 105.4
      - 58.4
-     - ``record-3c23505``
+     - ``release-3c23505``
    * - c0
      - 83.3 MHz
      - 73.8
@@ -662,8 +662,8 @@ ID                 0x494A0101                       0x494A0200
 SRAM clock pins    Free clk on all sixteen          A clock gate (sdlclkp_4) at each
                                                     of the twelve used pins, port 1
                                                     of each list SRAM tied low
-Power at tt,       124.5 mW at 83.3 MHz,            87.7 mW at 83.3 MHz,
-bench workload     149.0 mW at 100 MHz              104.9 mW at 100 MHz
+Power at tt,       124.5 mW at 83.3 MHz,            88.2 mW at 83.3 MHz,
+bench workload     149.0 mW at 100 MHz              105.4 mW at 100 MHz
 Layout             With the drop's settings         With b0's settings, same
                                                     outline, pins and pin order
 =================  ===============================  ================================
@@ -672,14 +672,14 @@ The count SRAM's gates open exactly in the cycles in which their port is
 selected. The list SRAM's port 0 gate opens in every list write and in every
 search cycle of the solver that owns the plane, a superset of its select.
 Outside test mode, an SRAM's clock pin therefore pulses only in a few
-percent of the cycles of a region (run ``record-d3e853f``). In test mode the gates'
-test enable, ``test_mode``, holds them open, so the SRAM clocks run in every
-cycle as in eco1, except port 1 of the list SRAMs. The power figures are
-sign-off's on the bench workload (runs ``release-3c23505`` for eco1 and
-``record-3c23505`` for b0) and rest on the SRAM's typical-only view, which
-charges a clock pulse the same energy whether the port is selected or not:
-they are estimates. The chip's power budget can take them as the block's,
-with each SRAM at 6 mW (7.2 mW at 100 MHz) included.
+percent of the cycles of a region (run ``record-1130418``). In test mode
+the gates' test enable, ``test_mode``, holds them open, so the SRAM clocks
+run in every cycle as in eco1, except port 1 of the list SRAMs. The power
+figures are sign-off's on the bench workload (run ``release-3c23505``) and
+rest on the SRAM's typical-only view, which charges a clock pulse the same
+energy whether the port is selected or not, so they are estimates. The
+chip's power budget can take them as the block's, with each SRAM at 6 mW
+(7.2 mW at 100 MHz) included.
 
 Revision c0
 -----------
@@ -702,8 +702,8 @@ the RTL            twelve SRAM port gates           end's must-repair pass
 Register-bank      None                             304 made by synthesis on the load
 gates                                               enables of banks of 8 to 16 bits,
                                                     with copies 412 on the layout
-Power at tt,       87.7 mW at 83.3 MHz,             73.8 mW at 83.3 MHz,
-bench workload     104.9 mW at 100 MHz              88.2 mW at 100 MHz
+Power at tt,       88.2 mW at 83.3 MHz,             73.8 mW at 83.3 MHz,
+bench workload     105.4 mW at 100 MHz              88.2 mW at 100 MHz
 Logic cells        43,090                           39,864
 =================  ===============================  ==================================
 

@@ -12,7 +12,7 @@ the same pins: the base; the final RTL drop, which adds ECC-aware tolerance
 within each codeword span; eco1, which adds to the drop a flag for failed
 planes and the error kind of a stream error; b0, which holds eco1's
 function in the RTL and gates the clock of each SRAM port that is used, and
-takes 87.7 mW at 83.3 MHz against eco1's 124.5 mW; c0, which holds b0's
+takes 88.2 mW at 83.3 MHz against eco1's 124.5 mW; c0, which holds b0's
 function, gates the clock of its register banks by synthesis and of each
 must-repair pass in the RTL, and takes 73.8 mW at 83.3 MHz against its goal
 of 76.0 mW; and c1, which adds an ECC use flag to each front end of c0 and
@@ -51,12 +51,13 @@ series in ``eco/eco1``, applied after the drop's, and is laid out with the
 drop's layout settings (``LAYOUT_REV``) in the same outline and with the
 same pins. Revision b0 is the patch series in ``eco/b0``, applied after
 eco1's, and is laid out in the same outline and with the same pins. Its
-settings (the SRAM gates' places, its run-time cell LEF and its
-merged-mcon check) hold for b0 and the revisions after it. Revision c0 is
-the patch series in ``eco/c0``, applied after b0's, laid out with b0's
-settings and its register gates. c0 adds the bank weights and a density of
-0.50 at global placement, the tree's start and options, and the slew
-buffers after the repair on the detailed routes.
+settings (the SRAM gates' places, its run-time cell LEF, its merged-mcon
+check and the slew buffers after the repair on the detailed routes) hold
+for b0 and the revisions after it, and its density of 0.50 at global
+placement holds for b0, c0 and c1, while d0 keeps the block's 0.55.
+Revision c0 is the patch series in ``eco/c0``, applied after b0's, laid
+out with b0's settings and its register gates. c0 adds the bank weights
+and the tree's start and options.
 Revision c1 is the patch series in ``eco/c1``, applied after c0's, and is
 laid out with c0's settings. In every revision the repair on the detailed
 routes keeps 0.15 ns of setup slack and a 30% slew margin.
@@ -64,11 +65,11 @@ routes keeps 0.15 ns of setup slack and a 30% slew margin.
 Layouts
 =======
 
-The routed layouts and two placements are shown below: the routed base
-(large), the routed drop and the drop's placement with a ring at each
-spare cluster (small), of run ``record-07cbcba``, then the routed b0 and
-b0's placement with a ring at each SRAM clock gate beside its macro's clock
-pin, of run ``record-d3e853f``, then the routed c0 of run ``c0-record2``.
+The routed layouts and two placements of run ``release-3c23505`` are
+shown below: the routed base (large), the routed drop and the drop's
+placement with a ring at each spare cluster (small), then the routed b0
+and b0's placement with a ring at each SRAM clock gate beside its macro's
+clock pin, then the routed c0.
 
 .. image:: images/routed_base.png
    :width: 600
@@ -103,22 +104,17 @@ The table below gives each target of the specification against the
 measurements of each revision at each speed grade. The grades sign off the
 same layout of a revision, built against 10.0 ns, so the layout's figures
 (cells, utilization, clock tree, DRC, LVS) are the same in both of its
-columns. Every layout is the one that the flow of commit ``3c23505``
-builds. The figures of eco1 and c0 and the sign-off figures of the base
-and the drop come from release run ``release-3c23505`` (sign-off with
+columns. Every layout but b0's is the one that the flow of commit
+``3c23505`` builds, and b0's is the one of commit ``1130418`` (routed DEF
+``0a48a6ab``), placed at a density of 0.50 and with the slew buffers. The
+figures of eco1, b0 and c0 and the sign-off figures of the base and the
+drop come from release run ``release-3c23505`` (sign-off with
 ``--release`` on the layouts of a clean clone), with the release bars. The
 own checks of the base and the drop come from run ``record-b0e98c0``
 (``make REV=<rev> signoff-revision SIGNOFF_ARGS=--record`` from a clone of
 commit ``b0e98c0``), whose routed DEFs the release run rebuilt byte for
-byte. b0's figures are those of its layout of commit ``3c23505`` (routed DEF
-``9cf88691``): its own checks from the release run and sign-off's slack,
-power and size from run ``record-3c23505`` (sign-off with ``--record`` on
-the release's layouts, limited to those checks). The release's electrical
-check failed that layout on three pins over the slew limit, and b0 is laid
-out again from commit ``1130418`` on. Its verdicts, IR drop and DRC, LVS
-and antenna figures are still those of its earlier layout (run
-``record-d3e853f``). The sign-off figures are the command's own (its
-extraction and derates). Those marked "check" come from the project's clock
+byte. The sign-off figures are the command's own (its extraction and
+derates). Those marked "check" come from the project's clock
 check (``make check-clock``, nominal delays, the flow's parasitics). runs/
 records each run, and runs/runs.csv lists them.
 
@@ -158,8 +154,8 @@ records each run, and runs/runs.csv lists them.
      - setup +0.278 ns
      - setup +1.404 ns
      - setup +0.203 ns
-     - setup +1.880 ns
-     - setup +0.471 ns
+     - setup +1.787 ns
+     - setup +0.751 ns
      - setup +1.637 ns
      - setup +0.213 ns
    * - Setup at ff
@@ -170,8 +166,8 @@ records each run, and runs/runs.csv lists them.
      - +2.592 ns
      - +3.906 ns
      - +2.552 ns
-     - +4.147 ns
-     - +2.759 ns
+     - +4.357 ns
+     - +2.800 ns
      - +3.920 ns
      - +2.797 ns
    * - Hold, ss and ff
@@ -182,8 +178,8 @@ records each run, and runs/runs.csv lists them.
      - +0.577 ns (ss), +0.142 ns (ff)
      - +0.543 ns (ss), +0.137 ns (ff)
      - +0.543 ns (ss), +0.137 ns (ff)
-     - +0.511 ns (ss), +0.142 ns (ff)
-     - +0.511 ns (ss), +0.142 ns (ff)
+     - +0.391 ns (ss), +0.140 ns (ff)
+     - +0.391 ns (ss), +0.140 ns (ff)
      - +0.465 ns (ss), +0.129 ns (ff)
      - +0.465 ns (ss), +0.129 ns (ff)
    * - APB clock
@@ -206,8 +202,8 @@ records each run, and runs/runs.csv lists them.
      - setup +16.716 ns, hold +0.142 ns
      - setup +15.404 ns, hold +0.137 ns
      - setup +15.404 ns, hold +0.137 ns
-     - setup +15.880 ns, hold +0.142 ns
-     - setup +15.880 ns, hold +0.142 ns
+     - setup +16.298 ns, hold +0.140 ns
+     - setup +16.298 ns, hold +0.140 ns
      - setup +15.637 ns, hold +0.129 ns
      - setup +15.637 ns, hold +0.129 ns
    * - Port budgets (fail, res, APB)
@@ -254,8 +250,8 @@ records each run, and runs/runs.csv lists them.
      - 0.65% / 0.65% (11.6 / 11.8 mV)
      - 0.54% / 0.54% (9.7 / 9.7 mV)
      - 0.65% / 0.65% (11.7 / 11.7 mV)
-     - 0.34% / 0.35% (6.2 / 6.3 mV)
-     - 0.41% / 0.42% (7.4 / 7.5 mV)
+     - 0.34% / 0.35% (6.2 / 6.4 mV)
+     - 0.41% / 0.42% (7.4 / 7.6 mV)
      - 0.32% / 0.31% (5.7 / 5.7 mV)
      - 0.38% / 0.38% (6.8 / 6.8 mV)
    * - Power at tt, bench workload (estimate)
@@ -266,8 +262,8 @@ records each run, and runs/runs.csv lists them.
      - 149.9 mW (SRAMs 101.9)
      - 124.5 mW (SRAMs 85.0)
      - 149.0 mW (SRAMs 101.9)
-     - 87.7 mW (SRAMs 48.7)
-     - 104.9 mW (SRAMs 58.4)
+     - 88.2 mW (SRAMs 48.7)
+     - 105.4 mW (SRAMs 58.4)
      - 73.8 mW (SRAMs 48.7)
      - 88.2 mW (SRAMs 58.4)
    * - Power goal of b0 at tt, bench workload
@@ -278,8 +274,8 @@ records each run, and runs/runs.csv lists them.
      - none
      - none
      - none
-     - 87.7 mW, met
-     - 104.9 mW, met
+     - 88.2 mW, met
+     - 105.4 mW, met
      - none
      - none
    * - Power goal of c0 at tt, bench workload
@@ -302,7 +298,7 @@ records each run, and runs/runs.csv lists them.
      - same layout
      - 3.046 ns max (check)
      - same layout
-     - 3.180 ns max (check)
+     - 3.171 ns max (check)
      - same layout
      - 3.465 ns max (check)
      - same layout
@@ -314,7 +310,7 @@ records each run, and runs/runs.csv lists them.
      - same layout
      - 0.307 ns (check), 0.361 ns (sign-off)
      - same layout
-     - 0.229 ns (check)
+     - 0.244 ns (check), 0.311 ns (sign-off)
      - same layout
      - 0.392 ns (check), 0.514 ns (sign-off)
      - same layout
@@ -350,7 +346,7 @@ records each run, and runs/runs.csv lists them.
      - same layout
      - 69,854
      - same layout
-     - 70,216
+     - 70,538
      - same layout
      - 66,123
      - same layout
@@ -362,7 +358,7 @@ records each run, and runs/runs.csv lists them.
      - same layout
      - 44.88% (45.73% with)
      - same layout
-     - 45.20% (46.05% with): see below
+     - 45.16% (46.00% with): see below
      - same layout
      - 43.26% (44.11% with)
      - same layout
@@ -374,7 +370,7 @@ records each run, and runs/runs.csv lists them.
      - same layout
      - 85 clusters, 136.8 um
      - same layout
-     - 85 clusters, 137.5 um
+     - 85 clusters, 135.4 um
      - same layout
      - 85 clusters, 137.4 um
      - same layout
@@ -450,7 +446,7 @@ Revision             Placed       Utilization     Utilization     Farthest    Ru
 Base                 67,759       42.57%          43.41%          137.0 um    ``record-b0e98c0``
 Drop                 70,285       45.05%          45.90%          138.2 um    ``record-b0e98c0``
 eco1                 69,854       44.88%          45.73%          136.8 um    ``release-3c23505``
-b0                   70,216       45.20%          46.05%          137.5 um    ``release-3c23505``
+b0                   70,538       45.16%          46.00%          135.4 um    ``release-3c23505``
 c0, first round      65,840       43.16%          44.01%          137.5 um    ``c0-record1``
 c0                   66,123       43.26%          44.11%          137.4 um    ``release-3c23505``
 ===================  ===========  ==============  ==============  ==========  ===================
@@ -462,8 +458,8 @@ placed cell area by the core less the SRAMs, and that area still holds the
 edge channels, which a soft blockage keeps free of logic so that the drop
 routes (finding FP-5 of the Design Review). Over the area open to logic the
 drop fills 47.15% without spares. b0 holds the drop's logic and eco1's
-gates, and its synthesis and repair place 1,991 um2 more than the drop's,
-so it sits 0.80 points under 46% without spares and 0.05 points over with
+gates, and its synthesis and repair place 1,405 um2 more than the drop's,
+so it sits 0.84 points under 46% without spares and reaches 46.00% with
 them.
 
 Revision eco1
@@ -519,30 +515,36 @@ all twelve runs, the ID reads aside. ``make b0-mutants`` catches 66 of the
 assertion fails with an enable stuck at 1 and at 0.
 
 The power by kind is given in the table below, from sign-off's power check
-(runs ``release-3c23505`` for eco1 and ``record-3c23505`` for b0,
-estimates, since the SRAM has a typical view only).
+(run ``release-3c23505``, estimates, since the SRAM has a typical view
+only).
 
 ======================  ==========  ==========  ==========  ==========
 mW, tt                  eco1, 83.3  b0, 83.3    eco1, 100   b0, 100
 ======================  ==========  ==========  ==========  ==========
-Total (power_mw)        124.5       87.7        149.0       104.9
+Total (power_mw)        124.5       88.2        149.0       105.4
 Macros (eight SRAMs)    85.0        48.7        101.9       58.4
-Clock network           15.8        15.6        18.8        18.6
+Clock network           15.8        16.1        18.8        19.1
 Sequential              20.7        20.7        24.6        24.6
 Combinational           3.1         2.8         3.7         3.3
-Internal                60.3        24.1        72.2        28.6
-Switching               16.0        15.5        19.1        18.5
+Internal                60.3        24.2        72.2        28.8
+Switching               16.0        15.9        19.1        18.9
 Leakage                 0.14        0.14        0.14        0.14
 ======================  ==========  ==========  ==========  ==========
 
 The SRAMs' clock pins pulse in 0 to 3.0% of the workload's cycles in b0
 against all of them in eco1 (``scripts/sram_duty.py``). Of the 48.7 mW of
 the macros, 48.0 mW is sign-off's fixed 6 mW an SRAM. The layout keeps
-each SRAM gate beside its macro's clock pin (14.7 um at most from the pin,
-where the clock check allows 20 um, run ``release-3c23505``). Its router
+each SRAM gate beside its macro's clock pin (15.6 um at most from the
+pin, where the clock check allows 20 um, run ``release-3c23505``). Its router
 reaches the set and reset pins of the scan flops on met1 alone, so no mcon
 merges with a cell's own and the route stage edits nothing. The base, the
 drop and eco1 keep their edit step (Integration Notes, section 8.6).
+
+b0 is placed at a density of 0.50, and each pin still over the slew limit
+after the repair on the detailed routes gets a buffer, as in c0. At the
+block's 0.55, two of b0's nets went round the SRAMs for 2.3 mm, and three
+pins stayed over the 1.0 ns limit at sign-off, up to 1.099 ns. At 0.50 the
+route repair leaves no pin over the limit (run ``b0-density1``).
 
 ``make b0-compare`` runs every bench run of eco1 and of b0 with the ports
 traced and compares them cycle for cycle, ``make b0-mutants`` runs the
@@ -577,18 +579,17 @@ the 304 gates (412 on the layout) where c0's first round had 933. The
 must-repair gates hang on their lane gates' local drivers. The latest
 register is reached in 3.465 ns at ss, 0.165 ns over the 3.3 ns aim and
 0.035 ns under the 3.5 ns cap. The power by kind is given in the table
-below, from sign-off's power check (runs ``release-3c23505`` for c0,
-``record-3c23505`` for b0 and ``c0-record1`` for the first round,
-estimates).
+below, from sign-off's power check (runs ``release-3c23505`` for b0 and
+c0 and ``c0-record1`` for the first round, estimates).
 
 ======================  ==========  ==========  ==========  ==========  ==========  ==========
 mW, tt                  b0, 83.3    c0 first    c0, 83.3    b0, 100     c0 first    c0, 100
                                     round                               round
 ======================  ==========  ==========  ==========  ==========  ==========  ==========
-Total (power_mw)        87.7        79.1        73.8        104.9       94.6        88.2
+Total (power_mw)        88.2        79.1        73.8        105.4       94.6        88.2
 Goal                    100.0       76.0        76.0        120.0       91.0        91.0
 Macros (eight SRAMs)    48.7        48.7        48.7        58.4        58.4        58.4
-Clock network           15.6        17.3        14.0        18.6        20.6        16.6
+Clock network           16.1        17.3        14.0        19.1        20.6        16.6
 Sequential              20.7        11.5        9.6         24.6        13.6        11.4
 Combinational           2.8         1.6         1.6         3.3         1.9         1.8
 ======================  ==========  ==========  ==========  ==========  ==========  ==========

@@ -23,10 +23,54 @@ Release  Commit       Revisions              Release run             CI run     
 1.5      ``93e0e2f``  as 1.4                 ``release-93e0e2f``     ``ci-93e0e2f``   "Power Recovery of Revision c0, Second Round"
 1.6      ``9153f48``  as 1.5, and c1         ``release-9153f48``     ``ci-9153f48``   "Revision c1: Metal-Only Change on c0"
 1.7      ``f3d5e8a``  as 1.6, and d0         ``release-f3d5e8a``     ``ci-f3d5e8a``   "Revision d0: Closure and Release 1.7"
+1.8      ``dfefdff``  as 1.7, all laid out   ``release-3c23505``     ``ci-dfefdff``   "Configuration Crossing Repair and Release 1.8"
+                      again
 =======  ===========  =====================  ======================  ===============  ==================================================
 
 The figures of each revision at both grades are given in the Revisions
 document (section 3), and runs/runs.csv lists every run.
+
+Release 1.8
+===========
+
+Release 1.8 repairs the configuration crossing, whose core reset could
+make one START run its region twice, and lays out every revision again
+from the repaired RTL, eco1 and c1 in full (run record "Configuration
+Crossing Repair and Release 1.8"). Release 1.8 is commit ``dfefdff``. Its
+release runs (run ``release-3c23505``) signed off each revision with the
+release bars in a clean clone: d0 at commit ``3c23505``, eco1, c0 and c1
+at ``e501bf3``, the base and the drop from ``e501bf3`` on, and b0 at
+``dfefdff``. These commits differ from ``dfefdff`` in the rows of
+runs/signoff.csv of eco1, b0 and c0, in b0's layout settings (a density
+of 0.50 and the slew buffers), and in documents, and the layouts of the
+six other revisions rebuilt at ``dfefdff`` to the same DEFs (run
+``verify-dfefdff``). The verdicts are given below.
+
+==========  ======================  ======================  ==============  ==================
+Revision    83.3 MHz                100 MHz                 Own checks      Routed DEF
+==========  ======================  ======================  ==============  ==================
+Base        PASS, 30 passed         PASS, 30 passed         pass            ``7c8f603c…``
+Drop        PASS, 30 passed         PASS, 30 passed         pass            ``790dff96…``
+eco1        PASS, 30 passed         PASS, 30 passed         pass            ``06ed0c83…``
+b0          PASS, 30 passed         PASS, 30 passed         pass            ``0a48a6ab…``
+c0          PASS, 30 passed         PASS, 30 passed         pass            ``f9cca6cf…``
+c1          PASS, 30 passed         PASS, 30 passed         pass            ``3775d53e…``
+d0          PASS, 29 passed         PASS, 29 passed         pass but        ``dec0aea0…``
+                                                            solver 2
+==========  ======================  ======================  ==============  ==================
+
+The base's lock check passed in its release run. The own checks of the
+base and the drop ran in run ``record-b0e98c0``, of c0 in ``c0-record3``
+and of c1 in ``c1-record2``, on the same DEFs, and those of eco1, b0 and
+d0 in the release runs. The views of c0, c1 and d0 were made again and
+read back at both grades, and every damaged copy was caught. ``make ci``
+passed from a fresh clone of ``dfefdff`` with an empty HOME (18 of 18
+steps, 978 s, run ``ci-dfefdff``).
+Closed with the release: the crossing's repair with tests/start_reset,
+the documents' reset minimum and status timing, and the APB probe for
+survivor 100. Open: d0's solver 2 outside its spine quarter (79.5%), d0's
+100 MHz slack of +0.087 ns, the 3.3 ns tree aim of c0 and c1, and c1's
+views' hold at ff of -0.012 ns.
 
 Release 1.7
 ===========

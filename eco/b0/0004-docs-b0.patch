@@ -17,25 +17,25 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
 +==============  ==========  ===============================================
 +Part            Budget      Run ``release-3c23505``, b0, at ss
 +==============  ==========  ===============================================
-+SRAM gate       0.4 ns      0.34 to 0.39 ns
-+Leaves          0.8 ns      0.85 to 1.16 ns on average under the seven lane
++SRAM gate       0.4 ns      0.37 to 0.40 ns
++Leaves          0.8 ns      0.91 to 1.30 ns on average under the seven lane
 +                            and solver gates
-+Total           3.1 ns      3.055 ns mean, 3.180 ns latest
++Total           3.1 ns      3.044 ns mean, 3.171 ns latest
 +==============  ==========  ===============================================
 +
 +The figures come from the insertion-delay check on b0's layout, with the
 +flow's extracted parasitics and no derates. The balance pads the SRAM taps
 +ahead of their local drivers as before, so the gate's delay is taken from
-+the pads, and the twelve SRAM pins arrive 2.973 to 3.081 ns against
-+3.055 ns for the mean of all sinks. The leaves under the lane and solver
++the pads, and the twelve SRAM pins arrive 2.927 to 3.107 ns against
++3.044 ns for the mean of all sinks. The leaves under the lane and solver
 +gates run over their 0.8 ns share, as in every released layout, and the
-+total stays 0.32 ns under the cap, with a skew of 0.229 ns. Four clock
++total stays 0.33 ns under the cap, with a skew of 0.244 ns. Four clock
 +pins, port 1 of each list SRAM, are tied low and are no sinks.
 +
  ``pclk`` drives only the register file and the pclk side of the crossings at
  the north end, and has a small separate tree.
  
-@@ -1487,6 +1509,170 @@
+@@ -1486,6 +1508,174 @@
  0x00000002 after its all-REPAIRED region and 0x0000001E after its
  order-error region, whose headers carry bit 26.
  
@@ -166,17 +166,16 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
 +holds for b0 as for the drop (section 11). The goals stand as goals on
 +power_mw in b0's sign-off configuration of each grade.
 +
-+Sign-off measured b0 on its own layout (run ``record-3c23505``, the IR
-+drop that of its earlier layout, run ``record-d3e853f``) as the next
-+table gives, beside the targets that gating could move.
++Sign-off measured b0 on its own layout (run ``release-3c23505``) as the
++next table gives, beside the targets that gating could move.
 +
 +==================================  ================  ================
 +b0, sign-off                        83.3 MHz          100 MHz
 +==================================  ================  ================
-+power_mw (goal)                     87.7 (100.0)      104.9 (120.0)
-+Macros, clock, sequential (mW)      48.7, 15.6, 20.7  58.4, 18.6, 24.6
-+Setup at ss, ff (ns)                +1.880, +4.147    +0.471, +2.759
-+Hold at ss, ff (ns)                 +0.511, +0.142    +0.511, +0.142
++power_mw (goal)                     88.2 (100.0)      105.4 (120.0)
++Macros, clock, sequential (mW)      48.7, 16.1, 20.7  58.4, 19.1, 24.6
++Setup at ss, ff (ns)                +1.787, +4.357    +0.751, +2.800
++Hold at ss, ff (ns)                 +0.391, +0.140    +0.391, +0.140
 +Worse rail's IR drop                0.35%             0.42%
 +==================================  ================  ================
 +
@@ -194,8 +193,13 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
 +compares the traces cycle for cycle, where only the data of ID reads may
 +differ, and ``make b0-mutants`` mutates every changed line of b0's RTL.
 +
-+The layout of b0 differs from the others in two settings of its own. Its
-+cell LEF, a run-time copy, gives each pin whose li1 holds an mcon that the
++The layout of b0 differs from those of the base, the drop and eco1 in four
++settings. Global placement spreads to a density of 0.50 in place of the
++block's 0.55, and each pin still over the slew limit after the repair on
++the detailed routes gets a buffer. At 0.55, two of b0's nets went round the
++SRAMs for 2.3 mm, and three pins stayed over the 1.0 ns slew limit at
++sign-off, up to 1.099 ns. The other two settings are b0's own. Its cell
++LEF, a run-time copy, gives each pin whose li1 holds an mcon that the
 +kit's LEF leaves out only its met1, so that the router reaches such a pin
 +on met1 alone. On sdfstp_1's SET_B, the router's mcon beside the hidden one
 +merged into a cut longer than the rule allows in the released layouts
@@ -206,7 +210,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
  Verification plan
  =================
  
-@@ -1849,6 +2035,9 @@
+@@ -1848,6 +2038,9 @@
  Drop     103   As default 100                  Survives at a release only, as default
                                                 100
  Drop     109   As default 106                  As default 106

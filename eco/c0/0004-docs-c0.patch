@@ -7,7 +7,7 @@ diff -uN a/doc/spec.rst b/doc/spec.rst
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -1158,6 +1158,12 @@
- total stays 0.32 ns under the cap, with a skew of 0.229 ns. Four clock
+ total stays 0.33 ns under the cap, with a skew of 0.244 ns. Four clock
  pins, port 1 of each list SRAM, are tied low and are no sinks.
  
 +In revision c0 the gates that synthesis makes on the register banks take
