@@ -81,6 +81,7 @@ CELL_LEF        := $(B)/lef/sky130_fd_sc_hd_merged.lef
 CELL_ACCESS     := $(if $(filter b0 c0 c1 d0,$(REV)),$(CELL_LEF))
 
 $(CELL_LEF): $(CELL_LEF_SOURCE) scripts/cell_lef_access.py
+	@$(KLAYOUT_PYTHON_CHECK)
 	mkdir -p $(dir $@)
 	$(KLAYOUT_PYTHON) scripts/cell_lef_access.py $< $@.tmp --gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds \
 	    > $(dir $@)cell_lef_access.txt || { cat $(dir $@)cell_lef_access.txt; exit 1; }
