@@ -198,6 +198,17 @@ back by a parent design, and caught every damaged copy (run
 * A recording sign-off writes into the patched copy, which the next make
   of that revision rebuilds when runs/signoff.csv changes, so the figures
   of runs/signoff.csv were written from the runs' reports.
+* The CI run of commit ``f0eec35`` (release 1.8's record) stopped in its
+  flow step's early run with no space left on the device, and its last
+  three steps failed on write errors (14 of 18 passed). Scratch build
+  folders had filled the disk that the builds share; they were removed,
+  and ``.ci/run`` now prints the free space of its build folder first.
+  A trial run with the environment cleared, without ``PYTHON_EXE``,
+  stopped d0's flow at the cell LEF stage with a bare "Permission
+  denied"; that stage now stops with the message of the check for a
+  Python with the layout module. From a fresh clone of ``49195fa``,
+  which holds both changes, CI passed 18 of 18 steps in 872 s with an
+  empty HOME (run ``ci-49195fa``).
 * The status crossing was not changed (section 1). d0's worst paths by
   class and its clock power by class were not measured again on its new
   layout.
