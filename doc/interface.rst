@@ -297,7 +297,8 @@ Specification, section 7.
 VERDICT, NODES_Pp and LIST_Pp read 0 from the region start. A plane's list
 counts grow as its fails are listed, and its verdict and node count appear
 when its map starts, after the map before it has been accepted. A read
-within one snapshot age of the START can still show the previous region.
+within one snapshot age after ``fail_ready`` rises for the region
+(Specification, section 2.5) can still show the previous region.
 
 Resets
 ======
