@@ -208,7 +208,11 @@ back by a parent design, and caught every damaged copy (run
   denied"; that stage now stops with the message of the check for a
   Python with the layout module. From a fresh clone of ``49195fa``,
   which holds both changes, CI passed 18 of 18 steps in 872 s with an
-  empty HOME (run ``ci-49195fa``).
+  empty HOME (run ``ci-49195fa``). After the Interface document's
+  statement of when a status read can still show the previous region was
+  corrected (one snapshot age after ``fail_ready`` rises, not after the
+  START), CI from a fresh clone of ``a845018`` passed 18 of 18 steps in
+  851 s (run ``ci-a845018``).
 * The status crossing was not changed (section 1). d0's worst paths by
   class and its clock power by class were not measured again on its new
   layout.
